@@ -1,0 +1,320 @@
+Muscari-MVE interface specification
+===================================
+
+Muscari-MVE applies 4-bit codebook indices to activation vectors. Every output channel has a 16-entry BF16 codebook. For each activation step the engine adds the activation into the group sum that the channel's index selects, and at the end of a reduction it scales the 16 group sums of each channel by their codebook entries and adds them up. This page gives what is seen at the engine's ports and ring registers, fully enough to verify from. The tile's ports are given at the end, for integration.
+
+Sizes
+-----
+
+The engine has 8 tiles of 4 lanes, so 32 lanes. Every lane owns 4 output channels, so there are 128 engine channels.
+
+- Tile ``t`` (0 to 7) sits in row ``t / 2``, on the west side for even ``t``. The instances are ``u_tile_w0`` (0), ``u_tile_e0`` (1), ``u_tile_w1`` (2), ``u_tile_e1`` (3), ``u_tile_w2`` (4), ``u_tile_e2`` (5), ``u_tile_w3`` (6) and ``u_tile_e3`` (7).
+- Global lane ``g = 4t + l`` is lane ``l`` of tile ``t``.
+- Engine channel ``c = 16t + 4l + ch`` is channel ``ch`` (0 to 3) of lane ``l`` of tile ``t``. Its local channel in the tile is ``lc = 4l + ch``.
+
+Engine ports
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 44
+
+   * - Interface
+     - Ports
+     - Dir
+     - Notes
+   * - Clocks
+     - ``clk``, ``ring_clk``
+     - in
+     - Core clock (1.111 ns) and ring clock (5.0 ns), asynchronous. In scan shift both carry the scan clock.
+   * - Resets
+     - ``rst_n``, ``ring_rst_n``
+     - in
+     - Asynchronous, active low. Each must stay low for at least 8 cycles of its own clock, and ``rst_n`` also for at least 3 ``ring_clk`` cycles.
+   * - Operand
+     - ``op_valid``, ``op_index[127:0]``, ``op_act[31:0]``
+     - in
+     - One beat per cycle while ``op_valid`` is high. Index ``g`` is ``op_index[4g+3:4g]``.
+   * - Operand
+     - ``op_sender_ready``
+     - in
+     - The sender is out of reset and counts credits.
+   * - Operand
+     - ``op_credit``
+     - out
+     - One pulse per freed buffer entry.
+   * - Operand
+     - ``op_reset``
+     - out
+     - High while the operand logic is in core reset.
+   * - Codebook
+     - ``cb_valid``, ``cb_data[63:0]``
+     - in
+     - Four BF16 entries per beat.
+   * - Codebook
+     - ``cb_sender_ready``, ``cb_credit``, ``cb_reset``
+     - in, out, out
+     - As for the operand port.
+   * - Result
+     - ``res_valid``, ``res_data[63:0]``
+     - out
+     - Two FP32 results per word.
+   * - Result
+     - ``res_ready``
+     - in
+     - Valid/ready handshake.
+   * - Ring
+     - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - On ``ring_clk``.
+   * - Ring
+     - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - On ``ring_clk``.
+   * - Scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, in, out
+     - Held at 0 in functional mode.
+
+All functional inputs go straight into a register and all functional outputs come straight from a register. The port budgets are 555 ps of input delay on the operand inputs and ``res_ready``, 500 ps on the codebook inputs, 445 ps of output delay on the credit, reset and result outputs, and 2.0 ns on the ring ports against ``ring_clk``.
+
+Blocks and operands
+-------------------
+
+The operand stream is a sequence of blocks. A block has a mode (BF16 or INT8) and a length ``N`` from 1 to 4096, and is exactly ``4N`` valid beats. Its mode and ``N`` are the values of the ring registers MODE and BLOCK_N that the core holds when the block's first beat is sampled at the port. They stay with the block to its end, whatever is written to the ring meanwhile. Blocks are numbered ``b = 0, 1, 2, ...`` from the end of the last core reset.
+
+Beat ``k`` of a block belongs to channel ``ch = k mod 4`` of every lane. For lane ``g`` it adds the beat's own activation field into the group sum of channel ``ch`` selected by index ``op_index[4g+3:4g]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``op_act[31:0]``
+     - Group sum word
+     - One beat does
+   * - BF16 (0)
+     - ``{act1[15:0], act0[15:0]}``, two BF16 tokens
+     - ``{sum1, sum0}``, two FP32 sums
+     - ``sum_t = add32(sum_t, act_t)`` for ``t`` = 0, 1
+   * - INT8 (1)
+     - ``{a3, a2, a1, a0}``, four signed bytes
+     - ``{s3, s2, s1, s0}``, four signed 16-bit sums
+     - ``s_t = sat16(s_t + a_t)`` for ``t`` = 0 to 3
+
+A beat saturates when any of its four 16-bit sums is clipped to -32768 or 32767. Group sums start at zero for every block.
+
+Arithmetic
+----------
+
+Every floating-point operation (the lane's add, the product and the add of the multiply-accumulate) follows these rules.
+
+- A BF16 value is widened to FP32 exactly by appending 16 zero bits.
+- Subnormal inputs are taken as zero of the same sign.
+- Results are rounded once to 24 significant bits, to nearest with ties to even, as if the exponent range had no bounds. A rounded result whose biased exponent is 0 or less becomes zero with its sign. One whose biased exponent is 255 or more becomes infinity with its sign.
+- Any NaN input, ``inf - inf`` and ``0 x inf`` give the quiet NaN ``0x7FC00000``.
+- ``x + (-x)`` gives +0 for finite ``x``, and ``(-0) + (-0)`` gives -0. Infinities follow IEEE 754.
+
+Results
+-------
+
+At the end of a block each channel has, per token, 16 group sums ``g_0`` to ``g_15``. In INT8 mode each sum is converted exactly to FP32. With ``w_i`` the channel's codebook entry ``i``, the result is computed in index order as
+
+.. code-block:: text
+
+   acc = +0.0
+   for i in 0 .. 15:
+       acc = add32(acc, mul32(g_i, w_i))
+
+where ``mul32`` rounds the exact product of the two significands once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Words per channel
+     - Words per tile and block
+     - Words per block at the port
+   * - BF16
+     - one, ``{token 1, token 0}``
+     - 16
+     - 128
+   * - INT8
+     - two, ``{token 1, token 0}`` then ``{token 3, token 2}``
+     - 32
+     - 256
+
+Token 1 is in ``res_data[63:32]``. A tile's words come lane by lane in the order 0, 2, 1, 3, and channel by channel within a lane. Word ``m`` of a block at the port is word ``m / 8`` of tile ``m mod 8``. Blocks leave the port in order.
+
+Codebook
+--------
+
+The codebook stream is a sequence of sets of 512 beats. Set ``s``, counted from the last core reset, serves block ``s``. Beat ``j`` of a set goes to tile ``j mod 8``. With ``q = j / 8``, it carries the entries ``4 (q mod 4) + e`` (``e`` = 0 to 3) of the tile's local channel ``q / 4``, entry ``e`` in ``cb_data[16e+15:16e]``.
+
+The engine holds two sets per tile. It lets set ``s`` into the tiles only after block ``s - 2`` has drained in every tile, where the two bank clears after a core reset count as blocks -2 and -1. A set that arrives earlier waits in the codebook buffer and its credits are held back. A drain that finds its set incomplete waits for it, and the wait is counted in the tile's CB_WAITS register.
+
+Credit ports
+------------
+
+The operand and codebook ports each have an 8-entry buffer. A sender may present a beat only while it holds a credit, and spends one credit for every beat. The engine pulses ``op_credit`` (``cb_credit``) once for every entry that it frees. A beat sent without a credit is an error, and the testbench's assertions flag it.
+
+After a core reset the engine returns 8 initial credits, one per cycle. It starts once the core has received its configuration from the ring side (or sees the ring side in reset) and ``op_sender_ready`` (``cb_sender_ready``) is high. ``op_reset`` (``cb_reset``) is high while the logic behind the port is in reset. While it is high the engine ignores ``op_valid`` (``cb_valid``) and returns no credits. The sender must clear its credit count, drop the blocks or sets it has in progress, and start again at a block or set boundary once the initial credits have come back. Beats sent in the cycle in which the reset begins are lost.
+
+The credit loop inside the engine is 4 cycles, so the 8 entries keep the port at full rate for a loop of up to 8 cycles in all.
+
+The operand buffer stalls only the first beat of a block, while that block's bank is still being drained from two blocks earlier. With the codebook port at full rate, the operand port runs at one beat per cycle for ``N`` of 128 or more.
+
+Result port
+-----------
+
+A word moves when ``res_valid`` and ``res_ready`` are both high at a rising edge of ``clk``. ``res_valid`` and ``res_data`` are registered. Once ``res_valid`` is high it stays high and ``res_data`` stays stable until the word has moved. The engine can hold results back for any time, and back-pressure reaches the operand port only through the bank busy stall above.
+
+Ring
+----
+
+The ring carries one byte per ``ring_clk`` cycle, qualified by ``ring_*_valid``. A frame is exactly three consecutive valid beats: a header, the data's low byte and its high byte. Frames are separated by at least one cycle with valid low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 7
+     - 1 for a write, 0 for a read
+   * - 6:3
+     - node: 0 to 7 for the tile with that ``tile_id``, 8 for the engine, 9 to 15 for none
+   * - 2:0
+     - register
+
+A node addressed by a read replaces the two data beats with the register's value and passes the header on unchanged. A write updates the addressed register when its third beat passes, and the frame goes on unchanged. Every other frame passes unchanged, so a frame to node 9 to 15 leaves as it came.
+
+The ring runs from ``ring_in`` through the engine's entry register, the tiles ``u_tile_w0``, ``u_tile_e0``, ``u_tile_e1``, ``u_tile_w1``, ``u_tile_w2``, ``u_tile_e2``, ``u_tile_e3``, ``u_tile_w3`` and the engine's exit register to ``ring_out``. Every node delays the stream by one ``ring_clk`` cycle, so a frame takes exactly 10 cycles from ``ring_in`` to ``ring_out``. Frames to the engine are handled at its entry register.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 14 44 14 14
+
+   * - Node
+     - Reg
+     - Name
+     - Bits
+     - Access
+     - Reset
+   * - 8
+     - 0
+     - MODE
+     - [0] mode, 0 for BF16, 1 for INT8
+     - read, write
+     - 0x0000
+   * - 8
+     - 1
+     - BLOCK_N
+     - [11:0] ``N - 1``
+     - read, write
+     - 0x007F (``N`` = 128)
+   * - 8
+     - 2
+     - STATUS
+     - [0] core in reset, [1] configuration received by the core, [2] bank 0 busy, [3] bank 1 busy, [15:8] blocks issued since the core reset, modulo 256
+     - read
+     - 0x0001 while the core is in reset
+   * - ``t``
+     - 0
+     - TILE_ID
+     - [2:0] ``tile_id``, [7:4] lanes per tile (4)
+     - read
+     - constant
+   * - ``t``
+     - 1
+     - SAT_COUNT
+     - [15:0] lane beats that saturated in INT8 mode, held at 65535
+     - read
+     - 0x0000
+   * - ``t``
+     - 2
+     - CB_WAITS
+     - [15:0] drains that waited for their codebook set, held at 65535
+     - read
+     - 0x0000
+
+Unused bits and registers read as zero. Writes to read-only registers and to unused bits are ignored. SAT_COUNT adds one for every lane and beat that saturated, so a tile can add up to 4 in one cycle. The core clears SAT_COUNT and CB_WAITS.
+
+Configuration and status crossings
+----------------------------------
+
+MODE and BLOCK_N reach the core, and the status registers reach the ring side, through request and acknowledge handshakes with held data that repeat without pause. A round trip takes less than 8 ``ring_clk`` cycles. A write of MODE or BLOCK_N therefore applies to every block whose first beat reaches the operand port after the write frame has left ``ring_out``. A status read returns a copy that is at most about 16 ``ring_clk`` cycles old, and a 16-bit value is always read from one capture.
+
+Resets
+------
+
+The engine synchronizes each reset into its own clock and into the other clock, and passes the synchronized resets to the tiles through the spine pipeline, so every tile leaves reset in the same cycle.
+
+A core reset alone clears the operand and codebook buffers, the issue logic, the drain, the collector, the status counters and the core's copy of MODE and BLOCK_N. Blocks and sets in progress are lost, and the numbering of blocks and sets starts again at 0. The banks are not reset. Every lane clears its bank 0 and then its bank 1 (64 cycles each), and the first block issues after both clears. ``res_valid`` stays low and no credits are returned during the reset. The ring keeps working. While the ring side sees the core in reset, STATUS reads 0x0001, and SAT_COUNT and CB_WAITS read zero. After the reset the core receives MODE and BLOCK_N again from the ring side, and returns its credits only then, so the first block after the reset uses the configuration that was written before it.
+
+A ring reset alone sets the ring registers to their reset values, clears the ring pipeline and loses the frames in flight. ``ring_out_valid`` stays low and ``ring_in`` is ignored during the reset. The core keeps the configuration it last received until the ring side, out of reset, sends its reset configuration. Blocks whose first beat reaches the port more than 100 ns after ``ring_rst_n`` rises use the reset configuration. Blocks that start during the reset or in those 100 ns may use either configuration, so software must not start a block in that window if the configuration matters. A ring access in the first ``ring_clk`` cycle after the reset ends is served.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two beats of one channel and index in one lane, four or more beats apart
+     - The second beat adds into the first beat's result, whatever the gap, through the bypass of the sums in flight.
+   * - The last beats of a block and the first beats of the next, same channel and index
+     - They go to different banks and never meet.
+   * - A codebook write and a multiply-accumulate read in one tile and cycle
+     - The write goes first, and the drain waits one cycle.
+   * - Both multiply-accumulate units read the codebook in one cycle
+     - Unit 0 goes first.
+   * - Several tiles have results ready
+     - The order at the port is fixed by position, as under Results.
+   * - A ring write of MODE or BLOCK_N while a block is running
+     - The running block keeps its configuration, and the write applies to later blocks as under the crossings.
+   * - A ring access during a core reset
+     - Served, with the status registers at their reset values.
+   * - A ring access during a ring reset
+     - Lost.
+
+Tile ports
+----------
+
+The tile's pins all sit on its edge that faces the spine. Every functional input is registered at the tile's edge, and every functional output comes from a register there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Dir
+   * - Clocks, resets
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n`` (resets synchronous)
+     - in
+   * - Operand
+     - ``op_valid``, ``op_index[15:0]``, ``op_act[31:0]``, ``op_channel[1:0]``, ``op_mode``, ``op_bank``, ``op_last``
+     - in
+   * - Codebook
+     - ``cb_valid``, ``cb_addr[6:0]``, ``cb_data[63:0]``
+     - in
+   * - Result
+     - ``res_pull``
+     - in
+   * - Result
+     - ``res_valid``, ``res_data[63:0]``, ``res_push``, ``drain_done``
+     - out
+   * - Ring
+     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``tile_id[2:0]`` (static)
+     - in
+   * - Ring
+     - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+   * - Scan
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+
+That is 236 pins. ``cb_addr`` is ``{set, q}`` for beat ``q`` of the tile's share of a set. A pull sampled at the tile's input at edge ``T`` is answered from its output register at edge ``T + 1``. At all other times ``res_valid`` and ``res_data`` are zero, so the spine can merge the tiles' result buses with an OR. ``res_push`` pulses once for every word that enters the tile's result buffer, and ``drain_done`` once for every bank clear and every drained block. The budgets at the tile's ports are in the integration notes.

@@ -1,0 +1,180 @@
+Muscari-MVE specification
+=========================
+
+Muscari-MVE is a matrix-vector engine for weights quantized to 4-bit codebook indices. It is one of two engines in an edge language-model SoC, where it streams the indices from LPDDR and applies them to activation vectors during decode. Every output channel has a 16-entry BF16 codebook. The engine works in two stages, after *A 28nm 97.23 TFLOPS/W Pipelined Two-Stage-Aggregation Compute-in-Memory Macro for Edge-LLM Inference and Fine-tuning* (section II.A for the two stages and the ping-pong banks, section II.C for the adder split between one BF16 and two INT8 operands). In stage one, every activation step adds the activation into the group sum that the channel's index selects. In stage two, at the end of a reduction, the 16 group sums of each channel are scaled by their codebook entries and added up. The paper's gain-cell circuits (its section II.B) do not apply here, since our group sums live in SRAM banks and the adders are standard cells.
+
+The engine is built in ASAP7 for 0.9 GHz as two levels. The tile ``mve_tile`` is a hardened partition placed 8 times, and the top ``mve_engine`` holds the spine logic and the 8 tiles. The ports, registers and arithmetic are in the interface specification, which is the reference for verification. This page gives the design behind it.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock
+     - 0.9 GHz (1.111 ns), SS corner (0.63 V, 100 C), 5% OCV
+   * - Ring clock, scan clock
+     - 200 MHz and 100 MHz, asynchronous to the core clock
+   * - Tiles, lanes, channels
+     - 8 tiles, 4 lanes per tile, 4 channels per lane, 128 channels
+   * - Throughput
+     - one operand beat per cycle (32 weights applied to 2 or 4 tokens) for ``N`` of 128 or more
+   * - Macros
+     - per tile 8 ``fakeregfile_64x64`` banks and 1 ``fakeram7_256x32`` codebook, 72 in all
+   * - Cells
+     - about 26,000 per tile and 13,000 in the spine, 221,000 in all (planned)
+   * - Operand latency
+     - 5 cycles from the port to the bank read in every tile (6 allowed)
+   * - Lane accumulate loop
+     - 4 cycles
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source ports
+     - Period
+     - Mode
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns
+     - ``func``
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 5.0 ns
+     - ``func``
+   * - ``scan_clk``
+     - ``clk`` and ``ring_clk``
+     - 10.0 ns
+     - ``shift``
+
+There are no clock muxes. In scan shift the SoC drives the scan clock on both clock ports, so the constraints of the ``shift`` mode create one clock ``scan_clk`` on both. In ``func`` mode ``scan_en`` is 0 by case analysis. In ``shift`` mode ``scan_en`` is timed as an input, so its buffer tree is timed too.
+
+Every register has a synchronous reset or none, because the kit's scan flops have no asynchronous reset. The engine synchronizes ``rst_n`` into ``clk`` and ``ring_rst_n`` into ``ring_clk`` with two-stage synchronizers, and each reset also into the other clock. The synchronized resets reach the tiles through the spine pipeline, so the tile's resets are synchronous inputs and every tile leaves reset in the same cycle. What a reset of one domain alone does is given in the interface specification.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``mve_clock_gate``, with their test enable on ``scan_en``. We gate each lane's pipeline while no beat is in flight in it, each multiply-accumulate unit while it neither drains nor holds results, and the buffer entries on their write enables.
+
+Data flow
+---------
+
+An operand beat carries 32 indices, one per lane, and a 32-bit activation field. It moves through six registers from the port to the bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - E0
+     - port input register
+     - south end of the spine
+   * - E1
+     - operand buffer output (fall-through FIFO of 8 entries)
+     - south end of the spine
+   * - E2
+     - trunk register of the row
+     - along the trunk
+   * - E3
+     - row station register
+     - beside the row
+   * - E4
+     - tile input register
+     - tile's pin edge
+   * - E5
+     - bank read address
+     - lane's bank
+
+From E0 to E5 is 5 cycles, which leaves one cycle of the 6 allowed for the floorplan. Every tile passes exactly two spine registers. For rows 2 and 3 the trunk register sits about halfway along the trunk, and for rows 0 and 1 both sit near the row, so no hop is longer than about 200 um. The spine is a valid-qualified pipeline without back-pressure. Only the issue logic at the buffer's output stalls, for the first beat of a block whose bank is busy, and then every tile stalls together.
+
+The beat counter sits at the port register. At a block's first beat it latches MODE and ``N`` from the core's copy of the ring registers, and the block carries them to its end. Each beat leaves the buffer with ``channel = k mod 4``, ``mode``, ``bank`` (the block number modulo 2) and ``last``.
+
+Lane
+~~~~
+
+Each lane has two ``fakeregfile_64x64`` banks used ping-pong. One accumulates while the other is drained and cleared. The word address is ``{channel, index}``, and every write is a whole word. The accumulate pipeline has four stages around the loop:
+
+- L1. The bank's read data arrives, the bypass picks the newest sum in flight for the same bank and address, and the exponents are compared.
+- L2. The smaller operand is aligned.
+- L3. A 32-bit adder, split at bit 16 in INT8 mode, adds and counts leading zeros. Each lane has two of them, one for each half of the word.
+- L4. The sum is normalized and rounded, or saturated in INT8 mode. The result register drives the bank's write port, which writes at the next edge.
+
+A sum comes back to L1 four cycles after it entered, which is four beats, the distance between two beats of one channel. Gaps in the stream make the distance longer, so the bypass compares ``{bank, channel, index}`` of the read with the result register and the write register (the word written at the edge that sampled the read) and takes the newer. The bank bit is part of the compare because the first beats of a block meet the last beats of the previous block, which went to the other bank. A read never depends on a write sampled at the same edge.
+
+Drain and multiply-accumulate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the last beat of a block has been written, the lanes swap banks and the tile drains the full one. Each tile has two multiply-accumulate units. Unit 0 serves lanes 0 and 1, and unit 1 serves lanes 2 and 3. A unit reads one word per cycle in BF16 mode and one word per two cycles in INT8 mode, walking the channel fastest and the index next, so an accumulator recurs every four cycles like the lane loop. Each datapath multiplies an FP32 sum by a BF16 entry and adds the product into one of 16 accumulators. The drain clears every word one cycle after reading it, through the bank's write port.
+
+The codebook macro holds two sets for the tile's 16 channels at address ``{set, channel, index[3:1]}``, with the odd and even entries in one word. A unit reads an entry pair when it meets an even index and keeps the four odd entries for its channels. Unit 1 starts one index row (four words) after unit 0, so their reads alternate and together need one read per cycle at most. Codebook writes come first, and the drain waits on a conflict.
+
+Results enter the tile's 8-word result buffer in the order lane 0, 2, 1, 3. A unit that finishes early keeps its results, and stalls when an accumulator it needs still holds one. When every lane's bank has been read and cleared, the tile pulses ``drain_done``.
+
+Result collection
+~~~~~~~~~~~~~~~~~
+
+The tile pulses ``res_push`` for every word that enters its result buffer. The collector at the south end counts the words of each tile and pulls them in the fixed order 0 to 7, at most one pull per cycle and only for counted words, so no answer is ever empty. A pull travels north beside the operand beats, the tile answers one cycle after it samples the pull, and the answer comes back south on a shared bus that the stations merge with an OR. The collector's 16-word output buffer pulls only while it has room for every answer in flight.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring is 8 data bits and a valid bit on ``ring_clk``, with one register per node. The ring master at the south end of the spine holds MODE, BLOCK_N and STATUS. Every tile's node holds TILE_ID, SAT_COUNT and CB_WAITS. Values cross between ``ring_clk`` and ``clk`` through ``mve_crossing``, a four-phase request and acknowledge with held data that repeats without pause.
+
+Sizes and margins
+-----------------
+
+- Operand buffer. The credit loop is 4 cycles inside the engine (buffer pop, credit register, port, port register) and at most 4 outside, so 8 entries keep full rate.
+- Drain length. A unit drains two lanes of 64 words, so 128 cycles in BF16 mode and 256 in INT8 mode. Codebook writes take 2 cycles in 8 of the macro at full rate, which stretches the drain to about 200 and 300 cycles. A block at ``N`` = 128 lasts 512 cycles, so the bank is free well before it is needed again.
+- Codebook port. A set is 512 beats and serves one block of ``4N`` beats, so at ``N`` = 128 the codebook port runs at one beat per cycle and its credit loop is sized like the operand port's.
+- Result port. A block gives 128 (BF16) or 256 (INT8) words, at most half of the 512 cycles of a block at ``N`` = 128.
+- Collector. A pull's round trip is 7 cycles (pull register, two station registers, tile input and output registers, two station registers), so the 16-word buffer keeps at least 7 entries free and moves one word per cycle.
+- Status crossing. The four-phase handshake needs two synchronizer stages each way. In ``ring_clk`` cycles a round trip is at most 7, below the 10 cycles that a frame needs from the master to ``ring_out``.
+
+Floorplan
+---------
+
+The engine is a rectangle of about 300 by 400 um. A spine about 30 um wide runs north to south in the middle, and its southern 120 um holds the operand buffer, the codebook fan-out, the collector and the ring master. The engine's ports sit on the south edge across the spine, facing the NoC. Four rows of tile pairs sit on either side, row 0 in the south. East tiles are placed R0 and west tiles MY, so every tile's pin edge (its west edge in R0) faces the spine. Channels between rows are at most 10 um.
+
+The tile is about 3:2, wider east to west, so the spine stays short. From the first estimate of about 4,000 um2 of cells and 2,224 um2 of macros at 54% utilization, the tile is about 132 by 88 um. Its width is a multiple of 8.64 um, the least common multiple of the site width and the pitches of the vertical layers, so a mirrored copy stays on every track grid. Each lane's two banks face each other (one R0, one MY) across the lane's datapath. Lanes 0 and 1 sit along the north edge and lanes 2 and 3 along the south edge, with the multiply-accumulate units and the codebook macro between them and the boundary registers at the pin edge. Macros touch the core edge or leave at least 14 um, so no short row loses its taps. The floorplan scripts derive the final sizes from the synthesized area.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tile
+     - Top
+   * - M1 to M5
+     - signals, M1 and M2 rails, M5 straps and supply pins
+     - spine and channels only
+   * - M6
+     - signals on two tracks in three
+     - one track in three over the tiles, and the power via landings on those tracks
+   * - M7
+     - none
+     - spine and channels, and over the tiles only the power via landings in fixed columns
+   * - M8, M9
+     - none
+     - power mesh
+
+The SoC's NoC crosses the tiles on M7, so the top uses M7 only over the spine and channels. The tile leaves every third M6 track free by routing blockages that its LEF does not show, and puts no power on M6, because even the narrowest wide M6 strap would cover reserved tracks. Its supply pins are its M5 straps. The top's M8 straps reach them through via stacks whose M6 pads sit on reserved tracks and whose M7 pads sit in fixed power columns, listed in the integration notes so that the NoC routes M7 between them.
+
+A tile fed only from its edges would not work. M5 straps fed at the north and south edges drop about 2.6 mV divided by the metal share of one net, for the tile's 67 mA, so 0.5% would take half of M5 for each net. The static IR drop limit of 3% is therefore shared as 0.5% in the tile and 2.5% in the engine. The tile's share is checked with its sources where the engine's via stacks land on its M5 straps, so the drop along the straps between stacks counts in the tile. The engine's share is checked from bump sites on M9 and contains the via stacks. For power we count 2.0 mW for each 64x64 macro and 0.6 mW for each 256x32 macro. The SRAM views are typical-only, so macro timing carries a 10% derate and every figure that rests on them is an estimate.
+
+Timing plan
+-----------
+
+The slow corner is SS (0.63 V, 100 C) with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty. Hold is also checked at FF. SLVT is held to 25% of cells at each level, so RVT is the first threshold (flops and clock buffers), LVT the second, and SLVT is given only to paths that still fail. The tile's SRAM clock pins join the register tree after the tree is built, so the bank inputs do not need long hold chains. The engine is timed flat with each tile's netlist and parasitics, because the station-to-tile ports and the ring hops show hold only there.
+
+The station gets 40% of the period on the tile's inputs and 40% on its outputs, so the tile sees 444 ps of input and output delay. The integration notes give the tile's budgets in full.
+
+Verification
+------------
+
+The reference model in ``model/`` is bit exact, and writes the expected results of the testbench's cases into ``tests/cases/``. The self-checking testbench in ``tb/`` is written from the interface specification. Its runs cover a sustained INT8 workload at ``N`` = 128 that reports the beat rate, mode changes, small ``N``, back-pressure and credit gaps, late and early codebook sets, FP special values and saturation, each reset alone in mid-traffic with an access in the first cycle after it, ring register access, and a single block with nothing after it. The design review table lists the test or run that covers each finding.
