@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. The table keeps each finding with its failing case, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``). A row whose cover is not built yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``N`` = 128, two blocks back to back. Beat 508 of block 0 and beat 0 of block 1 use channel 0, index 5, four cycles apart, in different banks. A bypass on ``{channel, index}`` alone adds block 0's sum into block 1's cleared word, and across a mode change feeds an FP32 sum into the INT16 adders.
+     - high
+     - The bypass compares ``{bank, channel, index}``, and the bank travels through L1 to L4 and the write register. No read relies on a write sampled at the same edge.
+     - ``test=boundary`` (same index at the last and first beats, 0 to 3 idle cycles, both modes and a mode change)
+   * - R2
+     - One pull at a time moves one word per 6-cycle round trip, so an INT8 block at ``N`` = 128 needs 1,536 cycles and the beat rate falls to 33%. Pulling every cycle and asking again after an empty answer lets tile 1's word overtake tile 0's.
+     - high
+     - Tiles pulse ``res_push`` per word. The collector counts words per tile and pulls only counted words, in fixed order, one per cycle.
+     - ``test=workload`` (``beat_rate_pct``), ``test=backpressure``, port order checked in every run
+   * - R3
+     - ``N`` = 1: block ``b + 2`` wants a bank that block ``b`` has not finished writing. ``N`` = 128 with ``res_ready`` low for 1,200 cycles: block 3 accumulates into bank 1 before it drains. ``N`` = 4096: sets 2 and 3 overwrite slots in use.
+     - high
+     - Tiles pulse ``drain_done``. The issue logic keeps a busy flag per bank, set at ``last`` and cleared by ``drain_done`` from all 8 tiles, at every ``N``. The fan-out sends set ``s`` only after block ``s - 2`` has drained everywhere.
+     - ``test=smalln``, ``test=backpressure``, ``test=largen``
+   * - R4
+     - Block 0 at ``N`` = 128 with the codebook 600 cycles late. The drain starts at about cycle 522 and reads an unwritten slot.
+     - high
+     - A tile marks a slot loaded after its 64th beat of the set, and the drain of block ``s`` waits for slot ``s mod 2``. Waits are counted in CB_WAITS.
+     - ``test=cblate``
+   * - R5
+     - A tile fed only at its edges through M5 drops about 2.6 mV divided by one net's metal share at 67 mA, so 0.5% would take half of M5 per net. Via stacks over the tile put M7 pads where the NoC routes.
+     - high
+     - Via stacks stay, with their M7 pads in fixed power columns listed in the integration notes. The tile's supply pins are its M5 straps. The IR limit is shared as 0.5% in the tile and 2.5% in the engine.
+     - IR drop at both levels and the summed drop (not built yet), layer check of M7 over the tiles in the floorplan check
+   * - R6
+     - Reserved M6 tracks repeat every 0.192 um. The narrowest wide M6 strap needs 0.304 um with its spacing, so every tile M6 strap covers reserved tracks.
+     - high
+     - No power on M6 in the tile. M6 carries signals on two tracks in three, with blockages on every third track that the LEF leaves open.
+     - Floorplan check of the free M6 tracks, on the placed and later the routed tile
+   * - R7
+     - With one odd entry kept, a unit multiplies three channels by the fourth channel's value. With four kept, both units read in the same four cycles of every eight. With codebook writes, drains take about 200 and 300 cycles, not 128 and 256.
+     - medium
+     - Four odd entries per unit, unit 1 one index row behind unit 0, drain figures restated in the specification.
+     - Every run with results (codebook values differ per channel), ``test=workload`` at full rate
+   * - R8
+     - One BF16 block with nothing after it. A lane gate that follows the input valid strands beats 508 to 511 in L1 to L4, the drain never starts and no result appears.
+     - medium
+     - The lane gate covers every stage's valid, the unit's gate covers held results, and ``res_pull`` has its own valid.
+     - ``test=single``
+   * - R9
+     - A core reset alone clears tile 2's saturation count, but the ring copy keeps 37. A ring reset alone leaves INT8 and ``N`` = 256 in the core while the ring reads reset values.
+     - medium
+     - Each domain's reset is synchronized into the other. The ring side reads reset values while the core is in reset, and the crossings repeat without pause, so both sides hold current values after either reset.
+     - ``test=core_reset``, ``test=ring_reset``
+   * - R10
+     - Both units push into one buffer in completion order, and codebook writes reach tiles at different phases, so tiles 5 and 7 give another word order than the rest.
+     - medium
+     - Orders fixed by position: port word ``m`` is word ``m / 8`` of tile ``m mod 8``, lanes in the order 0, 2, 1, 3, and a unit that finishes early waits. The codebook beat mapping is in the interface specification.
+     - Port order against the model in every run, ``test=cblate`` (uneven stalls)
+   * - R11
+     - The host writes INT8 in the cycle of the next block's first beat. The frame and crossing take about 10 core cycles, so the block runs in BF16.
+     - medium
+     - A MODE or BLOCK_N write applies to blocks whose first beat reaches the port after the frame has left ``ring_out``. Status reads return a refreshed copy, 16 bits from one capture.
+     - ``test=modes`` (one write just before the block), ``test=ring``
+   * - R12
+     - The kit's register-file model has single-port pins against a two-port LEF, and the kit's models OR each write into the old word, so a clear never clears and a reused codebook slot holds both sets.
+     - low
+     - Own models of both memories with the LEF's pins and plain writes.
+     - Every run from block 2 on (cleared banks and reused slots)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A core reset in mid-traffic while the sender holds 5 of 8 credits. Spent during the reset, its beats are lost unseen. Kept, the sender ends with 13 credits for 8 entries. A sender that leaves its own reset after the engine misses all initial credits and the port hangs.
+     - high
+     - Outputs ``op_reset`` and ``cb_reset`` show the core reset, during which senders clear their credits and send nothing. Inputs ``op_sender_ready`` and ``cb_sender_ready`` gate the initial credits.
+     - ``test=core_reset``
+   * - S2
+     - After a core reset the two clears send ``drain_done`` without a block number. Taking the first as block 0 lets set 2 replace set 0 before block 0 drains at ``N`` = 512 with the codebook at full rate.
+     - high
+     - The two clears count as blocks -2 and -1 in the fan-out too, so set ``s`` needs ``s + 1`` drained events from every tile.
+     - ``test=largen`` (``N`` = 512, codebook far ahead)
+   * - S3
+     - "Latched at the block's first beat" read at issue lets a waiting block take an ``N`` written for its successor. Read at the port, the first block after a core reset can latch the reset values before the ring's configuration arrives.
+     - high
+     - MODE and ``N`` are latched when the first beat enters the port and carried with the block. After a core reset the initial credits wait until the configuration has arrived or the ring side is in reset.
+     - ``test=modes``, ``test=core_reset``
+   * - S4
+     - ``rst_n`` low for 4 core cycles, between two ``ring_clk`` edges. The core clears its copy of ``N`` while the ring side never sees the reset and resends nothing.
+     - medium
+     - The configuration crossing repeats without pause, and after a core reset the core waits for a fresh capture before it returns credits. The minimum reset width is stated.
+     - ``test=core_reset``
+   * - S5
+     - The tile's 0.5% is checked with the whole M5 strap as a source, and the engine's 2.5% ends at the via stacks, so the drop along the straps between stacks is in neither share.
+     - medium
+     - The tile's IR run places its sources only where the engine's via stacks land on M5.
+     - IR drop of the tile (not built yet)
+   * - S6
+     - ``N`` = 256, blocks back to back, ``ring_rst_n`` low for 3,000 core cycles. The plan both keeps the old configuration and gives the next block the reset one.
+     - medium
+     - The core keeps its last configuration until the ring side, out of reset, sends the reset one. Blocks starting within 100 ns after the reset ends may use either.
+     - ``test=ring_reset`` (long reset)
