@@ -1,0 +1,5 @@
+`verilator_config
+// Scan chains are stitched in the layout, so the RTL leaves scan_in unread.
+lint_off -rule UNUSEDSIGNAL -file "*/mve_tile.sv" -match "*scan_in*"
+// The MAC adds in FP32 only, so its adders never report saturation.
+lint_off -rule PINCONNECTEMPTY -file "*/mve_mac.sv" -match "*saturated*"
