@@ -338,6 +338,23 @@ module tile_tb;
   int grant_refusals = 0;
   int codebook_waits_seen = 0;
   int full_cycles = 0;
+  int drain_start_cycle = 0;
+  int drain_mode = 0;
+  int longest_drain [2] = '{0, 0};
+  string drain_lengths = "";
+
+  // Drain length from the start of the MACs to drain_done, by mode.
+  always @(posedge clk) begin
+    if (dut.core_reset_n && dut.drain_start) begin
+      drain_start_cycle <= cycle;
+      drain_mode <= int'(dut.drain_mode);
+    end
+    if (dut.core_reset_n && dut.u_drain.drain_end) begin
+      drain_lengths = {drain_lengths, $sformatf(" %0d%s", cycle - drain_start_cycle, drain_mode == 1 ? "i" : "b")};
+      if (cycle - drain_start_cycle > longest_drain[drain_mode])
+        longest_drain[drain_mode] <= cycle - drain_start_cycle;
+    end
+  end
 
   always @(posedge clk) begin
     if (dut.core_reset_n) begin
@@ -490,6 +507,7 @@ module tile_tb;
 
     $display("tile %0d: %0d pushes, %0d MAC 0 hazard stalls, %0d refused codebook reads of MAC 1, %0d codebook waits, %0d cycles with a full FIFO",
              tile_number, pushes, hazard_stalls, grant_refusals, codebook_waits_seen, full_cycles);
+    $display("longest drain: %0d cycles in BF16 mode, %0d in INT8 mode; each drain (b BF16, i INT8):%s", longest_drain[0], longest_drain[1], drain_lengths);
     if (failures != 0) begin
       $display("0 passed, 1 failed");
       $fatal(1, "%0d checks failed", failures);
