@@ -73,29 +73,29 @@ from = ["u_ring_master.u_config_crossing.held_data", "u_ring_master.u_status_cro
 reason = "held words that load only while the request is low and are captured on the synchronized request"
 
 # POWER
-# Feed points stand for the SoC's bumps on M9, each rail every 43.2 um
-# across and 50 um up, for a 300 by 400 um outline. The x positions assume
-# VDD straps on M9 every 21.6 um from x = 21.6 and VSS straps 10.8 um east of
-# them, and must move with the engine's grid if it differs.
+# Feed points stand for the SoC's bumps on M9, one rail every 43.2 um across
+# (every second M9 strap of its net) and every 50 um up. They lie on the
+# engine grid's M9 straps, VDD centred at 4.0 + 21.6 k um and VSS 10.8 um
+# east of them, and fit any outline of at least 300 by 380 um.
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 21.6, 25.0], ["M9", 64.8, 25.0], ["M9", 108.0, 25.0], ["M9", 151.2, 25.0], ["M9", 194.4, 25.0], ["M9", 237.6, 25.0], ["M9", 280.8, 25.0],
-  ["M9", 21.6, 75.0], ["M9", 64.8, 75.0], ["M9", 108.0, 75.0], ["M9", 151.2, 75.0], ["M9", 194.4, 75.0], ["M9", 237.6, 75.0], ["M9", 280.8, 75.0],
-  ["M9", 21.6, 125.0], ["M9", 64.8, 125.0], ["M9", 108.0, 125.0], ["M9", 151.2, 125.0], ["M9", 194.4, 125.0], ["M9", 237.6, 125.0], ["M9", 280.8, 125.0],
-  ["M9", 21.6, 175.0], ["M9", 64.8, 175.0], ["M9", 108.0, 175.0], ["M9", 151.2, 175.0], ["M9", 194.4, 175.0], ["M9", 237.6, 175.0], ["M9", 280.8, 175.0],
-  ["M9", 21.6, 225.0], ["M9", 64.8, 225.0], ["M9", 108.0, 225.0], ["M9", 151.2, 225.0], ["M9", 194.4, 225.0], ["M9", 237.6, 225.0], ["M9", 280.8, 225.0],
-  ["M9", 21.6, 275.0], ["M9", 64.8, 275.0], ["M9", 108.0, 275.0], ["M9", 151.2, 275.0], ["M9", 194.4, 275.0], ["M9", 237.6, 275.0], ["M9", 280.8, 275.0],
-  ["M9", 21.6, 325.0], ["M9", 64.8, 325.0], ["M9", 108.0, 325.0], ["M9", 151.2, 325.0], ["M9", 194.4, 325.0], ["M9", 237.6, 325.0], ["M9", 280.8, 325.0],
-  ["M9", 21.6, 375.0], ["M9", 64.8, 375.0], ["M9", 108.0, 375.0], ["M9", 151.2, 375.0], ["M9", 194.4, 375.0], ["M9", 237.6, 375.0], ["M9", 280.8, 375.0],
+  ["M9", 25.6, 25.0], ["M9", 68.8, 25.0], ["M9", 112.0, 25.0], ["M9", 155.2, 25.0], ["M9", 198.4, 25.0], ["M9", 241.6, 25.0], ["M9", 284.8, 25.0],
+  ["M9", 25.6, 75.0], ["M9", 68.8, 75.0], ["M9", 112.0, 75.0], ["M9", 155.2, 75.0], ["M9", 198.4, 75.0], ["M9", 241.6, 75.0], ["M9", 284.8, 75.0],
+  ["M9", 25.6, 125.0], ["M9", 68.8, 125.0], ["M9", 112.0, 125.0], ["M9", 155.2, 125.0], ["M9", 198.4, 125.0], ["M9", 241.6, 125.0], ["M9", 284.8, 125.0],
+  ["M9", 25.6, 175.0], ["M9", 68.8, 175.0], ["M9", 112.0, 175.0], ["M9", 155.2, 175.0], ["M9", 198.4, 175.0], ["M9", 241.6, 175.0], ["M9", 284.8, 175.0],
+  ["M9", 25.6, 225.0], ["M9", 68.8, 225.0], ["M9", 112.0, 225.0], ["M9", 155.2, 225.0], ["M9", 198.4, 225.0], ["M9", 241.6, 225.0], ["M9", 284.8, 225.0],
+  ["M9", 25.6, 275.0], ["M9", 68.8, 275.0], ["M9", 112.0, 275.0], ["M9", 155.2, 275.0], ["M9", 198.4, 275.0], ["M9", 241.6, 275.0], ["M9", 284.8, 275.0],
+  ["M9", 25.6, 325.0], ["M9", 68.8, 325.0], ["M9", 112.0, 325.0], ["M9", 155.2, 325.0], ["M9", 198.4, 325.0], ["M9", 241.6, 325.0], ["M9", 284.8, 325.0],
+  ["M9", 25.6, 375.0], ["M9", 68.8, 375.0], ["M9", 112.0, 375.0], ["M9", 155.2, 375.0], ["M9", 198.4, 375.0], ["M9", 241.6, 375.0], ["M9", 284.8, 375.0],
 ]
 sources.VSS = [
-  ["M9", 54.0, 25.0], ["M9", 97.2, 25.0], ["M9", 140.4, 25.0], ["M9", 183.6, 25.0], ["M9", 226.8, 25.0], ["M9", 270.0, 25.0],
-  ["M9", 54.0, 75.0], ["M9", 97.2, 75.0], ["M9", 140.4, 75.0], ["M9", 183.6, 75.0], ["M9", 226.8, 75.0], ["M9", 270.0, 75.0],
-  ["M9", 54.0, 125.0], ["M9", 97.2, 125.0], ["M9", 140.4, 125.0], ["M9", 183.6, 125.0], ["M9", 226.8, 125.0], ["M9", 270.0, 125.0],
-  ["M9", 54.0, 175.0], ["M9", 97.2, 175.0], ["M9", 140.4, 175.0], ["M9", 183.6, 175.0], ["M9", 226.8, 175.0], ["M9", 270.0, 175.0],
-  ["M9", 54.0, 225.0], ["M9", 97.2, 225.0], ["M9", 140.4, 225.0], ["M9", 183.6, 225.0], ["M9", 226.8, 225.0], ["M9", 270.0, 225.0],
-  ["M9", 54.0, 275.0], ["M9", 97.2, 275.0], ["M9", 140.4, 275.0], ["M9", 183.6, 275.0], ["M9", 226.8, 275.0], ["M9", 270.0, 275.0],
-  ["M9", 54.0, 325.0], ["M9", 97.2, 325.0], ["M9", 140.4, 325.0], ["M9", 183.6, 325.0], ["M9", 226.8, 325.0], ["M9", 270.0, 325.0],
-  ["M9", 54.0, 375.0], ["M9", 97.2, 375.0], ["M9", 140.4, 375.0], ["M9", 183.6, 375.0], ["M9", 226.8, 375.0], ["M9", 270.0, 375.0],
+  ["M9", 36.4, 25.0], ["M9", 79.6, 25.0], ["M9", 122.8, 25.0], ["M9", 166.0, 25.0], ["M9", 209.2, 25.0], ["M9", 252.4, 25.0], ["M9", 295.6, 25.0],
+  ["M9", 36.4, 75.0], ["M9", 79.6, 75.0], ["M9", 122.8, 75.0], ["M9", 166.0, 75.0], ["M9", 209.2, 75.0], ["M9", 252.4, 75.0], ["M9", 295.6, 75.0],
+  ["M9", 36.4, 125.0], ["M9", 79.6, 125.0], ["M9", 122.8, 125.0], ["M9", 166.0, 125.0], ["M9", 209.2, 125.0], ["M9", 252.4, 125.0], ["M9", 295.6, 125.0],
+  ["M9", 36.4, 175.0], ["M9", 79.6, 175.0], ["M9", 122.8, 175.0], ["M9", 166.0, 175.0], ["M9", 209.2, 175.0], ["M9", 252.4, 175.0], ["M9", 295.6, 175.0],
+  ["M9", 36.4, 225.0], ["M9", 79.6, 225.0], ["M9", 122.8, 225.0], ["M9", 166.0, 225.0], ["M9", 209.2, 225.0], ["M9", 252.4, 225.0], ["M9", 295.6, 225.0],
+  ["M9", 36.4, 275.0], ["M9", 79.6, 275.0], ["M9", 122.8, 275.0], ["M9", 166.0, 275.0], ["M9", 209.2, 275.0], ["M9", 252.4, 275.0], ["M9", 295.6, 275.0],
+  ["M9", 36.4, 325.0], ["M9", 79.6, 325.0], ["M9", 122.8, 325.0], ["M9", 166.0, 325.0], ["M9", 209.2, 325.0], ["M9", 252.4, 325.0], ["M9", 295.6, 325.0],
+  ["M9", 36.4, 375.0], ["M9", 79.6, 375.0], ["M9", 122.8, 375.0], ["M9", 166.0, 375.0], ["M9", 209.2, 375.0], ["M9", 252.4, 375.0], ["M9", 295.6, 375.0],
 ]
