@@ -1,0 +1,34 @@
+#!/bin/sh
+# Usage: run.sh [SEED]. RTL_DIR selects another copy of the RTL.
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/checks/accumulate_loop
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
+build=$root/build/checks/accumulate_loop
+seed=${1:-1}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+if [ ! -f "$cells" ]; then
+  echo "ACCUMULATE LOOP FAIL: no cell models at $cells"
+  exit 1
+fi
+mkdir -p "$build"
+
+{
+  ls "$rtl"/mve_*.sv "$rtl"/sim/*.sv
+  echo "-v $cells"
+  echo "$here/accumulate_loop_tb.sv"
+} > "$build/files.f"
+
+cd "$build"
+timeout 900 "$root/tools/sim.sh" files.f accumulate_loop_tb "$seed" > sim.log 2>&1
+status=$?
+grep -q 'ACCUMULATE LOOP' sim.log || tail -n 20 sim.log
+grep -e '^ERROR' -e 'beats,' -e '^reads' -e '^read to' -e '^FIGURE' -e 'ACCUMULATE LOOP' sim.log
+
+if [ $status -ne 0 ] || ! grep -q '^ACCUMULATE LOOP PASS' sim.log; then
+  echo "accumulate loop: FAIL (simulator exit $status, log $build/sim.log)"
+  exit 1
+fi
+echo "accumulate loop: PASS"
