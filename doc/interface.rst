@@ -253,7 +253,12 @@ The engine synchronizes each reset into its own clock and into the other clock, 
 
 A core reset alone clears the operand and codebook buffers, the issue logic, the drain, the collector, the status counters and the core's copy of MODE and BLOCK_N. Blocks and sets in progress are lost, and the numbering of blocks and sets starts again at 0. The banks are not reset. Every lane clears its bank 0 and then its bank 1 (64 cycles each), and the first block issues after both clears. ``res_valid`` stays low and no credits are returned during the reset. The ring keeps working. While the ring side sees the core in reset, STATUS reads 0x0001, and SAT_COUNT and CB_WAITS read zero. After the reset the core receives MODE and BLOCK_N again from the ring side, and returns its credits only then, so the first block after the reset uses the configuration that was written before it.
 
-A ring reset alone sets the ring registers to their reset values, clears the ring pipeline and loses the frames in flight. ``ring_out_valid`` stays low and ``ring_in`` is ignored during the reset. The core keeps the configuration it last received until the ring side, out of reset, sends its reset configuration. Blocks whose first beat reaches the port more than 100 ns after ``ring_rst_n`` rises use the reset configuration. Blocks that start during the reset or in those 100 ns may use either configuration, so software must not start a block in that window if the configuration matters. A ring access in the first ``ring_clk`` cycle after the reset ends is served.
+A ring reset alone sets the ring registers to their reset values, clears the ring pipeline and loses the frames in flight. ``ring_out_valid`` stays low and ``ring_in`` is ignored during the reset. The core keeps the configuration it last received until the ring side, out of reset, sends its reset configuration. Blocks whose first beat reaches the port more than 100 ns after ``ring_rst_n`` rises use the reset configuration. Blocks that start during the reset or in those 100 ns may use either configuration, so software must not start a block in that window if the configuration matters.
+
+Each reset ends for the logic behind a port a few edges after the reset port rises, because it passes a two-stage synchronizer and the spine pipeline:
+
+- The ring leaves reset at the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the fifth if the synchronizer resolves late). A frame whose header is sampled at ``ring_in`` after that edge is served, and one that starts earlier is lost.
+- The core leaves reset at the second or third rising edge of ``clk`` after ``rst_n`` rises, and ``op_reset`` and ``cb_reset`` fall one edge later. The tiles leave reset two edges after the spine. The first initial credit follows once the configuration has arrived, and a beat sent in the cycle after that credit is accepted.
 
 Where requests meet
 -------------------
