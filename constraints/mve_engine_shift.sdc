@@ -11,10 +11,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The memories inside the tiles have a typical timing view only, so they
-# carry 10% both ways when the engine is timed flat.
-set memory_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
-set_timing_derate -early 0.90 -cell_delay $memory_cells
-set_timing_derate -late 1.10 -cell_delay $memory_cells
+# carry 10% both ways when the engine is timed flat. Synthesis and layout of
+# the engine alone load no memory library, and skip this.
+set memory_cells [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeram7_256x32}]
+if {[llength $memory_cells] > 0} {
+  set_timing_derate -early 0.90 -cell_delay $memory_cells
+  set_timing_derate -late 1.10 -cell_delay $memory_cells
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
