@@ -157,7 +157,13 @@ module tile_tb;
   // OPERAND DRIVER
 
   // The last beat of a block waits until its codebook set is complete, so
-  // only the late set makes a drain wait. Beats come with random gaps.
+  // only the two late sets make a drain wait. The block after the first
+  // late one ends while that one still waits, so two blocks are pending.
+  // Beats come with random gaps.
+  function automatic bit late(int set);
+    return set == late_set || set == late_set + 1;
+  endfunction
+
   task automatic drive_beats(int stop_after);
     int beat_number = 0;
     int block = -1;
@@ -171,7 +177,7 @@ module tile_tb;
         while (busy[block % 2])
           @(posedge clk);
       end
-      if (beats[position].last && block != late_set) begin
+      if (beats[position].last && !late(block)) begin
         while (!set_sent.exists(block) || cycle < set_sent[block] + 16)
           @(posedge clk);
       end
@@ -198,7 +204,7 @@ module tile_tb;
   // CODEBOOK DRIVER
 
   // Set s enters after s + 1 drains, one beat in eight cycles or slower.
-  // The late set also waits for its block to be written.
+  // A late set also waits for its block to be written.
   task automatic drive_codebook(int stop_after);
     int set = -1;
     int beat = 0;
@@ -210,7 +216,7 @@ module tile_tb;
         beat = 0;
         while (drains < set + 1)
           @(posedge clk);
-        if (set == late_set) begin
+        if (late(set)) begin
           while (!last_issued.exists(set) || cycle < last_issued[set] + 300)
             @(posedge clk);
         end
@@ -460,7 +466,7 @@ module tile_tb;
     wait_for_results(200000);
     @(posedge ring_clk);
     ring_expect(1, expected_saturation, "SAT_COUNT");
-    ring_expect(2, 1, "CB_WAITS");
+    ring_expect(2, 2, "CB_WAITS");
     ring_expect(5, 0, "unused register");
 
     // Core reset in the middle of the cut block, with reads during it.

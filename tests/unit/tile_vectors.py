@@ -121,7 +121,7 @@ def main():
         (INT8, 128, "random"),
         (BF16, 2, "random"),
     ]
-    assert first[LATE_SET][0] == BF16
+    assert first[LATE_SET + 1] == (INT8, 128, "random")
     blocks, saturation = run_phase(rng, first)
     # This block is cut by a core reset, so its results are never checked.
     cut, unused = run_phase(rng, [(BF16, 64, "random")])
