@@ -12,7 +12,8 @@ mkdir -p "$build"
 cd "$root"
 
 # LINT
-tile_rtl=$(ls rtl/mve_*.sv | grep -v -e mve_engine -e mve_operand_buffer -e mve_station -e mve_codebook_fanout -e mve_result_collector -e mve_ring_master)
+tile_rtl="rtl/mve_tile.sv rtl/mve_lane.sv rtl/mve_lane_adder.sv rtl/mve_drain.sv rtl/mve_mac.sv rtl/mve_codebook.sv
+  rtl/mve_ring_node.sv rtl/mve_bank_ram.sv rtl/mve_codebook_ram.sv rtl/mve_clock_gate.sv rtl/mve_sync.sv rtl/mve_crossing.sv"
 memories="rtl/sim/fakeregfile_64x64.sv rtl/sim/fakeram7_256x32.sv"
 verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ps/1ps tests/unit/lint.vlt tests/unit/tile_lint.vlt $tile_rtl $memories -v "$cells" --top-module mve_tile
 
