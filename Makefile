@@ -1,0 +1,173 @@
+BUILD     := build
+NUM_CORES ?= 4
+PYTHON    ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+# RTL AND CONSTRAINTS
+# The design descriptions list each level's sources and flow constraints.
+design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' designs/$(1).json)
+TILE_RTL     := $(call design_list,mve_tile,["files"])
+ENGINE_RTL   := $(call design_list,mve_engine,["files"])
+TILE_SDC     := $(call design_list,mve_tile,["flow"]["sdc"])
+ENGINE_SDC   := $(call design_list,mve_engine,["flow"]["sdc"])
+SDC_READ_DIR ?= /opt/signoff
+
+# LIBRARIES
+# Synthesis and placement time at SS. RVT comes first and LVT second, and
+# the flops stay RVT.
+LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR    := $(PLATFORM_DIR)/lef
+SS_LIBS     = $(foreach vt,RVT LVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+MACRO_LEFS := $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram7_256x32.lef
+
+# DFFHQx4 and DFFLQx4 have no scan twin, DFFASRHQN no scan flop at all.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *_ASAP7_75t_SL \
+	DFF*_ASAP7_75t_L DHL*_ASAP7_75t_L DLL*_ASAP7_75t_L
+FLOW_DONT_USE  := $(SYNTH_DONT_USE) ICG*
+
+# LAYOUT FLOW
+# Each level runs the stock flow from the gate netlist, one stage at a time.
+# A stage's key file changes only with the content of its inputs, so make
+# redoes exactly the stages whose inputs changed, and each stage restarts
+# from the saved database of the one before.
+STAGE   = $(PYTHON) flow/stage.py
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+keys    = $(BUILD)/$(1)/keys
+flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	FLOW_DIR=$(CURDIR)/flow FLOORPLAN_DIR=$(CURDIR)/$(BUILD)/$(1)/floorplan \
+	SDC_FILE=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).sdc TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_ARGS)
+
+# CHECKS AND PICTURES
+# The floorplan check holds a placed level to its plan. Pictures are drawn
+# from the DEF by the open layout tool, which cannot read the router's
+# databases.
+check = $(PYTHON) flow/check_floorplan.py $(1) --def $(call results,$(1))/3_place.def \
+	--floorplan $(BUILD)/$(1)/floorplan/floorplan.json --tile-floorplan $(BUILD)/mve_tile/floorplan/floorplan.json \
+	--settings flow/floorplan.toml --config flow/$(1)/config.mk --lef $(CELL_LEFS) $(2)
+picture = env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(2)" \
+	PICTURE_DEF=$(call results,$(1))/3_place.def PICTURE=$(3) PICTURE_WIDTH=$(4) \
+	openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+.PHONY: FORCE
+FORCE:
+
+# TILE
+TILE       := mve_tile
+TILE_VIEWS := $(BUILD)/$(TILE)/abstract
+TILE_OUT   := $(call results,$(TILE))
+TILE_KEYS  := $(call keys,$(TILE))
+TILE_HOOKS := $(wildcard flow/$(TILE)/*) flow/platform.mk flow/tapcell.tcl
+
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check tile-picture tile
+tile-synth: $(BUILD)/$(TILE)/synth/$(TILE).v
+tile-floorplan: $(TILE_OUT)/2_floorplan.odb
+tile-place: $(TILE_OUT)/3_place.def
+tile-abstract: $(TILE_VIEWS)/$(TILE).lef
+tile: tile-place tile-abstract tile-check
+
+tile-check: tile-place tile-abstract
+	$(call check,$(TILE),$(MACRO_LEFS)) --abstract $(TILE_VIEWS)/$(TILE).lef
+
+tile-picture: tile-place
+	$(call picture,$(TILE),$(MACRO_LEFS),doc/images/mve_tile_placed.png,560)
+
+$(TILE_KEYS)/synth.key: FORCE
+	@$(STAGE) $@ --text "$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE)" $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk
+
+$(BUILD)/$(TILE)/synth/$(TILE).v: $(TILE_KEYS)/synth.key
+	$(call synthesize,$(TILE),$(TILE_RTL),$(TILE_SDC),$(SS_LIBS) $(MACRO_LIBS),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_DONT_USE),,rst_n ring_rst_n)
+	cp $(TILE_SDC) $(BUILD)/$(TILE)/synth/$(TILE).sdc
+
+$(TILE_KEYS)/floorplan.key: $(BUILD)/$(TILE)/synth/$(TILE).v FORCE
+	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< $(BUILD)/$(TILE)/synth/$(TILE).sdc \
+		flow/floorplan.py flow/floorplan.toml flow/scan_swap.tcl $(TILE_HOOKS)
+
+$(TILE_OUT)/2_floorplan.odb: $(TILE_KEYS)/floorplan.key
+	$(PYTHON) flow/floorplan.py $(TILE) --settings flow/floorplan.toml \
+		--netlist $(BUILD)/$(TILE)/synth/$(TILE).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--out $(BUILD)/$(TILE)/floorplan
+	mkdir -p $(TILE_OUT)
+	cp $(BUILD)/$(TILE)/synth/$(TILE).v $(TILE_OUT)/1_2_yosys.v
+	cp $(BUILD)/$(TILE)/synth/$(TILE).sdc $(TILE_OUT)/1_2_yosys.sdc
+	$(call flow,$(TILE)) do-1_synth do-floorplan
+
+$(TILE_KEYS)/place.key: $(TILE_OUT)/2_floorplan.odb FORCE
+	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< flow/scan_stitch.tcl flow/place_repair.tcl $(TILE_HOOKS)
+
+$(TILE_OUT)/3_place.odb: $(TILE_KEYS)/place.key
+	$(call flow,$(TILE)) do-place
+
+$(TILE_OUT)/3_place.def: $(TILE_OUT)/3_place.odb flow/report_placed.tcl
+	$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed
+
+$(TILE_KEYS)/abstract.key: $(TILE_OUT)/3_place.def FORCE
+	@$(STAGE) $@ $< flow/abstract.py flow/timing_view.tcl flow/floorplan.toml
+
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_KEYS)/abstract.key
+	mkdir -p $(TILE_VIEWS)
+	grep -v set_driving_cell $(BUILD)/$(TILE)/synth/$(TILE).sdc > $(TILE_VIEWS)/views.sdc
+	for corner in slow fast; do \
+		$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/timing_view.tcl RUN_LOG_NAME_STEM=3_view_$$corner \
+			CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) || exit 1; \
+	done
+	$(PYTHON) flow/abstract.py --def $(TILE_OUT)/3_place.def --floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json \
+		--settings flow/floorplan.toml --out $@
+
+# ENGINE
+# The engine is built on the placed tile's abstract and timing views.
+ENGINE       := mve_engine
+ENGINE_OUT   := $(call results,$(ENGINE))
+ENGINE_KEYS  := $(call keys,$(ENGINE))
+ENGINE_HOOKS := $(wildcard flow/$(ENGINE)/*) flow/platform.mk flow/tapcell.tcl
+TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_slow.lib $(TILE_VIEWS)/$(TILE)_fast.lib
+
+.PHONY: engine-synth engine-floorplan engine-place engine-check engine-picture engine
+engine-synth: $(BUILD)/$(ENGINE)/synth/$(ENGINE).v
+engine-floorplan: $(ENGINE_OUT)/2_floorplan.odb
+engine-place: $(ENGINE_OUT)/3_place.def
+engine: engine-place engine-check
+
+engine-check: engine-place
+	$(call check,$(ENGINE),$(TILE_VIEWS)/$(TILE).lef)
+
+engine-picture: engine-place
+	$(call picture,$(ENGINE),$(TILE_VIEWS)/$(TILE).lef,doc/images/mve_engine_placed.png,900)
+
+$(ENGINE_KEYS)/synth.key: $(TILE_VIEWS)/$(TILE).lef FORCE
+	@$(STAGE) $@ --text "$(SS_LIBS) $(SYNTH_DONT_USE)" $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk \
+		$(TILE_VIEWS)/$(TILE)_slow.lib
+
+$(BUILD)/$(ENGINE)/synth/$(ENGINE).v: $(ENGINE_KEYS)/synth.key
+	$(call synthesize,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(SS_LIBS) $(TILE_VIEWS)/$(TILE)_slow.lib,$(TECH_LEF) $(CELL_LEFS) $(TILE_VIEWS)/$(TILE).lef,$(SYNTH_DONT_USE),$(TILE),)
+	cp $(ENGINE_SDC) $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc
+
+$(ENGINE_KEYS)/floorplan.key: $(BUILD)/$(ENGINE)/synth/$(ENGINE).v FORCE
+	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc $(TILE_VIEW_FILES) \
+		$(BUILD)/$(TILE)/floorplan/floorplan.json flow/floorplan.py flow/floorplan.toml flow/scan_swap.tcl $(ENGINE_HOOKS)
+
+$(ENGINE_OUT)/2_floorplan.odb: $(ENGINE_KEYS)/floorplan.key
+	$(PYTHON) flow/floorplan.py $(ENGINE) --settings flow/floorplan.toml \
+		--tile-floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json --out $(BUILD)/$(ENGINE)/floorplan
+	mkdir -p $(ENGINE_OUT)
+	cp $(BUILD)/$(ENGINE)/synth/$(ENGINE).v $(ENGINE_OUT)/1_2_yosys.v
+	cp $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc $(ENGINE_OUT)/1_2_yosys.sdc
+	$(call flow,$(ENGINE)) do-1_synth do-floorplan
+
+$(ENGINE_KEYS)/place.key: $(ENGINE_OUT)/2_floorplan.odb FORCE
+	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< flow/scan_stitch.tcl flow/place_repair.tcl $(ENGINE_HOOKS)
+
+$(ENGINE_OUT)/3_place.odb: $(ENGINE_KEYS)/place.key
+	$(call flow,$(ENGINE)) do-place
+
+$(ENGINE_OUT)/3_place.def: $(ENGINE_OUT)/3_place.odb flow/report_placed.tcl
+	$(call flow,$(ENGINE)) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed

@@ -1,0 +1,5 @@
+# SETUP REPAIR AT PLACEMENT
+estimate_parasitics -placement
+repair_timing_helper -setup
+report_worst_slack -max
+report_tns

@@ -1,0 +1,13 @@
+# PLATFORM AND CORNERS
+export PLATFORM       = asap7
+export ASAP7_USE_VT   = RVT LVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+
+# RESULTS
+export FLOW_VARIANT   = base
+export SKIP_REPORT_METRICS = 1

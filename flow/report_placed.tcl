@@ -1,0 +1,42 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set reports $::env(REPORTS_DIR)
+report_checks -path_delay max -scenes slow -group_path_count 40 -sort_by_slack -fields {fanout cap slew} > $reports/3_place_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack > $reports/3_place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
+
+# SUMMARY
+# Cell counts leave out taps and the macros, and count buffers apart.
+set cells 0
+set buffers 0
+set slvt 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[$master isCoreAutoPlaceable] && [regexp {^(BUF|HB)} [$master getName]]} {
+    incr buffers
+  }
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set summary [open $reports/3_place_summary.txt w]
+puts $summary "setup_worst_slack_ns [format %.4f [expr {[sta::worst_slack -max] / 1000.0}]]"
+puts $summary "setup_wns_ns [format %.4f [expr {min(0.0, [sta::worst_slack -max] / 1000.0)}]]"
+puts $summary "setup_tns_ns [format %.3f [expr {[sta::total_negative_slack -max] / 1000.0}]]"
+puts $summary "hold_worst_slack_ns [format %.4f [expr {[sta::worst_slack -min] / 1000.0}]]"
+puts $summary "cells $cells"
+puts $summary "buffers $buffers"
+puts $summary "slvt_cells $slvt"
+puts $summary "cell_area_um2 [format %.1f $area]"
+close $summary
+report_design_area
+
+write_def $::env(RESULTS_DIR)/3_place.def

@@ -1,0 +1,207 @@
+set block [ord::get_db_block]
+set design [$block getName]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The clock port behind a clock pin, through buffers, inverters and gates.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input NULL
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        break
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "No port $port"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $port]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# A chain that would end on the first stage of a synchronizer ends one
+# flop earlier instead, with that stage moved ahead of it.
+proc keep_sync_off_end {flops} {
+  set last [llength $flops]
+  while {$last > 0 && [string match *sync_stage1* [[lindex $flops [expr {$last - 1}]] getName]]} {
+    incr last -1
+  }
+  if {$last == 0 || $last == [llength $flops]} {
+    return $flops
+  }
+  set end [lindex $flops [expr {$last - 1}]]
+  return [concat [lrange $flops 0 [expr {$last - 2}]] [lrange $flops $last end] [list $end]]
+}
+
+# Flops of one domain in chain order: equal bands from south to north, each
+# band east along its lower half and back west along its upper half.
+proc order_flops {flops chain_count} {
+  set by_y [lsort -integer -index 1 [lmap flop $flops {list $flop {*}[center $flop]}]]
+  set chains {}
+  set total [llength $by_y]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set next [expr {($chain + 1) * $total / $chain_count}]
+    set band [lrange $by_y $first [expr {$next - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -index 1 [lmap item [lrange $band 0 [expr {$half - 1}]] {
+      list [lindex $item 0] [lindex $item 1]
+    }]]
+    set back [lsort -integer -decreasing -index 1 [lmap item [lrange $band $half end] {
+      list [lindex $item 0] [lindex $item 1]
+    }]]
+    lappend chains [lmap item [concat $outward $back] {lindex $item 0}]
+  }
+  return $chains
+}
+
+# DOMAINS
+set domains [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $port]} {
+    error "Scan flop [$inst getName] is clocked from '$port'"
+  }
+  dict lappend domains $port $inst
+}
+
+# CHAIN PLAN
+# Tile: chains 0 to 6 hold clk flops and chain 7 the ring_clk flops. Engine:
+# chain j passes tile chain j mod 8 of tiles 0 to 3 (j < 8) or 4 to 7, and
+# the engine's own flops of that domain lead.
+if {$design eq "mve_engine"} {
+  set tiles {u_tile_w0 u_tile_e0 u_tile_w1 u_tile_e1 u_tile_w2 u_tile_e2 u_tile_w3 u_tile_e3}
+  set clk_chains {0 1 2 3 4 5 6 8 9 10 11 12 13 14}
+  set ring_chains {7 15}
+} else {
+  set tiles {}
+  set clk_chains {0 1 2 3 4 5 6}
+  set ring_chains {7}
+}
+set heads [dict create]
+foreach {domain chains} [list clk $clk_chains ring_clk $ring_chains] {
+  foreach chain $chains flops [order_flops [dict get $domains $domain] [llength $chains]] {
+    dict set heads $chain [keep_sync_off_end $flops]
+  }
+}
+
+# STITCH
+# SDFH has only QN, so every link of a chain inverts.
+set touched {}
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach chain [lsort -integer [dict keys $heads]] {
+  set net [port_net "scan_in\[$chain\]"]
+  set elements {}
+  set index 0
+  foreach flop [dict get $heads $chain] {
+    set si [$flop findITerm SI]
+    lappend touched [$si getNet]
+    $si disconnect
+    $si connect $net
+    set net [net_of [$flop findITerm QN] "scan_chain${chain}_[incr index]"]
+    lappend elements [$flop getName]
+  }
+  if {[llength $tiles] > 0} {
+    set first [expr {$chain < 8 ? 0 : 4}]
+    set tile_chain [expr {$chain % 8}]
+    foreach tile [lrange $tiles $first [expr {$first + 3}]] {
+      set inst [$block findInst $tile]
+      if {$inst eq "NULL"} {
+        error "No tile $tile"
+      }
+      set scan_input [$inst findITerm "scan_in\[$tile_chain\]"]
+      lappend touched [$scan_input getNet]
+      $scan_input disconnect
+      $scan_input connect $net
+      set scan_output [$inst findITerm "scan_out\[$tile_chain\]"]
+      lappend touched [$scan_output getNet]
+      $scan_output disconnect
+      set net [odb::dbNet_create $block "scan_chain${chain}_[incr index]"]
+      $scan_output connect $net
+      lappend elements "$tile/scan_out\[$tile_chain\]"
+    }
+  }
+  set scan_output [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_output eq "NULL"} {
+    error "No port scan_out\[$chain\]"
+  }
+  lappend touched [$scan_output getNet]
+  $scan_output disconnect
+  $scan_output connect $net
+  puts $report "chain $chain [llength $elements] [join $elements { }]"
+  puts "Scan chain $chain: [llength $elements] elements"
+}
+close $report
+
+# CLEAN UP
+# Ties that drove the scan outputs, and scan wiring of the RTL between the
+# tiles, now drive nothing.
+set removed 0
+foreach net [lsort -unique $touched] {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "Scan stitch: removed $removed nets without loads"
