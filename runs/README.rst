@@ -1,0 +1,77 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+at the slow corner (SS, 0.63 V, 100 C) against the 1.111 ns clock, with
+ideal clocks before the clock tree and estimated wires. Hold is at the fast
+corner under the same estimate, so it only shows that nothing is far off. The
+SRAM views are typical only, so every slack here is an estimate. Overflow is
+the global placer's final overflow. DRC is not run before routing. Areas are
+standard cells (taps left out) and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - tile
+     - synthesis
+     - met (estimate, 5 ps)
+     - 0
+     - not timed
+     - n/a
+     - not run
+     - 4,553 cells, 2,224 macros
+   * - 001
+     - engine
+     - synthesis
+     - met (estimate, 4 ps)
+     - 0
+     - not timed
+     - n/a
+     - not run
+     - 1,997 cells
+   * - 002
+     - tile
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - outline 146.88 x 95.04
+   * - 003
+     - engine
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - outline 328.32 x 406.08
+   * - 004
+     - tile
+     - detailed placement
+     - +0.066
+     - 0
+     - -0.003
+     - 0.099
+     - not run
+     - 5,310 cells, 2,224 macros
+   * - 004
+     - engine
+     - detailed placement
+     - +0.131
+     - 0
+     - -0.009
+     - 0.099
+     - not run
+     - 2,822 cells
