@@ -34,7 +34,9 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_
 FLOW_DONT_USE  := $(SYNTH_DONT_USE) ICG*
 
 # LAYOUT FLOW
-# Each level runs the stock flow from the gate netlist, one stage at a time.
+# Each level runs the stock flow from the gate netlist, one stage at a time,
+# through its do- targets, which redo nothing but the stage named. The
+# netlist goes into the results folder as the flow's own synthesis result.
 # A stage's key file changes only with the content of its inputs, so make
 # redoes exactly the stages whose inputs changed, and each stage restarts
 # from the saved database of the one before.
@@ -44,7 +46,8 @@ keys    = $(BUILD)/$(1)/keys
 flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	FLOW_DIR=$(CURDIR)/flow FLOORPLAN_DIR=$(CURDIR)/$(BUILD)/$(1)/floorplan \
-	SDC_FILE=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).sdc TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) NUM_CORES=$(NUM_CORES) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).v SDC_FILE=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).sdc \
+	TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_ARGS)
 
 # CHECKS AND PICTURES
@@ -60,6 +63,8 @@ picture = env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $
 
 .PHONY: FORCE
 FORCE:
+
+.DELETE_ON_ERROR:
 
 # TILE
 TILE       := mve_tile
@@ -90,7 +95,7 @@ $(BUILD)/$(TILE)/synth/$(TILE).v: $(TILE_KEYS)/synth.key
 
 $(TILE_KEYS)/floorplan.key: $(BUILD)/$(TILE)/synth/$(TILE).v FORCE
 	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< $(BUILD)/$(TILE)/synth/$(TILE).sdc \
-		flow/floorplan.py flow/floorplan.toml flow/scan_swap.tcl $(TILE_HOOKS)
+		flow/floorplan.py flow/floorplan.toml flow/scan_swap.tcl tools/check_flow_log.sh $(TILE_HOOKS)
 
 $(TILE_OUT)/2_floorplan.odb: $(TILE_KEYS)/floorplan.key
 	$(PYTHON) flow/floorplan.py $(TILE) --settings flow/floorplan.toml \
@@ -99,7 +104,9 @@ $(TILE_OUT)/2_floorplan.odb: $(TILE_KEYS)/floorplan.key
 	mkdir -p $(TILE_OUT)
 	cp $(BUILD)/$(TILE)/synth/$(TILE).v $(TILE_OUT)/1_2_yosys.v
 	cp $(BUILD)/$(TILE)/synth/$(TILE).sdc $(TILE_OUT)/1_2_yosys.sdc
-	$(call flow,$(TILE)) do-1_synth do-floorplan
+	$(call flow,$(TILE)) do-1_synth
+	tools/check_flow_log.sh $(BUILD)/$(TILE)/logs/asap7/$(TILE)/base/1_synth.log
+	$(call flow,$(TILE)) do-floorplan
 
 $(TILE_KEYS)/place.key: $(TILE_OUT)/2_floorplan.odb FORCE
 	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< flow/scan_stitch.tcl flow/place_repair.tcl $(TILE_HOOKS)
@@ -153,7 +160,8 @@ $(BUILD)/$(ENGINE)/synth/$(ENGINE).v: $(ENGINE_KEYS)/synth.key
 
 $(ENGINE_KEYS)/floorplan.key: $(BUILD)/$(ENGINE)/synth/$(ENGINE).v FORCE
 	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc $(TILE_VIEW_FILES) \
-		$(BUILD)/$(TILE)/floorplan/floorplan.json flow/floorplan.py flow/floorplan.toml flow/scan_swap.tcl $(ENGINE_HOOKS)
+		$(BUILD)/$(TILE)/floorplan/floorplan.json flow/floorplan.py flow/floorplan.toml flow/scan_swap.tcl \
+		tools/check_flow_log.sh $(ENGINE_HOOKS)
 
 $(ENGINE_OUT)/2_floorplan.odb: $(ENGINE_KEYS)/floorplan.key
 	$(PYTHON) flow/floorplan.py $(ENGINE) --settings flow/floorplan.toml \
@@ -161,7 +169,9 @@ $(ENGINE_OUT)/2_floorplan.odb: $(ENGINE_KEYS)/floorplan.key
 	mkdir -p $(ENGINE_OUT)
 	cp $(BUILD)/$(ENGINE)/synth/$(ENGINE).v $(ENGINE_OUT)/1_2_yosys.v
 	cp $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc $(ENGINE_OUT)/1_2_yosys.sdc
-	$(call flow,$(ENGINE)) do-1_synth do-floorplan
+	$(call flow,$(ENGINE)) do-1_synth
+	tools/check_flow_log.sh $(BUILD)/$(ENGINE)/logs/asap7/$(ENGINE)/base/1_synth.log
+	$(call flow,$(ENGINE)) do-floorplan
 
 $(ENGINE_KEYS)/place.key: $(ENGINE_OUT)/2_floorplan.odb FORCE
 	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< flow/scan_stitch.tcl flow/place_repair.tcl $(ENGINE_HOOKS)

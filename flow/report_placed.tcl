@@ -39,4 +39,15 @@ puts $summary "cell_area_um2 [format %.1f $area]"
 close $summary
 report_design_area
 
+# FLOW CHECKS
+# The flow stops on an illegal cell or macro, a supply part that no pin
+# feeds, and an endpoint or clock pin that the constraints leave untimed.
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net -fed_at_ports
+}
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+  error "The constraints leave endpoints or clock pins untimed"
+}
+
 write_def $::env(RESULTS_DIR)/3_place.def
