@@ -15,11 +15,13 @@ spine_rtl="rtl/mve_engine.sv rtl/mve_station.sv rtl/mve_operand_buffer.sv rtl/mv
   rtl/mve_result_collector.sv rtl/mve_ring_master.sv rtl/mve_crossing.sv rtl/mve_sync.sv rtl/mve_clock_gate.sv"
 
 # LINT
-tile_rtl="rtl/mve_tile.sv rtl/mve_lane.sv rtl/mve_lane_adder.sv rtl/mve_drain.sv rtl/mve_mac.sv rtl/mve_codebook.sv
-  rtl/mve_ring_node.sv rtl/mve_bank_ram.sv rtl/mve_codebook_ram.sv"
+# The spine is linted in place, with the tile's own sources behind it and
+# packages read first.
+others=$(ls rtl/mve_*.sv | grep -v -x -F "$(printf '%s\n' $spine_rtl)")
+tile_rtl="$(printf '%s\n' $others | grep _pkg.sv || true) $(printf '%s\n' $others | grep -v _pkg.sv)"
 memories="rtl/sim/fakeregfile_64x64.sv rtl/sim/fakeram7_256x32.sv"
 verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ps/1ps tests/unit/lint.vlt tests/unit/tile_lint.vlt \
-  $spine_rtl $tile_rtl $memories -v "$cells" --top-module mve_engine
+  $tile_rtl $spine_rtl $memories -v "$cells" --top-module mve_engine
 
 # BENCH
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-SPECIFYIGN --x-assign unique --x-initial unique \
