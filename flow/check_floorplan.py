@@ -485,6 +485,13 @@ def check_engine(checker, design, plan, settings, config, sizes, classes, limits
     check_keepouts(checker, design, sizes, classes, list(boxes.values()), settings["tile"]["macro_keepout"])
 
     west, east = plan["spine"]
+    keepout = settings["tile"]["macro_keepout"]
+    south = [component for name, component in design["components"].items()
+             if re.match(r"(u_operand_buffer|u_codebook_fanout|u_result_collector|u_ring_master)\.", name)]
+    inside = [component for component in south if west + keepout - EPSILON <= component["x"] <= east
+              and component["y"] <= plan["spine_logic_height"]]
+    checker.check("spine units in the southern part of the spine", south and len(inside) == len(south),
+                  f"{len(inside)} of {len(south)} named cells below {plan['spine_logic_height']:.0f} um")
     signal_pins = {name: data for name, data in design["pins"].items() if data["use"] == "SIGNAL"}
     off_edge = [name for name, data in signal_pins.items()
                 if not data["shapes"] or min(shape[2] for shape in data["shapes"]) > EPSILON

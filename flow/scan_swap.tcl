@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
   }
 
   set name [$inst getName]
+  set group [$inst getGroup]
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -40,6 +41,9 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm $pin] connect $net
   }
   [$scan_flop findITerm SE] connect $scan_enable_net
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   incr swapped
 }
 
