@@ -1,6 +1,7 @@
 {
   "top": "mve_tile",
   "files": [
+    "rtl/mve_pkg.sv",
     "rtl/mve_sync.sv",
     "rtl/mve_crossing.sv",
     "rtl/mve_clock_gate.sv",
