@@ -3,3 +3,5 @@
 lint_off -rule UNUSEDSIGNAL -file "*/mve_tile.sv" -match "*scan_in*"
 // The MAC adds in FP32 only, so its adders never report saturation.
 lint_off -rule PINCONNECTEMPTY -file "*/mve_mac.sv" -match "*saturated*"
+// The package also holds sizes that only the engine and the benches use.
+lint_off -rule UNUSEDPARAM -file "*/mve_pkg.sv"

@@ -1,7 +1,10 @@
 // Testbench of one tile driven as the engine drives it, against the reference model.
 `timescale 1ps/1ps
-module tile_tb;
+module tile_tb #(
+  parameter int LANES = mve_pkg::LANES
+);
 
+  localparam int BEAT_WIDTH = $clog2(16 * LANES);
   localparam int CLOCK_PERIOD = 1111;
   localparam int RING_PERIOD = 5003;
 
@@ -10,14 +13,14 @@ module tile_tb;
   logic        rst_n = 1'b0;
   logic        ring_rst_n = 1'b0;
   logic        op_valid = 1'b0;
-  logic [15:0] op_index = '0;
+  logic [4*LANES-1:0] op_index = '0;
   logic [31:0] op_act = '0;
   logic [1:0]  op_channel = '0;
   logic        op_mode = 1'b0;
   logic        op_bank = 1'b0;
   logic        op_last = 1'b0;
   logic        cb_valid = 1'b0;
-  logic [6:0]  cb_addr = '0;
+  logic [BEAT_WIDTH:0] cb_addr = '0;
   logic [63:0] cb_data = '0;
   logic        res_pull = 1'b0;
   logic        res_valid;
@@ -34,7 +37,9 @@ module tile_tb;
   always #(CLOCK_PERIOD / 2) clk = ~clk;
   always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
 
-  mve_tile dut (
+  mve_tile #(
+    .LANES (LANES)
+  ) dut (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
@@ -68,7 +73,7 @@ module tile_tb;
 
   typedef struct {
     int          block;
-    logic [15:0] index;
+    logic [19:0] index;
     logic [31:0] act;
     logic        mode;
     logic        last;
@@ -83,10 +88,13 @@ module tile_tb;
   entry_t codebook [$];
   entry_t results [$];
   int     block_count;
+  int     checked_beats;
+  int     checked_entries;
   int     cut_count;
   int     expected_saturation;
   int     tile_number;
   int     late_set;
+  int     vector_lanes;
   string  folder;
 
   task automatic load_phase(string name);
@@ -121,6 +129,12 @@ module tile_tb;
     file = $fopen({folder, "/", name, "_summary.txt"}, "r");
     fields = $fscanf(file, "%h %h %h\n", block_count, cut_count, expected_saturation);
     $fclose(file);
+    checked_beats = 0;
+    foreach (beats[position])
+      checked_beats += int'(beats[position].block < block_count);
+    checked_entries = 0;
+    foreach (codebook[position])
+      checked_entries += int'(codebook[position].set < block_count);
   endtask
 
   // ERRORS
@@ -184,7 +198,7 @@ module tile_tb;
       while ($urandom_range(9) == 0)
         @(posedge clk);
       op_valid <= 1'b1;
-      op_index <= beats[position].index;
+      op_index <= (4 * LANES)'(beats[position].index);
       op_act <= beats[position].act;
       op_channel <= 2'(channel);
       op_mode <= beats[position].mode;
@@ -222,14 +236,14 @@ module tile_tb;
         end
       end
       cb_valid <= 1'b1;
-      cb_addr <= {1'(set % 2), 6'(beat)};
+      cb_addr <= {1'(set % 2), BEAT_WIDTH'(beat)};
       cb_data <= codebook[position].data;
       @(posedge clk);
       cb_valid <= 1'b0;
       repeat (7 + (($urandom_range(3) == 0) ? $urandom_range(6) : 0))
         @(posedge clk);
       beat++;
-      if (beat == 64)
+      if (beat == 16 * LANES)
         set_sent[set] = cycle;
     end
   endtask
@@ -410,9 +424,11 @@ module tile_tb;
     if (!$value$plusargs("vectors=%s", folder))
       folder = "build/unit_tile/vectors";
     file = $fopen({folder, "/tile.txt"}, "r");
-    fields = $fscanf(file, "%h %h\n", tile_number, late_set);
+    fields = $fscanf(file, "%h %h %h\n", tile_number, late_set, vector_lanes);
     $fclose(file);
     tile_id = 3'(tile_number);
+    if (fields != 3 || vector_lanes != LANES)
+      $fatal(1, "vectors in %s are not for a tile of %0d lanes", folder, LANES);
 
     // Both resets, then the first phase.
     load_phase("first");
@@ -427,11 +443,13 @@ module tile_tb;
         repeat (10) @(posedge ring_clk);
         ring_rst_n <= 1'b1;
         @(posedge ring_clk);
-        ring_expect(0, 32'({8'd0, 4'd4, 1'b0, 3'(tile_number)}), "TILE_ID");
+        ring_expect(0, 32'({8'd0, 4'(LANES), 1'b0, 3'(tile_number)}), "TILE_ID");
         ring_pass_through();
       end
-      drive_beats(-1);
-      drive_codebook(-1);
+      // The cut block waits for its own phase. Driven here, it could end
+      // before the reset when the drains are short.
+      drive_beats(checked_beats);
+      drive_codebook(checked_entries);
       begin
         // Results held back for a while, so the FIFO fills and the MACs wait.
         while (!last_issued.exists(0))
@@ -458,7 +476,7 @@ module tile_tb;
         repeat (4) @(posedge ring_clk);
         ring_rst_n <= 1'b1;
         @(posedge ring_clk);
-        ring_expect(0, 32'({8'd0, 4'd4, 1'b0, 3'(tile_number)}), "TILE_ID after a ring reset");
+        ring_expect(0, 32'({8'd0, 4'(LANES), 1'b0, 3'(tile_number)}), "TILE_ID after a ring reset");
         repeat (20) @(posedge ring_clk);
         ring_expect(1, expected_saturation, "SAT_COUNT after a ring reset");
       end
@@ -511,8 +529,8 @@ module tile_tb;
     ring_expect(1, expected_saturation, "SAT_COUNT after a core reset");
     ring_expect(2, 0, "CB_WAITS after a core reset");
 
-    $display("tile %0d: %0d pushes, %0d MAC 0 hazard stalls, %0d refused codebook reads of MAC 1, %0d codebook waits, %0d cycles with a full FIFO",
-             tile_number, pushes, hazard_stalls, grant_refusals, codebook_waits_seen, full_cycles);
+    $display("tile %0d of %0d lanes: %0d pushes, %0d MAC 0 hazard stalls, %0d refused codebook reads of MAC 1, %0d codebook waits, %0d cycles with a full FIFO",
+             tile_number, LANES, pushes, hazard_stalls, grant_refusals, codebook_waits_seen, full_cycles);
     $display("longest drain: %0d cycles in BF16 mode, %0d in INT8 mode; each drain (b BF16, i INT8):%s", longest_drain[0], longest_drain[1], drain_lengths);
     if (failures != 0) begin
       $display("0 passed, 1 failed");

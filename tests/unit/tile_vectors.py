@@ -9,7 +9,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from mve_model import BF16, INT8, TILES, Engine  # noqa: E402
+from mve_model import BF16, INT8, LANES, TILES, Engine  # noqa: E402
 
 TILE = 5
 LATE_SET = 5
@@ -42,14 +42,14 @@ def bf16_special(rng):
 
 # BLOCKS
 
-def block_beats(rng, mode, length, style):
+def block_beats(rng, lanes, mode, length, style):
     beats = []
     for number in range(4 * length):
-        index_word = rng.getrandbits(128)
+        index_word = rng.getrandbits(32 * lanes)
         if style == "saturate":
             # Lane 0 of the tile always hits index 3 with the largest step,
             # so its sums clip after 258 beats of a channel.
-            lane = 4 * TILE
+            lane = lanes * TILE
             index_word = (index_word & ~(0xF << (4 * lane))) | (3 << (4 * lane))
             activation = 0x7F807F7F
         elif mode == INT8:
@@ -62,20 +62,20 @@ def block_beats(rng, mode, length, style):
     return beats
 
 
-def codebook_set(rng, style):
+def codebook_set(rng, engine, style):
     beats = []
-    for number in range(512):
+    for number in range(engine.codebook_beats):
         entries = [bf16_special(rng) if style == "special" else bf16_normal(rng) for entry in range(4)]
         beats.append(sum(value << (16 * entry) for entry, value in enumerate(entries)))
     return beats
 
 
-def run_phase(rng, plan):
-    engine = Engine()
+def run_phase(rng, lanes, plan):
+    engine = Engine(lanes)
     blocks = []
     for number, (mode, length, style) in enumerate(plan):
-        beats = block_beats(rng, mode, length, style)
-        codebook = codebook_set(rng, style)
+        beats = block_beats(rng, lanes, mode, length, style)
+        codebook = codebook_set(rng, engine, style)
         engine.load_codebook(codebook)
         results = engine.run_block(mode, length, beats)
         blocks.append((mode, length, beats, codebook, results))
@@ -84,16 +84,16 @@ def run_phase(rng, plan):
 
 # FILES
 
-def write_phase(out, name, blocks, saturation, extra):
+def write_phase(out, lanes, name, blocks, saturation, extra):
     with open(out / f"{name}_beats.txt", "w") as file:
         for number, (mode, length, beats, codebook, results) in enumerate(blocks + extra):
             for beat, (index_word, activation) in enumerate(beats):
-                tile_index = (index_word >> (16 * TILE)) & 0xFFFF
+                tile_index = (index_word >> (4 * lanes * TILE)) & ((1 << (4 * lanes)) - 1)
                 last = int(beat == len(beats) - 1)
-                file.write(f"{number:x} {tile_index:04x} {activation:08x} {mode:x} {last:x}\n")
+                file.write(f"{number:x} {tile_index:05x} {activation:08x} {mode:x} {last:x}\n")
     with open(out / f"{name}_codebook.txt", "w") as file:
         for number, (mode, length, beats, codebook, results) in enumerate(blocks + extra):
-            for beat in range(TILE, 512, TILES):
+            for beat in range(TILE, len(codebook), TILES):
                 file.write(f"{number:x} {codebook[beat]:016x}\n")
     with open(out / f"{name}_results.txt", "w") as file:
         for number, (mode, length, beats, codebook, results) in enumerate(blocks):
@@ -107,6 +107,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lanes", type=int, choices=(3, 4, 5), default=LANES)
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(arguments.seed)
@@ -122,20 +123,21 @@ def main():
         (BF16, 2, "random"),
     ]
     assert first[LATE_SET + 1] == (INT8, 128, "random")
-    blocks, saturation = run_phase(rng, first)
+    lanes = arguments.lanes
+    blocks, saturation = run_phase(rng, lanes, first)
     # This block is cut by a core reset, so its results are never checked.
-    cut, unused = run_phase(rng, [(BF16, 64, "random")])
-    write_phase(arguments.out, "first", blocks, saturation, cut)
+    cut, unused = run_phase(rng, lanes, [(BF16, 64, "random")])
+    write_phase(arguments.out, lanes, "first", blocks, saturation, cut)
 
     second = [
         (INT8, 8, "random"),
         (BF16, 32, "special"),
     ]
-    blocks, saturation = run_phase(rng, second)
-    write_phase(arguments.out, "second", blocks, saturation, [])
+    blocks, saturation = run_phase(rng, lanes, second)
+    write_phase(arguments.out, lanes, "second", blocks, saturation, [])
 
     with open(arguments.out / "tile.txt", "w") as file:
-        file.write(f"{TILE:x} {LATE_SET:x}\n")
+        file.write(f"{TILE:x} {LATE_SET:x} {lanes:x}\n")
 
 
 if __name__ == "__main__":
