@@ -64,6 +64,7 @@ def read_def(path):
         name = entry.split()[0].replace("\\", "")
         use = re.search(r"\+ USE (\w+)", entry)
         net = re.search(r"\+ NET (\S+)", entry)
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
         shapes = []
         for port in entry.split("+ PORT")[1:] or [entry]:
             place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
@@ -75,6 +76,7 @@ def read_def(path):
                 shapes.append((layer, (x0 + int(x1)) / units, (y0 + int(y1)) / units,
                                (x0 + int(x2)) / units, (y0 + int(y2)) / units))
         design["pins"][name] = {"use": use.group(1) if use else "SIGNAL",
+                                "direction": direction.group(1) if direction else "INPUT",
                                 "net": net.group(1).replace("\\", "") if net else None, "shapes": shapes}
 
     for entry in entries(section(text, "NETS")):
@@ -387,6 +389,7 @@ def check_tile(checker, design, plan, settings, config, sizes, classes, limits, 
     check_macro_gaps(checker, boxes, width, height, tile["min_row_beside_macro"], tile["macro_keepout"],
                      grid["row_height"])
     check_keepouts(checker, design, sizes, classes, list(boxes.values()), tile["macro_keepout"])
+    check_boundary_registers(checker, design, plan["slots"]["codebook"][0] - tile["macro_keepout"])
 
     signal_pins = {name: data for name, data in design["pins"].items() if data["use"] == "SIGNAL"}
     off_edge = [name for name, data in signal_pins.items()
@@ -433,6 +436,50 @@ def check_tile(checker, design, plan, settings, config, sizes, classes, limits, 
     check_scan(checker, design, 8, set())
     if abstract:
         check_abstract(checker, abstract, plan, grid)
+
+
+def check_boundary_registers(checker, design, edge):
+    """Every functional port meets its register west of the given edge, through
+    at most a few gates (port buffers, a reset gate, the inverter after QN)."""
+    nets, components = design["nets"], design["components"]
+    pins_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pins_of.setdefault(inst, {})[pin] = net
+
+    def first_flops(net, forward):
+        """The registers at the fewest gates from a port net."""
+        level = [net]
+        for _ in range(4):
+            flops, following = [], []
+            for current in level:
+                for inst, pin in nets.get(current, []):
+                    master = components.get(inst, {}).get("master", "")
+                    if inst == "PIN" or master.startswith("TAP"):
+                        continue
+                    if master.startswith("SDF"):
+                        if pin == ("D" if forward else "QN"):
+                            flops.append(inst)
+                    elif (pin in OUTPUT_PINS) != forward:
+                        following += [name for key, name in pins_of[inst].items()
+                                      if (key in OUTPUT_PINS) == forward]
+            if flops:
+                return flops
+            level = following
+        return []
+
+    missing, far = [], []
+    for port, data in design["pins"].items():
+        if data["use"] != "SIGNAL" or re.match(r"(clk|ring_clk|scan_)", port) or not data["net"]:
+            continue
+        flops = first_flops(data["net"], data["direction"] == "INPUT")
+        if not flops:
+            missing.append(port)
+        elif any(components[flop]["x"] > edge + EPSILON for flop in flops):
+            far.append(port)
+    checker.check("boundary registers at the pin edge", not missing and not far,
+                  f"west of {edge:.2f} um" + (f", none for {missing[:3]}" if missing else "")
+                  + (f", too far for {far[:3]}" if far else ""))
 
 
 def check_abstract(checker, path, plan, grid):
