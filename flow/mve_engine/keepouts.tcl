@@ -25,41 +25,33 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $left] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# M6 PADS OVER THE TILES
+# M6 PADS
 # The grid squares each M6 pad of a via stack up to the layer's least area,
-# which makes it wider than a track. Each pad over a tile becomes one track
-# wide and long enough for that area instead, so it stays on its reserved
-# track.
+# 0.054 um on a side, which is no allowed M6 width and over a tile covers the
+# tracks beside a reserved one. Each pad becomes one track wide and long
+# enough for that area instead.
 set m6 [[ord::get_db_tech] findLayer M6]
 set pad_length [ord::microns_to_dbu 0.07]
 set half_width [expr {[$m6 getWidth] / 2}]
-set tile_boxes [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mve_tile"} continue
-  $inst getBBox
-}]
-set reshaped 0
+set pads {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m6} {
-        continue
-      }
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      foreach tile $tile_boxes {
-        if {$x > [$tile xMin] && $x < [$tile xMax] && $y > [$tile yMin] && $y < [$tile yMax]} {
-          set type [$box getWireShapeType]
-          odb::dbSBox_destroy $box
-          odb::dbSBox_create $swire $m6 [expr {$x - $pad_length / 2}] [expr {$y - $half_width}] \
-            [expr {$x + $pad_length / 2}] [expr {$y + $half_width}] $type
-          incr reshaped
-          break
-        }
+      if {![$box isVia] && [$box getTechLayer] eq $m6 && [$box getDY] > [$m6 getWidth] && [$box getDX] < $pad_length} {
+        lappend pads $swire $box
       }
     }
   }
 }
-puts "Reshaped $reshaped M6 pads over the tiles"
+foreach {swire box} $pads {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set type [$box getWireShapeType]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $m6 [expr {$x - $pad_length / 2}] [expr {$y - $half_width}] \
+    [expr {$x + $pad_length / 2}] [expr {$y + $half_width}] $type
+}
+puts "Reshaped [expr {[llength $pads] / 2}] M6 pads"
