@@ -75,3 +75,21 @@ standard cells (taps left out) and macros.
      - 0.099
      - not run
      - 2,822 cells
+   * - 005
+     - tile
+     - detailed placement
+     - +0.051
+     - 0
+     - -0.007
+     - 0.098
+     - not run
+     - 5,377 cells, 2,224 macros
+   * - 005
+     - engine
+     - placement, stopped by 2 unconstrained endpoints
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
