@@ -28,14 +28,14 @@ module mve_tile (
   input  logic        rst_n,
   input  logic        ring_rst_n,
   input  logic        op_valid,
-  input  logic [15:0] op_index,
+  input  logic [mve_pkg::TILE_INDEX_WIDTH-1:0] op_index,
   input  logic [31:0] op_act,
   input  logic [1:0]  op_channel,
   input  logic        op_mode,
   input  logic        op_bank,
   input  logic        op_last,
   input  logic        cb_valid,
-  input  logic [6:0]  cb_addr,
+  input  logic [mve_pkg::CB_ADDR_WIDTH-1:0] cb_addr,
   input  logic [63:0] cb_data,
   input  logic        res_pull,
   output logic        res_valid,
@@ -61,14 +61,14 @@ module mve_tile (
   // INPUT REGISTERS
 
   logic        in_op_valid;
-  logic [15:0] in_op_index;
+  logic [mve_pkg::TILE_INDEX_WIDTH-1:0] in_op_index;
   logic [31:0] in_op_act;
   logic [1:0]  in_op_channel;
   logic        in_op_mode;
   logic        in_op_bank;
   logic        in_op_last;
   logic        in_cb_valid;
-  logic [6:0]  in_cb_addr;
+  logic [mve_pkg::CB_ADDR_WIDTH-1:0] in_cb_addr;
   logic [63:0] in_cb_data;
   logic        in_pull;
 
@@ -166,7 +166,7 @@ module mve_tile (
           $error("tile %0d: beat %0d has channel %0d mode %0d", tile_id, block_beats[bank], in_op_channel, in_op_mode);
           errors++;
         end
-        block_sig[bank] = mix(block_sig[bank], {13'd0, in_op_index, in_op_act, in_op_channel, in_op_mode});
+        block_sig[bank] = mix(block_sig[bank], 64'({in_op_index, in_op_act, in_op_channel, in_op_mode}));
         block_beats[bank]++;
         if (in_op_last) begin
           bank_state[bank] = BANK_DRAIN;
@@ -176,15 +176,16 @@ module mve_tile (
 
       // codebook beat
       if (in_cb_valid) begin
-        automatic int slot = int'(in_cb_addr[6]);
-        if (slot_loaded[slot] || int'(in_cb_addr[5:0]) != slot_beats[slot]) begin
-          $error("tile %0d: codebook beat %0d of slot %0d, expected %0d, loaded %0d", tile_id, in_cb_addr[5:0], slot,
+        automatic int slot = int'(in_cb_addr[mve_pkg::CB_ADDR_WIDTH-1]);
+        automatic int beat = int'(in_cb_addr[mve_pkg::CB_ADDR_WIDTH-2:0]);
+        if (slot_loaded[slot] || beat != slot_beats[slot]) begin
+          $error("tile %0d: codebook beat %0d of slot %0d, expected %0d, loaded %0d", tile_id, beat, slot,
                  slot_beats[slot], slot_loaded[slot]);
           errors++;
         end
         slot_sig[slot] = mix(slot_sig[slot], in_cb_data);
         slot_beats[slot]++;
-        if (in_cb_addr[5:0] == 6'd63) begin
+        if (beat == mve_pkg::CB_BEATS_PER_TILE - 1) begin
           slot_loaded[slot] = 1'b1;
           slot_beats[slot] = 0;
         end
@@ -205,7 +206,7 @@ module mve_tile (
       // drain, one word at a time with a random gap
       if (drain_queue.size() != 0) begin
         automatic int bank = drain_queue[0];
-        automatic int words = block_mode[bank] ? 32 : 16;
+        automatic int words = block_mode[bank] ? mve_pkg::TILE_WORDS_INT8 : mve_pkg::TILE_WORDS_BF16;
         if (drain_wait != 0) begin
           drain_wait--;
         end else if (slot_loaded[bank] && fifo.size() < 8) begin
@@ -248,7 +249,7 @@ module mve_tile (
       if (ring_in_valid && ring_beat == 2'd0)
         ring_hit <= ring_in_data == {1'b0, 1'b0, tile_id, 3'd0};
       if (ring_hit && ring_beat == 2'd1) begin
-        ring_out_data <= {4'd4, 1'b0, tile_id};
+        ring_out_data <= {4'(mve_pkg::LANES), 1'b0, tile_id};
         ring_high <= 8'd0;
       end
       if (ring_hit && ring_beat == 2'd2)
@@ -288,7 +289,7 @@ module mve_engine_tb;
   logic         rst_n = 1'b0;
   logic         ring_rst_n = 1'b0;
   logic         op_valid = 1'b0;
-  logic [127:0] op_index = '0;
+  logic [mve_pkg::ENGINE_INDEX_WIDTH-1:0] op_index = '0;
   logic [31:0]  op_act = '0;
   logic         op_sender_ready = 1'b0;
   logic         op_credit;
@@ -376,15 +377,18 @@ module mve_engine_tb;
           block_sig[blocks_started][tile] = SEED;
       end
       if (in_block && (op_credits > 0 || overrun) && $urandom_range(0, 99) < op_rate) begin
-        automatic logic [127:0] index = {$urandom, $urandom, $urandom, $urandom};
+        automatic logic [mve_pkg::ENGINE_INDEX_WIDTH-1:0] index = '0;
         automatic logic [31:0] act = $urandom;
+        for (int word = 0; word < mve_pkg::ENGINE_INDEX_WIDTH; word += 32)
+          index = (index << 32) | mve_pkg::ENGINE_INDEX_WIDTH'($urandom);
         op_valid <= 1'b1;
         op_index <= index;
         op_act <= act;
         op_credits--;
         for (int tile = 0; tile < 8; tile++)
           block_sig[blocks_started][tile] = mix(block_sig[blocks_started][tile],
-                                                {13'd0, index[16 * tile +: 16], act, 2'(beat_number), current_mode});
+                                                64'({index[tile * mve_pkg::TILE_INDEX_WIDTH +: mve_pkg::TILE_INDEX_WIDTH],
+                                                     act, 2'(beat_number), current_mode}));
         if (beats_sent == 0)
           first_beat_cycle = cycle;
         last_beat_cycle = cycle;
@@ -392,7 +396,7 @@ module mve_engine_tb;
         beat_number++;
         if (beat_number == 4 * current_length) begin
           in_block = 1'b0;
-          words_expected += current_mode ? 256 : 128;
+          words_expected += 8 * (current_mode ? mve_pkg::TILE_WORDS_INT8 : mve_pkg::TILE_WORDS_BF16);
           blocks_started++;
         end
       end
@@ -419,7 +423,7 @@ module mve_engine_tb;
         cb_credits--;
         set_sig[sets_sent][tile] = mix(set_sig[sets_sent][tile], data);
         set_beat++;
-        if (set_beat == 512) begin
+        if (set_beat == mve_pkg::CB_BEATS_PER_SET) begin
           set_beat = 0;
           sets_sent++;
         end
@@ -438,7 +442,7 @@ module mve_engine_tb;
       res_ready <= 1'b0;
     end else begin
       if (res_valid && res_ready) begin
-        automatic int words = block_mode[result_block] ? 32 : 16;
+        automatic int words = block_mode[result_block] ? mve_pkg::TILE_WORDS_INT8 : mve_pkg::TILE_WORDS_BF16;
         automatic int tile = result_word_number % 8;
         automatic logic [63:0] expected;
         if (result_block >= blocks_started) begin
@@ -753,7 +757,7 @@ module mve_engine_tb;
     expect_read(8, 2, 16'h0002, "STATUS after the clears");
     expect_read(8, 5, 16'h0000, "unused register");
     for (int tile = 0; tile < 8; tile++)
-      expect_read(tile, 0, 16'h0040 | 16'(tile), "TILE_ID");
+      expect_read(tile, 0, {8'd0, 4'(mve_pkg::LANES), 1'b0, 3'(tile)}, "TILE_ID");
     expect_read(12, 0, 16'hdead, "frame to no node");
     ring_write(8, 1, 16'hf005);
     expect_read(8, 1, 16'h0005, "BLOCK_N written with unused bits");

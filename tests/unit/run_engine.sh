@@ -24,9 +24,9 @@ verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ps/1ps tests/unit/lint.
   $tile_rtl $spine_rtl $memories -v "$cells" --top-module mve_engine
 
 # BENCH
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-SPECIFYIGN --x-assign unique --x-initial unique \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ps/1ps --x-assign unique --x-initial unique \
   --Mdir "$build/engine_obj" --top-module mve_engine_tb -o engine_tb \
-  tests/unit/mve_engine_tb.sv $spine_rtl -v "$cells" > "$build/engine_build.log"
+  $(printf '%s\n' $others | grep _pkg.sv || true) tests/unit/mve_engine_tb.sv $spine_rtl -v "$cells" > "$build/engine_build.log"
 seed=$first_seed
 while [ "$seed" -lt $((first_seed + seeds)) ]; do
   "$build/engine_obj/engine_tb" +verilator+rand+reset+2 +verilator+seed+"$seed"
