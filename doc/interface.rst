@@ -6,11 +6,11 @@ Muscari-MVE applies 4-bit codebook indices to activation vectors. Every output c
 Sizes
 -----
 
-The engine has 8 tiles of 4 lanes, so 32 lanes. Every lane owns 4 output channels, so there are 128 engine channels.
+The engine has 8 tiles of ``L`` lanes, and every lane owns 4 output channels. The lane count ``L`` is set once for the design in the RTL package ``mve_pkg``, and may be 3, 4 or 5. This design uses ``L`` = 3, so it has 24 lanes and 96 engine channels. Every figure below that depends on ``L`` is given as a formula with its value at ``L`` = 3.
 
 - Tile ``t`` (0 to 7) sits in row ``t / 2``, on the west side for even ``t``. The instances are ``u_tile_w0`` (0), ``u_tile_e0`` (1), ``u_tile_w1`` (2), ``u_tile_e1`` (3), ``u_tile_w2`` (4), ``u_tile_e2`` (5), ``u_tile_w3`` (6) and ``u_tile_e3`` (7).
-- Global lane ``g = 4t + l`` is lane ``l`` of tile ``t``.
-- Engine channel ``c = 16t + 4l + ch`` is channel ``ch`` (0 to 3) of lane ``l`` of tile ``t``. Its local channel in the tile is ``lc = 4l + ch``.
+- Global lane ``g = L t + l`` is lane ``l`` of tile ``t``.
+- Engine channel ``c = 4L t + 4l + ch`` is channel ``ch`` (0 to 3) of lane ``l`` of tile ``t``. Its local channel in the tile is ``lc = 4l + ch``.
 
 Engine ports
 ------------
@@ -32,7 +32,7 @@ Engine ports
      - in
      - Asynchronous, active low. Each must stay low for at least 8 cycles of its own clock, and ``rst_n`` also for at least 3 ``ring_clk`` cycles.
    * - Operand
-     - ``op_valid``, ``op_index[127:0]``, ``op_act[31:0]``
+     - ``op_valid``, ``op_index[32L-1:0]`` (``[95:0]``), ``op_act[31:0]``
      - in
      - One beat per cycle while ``op_valid`` is high. Index ``g`` is ``op_index[4g+3:4g]``.
    * - Operand
@@ -136,19 +136,19 @@ where ``mul32`` rounds the exact product of the two significands once.
      - Words per block at the port
    * - BF16
      - one, ``{token 1, token 0}``
-     - 16
-     - 128
+     - ``4L`` (12)
+     - ``32L`` (96)
    * - INT8
      - two, ``{token 1, token 0}`` then ``{token 3, token 2}``
-     - 32
-     - 256
+     - ``8L`` (24)
+     - ``64L`` (192)
 
-Token 1 is in ``res_data[63:32]``. A tile's words come lane by lane in the order 0, 2, 1, 3, and channel by channel within a lane. Word ``m`` of a block at the port is word ``m / 8`` of tile ``m mod 8``. Blocks leave the port in order.
+Token 1 is in ``res_data[63:32]``. A tile's words come lane by lane, and channel by channel within a lane. The tile's two multiply-accumulate units serve lanes 0 to ``h - 1`` and ``h`` to ``L - 1``, with ``h = ceil(L / 2)``, and their lanes alternate, unit 0 first. The lane order is 0, 2, 1 at ``L`` = 3 (0, 2, 1, 3 at 4 lanes and 0, 3, 1, 4, 2 at 5). Word ``m`` of a block at the port is word ``m / 8`` of tile ``m mod 8``. Blocks leave the port in order.
 
 Codebook
 --------
 
-The codebook stream is a sequence of sets of 512 beats. Set ``s``, counted from the last core reset, serves block ``s``. Beat ``j`` of a set goes to tile ``j mod 8``. With ``q = j / 8``, it carries the entries ``4 (q mod 4) + e`` (``e`` = 0 to 3) of the tile's local channel ``q / 4``, entry ``e`` in ``cb_data[16e+15:16e]``.
+The codebook stream is a sequence of sets of ``128 L`` beats (384). Set ``s``, counted from the last core reset, serves block ``s``. Beat ``j`` of a set goes to tile ``j mod 8``. With ``q = j / 8`` (0 to ``16 L - 1``), it carries the entries ``4 (q mod 4) + e`` (``e`` = 0 to 3) of the tile's local channel ``q / 4``, entry ``e`` in ``cb_data[16e+15:16e]``.
 
 The engine holds two sets per tile. It lets set ``s`` into the tiles only after block ``s - 2`` has drained in every tile, where the two bank clears after a core reset count as blocks -2 and -1. A set that arrives earlier waits in the codebook buffer and its credits are held back. A drain that finds its set incomplete waits for it, and the wait is counted in the tile's CB_WAITS register.
 
@@ -223,7 +223,7 @@ Registers
    * - ``t``
      - 0
      - TILE_ID
-     - [2:0] ``tile_id``, [7:4] lanes per tile (4)
+     - [2:0] ``tile_id``, [7:4] lanes per tile ``L``
      - read
      - constant
    * - ``t``
@@ -239,7 +239,7 @@ Registers
      - read
      - 0x0000
 
-Unused bits and registers read as zero. Writes to read-only registers and to unused bits are ignored. SAT_COUNT adds one for every lane and beat that saturated, so a tile can add up to 4 in one cycle. The core clears SAT_COUNT and CB_WAITS.
+Unused bits and registers read as zero. Writes to read-only registers and to unused bits are ignored. SAT_COUNT adds one for every lane and beat that saturated, so a tile can add up to ``L`` in one cycle. The core clears SAT_COUNT and CB_WAITS.
 
 Configuration and status crossings
 ----------------------------------
@@ -301,7 +301,7 @@ The tile's pins all sit on its edge that faces the spine. Every functional input
      - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n`` (resets synchronous)
      - in
    * - Operand
-     - ``op_valid``, ``op_index[15:0]``, ``op_act[31:0]``, ``op_channel[1:0]``, ``op_mode``, ``op_bank``, ``op_last``
+     - ``op_valid``, ``op_index[4L-1:0]`` (``[11:0]``), ``op_act[31:0]``, ``op_channel[1:0]``, ``op_mode``, ``op_bank``, ``op_last``
      - in
    * - Codebook
      - ``cb_valid``, ``cb_addr[6:0]``, ``cb_data[63:0]``
@@ -322,4 +322,4 @@ The tile's pins all sit on its edge that faces the spine. Every functional input
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, out
 
-That is 236 pins. ``cb_addr`` is ``{set, q}`` for beat ``q`` of the tile's share of a set. A pull sampled at the tile's input at edge ``T`` is answered from its output register at edge ``T + 1``. At all other times ``res_valid`` and ``res_data`` are zero, so the spine can merge the tiles' result buses with an OR. ``res_push`` pulses once for every word that enters the tile's result buffer, and ``drain_done`` once for every bank clear and every drained block. The budgets at the tile's ports are in the integration notes.
+That is ``220 + 4L`` pins (232). ``cb_addr`` is ``{set, q}`` for beat ``q`` of the tile's share of a set, 7 bits for 3 or 4 lanes and 8 bits for 5. A pull sampled at the tile's input at edge ``T`` is answered from its output register at edge ``T + 1``. At all other times ``res_valid`` and ``res_data`` are zero, so the spine can merge the tiles' result buses with an OR. ``res_push`` pulses once for every word that enters the tile's result buffer, and ``drain_done`` once for every bank clear and every drained block. The budgets at the tile's ports are in the integration notes.

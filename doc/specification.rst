@@ -18,13 +18,13 @@ Main figures
    * - Ring clock, scan clock
      - 200 MHz and 100 MHz, asynchronous to the core clock
    * - Tiles, lanes, channels
-     - 8 tiles, 4 lanes per tile, 4 channels per lane, 128 channels
+     - 8 tiles, 3 lanes per tile, 4 channels per lane, 96 channels
    * - Throughput
-     - one operand beat per cycle (32 weights applied to 2 or 4 tokens) for ``N`` of 128 or more
+     - one operand beat per cycle (24 weights applied to 2 or 4 tokens) for ``N`` of 128 or more
    * - Macros
-     - per tile 8 ``fakeregfile_64x64`` banks and 1 ``fakeram7_256x32`` codebook, 72 in all
+     - per tile 6 ``fakeregfile_64x64`` banks and 1 ``fakeram7_256x32`` codebook, 56 in all
    * - Cells
-     - about 26,000 per tile and 13,000 in the spine, 221,000 in all (planned)
+     - planned about 26,000 per tile, 13,000 in the spine and 221,000 in all; the trial synthesis gave 28,072 per tile at 3 lanes (see Lane count)
    * - Operand latency
      - 5 cycles from the port to the bank read in every tile (6 allowed)
    * - Lane accumulate loop
@@ -62,7 +62,7 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``mve_clock_gate``, with thei
 Data flow
 ---------
 
-An operand beat carries 32 indices, one per lane, and a 32-bit activation field. It moves through six registers from the port to the bank:
+An operand beat carries 24 indices, one per lane, and a 32-bit activation field. It moves through six registers from the port to the bank:
 
 .. list-table::
    :header-rows: 1
@@ -108,11 +108,11 @@ A sum comes back to L1 four cycles after it entered, which is four beats, the di
 Drain and multiply-accumulate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When the last beat of a block has been written, the lanes swap banks and the tile drains the full one. Each tile has two multiply-accumulate units. Unit 0 serves lanes 0 and 1, and unit 1 serves lanes 2 and 3. A unit reads one word per cycle in BF16 mode and one word per two cycles in INT8 mode, walking the channel fastest and the index next, so an accumulator recurs every four cycles like the lane loop. Each datapath multiplies an FP32 sum by a BF16 entry and adds the product into one of 16 accumulators. The drain clears every word one cycle after reading it, through the bank's write port.
+When the last beat of a block has been written, the lanes swap banks and the tile drains the full one. Each tile has two multiply-accumulate units. Unit 0 serves lanes 0 and 1, and unit 1 serves lane 2. In general unit 0 serves the first ``ceil(L / 2)`` lanes and unit 1 the rest. A unit reads one word per cycle in BF16 mode and one word per two cycles in INT8 mode, walking the channel fastest and the index next, so an accumulator recurs every four cycles like the lane loop. Each datapath multiplies an FP32 sum by a BF16 entry and adds the product into one of 16 accumulators. The drain clears every word one cycle after reading it, through the bank's write port.
 
 The codebook macro holds two sets for the tile's 16 channels at address ``{set, channel, index[3:1]}``, with the odd and even entries in one word. A unit reads an entry pair when it meets an even index and keeps the four odd entries for its channels. Unit 1 starts one index row (four words) after unit 0, so their reads alternate and together need one read per cycle at most. Codebook writes come first, and the drain waits on a conflict.
 
-Results enter the tile's 8-word result buffer in the order lane 0, 2, 1, 3. A unit that finishes early keeps its results, and stalls when an accumulator it needs still holds one. When every lane's bank has been read and cleared, the tile pulses ``drain_done``.
+Results enter the tile's 8-word result buffer in the order lane 0, 2, 1, so the two units' lanes alternate. A unit that finishes early keeps its results, and stalls when an accumulator it needs still holds one. When every lane's bank has been read and cleared, the tile pulses ``drain_done``.
 
 Result collection
 ~~~~~~~~~~~~~~~~~
@@ -128,18 +128,53 @@ Sizes and margins
 -----------------
 
 - Operand buffer. The credit loop is 4 cycles inside the engine (buffer pop, credit register, port, port register) and at most 4 outside, so 8 entries keep full rate.
-- Drain length. A unit drains two lanes of 64 words, so 128 cycles in BF16 mode and 256 in INT8 mode. Codebook writes take 2 cycles in 8 of the macro at full rate, which stretches the drain to about 200 and 300 cycles. A block at ``N`` = 128 lasts 512 cycles, so the bank is free well before it is needed again.
-- Codebook port. A set is 512 beats and serves one block of ``4N`` beats, so at ``N`` = 128 the codebook port runs at one beat per cycle and its credit loop is sized like the operand port's.
-- Result port. A block gives 128 (BF16) or 256 (INT8) words, at most half of the 512 cycles of a block at ``N`` = 128.
+- Drain length. Unit 0 drains two lanes of 64 words, so 128 cycles in BF16 mode and 256 in INT8 mode. Codebook writes take 2 cycles in 8 of the macro at full rate, which stretches the drain to about 200 and 300 cycles. A block at ``N`` = 128 lasts 512 cycles, so the bank is free well before it is needed again.
+- Codebook port. A set is 384 beats (``128 L``) and serves one block of ``4N`` beats, so at ``N`` = 128 the codebook port runs at three beats in four cycles. Its credit loop is sized like the operand port's, so it can run at full rate to catch up after a late set.
+- Result port. A block gives 96 (BF16) or 192 (INT8) words, at most 38% of the 512 cycles of a block at ``N`` = 128.
 - Collector. A pull's round trip is 7 cycles (pull register, two station registers, tile input and output registers, two station registers), so the 16-word buffer keeps at least 7 entries free and moves one word per cycle.
 - Status crossing. The four-phase handshake needs two synchronizer stages each way. In ``ring_clk`` cycles a round trip is at most 7, below the 10 cycles that a frame needs from the master to ``ring_out``.
+
+Lane count
+----------
+
+Lanes per tile set the size. The plan had 4 lanes, and the requirements accept 3 to 5 after a trial synthesis, with the index width, the codebook macros and the throughput following. The RTL package ``mve_pkg`` sets ``LANES`` in one place, and the tile and the spine take every width from it. We synthesized the tile at each value with the project's synthesis settings (SS corner, 1.111 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Tile cells
+     - Without buffers, inverters and ties
+     - Registers
+     - Macros per tile
+     - Engine cells (estimate)
+   * - 3
+     - 28,072
+     - 22,195
+     - 6,308
+     - 7
+     - about 234,000
+   * - 4
+     - 32,759
+     - 25,472
+     - 6,930
+     - 9
+     - about 272,600
+   * - 5
+     - 35,496
+     - 28,171
+     - 7,560
+     - 12
+     - about 295,000
+
+The engine figure is eight tiles and the spine (10,527 cells at 4 lanes, scaled by the index bits for 3 and 5). Three lanes come nearest the planned 26,000 cells per tile and 221,000 in all, so the design uses ``LANES`` = 3. Each tile then has 6 banks and one codebook macro, 56 macros in all, and a beat carries 24 indices. The two multiply-accumulate units stay, because a unit's drain of two lanes already fills most of a block at ``N`` = 128 in INT8 mode. The run record of the trial synthesis has the details.
 
 Floorplan
 ---------
 
 The engine is a rectangle of about 300 by 400 um. A spine about 30 um wide runs north to south in the middle, and its southern 120 um holds the operand buffer, the codebook fan-out, the collector and the ring master. The engine's ports sit on the south edge across the spine, facing the NoC. Four rows of tile pairs sit on either side, row 0 in the south. East tiles are placed R0 and west tiles MY, so every tile's pin edge (its west edge in R0) faces the spine. Channels between rows are at most 10 um.
 
-The tile is about 3:2, wider east to west, so the spine stays short. From the first estimate of about 4,000 um2 of cells and 2,224 um2 of macros at 54% utilization, the tile is about 132 by 88 um. Its width is a multiple of 8.64 um, the least common multiple of the site width and the pitches of the vertical layers, so a mirrored copy stays on every track grid. Each lane's two banks face each other (one R0, one MY) across the lane's datapath. Lanes 0 and 1 sit along the north edge and lanes 2 and 3 along the south edge, with the multiply-accumulate units and the codebook macro between them and the boundary registers at the pin edge. Macros touch the core edge or leave at least 14 um, so no short row loses its taps. The floorplan scripts derive the final sizes from the synthesized area.
+The tile is about 3:2, wider east to west, so the spine stays short. The plan's first estimate, for 4 lanes, was about 4,000 um2 of cells and 2,224 um2 of macros, or about 132 by 88 um at 54% utilization. At 3 lanes the trial synthesis gave 4,088 um2 of cells and 1,720 um2 of macros, which at 54% needs about 10,760 um2 of core. Its width is a multiple of 8.64 um, the least common multiple of the site width and the pitches of the vertical layers, so a mirrored copy stays on every track grid. Each lane's two banks face each other (one R0, one MY) across the lane's datapath. Lanes 0 and 1 sit along the north edge and lane 2 along the south edge, with the multiply-accumulate units and the codebook macro between them and the boundary registers at the pin edge. Macros touch the core edge or leave at least 14 um, so no short row loses its taps. The floorplan scripts derive the final sizes from the synthesized area.
 
 Layers and power
 ----------------
