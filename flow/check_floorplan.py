@@ -389,7 +389,7 @@ def check_tile(checker, design, plan, settings, config, sizes, classes, limits, 
     check_macro_gaps(checker, boxes, width, height, tile["min_row_beside_macro"], tile["macro_keepout"],
                      grid["row_height"])
     check_keepouts(checker, design, sizes, classes, list(boxes.values()), tile["macro_keepout"])
-    check_boundary_registers(checker, design, plan["slots"]["codebook"][0] - tile["macro_keepout"])
+    check_boundary_registers(checker, design, plan["boundary_depth"])
 
     signal_pins = {name: data for name, data in design["pins"].items() if data["use"] == "SIGNAL"}
     off_edge = [name for name, data in signal_pins.items()

@@ -24,5 +24,5 @@ export MAX_ROUTING_LAYER   = M6
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mve_tile/place.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl

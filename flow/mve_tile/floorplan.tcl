@@ -29,8 +29,9 @@ puts "Reserved [llength $::floorplan_reserved_m6] M6 tracks"
 
 # BOUNDARY REGISTERS
 # The registers behind every functional input and ahead of every functional
-# output are held to the pin edge, west of the codebook's keep-out, so the
-# spine reaches each of them over the same short wire in every tile.
+# output are held to a narrow band along the pin edge, so the spine reaches
+# each of them over the same short wire in every tile. The port buffers join
+# them after global placement.
 proc flop_on {net pin} {
   foreach iterm [$net getITerms] {
     if {[string match DFF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq $pin} {
@@ -91,10 +92,8 @@ foreach bterm [$block getBTerms] {
 }
 set boundary [lsort -unique $boundary]
 
-lassign [dict get $::floorplan_slots codebook] codebook_x
-set edge [expr {$codebook_x - $::env(MACRO_ROWS_HALO_X)}]
 set region [odb::dbRegion_create $block pin_edge]
-odb::dbBox_create $region [$die xMin] [$die yMin] [ord::microns_to_dbu $edge] [$die yMax]
+odb::dbBox_create $region [$die xMin] [$die yMin] [ord::microns_to_dbu $::floorplan_boundary_depth] [$die yMax]
 set group [odb::dbGroup_create $region pin_edge]
 foreach flop $boundary {
   $group addInst $flop
