@@ -93,3 +93,12 @@ standard cells (taps left out) and macros.
      - n/a
      - not run
      - n/a
+   * - 006
+     - tile
+     - detailed placement
+     - +0.049
+     - 0
+     - -0.010
+     - 0.098
+     - not run
+     - 5,367 cells, 2,224 macros
