@@ -8,6 +8,7 @@ from mve_model import BF16, INT8
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 MIN_NORMAL = 2.0 ** -126
+LANE_ORDER = {3: (0, 2, 1), 4: (0, 2, 1, 3), 5: (0, 3, 1, 4, 2)}
 
 
 # PLAIN REFERENCE
@@ -34,9 +35,10 @@ def signed_byte(value):
     return value - 256 if value > 127 else value
 
 
-def plain_channel(mode, length, beats, codebook, channel):
-    tile = channel // 16
-    lane = tile * 4 + (channel % 16) // 4
+def plain_channel(mode, length, beats, codebook, channel, lanes):
+    tile = channel // (4 * lanes)
+    local = channel % (4 * lanes)
+    lane = tile * lanes + local // 4
     phase = channel % 4
     tokens = 2 if mode == BF16 else 4
 
@@ -53,7 +55,7 @@ def plain_channel(mode, length, beats, codebook, channel):
 
     weights = []
     for index in range(16):
-        beat = codebook[8 * (4 * (channel % 16) + index // 4) + tile]
+        beat = codebook[8 * (4 * local + index // 4) + tile]
         weights.append(from_bf16(beat >> (16 * (index % 4))))
 
     results = []
@@ -65,17 +67,17 @@ def plain_channel(mode, length, beats, codebook, channel):
     return results
 
 
-def plain_block(mode, length, beats, codebook):
-    results = [plain_channel(mode, length, beats, codebook, channel) for channel in range(128)]
+def plain_block(mode, length, beats, codebook, lanes=4):
+    results = [plain_channel(mode, length, beats, codebook, channel, lanes) for channel in range(32 * lanes)]
     per_channel = 1 if mode == BF16 else 2
     words = []
-    for number in range(8 * 16 * per_channel):
+    for number in range(8 * 4 * lanes * per_channel):
         tile = number % 8
         position = number // 8
-        lane = (0, 2, 1, 3)[position // (4 * per_channel)]
+        lane = LANE_ORDER[lanes][position // (4 * per_channel)]
         phase = (position // per_channel) % 4
         half = position % per_channel
-        tokens = results[16 * tile + 4 * lane + phase]
+        tokens = results[4 * lanes * tile + 4 * lane + phase]
         words.append(tokens[2 * half + 1] << 32 | tokens[2 * half])
     return words
 
@@ -87,7 +89,19 @@ def read_hex(case, name):
         return [int(line, 16) for line in stream.read().split()]
 
 
+# The operand line is {op_act, op_index} with 8 digits of index per tile, so
+# its width gives the lane count that the case was made for.
+def case_lanes(case):
+    with open(os.path.join(CASES, case, "operands.hex")) as stream:
+        digits = len(stream.readline().strip())
+    assert digits % 8 == 0 and digits // 8 - 1 in LANE_ORDER, f"{case}: operand lines of {digits} digits"
+    return digits // 8 - 1
+
+
 def read_case(case):
+    lanes = case_lanes(case)
+    index_width = 32 * lanes
+    set_beats = 128 * lanes
     blocks = []
     operands = iter(read_hex(case, "operands.hex"))
     for header in read_hex(case, "blocks.hex"):
@@ -96,21 +110,21 @@ def read_case(case):
         beats = []
         for number in range(4 * length):
             beat = next(operands)
-            beats.append((beat & ((1 << 128) - 1), beat >> 128))
+            beats.append((beat & ((1 << index_width) - 1), beat >> index_width))
         blocks.append((mode, length, beats))
     codebook = read_hex(case, "codebook.hex")
-    sets = [codebook[512 * number:512 * (number + 1)] for number in range(len(codebook) // 512)]
-    return blocks, sets
+    sets = [codebook[set_beats * number:set_beats * (number + 1)] for number in range(len(codebook) // set_beats)]
+    return blocks, sets, lanes
 
 
 # TESTS
 
 def test_modes_against_plain_reference():
-    blocks, sets = read_case("modes")
+    blocks, sets, lanes = read_case("modes")
     assert {mode for mode, length, beats in blocks} == {BF16, INT8}
-    results, saturation = mve_model.run(blocks, sets)
+    results, saturation = mve_model.run(blocks, sets, lanes=lanes)
     for number, (mode, length, beats) in enumerate(blocks):
-        assert results[number] == plain_block(mode, length, beats, sets[number]), f"block {number}"
+        assert results[number] == plain_block(mode, length, beats, sets[number], lanes), f"block {number}"
     assert [word for block in results for word in block] == read_hex("modes", "results.hex")
     assert saturation == [0] * 8
 
@@ -133,11 +147,11 @@ def test_random_bf16_against_plain_reference():
 
 
 def test_saturation_count():
-    blocks, sets = read_case("special")
-    results, saturation = mve_model.run(blocks, sets)
+    blocks, sets, lanes = read_case("special")
+    results, saturation = mve_model.run(blocks, sets, lanes=lanes)
     # tile t keeps 300 - 5t steps of every channel on one index, and the sums
     # of tokens 0 and 1 clip from the 259th and 257th step on
-    assert saturation == [16 * (44 - 5 * tile) for tile in range(8)]
+    assert saturation == [4 * lanes * (44 - 5 * tile) for tile in range(8)]
     assert saturation == read_hex("special", "status.hex")
 
 
