@@ -363,11 +363,13 @@ def check_tile(checker, design, plan, settings, config, sizes, classes, limits, 
     macros = {name: component for name, component in design["components"].items()
               if classes.get(component["master"], "").startswith("BLOCK")}
     boxes = {name: box_of(component, sizes) for name, component in macros.items()}
-    checker.check("nine macros", len(macros) == 9, str(len(macros)))
+    checker.check("a macro for every slot", len(macros) == len(plan["slots"]),
+                  f"{len(macros)} macros, {plan['lanes']} lanes")
+    codebooks = sorted(name for name, component in macros.items() if component["master"] == "fakeram7_256x32")
     wrong = []
     for name, component in macros.items():
         if component["master"] == "fakeram7_256x32":
-            slot = "codebook"
+            slot = f"codebook{codebooks.index(name)}"
         else:
             lane = re.search(r"lane\D{0,3}(\d+)", name)
             bank = re.search(r"bank(\d+)", name)
@@ -378,11 +380,11 @@ def check_tile(checker, design, plan, settings, config, sizes, classes, limits, 
                 component["orientation"] != def_orientation:
             wrong.append(f"{name} at {component['x']} {component['y']} {component['orientation']}")
     checker.check("macros in their slots and orientations", not wrong, "; ".join(wrong[:3]))
-    for lane in range(4):
+    for lane in range(plan["lanes"]):
         pair = [boxes.get(name) for name in macros if re.search(rf"lane\D{{0,3}}{lane}\b", name)]
         facing = [macros[name]["orientation"] for name in sorted(macros)
                   if re.search(rf"lane\D{{0,3}}{lane}\b", name)]
-        north = lane < 2
+        north = lane in plan["north_lanes"]
         edge_ok = all(near(box[3], height, grid["row_height"]) if north else near(box[1], 0.0) for box in pair if box)
         checker.check(f"lane {lane} banks face each other on the {'north' if north else 'south'} edge",
                       facing == ["FN", "N"] and edge_ok, " ".join(facing))
@@ -395,7 +397,8 @@ def check_tile(checker, design, plan, settings, config, sizes, classes, limits, 
     off_edge = [name for name, data in signal_pins.items()
                 if not data["shapes"] or min(shape[1] for shape in data["shapes"]) > EPSILON
                 or any(shape[0] != tile["pin_layer"] for shape in data["shapes"])]
-    checker.check("every pin on the west edge on " + tile["pin_layer"], not off_edge and len(signal_pins) == 236,
+    checker.check("every pin on the west edge on " + tile["pin_layer"],
+                  not off_edge and len(signal_pins) == len(plan["pins"]),
                   f"{len(signal_pins)} pins" + (f", off: {off_edge[:3]}" if off_edge else ""))
     by_height = sorted(signal_pins, key=lambda name: -signal_pins[name]["shapes"][0][2] if signal_pins[name]["shapes"] else 0)
     checker.check("pins in the planned order", by_height == [name for name, _ in plan["pins"]])

@@ -14,9 +14,10 @@ SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3",
              "DFFLQNx1": "SDFLx1", "DFFLQNx2": "SDFLx2", "DFFLQNx3": "SDFLx3"}
 
 # Tile pins from north to south. The clocks sit in the middle of the edge,
-# between the inputs that feed the lanes and codebook and the outputs.
+# between the inputs that feed the lanes and codebook and the outputs. The
+# indices of the north lanes lead, and those of the south lanes come last.
 TILE_PIN_ORDER = [
-    r"op_index\[([0-7])\]", r"op_act\[", r"op_valid$", r"op_channel\[", r"op_mode$",
+    "NORTH_INDEX", r"op_act\[", r"op_valid$", r"op_channel\[", r"op_mode$",
     r"op_bank$", r"op_last$", r"cb_valid$", r"cb_addr\[", r"cb_data\[",
     r"clk$", r"ring_clk$", r"rst_n$", r"ring_rst_n$",
     r"res_pull$", r"res_valid$", r"res_data\[", r"res_push$", r"drain_done$",
@@ -88,22 +89,32 @@ def cell_areas(masters, sizes):
     return logic, macros, scan_growth, counts
 
 
-def tile_outline(settings, need_area):
+def lane_rows(lanes):
+    """Lanes along the north edge and along the south edge."""
+    north = (lanes + 1) // 2
+    return list(range(north)), list(range(north, lanes))
+
+
+def tile_outline(settings, need_area, lanes, codebooks, sizes):
     step = settings["grid"]["outline_step"]
     tile = settings["tile"]
     keepout = tile["macro_keepout"]
     min_row = tile["min_row_beside_macro"]
-    bank_height = 28.0
-    codebook_height = 42.0
+    bank_width, bank_height = sizes[BANK]
+    codebook_width, codebook_height = sizes[CODEBOOK]
+    lane_columns = len(lane_rows(lanes)[0])
+    west = tile["codebook_west_gap"] + codebook_width + tile["codebook_east_gap"]
     best = None
-    for columns in range(8, 40):
-        for rows in range(6, 30):
-            width, height = columns * step, rows * step
+    for width_steps in range(8, 40):
+        for height_steps in range(6, 30):
+            width, height = width_steps * step, height_steps * step
             if width * height < need_area:
                 continue
             if height - 2 * bank_height < min_row + 2 * keepout:
                 continue
-            if (height - codebook_height) / 2 < min_row + keepout:
+            if (height - codebooks * codebook_height) / 2 < min_row + keepout:
+                continue
+            if (width - west) / lane_columns - 2 * bank_width < tile["min_datapath_width"]:
                 continue
             ratio = width / height
             if abs(ratio - tile["aspect_ratio"]) > 0.12:
@@ -120,32 +131,43 @@ def tile_floorplan(settings, ports, masters, sizes):
     grid = settings["grid"]
     tile = settings["tile"]
     logic, macros, scan_growth, counts = cell_areas(masters, sizes)
+    banks = masters.count(BANK)
+    codebooks = masters.count(CODEBOOK)
+    if banks == 0 or banks % 2 or codebooks == 0:
+        sys.exit(f"floorplan: {banks} banks and {codebooks} codebook macros")
+    lanes = banks // 2
     need = (logic + scan_growth + macros) / tile["utilization"]
-    width, height = tile_outline(settings, need)
+    width, height = tile_outline(settings, need, lanes, codebooks, sizes)
 
+    # MACRO SLOTS
+    # The codebook macros stand in a column of their own west of the lanes,
+    # facing east. Each lane's banks face each other across its datapath, in
+    # columns of equal width, the north lanes touching the north edge and the
+    # south lanes the south edge.
     bank_width, bank_height = sizes[BANK]
     codebook_width, codebook_height = sizes[CODEBOOK]
     m4_pitch, m4_offset = grid["m4_pitch"], grid["m4_offset"]
     codebook_x = tile["codebook_west_gap"]
-    codebook_y = snap_down((height - codebook_height) / 2, m4_pitch)
+    stack_y = snap_down((height - codebooks * codebook_height) / 2, m4_pitch)
+    slots = {}
+    for index in range(codebooks):
+        slots[f"codebook{index}"] = [codebook_x, round(stack_y + index * codebook_height, 4), "MY"]
     west_bank_x = round(codebook_x + codebook_width + tile["codebook_east_gap"], 4)
-    middle_x = round((width + west_bank_x) / 2, 4)
+    north, south = lane_rows(lanes)
+    column_width = (width - west_bank_x) / len(north)
     north_y = snap_down(height - bank_height, m4_pitch)
-    slots = {
-        "codebook": [codebook_x, codebook_y, "MY"],
-        "lane0_bank0": [west_bank_x, north_y, "MY"],
-        "lane0_bank1": [round(middle_x - bank_width, 4), north_y, "R0"],
-        "lane1_bank0": [middle_x, north_y, "MY"],
-        "lane1_bank1": [round(width - bank_width, 4), north_y, "R0"],
-        "lane2_bank0": [west_bank_x, 0.0, "MY"],
-        "lane2_bank1": [round(middle_x - bank_width, 4), 0.0, "R0"],
-        "lane3_bank0": [middle_x, 0.0, "MY"],
-        "lane3_bank1": [round(width - bank_width, 4), 0.0, "R0"],
-    }
+    for row, y in ((north, north_y), (south, 0.0)):
+        for column, lane in enumerate(row):
+            left = round(west_bank_x + column * column_width, 4)
+            right = round(west_bank_x + (column + 1) * column_width, 4)
+            slots[f"lane{lane}_bank0"] = [left, y, "MY"]
+            slots[f"lane{lane}_bank1"] = [round(right - bank_width, 4), y, "R0"]
 
     names = [name for name, _ in ports]
+    north_index = "|".join(str(bit) for bit in range(4 * len(north)))
     ordered = []
     for pattern in TILE_PIN_ORDER:
+        pattern = pattern.replace("NORTH_INDEX", rf"op_index\[({north_index})\]")
         for name in names:
             if name not in ordered and re.match(pattern, name):
                 ordered.append(name)
@@ -173,7 +195,8 @@ def tile_floorplan(settings, ports, masters, sizes):
         "logic_area": round(logic, 2), "scan_growth": round(scan_growth, 2),
         "macro_area": round(macros, 2), "need_area": round(need, 2),
         "utilization_at_synthesis": round((logic + scan_growth + macros) / (width * height), 4),
-        "counts": counts, "slots": slots, "boundary_depth": tile["boundary_depth"],
+        "counts": counts, "lanes": lanes, "north_lanes": north, "south_lanes": south,
+        "slots": slots, "boundary_depth": tile["boundary_depth"],
         "pin_layer": tile["pin_layer"],
         "pin_depth": tile["pin_depth"], "pins": pins,
         "straps": {"layer": "M5", "width": tile["strap_width"], "first_center": first_strap,
