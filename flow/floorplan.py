@@ -230,9 +230,13 @@ def engine_floorplan(settings, tile):
     reserved_phase = grid["m6_offset"] + grid["m6_pitch"] * grid["reserved_m6_phase"]
     if any(round(y / (3 * grid["m6_pitch"]), 6) % 1 for _, y, _ in tiles.values()):
         sys.exit("floorplan: a tile row is off the reserved M6 track grid")
-    m8_center = reserved_phase
-    while m8_center < engine["m8_width"] / 2:
-        m8_center += 3 * grid["m6_pitch"]
+    # M8 straps sit on reserved tracks, halfway between the tile edges, which
+    # lie on the outline step. A strap across a tile edge would put its stack
+    # off the reserved tracks.
+    m8_center = reserved_phase + round((engine["m8_step"] / 2 - reserved_phase) / (3 * grid["m6_pitch"])) \
+        * 3 * grid["m6_pitch"]
+    if any(round(value / engine["m8_step"], 6) % 1 for value in (tile["height"], channel)):
+        sys.exit("floorplan: tile rows and channels are off the M8 step")
     return {
         "level": "mve_engine", "width": width, "height": height,
         "tile_size": [tile["width"], tile["height"]], "tiles": tiles,
