@@ -99,6 +99,24 @@ standard cells (taps left out) and macros.
      - +0.049
      - 0
      - -0.010
-     - 0.098
+     - 0.096
      - not run
      - 5,367 cells, 2,224 macros
+   * - 007
+     - tile, 3 lanes
+     - detailed placement
+     - +0.049
+     - 0
+     - -0.010
+     - 0.096
+     - not run
+     - 4,778 cells, 1,756 macros
+   * - 007
+     - engine, 3 lanes
+     - placement, stopped by 2 unconstrained endpoints
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 1,872 cells at synthesis
