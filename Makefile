@@ -66,6 +66,11 @@ FORCE:
 
 .DELETE_ON_ERROR:
 
+# CONTINUOUS INTEGRATION
+# The main partition through placement, held to its floorplan.
+.PHONY: flow-ci
+flow-ci: tile-check
+
 # TILE
 TILE       := mve_tile
 TILE_VIEWS := $(BUILD)/$(TILE)/abstract

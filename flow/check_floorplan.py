@@ -9,6 +9,7 @@ import tomllib
 
 EPSILON = 0.002
 SYNC_FIRST_STAGE = "sync_stage1"
+SCAN_ENABLE_FANOUT = 128
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 TILE_ORDER = ["u_tile_w0", "u_tile_e0", "u_tile_w1", "u_tile_e1",
               "u_tile_w2", "u_tile_e2", "u_tile_w3", "u_tile_e3"]
@@ -348,6 +349,17 @@ def check_scan(checker, design, chain_count, tiles):
             problems.append(f"chain {chain} holds flops of {sorted(map(str, clocks))}")
     checker.check(f"{chain_count} scan chains by domain", not problems, "; ".join(problems[:4]) or
                   f"{len(flops)} flops")
+
+    # scan_en reaches every scan enable through a buffer tree.
+    enables = {net: sum(1 for _, pin in connections if pin == "SE")
+               for net, connections in design["nets"].items()}
+    enables = {net: count for net, count in enables.items() if count}
+    port_net = design["pins"].get("scan_en", {}).get("net")
+    root_loads = len(design["nets"].get(port_net, [])) - 1
+    checker.check("scan_en buffered to every scan enable", sum(enables.values()) >= len(flops)
+                  and max(enables.values()) <= SCAN_ENABLE_FANOUT and root_loads <= SCAN_ENABLE_FANOUT,
+                  f"{len(enables)} leaf nets, at most {max(enables.values())} enables on one, "
+                  f"{root_loads} loads on the port")
 
 
 def check_tile(checker, design, plan, settings, config, sizes, classes, limits, abstract):
