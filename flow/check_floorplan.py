@@ -302,6 +302,10 @@ def check_scan(checker, design, chain_count, tiles):
                         pending.append(following)
         return reached
 
+    plain = sorted(name for name, component in components.items()
+                   if re.match(r"(DFF|DHL|DLL)", component["master"]))
+    checker.check("every register a scan flop", not plain,
+                  f"{len(plain)} left, such as {plain[0]}" if plain else f"{len(flops)} scan flops")
     if not any(pin == "SI" for connections in design["nets"].values() for _, pin in connections):
         checker.check("scan chains stitched", False, "no SI pin is connected")
         return
