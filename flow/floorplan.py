@@ -30,10 +30,6 @@ def snap_down(value, step, offset=0.0):
     return round(math.floor((value - offset) / step + 1e-9) * step + offset, 4)
 
 
-def snap_up(value, step, offset=0.0):
-    return round(math.ceil((value - offset) / step - 1e-9) * step + offset, 4)
-
-
 def read_lef_sizes(paths):
     sizes = {}
     for path in paths:
