@@ -9,7 +9,8 @@ export FAST_LIB_FILES += $(TILE_VIEWS)/mve_tile_fast.lib
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/mve_tile_slow.lib
 
 # FLOORPLAN
-# Tiles and the M7 keep-outs over the tiles come from the generated plan. The grid runs from the cell rails to an M8 and M9 mesh.
+# Tiles, the spine region and the M7 keep-outs over the tiles come from the
+# generated plan. The grid runs from the cell rails to an M8 and M9 mesh.
 include $(FLOORPLAN_DIR)/floorplan.mk
 export FLOORPLAN_DATA     = $(FLOORPLAN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/mve_engine/floorplan.tcl
