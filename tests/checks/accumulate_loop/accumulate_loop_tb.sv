@@ -2,7 +2,8 @@
 module accumulate_loop_tb;
 
   localparam int TILES = 8;
-  localparam int LANES = 4;
+  localparam int LANES = mve_pkg::LANES;
+  localparam int INDEX_WIDTH = mve_pkg::ENGINE_INDEX_WIDTH;
   localparam int BLOCK_BEATS = 512;          // BLOCK_N at reset, N = 128
   localparam int SECOND_BLOCK_BEATS = 256;   // block 1 is left open
   localparam int LOOP_CYCLES = 4;
@@ -28,7 +29,7 @@ module accumulate_loop_tb;
   logic         rst_n = 1'b0;
   logic         ring_rst_n = 1'b0;
   logic         op_valid = 1'b0;
-  logic [127:0] op_index = '0;
+  logic [INDEX_WIDTH-1:0] op_index = '0;
   logic [31:0]  op_act = '0;
   logic         op_sender_ready = 1'b0;
   logic         op_credit;
@@ -193,7 +194,7 @@ module accumulate_loop_tb;
       // of its beats adds into the sum that the beat four beats earlier is
       // still writing back. The other channels draw their indices.
       if (op_valid) begin
-        for (int lane = 0; lane < 32; lane++)
+        for (int lane = 0; lane < TILES * LANES; lane++)
           op_index[4 * lane +: 4] = beats_sent % 4 == 0 ? 4'(lane) : 4'($urandom);
         op_act = draw_act(second);
         credits--;
@@ -308,7 +309,7 @@ module accumulate_loop_tb;
           int         bank;
           logic [5:0] address;
           bank = port_beats / BLOCK_BEATS;
-          address = {2'(port_beats % 4), op_index[4 * (4 * tile + lane) +: 4]};
+          address = {2'(port_beats % 4), op_index[4 * (LANES * tile + lane) +: 4]};
           accumulate(tile, lane, bank, address, op_act);
           at_port[tile][lane].push_back('{edge_count + 1, 1'(bank), address,
                                           expected_word(tile, lane, bank, address, bank_mode[bank])});

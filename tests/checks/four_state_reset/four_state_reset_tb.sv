@@ -4,9 +4,10 @@ module four_state_reset_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CORE_RESET_RING_CYCLES = 3;
   localparam int RING_RESET_CYCLES = 8;
-  localparam int SET_BEATS = 512;
+  localparam int SET_BEATS = mve_pkg::CB_BEATS_PER_SET;
+  localparam int INDEX_WIDTH = mve_pkg::ENGINE_INDEX_WIDTH;
   localparam int BLOCK_BEATS = 4;          // N = 1, written over the ring
-  localparam int RESULT_WORDS = 128;       // BF16, one word per channel
+  localparam int RESULT_WORDS = 8 * mve_pkg::TILE_WORDS_BF16;  // BF16, one word per channel
   localparam int TIMEOUT_CYCLES = 20000;
 
   // CLOCKS
@@ -27,7 +28,7 @@ module four_state_reset_tb;
   logic         rst_n = 1'b0;
   logic         ring_rst_n = 1'b0;
   logic         op_valid = 1'b0;
-  logic [127:0] op_index = '0;
+  logic [INDEX_WIDTH-1:0] op_index = '0;
   logic [31:0]  op_act = '0;
   logic         op_sender_ready = 1'b0;
   logic         op_credit;
@@ -232,7 +233,8 @@ module four_state_reset_tb;
       #0.1;
       op_valid = operand_credits > 0;
       if (op_valid) begin
-        op_index = {$urandom, $urandom, $urandom, $urandom};
+        for (int word = 0; word < INDEX_WIDTH / 32; word++)
+          op_index[32 * word +: 32] = $urandom;
         op_act = {16'h3f80 + 16'($urandom_range(127)), 16'h3f80 + 16'($urandom_range(127))};
         operand_credits--;
         beats_sent++;

@@ -2,7 +2,8 @@
 module operand_latency_tb;
 
   localparam int TILES = 8;
-  localparam int LANES = 4;
+  localparam int LANES = mve_pkg::LANES;
+  localparam int INDEX_WIDTH = mve_pkg::ENGINE_INDEX_WIDTH;
   localparam int BLOCK_BEATS = 512;          // BLOCK_N at reset, N = 128
   localparam int BEATS = BLOCK_BEATS + 64;   // block 1 is left open
   localparam int LATENCY_LIMIT = 6;
@@ -28,7 +29,7 @@ module operand_latency_tb;
   logic         rst_n = 1'b0;
   logic         ring_rst_n = 1'b0;
   logic         op_valid = 1'b0;
-  logic [127:0] op_index = '0;
+  logic [INDEX_WIDTH-1:0] op_index = '0;
   logic [31:0]  op_act = '0;
   logic         op_sender_ready = 1'b0;
   logic         op_credit;
@@ -148,7 +149,7 @@ module operand_latency_tb;
       #0.1;
       op_valid = credits > 0;
       if (op_valid) begin
-        for (int lane = 0; lane < 32; lane++)
+        for (int lane = 0; lane < TILES * LANES; lane++)
           op_index[4 * lane +: 4] = beat_index(beats_sent, lane);
         op_act = 32'(beats_sent);
         credits--;
@@ -191,7 +192,7 @@ module operand_latency_tb;
       for (int tile = 0; tile < TILES; tile++)
         for (int lane = 0; lane < LANES; lane++)
           pending[tile][lane].push_back('{edge_count + 1, 1'(port_beats / BLOCK_BEATS),
-                                          {2'(port_beats % 4), op_index[4 * (4 * tile + lane) +: 4]}});
+                                          {2'(port_beats % 4), op_index[4 * (LANES * tile + lane) +: 4]}});
       if (port_beats == 0)
         first_port_edge = edge_count + 1;
       last_port_edge = edge_count + 1;

@@ -15,8 +15,11 @@ if [ ! -f "$cells" ]; then
 fi
 mkdir -p "$build"
 
+# packages first
 {
-  ls "$rtl"/mve_*.sv "$rtl"/sim/*.sv
+  ls "$rtl"/*pkg.sv
+  ls "$rtl"/mve_*.sv | grep -v 'pkg\.sv$'
+  ls "$rtl"/sim/*.sv
   echo "-v $cells"
   echo "$here/operand_latency_tb.sv"
 } > "$build/files.f"
