@@ -67,6 +67,11 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # ASYNCHRONOUS RESETS
 set reset_inputs [get_ports {rst_n ring_rst_n}]
+# Each reset gets a zero input delay on the clock of its synchronizer, so that
+# the first stage is a timed endpoint. The maximum delay below replaces the
+# clock's check on these paths.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # Both resets are asynchronous and enter through two-stage synchronizers.
 # One clk period bounds the wire to every first stage.
 set_max_delay 1111 -ignore_clock_latency -from $reset_inputs
