@@ -77,6 +77,7 @@ TILE_VIEWS := $(BUILD)/$(TILE)/abstract
 TILE_OUT   := $(call results,$(TILE))
 TILE_KEYS  := $(call keys,$(TILE))
 TILE_HOOKS := $(wildcard flow/$(TILE)/*) flow/platform.mk flow/tapcell.tcl
+VIEW_CORNERS := slow typical fast
 
 .PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check tile-picture tile
 tile-synth: $(BUILD)/$(TILE)/synth/$(TILE).v
@@ -123,12 +124,12 @@ $(TILE_OUT)/3_place.def: $(TILE_OUT)/3_place.odb flow/report_placed.tcl
 	$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed
 
 $(TILE_KEYS)/abstract.key: $(TILE_OUT)/3_place.def FORCE
-	@$(STAGE) $@ $< flow/abstract.py flow/timing_view.tcl flow/floorplan.toml
+	@$(STAGE) $@ --text "$(VIEW_CORNERS)" $< flow/abstract.py flow/timing_view.tcl flow/floorplan.toml
 
 $(TILE_VIEWS)/$(TILE).lef: $(TILE_KEYS)/abstract.key
 	mkdir -p $(TILE_VIEWS)
 	grep -v set_driving_cell $(BUILD)/$(TILE)/synth/$(TILE).sdc > $(TILE_VIEWS)/views.sdc
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 		$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/timing_view.tcl RUN_LOG_NAME_STEM=3_view_$$corner \
 			CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) || exit 1; \
 	done
@@ -141,7 +142,7 @@ ENGINE       := mve_engine
 ENGINE_OUT   := $(call results,$(ENGINE))
 ENGINE_KEYS  := $(call keys,$(ENGINE))
 ENGINE_HOOKS := $(wildcard flow/$(ENGINE)/*) flow/platform.mk flow/tapcell.tcl
-TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_slow.lib $(TILE_VIEWS)/$(TILE)_fast.lib
+TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
 
 .PHONY: engine-synth engine-floorplan engine-place engine-check engine-picture engine
 engine-synth: $(BUILD)/$(ENGINE)/synth/$(ENGINE).v
@@ -153,7 +154,7 @@ engine-check: engine-place
 	$(call check,$(ENGINE),$(TILE_VIEWS)/$(TILE).lef)
 
 engine-picture: engine-place
-	$(call picture,$(ENGINE),$(TILE_VIEWS)/$(TILE).lef,doc/images/mve_engine_placed.png,900)
+	$(call picture,$(ENGINE),$(TILE_VIEWS)/$(TILE).lef,doc/images/mve_engine_placed.png,1300)
 
 $(ENGINE_KEYS)/synth.key: $(TILE_VIEWS)/$(TILE).lef FORCE
 	@$(STAGE) $@ --text "$(SS_LIBS) $(SYNTH_DONT_USE)" $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk \

@@ -46,8 +46,31 @@ check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net -fed_at_ports
 }
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
-  error "The constraints leave endpoints or clock pins untimed"
+if {![check_setup -verbose -no_clock -loops -generated_clocks]} {
+  error "The constraints leave clock pins unclocked, or a loop or generated clock uncut"
+}
+
+# An endpoint that only a delay bound times, as behind an asynchronous
+# input, counts as constrained, as it does at sign-off.
+check_setup -verbose -unconstrained_endpoints > $reports/3_place_unconstrained.txt
+set untimed {}
+set report [open $reports/3_place_unconstrained.txt]
+foreach line [split [read $report] "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+    continue
+  }
+  set target [get_pins -quiet $endpoint]
+  if {$target eq ""} {
+    set target [get_ports -quiet $endpoint]
+  }
+  set paths [find_timing_paths -to $target -path_delay max]
+  if {[llength $paths] == 0 || [[lindex $paths 0] slack] > 1e29} {
+    lappend untimed $endpoint
+  }
+}
+close $report
+if {[llength $untimed] > 0} {
+  error "[llength $untimed] endpoints are untimed, such as [lindex $untimed 0]"
 }
 
 write_def $::env(RESULTS_DIR)/3_place.def
