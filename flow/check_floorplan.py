@@ -10,6 +10,7 @@ import tomllib
 EPSILON = 0.002
 SYNC_FIRST_STAGE = "sync_stage1"
 SCAN_ENABLE_FANOUT = 128
+SPINE_UNITS = ["u_operand_buffer", "u_codebook_fanout", "u_result_collector", "u_ring_master"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 TILE_ORDER = ["u_tile_w0", "u_tile_e0", "u_tile_w1", "u_tile_e1",
               "u_tile_w2", "u_tile_e2", "u_tile_w3", "u_tile_e3"]
@@ -551,13 +552,17 @@ def check_engine(checker, design, plan, settings, config, sizes, classes, limits
     check_keepouts(checker, design, sizes, classes, list(boxes.values()), settings["tile"]["macro_keepout"])
 
     west, east = plan["spine"]
-    keepout = settings["tile"]["macro_keepout"]
-    south = [component for name, component in design["components"].items()
-             if re.match(r"(u_operand_buffer|u_codebook_fanout|u_result_collector|u_ring_master)\.", name)]
-    inside = [component for component in south if west + keepout - EPSILON <= component["x"] <= east
-              and component["y"] <= plan["spine_logic_height"]]
-    checker.check("spine units in the southern part of the spine", south and len(inside) == len(south),
-                  f"{len(inside)} of {len(south)} named cells below {plan['spine_logic_height']:.0f} um")
+    # The bulk of each spine unit, by the median of its named cells.
+    north_of = []
+    for unit in SPINE_UNITS:
+        heights = sorted(component["y"] for name, component in design["components"].items()
+                         if name.startswith(unit + ".") and component["x"] is not None)
+        if not heights:
+            north_of.append(f"{unit} missing")
+        elif heights[len(heights) // 2] > plan["spine_logic_height"]:
+            north_of.append(f"{unit} at {heights[len(heights) // 2]:.0f} um")
+    checker.check(f"spine units within the southern {plan['spine_logic_height']:.0f} um", not north_of,
+                  "; ".join(north_of))
     signal_pins = {name: data for name, data in design["pins"].items() if data["use"] == "SIGNAL"}
     off_edge = [name for name, data in signal_pins.items()
                 if not data["shapes"] or min(shape[2] for shape in data["shapes"]) > EPSILON

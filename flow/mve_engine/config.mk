@@ -9,8 +9,7 @@ export FAST_LIB_FILES += $(TILE_VIEWS)/mve_tile_fast.lib
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/mve_tile_slow.lib
 
 # FLOORPLAN
-# Tiles, the spine region and the M7 keep-outs over the tiles come from the
-# generated plan. The grid runs from the cell rails to an M8 and M9 mesh.
+# Tiles and the M7 keep-outs over the tiles come from the generated plan. The grid runs from the cell rails to an M8 and M9 mesh.
 include $(FLOORPLAN_DIR)/floorplan.mk
 export FLOORPLAN_DATA     = $(FLOORPLAN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/mve_engine/floorplan.tcl
@@ -28,6 +27,6 @@ export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/mve_engine/ports.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M3 M5
 export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
-export PLACE_DENSITY         = 0.60
+export PLACE_DENSITY         = 0.75
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl

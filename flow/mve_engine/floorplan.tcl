@@ -21,22 +21,3 @@ foreach inst [$block getInsts] {
 if {$placed != [dict size $::floorplan_tiles]} {
   error "Placed $placed tiles for [dict size $::floorplan_tiles] slots"
 }
-
-# SPINE LOGIC
-# The operand buffer, codebook fan-out, result collector and ring master are
-# held to the southern part of the spine, beside the ports. Their logic
-# follows their named registers there.
-lassign $::floorplan_spine spine_west spine_east
-set keepout $::env(MACRO_ROWS_HALO_X)
-set region [odb::dbRegion_create $block spine_south]
-odb::dbBox_create $region [ord::microns_to_dbu [expr {$spine_west + $keepout}]] 0 \
-  [ord::microns_to_dbu [expr {$spine_east - $keepout}]] [ord::microns_to_dbu $::floorplan_spine_logic_height]
-set group [odb::dbGroup_create $region spine_south]
-set members 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_operand_buffer|u_codebook_fanout|u_result_collector|u_ring_master)\.} [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "Spine region: $members cells"
