@@ -120,3 +120,12 @@ standard cells (taps left out) and macros.
      - n/a
      - not run
      - 1,872 cells at synthesis
+   * - 008
+     - engine, 3 lanes
+     - detailed placement
+     - +0.166
+     - 0
+     - -0.009
+     - 0.100
+     - not run
+     - 2,636 cells
