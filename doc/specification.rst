@@ -172,7 +172,7 @@ The engine figure is eight tiles and the spine (10,527 cells at 4 lanes, scaled 
 Floorplan
 ---------
 
-The engine is a rectangle of about 300 by 400 um. A spine about 30 um wide runs north to south in the middle, and its southern 120 um holds the operand buffer, the codebook fan-out, the collector and the ring master. The engine's ports sit on the south edge across the spine, facing the NoC. Four rows of tile pairs sit on either side, row 0 in the south. East tiles are placed R0 and west tiles MY, so every tile's pin edge (its west edge in R0) faces the spine. Channels between rows are at most 10 um.
+The engine is a rectangle of about 300 by 400 um. A spine about 35 um wide runs north to south in the middle, and its southern part holds the operand buffer, the codebook fan-out, the collector and the ring master. The plan gave them the southern 120 um. Placed without a fence, the operand buffer, the fan-out and the ring master stay there, and the collector settles between rows 0 and 1 (about 122 to 148 um from the south edge), beside the station that merges the result bus, so the floorplan allows these units the southern 155.52 um (18 steps of 8.64 um). The engine's ports sit on the south edge across the spine, facing the NoC. Four rows of tile pairs sit on either side, row 0 in the south. East tiles are placed R0 and west tiles MY, so every tile's pin edge (its west edge in R0) faces the spine. Channels between rows are at most 10 um.
 
 The tile is about 3:2, wider east to west, so the spine stays short. The plan's first estimate, for 4 lanes, was about 4,000 um2 of cells and 2,224 um2 of macros, or about 132 by 88 um at 54% utilization. At 3 lanes the trial synthesis gave 4,088 um2 of cells and 1,720 um2 of macros, which at 54% needs about 10,760 um2 of core. Its width is a multiple of 8.64 um, the least common multiple of the site width and the pitches of the vertical layers, so a mirrored copy stays on every track grid. Each lane's two banks face each other (one R0, one MY) across the lane's datapath. Lanes 0 and 1 sit along the north edge and lane 2 along the south edge, with the multiply-accumulate units and the codebook macro between them and the boundary registers at the pin edge. Macros touch the core edge or leave at least 14 um, so no short row loses its taps. The floorplan scripts derive the final sizes from the synthesized area.
 
