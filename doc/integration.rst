@@ -138,13 +138,13 @@ Hold at the station-to-tile ports and on the ring hops depends on the clock arri
 Tile pins
 ---------
 
-All 236 pins sit on the tile's pin edge, which is its west edge when the tile is placed R0. East tiles are placed R0 and west tiles MY, so every pin edge faces the spine. Mirroring about the vertical axis keeps the north-to-south order of the pins, so all eight tiles present the same order to the spine.
+All 232 pins (``220 + 4L`` at ``L`` = 3 lanes) sit on the tile's pin edge, which is its west edge when the tile is placed R0. East tiles are placed R0 and west tiles MY, so every pin edge faces the spine. Mirroring about the vertical axis keeps the north-to-south order of the pins, so all eight tiles present the same order to the spine.
 
 - Layer M4, 0.2 um deep, one pin every 0.336 um (seven M4 tracks), centred on the edge.
-- The 236 pins span 79 um. The floorplan generator refuses an outline whose edge cannot hold them.
-- The order from north to south is ``op_index[7:0]``, ``op_act``, ``op_valid``, ``op_channel``, ``op_mode``, ``op_bank``, ``op_last``, ``cb_valid``, ``cb_addr``, ``cb_data``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``res_pull``, ``res_valid``, ``res_data``, ``res_push``, ``drain_done``, ``ring_in_valid``, ``ring_in_data``, ``tile_id``, ``ring_out_valid``, ``ring_out_data``, ``scan_en``, ``scan_in``, ``scan_out`` and ``op_index[15:8]``, with bit 0 of each bus to the north.
+- The 232 pins span about 78 um. The floorplan generator refuses an outline whose edge cannot hold them.
+- The order from north to south is ``op_index[7:0]``, ``op_act``, ``op_valid``, ``op_channel``, ``op_mode``, ``op_bank``, ``op_last``, ``cb_valid``, ``cb_addr``, ``cb_data``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``res_pull``, ``res_valid``, ``res_data``, ``res_push``, ``drain_done``, ``ring_in_valid``, ``ring_in_data``, ``tile_id``, ``ring_out_valid``, ``ring_out_data``, ``scan_en``, ``scan_in``, ``scan_out`` and ``op_index[11:8]``, with bit 0 of each bus to the north.
 
-The exact pin positions depend on the tile's outline, which the floorplan generator derives from the synthesized area. With the present synthesis (31,600 cells against the planned 26,000) the tile is 146.88 by 95.04 um, against the plan's 132 by 88 um.
+The exact pin positions depend on the tile's outline, which the floorplan generator derives from the synthesized area. With the present synthesis at 3 lanes (28,065 cells against the planned 26,000) the tile is 138.24 by 86.4 um, against the plan's 132 by 88 um for 4 lanes.
 
 Power columns over the tiles
 ----------------------------
@@ -153,8 +153,8 @@ The tile's supply pins are its M5 straps, 0.12 um wide, alternating VDD and VSS 
 
 - Column centres lie at 2.16 + 4.32 k um from the tile's west edge, for k from 0 to the tile width over 4.32 less one.
 - The tile width is a multiple of 8.64 um, so the columns of an MY copy fall on the same positions as those of an R0 copy, with VDD and VSS swapped.
-- The engine's M8 straps alternate every 5.376 um (28 reserved M6 tracks), so a column has a pad of one net every 10.752 um.
-- M7 has a pitch of 0.064 um, so each 4.32 um between columns holds about 67 tracks. A pad as wide as the engine's M7 straps (0.544 um) takes about 10 of them with its spacing, which leaves the NoC about 57 M7 tracks in every gap.
+- The engine's M8 straps alternate every 8.64 um, the step on which every tile edge and channel lies, so a column has a pad of one net every 17.28 um.
+- M7 has a pitch of 0.064 um, so each 4.32 um between columns holds about 67 tracks. Each pad is one track wide, and the engine keeps 0.2 um of M7 open around it, so a column takes about 3 tracks and leaves the NoC about 64 M7 tracks in every gap.
 
 No other engine shape lies on M7 over a tile. The M6 pads of the stacks sit on the reserved M6 tracks, which the tile leaves free.
 
@@ -187,4 +187,4 @@ The flops are swapped for scan flops after the floorplan and stitched by locatio
      - ``ring_clk`` for 15, else ``clk``
      - the engine's flops of that clock, then chain ``j - 8`` of ``u_tile_w2``, ``u_tile_e2``, ``u_tile_w3`` and ``u_tile_e3``
 
-No chain ends on the first stage of a synchronizer. With the present synthesis a tile's ``clk`` chains hold about 980 flops each and its ``ring_clk`` chain 63, so an engine ``clk`` chain holds about 4,200 flops and takes about 42 us to load at 100 MHz.
+No chain ends on the first stage of a synchronizer. With the present synthesis at 3 lanes a tile holds 6,308 flops, so its ``clk`` chains hold about 890 flops each, an engine ``clk`` chain about 4,000 and a load takes about 40 us at 100 MHz.
