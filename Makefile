@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include tests/verification.mk
 
 # RTL AND CONSTRAINTS
 # The design descriptions list each level's sources and flow constraints.
