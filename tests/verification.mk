@@ -23,10 +23,12 @@ ci-checks:
 	tests/checks/accumulate_loop/run.sh
 	tests/checks/four_state_reset/run.sh
 
-# Mutants run from the first landing whose bench passed; coverage joins at
-# the RTL freeze.
+# Mutants run from the first landing whose bench passed, and coverage joins
+# at the RTL freeze. The engine's mutants are drawn over every module, the
+# tile's included, so the tile's own draw is left to the whole sign-off run
+# to keep this under half an hour.
 ci-signoff-tile:
-	signoff run signoff/mve_tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/tile_sources
+	signoff run signoff/mve_tile.toml --only lock,design,bench --out $(BUILD)/ci/tile_sources
 
 ci-signoff-engine:
 	signoff run signoff/mve_engine.toml --only lock,design,bench,mutants --out $(BUILD)/ci/engine_sources
