@@ -11,7 +11,7 @@ STEPS = [
     ("reference model and cases", "ci-model"),
     ("unit benches", "ci-unit"),
     ("simulation checks", "ci-checks"),
-    ("tile sources: lock, design, bench, mutants", "ci-signoff-tile"),
+    ("tile sources: lock, design, bench", "ci-signoff-tile"),
     ("engine sources: lock, design, bench, mutants", "ci-signoff-engine"),
     ("tile through placement and its floorplan check", "ci-flow"),
     ("placed tile against the RTL", "ci-equivalence"),
