@@ -187,4 +187,4 @@ The flops are swapped for scan flops after the floorplan and stitched by locatio
      - ``ring_clk`` for 15, else ``clk``
      - the engine's flops of that clock, then chain ``j - 8`` of ``u_tile_w2``, ``u_tile_e2``, ``u_tile_w3`` and ``u_tile_e3``
 
-No chain ends on the first stage of a synchronizer. With the present synthesis at 3 lanes a tile holds 6,308 flops, so its ``clk`` chains hold about 890 flops each, an engine ``clk`` chain about 4,000 and a load takes about 40 us at 100 MHz.
+No chain ends on the first stage of a synchronizer. On the placed design at 3 lanes a tile's ``clk`` chains hold 892 or 893 flops and its ``ring_clk`` chain 63. An engine ``clk`` chain holds 3,916 to 3,921 flops and its ``ring_clk`` chains 298 and 299, so a load takes about 39 us at 100 MHz. The scan shift check in ``tests/checks/scan_shift`` traces and flushes every chain at both levels.

@@ -14,6 +14,7 @@ STEPS = [
     ("tile sources: lock, design, bench", "ci-signoff-tile"),
     ("engine sources: lock, design, bench, mutants", "ci-signoff-engine"),
     ("tile through placement and its floorplan check", "ci-flow"),
+    ("scan chains of the placed tile", "ci-scan"),
     ("placed tile against the RTL", "ci-equivalence"),
     ("early sign-off of both levels", "ci-early"),
 ]

@@ -3,7 +3,7 @@
 # the sign-off of the sources. Continuous integration runs them through
 # tests/run_ci.py, which prints one verdict line.
 
-.PHONY: ci ci-model ci-unit ci-checks ci-signoff-tile ci-signoff-engine ci-flow ci-equivalence ci-early
+.PHONY: ci ci-model ci-unit ci-checks ci-signoff-tile ci-signoff-engine ci-flow ci-scan ci-equivalence ci-early
 
 ci:
 	$(PYTHON) tests/run_ci.py
@@ -34,6 +34,10 @@ ci-signoff-engine:
 	signoff run signoff/mve_engine.toml --only lock,design,bench,mutants --out $(BUILD)/ci/engine_sources
 
 ci-flow: flow-ci
+
+ci-scan: tile-place
+	tests/checks/scan_shift/run.sh tile
+	tests/checks/scan_shift/run.sh tile --broken; test $$? -ne 0
 
 ci-equivalence: tile-equivalence
 
