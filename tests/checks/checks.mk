@@ -1,0 +1,95 @@
+# PHYSICAL TARGETS
+# Targets that sign-off does not measure, checked on each level's final DEF
+# and the tile's floorplan. Other layouts can be named on the command line,
+# such as the placed DEFs before routing.
+PHYSICAL         := $(BUILD)/checks_physical
+PHYSICAL_CHECK   := $(PYTHON) tests/checks/physical/check_physical.py
+PHYSICAL_FAULT   := $(PYTHON) tests/checks/physical/faults.py
+TILE_FINAL_DEF   ?= $(call results,mve_tile)/6_final.def
+ENGINE_FINAL_DEF ?= $(call results,mve_engine)/6_final.def
+TILE_START_DB    ?= $(call results,mve_tile)/2_floorplan.odb
+TILE_START_DEF   := $(PHYSICAL)/mve_tile_floorplan.def
+TILE_IR_REPORT   ?= $(BUILD)/signoff/mve_tile/report.json
+ENGINE_IR_REPORT ?= $(BUILD)/signoff/mve_engine/report.json
+ENGINE_PLAN      := $(BUILD)/mve_engine/floorplan/floorplan.json
+
+PHYSICAL_CHECKS := slvt channels layers ir utilization
+
+# $(call physical,NAME,ARGUMENTS) runs one check into its own log.
+physical = mkdir -p $(PHYSICAL) && $(PHYSICAL_CHECK) $(2) > $(PHYSICAL)/$(1).log 2>&1; \
+	status=$$?; cat $(PHYSICAL)/$(1).log; exit $$status
+
+slvt_args     = slvt $(1) $(2)
+channels_args = channels --def $(1) --lef $(CELL_LEFS) $(TILE_VIEWS)/mve_tile.lef
+layers_args   = layers --def $(1) --tech-lef $(TECH_LEF) --lef $(TILE_VIEWS)/mve_tile.lef \
+	--floorplan $(ENGINE_PLAN) --settings flow/floorplan.toml
+ir_args       = ir --level mve_tile $(1) signoff/mve_tile.limits.toml --level mve_engine $(2) signoff/mve_engine.limits.toml
+util_args     = utilization --start $(1) --final $(2) --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/floorplan.toml
+
+.PHONY: checks-physical checks-physical-faults $(addprefix check-,$(PHYSICAL_CHECKS))
+
+check-slvt:
+	@$(call physical,slvt,$(call slvt_args,$(TILE_FINAL_DEF),$(ENGINE_FINAL_DEF)))
+
+check-channels:
+	@$(call physical,channels,$(call channels_args,$(ENGINE_FINAL_DEF)))
+
+check-layers:
+	@$(call physical,layers,$(call layers_args,$(ENGINE_FINAL_DEF)))
+
+check-ir:
+	@$(call physical,ir,$(call ir_args,$(TILE_IR_REPORT),$(ENGINE_IR_REPORT)))
+
+check-utilization:
+	@$(write_start)
+	@$(call physical,utilization,$(call util_args,$(TILE_START_DEF),$(TILE_FINAL_DEF)))
+
+# Every check runs, and the target fails if any of them failed.
+checks-physical:
+	@failed=""; \
+	for check in $(PHYSICAL_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "physical checks: FAIL ($$failed )"; exit 1; fi; \
+	echo "physical checks: PASS"
+
+# The layout tool's database cannot be read by the open tools, so the tile's
+# floorplan is written out as DEF first. No target here depends on the
+# flow's own files, to avoid rebuilding a stage from a check.
+write_start = mkdir -p $(PHYSICAL) && env DEF_DATABASE=$(TILE_START_DB) DEF_OUT=$(TILE_START_DEF) \
+	$(PNR_EXE) -threads 1 -exit tests/checks/physical/write_def.tcl > $(PHYSICAL)/write_def.log 2>&1 \
+	|| { echo "FAIL the tile's floorplan could not be written as DEF (log $(PHYSICAL)/write_def.log)"; exit 1; }
+
+# FAULTS
+# Each check must fail on a faulty copy of its input.
+FAULTS := $(PHYSICAL)/faults
+
+checks-physical-faults:
+	@$(write_start)
+	mkdir -p $(FAULTS)
+	$(PHYSICAL_FAULT) slvt --def $(TILE_FINAL_DEF) --out $(FAULTS)/slvt.def
+	$(PHYSICAL_FAULT) channel-row --def $(ENGINE_FINAL_DEF) --floorplan $(ENGINE_PLAN) --out $(FAULTS)/channel_row.def
+	$(PHYSICAL_FAULT) channel-cell --def $(ENGINE_FINAL_DEF) --floorplan $(ENGINE_PLAN) --out $(FAULTS)/channel_cell.def
+	$(PHYSICAL_FAULT) wire-m7 --def $(ENGINE_FINAL_DEF) --floorplan $(ENGINE_PLAN) --out $(FAULTS)/wire_m7.def
+	$(PHYSICAL_FAULT) via-m6 --def $(ENGINE_FINAL_DEF) --floorplan $(ENGINE_PLAN) --out $(FAULTS)/via_m6.def
+	$(PHYSICAL_FAULT) utilization --def $(TILE_START_DEF) --out $(FAULTS)/utilization.def
+	$(PHYSICAL_FAULT) ir --tile-def $(TILE_FINAL_DEF) --engine-def $(ENGINE_FINAL_DEF) --out $(FAULTS)
+	@failed=""; \
+	for case in "slvt|$(call slvt_args,$(FAULTS)/slvt.def,$(ENGINE_FINAL_DEF))" \
+		"channel_row|$(call channels_args,$(FAULTS)/channel_row.def)" \
+		"channel_cell|$(call channels_args,$(FAULTS)/channel_cell.def)" \
+		"wire_m7|$(call layers_args,$(FAULTS)/wire_m7.def)" \
+		"via_m6|$(call layers_args,$(FAULTS)/via_m6.def)" \
+		"ir_no_figure|$(call ir_args,$(FAULTS)/no_figure_mve_tile.json,$(FAULTS)/no_figure_mve_engine.json)" \
+		"ir_over|$(call ir_args,$(FAULTS)/over_mve_tile.json,$(FAULTS)/over_mve_engine.json)" \
+		"utilization|$(call util_args,$(FAULTS)/utilization.def,$(TILE_FINAL_DEF))"; do \
+		name=$${case%%|*}; \
+		$(PHYSICAL_CHECK) $${case#*|} > $(FAULTS)/$$name.log 2>&1; \
+		if grep -q 'could not run' $(FAULTS)/$$name.log || ! grep -q '^FAIL' $(FAULTS)/$$name.log; then \
+			echo "fault $$name: not caught"; failed="$$failed $$name"; \
+		else \
+			echo "fault $$name: caught, $$(grep -m 1 '^FAIL' $(FAULTS)/$$name.log)"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "physical check faults: FAIL ($$failed )"; exit 1; fi; \
+	echo "physical check faults: PASS"
