@@ -14,3 +14,6 @@ synthesize = mkdir -p $(BUILD)/$(1)/synth && \
 # The stock layout flow runs on the place-and-route tool through the flow's
 # own variable.
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
+
+# Flat timing runs a script alone in the place-and-route tool, on four threads.
+timing_session = $(PNR_EXE) -no_init -no_splash -threads 4 -exit
