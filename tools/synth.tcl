@@ -34,7 +34,7 @@ set_design_rules -same_polarity
 
 # BUILD
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
-synthesize -effort high
+synthesize -effort high -stages $reports/stages
 
 # RESULTS
 report_results > $reports/synth_results.txt
