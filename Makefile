@@ -188,3 +188,5 @@ $(ENGINE_OUT)/3_place.odb: $(ENGINE_KEYS)/place.key
 
 $(ENGINE_OUT)/3_place.def: $(ENGINE_OUT)/3_place.odb flow/report_placed.tcl
 	$(call flow,$(ENGINE)) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed
+
+include tools/equivalence.mk

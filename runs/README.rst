@@ -129,3 +129,12 @@ standard cells (taps left out) and macros.
      - 0.100
      - not run
      - 2,636 cells
+   * - 009
+     - tile and engine
+     - placement, netlists proven equal to the RTL
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - not run
+     - n/a
