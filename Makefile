@@ -48,8 +48,22 @@ flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	FLOW_DIR=$(CURDIR)/flow FLOORPLAN_DIR=$(CURDIR)/$(BUILD)/$(1)/floorplan \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).v SDC_FILE=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).sdc \
+	LAYOUT_SDC=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).sdc \
 	TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_ARGS)
+
+# TILE VIEWS
+# The abstract and one timing view a corner, each in a session of its own,
+# from the placed database (for the engine's synthesis and placement) or the
+# routed one (for its clock tree onward and the hand-off).
+tile_views = mkdir -p $(1) && \
+	grep -v set_driving_cell $(BUILD)/$(TILE)/synth/$(TILE).sdc > $(1)/views.sdc && \
+	for corner in $(VIEW_CORNERS); do \
+		$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/timing_view.tcl RUN_LOG_NAME_STEM=$(2)_view_$$corner \
+			CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(1) VIEW_SOURCE=$(2) || exit 1; \
+	done && \
+	$(PYTHON) flow/abstract.py --def $(TILE_OUT)/$(2).def --floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json \
+		--settings flow/floorplan.toml --out $(1)/$(TILE).lef
 
 # CHECKS AND PICTURES
 # The floorplan check holds a placed level to its plan. Pictures are drawn
@@ -75,17 +89,26 @@ flow-ci: tile-check
 # TILE
 TILE       := mve_tile
 TILE_VIEWS := $(BUILD)/$(TILE)/abstract
+TILE_HANDOFF := $(BUILD)/$(TILE)/views
 TILE_OUT   := $(call results,$(TILE))
 TILE_KEYS  := $(call keys,$(TILE))
-TILE_HOOKS := $(wildcard flow/$(TILE)/*) flow/platform.mk flow/tapcell.tcl
+TILE_BACK_END := flow/$(TILE)/back_end.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
+TILE_HOOKS := $(filter-out $(TILE_BACK_END),$(wildcard flow/$(TILE)/*)) flow/platform.mk flow/tapcell.tcl
 VIEW_CORNERS := slow typical fast
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check tile-picture tile
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-views \
+	tile-check tile-picture tile
 tile-synth: $(BUILD)/$(TILE)/synth/$(TILE).v
 tile-floorplan: $(TILE_OUT)/2_floorplan.odb
 tile-place: $(TILE_OUT)/3_place.def
+tile-cts: $(TILE_OUT)/4_cts.odb
+tile-grt: $(TILE_OUT)/5_1_grt.odb
+tile-route: $(TILE_OUT)/5_route.odb
+tile-final: $(TILE_OUT)/6_final.odb
+tile-gds: $(TILE_OUT)/6_final.gds
 tile-abstract: $(TILE_VIEWS)/$(TILE).lef
-tile: tile-place tile-abstract tile-check
+tile-views: $(TILE_HANDOFF)/$(TILE).lef $(TILE_HANDOFF)/$(TILE).gds
+tile: tile-place tile-abstract tile-check tile-views
 
 tile-check: tile-place tile-abstract
 	$(call check,$(TILE),$(MACRO_LEFS)) --abstract $(TILE_VIEWS)/$(TILE).lef
@@ -124,18 +147,52 @@ $(TILE_OUT)/3_place.odb: $(TILE_KEYS)/place.key
 $(TILE_OUT)/3_place.def: $(TILE_OUT)/3_place.odb flow/report_placed.tcl
 	$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed
 
+$(TILE_KEYS)/cts.key: $(TILE_OUT)/3_place.odb FORCE
+	@$(STAGE) $@ $< $(BUILD)/$(TILE)/synth/$(TILE).sdc $(TILE_BACK_END)
+
+$(TILE_OUT)/4_cts.odb: $(TILE_KEYS)/cts.key
+	$(call flow,$(TILE)) do-cts
+
+$(TILE_KEYS)/grt.key: $(TILE_OUT)/4_cts.odb FORCE
+	@$(STAGE) $@ $< $(TILE_BACK_END)
+
+$(TILE_OUT)/5_1_grt.odb: $(TILE_KEYS)/grt.key
+	$(call flow,$(TILE)) do-5_1_grt
+
+$(TILE_KEYS)/route.key: $(TILE_OUT)/5_1_grt.odb FORCE
+	@$(STAGE) $@ $< $(TILE_BACK_END)
+
+$(TILE_OUT)/5_route.odb: $(TILE_KEYS)/route.key
+	$(call flow,$(TILE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_KEYS)/final.key: $(TILE_OUT)/5_route.odb FORCE
+	@$(STAGE) $@ $< $(TILE_BACK_END)
+
+$(TILE_OUT)/6_final.odb: $(TILE_KEYS)/final.key
+	$(call flow,$(TILE)) do-finish
+
+$(TILE_OUT)/6_final.gds: $(TILE_OUT)/6_final.odb
+	$(call flow,$(TILE)) do-gds
+
 $(TILE_KEYS)/abstract.key: $(TILE_OUT)/3_place.def FORCE
 	@$(STAGE) $@ --text "$(VIEW_CORNERS)" $< flow/abstract.py flow/timing_view.tcl flow/floorplan.toml
 
 $(TILE_VIEWS)/$(TILE).lef: $(TILE_KEYS)/abstract.key
-	mkdir -p $(TILE_VIEWS)
-	grep -v set_driving_cell $(BUILD)/$(TILE)/synth/$(TILE).sdc > $(TILE_VIEWS)/views.sdc
-	for corner in $(VIEW_CORNERS); do \
-		$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/timing_view.tcl RUN_LOG_NAME_STEM=3_view_$$corner \
-			CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) || exit 1; \
-	done
-	$(PYTHON) flow/abstract.py --def $(TILE_OUT)/3_place.def --floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json \
-		--settings flow/floorplan.toml --out $@
+	$(call tile_views,$(TILE_VIEWS),3_place)
+
+$(TILE_KEYS)/views.key: $(TILE_OUT)/6_final.odb FORCE
+	@$(STAGE) $@ --text "$(VIEW_CORNERS)" $< $(TILE_OUT)/6_final.def $(TILE_OUT)/6_final.spef \
+		flow/abstract.py flow/timing_view.tcl flow/floorplan.toml
+
+$(TILE_HANDOFF)/$(TILE).lef: $(TILE_KEYS)/views.key
+	$(call tile_views,$(TILE_HANDOFF),6_final)
+	cp $(TILE_OUT)/6_final.v $(TILE_HANDOFF)/$(TILE).v
+	cp $(TILE_OUT)/6_final.spef $(TILE_HANDOFF)/$(TILE).spef
+	cp $(TILE_OUT)/6_final.sdc $(TILE_HANDOFF)/$(TILE).sdc
+
+$(TILE_HANDOFF)/$(TILE).gds: $(TILE_OUT)/6_final.gds
+	mkdir -p $(TILE_HANDOFF)
+	cp $< $@
 
 # ENGINE
 # The engine is built on the placed tile's abstract and timing views.

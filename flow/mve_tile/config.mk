@@ -23,6 +23,9 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
 # PLACEMENT
-export PLACE_DENSITY         = 0.62
+export PLACE_DENSITY         = 0.58
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mve_tile/place.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
+
+# CLOCK TREE, ROUTING AND GDS
+include $(FLOW_DIR)/mve_tile/back_end.mk

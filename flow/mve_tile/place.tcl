@@ -21,3 +21,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Pin edge region: $joined port buffers"
+
+# PIN EDGE BLOCKAGES
+# They steer global placement only. Detailed placement would find the taps
+# under them illegal.
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "Pin edge blockages removed: $removed"
