@@ -13,7 +13,7 @@ TILE_IR_REPORT   ?= $(BUILD)/signoff/mve_tile/report.json
 ENGINE_IR_REPORT ?= $(BUILD)/signoff/mve_engine/report.json
 ENGINE_PLAN      := $(BUILD)/mve_engine/floorplan/floorplan.json
 
-PHYSICAL_CHECKS := slvt channels layers ir utilization
+PHYSICAL_CHECKS := slvt channels layers tracks ir utilization
 
 # $(call physical,NAME,ARGUMENTS) runs one check into its own log.
 physical = mkdir -p $(PHYSICAL) && $(PHYSICAL_CHECK) $(2) > $(PHYSICAL)/$(1).log 2>&1; \
@@ -23,6 +23,7 @@ slvt_args     = slvt $(1) $(2)
 channels_args = channels --def $(1) --lef $(CELL_LEFS) $(TILE_VIEWS)/mve_tile.lef
 layers_args   = layers --def $(1) --tech-lef $(TECH_LEF) --lef $(TILE_VIEWS)/mve_tile.lef \
 	--floorplan $(ENGINE_PLAN) --settings flow/floorplan.toml
+tracks_args   = tracks --def $(1) --tech-lef $(TECH_LEF) --settings flow/floorplan.toml
 ir_args       = ir --level mve_tile $(1) signoff/mve_tile.limits.toml --level mve_engine $(2) signoff/mve_engine.limits.toml
 util_args     = utilization --start $(1) --final $(2) --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/floorplan.toml
 
@@ -36,6 +37,9 @@ check-channels:
 
 check-layers:
 	@$(call physical,layers,$(call layers_args,$(ENGINE_FINAL_DEF)))
+
+check-tracks:
+	@$(call physical,tracks,$(call tracks_args,$(TILE_FINAL_DEF)))
 
 check-ir:
 	@$(call physical,ir,$(call ir_args,$(TILE_IR_REPORT),$(ENGINE_IR_REPORT)))
@@ -72,6 +76,7 @@ checks-physical-faults:
 	$(PHYSICAL_FAULT) channel-cell --def $(ENGINE_FINAL_DEF) --floorplan $(ENGINE_PLAN) --out $(FAULTS)/channel_cell.def
 	$(PHYSICAL_FAULT) wire-m7 --def $(ENGINE_FINAL_DEF) --floorplan $(ENGINE_PLAN) --out $(FAULTS)/wire_m7.def
 	$(PHYSICAL_FAULT) via-m6 --def $(ENGINE_FINAL_DEF) --floorplan $(ENGINE_PLAN) --out $(FAULTS)/via_m6.def
+	$(PHYSICAL_FAULT) tile-track --def $(TILE_FINAL_DEF) --out $(FAULTS)/tile_track.def
 	$(PHYSICAL_FAULT) utilization --def $(TILE_START_DEF) --out $(FAULTS)/utilization.def
 	$(PHYSICAL_FAULT) ir --tile-def $(TILE_FINAL_DEF) --engine-def $(ENGINE_FINAL_DEF) --out $(FAULTS)
 	@failed=""; \
@@ -80,6 +85,7 @@ checks-physical-faults:
 		"channel_cell|$(call channels_args,$(FAULTS)/channel_cell.def)" \
 		"wire_m7|$(call layers_args,$(FAULTS)/wire_m7.def)" \
 		"via_m6|$(call layers_args,$(FAULTS)/via_m6.def)" \
+		"tile_track|$(call tracks_args,$(FAULTS)/tile_track.def)" \
 		"ir_no_figure|$(call ir_args,$(FAULTS)/no_figure_mve_tile.json,$(FAULTS)/no_figure_mve_engine.json)" \
 		"ir_over|$(call ir_args,$(FAULTS)/over_mve_tile.json,$(FAULTS)/over_mve_engine.json)" \
 		"utilization|$(call util_args,$(FAULTS)/utilization.def,$(TILE_FINAL_DEF))"; do \

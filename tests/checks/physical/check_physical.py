@@ -356,6 +356,29 @@ def check_layers(checker, path, sizes, tile, technology, plan, grid):
                   else f"{counted['M6']} shapes over the tiles")
 
 
+def check_tracks(checker, path, technology, grid):
+    design = read_def(path, technology, layers=("M6",))
+    x1, y1, x2, y2 = design["die"]
+    pitch, offset, phase = grid["m6_pitch"], grid["m6_offset"], grid["reserved_m6_phase"]
+
+    # A tile shape may reach the edge of a neighbouring track's wire, but no
+    # nearer to a reserved track, so the top's wire there keeps its spacing.
+    clearance = pitch - technology[0]["M6"] / 2
+    crossed, count = [], 0
+    for net, special, layer, left, bottom, right, top, kind in design["shapes"]:
+        count += 1
+        first = int((bottom - clearance - y1 - offset) // pitch)
+        for track in range(max(first, 0), int((top + clearance - y1 - offset) // pitch) + 1):
+            center = y1 + offset + track * pitch
+            if track % 3 == phase and bottom < center + clearance - EPSILON and top > center - clearance + EPSILON:
+                crossed.append(f"{net} {kind} at {(left + right) / 2:.3f} {(bottom + top) / 2:.3f}")
+                break
+    tracks = sum(1 for track in range(int((y2 - y1 - offset) / pitch) + 1) if track % 3 == phase)
+    checker.check(f"{design['name']} leaves every third M6 track free", not crossed,
+                  f"{len(crossed)} shapes on reserved tracks, such as {'; '.join(crossed[:3])}" if crossed
+                  else f"{tracks} tracks, {count} M6 shapes between them")
+
+
 def digest(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -449,6 +472,10 @@ def main():
     layers.add_argument("--lef", nargs="+", required=True)
     layers.add_argument("--floorplan", required=True)
     layers.add_argument("--settings", required=True)
+    tracks = commands.add_parser("tracks", help="the tile's M6 shapes against the reserved tracks")
+    tracks.add_argument("--def", dest="def_file", required=True)
+    tracks.add_argument("--tech-lef", required=True)
+    tracks.add_argument("--settings", required=True)
     ir = commands.add_parser("ir", help="static IR drop of both levels together")
     ir.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "REPORT", "LIMITS"))
     util = commands.add_parser("utilization", help="tile utilization at the floorplan and at the end")
@@ -469,6 +496,9 @@ def main():
             plan = json.loads(pathlib.Path(options.floorplan).read_text())
             check_layers(checker, options.def_file, read_lef_sizes(options.lef), "mve_tile",
                          read_technology(options.tech_lef), plan, settings["grid"])
+        elif options.command == "tracks":
+            settings = tomllib.loads(pathlib.Path(options.settings).read_text())
+            check_tracks(checker, options.def_file, read_technology(options.tech_lef), settings["grid"])
         elif options.command == "ir":
             check_ir(checker, options.level)
         else:

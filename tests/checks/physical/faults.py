@@ -87,6 +87,20 @@ def via_m6(text, plan):
     return moved
 
 
+def tile_track(text, _):
+    """The first horizontal M6 wire of a tile net moves onto the reserved track below it."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    pitch, offset = round(0.064 * units), round(0.016 * units)
+    start, end = section_span(text, "NETS")
+    body = text[start:end]
+    for match in re.finditer(r"(M6 \( -?\d+ )(-?\d+)( \) \( -?\d+ \* \))", body):
+        track = (int(match.group(2)) - offset) // pitch
+        if track % 3:
+            moved = f"{match.group(1)}{int(match.group(2)) - (track % 3) * pitch}{match.group(3)}"
+            return text[:start] + body[:match.start()] + moved + body[match.end():] + text[end:]
+    sys.exit("faults: no M6 wire in the tile's nets")
+
+
 def utilization(text, _):
     """The die grows by a quarter to the east, so the start falls well under 54%."""
     match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -108,7 +122,7 @@ def ir_reports(options):
 
 
 FAULTS = {"slvt": slvt, "channel-row": channel_row, "channel-cell": channel_cell, "wire-m7": wire_m7,
-          "via-m6": via_m6, "utilization": utilization}
+          "via-m6": via_m6, "tile-track": tile_track, "utilization": utilization}
 
 
 def main():
