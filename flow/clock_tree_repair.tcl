@@ -76,6 +76,28 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# RING CLOCK LATENCY
+# In shift mode the scan clock drives both clock ports, so a ring_clk tree
+# that is shorter than clk's makes the crossings and the ring ports miss hold
+# by the difference (250 ps at SS on the tile). Buffers at the root of
+# ring_clk bring its mean latency up to that of clk. The functional mode does
+# not mind, since its crossings ignore clock latency.
+set ring_clock_net [[[$block findBTerm ring_clk] getNet] getName]
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival ring_clk slow]}]
+set delays 0
+while {$gap > 15} {
+  insert_buffer -net $ring_clock_net -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name ring_clk_delay -net_name ring_clk_delay
+  estimate_parasitics -placement
+  set previous $gap
+  set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival ring_clk slow]}]
+  incr delays
+  if {$gap >= $previous} {
+    break
+  }
+}
+puts "Ring clock: $delays delay buffers, [format %.1f $gap] ps behind clk at SS"
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

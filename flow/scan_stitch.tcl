@@ -75,24 +75,32 @@ proc keep_sync_off_end {flops} {
   return [concat [lrange $flops 0 [expr {$last - 2}]] [lrange $flops $last end] [list $end]]
 }
 
-# Flops of one domain in chain order: equal bands from south to north, each
-# band east along its lower half and back west along its upper half.
+# Flops of one domain in chain order: a serpentine over strips four rows
+# high, east along one strip and back west along the next, cut into chains
+# of equal length. Bands split by count alone made links of 47 um on average
+# across the sparse parts of the engine's spine.
 proc order_flops {flops chain_count} {
-  set by_y [lsort -integer -index 1 [lmap flop $flops {list $flop {*}[center $flop]}]]
+  set strip [expr {4 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+  set strips [dict create]
+  foreach flop $flops {
+    lassign [center $flop] x y
+    dict lappend strips [expr {$y / $strip}] [list $flop $x]
+  }
+  set order {}
+  set east 1
+  foreach index [lsort -integer [dict keys $strips]] {
+    set direction [expr {$east ? "-increasing" : "-decreasing"}]
+    foreach item [lsort -integer $direction -index 1 [dict get $strips $index]] {
+      lappend order [lindex $item 0]
+    }
+    set east [expr {!$east}]
+  }
   set chains {}
-  set total [llength $by_y]
+  set total [llength $order]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set next [expr {($chain + 1) * $total / $chain_count}]
-    set band [lrange $by_y $first [expr {$next - 1}]]
-    set half [expr {[llength $band] / 2}]
-    set outward [lsort -integer -index 1 [lmap item [lrange $band 0 [expr {$half - 1}]] {
-      list [lindex $item 0] [lindex $item 1]
-    }]]
-    set back [lsort -integer -decreasing -index 1 [lmap item [lrange $band $half end] {
-      list [lindex $item 0] [lindex $item 1]
-    }]]
-    lappend chains [lmap item [concat $outward $back] {lindex $item 0}]
+    lappend chains [lrange $order $first [expr {$next - 1}]]
   }
   return $chains
 }
@@ -132,6 +140,7 @@ foreach {domain chains} [list clk $clk_chains ring_clk $ring_chains] {
 
 # STITCH
 # SDFH has only QN, so every link of a chain inverts.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set touched {}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach chain [lsort -integer [dict keys $heads]] {
@@ -172,7 +181,20 @@ foreach chain [lsort -integer [dict keys $heads]] {
   }
   lappend touched [$scan_output getNet]
   $scan_output disconnect
+
+  # The port gets a buffer of its own, like every other port, since the last
+  # element's output also feeds logic.
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block scan_out_port_$chain]
+  [$buffer findITerm Y] connect $net
   $scan_output connect $net
+  set box [$scan_output getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  if {[$block findGroup pin_edge] ne "NULL"} {
+    [$block findGroup pin_edge] addInst $buffer
+  }
   puts $report "chain $chain [llength $elements] [join $elements { }]"
   puts "Scan chain $chain: [llength $elements] elements"
 }
