@@ -259,30 +259,35 @@ class Design:
         return [pin for pin in found if pin in self.net_of]
 
     def segment_nets(self, sources, sinks):
-        """Nets on the way from the sources to the sinks, through logic alone."""
+        """Nets on the way from the sources to the sinks, through logic alone,
+        and the longest distance from a source to a sink that it reaches."""
         sink_pins = set(self.side_pins(sinks, "in"))
-        reaches = {}
+        reached = {}
 
         def visit(net, depth):
-            if net in reaches:
-                return reaches[net]
-            reaches[net] = False
-            found = False
+            if net in reached:
+                return reached[net]
+            reached[net] = set()
+            found = set()
             for owner, pin in self.nets[net][0]:
                 if (owner, pin) in sink_pins:
-                    found = True
+                    found.add((owner, pin))
                 elif owner != "PIN" and depth < 40 and self.is_logic(owner) and pin not in self.outputs[self.cell(owner)]:
                     for output in self.outputs[self.cell(owner)]:
                         next_net = self.net_of.get((owner, output))
-                        if next_net and visit(next_net, depth + 1):
-                            found = True
-            reaches[net] = found
+                        if next_net:
+                            found |= visit(next_net, depth + 1)
+            reached[net] = found
             return found
 
-        start = {self.net_of[pin] for pin in self.side_pins(sources, "out")}
-        for net in start:
-            visit(net, 0)
-        return sorted(net for net, found in reaches.items() if found), len(sink_pins)
+        longest = 0.0
+        for source in self.side_pins(sources, "out"):
+            start = self.pin_location(*source)
+            for sink in visit(self.net_of[source], 0):
+                end = self.pin_location(*sink)
+                if start and end:
+                    longest = max(longest, abs(end[0] - start[0]) + abs(end[1] - start[1]))
+        return sorted(net for net, found in reached.items() if found), len(sink_pins), longest
 
     def tile_boxes(self):
         boxes = []
@@ -355,7 +360,7 @@ def main():
     rows = []
     empty = []
     for bus, name, sources, sinks in segments():
-        segment_nets, sink_count = design.segment_nets(sources, sinks)
+        segment_nets, sink_count, longest = design.segment_nets(sources, sinks)
         if not segment_nets:
             empty.append(f"{bus} {name}")
         by_layer = defaultdict(float)
@@ -367,19 +372,19 @@ def main():
         rows.append({"bus": bus, "segment": name, "nets": len(segment_nets), "sinks": sink_count,
                      "routed_um": round(sum(by_layer.values()), 1),
                      **{layer: round(by_layer[layer], 1) for layer in layers},
-                     "over_tiles_um": round(over_tiles, 1),
+                     "over_tiles_um": round(over_tiles, 1), "longest_um": round(longest, 1),
                      "hpwl_um": round(sum(design.half_perimeter(net) for net in segment_nets), 1)})
 
     with open(args.out, "w", newline="") as out:
         writer = csv.DictWriter(out, fieldnames=["bus", "segment", "nets", "sinks", "routed_um", *layers,
-                                                 "over_tiles_um", "hpwl_um"])
+                                                 "over_tiles_um", "longest_um", "hpwl_um"])
         writer.writeheader()
         writer.writerows(rows)
 
-    # Station registers, by stage
+    # Station registers, by stage, with the spread of their heights
     with open(args.stations, "w", newline="") as out:
         writer = csv.writer(out)
-        writer.writerow(["station", "stage", "registers", "median_x_um", "median_y_um"])
+        writer.writerow(["station", "stage", "registers", "median_x_um", "low_y_um", "median_y_um", "high_y_um"])
         for row in range(4):
             for stage in ("trunk", "row"):
                 placed = [components[name][1] for name in design.registers([f"{station(row)}.{stage}_*"])]
@@ -387,9 +392,10 @@ def main():
                 if not placed:
                     empty.append(f"{station(row)} {stage} registers")
                     continue
+                heights = statistics.quantiles([y for _, y, _ in placed], n=10)
                 writer.writerow([station(row), stage, len(placed),
-                                 round(statistics.median(x for x, _, _ in placed), 1),
-                                 round(statistics.median(y for _, y, _ in placed), 1)])
+                                 round(statistics.median(x for x, _, _ in placed), 1), round(heights[0], 1),
+                                 round(statistics.median(y for _, y, _ in placed), 1), round(heights[-1], 1)])
 
     # Every signal wire of the engine over a tile
     crossing = defaultdict(float)
@@ -405,10 +411,10 @@ def main():
           f"{len(rows)} segments")
     for row in rows:
         print(f"  {row['bus']:<10} {row['segment']:<22} {row['nets']:>4} nets {row['routed_um']:>8} um routed"
-              f" {row['over_tiles_um']:>6} um over tiles {row['hpwl_um']:>8} um hpwl")
+              f" {row['over_tiles_um']:>6} um over tiles {row['longest_um']:>6} um longest {row['hpwl_um']:>8} um hpwl")
     print("  engine signal wire over tiles, by layer: "
           + (", ".join(f"{layer} {length:.1f} um" for layer, length in sorted(crossing.items())) or "none"))
-    print(f"  most over tiles: {longest[1]} {longest[0]:.1f} um")
+    print(f"  most over tiles: {longest[1]} {longest[0]:.3f} um")
     if empty:
         sys.exit("bus_layers: nothing found for " + "; ".join(empty))
 

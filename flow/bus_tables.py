@@ -74,15 +74,15 @@ def main():
         reader = csv.DictReader(table)
         layers = [name for name in reader.fieldnames if name.startswith("M")]
         layer_rows = [[row["bus"], row["segment"], row["nets"], row["routed_um"], *[row[name] for name in layers],
-                       row["over_tiles_um"], row["hpwl_um"]] for row in reader]
+                       row["over_tiles_um"], row["longest_um"], row["hpwl_um"]] for row in reader]
     print("\nWire per layer (um)\n")
-    print(simple_table(["Bus", "Segment", "Nets", "Routed", *layers, "Over tiles", "HPWL"], layer_rows))
+    print(simple_table(["Bus", "Segment", "Nets", "Routed", *layers, "Over tiles", "Longest", "HPWL"], layer_rows))
 
     with open(args.stations) as table:
-        station_rows = [[row["station"], row["stage"], row["registers"], row["median_x_um"], row["median_y_um"]]
-                        for row in csv.DictReader(table)]
+        station_rows = [[row["station"], row["stage"], row["registers"], row["median_x_um"], row["low_y_um"],
+                         row["median_y_um"], row["high_y_um"]] for row in csv.DictReader(table)]
     print("\nStation registers (um)\n")
-    print(simple_table(["Station", "Stage", "Registers", "Median x", "Median y"], station_rows))
+    print(simple_table(["Station", "Stage", "Registers", "Median x", "y, 10%", "Median y", "y, 90%"], station_rows))
 
 
 if __name__ == "__main__":

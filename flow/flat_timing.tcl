@@ -94,7 +94,7 @@ set annotation {}
 if {$stage eq "routed"} {
   set engine_spef [input_file ENGINE_SPEF]
   set tile_spef [input_file TILE_SPEF]
-  set min_share [expr {[info exists ::env(FLAT_MIN_ANNOTATED)] ? $::env(FLAT_MIN_ANNOTATED) : 0.99}]
+  set min_share [expr {[info exists ::env(FLAT_MIN_ANNOTATED)] ? $::env(FLAT_MIN_ANNOTATED) : 0.999}]
   set drivers [unannotated_drivers]
   read_spef $engine_spef
   foreach tile $tiles {
