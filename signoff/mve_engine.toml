@@ -99,3 +99,19 @@ sources.VSS = [
   ["M9", 36.4, 325.0], ["M9", 79.6, 325.0], ["M9", 122.8, 325.0], ["M9", 166.0, 325.0], ["M9", 209.2, 325.0], ["M9", 252.4, 325.0], ["M9", 295.6, 325.0],
   ["M9", 36.4, 375.0], ["M9", 79.6, 375.0], ["M9", 122.8, 375.0], ["M9", 166.0, 375.0], ["M9", 209.2, 375.0], ["M9", 252.4, 375.0], ["M9", 295.6, 375.0],
 ]
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "mve_drain"
+text = ["default: state <= IDLE;"]
+reason = "the state register leaves reset as CLEAR and moves only between CLEAR, IDLE and DRAIN, so no input leads to its fourth code"
+
+[[coverage.exclude]]
+module = "mve_ring_node"
+text = ["if (ring_in_valid && !idle_seen)"]
+reason = "the ring master leaves ring reset in the same ring_clk cycle as every tile with its entry register cleared, so no input brings a node a valid beat before its first idle cycle"
+
+[[coverage.exclude]]
+module = "mve_ring_node"
+text = ["(node_position == 2'd3 ? 2'd3 : node_position + 2'd1)"]
+reason = "the ring master forwards the ring input beat for beat, and the interface allows only frames of three valid beats with an idle cycle after each, so a node never sees more than three valid beats in a row, and this arm needs five"

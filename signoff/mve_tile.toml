@@ -114,3 +114,19 @@ sources.VSS = [
   ["M5", 6.48, 81.040], ["M5", 15.12, 81.040], ["M5", 23.76, 81.040], ["M5", 32.40, 81.040], ["M5", 41.04, 81.040], ["M5", 49.68, 81.040], ["M5", 58.32, 81.040], ["M5", 66.96, 81.040], ["M5", 75.60, 81.040], ["M5", 84.24, 81.040], ["M5", 92.88, 81.040], ["M5", 101.52, 81.040], ["M5", 110.16, 81.040], ["M5", 118.80, 81.040], ["M5", 127.44, 81.040], ["M5", 136.08, 81.040], ["M5", 144.72, 81.040],
   ["M5", 6.48, 91.792], ["M5", 15.12, 91.792], ["M5", 23.76, 91.792], ["M5", 32.40, 91.792], ["M5", 41.04, 91.792], ["M5", 49.68, 91.792], ["M5", 58.32, 91.792], ["M5", 66.96, 91.792], ["M5", 75.60, 91.792], ["M5", 84.24, 91.792], ["M5", 92.88, 91.792], ["M5", 101.52, 91.792], ["M5", 110.16, 91.792], ["M5", 118.80, 91.792], ["M5", 127.44, 91.792], ["M5", 136.08, 91.792], ["M5", 144.72, 91.792],
 ]
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "mve_drain"
+text = ["default: state <= IDLE;"]
+reason = "the state register leaves reset as CLEAR and moves only between CLEAR, IDLE and DRAIN, so no input leads to its fourth code"
+
+[[coverage.exclude]]
+module = "mve_ring_node"
+text = ["if (ring_in_valid && !idle_seen)"]
+reason = "the ring master leaves ring reset in the same ring_clk cycle as every tile with its entry register cleared, so no input brings a node a valid beat before its first idle cycle"
+
+[[coverage.exclude]]
+module = "mve_ring_node"
+text = ["(node_position == 2'd3 ? 2'd3 : node_position + 2'd1)"]
+reason = "the ring master forwards the ring input beat for beat, and the interface allows only frames of three valid beats with an idle cycle after each, so a node never sees more than three valid beats in a row, and this arm needs five"
