@@ -376,6 +376,19 @@ foreach item $segments {
   }
 }
 
+# FEEDTHROUGHS
+# Every tile input ends in a register and every output starts at one, so no
+# path may pass an input pin and then an output pin of the same tile.
+set feedthroughs {}
+foreach tile $tiles {
+  set inputs [get_pins -quiet $tile/* -filter "direction == input"]
+  set outputs [get_pins -quiet $tile/* -filter "direction == output"]
+  set paths [find_timing_paths -unconstrained -path_delay max -through $inputs -through $outputs -group_path_count 1]
+  foreach path_end $paths {
+    lappend feedthroughs "$tile: [get_full_name [get_property $path_end startpoint]] -> [get_full_name [get_property $path_end endpoint]]"
+  }
+}
+
 # TABLE
 proc csv_field {value} {
   if {[regexp {[,"]} $value]} {
@@ -410,6 +423,7 @@ foreach item [lrange $rows 0 [expr {$clock_rows - 1}]] {
   lassign $item bus group row check slack startpoint endpoint
   puts $report [format "  %-12s %-6s %9s  %s -> %s" $group $check $slack $startpoint $endpoint]
 }
+puts $report "\nFeedthroughs: [expr {[llength $feedthroughs] == 0 ? "none" : [join $feedthroughs "; "]}]"
 puts $report "\nSpine bus segments (ns)"
 foreach item [lrange $rows $clock_rows end] {
   lassign $item bus name row check slack startpoint endpoint
@@ -426,4 +440,7 @@ foreach check $checks {
 
 if {[llength $empty] > 0} {
   fail "[llength $empty] segments have no path: [join $empty {; }]"
+}
+if {[llength $feedthroughs] > 0} {
+  fail "[llength $feedthroughs] tiles pass a signal from an input to an output: [join $feedthroughs {; }]"
 }
