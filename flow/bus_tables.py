@@ -37,15 +37,16 @@ def main():
             if row["bus"] != "all" and key not in order:
                 order.append(key)
             slack[key][(row["corner"], row["check"])] = row["slack_ns"]
+            slack[key][(row["corner"], row["check"]), "failing"] = row["failing_endpoints"]
             slack[key]["stage"] = (row["stage"], row["parasitics"])
 
-    print("Worst slack per path group (ns)\n")
+    print("Worst slack per path group (ns), with the failing endpoints in brackets\n")
     groups = []
     for key, values in slack.items():
         mode, bus, group, _ = key
         if bus == "all":
-            groups.append([mode, group, values.get(("slow", "setup"), ""), values.get(("slow", "hold"), ""),
-                           values.get(("fast", "hold"), "")])
+            groups.append([mode, group, *[f"{values[check]} ({values[check, 'failing']})" if check in values else ""
+                                          for check in (("slow", "setup"), ("slow", "hold"), ("fast", "hold"))]])
     print(simple_table(["Mode", "Path group", "Setup SS", "Hold SS", "Hold FF"], groups))
 
     print("\nSegments in func mode (ns)\n")

@@ -339,10 +339,24 @@ proc slack_ns {path_end} {
   format %.3f [expr {[$path_end slack] * 1e9}]
 }
 
+# Endpoints of a path group that miss, one path each
+proc failing_ends {check group} {
+  set ends [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] -path_group [list $group] \
+    -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  set misses {}
+  foreach path_end $ends {
+    if {[$path_end slack] < 0} {
+      lappend misses $path_end
+    }
+  }
+  return $misses
+}
+
 # The slow corner gives setup and hold, the fast one hold alone.
 set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
 set rows {}
 set empty {}
+set failing {}
 
 foreach group [sta::path_group_names] {
   if {$group eq "unconstrained"} {
@@ -353,7 +367,11 @@ foreach group [sta::path_group_names] {
     if {$path_end eq ""} {
       continue
     }
-    lappend rows [list all $group - $check [slack_ns $path_end] \
+    set misses [failing_ends $check $group]
+    foreach miss $misses {
+      lappend failing [list $group $check [slack_ns $miss] [get_full_name [get_property $miss endpoint]]]
+    }
+    lappend rows [list all $group - $check [slack_ns $path_end] [llength $misses] \
       [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
   }
 }
@@ -368,10 +386,10 @@ foreach item $segments {
     set path_end [worst_path $check $from $throughs $to]
     if {$path_end eq ""} {
       lappend empty "$bus $name row $row $check"
-      lappend rows [list $bus $name $row $check none - -]
+      lappend rows [list $bus $name $row $check none - - -]
       continue
     }
-    lappend rows [list $bus $name $row $check [slack_ns $path_end] \
+    lappend rows [list $bus $name $row $check [slack_ns $path_end] - \
       [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
   }
 }
@@ -399,7 +417,7 @@ proc csv_field {value} {
 
 set parasitics [expr {$stage eq "routed" ? "extracted" : "none"}]
 set csv [open $out_dir/$run.csv w]
-puts $csv "mode,corner,stage,parasitics,bus,segment,row,check,slack_ns,startpoint,endpoint"
+puts $csv "mode,corner,stage,parasitics,bus,segment,row,check,slack_ns,failing_endpoints,startpoint,endpoint"
 foreach item $rows {
   puts $csv [join [lmap field [list $mode $corner $stage $parasitics {*}$item] { csv_field $field }] ,]
 }
@@ -420,14 +438,18 @@ if {$stage eq "routed"} {
 }
 puts $report "\nWorst slack per path group (ns)"
 foreach item [lrange $rows 0 [expr {$clock_rows - 1}]] {
-  lassign $item bus group row check slack startpoint endpoint
-  puts $report [format "  %-12s %-6s %9s  %s -> %s" $group $check $slack $startpoint $endpoint]
+  lassign $item bus group row check slack count startpoint endpoint
+  puts $report [format "  %-12s %-6s %9s  %6s failing  %s -> %s" $group $check $slack $count $startpoint $endpoint]
 }
 puts $report "\nFeedthroughs: [expr {[llength $feedthroughs] == 0 ? "none" : [join $feedthroughs "; "]}]"
 puts $report "\nSpine bus segments (ns)"
 foreach item [lrange $rows $clock_rows end] {
-  lassign $item bus name row check slack startpoint endpoint
+  lassign $item bus name row check slack count startpoint endpoint
   puts $report [format "  %-10s %-22s %-5s %-6s %9s  %s -> %s" $bus $name $row $check $slack $startpoint $endpoint]
+}
+puts $report "\nFailing endpoints (ns)"
+foreach miss $failing {
+  puts $report [format "  %-12s %-6s %9s  %s" {*}$miss]
 }
 close $report
 
