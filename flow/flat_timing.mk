@@ -3,39 +3,44 @@
 # linked and read once for each tile instance, in one session a mode and
 # corner. FLAT_STAGE=placed times the placed netlists without parasitics
 # and with ideal clocks, which gives estimates only.
-FLAT_STAGE ?= routed
-FLAT_DIR   := $(BUILD)/flat_timing
-FLAT_RUNS  := func_slow shift_slow func_fast shift_fast
-FF_LIBS     = $(subst _SS_,_FF_,$(SS_LIBS))
+FLAT_STAGE  ?= routed
+FLAT_DIR    := $(BUILD)/flat_timing
+FLAT_INPUTS := $(FLAT_DIR)/inputs
+FLAT_RUNS   := func_slow shift_slow func_fast shift_fast
+FF_LIBS      = $(subst _SS_,_FF_,$(SS_LIBS))
 
+# Every run works on copies taken at its start, so that all its sessions see
+# the same databases while the layout of either level runs on.
+.PHONY: flat-inputs
+flat-inputs:
+	rm -rf $(FLAT_INPUTS)
+	mkdir -p $(FLAT_INPUTS)
 ifeq ($(FLAT_STAGE),placed)
-FLAT_ENGINE_NETLIST := $(FLAT_DIR)/placed/$(ENGINE).v
-FLAT_TILE_NETLIST   := $(FLAT_DIR)/placed/$(TILE).v
-FLAT_ENGINE_SPEF    :=
-FLAT_TILE_SPEF      :=
+	tools/write_netlist.sh $(TILE_OUT)/3_place.odb $(FLAT_INPUTS)/$(TILE).v
+	tools/write_netlist.sh $(ENGINE_OUT)/3_place.odb $(FLAT_INPUTS)/$(ENGINE).v
+	cp $(ENGINE_OUT)/3_place.def $(FLAT_INPUTS)/$(ENGINE).def
 else
-FLAT_ENGINE_NETLIST := $(ENGINE_OUT)/6_final.v
-FLAT_TILE_NETLIST   := $(TILE_OUT)/6_final.v
-FLAT_ENGINE_SPEF    := $(ENGINE_OUT)/6_final.spef
-FLAT_TILE_SPEF      := $(TILE_OUT)/6_final.spef
+	cp $(TILE_OUT)/6_final.v $(FLAT_INPUTS)/$(TILE).v
+	cp $(TILE_OUT)/6_final.spef $(FLAT_INPUTS)/$(TILE).spef
+	cp $(ENGINE_OUT)/6_final.v $(FLAT_INPUTS)/$(ENGINE).v
+	cp $(ENGINE_OUT)/6_final.spef $(FLAT_INPUTS)/$(ENGINE).spef
+	cp $(ENGINE_OUT)/6_final.def $(FLAT_INPUTS)/$(ENGINE).def
 endif
+	cp $(TILE_VIEWS)/$(TILE).lef $(FLAT_INPUTS)/$(TILE).lef
+	printf 'commit %s\ndate %s\nstage %s\n' "$$(git rev-parse --short HEAD)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" \
+		$(FLAT_STAGE) > $(FLAT_DIR)/run.txt
+	cd $(FLAT_INPUTS) && sha256sum * >> ../run.txt
 
 # $(call flat_session,MODE,CORNER,LIBS)
 flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_STAGE=$(FLAT_STAGE) FLAT_DIR=$(FLAT_DIR) \
 	FLAT_LIBS="$(3) $(MACRO_LIBS)" FLAT_SDC=constraints/$(ENGINE)_$(1).sdc \
-	ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	ENGINE_SPEF=$(FLAT_ENGINE_SPEF) TILE_SPEF=$(FLAT_TILE_SPEF) \
+	ENGINE_NETLIST=$(FLAT_INPUTS)/$(ENGINE).v TILE_NETLIST=$(FLAT_INPUTS)/$(TILE).v \
+	ENGINE_SPEF=$(FLAT_INPUTS)/$(ENGINE).spef TILE_SPEF=$(FLAT_INPUTS)/$(TILE).spef \
 	$(timing_session) flow/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
 	|| { tail -n 20 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
 
 .PHONY: flat-timing
-flat-timing:
-	mkdir -p $(FLAT_DIR)
-ifeq ($(FLAT_STAGE),placed)
-	mkdir -p $(FLAT_DIR)/placed
-	tools/write_netlist.sh $(TILE_OUT)/3_place.odb $(FLAT_TILE_NETLIST)
-	tools/write_netlist.sh $(ENGINE_OUT)/3_place.odb $(FLAT_ENGINE_NETLIST)
-endif
+flat-timing: flat-inputs
 	rm -f $(FLAT_DIR)/summary.csv $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).csv)
 	$(call flat_session,func,slow,$(SS_LIBS))
 	$(call flat_session,shift,slow,$(SS_LIBS))
@@ -44,20 +49,14 @@ endif
 	head -n 1 $(FLAT_DIR)/func_slow.csv > $(FLAT_DIR)/summary.csv.tmp
 	for run in $(FLAT_RUNS); do tail -n +2 $(FLAT_DIR)/$$run.csv >> $(FLAT_DIR)/summary.csv.tmp; done
 	mv $(FLAT_DIR)/summary.csv.tmp $(FLAT_DIR)/summary.csv
-	printf 'commit %s\ndate %s\nstage %s\n' "$$(git rev-parse --short HEAD)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" \
-		$(FLAT_STAGE) > $(FLAT_DIR)/run.txt
-	stat -c 'input %n %y' $(FLAT_ENGINE_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_ENGINE_SPEF) $(FLAT_TILE_SPEF) >> $(FLAT_DIR)/run.txt
 	grep -h '^flat_timing:' $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
 
 # BUS PLAN
 # Wire per layer of each bus segment comes from the engine's DEF of the same
 # stage, and the tables of the bus plan from both runs.
-FLAT_ENGINE_DEF := $(if $(filter placed,$(FLAT_STAGE)),$(ENGINE_OUT)/3_place.def,$(ENGINE_OUT)/6_final.def)
-
 .PHONY: bus-layers bus-plan
-bus-layers:
-	mkdir -p $(FLAT_DIR)
-	$(PYTHON) flow/bus_layers.py --def $(FLAT_ENGINE_DEF) --lef $(CELL_LEFS) $(TILE_VIEWS)/$(TILE).lef \
+bus-layers: flat-inputs
+	$(PYTHON) flow/bus_layers.py --def $(FLAT_INPUTS)/$(ENGINE).def --lef $(CELL_LEFS) $(FLAT_INPUTS)/$(TILE).lef \
 		--out $(FLAT_DIR)/bus_layers.csv --stations $(FLAT_DIR)/stations.csv
 
 bus-plan: flat-timing bus-layers
