@@ -408,7 +408,8 @@ def check_ir(checker, levels):
         stale = [name for name in layouts
                  if not pathlib.Path(name).is_file() or digest(name) != report["inputs"][name]]
         if not layouts or stale:
-            missing.append(f"{level}'s report is not of the present layout ({', '.join(stale) or 'none named'})")
+            missing.append(f"{level}'s report ({figure:.3f}%) is not of the present layout "
+                           f"({', '.join(stale) or 'none named'})")
             continue
         checker.note(f"{level} static IR drop", f"{figure:.3f}% against its own limit of {level_limit}%")
         total += float(figure)
