@@ -49,7 +49,7 @@ flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_DIR=$(CURDIR)/flow FLOORPLAN_DIR=$(CURDIR)/$(BUILD)/$(1)/floorplan \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).v SDC_FILE=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).sdc \
 	LAYOUT_SDC=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).sdc \
-	TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) NUM_CORES=$(NUM_CORES) \
+	TILE_VIEWS=$(CURDIR)/$(or $(2),$(TILE_VIEWS)) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_ARGS)
 
 # TILE VIEWS
@@ -75,6 +75,9 @@ check = $(PYTHON) flow/check_floorplan.py $(1) --def $(call results,$(1))/3_plac
 picture = env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(2)" \
 	PICTURE_DEF=$(call results,$(1))/3_place.def PICTURE=$(3) PICTURE_WIDTH=$(4) \
 	openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+routed_picture = env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(2)" \
+	PICTURE_DEF=$(call results,$(1))/6_final.def PICTURE=$(3) PICTURE_WIDTH=$(4) PICTURE_WIRES=1 \
+	openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/routed_picture.log 2>&1
 
 .PHONY: FORCE
 FORCE:
@@ -97,7 +100,7 @@ TILE_HOOKS := $(filter-out $(TILE_BACK_END),$(wildcard flow/$(TILE)/*)) flow/pla
 VIEW_CORNERS := slow typical fast
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-views \
-	tile-check tile-picture tile
+	tile-check tile-picture tile-routed-picture tile
 tile-synth: $(BUILD)/$(TILE)/synth/$(TILE).v
 tile-floorplan: $(TILE_OUT)/2_floorplan.odb
 tile-place: $(TILE_OUT)/3_place.def
@@ -116,14 +119,21 @@ tile-check: tile-place tile-abstract
 tile-picture: tile-place
 	$(call picture,$(TILE),$(MACRO_LEFS),doc/images/mve_tile_placed.png,560)
 
+tile-routed-picture: tile-final
+	$(call routed_picture,$(TILE),$(MACRO_LEFS),doc/images/mve_tile_routed.png,560)
+
 $(TILE_KEYS)/synth.key: FORCE
 	@$(STAGE) $@ --text "$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE)" $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk
 
 $(BUILD)/$(TILE)/synth/$(TILE).v: $(TILE_KEYS)/synth.key
 	$(call synthesize,$(TILE),$(TILE_RTL),$(TILE_SDC),$(SS_LIBS) $(MACRO_LIBS),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_DONT_USE),,rst_n ring_rst_n)
-	cp $(TILE_SDC) $(BUILD)/$(TILE)/synth/$(TILE).sdc
 
-$(TILE_KEYS)/floorplan.key: $(BUILD)/$(TILE)/synth/$(TILE).v FORCE
+# The layout's constraints are the functional ones with scan_en timed.
+$(BUILD)/$(TILE)/synth/$(TILE).sdc: $(TILE_SDC) flow/scan_enable.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+$(TILE_KEYS)/floorplan.key: $(BUILD)/$(TILE)/synth/$(TILE).v $(BUILD)/$(TILE)/synth/$(TILE).sdc FORCE
 	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< $(BUILD)/$(TILE)/synth/$(TILE).sdc \
 		flow/floorplan.py flow/floorplan.toml flow/scan_swap.tcl tools/check_flow_log.sh $(TILE_HOOKS)
 
@@ -199,14 +209,23 @@ $(TILE_HANDOFF)/$(TILE).gds: $(TILE_OUT)/6_final.gds
 ENGINE       := mve_engine
 ENGINE_OUT   := $(call results,$(ENGINE))
 ENGINE_KEYS  := $(call keys,$(ENGINE))
-ENGINE_HOOKS := $(wildcard flow/$(ENGINE)/*) flow/platform.mk flow/tapcell.tcl
+ENGINE_BACK_END := flow/$(ENGINE)/back_end.mk flow/$(ENGINE)/final_report.tcl flow/clock_tree.tcl flow/clock_tree_repair.tcl
+ENGINE_HOOKS := $(filter-out $(ENGINE_BACK_END),$(wildcard flow/$(ENGINE)/*)) flow/platform.mk flow/tapcell.tcl
+TILE_HANDOFF_FILES := $(TILE_HANDOFF)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_HANDOFF)/$(TILE)_$(corner).lib) \
+	$(TILE_HANDOFF)/$(TILE).gds
 TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
 
-.PHONY: engine-synth engine-floorplan engine-place engine-check engine-picture engine
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-gds \
+	engine-check engine-picture engine-routed-picture engine
 engine-synth: $(BUILD)/$(ENGINE)/synth/$(ENGINE).v
 engine-floorplan: $(ENGINE_OUT)/2_floorplan.odb
 engine-place: $(ENGINE_OUT)/3_place.def
-engine: engine-place engine-check
+engine-cts: $(ENGINE_OUT)/4_cts.odb
+engine-grt: $(ENGINE_OUT)/5_1_grt.odb
+engine-route: $(ENGINE_OUT)/5_route.odb
+engine-final: $(ENGINE_OUT)/6_final.odb
+engine-gds: $(ENGINE_OUT)/6_final.gds
+engine: engine-place engine-check engine-gds
 
 engine-check: engine-place
 	$(call check,$(ENGINE),$(TILE_VIEWS)/$(TILE).lef)
@@ -214,15 +233,21 @@ engine-check: engine-place
 engine-picture: engine-place
 	$(call picture,$(ENGINE),$(TILE_VIEWS)/$(TILE).lef,doc/images/mve_engine_placed.png,1300)
 
+engine-routed-picture: engine-final
+	$(call routed_picture,$(ENGINE),$(TILE_HANDOFF)/$(TILE).lef,doc/images/mve_engine_routed.png,700)
+
 $(ENGINE_KEYS)/synth.key: $(TILE_VIEWS)/$(TILE).lef FORCE
 	@$(STAGE) $@ --text "$(SS_LIBS) $(SYNTH_DONT_USE)" $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk \
 		$(TILE_VIEWS)/$(TILE)_slow.lib
 
 $(BUILD)/$(ENGINE)/synth/$(ENGINE).v: $(ENGINE_KEYS)/synth.key
 	$(call synthesize,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(SS_LIBS) $(TILE_VIEWS)/$(TILE)_slow.lib,$(TECH_LEF) $(CELL_LEFS) $(TILE_VIEWS)/$(TILE).lef,$(SYNTH_DONT_USE),$(TILE),)
-	cp $(ENGINE_SDC) $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc
 
-$(ENGINE_KEYS)/floorplan.key: $(BUILD)/$(ENGINE)/synth/$(ENGINE).v FORCE
+$(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc: $(ENGINE_SDC) flow/scan_enable.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+$(ENGINE_KEYS)/floorplan.key: $(BUILD)/$(ENGINE)/synth/$(ENGINE).v $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc FORCE
 	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc $(TILE_VIEW_FILES) \
 		$(BUILD)/$(TILE)/floorplan/floorplan.json flow/floorplan.py flow/floorplan.toml flow/scan_swap.tcl \
 		tools/check_flow_log.sh $(ENGINE_HOOKS)
@@ -245,5 +270,33 @@ $(ENGINE_OUT)/3_place.odb: $(ENGINE_KEYS)/place.key
 
 $(ENGINE_OUT)/3_place.def: $(ENGINE_OUT)/3_place.odb flow/report_placed.tcl
 	$(call flow,$(ENGINE)) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed
+
+# From the clock tree on, the engine reads the routed tile's views.
+$(ENGINE_KEYS)/cts.key: $(ENGINE_OUT)/3_place.odb $(TILE_HANDOFF_FILES) FORCE
+	@$(STAGE) $@ $< $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc $(TILE_HANDOFF_FILES) $(ENGINE_BACK_END)
+
+$(ENGINE_OUT)/4_cts.odb: $(ENGINE_KEYS)/cts.key
+	$(call flow,$(ENGINE),$(TILE_HANDOFF)) do-cts
+
+$(ENGINE_KEYS)/grt.key: $(ENGINE_OUT)/4_cts.odb FORCE
+	@$(STAGE) $@ $< $(ENGINE_BACK_END)
+
+$(ENGINE_OUT)/5_1_grt.odb: $(ENGINE_KEYS)/grt.key
+	$(call flow,$(ENGINE),$(TILE_HANDOFF)) do-5_1_grt
+
+$(ENGINE_KEYS)/route.key: $(ENGINE_OUT)/5_1_grt.odb FORCE
+	@$(STAGE) $@ $< $(ENGINE_BACK_END)
+
+$(ENGINE_OUT)/5_route.odb: $(ENGINE_KEYS)/route.key
+	$(call flow,$(ENGINE),$(TILE_HANDOFF)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ENGINE_KEYS)/final.key: $(ENGINE_OUT)/5_route.odb FORCE
+	@$(STAGE) $@ $< $(ENGINE_BACK_END)
+
+$(ENGINE_OUT)/6_final.odb: $(ENGINE_KEYS)/final.key
+	$(call flow,$(ENGINE),$(TILE_HANDOFF)) do-finish
+
+$(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb
+	$(call flow,$(ENGINE),$(TILE_HANDOFF)) do-gds
 
 include tools/equivalence.mk

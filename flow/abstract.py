@@ -100,7 +100,11 @@ def main():
         lines.append(f"      {rect((left, 0, width, height))}")
 
     # A reserved track keeps its own width and one spacing on either side.
-    lines.append("    LAYER M6 ;")
+    # The blocks between reserved tracks stand for the tile's own wires, one
+    # track wide, so they take the spacing of a track-wide wire. As wide
+    # metal they would ask 0.072 um of every pad and wire on the reserved
+    # track, which has 0.032 um.
+    lines.append(f"    LAYER M6 DESIGNRULEWIDTH {m6_width:.3f} ;")
     bottom = 0.0
     for y in plan["reserved_m6"]:
         if y - 1.5 * m6_width > bottom:

@@ -506,7 +506,7 @@ def check_abstract(checker, path, plan, grid):
     """The abstract leaves each reserved M6 track and its spacing open."""
     text = pathlib.Path(path).read_text()
     obstructions = re.search(r"^\s*OBS(.*?)^\s*END\s*$", text, re.S | re.M)
-    m6 = re.search(r"LAYER M6 ;(.*?)(?:LAYER|$)", obstructions.group(1), re.S) if obstructions else None
+    m6 = re.search(r"LAYER M6\b[^;]*;(.*?)(?:LAYER|$)", obstructions.group(1), re.S) if obstructions else None
     if not m6:
         checker.check("abstract keeps M6 closed between the reserved tracks", False, "no M6 obstruction")
         return

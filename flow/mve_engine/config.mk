@@ -30,3 +30,6 @@ export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY         = 0.75
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
+
+# CLOCK TREE, ROUTING AND GDS
+include $(FLOW_DIR)/mve_engine/back_end.mk
