@@ -22,9 +22,9 @@ sdc = ["constraints/mve_engine_shift.sdc"]
 # HARDENED TILE AND MEMORIES
 [[macro]]
 name = "mve_tile"
-lef = "$tile/abstract/mve_tile.lef"
+lef = "$tile/views/mve_tile.lef"
 gds = "$tile/results/asap7/mve_tile/base/6_final.gds"
-lib = { slow = "$tile/abstract/mve_tile_slow.lib", typical = "$tile/abstract/mve_tile_typical.lib", fast = "$tile/abstract/mve_tile_fast.lib" }
+lib = { slow = "$tile/views/mve_tile_slow.lib", typical = "$tile/views/mve_tile_typical.lib", fast = "$tile/views/mve_tile_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -76,7 +76,8 @@ reason = "held words that load only while the request is low and are captured on
 # Feed points stand for the SoC's bumps on M9, one rail every 43.2 um across
 # (every second M9 strap of its net) and every 50 um up. They lie on the
 # engine grid's M9 straps, VDD centred at 4.0 + 21.6 k um and VSS 10.8 um
-# east of them, and fit any outline of at least 300 by 380 um.
+# east of them, in rows from y = 25 um up to the top of the 371.52 um
+# outline.
 [power]
 workload = "test=workload"
 sources.VDD = [
@@ -87,7 +88,6 @@ sources.VDD = [
   ["M9", 25.6, 225.0], ["M9", 68.8, 225.0], ["M9", 112.0, 225.0], ["M9", 155.2, 225.0], ["M9", 198.4, 225.0], ["M9", 241.6, 225.0], ["M9", 284.8, 225.0],
   ["M9", 25.6, 275.0], ["M9", 68.8, 275.0], ["M9", 112.0, 275.0], ["M9", 155.2, 275.0], ["M9", 198.4, 275.0], ["M9", 241.6, 275.0], ["M9", 284.8, 275.0],
   ["M9", 25.6, 325.0], ["M9", 68.8, 325.0], ["M9", 112.0, 325.0], ["M9", 155.2, 325.0], ["M9", 198.4, 325.0], ["M9", 241.6, 325.0], ["M9", 284.8, 325.0],
-  ["M9", 25.6, 375.0], ["M9", 68.8, 375.0], ["M9", 112.0, 375.0], ["M9", 155.2, 375.0], ["M9", 198.4, 375.0], ["M9", 241.6, 375.0], ["M9", 284.8, 375.0],
 ]
 sources.VSS = [
   ["M9", 36.4, 25.0], ["M9", 79.6, 25.0], ["M9", 122.8, 25.0], ["M9", 166.0, 25.0], ["M9", 209.2, 25.0], ["M9", 252.4, 25.0], ["M9", 295.6, 25.0],
@@ -97,7 +97,6 @@ sources.VSS = [
   ["M9", 36.4, 225.0], ["M9", 79.6, 225.0], ["M9", 122.8, 225.0], ["M9", 166.0, 225.0], ["M9", 209.2, 225.0], ["M9", 252.4, 225.0], ["M9", 295.6, 225.0],
   ["M9", 36.4, 275.0], ["M9", 79.6, 275.0], ["M9", 122.8, 275.0], ["M9", 166.0, 275.0], ["M9", 209.2, 275.0], ["M9", 252.4, 275.0], ["M9", 295.6, 275.0],
   ["M9", 36.4, 325.0], ["M9", 79.6, 325.0], ["M9", 122.8, 325.0], ["M9", 166.0, 325.0], ["M9", 209.2, 325.0], ["M9", 252.4, 325.0], ["M9", 295.6, 325.0],
-  ["M9", 36.4, 375.0], ["M9", 79.6, 375.0], ["M9", 122.8, 375.0], ["M9", 166.0, 375.0], ["M9", 209.2, 375.0], ["M9", 252.4, 375.0], ["M9", 295.6, 375.0],
 ]
 
 # COVERAGE EXCLUSIONS

@@ -87,32 +87,24 @@ reason = "held status word that loads only while the request is low and is captu
 # POWER
 # The engine feeds the tile through single-cut stacks from its M8 straps to
 # every M5 strap of the same net that they cross, so the feed points are those
-# crossings. M8 alternates every 5.376 um from a VDD centre at y = 0.4 um, and
-# the points are those of the R0 tile in the south row, for the 146.88 by
-# 95.04 um outline of the present synthesis.
+# crossings. M8 alternates every 8.64 um from a VDD centre at y = 4.24 um, and
+# the points are those of the R0 tile in the south row, for the 138.24 by
+# 86.4 um outline of the present synthesis.
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M5", 2.16, 0.400], ["M5", 10.80, 0.400], ["M5", 19.44, 0.400], ["M5", 28.08, 0.400], ["M5", 36.72, 0.400], ["M5", 45.36, 0.400], ["M5", 54.00, 0.400], ["M5", 62.64, 0.400], ["M5", 71.28, 0.400], ["M5", 79.92, 0.400], ["M5", 88.56, 0.400], ["M5", 97.20, 0.400], ["M5", 105.84, 0.400], ["M5", 114.48, 0.400], ["M5", 123.12, 0.400], ["M5", 131.76, 0.400], ["M5", 140.40, 0.400],
-  ["M5", 2.16, 11.152], ["M5", 10.80, 11.152], ["M5", 19.44, 11.152], ["M5", 28.08, 11.152], ["M5", 36.72, 11.152], ["M5", 45.36, 11.152], ["M5", 54.00, 11.152], ["M5", 62.64, 11.152], ["M5", 71.28, 11.152], ["M5", 79.92, 11.152], ["M5", 88.56, 11.152], ["M5", 97.20, 11.152], ["M5", 105.84, 11.152], ["M5", 114.48, 11.152], ["M5", 123.12, 11.152], ["M5", 131.76, 11.152], ["M5", 140.40, 11.152],
-  ["M5", 2.16, 21.904], ["M5", 10.80, 21.904], ["M5", 19.44, 21.904], ["M5", 28.08, 21.904], ["M5", 36.72, 21.904], ["M5", 45.36, 21.904], ["M5", 54.00, 21.904], ["M5", 62.64, 21.904], ["M5", 71.28, 21.904], ["M5", 79.92, 21.904], ["M5", 88.56, 21.904], ["M5", 97.20, 21.904], ["M5", 105.84, 21.904], ["M5", 114.48, 21.904], ["M5", 123.12, 21.904], ["M5", 131.76, 21.904], ["M5", 140.40, 21.904],
-  ["M5", 2.16, 32.656], ["M5", 10.80, 32.656], ["M5", 19.44, 32.656], ["M5", 28.08, 32.656], ["M5", 36.72, 32.656], ["M5", 45.36, 32.656], ["M5", 54.00, 32.656], ["M5", 62.64, 32.656], ["M5", 71.28, 32.656], ["M5", 79.92, 32.656], ["M5", 88.56, 32.656], ["M5", 97.20, 32.656], ["M5", 105.84, 32.656], ["M5", 114.48, 32.656], ["M5", 123.12, 32.656], ["M5", 131.76, 32.656], ["M5", 140.40, 32.656],
-  ["M5", 2.16, 43.408], ["M5", 10.80, 43.408], ["M5", 19.44, 43.408], ["M5", 28.08, 43.408], ["M5", 36.72, 43.408], ["M5", 45.36, 43.408], ["M5", 54.00, 43.408], ["M5", 62.64, 43.408], ["M5", 71.28, 43.408], ["M5", 79.92, 43.408], ["M5", 88.56, 43.408], ["M5", 97.20, 43.408], ["M5", 105.84, 43.408], ["M5", 114.48, 43.408], ["M5", 123.12, 43.408], ["M5", 131.76, 43.408], ["M5", 140.40, 43.408],
-  ["M5", 2.16, 54.160], ["M5", 10.80, 54.160], ["M5", 19.44, 54.160], ["M5", 28.08, 54.160], ["M5", 36.72, 54.160], ["M5", 45.36, 54.160], ["M5", 54.00, 54.160], ["M5", 62.64, 54.160], ["M5", 71.28, 54.160], ["M5", 79.92, 54.160], ["M5", 88.56, 54.160], ["M5", 97.20, 54.160], ["M5", 105.84, 54.160], ["M5", 114.48, 54.160], ["M5", 123.12, 54.160], ["M5", 131.76, 54.160], ["M5", 140.40, 54.160],
-  ["M5", 2.16, 64.912], ["M5", 10.80, 64.912], ["M5", 19.44, 64.912], ["M5", 28.08, 64.912], ["M5", 36.72, 64.912], ["M5", 45.36, 64.912], ["M5", 54.00, 64.912], ["M5", 62.64, 64.912], ["M5", 71.28, 64.912], ["M5", 79.92, 64.912], ["M5", 88.56, 64.912], ["M5", 97.20, 64.912], ["M5", 105.84, 64.912], ["M5", 114.48, 64.912], ["M5", 123.12, 64.912], ["M5", 131.76, 64.912], ["M5", 140.40, 64.912],
-  ["M5", 2.16, 75.664], ["M5", 10.80, 75.664], ["M5", 19.44, 75.664], ["M5", 28.08, 75.664], ["M5", 36.72, 75.664], ["M5", 45.36, 75.664], ["M5", 54.00, 75.664], ["M5", 62.64, 75.664], ["M5", 71.28, 75.664], ["M5", 79.92, 75.664], ["M5", 88.56, 75.664], ["M5", 97.20, 75.664], ["M5", 105.84, 75.664], ["M5", 114.48, 75.664], ["M5", 123.12, 75.664], ["M5", 131.76, 75.664], ["M5", 140.40, 75.664],
-  ["M5", 2.16, 86.416], ["M5", 10.80, 86.416], ["M5", 19.44, 86.416], ["M5", 28.08, 86.416], ["M5", 36.72, 86.416], ["M5", 45.36, 86.416], ["M5", 54.00, 86.416], ["M5", 62.64, 86.416], ["M5", 71.28, 86.416], ["M5", 79.92, 86.416], ["M5", 88.56, 86.416], ["M5", 97.20, 86.416], ["M5", 105.84, 86.416], ["M5", 114.48, 86.416], ["M5", 123.12, 86.416], ["M5", 131.76, 86.416], ["M5", 140.40, 86.416],
+  ["M5", 2.16, 4.240], ["M5", 10.80, 4.240], ["M5", 19.44, 4.240], ["M5", 28.08, 4.240], ["M5", 36.72, 4.240], ["M5", 45.36, 4.240], ["M5", 54.00, 4.240], ["M5", 62.64, 4.240], ["M5", 71.28, 4.240], ["M5", 79.92, 4.240], ["M5", 88.56, 4.240], ["M5", 97.20, 4.240], ["M5", 105.84, 4.240], ["M5", 114.48, 4.240], ["M5", 123.12, 4.240], ["M5", 131.76, 4.240],
+  ["M5", 2.16, 21.520], ["M5", 10.80, 21.520], ["M5", 19.44, 21.520], ["M5", 28.08, 21.520], ["M5", 36.72, 21.520], ["M5", 45.36, 21.520], ["M5", 54.00, 21.520], ["M5", 62.64, 21.520], ["M5", 71.28, 21.520], ["M5", 79.92, 21.520], ["M5", 88.56, 21.520], ["M5", 97.20, 21.520], ["M5", 105.84, 21.520], ["M5", 114.48, 21.520], ["M5", 123.12, 21.520], ["M5", 131.76, 21.520],
+  ["M5", 2.16, 38.800], ["M5", 10.80, 38.800], ["M5", 19.44, 38.800], ["M5", 28.08, 38.800], ["M5", 36.72, 38.800], ["M5", 45.36, 38.800], ["M5", 54.00, 38.800], ["M5", 62.64, 38.800], ["M5", 71.28, 38.800], ["M5", 79.92, 38.800], ["M5", 88.56, 38.800], ["M5", 97.20, 38.800], ["M5", 105.84, 38.800], ["M5", 114.48, 38.800], ["M5", 123.12, 38.800], ["M5", 131.76, 38.800],
+  ["M5", 2.16, 56.080], ["M5", 10.80, 56.080], ["M5", 19.44, 56.080], ["M5", 28.08, 56.080], ["M5", 36.72, 56.080], ["M5", 45.36, 56.080], ["M5", 54.00, 56.080], ["M5", 62.64, 56.080], ["M5", 71.28, 56.080], ["M5", 79.92, 56.080], ["M5", 88.56, 56.080], ["M5", 97.20, 56.080], ["M5", 105.84, 56.080], ["M5", 114.48, 56.080], ["M5", 123.12, 56.080], ["M5", 131.76, 56.080],
+  ["M5", 2.16, 73.360], ["M5", 10.80, 73.360], ["M5", 19.44, 73.360], ["M5", 28.08, 73.360], ["M5", 36.72, 73.360], ["M5", 45.36, 73.360], ["M5", 54.00, 73.360], ["M5", 62.64, 73.360], ["M5", 71.28, 73.360], ["M5", 79.92, 73.360], ["M5", 88.56, 73.360], ["M5", 97.20, 73.360], ["M5", 105.84, 73.360], ["M5", 114.48, 73.360], ["M5", 123.12, 73.360], ["M5", 131.76, 73.360],
 ]
 sources.VSS = [
-  ["M5", 6.48, 5.776], ["M5", 15.12, 5.776], ["M5", 23.76, 5.776], ["M5", 32.40, 5.776], ["M5", 41.04, 5.776], ["M5", 49.68, 5.776], ["M5", 58.32, 5.776], ["M5", 66.96, 5.776], ["M5", 75.60, 5.776], ["M5", 84.24, 5.776], ["M5", 92.88, 5.776], ["M5", 101.52, 5.776], ["M5", 110.16, 5.776], ["M5", 118.80, 5.776], ["M5", 127.44, 5.776], ["M5", 136.08, 5.776], ["M5", 144.72, 5.776],
-  ["M5", 6.48, 16.528], ["M5", 15.12, 16.528], ["M5", 23.76, 16.528], ["M5", 32.40, 16.528], ["M5", 41.04, 16.528], ["M5", 49.68, 16.528], ["M5", 58.32, 16.528], ["M5", 66.96, 16.528], ["M5", 75.60, 16.528], ["M5", 84.24, 16.528], ["M5", 92.88, 16.528], ["M5", 101.52, 16.528], ["M5", 110.16, 16.528], ["M5", 118.80, 16.528], ["M5", 127.44, 16.528], ["M5", 136.08, 16.528], ["M5", 144.72, 16.528],
-  ["M5", 6.48, 27.280], ["M5", 15.12, 27.280], ["M5", 23.76, 27.280], ["M5", 32.40, 27.280], ["M5", 41.04, 27.280], ["M5", 49.68, 27.280], ["M5", 58.32, 27.280], ["M5", 66.96, 27.280], ["M5", 75.60, 27.280], ["M5", 84.24, 27.280], ["M5", 92.88, 27.280], ["M5", 101.52, 27.280], ["M5", 110.16, 27.280], ["M5", 118.80, 27.280], ["M5", 127.44, 27.280], ["M5", 136.08, 27.280], ["M5", 144.72, 27.280],
-  ["M5", 6.48, 38.032], ["M5", 15.12, 38.032], ["M5", 23.76, 38.032], ["M5", 32.40, 38.032], ["M5", 41.04, 38.032], ["M5", 49.68, 38.032], ["M5", 58.32, 38.032], ["M5", 66.96, 38.032], ["M5", 75.60, 38.032], ["M5", 84.24, 38.032], ["M5", 92.88, 38.032], ["M5", 101.52, 38.032], ["M5", 110.16, 38.032], ["M5", 118.80, 38.032], ["M5", 127.44, 38.032], ["M5", 136.08, 38.032], ["M5", 144.72, 38.032],
-  ["M5", 6.48, 48.784], ["M5", 15.12, 48.784], ["M5", 23.76, 48.784], ["M5", 32.40, 48.784], ["M5", 41.04, 48.784], ["M5", 49.68, 48.784], ["M5", 58.32, 48.784], ["M5", 66.96, 48.784], ["M5", 75.60, 48.784], ["M5", 84.24, 48.784], ["M5", 92.88, 48.784], ["M5", 101.52, 48.784], ["M5", 110.16, 48.784], ["M5", 118.80, 48.784], ["M5", 127.44, 48.784], ["M5", 136.08, 48.784], ["M5", 144.72, 48.784],
-  ["M5", 6.48, 59.536], ["M5", 15.12, 59.536], ["M5", 23.76, 59.536], ["M5", 32.40, 59.536], ["M5", 41.04, 59.536], ["M5", 49.68, 59.536], ["M5", 58.32, 59.536], ["M5", 66.96, 59.536], ["M5", 75.60, 59.536], ["M5", 84.24, 59.536], ["M5", 92.88, 59.536], ["M5", 101.52, 59.536], ["M5", 110.16, 59.536], ["M5", 118.80, 59.536], ["M5", 127.44, 59.536], ["M5", 136.08, 59.536], ["M5", 144.72, 59.536],
-  ["M5", 6.48, 70.288], ["M5", 15.12, 70.288], ["M5", 23.76, 70.288], ["M5", 32.40, 70.288], ["M5", 41.04, 70.288], ["M5", 49.68, 70.288], ["M5", 58.32, 70.288], ["M5", 66.96, 70.288], ["M5", 75.60, 70.288], ["M5", 84.24, 70.288], ["M5", 92.88, 70.288], ["M5", 101.52, 70.288], ["M5", 110.16, 70.288], ["M5", 118.80, 70.288], ["M5", 127.44, 70.288], ["M5", 136.08, 70.288], ["M5", 144.72, 70.288],
-  ["M5", 6.48, 81.040], ["M5", 15.12, 81.040], ["M5", 23.76, 81.040], ["M5", 32.40, 81.040], ["M5", 41.04, 81.040], ["M5", 49.68, 81.040], ["M5", 58.32, 81.040], ["M5", 66.96, 81.040], ["M5", 75.60, 81.040], ["M5", 84.24, 81.040], ["M5", 92.88, 81.040], ["M5", 101.52, 81.040], ["M5", 110.16, 81.040], ["M5", 118.80, 81.040], ["M5", 127.44, 81.040], ["M5", 136.08, 81.040], ["M5", 144.72, 81.040],
-  ["M5", 6.48, 91.792], ["M5", 15.12, 91.792], ["M5", 23.76, 91.792], ["M5", 32.40, 91.792], ["M5", 41.04, 91.792], ["M5", 49.68, 91.792], ["M5", 58.32, 91.792], ["M5", 66.96, 91.792], ["M5", 75.60, 91.792], ["M5", 84.24, 91.792], ["M5", 92.88, 91.792], ["M5", 101.52, 91.792], ["M5", 110.16, 91.792], ["M5", 118.80, 91.792], ["M5", 127.44, 91.792], ["M5", 136.08, 91.792], ["M5", 144.72, 91.792],
+  ["M5", 6.48, 12.880], ["M5", 15.12, 12.880], ["M5", 23.76, 12.880], ["M5", 32.40, 12.880], ["M5", 41.04, 12.880], ["M5", 49.68, 12.880], ["M5", 58.32, 12.880], ["M5", 66.96, 12.880], ["M5", 75.60, 12.880], ["M5", 84.24, 12.880], ["M5", 92.88, 12.880], ["M5", 101.52, 12.880], ["M5", 110.16, 12.880], ["M5", 118.80, 12.880], ["M5", 127.44, 12.880], ["M5", 136.08, 12.880],
+  ["M5", 6.48, 30.160], ["M5", 15.12, 30.160], ["M5", 23.76, 30.160], ["M5", 32.40, 30.160], ["M5", 41.04, 30.160], ["M5", 49.68, 30.160], ["M5", 58.32, 30.160], ["M5", 66.96, 30.160], ["M5", 75.60, 30.160], ["M5", 84.24, 30.160], ["M5", 92.88, 30.160], ["M5", 101.52, 30.160], ["M5", 110.16, 30.160], ["M5", 118.80, 30.160], ["M5", 127.44, 30.160], ["M5", 136.08, 30.160],
+  ["M5", 6.48, 47.440], ["M5", 15.12, 47.440], ["M5", 23.76, 47.440], ["M5", 32.40, 47.440], ["M5", 41.04, 47.440], ["M5", 49.68, 47.440], ["M5", 58.32, 47.440], ["M5", 66.96, 47.440], ["M5", 75.60, 47.440], ["M5", 84.24, 47.440], ["M5", 92.88, 47.440], ["M5", 101.52, 47.440], ["M5", 110.16, 47.440], ["M5", 118.80, 47.440], ["M5", 127.44, 47.440], ["M5", 136.08, 47.440],
+  ["M5", 6.48, 64.720], ["M5", 15.12, 64.720], ["M5", 23.76, 64.720], ["M5", 32.40, 64.720], ["M5", 41.04, 64.720], ["M5", 49.68, 64.720], ["M5", 58.32, 64.720], ["M5", 66.96, 64.720], ["M5", 75.60, 64.720], ["M5", 84.24, 64.720], ["M5", 92.88, 64.720], ["M5", 101.52, 64.720], ["M5", 110.16, 64.720], ["M5", 118.80, 64.720], ["M5", 127.44, 64.720], ["M5", 136.08, 64.720],
+  ["M5", 6.48, 82.000], ["M5", 15.12, 82.000], ["M5", 23.76, 82.000], ["M5", 32.40, 82.000], ["M5", 41.04, 82.000], ["M5", 49.68, 82.000], ["M5", 58.32, 82.000], ["M5", 66.96, 82.000], ["M5", 75.60, 82.000], ["M5", 84.24, 82.000], ["M5", 92.88, 82.000], ["M5", 101.52, 82.000], ["M5", 110.16, 82.000], ["M5", 118.80, 82.000], ["M5", 127.44, 82.000], ["M5", 136.08, 82.000],
 ]
 
 # COVERAGE EXCLUSIONS
