@@ -84,22 +84,22 @@ The engine places the station registers without a fence, so each register sits w
 ============  =====  =========  ========  ======  ========  ======
 Station       Stage  Registers  Median x  y, 10%  Median y  y, 90%
 ============  =====  =========  ========  ======  ========  ======
-u_station_r0  trunk  208        153.3     39.4    64.7      129.1
-u_station_r0  row    208        155.0     40.2    57.2      76.2
-u_station_r1  trunk  208        152.7     85.0    149.7     168.0
-u_station_r1  row    208        153.1     88.3    142.2     167.7
-u_station_r2  trunk  208        153.1     87.8    234.0     261.4
-u_station_r2  row    208        154.1     116.3   234.0     262.0
-u_station_r3  trunk  208        152.7     87.2    246.9     267.3
-u_station_r3  row    208        153.0     116.9   250.4     269.7
+u_station_r0  trunk  208        153.7     43.6    68.8      130.2
+u_station_r0  row    208        154.8     42.9    64.1      78.6
+u_station_r1  trunk  208        153.1     88.0    148.0     168.0
+u_station_r1  row    208        154.4     89.6    144.6     168.0
+u_station_r2  trunk  208        153.6     89.3    233.6     261.1
+u_station_r2  row    208        154.9     92.9    233.7     262.2
+u_station_r3  trunk  208        153.7     88.8    244.1     262.5
+u_station_r3  row    208        154.4     109.7   246.2     267.8
 ============  =====  =========  ========  ======  ========  ======
 
 Stations 0 to 2 hold most of their registers beside their own row, and the two stages of a station sit together rather than spread along the trunk. Two groups stray:
 
-- The operand index registers of every station sit between 14 and 158 um, nearer the buffer head that drives them than their rows. The index bits of row 3 therefore reach ``u_tile_w3`` and ``u_tile_e3`` through hops of up to 284 um from ``row_op_index`` to the tiles' ``beat_index`` registers.
-- No register of station 3 lies beside row 3. The highest sits at 274 um, 11 um south of the row, the row stage's median is at 250 um, and the ``res_push`` and ``drain_done`` registers of both stages sit between 158 and 171 um, beside row 1.
+- The operand index registers of every station sit between 11 and 153 um, nearer the buffer head that drives them than their rows. The index bits of row 3 therefore reach ``u_tile_w3`` and ``u_tile_e3`` through hops of up to 285 um from ``row_op_index`` to the tiles' ``beat_index`` registers.
+- Only one register of station 3, ``row_ring_reset_n``, lies beside row 3. The row stage's median is at 246 um, and the ``res_push`` and ``drain_done`` registers of both stages sit between 153 and 171 um, beside row 1.
 
-The specification's data flow expects the trunk stage of rows 2 and 3 halfway along the trunk and the row stage beside the row, so that no hop is longer than about 200 um. The routed engine meets timing without that, but six segments have a longer hop (the "Longest" column of the layer table): the row-to-tile operand hop (284 um), the head-to-trunk hops of the operand (239 um) and codebook (217 um) buses, the two reset synchronizer-to-trunk hops (244 and 235 um), and the ring hop from ``u_tile_w3`` back to the master (289 um), which the integration notes expect, since it crosses four rows.
+The specification's data flow expects the trunk stage of rows 2 and 3 halfway along the trunk and the row stage beside the row, so that no hop is longer than about 200 um. The routed engine meets timing without that, but five segments have a longer hop (the "Longest" column of the layer table): the row-to-tile operand hop (285 um), the head-to-trunk operand hop (231 um), the two reset synchronizer-to-trunk hops (230 and 267 um), and the ring hop from ``u_tile_w3`` back to the master (293 um), which the integration notes expect, since it crosses four rows.
 
 Layers
 ------
@@ -109,44 +109,44 @@ The engine routes signals on M2 to M7. Over the tiles it may use only every thir
 ==========  ======================  ====  =======  =====  ======  ======  ======  ======  ======  ==========  =======  =======
 Bus         Segment                 Nets  Routed   M2     M3      M4      M5      M6      M7      Over tiles  Longest  HPWL
 ==========  ======================  ====  =======  =====  ======  ======  ======  ======  ======  ==========  =======  =======
-operand     E0 port to E1 head      588   2197.5   288.2  1052.6  158.3   564.2   2.5     131.8   0.0         58.4     2215.4
-operand     E1 head to E2 trunk     513   9501.9   213.9  2011.5  136.8   5953.2  28.3    1158.1  0.0         238.5    9473.7
-operand     E2 trunk to E3 row      543   1900.5   306.7  1083.6  126.6   381.7   1.8     0.0     0.0         46.9     1936.0
-operand     E3 row to E4 tile       956   20920.3  725.8  5204.4  3609.1  8480.3  1781.2  1119.6  7.8         283.8    20912.7
-codebook    port to head            412   3386.2   218.6  678.8   165.0   2098.0  18.3    207.5   0.0         146.4    3375.4
-codebook    head to trunk           561   14183.8  186.1  2717.1  204.1   9377.6  33.1    1665.9  0.0         217.2    14138.3
-codebook    trunk to row            600   1174.8   293.3  698.5   103.5   32.6    2.8     44.1    0.0         65.4     1221.8
-codebook    row to tile             846   17251.8  480.7  2692.4  5831.5  4051.7  3894.9  300.6   11.2        194.8    17259.6
-pull        collector to trunk      16    67.4     11.7   47.7    8.1     0.0     0.0     0.0     0.0         20.7     68.5
-pull        trunk to row            16    50.7     10.4   21.0    5.3     14.0    0.0     0.0     0.0         19.5     51.7
-pull        row to tile             32    615.5    22.7   179.7   49.7    358.5   4.9     0.0     0.2         143.5    615.1
-result      tile to row             1190  16720.7  425.3  2417.7  8342.7  4890.8  449.3   195.0   10.1        102.1    16792.4
-result      row to trunk            671   6668.4   261.9  2149.7  97.1    3845.1  8.6     306.0   0.0         111.6    6694.5
-result      trunk to capture        735   11748.2  272.0  2409.1  189.2   7949.4  22.5    906.0   0.0         146.5    11745.1
-res_push    tile to row             34    730.7    8.6    113.2   66.1    502.4   4.4     36.0    0.2         148.5    718.6
-res_push    row to trunk            19    51.8     12.3   21.5    10.1    7.9     0.0     0.0     0.0         17.8     53.4
-res_push    trunk to collector      17    65.3     7.8    35.6    21.9    0.1     0.0     0.0     0.0         13.1     66.0
-drain_done  tile to row             23    570.5    7.7    159.1   58.4    340.8   4.6     0.0     0.2         150.9    572.2
-drain_done  row to trunk            16    83.7     8.8    63.4    11.3    0.2     0.0     0.0     0.0         13.6     85.9
-drain_done  trunk to issue          18    63.5     17.2   26.8    8.2     11.3    0.0     0.0     0.0         20.4     64.3
-core_reset  synchronizer to trunk   22    488.8    33.5   119.7   51.5    270.8   4.7     8.6     0.0         243.6    449.9
-core_reset  trunk to row            10    14.4     5.3    6.4     2.7     0.0     0.0     0.0     0.0         3.4      15.1
-core_reset  row to tile             14    261.0    3.7    38.5    105.4   48.4    37.1    27.8    0.2         97.5     259.9
-ring_reset  synchronizer to trunk   9     241.2    3.1    47.2    8.9     181.0   0.9     0.0     0.0         235.4    239.8
-ring_reset  trunk to row            8     19.2     6.5    8.4     4.3     0.0     0.0     0.0     0.0         2.4      20.1
-ring_reset  row to tile             17    296.4    9.4    67.0    41.5    77.4    101.1   0.0     0.2         105.7    297.7
-ring        master to u_tile_w0     18    102.2    10.4   23.1    62.4    6.3     0.0     0.0     0.2         9.3      102.5
-ring        u_tile_w0 to u_tile_e0  19    353.7    18.6   33.1    245.3   11.2    45.5    0.0     0.4         38.8     351.5
-ring        u_tile_e0 to u_tile_e1  33    947.7    8.5    254.1   39.6    528.6   10.5    106.3   0.2         99.1     939.8
-ring        u_tile_e1 to u_tile_w1  17    349.7    87.8   25.7    218.0   10.9    7.2     0.0     0.4         38.8     350.6
-ring        u_tile_w1 to u_tile_w2  36    942.7    5.1    337.0   47.4    519.7   2.0     31.4    0.5         99.1     939.6
-ring        u_tile_w2 to u_tile_e2  16    346.4    18.7   24.0    190.0   12.4    101.3   0.0     0.4         38.8     348.6
-ring        u_tile_e2 to u_tile_e3  36    945.5    6.4    252.7   42.7    590.3   8.4     45.1    0.2         99.1     938.5
-ring        u_tile_e3 to u_tile_w3  16    348.9    145.8  17.5    156.7   18.5    10.4    0.0     0.4         38.8     350.7
-ring        u_tile_w3 to master     87    2596.4   18.1   587.3   42.6    1697.1  7.8     243.5   0.2         289.3    2583.9
+operand     E0 port to E1 head      603   2234.4   300.6  849.9   156.2   759.9   6.2     161.6   0.0         46.9     2252.1
+operand     E1 head to E2 trunk     578   8793.6   268.2  2637.7  165.1   3718.8  26.1    1977.8  0.0         230.7    8777.9
+operand     E2 trunk to E3 row      526   1786.7   291.0  758.4   135.9   436.1   2.4     162.9   0.0         48.8     1825.3
+operand     E3 row to E4 tile       975   21543.4  731.2  7052.0  3466.0  6642.6  2021.2  1630.5  7.8         284.7    21486.4
+codebook    port to head            394   3699.8   201.7  861.2   173.5   1691.3  32.3    739.8   0.0         148.9    3681.2
+codebook    head to trunk           514   13418.9  161.4  3943.9  182.4   5631.9  41.6    3457.7  0.0         198.2    13376.4
+codebook    trunk to row            594   1147.0   306.4  578.2   104.3   158.1   0.0     0.0     0.0         55.7     1191.7
+codebook    row to tile             903   17960.1  736.3  3903.2  5434.2  3184.9  4080.0  621.4   11.2        192.7    17953.4
+pull        collector to trunk      19    70.9     15.7   45.2    10.0    0.0     0.0     0.0     0.0         15.8     72.8
+pull        trunk to row            22    133.9    16.5   97.8    4.5     15.1    0.0     0.0     0.0         38.7     135.1
+pull        row to tile             30    581.2    45.5   383.2   34.7    102.6   0.4     14.9    0.2         156.8    581.3
+result      tile to row             1267  18986.0  678.6  4503.2  7326.4  4568.6  1282.0  627.2   10.1        115.4    19073.5
+result      row to trunk            664   5982.4   269.8  2698.1  82.5    2178.4  6.6     746.9   0.0         96.2     6012.8
+result      trunk to capture        695   10188.4  269.2  3418.3  150.1   4767.4  22.3    1561.0  0.0         126.6    10192.0
+res_push    tile to row             36    703.8    21.7   328.2   41.1    261.3   0.4     51.0    0.2         145.2    702.9
+res_push    row to trunk            17    42.0     6.3    17.6    5.4     12.7    0.0     0.0     0.0         18.6     44.2
+res_push    trunk to collector      23    109.6    17.2   42.2    26.2    24.0    0.0     0.0     0.0         14.5     111.1
+drain_done  tile to row             25    573.7    7.0    214.6   49.1    274.2   0.5     28.3    0.2         152.9    574.5
+drain_done  row to trunk            17    92.8     16.6   62.7    7.1     6.4     0.0     0.0     0.0         17.2     93.5
+drain_done  trunk to issue          20    114.8    9.3    22.3    22.9    55.8    4.6     0.0     0.0         39.9     115.5
+core_reset  synchronizer to trunk   18    366.7    30.0   76.7    44.0    144.4   13.2    58.4    0.0         230.4    325.7
+core_reset  trunk to row            8     11.6     5.5    5.1     1.0     0.0     0.0     0.0     0.0         5.2      11.6
+core_reset  row to tile             13    234.7    27.7   24.5    63.7    7.9     53.0    57.9    0.2         102.7    234.5
+ring_reset  synchronizer to trunk   9     270.6    3.2    71.8    2.5     54.5    2.2     136.4   0.0         266.6    270.2
+ring_reset  trunk to row            9     27.1     1.5    6.3     1.1     18.3    0.0     0.0     0.0         19.5     28.2
+ring_reset  row to tile             14    197.6    45.7   53.4    37.6    0.2     60.7    0.0     0.2         58.8     198.2
+ring        master to u_tile_w0     18    70.2     12.1   15.8    37.8    2.4     2.2     0.0     0.2         7.2      70.2
+ring        u_tile_w0 to u_tile_e0  18    346.9    23.4   32.6    180.8   4.4     105.6   0.0     0.4         38.8     347.9
+ring        u_tile_e0 to u_tile_e1  31    953.2    13.3   343.6   40.9    437.1   10.3    108.1   0.2         99.1     939.3
+ring        u_tile_e1 to u_tile_w1  16    349.2    84.9   26.6    172.5   9.0     55.6    0.6     0.4         38.8     350.4
+ring        u_tile_w1 to u_tile_w2  36    946.4    18.3   400.6   36.6    372.6   3.2     115.2   0.5         99.1     939.0
+ring        u_tile_w2 to u_tile_e2  16    346.2    25.0   27.9    258.9   8.3     26.1    0.0     0.4         38.8     348.4
+ring        u_tile_e2 to u_tile_e3  32    944.5    11.2   385.2   41.8    343.5   2.8     159.9   0.2         99.1     937.6
+ring        u_tile_e3 to u_tile_w3  16    349.0    148.3  26.0    154.4   10.0    10.3    0.0     0.4         38.8     350.7
+ring        u_tile_w3 to master     86    2648.2   22.1   976.4   39.2    1009.7  17.0    583.9   0.2         293.0    2617.3
 ==========  ======================  ====  =======  =====  ======  ======  ======  ======  ======  ==========  =======  =======
 
-The long hops along the spine run mostly on M5 and then M3, the vertical layers, and M7 carries about an eighth of the head-to-trunk wire of the operand and codebook buses. The hops to and from the tiles run along the spine on the same layers and turn to the tile pins on M4 and M6, the horizontal layers. The tile pins are on M4. M2 carries little.
+The long hops along the spine run mostly on M5 and M3, the vertical layers, and M7 carries a fifth to a quarter of the head-to-trunk wire of the operand and codebook buses. The hops to and from the tiles run along the spine on the same layers and turn to the tile pins on M4 and M6, the horizontal layers. The tile pins are on M4. M2 carries little.
 
 Feedthroughs
 ------------
@@ -162,15 +162,15 @@ Flat timing
 
 The engine is timed flat in one session for each mode and corner: the slow corner (SS, setup and hold) and the fast corner (FF, hold), in ``func`` and ``shift``. A session reads the libraries of the corner with the SRAMs' typical views, the engine's final netlist and the tile's final netlist, which all eight tile instances link to. It then reads the engine's SPEF, and the tile's SPEF once for each instance with ``read_spef -path``, before the engine's SDC of the mode with the clocks propagated. Both SPEFs come from the layout flow's extraction, which has one RC set, so the fast corner uses the same parasitics. The run stops if a file is missing, if more than 0.1% of a scope's loaded drivers have no parasitics, if a segment has no path, or if a tile passes a signal from an input to an output. A missing tile SPEF, a tile SPEF cut to 2,000 of its 31,987 nets (placement estimates written for the test), an SDC without clocks and the feedthrough above each stopped it.
 
-The figures below come from the run at commit ``aea500c`` on 2026-12-21 at 11:46 UTC, on copies of the routed databases of both levels taken at its start (the tile written at 11:42, the engine at 11:45, on the tile's views of 11:34). Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
+The figures below come from the run at commit ``0828ab9`` on 2026-12-21 at 12:00 UTC, on copies of the routed databases of both levels taken at its start (the tile written at 11:42 and the engine at 11:49). Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
 
 =====  ==========  =========  ===========  ===========
 Mode   Path group  Setup SS   Hold SS      Hold FF
 =====  ==========  =========  ===========  ===========
-func   clk         0.040 (0)  0.028 (0)    0.007 (0)
-func   ring_clk    2.250 (0)  0.052 (0)    0.017 (0)
-func   path delay  0.816 (0)
-shift  scan_clk    5.978 (0)  -0.085 (88)  -0.044 (90)
+func   clk         0.066 (0)  0.032 (0)    0.007 (0)
+func   ring_clk    2.327 (0)  0.051 (0)    0.015 (0)
+func   path delay  0.845 (0)
+shift  scan_clk    4.298 (0)  -0.091 (10)  -0.048 (12)
 =====  ==========  =========  ===========  ===========
 
 The port budgets count from the mean clock arrival of the registers. In the flat run that mean takes in the tiles' registers too, whereas sign-off times the engine with the tile as a macro and takes the engine's own. Only paths from and to the ports are affected, and no bus segment.
@@ -180,138 +180,137 @@ The table below gives each segment's worst setup and hold slack in ``func`` mode
 ==========  ======================  ===  ========  =======  =======
 Bus         Segment                 Row  Setup SS  Hold SS  Hold FF
 ==========  ======================  ===  ========  =======  =======
-operand     E0 port to E1 head      -    0.689     0.103    0.044
-operand     E1 head to E2 trunk     0    0.703     0.061    0.021
-operand     E1 head to E2 trunk     1    0.576     0.058    0.019
-operand     E1 head to E2 trunk     2    0.463     0.056    0.019
-operand     E1 head to E2 trunk     3    0.464     0.054    0.019
-operand     E2 trunk to E3 row      0    0.800     0.059    0.020
-operand     E2 trunk to E3 row      1    0.780     0.058    0.020
-operand     E2 trunk to E3 row      2    0.782     0.061    0.021
-operand     E2 trunk to E3 row      3    0.810     0.068    0.025
-operand     E3 row to E4 tile       0    0.621     0.203    0.076
-operand     E3 row to E4 tile       1    0.507     0.209    0.087
-operand     E3 row to E4 tile       2    0.313     0.208    0.083
-operand     E3 row to E4 tile       3    0.200     0.290    0.115
-codebook    port to head            -    0.465     0.142    0.061
-codebook    head to trunk           0    0.733     0.047    0.017
-codebook    head to trunk           1    0.608     0.049    0.022
-codebook    head to trunk           2    0.467     0.076    0.030
-codebook    head to trunk           3    0.467     0.089    0.037
-codebook    trunk to row            0    0.802     0.053    0.018
-codebook    trunk to row            1    0.876     0.055    0.019
-codebook    trunk to row            2    0.902     0.059    0.021
-codebook    trunk to row            3    0.870     0.060    0.022
-codebook    row to tile             0    0.598     0.201    0.077
-codebook    row to tile             1    0.618     0.203    0.084
-codebook    row to tile             2    0.583     0.198    0.079
-codebook    row to tile             3    0.460     0.263    0.102
-pull        collector to trunk      0    0.902     0.083    0.032
-pull        collector to trunk      1    0.902     0.065    0.023
-pull        collector to trunk      2    0.909     0.075    0.029
-pull        collector to trunk      3    0.905     0.070    0.027
-pull        trunk to row            0    0.873     0.067    0.028
-pull        trunk to row            1    0.914     0.073    0.028
-pull        trunk to row            2    0.921     0.068    0.025
-pull        trunk to row            3    0.919     0.079    0.031
-pull        row to tile             0    0.532     0.337    0.143
-pull        row to tile             1    0.680     0.219    0.090
-pull        row to tile             2    0.617     0.264    0.109
-pull        row to tile             3    0.522     0.337    0.140
-result      tile to row             0    0.696     0.108    0.053
-result      tile to row             1    0.665     0.139    0.057
-result      tile to row             2    0.693     0.128    0.054
-result      tile to row             3    0.637     0.090    0.048
-result      row to trunk            0    0.689     0.056    0.020
-result      row to trunk            1    0.855     0.054    0.019
-result      row to trunk            2    0.815     0.065    0.025
-result      row to trunk            3    0.734     0.063    0.023
-result      trunk to capture        0    0.643     0.091    0.036
-result      trunk to capture        1    0.864     0.087    0.034
-result      trunk to capture        2    0.740     0.100    0.041
-result      trunk to capture        3    0.620     0.096    0.039
-res_push    tile to row             0    0.640     0.210    0.103
-res_push    tile to row             1    0.718     0.183    0.077
-res_push    tile to row             2    0.715     0.131    0.061
-res_push    tile to row             3    0.625     0.237    0.119
-res_push    row to trunk            0    0.860     0.071    0.026
-res_push    row to trunk            1    0.927     0.075    0.029
-res_push    row to trunk            2    0.914     0.074    0.029
-res_push    row to trunk            3    0.888     0.064    0.024
-res_push    trunk to collector      0    0.869     0.089    0.037
-res_push    trunk to collector      1    0.893     0.090    0.035
-res_push    trunk to collector      2    0.905     0.077    0.031
-res_push    trunk to collector      3    0.906     0.082    0.033
-drain_done  tile to row             0    0.705     0.176    0.082
-drain_done  tile to row             1    0.717     0.184    0.076
-drain_done  tile to row             2    0.707     0.167    0.072
-drain_done  tile to row             3    0.577     0.258    0.129
-drain_done  row to trunk            0    0.888     0.077    0.032
-drain_done  row to trunk            1    0.899     0.071    0.026
-drain_done  row to trunk            2    0.900     0.069    0.028
-drain_done  row to trunk            3    0.894     0.080    0.030
-drain_done  trunk to issue          0    0.880     0.080    0.031
-drain_done  trunk to issue          1    0.856     0.059    0.021
-drain_done  trunk to issue          2    0.899     0.072    0.027
-drain_done  trunk to issue          3    0.903     0.070    0.028
-core_reset  synchronizer to trunk   0    0.445     0.414    0.224
-core_reset  synchronizer to trunk   1    0.473     0.366    0.204
-core_reset  synchronizer to trunk   2    0.348     0.485    0.268
-core_reset  synchronizer to trunk   3    0.310     0.518    0.284
-core_reset  trunk to row            0    0.863     0.079    0.031
-core_reset  trunk to row            1    0.872     0.074    0.027
-core_reset  trunk to row            2    0.931     0.075    0.029
-core_reset  trunk to row            3    0.909     0.064    0.024
-core_reset  row to tile             0    0.686     0.217    0.084
-core_reset  row to tile             1    0.653     0.249    0.104
-core_reset  row to tile             2    0.604     0.285    0.119
-core_reset  row to tile             3    0.558     0.322    0.128
-ring_reset  synchronizer to trunk   0    4.681     0.171    0.081
-ring_reset  synchronizer to trunk   1    4.490     0.315    0.151
-ring_reset  synchronizer to trunk   2    4.371     0.417    0.201
-ring_reset  synchronizer to trunk   3    4.364     0.422    0.204
-ring_reset  trunk to row            0    4.810     0.087    0.036
-ring_reset  trunk to row            1    4.814     0.084    0.036
-ring_reset  trunk to row            2    4.816     0.082    0.035
-ring_reset  trunk to row            3    4.814     0.084    0.036
-ring_reset  row to tile             0    4.403     0.169    0.079
-ring_reset  row to tile             1    4.349     0.177    0.086
-ring_reset  row to tile             2    4.366     0.200    0.093
-ring_reset  row to tile             3    4.283     0.276    0.125
-ring        master to u_tile_w0     -    4.453     0.134    0.057
-ring        u_tile_w0 to u_tile_e0  -    4.360     0.214    0.095
-ring        u_tile_e0 to u_tile_e1  -    4.241     0.282    0.132
-ring        u_tile_e1 to u_tile_w1  -    4.358     0.187    0.083
-ring        u_tile_w1 to u_tile_w2  -    4.210     0.308    0.140
-ring        u_tile_w2 to u_tile_e2  -    4.362     0.189    0.083
-ring        u_tile_e2 to u_tile_e3  -    4.213     0.301    0.135
-ring        u_tile_e3 to u_tile_w3  -    4.365     0.189    0.083
-ring        u_tile_w3 to master     -    4.199     0.375    0.189
+operand     E0 port to E1 head      -    0.644     0.095    0.041
+operand     E1 head to E2 trunk     0    0.622     0.052    0.017
+operand     E1 head to E2 trunk     1    0.512     0.052    0.016
+operand     E1 head to E2 trunk     2    0.410     0.056    0.018
+operand     E1 head to E2 trunk     3    0.411     0.074    0.027
+operand     E2 trunk to E3 row      0    0.794     0.054    0.019
+operand     E2 trunk to E3 row      1    0.799     0.065    0.024
+operand     E2 trunk to E3 row      2    0.813     0.064    0.023
+operand     E2 trunk to E3 row      3    0.809     0.064    0.023
+operand     E3 row to E4 tile       0    0.613     0.208    0.085
+operand     E3 row to E4 tile       1    0.508     0.200    0.078
+operand     E3 row to E4 tile       2    0.351     0.215    0.086
+operand     E3 row to E4 tile       3    0.294     0.286    0.114
+codebook    port to head            -    0.462     0.118    0.052
+codebook    head to trunk           0    0.737     0.054    0.018
+codebook    head to trunk           1    0.673     0.068    0.026
+codebook    head to trunk           2    0.541     0.073    0.027
+codebook    head to trunk           3    0.541     0.092    0.038
+codebook    trunk to row            0    0.823     0.057    0.021
+codebook    trunk to row            1    0.909     0.051    0.018
+codebook    trunk to row            2    0.876     0.058    0.019
+codebook    trunk to row            3    0.866     0.059    0.020
+codebook    row to tile             0    0.602     0.207    0.086
+codebook    row to tile             1    0.622     0.200    0.081
+codebook    row to tile             2    0.537     0.206    0.081
+codebook    row to tile             3    0.438     0.287    0.113
+pull        collector to trunk      0    0.828     0.082    0.031
+pull        collector to trunk      1    0.902     0.061    0.022
+pull        collector to trunk      2    0.859     0.089    0.034
+pull        collector to trunk      3    0.919     0.069    0.026
+pull        trunk to row            0    0.798     0.077    0.030
+pull        trunk to row            1    0.820     0.087    0.034
+pull        trunk to row            2    0.867     0.069    0.028
+pull        trunk to row            3    0.841     0.078    0.030
+pull        row to tile             0    0.539     0.327    0.147
+pull        row to tile             1    0.684     0.215    0.087
+pull        row to tile             2    0.644     0.241    0.097
+pull        row to tile             3    0.526     0.347    0.146
+result      tile to row             0    0.680     0.140    0.060
+result      tile to row             1    0.661     0.140    0.060
+result      tile to row             2    0.680     0.127    0.055
+result      tile to row             3    0.675     0.104    0.054
+result      row to trunk            0    0.725     0.059    0.022
+result      row to trunk            1    0.805     0.041    0.013
+result      row to trunk            2    0.857     0.056    0.018
+result      row to trunk            3    0.754     0.064    0.025
+result      trunk to capture        0    0.706     0.087    0.036
+result      trunk to capture        1    0.811     0.083    0.034
+result      trunk to capture        2    0.756     0.094    0.038
+result      trunk to capture        3    0.667     0.103    0.042
+res_push    tile to row             0    0.682     0.177    0.079
+res_push    tile to row             1    0.717     0.170    0.071
+res_push    tile to row             2    0.699     0.185    0.080
+res_push    tile to row             3    0.631     0.219    0.108
+res_push    row to trunk            0    0.839     0.067    0.025
+res_push    row to trunk            1    0.921     0.065    0.023
+res_push    row to trunk            2    0.914     0.069    0.026
+res_push    row to trunk            3    0.915     0.074    0.029
+res_push    trunk to collector      0    0.827     0.088    0.033
+res_push    trunk to collector      1    0.806     0.099    0.039
+res_push    trunk to collector      2    0.860     0.083    0.031
+res_push    trunk to collector      3    0.865     0.086    0.032
+drain_done  tile to row             0    0.710     0.166    0.070
+drain_done  tile to row             1    0.705     0.172    0.071
+drain_done  tile to row             2    0.722     0.147    0.060
+drain_done  tile to row             3    0.593     0.262    0.123
+drain_done  row to trunk            0    0.906     0.073    0.027
+drain_done  row to trunk            1    0.859     0.076    0.028
+drain_done  row to trunk            2    0.898     0.050    0.015
+drain_done  row to trunk            3    0.898     0.067    0.025
+drain_done  trunk to issue          0    0.837     0.089    0.039
+drain_done  trunk to issue          1    0.875     0.078    0.030
+drain_done  trunk to issue          2    0.910     0.079    0.030
+drain_done  trunk to issue          3    0.911     0.077    0.030
+core_reset  synchronizer to trunk   0    0.729     0.201    0.098
+core_reset  synchronizer to trunk   1    0.488     0.376    0.184
+core_reset  synchronizer to trunk   2    0.213     0.594    0.297
+core_reset  synchronizer to trunk   3    0.212     0.594    0.299
+core_reset  trunk to row            0    0.904     0.083    0.032
+core_reset  trunk to row            1    0.930     0.076    0.029
+core_reset  trunk to row            2    0.933     0.073    0.028
+core_reset  trunk to row            3    0.931     0.076    0.029
+core_reset  row to tile             0    0.653     0.246    0.102
+core_reset  row to tile             1    0.642     0.210    0.085
+core_reset  row to tile             2    0.662     0.230    0.091
+core_reset  row to tile             3    0.549     0.329    0.130
+ring_reset  synchronizer to trunk   0    4.703     0.157    0.074
+ring_reset  synchronizer to trunk   1    4.608     0.241    0.119
+ring_reset  synchronizer to trunk   2    4.498     0.313    0.157
+ring_reset  synchronizer to trunk   3    4.450     0.354    0.176
+ring_reset  trunk to row            0    4.821     0.076    0.032
+ring_reset  trunk to row            1    4.817     0.067    0.028
+ring_reset  trunk to row            2    4.818     0.063    0.026
+ring_reset  trunk to row            3    4.786     0.108    0.048
+ring_reset  row to tile             0    4.377     0.148    0.066
+ring_reset  row to tile             1    4.384     0.141    0.066
+ring_reset  row to tile             2    4.369     0.148    0.065
+ring_reset  row to tile             3    4.347     0.216    0.097
+ring        master to u_tile_w0     -    4.459     0.129    0.055
+ring        u_tile_w0 to u_tile_e0  -    4.361     0.215    0.095
+ring        u_tile_e0 to u_tile_e1  -    4.255     0.269    0.127
+ring        u_tile_e1 to u_tile_w1  -    4.357     0.189    0.084
+ring        u_tile_w1 to u_tile_w2  -    4.237     0.300    0.132
+ring        u_tile_w2 to u_tile_e2  -    4.386     0.188    0.083
+ring        u_tile_e2 to u_tile_e3  -    4.242     0.263    0.118
+ring        u_tile_e3 to u_tile_w3  -    4.364     0.189    0.083
+ring        u_tile_w3 to master     -    4.265     0.396    0.191
 ==========  ======================  ===  ========  =======  =======
 
-Every segment meets setup and hold at both corners. The least setup slack is on the row-to-tile operand hop of row 3 (0.200 ns), which is the long hop above, and then on the core reset from its synchronizer to the trunk registers of row 3 (0.310 ns). The least hold slack at FF is 0.017 to 0.020 ns, on hops between two spine registers with no logic between them (``head_data`` to ``trunk_cb_data`` and ``trunk_cb_data`` to ``row_cb_data`` of row 0). The station-to-tile segments keep at least 0.076 ns at FF, the tile-to-station segments 0.048 ns and the ring hops 0.057 ns.
+Every segment meets setup and hold at both corners. The least setup slack is on the core reset from its synchronizer to the trunk registers of rows 2 and 3 (0.212 ns), and then on the row-to-tile operand hop of row 3 (0.294 ns), which is the long hop above. The least hold slack at FF is 0.013 to 0.018 ns, on hops between two spine registers with no logic between them (``row_res_data`` to ``trunk_res_data`` of row 1, ``row_drain_done`` to ``trunk_drain_done`` of row 2, and the head-to-trunk operand hops). The station-to-tile segments keep at least 0.065 ns at FF, the tile-to-station segments 0.054 ns and the ring hops 0.055 ns.
 
 In ``shift`` mode all bus segments meet setup and hold:
 
 ==========  ========  =======  =======
 Bus         Setup SS  Hold SS  Hold FF
 ==========  ========  =======  =======
-operand     9.089     0.054    0.019
-codebook    9.349     0.047    0.017
-pull        9.411     0.065    0.023
-result      9.509     0.054    0.019
-res_push    9.514     0.064    0.024
-drain_done  9.466     0.059    0.021
-core_reset  9.199     0.064    0.024
-ring_reset  9.283     0.082    0.035
-ring        9.199     0.134    0.057
+operand     9.183     0.052    0.016
+codebook    9.327     0.051    0.018
+pull        9.415     0.061    0.022
+result      9.550     0.041    0.013
+res_push    9.520     0.065    0.023
+drain_done  9.482     0.050    0.015
+core_reset  9.101     0.073    0.028
+ring_reset  9.347     0.063    0.026
+ring        9.237     0.129    0.055
 ==========  ========  =======  =======
 
-Outside the bus segments, ``shift`` misses hold at 88 endpoints at SS (worst -0.085 ns) and 90 at FF (worst -0.044 ns). In this mode one scan clock drives both clock ports, and the ``ring_clk`` registers, in the spine and in the tiles, are clocked about 105 ps after the ``clk`` registers and after the mean arrival that the port delays count from (573 against 469 ps at SS for ``u_ring_master``).
+Outside the bus segments, ``shift`` misses hold at 10 endpoints at SS (worst -0.091 ns) and 12 at FF (worst -0.048 ns). In this mode one scan clock drives both clock ports, and the ``ring_clk`` registers, in the spine and in the tiles, are clocked about 105 ps after the ``clk`` registers and after the mean arrival that the port delays count from (571 against 465 ps at SS for ``u_ring_reset_sync``).
 
-- 74 are the ``SE`` pins of the spine's ``ring_clk`` registers (ring master, ring reset synchronizer and trunk, worst -0.055 ns at SS), and 4 at SS the ``SE`` pins of codebook buffer entries, all from ``scan_en`` with its minimum input delay of 0.
-- 2 are ``rst_n`` and ``ring_rst_n`` into the first stages of their synchronizers (worst -0.085 ns at SS), also with a minimum input delay of 0.
-- 8 are the first stages of the request synchronizers of the tiles' ``clk`` to ``ring_clk`` crossings (worst -0.021 ns at SS), and at FF also 5 of their destination data registers and one synchronizer of the ring master, none worse than -0.003 ns. The crossings have no hold exception in ``shift``.
+- 2 are ``rst_n`` and ``ring_rst_n`` into the first stages of their synchronizers (worst -0.091 ns at SS), with a minimum input delay of 0.
+- 8 are the first stages of the request synchronizers of the tiles' ``clk`` to ``ring_clk`` crossings (worst -0.022 ns at SS), and at FF also two first stages of the ring master's crossing synchronizers (worst -0.008 ns). The crossings have no hold exception in ``shift``.
 
 ``func`` meets hold at both corners. These misses stand in ``signoff/pending``.
 
@@ -319,5 +318,5 @@ Open
 ----
 
 - Hold in ``shift`` mode, above.
-- Station registers away from their rows, and six segments with a hop over 200 um, above. A region for each station's stages would bring them back to the plan.
-- The routed engine netlist holds 57 buffers named ``rebuffer*`` with no output connection, and the timer warns that nothing drives 56 nets that cells read, such as the input of ``rebuffer602``.
+- Station registers away from their rows, and five segments with a hop over 200 um, above. A region for each station's stages would bring them back to the plan.
+- The routed engine netlist holds buffers named ``rebuffer*`` with no output connection, and the timer warns that nothing drives 56 nets that cells read, such as the input of ``rebuffer602``.
