@@ -102,7 +102,7 @@ Second review
      - "Latched at the block's first beat" read at issue lets a waiting block take an ``N`` written for its successor. Read at the port, the first block after a core reset can latch the reset values before the ring's configuration arrives.
      - high
      - MODE and ``N`` are latched when the first beat enters the port and carried with the block. After a core reset the initial credits wait until the configuration has arrived or the ring side is in reset.
-     - ``test=modes``, ``test=core_reset``
+     - ``test=modes`` and ``test=smalln`` (the next block's configuration is written as soon as a block's first beat has left the sender, while that beat waits in the buffer for a busy bank, since these blocks are shorter than a drain), ``test=core_reset``
    * - S4
      - ``rst_n`` low for 4 core cycles, between two ``ring_clk`` edges. The core clears its copy of ``N`` while the ring side never sees the reset and resends nothing.
      - medium
