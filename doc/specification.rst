@@ -213,3 +213,13 @@ Verification
 ------------
 
 The reference model in ``model/`` is bit exact, and writes the expected results of the testbench's cases into ``tests/cases/``. The self-checking testbench in ``tb/`` is written from the interface specification. Its runs cover a sustained INT8 workload at ``N`` = 128 that reports the beat rate, mode changes, small ``N``, back-pressure and credit gaps, late and early codebook sets, FP special values and saturation, each reset alone in mid-traffic with an access in the first cycle after it, ring register access, and a single block with nothing after it. The design review table lists the test or run that covers each finding.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ff89017``, the last change to ``rtl/``. At that point the testbench's 12 runs pass in both simulators, every line and branch of the RTL is covered (100% at both levels, with three exclusions that carry their reasons in the sign-off configurations), the engine's mutants pass, and the tile's first whole sign-off run showed no failure that the RTL causes. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+
+Two weaknesses of the frozen RTL are known and accepted:
+
+- ``mve_mac`` indexes its lanes' drain data with a lane number that can exceed the array for the unit that serves one lane at 3 lanes. The value is never used in that case, but the RTL reads X there, so the tile's equivalence job treats an X of the RTL as free.
+- Five mutants of the tile cannot change any output (two clock gates held open, a sticky bit below a quarter of the last place, a write half a cycle early that only the bypass could see, and two result slots flagged one cycle early). The tile's mutant figure is 25 of 30 against 26, and the row stands in the open items.
