@@ -46,11 +46,11 @@ set tile_netlist [input_file TILE_NETLIST]
 set engine_netlist [input_file ENGINE_NETLIST]
 read_verilog $tile_netlist
 read_verilog $engine_netlist
-with_output_to_variable link_log { link_design mve_engine }
-puts -nonewline $link_log
-foreach line [split $link_log "\n"] {
-  if {[regexp {STA-0198\] \S+ line \d+: (\S+) is neither} $line -> missing] && ![regexp {^(TAPCELL|FILLER|DECAP)} $missing]} {
-    fail "cell $missing has no library or module"
+link_design mve_engine
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+  set reference [get_property $cell ref_name]
+  if {[get_property $cell liberty_cell] in {NULL {}} && ![regexp {^(TAPCELL|FILLER|DECAP)} $reference]} {
+    fail "cell $reference of [get_full_name $cell] has no library or module"
   }
 }
 foreach tile $tiles {
