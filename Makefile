@@ -129,7 +129,7 @@ $(BUILD)/$(TILE)/synth/$(TILE).v: $(TILE_KEYS)/synth.key
 	$(call synthesize,$(TILE),$(TILE_RTL),$(TILE_SDC),$(SS_LIBS) $(MACRO_LIBS),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_DONT_USE),,rst_n ring_rst_n)
 
 # The layout's constraints are the functional ones with scan_en timed.
-$(BUILD)/$(TILE)/synth/$(TILE).sdc: $(TILE_SDC) flow/scan_enable.sdc
+$(BUILD)/$(TILE)/synth/$(TILE).sdc: $(TILE_SDC) flow/shift_hold.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 
@@ -243,7 +243,7 @@ $(ENGINE_KEYS)/synth.key: $(TILE_VIEWS)/$(TILE).lef FORCE
 $(BUILD)/$(ENGINE)/synth/$(ENGINE).v: $(ENGINE_KEYS)/synth.key
 	$(call synthesize,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(SS_LIBS) $(TILE_VIEWS)/$(TILE)_slow.lib,$(TECH_LEF) $(CELL_LEFS) $(TILE_VIEWS)/$(TILE).lef,$(SYNTH_DONT_USE),$(TILE),)
 
-$(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc: $(ENGINE_SDC) flow/scan_enable.sdc
+$(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc: $(ENGINE_SDC) flow/shift_hold.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 

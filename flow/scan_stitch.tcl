@@ -201,29 +201,56 @@ foreach chain [lsort -integer [dict keys $heads]] {
 close $report
 
 # CLEAN UP
-# Ties that drove the scan outputs, and scan wiring of the RTL between the
-# tiles, now drive nothing.
-set removed 0
-foreach net [lsort -unique $touched] {
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set loads 0
+# Ties that drove the scan outputs, and the RTL's scan wiring between the
+# tiles with the port buffers on it, are left without a load or without a
+# driver. Such nets go, and with them the ties, buffers and inverters that
+# only served them, until every net left has both ends.
+proc net_ends {net} {
+  set drivers {}
+  set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} {
-      incr loads
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lappend drivers $iterm
+    } else {
+      lappend loads $iterm
     }
   }
-  if {$loads > 0} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  odb::dbNet_destroy $net
-  incr removed
+  set ports [llength [$net getBTerms]]
+  return [list $drivers $loads $ports]
 }
-puts "Scan stitch: removed $removed nets without loads"
+
+set pending [lsort -unique [lmap net $touched {expr {$net eq "NULL" ? "" : [$net getName]}}]]
+set removed_nets 0
+set removed_cells 0
+while {[llength $pending] > 0} {
+  set name [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set net [$block findNet $name]
+  if {$name eq "" || $net eq "NULL"} {
+    continue
+  }
+  lassign [net_ends $net] drivers loads ports
+  if {$ports > 0 || [llength $drivers] > 0 && [llength $loads] > 0} {
+    continue
+  }
+  foreach end [expr {[llength $loads] == 0 ? $drivers : $loads}] {
+    set inst [$end getInst]
+    if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND} && [$other getName] ne $name} {
+        lappend pending [$other getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+  lassign [net_ends $net] drivers loads ports
+  if {[llength $loads] == 0} {
+    odb::dbNet_destroy $net
+    incr removed_nets
+  }
+}
+puts "Scan stitch: removed $removed_nets nets and $removed_cells ties and buffers left without a load or a driver"
