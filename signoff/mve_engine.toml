@@ -45,10 +45,10 @@ output_ns = [0.0, 0.445]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "mve_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, so the chains pass the tiles in another order than the RTL's scan wiring; with scan_en held at 0 no tile reads its scan_in, as the tile's own equivalence shows"
 
 # CLOCK CROSSINGS
 [[crossing]]
