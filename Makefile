@@ -243,7 +243,7 @@ $(ENGINE_KEYS)/synth.key: $(TILE_VIEWS)/$(TILE).lef FORCE
 $(BUILD)/$(ENGINE)/synth/$(ENGINE).v: $(ENGINE_KEYS)/synth.key
 	$(call synthesize,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(SS_LIBS) $(TILE_VIEWS)/$(TILE)_slow.lib,$(TECH_LEF) $(CELL_LEFS) $(TILE_VIEWS)/$(TILE).lef,$(SYNTH_DONT_USE),$(TILE),)
 
-$(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc: $(ENGINE_SDC) flow/shift_hold.sdc
+$(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc: $(ENGINE_SDC) flow/shift_hold.sdc flow/$(ENGINE)/reset_hold.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 
