@@ -149,12 +149,14 @@ The exact pin positions depend on the tile's outline, which the floorplan genera
 Power columns over the tiles
 ----------------------------
 
-The tile's supply pins are its M5 straps, 0.12 um wide, alternating VDD and VSS every 4.32 um from a first centre 2.16 um east of the tile's west edge. The engine reaches them from its M8 straps through via stacks, whose M7 pads sit in fixed columns over the straps.
+The tile's supply pins are its M5 straps, 0.504 um wide, alternating VDD and VSS every 1.08 um from a first centre 0.54 um east of the tile's west edge. The engine reaches them from its M8 straps through via stacks, whose M7 pads sit in fixed columns over the straps.
 
-- Column centres lie at 2.16 + 4.32 k um from the tile's west edge, for k from 0 to the tile width over 4.32 less one.
+- Column centres lie at 0.54 + 1.08 k um from the tile's west edge, for k from 0 to 127 on the 138.24 um tile.
 - The tile width is a multiple of 8.64 um, so the columns of an MY copy fall on the same positions as those of an R0 copy, with VDD and VSS swapped.
-- The engine's M8 straps alternate every 8.64 um, the step on which every tile edge and channel lies, so a column has a pad of one net every 17.28 um.
-- M7 has a pitch of 0.064 um, so each 4.32 um between columns holds about 67 tracks. Each pad is one track wide, and the engine keeps 0.2 um of M7 open around it, so a column takes about 3 tracks and leaves the NoC about 64 M7 tracks in every gap.
+- Each net's M8 straps repeat every 8.64 um, the step on which every tile edge and channel lies. VDD straps are centred 2.128 um above each step and VSS straps 4.224 um above the VDD ones, both on reserved M6 tracks and clear of the tile edges, so a column has a pad of each net every 8.64 um.
+- M7 has a pitch of 0.064 um, so each 1.08 um between columns holds about 17 tracks. Each pad is one track wide, and the engine keeps 0.1 um of M7 open on either side, so a column takes about 4 tracks and leaves the NoC about 13 M7 tracks in every gap, or about 1,650 of the 2,160 tracks across a tile.
+
+The pitch of the columns is set by the banks. Each bank draws its current at its centre through 18 M4 stripes of 0.096 um, so the M5 straps that cross it must lie within about 1 um of the centre and be fed every 8.64 um to meet the tile's 0.5% share (run 013).
 
 No other engine shape lies on M7 over a tile. The M6 pads of the stacks sit on the reserved M6 tracks, which the tile leaves free.
 

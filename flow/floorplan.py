@@ -226,13 +226,20 @@ def engine_floorplan(settings, tile):
     reserved_phase = grid["m6_offset"] + grid["m6_pitch"] * grid["reserved_m6_phase"]
     if any(round(y / (3 * grid["m6_pitch"]), 6) % 1 for _, y, _ in tiles.values()):
         sys.exit("floorplan: a tile row is off the reserved M6 track grid")
-    # M8 straps sit on reserved tracks, halfway between the tile edges, which
-    # lie on the outline step. A strap across a tile edge would put its stack
-    # off the reserved tracks.
-    m8_center = reserved_phase + round((engine["m8_step"] / 2 - reserved_phase) / (3 * grid["m6_pitch"])) \
-        * 3 * grid["m6_pitch"]
-    if any(round(value / engine["m8_step"], 6) % 1 for value in (tile["height"], channel)):
-        sys.exit("floorplan: tile rows and channels are off the M8 step")
+    # M8 straps sit on reserved tracks, and both nets stay clear of the tile
+    # edges, which lie on the pitch. A strap across a tile edge would put its
+    # stack off the reserved tracks. The pitch holds an odd number of
+    # reserved tracks, so VDD sits a quarter pitch up and VSS one pair
+    # spacing above it.
+    reserved_pitch = 3 * grid["m6_pitch"]
+    pitch, pair, half_width = engine["m8_pitch"], engine["m8_pair"], engine["m8_width"] / 2
+    m8_center = reserved_phase + round((pitch / 4 - reserved_phase) / reserved_pitch) * reserved_pitch
+    if any(round(value / pitch, 6) % 1 for value in (tile["height"], channel)):
+        sys.exit("floorplan: tile rows and channels are off the M8 pitch")
+    if round(pair / reserved_pitch, 6) % 1:
+        sys.exit("floorplan: the M8 VSS straps are off the reserved M6 tracks")
+    if m8_center - half_width < 0 or m8_center + pair + half_width > pitch:
+        sys.exit("floorplan: an M8 strap crosses a tile edge")
     return {
         "level": "mve_engine", "width": width, "height": height,
         "tile_size": [tile["width"], tile["height"]], "tiles": tiles,
@@ -240,7 +247,8 @@ def engine_floorplan(settings, tile):
         "channels": [[round(row * (tile["height"] + channel) + tile["height"], 4),
                       round((row + 1) * (tile["height"] + channel), 4)] for row in range(rows - 1)],
         "pin_layers": engine["pin_layers"], "power_columns": power_columns,
-        "noc_gap": engine["noc_gap"], "m8_width": engine["m8_width"], "m8_step": engine["m8_step"],
+        "noc_gap": engine["noc_gap"], "m8_width": engine["m8_width"], "m8_pitch": engine["m8_pitch"],
+        "m8_pair": engine["m8_pair"],
         "m8_center": round(m8_center, 4), "m9_width": engine["m9_width"], "m9_step": engine["m9_step"],
         "m9_offset": engine["m9_offset"],
         "routing": [engine["min_routing_layer"], engine["max_routing_layer"]],

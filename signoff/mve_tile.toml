@@ -87,24 +87,35 @@ reason = "held status word that loads only while the request is low and is captu
 # POWER
 # The engine feeds the tile through single-cut stacks from its M8 straps to
 # every M5 strap of the same net that they cross, so the feed points are those
-# crossings. M8 alternates every 8.64 um from a VDD centre at y = 4.24 um, and
-# the points are those of the R0 tile in the south row, for the 138.24 by
-# 86.4 um outline of the present synthesis.
+# crossings. Each net's M8 straps repeat every 8.64 um, VDD at y = 2.128 um
+# and VSS at 6.352 um in every tile row, and the M5 straps alternate every
+# 1.08 um from x = 0.54 um, for the 138.24 by 86.4 um outline of the present
+# synthesis. The points hold for the R0 and the MY copies.
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M5", 2.16, 4.240], ["M5", 10.80, 4.240], ["M5", 19.44, 4.240], ["M5", 28.08, 4.240], ["M5", 36.72, 4.240], ["M5", 45.36, 4.240], ["M5", 54.00, 4.240], ["M5", 62.64, 4.240], ["M5", 71.28, 4.240], ["M5", 79.92, 4.240], ["M5", 88.56, 4.240], ["M5", 97.20, 4.240], ["M5", 105.84, 4.240], ["M5", 114.48, 4.240], ["M5", 123.12, 4.240], ["M5", 131.76, 4.240],
-  ["M5", 2.16, 21.520], ["M5", 10.80, 21.520], ["M5", 19.44, 21.520], ["M5", 28.08, 21.520], ["M5", 36.72, 21.520], ["M5", 45.36, 21.520], ["M5", 54.00, 21.520], ["M5", 62.64, 21.520], ["M5", 71.28, 21.520], ["M5", 79.92, 21.520], ["M5", 88.56, 21.520], ["M5", 97.20, 21.520], ["M5", 105.84, 21.520], ["M5", 114.48, 21.520], ["M5", 123.12, 21.520], ["M5", 131.76, 21.520],
-  ["M5", 2.16, 38.800], ["M5", 10.80, 38.800], ["M5", 19.44, 38.800], ["M5", 28.08, 38.800], ["M5", 36.72, 38.800], ["M5", 45.36, 38.800], ["M5", 54.00, 38.800], ["M5", 62.64, 38.800], ["M5", 71.28, 38.800], ["M5", 79.92, 38.800], ["M5", 88.56, 38.800], ["M5", 97.20, 38.800], ["M5", 105.84, 38.800], ["M5", 114.48, 38.800], ["M5", 123.12, 38.800], ["M5", 131.76, 38.800],
-  ["M5", 2.16, 56.080], ["M5", 10.80, 56.080], ["M5", 19.44, 56.080], ["M5", 28.08, 56.080], ["M5", 36.72, 56.080], ["M5", 45.36, 56.080], ["M5", 54.00, 56.080], ["M5", 62.64, 56.080], ["M5", 71.28, 56.080], ["M5", 79.92, 56.080], ["M5", 88.56, 56.080], ["M5", 97.20, 56.080], ["M5", 105.84, 56.080], ["M5", 114.48, 56.080], ["M5", 123.12, 56.080], ["M5", 131.76, 56.080],
-  ["M5", 2.16, 73.360], ["M5", 10.80, 73.360], ["M5", 19.44, 73.360], ["M5", 28.08, 73.360], ["M5", 36.72, 73.360], ["M5", 45.36, 73.360], ["M5", 54.00, 73.360], ["M5", 62.64, 73.360], ["M5", 71.28, 73.360], ["M5", 79.92, 73.360], ["M5", 88.56, 73.360], ["M5", 97.20, 73.360], ["M5", 105.84, 73.360], ["M5", 114.48, 73.360], ["M5", 123.12, 73.360], ["M5", 131.76, 73.360],
+  ["M5", 0.54, 2.128], ["M5", 2.70, 2.128], ["M5", 4.86, 2.128], ["M5", 7.02, 2.128], ["M5", 9.18, 2.128], ["M5", 11.34, 2.128], ["M5", 13.50, 2.128], ["M5", 15.66, 2.128], ["M5", 17.82, 2.128], ["M5", 19.98, 2.128], ["M5", 22.14, 2.128], ["M5", 24.30, 2.128], ["M5", 26.46, 2.128], ["M5", 28.62, 2.128], ["M5", 30.78, 2.128], ["M5", 32.94, 2.128], ["M5", 35.10, 2.128], ["M5", 37.26, 2.128], ["M5", 39.42, 2.128], ["M5", 41.58, 2.128], ["M5", 43.74, 2.128], ["M5", 45.90, 2.128], ["M5", 48.06, 2.128], ["M5", 50.22, 2.128], ["M5", 52.38, 2.128], ["M5", 54.54, 2.128], ["M5", 56.70, 2.128], ["M5", 58.86, 2.128], ["M5", 61.02, 2.128], ["M5", 63.18, 2.128], ["M5", 65.34, 2.128], ["M5", 67.50, 2.128], ["M5", 69.66, 2.128], ["M5", 71.82, 2.128], ["M5", 73.98, 2.128], ["M5", 76.14, 2.128], ["M5", 78.30, 2.128], ["M5", 80.46, 2.128], ["M5", 82.62, 2.128], ["M5", 84.78, 2.128], ["M5", 86.94, 2.128], ["M5", 89.10, 2.128], ["M5", 91.26, 2.128], ["M5", 93.42, 2.128], ["M5", 95.58, 2.128], ["M5", 97.74, 2.128], ["M5", 99.90, 2.128], ["M5", 102.06, 2.128], ["M5", 104.22, 2.128], ["M5", 106.38, 2.128], ["M5", 108.54, 2.128], ["M5", 110.70, 2.128], ["M5", 112.86, 2.128], ["M5", 115.02, 2.128], ["M5", 117.18, 2.128], ["M5", 119.34, 2.128], ["M5", 121.50, 2.128], ["M5", 123.66, 2.128], ["M5", 125.82, 2.128], ["M5", 127.98, 2.128], ["M5", 130.14, 2.128], ["M5", 132.30, 2.128], ["M5", 134.46, 2.128], ["M5", 136.62, 2.128],
+  ["M5", 0.54, 10.768], ["M5", 2.70, 10.768], ["M5", 4.86, 10.768], ["M5", 7.02, 10.768], ["M5", 9.18, 10.768], ["M5", 11.34, 10.768], ["M5", 13.50, 10.768], ["M5", 15.66, 10.768], ["M5", 17.82, 10.768], ["M5", 19.98, 10.768], ["M5", 22.14, 10.768], ["M5", 24.30, 10.768], ["M5", 26.46, 10.768], ["M5", 28.62, 10.768], ["M5", 30.78, 10.768], ["M5", 32.94, 10.768], ["M5", 35.10, 10.768], ["M5", 37.26, 10.768], ["M5", 39.42, 10.768], ["M5", 41.58, 10.768], ["M5", 43.74, 10.768], ["M5", 45.90, 10.768], ["M5", 48.06, 10.768], ["M5", 50.22, 10.768], ["M5", 52.38, 10.768], ["M5", 54.54, 10.768], ["M5", 56.70, 10.768], ["M5", 58.86, 10.768], ["M5", 61.02, 10.768], ["M5", 63.18, 10.768], ["M5", 65.34, 10.768], ["M5", 67.50, 10.768], ["M5", 69.66, 10.768], ["M5", 71.82, 10.768], ["M5", 73.98, 10.768], ["M5", 76.14, 10.768], ["M5", 78.30, 10.768], ["M5", 80.46, 10.768], ["M5", 82.62, 10.768], ["M5", 84.78, 10.768], ["M5", 86.94, 10.768], ["M5", 89.10, 10.768], ["M5", 91.26, 10.768], ["M5", 93.42, 10.768], ["M5", 95.58, 10.768], ["M5", 97.74, 10.768], ["M5", 99.90, 10.768], ["M5", 102.06, 10.768], ["M5", 104.22, 10.768], ["M5", 106.38, 10.768], ["M5", 108.54, 10.768], ["M5", 110.70, 10.768], ["M5", 112.86, 10.768], ["M5", 115.02, 10.768], ["M5", 117.18, 10.768], ["M5", 119.34, 10.768], ["M5", 121.50, 10.768], ["M5", 123.66, 10.768], ["M5", 125.82, 10.768], ["M5", 127.98, 10.768], ["M5", 130.14, 10.768], ["M5", 132.30, 10.768], ["M5", 134.46, 10.768], ["M5", 136.62, 10.768],
+  ["M5", 0.54, 19.408], ["M5", 2.70, 19.408], ["M5", 4.86, 19.408], ["M5", 7.02, 19.408], ["M5", 9.18, 19.408], ["M5", 11.34, 19.408], ["M5", 13.50, 19.408], ["M5", 15.66, 19.408], ["M5", 17.82, 19.408], ["M5", 19.98, 19.408], ["M5", 22.14, 19.408], ["M5", 24.30, 19.408], ["M5", 26.46, 19.408], ["M5", 28.62, 19.408], ["M5", 30.78, 19.408], ["M5", 32.94, 19.408], ["M5", 35.10, 19.408], ["M5", 37.26, 19.408], ["M5", 39.42, 19.408], ["M5", 41.58, 19.408], ["M5", 43.74, 19.408], ["M5", 45.90, 19.408], ["M5", 48.06, 19.408], ["M5", 50.22, 19.408], ["M5", 52.38, 19.408], ["M5", 54.54, 19.408], ["M5", 56.70, 19.408], ["M5", 58.86, 19.408], ["M5", 61.02, 19.408], ["M5", 63.18, 19.408], ["M5", 65.34, 19.408], ["M5", 67.50, 19.408], ["M5", 69.66, 19.408], ["M5", 71.82, 19.408], ["M5", 73.98, 19.408], ["M5", 76.14, 19.408], ["M5", 78.30, 19.408], ["M5", 80.46, 19.408], ["M5", 82.62, 19.408], ["M5", 84.78, 19.408], ["M5", 86.94, 19.408], ["M5", 89.10, 19.408], ["M5", 91.26, 19.408], ["M5", 93.42, 19.408], ["M5", 95.58, 19.408], ["M5", 97.74, 19.408], ["M5", 99.90, 19.408], ["M5", 102.06, 19.408], ["M5", 104.22, 19.408], ["M5", 106.38, 19.408], ["M5", 108.54, 19.408], ["M5", 110.70, 19.408], ["M5", 112.86, 19.408], ["M5", 115.02, 19.408], ["M5", 117.18, 19.408], ["M5", 119.34, 19.408], ["M5", 121.50, 19.408], ["M5", 123.66, 19.408], ["M5", 125.82, 19.408], ["M5", 127.98, 19.408], ["M5", 130.14, 19.408], ["M5", 132.30, 19.408], ["M5", 134.46, 19.408], ["M5", 136.62, 19.408],
+  ["M5", 0.54, 28.048], ["M5", 2.70, 28.048], ["M5", 4.86, 28.048], ["M5", 7.02, 28.048], ["M5", 9.18, 28.048], ["M5", 11.34, 28.048], ["M5", 13.50, 28.048], ["M5", 15.66, 28.048], ["M5", 17.82, 28.048], ["M5", 19.98, 28.048], ["M5", 22.14, 28.048], ["M5", 24.30, 28.048], ["M5", 26.46, 28.048], ["M5", 28.62, 28.048], ["M5", 30.78, 28.048], ["M5", 32.94, 28.048], ["M5", 35.10, 28.048], ["M5", 37.26, 28.048], ["M5", 39.42, 28.048], ["M5", 41.58, 28.048], ["M5", 43.74, 28.048], ["M5", 45.90, 28.048], ["M5", 48.06, 28.048], ["M5", 50.22, 28.048], ["M5", 52.38, 28.048], ["M5", 54.54, 28.048], ["M5", 56.70, 28.048], ["M5", 58.86, 28.048], ["M5", 61.02, 28.048], ["M5", 63.18, 28.048], ["M5", 65.34, 28.048], ["M5", 67.50, 28.048], ["M5", 69.66, 28.048], ["M5", 71.82, 28.048], ["M5", 73.98, 28.048], ["M5", 76.14, 28.048], ["M5", 78.30, 28.048], ["M5", 80.46, 28.048], ["M5", 82.62, 28.048], ["M5", 84.78, 28.048], ["M5", 86.94, 28.048], ["M5", 89.10, 28.048], ["M5", 91.26, 28.048], ["M5", 93.42, 28.048], ["M5", 95.58, 28.048], ["M5", 97.74, 28.048], ["M5", 99.90, 28.048], ["M5", 102.06, 28.048], ["M5", 104.22, 28.048], ["M5", 106.38, 28.048], ["M5", 108.54, 28.048], ["M5", 110.70, 28.048], ["M5", 112.86, 28.048], ["M5", 115.02, 28.048], ["M5", 117.18, 28.048], ["M5", 119.34, 28.048], ["M5", 121.50, 28.048], ["M5", 123.66, 28.048], ["M5", 125.82, 28.048], ["M5", 127.98, 28.048], ["M5", 130.14, 28.048], ["M5", 132.30, 28.048], ["M5", 134.46, 28.048], ["M5", 136.62, 28.048],
+  ["M5", 0.54, 36.688], ["M5", 2.70, 36.688], ["M5", 4.86, 36.688], ["M5", 7.02, 36.688], ["M5", 9.18, 36.688], ["M5", 11.34, 36.688], ["M5", 13.50, 36.688], ["M5", 15.66, 36.688], ["M5", 17.82, 36.688], ["M5", 19.98, 36.688], ["M5", 22.14, 36.688], ["M5", 24.30, 36.688], ["M5", 26.46, 36.688], ["M5", 28.62, 36.688], ["M5", 30.78, 36.688], ["M5", 32.94, 36.688], ["M5", 35.10, 36.688], ["M5", 37.26, 36.688], ["M5", 39.42, 36.688], ["M5", 41.58, 36.688], ["M5", 43.74, 36.688], ["M5", 45.90, 36.688], ["M5", 48.06, 36.688], ["M5", 50.22, 36.688], ["M5", 52.38, 36.688], ["M5", 54.54, 36.688], ["M5", 56.70, 36.688], ["M5", 58.86, 36.688], ["M5", 61.02, 36.688], ["M5", 63.18, 36.688], ["M5", 65.34, 36.688], ["M5", 67.50, 36.688], ["M5", 69.66, 36.688], ["M5", 71.82, 36.688], ["M5", 73.98, 36.688], ["M5", 76.14, 36.688], ["M5", 78.30, 36.688], ["M5", 80.46, 36.688], ["M5", 82.62, 36.688], ["M5", 84.78, 36.688], ["M5", 86.94, 36.688], ["M5", 89.10, 36.688], ["M5", 91.26, 36.688], ["M5", 93.42, 36.688], ["M5", 95.58, 36.688], ["M5", 97.74, 36.688], ["M5", 99.90, 36.688], ["M5", 102.06, 36.688], ["M5", 104.22, 36.688], ["M5", 106.38, 36.688], ["M5", 108.54, 36.688], ["M5", 110.70, 36.688], ["M5", 112.86, 36.688], ["M5", 115.02, 36.688], ["M5", 117.18, 36.688], ["M5", 119.34, 36.688], ["M5", 121.50, 36.688], ["M5", 123.66, 36.688], ["M5", 125.82, 36.688], ["M5", 127.98, 36.688], ["M5", 130.14, 36.688], ["M5", 132.30, 36.688], ["M5", 134.46, 36.688], ["M5", 136.62, 36.688],
+  ["M5", 0.54, 45.328], ["M5", 2.70, 45.328], ["M5", 4.86, 45.328], ["M5", 7.02, 45.328], ["M5", 9.18, 45.328], ["M5", 11.34, 45.328], ["M5", 13.50, 45.328], ["M5", 15.66, 45.328], ["M5", 17.82, 45.328], ["M5", 19.98, 45.328], ["M5", 22.14, 45.328], ["M5", 24.30, 45.328], ["M5", 26.46, 45.328], ["M5", 28.62, 45.328], ["M5", 30.78, 45.328], ["M5", 32.94, 45.328], ["M5", 35.10, 45.328], ["M5", 37.26, 45.328], ["M5", 39.42, 45.328], ["M5", 41.58, 45.328], ["M5", 43.74, 45.328], ["M5", 45.90, 45.328], ["M5", 48.06, 45.328], ["M5", 50.22, 45.328], ["M5", 52.38, 45.328], ["M5", 54.54, 45.328], ["M5", 56.70, 45.328], ["M5", 58.86, 45.328], ["M5", 61.02, 45.328], ["M5", 63.18, 45.328], ["M5", 65.34, 45.328], ["M5", 67.50, 45.328], ["M5", 69.66, 45.328], ["M5", 71.82, 45.328], ["M5", 73.98, 45.328], ["M5", 76.14, 45.328], ["M5", 78.30, 45.328], ["M5", 80.46, 45.328], ["M5", 82.62, 45.328], ["M5", 84.78, 45.328], ["M5", 86.94, 45.328], ["M5", 89.10, 45.328], ["M5", 91.26, 45.328], ["M5", 93.42, 45.328], ["M5", 95.58, 45.328], ["M5", 97.74, 45.328], ["M5", 99.90, 45.328], ["M5", 102.06, 45.328], ["M5", 104.22, 45.328], ["M5", 106.38, 45.328], ["M5", 108.54, 45.328], ["M5", 110.70, 45.328], ["M5", 112.86, 45.328], ["M5", 115.02, 45.328], ["M5", 117.18, 45.328], ["M5", 119.34, 45.328], ["M5", 121.50, 45.328], ["M5", 123.66, 45.328], ["M5", 125.82, 45.328], ["M5", 127.98, 45.328], ["M5", 130.14, 45.328], ["M5", 132.30, 45.328], ["M5", 134.46, 45.328], ["M5", 136.62, 45.328],
+  ["M5", 0.54, 53.968], ["M5", 2.70, 53.968], ["M5", 4.86, 53.968], ["M5", 7.02, 53.968], ["M5", 9.18, 53.968], ["M5", 11.34, 53.968], ["M5", 13.50, 53.968], ["M5", 15.66, 53.968], ["M5", 17.82, 53.968], ["M5", 19.98, 53.968], ["M5", 22.14, 53.968], ["M5", 24.30, 53.968], ["M5", 26.46, 53.968], ["M5", 28.62, 53.968], ["M5", 30.78, 53.968], ["M5", 32.94, 53.968], ["M5", 35.10, 53.968], ["M5", 37.26, 53.968], ["M5", 39.42, 53.968], ["M5", 41.58, 53.968], ["M5", 43.74, 53.968], ["M5", 45.90, 53.968], ["M5", 48.06, 53.968], ["M5", 50.22, 53.968], ["M5", 52.38, 53.968], ["M5", 54.54, 53.968], ["M5", 56.70, 53.968], ["M5", 58.86, 53.968], ["M5", 61.02, 53.968], ["M5", 63.18, 53.968], ["M5", 65.34, 53.968], ["M5", 67.50, 53.968], ["M5", 69.66, 53.968], ["M5", 71.82, 53.968], ["M5", 73.98, 53.968], ["M5", 76.14, 53.968], ["M5", 78.30, 53.968], ["M5", 80.46, 53.968], ["M5", 82.62, 53.968], ["M5", 84.78, 53.968], ["M5", 86.94, 53.968], ["M5", 89.10, 53.968], ["M5", 91.26, 53.968], ["M5", 93.42, 53.968], ["M5", 95.58, 53.968], ["M5", 97.74, 53.968], ["M5", 99.90, 53.968], ["M5", 102.06, 53.968], ["M5", 104.22, 53.968], ["M5", 106.38, 53.968], ["M5", 108.54, 53.968], ["M5", 110.70, 53.968], ["M5", 112.86, 53.968], ["M5", 115.02, 53.968], ["M5", 117.18, 53.968], ["M5", 119.34, 53.968], ["M5", 121.50, 53.968], ["M5", 123.66, 53.968], ["M5", 125.82, 53.968], ["M5", 127.98, 53.968], ["M5", 130.14, 53.968], ["M5", 132.30, 53.968], ["M5", 134.46, 53.968], ["M5", 136.62, 53.968],
+  ["M5", 0.54, 62.608], ["M5", 2.70, 62.608], ["M5", 4.86, 62.608], ["M5", 7.02, 62.608], ["M5", 9.18, 62.608], ["M5", 11.34, 62.608], ["M5", 13.50, 62.608], ["M5", 15.66, 62.608], ["M5", 17.82, 62.608], ["M5", 19.98, 62.608], ["M5", 22.14, 62.608], ["M5", 24.30, 62.608], ["M5", 26.46, 62.608], ["M5", 28.62, 62.608], ["M5", 30.78, 62.608], ["M5", 32.94, 62.608], ["M5", 35.10, 62.608], ["M5", 37.26, 62.608], ["M5", 39.42, 62.608], ["M5", 41.58, 62.608], ["M5", 43.74, 62.608], ["M5", 45.90, 62.608], ["M5", 48.06, 62.608], ["M5", 50.22, 62.608], ["M5", 52.38, 62.608], ["M5", 54.54, 62.608], ["M5", 56.70, 62.608], ["M5", 58.86, 62.608], ["M5", 61.02, 62.608], ["M5", 63.18, 62.608], ["M5", 65.34, 62.608], ["M5", 67.50, 62.608], ["M5", 69.66, 62.608], ["M5", 71.82, 62.608], ["M5", 73.98, 62.608], ["M5", 76.14, 62.608], ["M5", 78.30, 62.608], ["M5", 80.46, 62.608], ["M5", 82.62, 62.608], ["M5", 84.78, 62.608], ["M5", 86.94, 62.608], ["M5", 89.10, 62.608], ["M5", 91.26, 62.608], ["M5", 93.42, 62.608], ["M5", 95.58, 62.608], ["M5", 97.74, 62.608], ["M5", 99.90, 62.608], ["M5", 102.06, 62.608], ["M5", 104.22, 62.608], ["M5", 106.38, 62.608], ["M5", 108.54, 62.608], ["M5", 110.70, 62.608], ["M5", 112.86, 62.608], ["M5", 115.02, 62.608], ["M5", 117.18, 62.608], ["M5", 119.34, 62.608], ["M5", 121.50, 62.608], ["M5", 123.66, 62.608], ["M5", 125.82, 62.608], ["M5", 127.98, 62.608], ["M5", 130.14, 62.608], ["M5", 132.30, 62.608], ["M5", 134.46, 62.608], ["M5", 136.62, 62.608],
+  ["M5", 0.54, 71.248], ["M5", 2.70, 71.248], ["M5", 4.86, 71.248], ["M5", 7.02, 71.248], ["M5", 9.18, 71.248], ["M5", 11.34, 71.248], ["M5", 13.50, 71.248], ["M5", 15.66, 71.248], ["M5", 17.82, 71.248], ["M5", 19.98, 71.248], ["M5", 22.14, 71.248], ["M5", 24.30, 71.248], ["M5", 26.46, 71.248], ["M5", 28.62, 71.248], ["M5", 30.78, 71.248], ["M5", 32.94, 71.248], ["M5", 35.10, 71.248], ["M5", 37.26, 71.248], ["M5", 39.42, 71.248], ["M5", 41.58, 71.248], ["M5", 43.74, 71.248], ["M5", 45.90, 71.248], ["M5", 48.06, 71.248], ["M5", 50.22, 71.248], ["M5", 52.38, 71.248], ["M5", 54.54, 71.248], ["M5", 56.70, 71.248], ["M5", 58.86, 71.248], ["M5", 61.02, 71.248], ["M5", 63.18, 71.248], ["M5", 65.34, 71.248], ["M5", 67.50, 71.248], ["M5", 69.66, 71.248], ["M5", 71.82, 71.248], ["M5", 73.98, 71.248], ["M5", 76.14, 71.248], ["M5", 78.30, 71.248], ["M5", 80.46, 71.248], ["M5", 82.62, 71.248], ["M5", 84.78, 71.248], ["M5", 86.94, 71.248], ["M5", 89.10, 71.248], ["M5", 91.26, 71.248], ["M5", 93.42, 71.248], ["M5", 95.58, 71.248], ["M5", 97.74, 71.248], ["M5", 99.90, 71.248], ["M5", 102.06, 71.248], ["M5", 104.22, 71.248], ["M5", 106.38, 71.248], ["M5", 108.54, 71.248], ["M5", 110.70, 71.248], ["M5", 112.86, 71.248], ["M5", 115.02, 71.248], ["M5", 117.18, 71.248], ["M5", 119.34, 71.248], ["M5", 121.50, 71.248], ["M5", 123.66, 71.248], ["M5", 125.82, 71.248], ["M5", 127.98, 71.248], ["M5", 130.14, 71.248], ["M5", 132.30, 71.248], ["M5", 134.46, 71.248], ["M5", 136.62, 71.248],
+  ["M5", 0.54, 79.888], ["M5", 2.70, 79.888], ["M5", 4.86, 79.888], ["M5", 7.02, 79.888], ["M5", 9.18, 79.888], ["M5", 11.34, 79.888], ["M5", 13.50, 79.888], ["M5", 15.66, 79.888], ["M5", 17.82, 79.888], ["M5", 19.98, 79.888], ["M5", 22.14, 79.888], ["M5", 24.30, 79.888], ["M5", 26.46, 79.888], ["M5", 28.62, 79.888], ["M5", 30.78, 79.888], ["M5", 32.94, 79.888], ["M5", 35.10, 79.888], ["M5", 37.26, 79.888], ["M5", 39.42, 79.888], ["M5", 41.58, 79.888], ["M5", 43.74, 79.888], ["M5", 45.90, 79.888], ["M5", 48.06, 79.888], ["M5", 50.22, 79.888], ["M5", 52.38, 79.888], ["M5", 54.54, 79.888], ["M5", 56.70, 79.888], ["M5", 58.86, 79.888], ["M5", 61.02, 79.888], ["M5", 63.18, 79.888], ["M5", 65.34, 79.888], ["M5", 67.50, 79.888], ["M5", 69.66, 79.888], ["M5", 71.82, 79.888], ["M5", 73.98, 79.888], ["M5", 76.14, 79.888], ["M5", 78.30, 79.888], ["M5", 80.46, 79.888], ["M5", 82.62, 79.888], ["M5", 84.78, 79.888], ["M5", 86.94, 79.888], ["M5", 89.10, 79.888], ["M5", 91.26, 79.888], ["M5", 93.42, 79.888], ["M5", 95.58, 79.888], ["M5", 97.74, 79.888], ["M5", 99.90, 79.888], ["M5", 102.06, 79.888], ["M5", 104.22, 79.888], ["M5", 106.38, 79.888], ["M5", 108.54, 79.888], ["M5", 110.70, 79.888], ["M5", 112.86, 79.888], ["M5", 115.02, 79.888], ["M5", 117.18, 79.888], ["M5", 119.34, 79.888], ["M5", 121.50, 79.888], ["M5", 123.66, 79.888], ["M5", 125.82, 79.888], ["M5", 127.98, 79.888], ["M5", 130.14, 79.888], ["M5", 132.30, 79.888], ["M5", 134.46, 79.888], ["M5", 136.62, 79.888],
 ]
 sources.VSS = [
-  ["M5", 6.48, 12.880], ["M5", 15.12, 12.880], ["M5", 23.76, 12.880], ["M5", 32.40, 12.880], ["M5", 41.04, 12.880], ["M5", 49.68, 12.880], ["M5", 58.32, 12.880], ["M5", 66.96, 12.880], ["M5", 75.60, 12.880], ["M5", 84.24, 12.880], ["M5", 92.88, 12.880], ["M5", 101.52, 12.880], ["M5", 110.16, 12.880], ["M5", 118.80, 12.880], ["M5", 127.44, 12.880], ["M5", 136.08, 12.880],
-  ["M5", 6.48, 30.160], ["M5", 15.12, 30.160], ["M5", 23.76, 30.160], ["M5", 32.40, 30.160], ["M5", 41.04, 30.160], ["M5", 49.68, 30.160], ["M5", 58.32, 30.160], ["M5", 66.96, 30.160], ["M5", 75.60, 30.160], ["M5", 84.24, 30.160], ["M5", 92.88, 30.160], ["M5", 101.52, 30.160], ["M5", 110.16, 30.160], ["M5", 118.80, 30.160], ["M5", 127.44, 30.160], ["M5", 136.08, 30.160],
-  ["M5", 6.48, 47.440], ["M5", 15.12, 47.440], ["M5", 23.76, 47.440], ["M5", 32.40, 47.440], ["M5", 41.04, 47.440], ["M5", 49.68, 47.440], ["M5", 58.32, 47.440], ["M5", 66.96, 47.440], ["M5", 75.60, 47.440], ["M5", 84.24, 47.440], ["M5", 92.88, 47.440], ["M5", 101.52, 47.440], ["M5", 110.16, 47.440], ["M5", 118.80, 47.440], ["M5", 127.44, 47.440], ["M5", 136.08, 47.440],
-  ["M5", 6.48, 64.720], ["M5", 15.12, 64.720], ["M5", 23.76, 64.720], ["M5", 32.40, 64.720], ["M5", 41.04, 64.720], ["M5", 49.68, 64.720], ["M5", 58.32, 64.720], ["M5", 66.96, 64.720], ["M5", 75.60, 64.720], ["M5", 84.24, 64.720], ["M5", 92.88, 64.720], ["M5", 101.52, 64.720], ["M5", 110.16, 64.720], ["M5", 118.80, 64.720], ["M5", 127.44, 64.720], ["M5", 136.08, 64.720],
-  ["M5", 6.48, 82.000], ["M5", 15.12, 82.000], ["M5", 23.76, 82.000], ["M5", 32.40, 82.000], ["M5", 41.04, 82.000], ["M5", 49.68, 82.000], ["M5", 58.32, 82.000], ["M5", 66.96, 82.000], ["M5", 75.60, 82.000], ["M5", 84.24, 82.000], ["M5", 92.88, 82.000], ["M5", 101.52, 82.000], ["M5", 110.16, 82.000], ["M5", 118.80, 82.000], ["M5", 127.44, 82.000], ["M5", 136.08, 82.000],
+  ["M5", 1.62, 6.352], ["M5", 3.78, 6.352], ["M5", 5.94, 6.352], ["M5", 8.10, 6.352], ["M5", 10.26, 6.352], ["M5", 12.42, 6.352], ["M5", 14.58, 6.352], ["M5", 16.74, 6.352], ["M5", 18.90, 6.352], ["M5", 21.06, 6.352], ["M5", 23.22, 6.352], ["M5", 25.38, 6.352], ["M5", 27.54, 6.352], ["M5", 29.70, 6.352], ["M5", 31.86, 6.352], ["M5", 34.02, 6.352], ["M5", 36.18, 6.352], ["M5", 38.34, 6.352], ["M5", 40.50, 6.352], ["M5", 42.66, 6.352], ["M5", 44.82, 6.352], ["M5", 46.98, 6.352], ["M5", 49.14, 6.352], ["M5", 51.30, 6.352], ["M5", 53.46, 6.352], ["M5", 55.62, 6.352], ["M5", 57.78, 6.352], ["M5", 59.94, 6.352], ["M5", 62.10, 6.352], ["M5", 64.26, 6.352], ["M5", 66.42, 6.352], ["M5", 68.58, 6.352], ["M5", 70.74, 6.352], ["M5", 72.90, 6.352], ["M5", 75.06, 6.352], ["M5", 77.22, 6.352], ["M5", 79.38, 6.352], ["M5", 81.54, 6.352], ["M5", 83.70, 6.352], ["M5", 85.86, 6.352], ["M5", 88.02, 6.352], ["M5", 90.18, 6.352], ["M5", 92.34, 6.352], ["M5", 94.50, 6.352], ["M5", 96.66, 6.352], ["M5", 98.82, 6.352], ["M5", 100.98, 6.352], ["M5", 103.14, 6.352], ["M5", 105.30, 6.352], ["M5", 107.46, 6.352], ["M5", 109.62, 6.352], ["M5", 111.78, 6.352], ["M5", 113.94, 6.352], ["M5", 116.10, 6.352], ["M5", 118.26, 6.352], ["M5", 120.42, 6.352], ["M5", 122.58, 6.352], ["M5", 124.74, 6.352], ["M5", 126.90, 6.352], ["M5", 129.06, 6.352], ["M5", 131.22, 6.352], ["M5", 133.38, 6.352], ["M5", 135.54, 6.352], ["M5", 137.70, 6.352],
+  ["M5", 1.62, 14.992], ["M5", 3.78, 14.992], ["M5", 5.94, 14.992], ["M5", 8.10, 14.992], ["M5", 10.26, 14.992], ["M5", 12.42, 14.992], ["M5", 14.58, 14.992], ["M5", 16.74, 14.992], ["M5", 18.90, 14.992], ["M5", 21.06, 14.992], ["M5", 23.22, 14.992], ["M5", 25.38, 14.992], ["M5", 27.54, 14.992], ["M5", 29.70, 14.992], ["M5", 31.86, 14.992], ["M5", 34.02, 14.992], ["M5", 36.18, 14.992], ["M5", 38.34, 14.992], ["M5", 40.50, 14.992], ["M5", 42.66, 14.992], ["M5", 44.82, 14.992], ["M5", 46.98, 14.992], ["M5", 49.14, 14.992], ["M5", 51.30, 14.992], ["M5", 53.46, 14.992], ["M5", 55.62, 14.992], ["M5", 57.78, 14.992], ["M5", 59.94, 14.992], ["M5", 62.10, 14.992], ["M5", 64.26, 14.992], ["M5", 66.42, 14.992], ["M5", 68.58, 14.992], ["M5", 70.74, 14.992], ["M5", 72.90, 14.992], ["M5", 75.06, 14.992], ["M5", 77.22, 14.992], ["M5", 79.38, 14.992], ["M5", 81.54, 14.992], ["M5", 83.70, 14.992], ["M5", 85.86, 14.992], ["M5", 88.02, 14.992], ["M5", 90.18, 14.992], ["M5", 92.34, 14.992], ["M5", 94.50, 14.992], ["M5", 96.66, 14.992], ["M5", 98.82, 14.992], ["M5", 100.98, 14.992], ["M5", 103.14, 14.992], ["M5", 105.30, 14.992], ["M5", 107.46, 14.992], ["M5", 109.62, 14.992], ["M5", 111.78, 14.992], ["M5", 113.94, 14.992], ["M5", 116.10, 14.992], ["M5", 118.26, 14.992], ["M5", 120.42, 14.992], ["M5", 122.58, 14.992], ["M5", 124.74, 14.992], ["M5", 126.90, 14.992], ["M5", 129.06, 14.992], ["M5", 131.22, 14.992], ["M5", 133.38, 14.992], ["M5", 135.54, 14.992], ["M5", 137.70, 14.992],
+  ["M5", 1.62, 23.632], ["M5", 3.78, 23.632], ["M5", 5.94, 23.632], ["M5", 8.10, 23.632], ["M5", 10.26, 23.632], ["M5", 12.42, 23.632], ["M5", 14.58, 23.632], ["M5", 16.74, 23.632], ["M5", 18.90, 23.632], ["M5", 21.06, 23.632], ["M5", 23.22, 23.632], ["M5", 25.38, 23.632], ["M5", 27.54, 23.632], ["M5", 29.70, 23.632], ["M5", 31.86, 23.632], ["M5", 34.02, 23.632], ["M5", 36.18, 23.632], ["M5", 38.34, 23.632], ["M5", 40.50, 23.632], ["M5", 42.66, 23.632], ["M5", 44.82, 23.632], ["M5", 46.98, 23.632], ["M5", 49.14, 23.632], ["M5", 51.30, 23.632], ["M5", 53.46, 23.632], ["M5", 55.62, 23.632], ["M5", 57.78, 23.632], ["M5", 59.94, 23.632], ["M5", 62.10, 23.632], ["M5", 64.26, 23.632], ["M5", 66.42, 23.632], ["M5", 68.58, 23.632], ["M5", 70.74, 23.632], ["M5", 72.90, 23.632], ["M5", 75.06, 23.632], ["M5", 77.22, 23.632], ["M5", 79.38, 23.632], ["M5", 81.54, 23.632], ["M5", 83.70, 23.632], ["M5", 85.86, 23.632], ["M5", 88.02, 23.632], ["M5", 90.18, 23.632], ["M5", 92.34, 23.632], ["M5", 94.50, 23.632], ["M5", 96.66, 23.632], ["M5", 98.82, 23.632], ["M5", 100.98, 23.632], ["M5", 103.14, 23.632], ["M5", 105.30, 23.632], ["M5", 107.46, 23.632], ["M5", 109.62, 23.632], ["M5", 111.78, 23.632], ["M5", 113.94, 23.632], ["M5", 116.10, 23.632], ["M5", 118.26, 23.632], ["M5", 120.42, 23.632], ["M5", 122.58, 23.632], ["M5", 124.74, 23.632], ["M5", 126.90, 23.632], ["M5", 129.06, 23.632], ["M5", 131.22, 23.632], ["M5", 133.38, 23.632], ["M5", 135.54, 23.632], ["M5", 137.70, 23.632],
+  ["M5", 1.62, 32.272], ["M5", 3.78, 32.272], ["M5", 5.94, 32.272], ["M5", 8.10, 32.272], ["M5", 10.26, 32.272], ["M5", 12.42, 32.272], ["M5", 14.58, 32.272], ["M5", 16.74, 32.272], ["M5", 18.90, 32.272], ["M5", 21.06, 32.272], ["M5", 23.22, 32.272], ["M5", 25.38, 32.272], ["M5", 27.54, 32.272], ["M5", 29.70, 32.272], ["M5", 31.86, 32.272], ["M5", 34.02, 32.272], ["M5", 36.18, 32.272], ["M5", 38.34, 32.272], ["M5", 40.50, 32.272], ["M5", 42.66, 32.272], ["M5", 44.82, 32.272], ["M5", 46.98, 32.272], ["M5", 49.14, 32.272], ["M5", 51.30, 32.272], ["M5", 53.46, 32.272], ["M5", 55.62, 32.272], ["M5", 57.78, 32.272], ["M5", 59.94, 32.272], ["M5", 62.10, 32.272], ["M5", 64.26, 32.272], ["M5", 66.42, 32.272], ["M5", 68.58, 32.272], ["M5", 70.74, 32.272], ["M5", 72.90, 32.272], ["M5", 75.06, 32.272], ["M5", 77.22, 32.272], ["M5", 79.38, 32.272], ["M5", 81.54, 32.272], ["M5", 83.70, 32.272], ["M5", 85.86, 32.272], ["M5", 88.02, 32.272], ["M5", 90.18, 32.272], ["M5", 92.34, 32.272], ["M5", 94.50, 32.272], ["M5", 96.66, 32.272], ["M5", 98.82, 32.272], ["M5", 100.98, 32.272], ["M5", 103.14, 32.272], ["M5", 105.30, 32.272], ["M5", 107.46, 32.272], ["M5", 109.62, 32.272], ["M5", 111.78, 32.272], ["M5", 113.94, 32.272], ["M5", 116.10, 32.272], ["M5", 118.26, 32.272], ["M5", 120.42, 32.272], ["M5", 122.58, 32.272], ["M5", 124.74, 32.272], ["M5", 126.90, 32.272], ["M5", 129.06, 32.272], ["M5", 131.22, 32.272], ["M5", 133.38, 32.272], ["M5", 135.54, 32.272], ["M5", 137.70, 32.272],
+  ["M5", 1.62, 40.912], ["M5", 3.78, 40.912], ["M5", 5.94, 40.912], ["M5", 8.10, 40.912], ["M5", 10.26, 40.912], ["M5", 12.42, 40.912], ["M5", 14.58, 40.912], ["M5", 16.74, 40.912], ["M5", 18.90, 40.912], ["M5", 21.06, 40.912], ["M5", 23.22, 40.912], ["M5", 25.38, 40.912], ["M5", 27.54, 40.912], ["M5", 29.70, 40.912], ["M5", 31.86, 40.912], ["M5", 34.02, 40.912], ["M5", 36.18, 40.912], ["M5", 38.34, 40.912], ["M5", 40.50, 40.912], ["M5", 42.66, 40.912], ["M5", 44.82, 40.912], ["M5", 46.98, 40.912], ["M5", 49.14, 40.912], ["M5", 51.30, 40.912], ["M5", 53.46, 40.912], ["M5", 55.62, 40.912], ["M5", 57.78, 40.912], ["M5", 59.94, 40.912], ["M5", 62.10, 40.912], ["M5", 64.26, 40.912], ["M5", 66.42, 40.912], ["M5", 68.58, 40.912], ["M5", 70.74, 40.912], ["M5", 72.90, 40.912], ["M5", 75.06, 40.912], ["M5", 77.22, 40.912], ["M5", 79.38, 40.912], ["M5", 81.54, 40.912], ["M5", 83.70, 40.912], ["M5", 85.86, 40.912], ["M5", 88.02, 40.912], ["M5", 90.18, 40.912], ["M5", 92.34, 40.912], ["M5", 94.50, 40.912], ["M5", 96.66, 40.912], ["M5", 98.82, 40.912], ["M5", 100.98, 40.912], ["M5", 103.14, 40.912], ["M5", 105.30, 40.912], ["M5", 107.46, 40.912], ["M5", 109.62, 40.912], ["M5", 111.78, 40.912], ["M5", 113.94, 40.912], ["M5", 116.10, 40.912], ["M5", 118.26, 40.912], ["M5", 120.42, 40.912], ["M5", 122.58, 40.912], ["M5", 124.74, 40.912], ["M5", 126.90, 40.912], ["M5", 129.06, 40.912], ["M5", 131.22, 40.912], ["M5", 133.38, 40.912], ["M5", 135.54, 40.912], ["M5", 137.70, 40.912],
+  ["M5", 1.62, 49.552], ["M5", 3.78, 49.552], ["M5", 5.94, 49.552], ["M5", 8.10, 49.552], ["M5", 10.26, 49.552], ["M5", 12.42, 49.552], ["M5", 14.58, 49.552], ["M5", 16.74, 49.552], ["M5", 18.90, 49.552], ["M5", 21.06, 49.552], ["M5", 23.22, 49.552], ["M5", 25.38, 49.552], ["M5", 27.54, 49.552], ["M5", 29.70, 49.552], ["M5", 31.86, 49.552], ["M5", 34.02, 49.552], ["M5", 36.18, 49.552], ["M5", 38.34, 49.552], ["M5", 40.50, 49.552], ["M5", 42.66, 49.552], ["M5", 44.82, 49.552], ["M5", 46.98, 49.552], ["M5", 49.14, 49.552], ["M5", 51.30, 49.552], ["M5", 53.46, 49.552], ["M5", 55.62, 49.552], ["M5", 57.78, 49.552], ["M5", 59.94, 49.552], ["M5", 62.10, 49.552], ["M5", 64.26, 49.552], ["M5", 66.42, 49.552], ["M5", 68.58, 49.552], ["M5", 70.74, 49.552], ["M5", 72.90, 49.552], ["M5", 75.06, 49.552], ["M5", 77.22, 49.552], ["M5", 79.38, 49.552], ["M5", 81.54, 49.552], ["M5", 83.70, 49.552], ["M5", 85.86, 49.552], ["M5", 88.02, 49.552], ["M5", 90.18, 49.552], ["M5", 92.34, 49.552], ["M5", 94.50, 49.552], ["M5", 96.66, 49.552], ["M5", 98.82, 49.552], ["M5", 100.98, 49.552], ["M5", 103.14, 49.552], ["M5", 105.30, 49.552], ["M5", 107.46, 49.552], ["M5", 109.62, 49.552], ["M5", 111.78, 49.552], ["M5", 113.94, 49.552], ["M5", 116.10, 49.552], ["M5", 118.26, 49.552], ["M5", 120.42, 49.552], ["M5", 122.58, 49.552], ["M5", 124.74, 49.552], ["M5", 126.90, 49.552], ["M5", 129.06, 49.552], ["M5", 131.22, 49.552], ["M5", 133.38, 49.552], ["M5", 135.54, 49.552], ["M5", 137.70, 49.552],
+  ["M5", 1.62, 58.192], ["M5", 3.78, 58.192], ["M5", 5.94, 58.192], ["M5", 8.10, 58.192], ["M5", 10.26, 58.192], ["M5", 12.42, 58.192], ["M5", 14.58, 58.192], ["M5", 16.74, 58.192], ["M5", 18.90, 58.192], ["M5", 21.06, 58.192], ["M5", 23.22, 58.192], ["M5", 25.38, 58.192], ["M5", 27.54, 58.192], ["M5", 29.70, 58.192], ["M5", 31.86, 58.192], ["M5", 34.02, 58.192], ["M5", 36.18, 58.192], ["M5", 38.34, 58.192], ["M5", 40.50, 58.192], ["M5", 42.66, 58.192], ["M5", 44.82, 58.192], ["M5", 46.98, 58.192], ["M5", 49.14, 58.192], ["M5", 51.30, 58.192], ["M5", 53.46, 58.192], ["M5", 55.62, 58.192], ["M5", 57.78, 58.192], ["M5", 59.94, 58.192], ["M5", 62.10, 58.192], ["M5", 64.26, 58.192], ["M5", 66.42, 58.192], ["M5", 68.58, 58.192], ["M5", 70.74, 58.192], ["M5", 72.90, 58.192], ["M5", 75.06, 58.192], ["M5", 77.22, 58.192], ["M5", 79.38, 58.192], ["M5", 81.54, 58.192], ["M5", 83.70, 58.192], ["M5", 85.86, 58.192], ["M5", 88.02, 58.192], ["M5", 90.18, 58.192], ["M5", 92.34, 58.192], ["M5", 94.50, 58.192], ["M5", 96.66, 58.192], ["M5", 98.82, 58.192], ["M5", 100.98, 58.192], ["M5", 103.14, 58.192], ["M5", 105.30, 58.192], ["M5", 107.46, 58.192], ["M5", 109.62, 58.192], ["M5", 111.78, 58.192], ["M5", 113.94, 58.192], ["M5", 116.10, 58.192], ["M5", 118.26, 58.192], ["M5", 120.42, 58.192], ["M5", 122.58, 58.192], ["M5", 124.74, 58.192], ["M5", 126.90, 58.192], ["M5", 129.06, 58.192], ["M5", 131.22, 58.192], ["M5", 133.38, 58.192], ["M5", 135.54, 58.192], ["M5", 137.70, 58.192],
+  ["M5", 1.62, 66.832], ["M5", 3.78, 66.832], ["M5", 5.94, 66.832], ["M5", 8.10, 66.832], ["M5", 10.26, 66.832], ["M5", 12.42, 66.832], ["M5", 14.58, 66.832], ["M5", 16.74, 66.832], ["M5", 18.90, 66.832], ["M5", 21.06, 66.832], ["M5", 23.22, 66.832], ["M5", 25.38, 66.832], ["M5", 27.54, 66.832], ["M5", 29.70, 66.832], ["M5", 31.86, 66.832], ["M5", 34.02, 66.832], ["M5", 36.18, 66.832], ["M5", 38.34, 66.832], ["M5", 40.50, 66.832], ["M5", 42.66, 66.832], ["M5", 44.82, 66.832], ["M5", 46.98, 66.832], ["M5", 49.14, 66.832], ["M5", 51.30, 66.832], ["M5", 53.46, 66.832], ["M5", 55.62, 66.832], ["M5", 57.78, 66.832], ["M5", 59.94, 66.832], ["M5", 62.10, 66.832], ["M5", 64.26, 66.832], ["M5", 66.42, 66.832], ["M5", 68.58, 66.832], ["M5", 70.74, 66.832], ["M5", 72.90, 66.832], ["M5", 75.06, 66.832], ["M5", 77.22, 66.832], ["M5", 79.38, 66.832], ["M5", 81.54, 66.832], ["M5", 83.70, 66.832], ["M5", 85.86, 66.832], ["M5", 88.02, 66.832], ["M5", 90.18, 66.832], ["M5", 92.34, 66.832], ["M5", 94.50, 66.832], ["M5", 96.66, 66.832], ["M5", 98.82, 66.832], ["M5", 100.98, 66.832], ["M5", 103.14, 66.832], ["M5", 105.30, 66.832], ["M5", 107.46, 66.832], ["M5", 109.62, 66.832], ["M5", 111.78, 66.832], ["M5", 113.94, 66.832], ["M5", 116.10, 66.832], ["M5", 118.26, 66.832], ["M5", 120.42, 66.832], ["M5", 122.58, 66.832], ["M5", 124.74, 66.832], ["M5", 126.90, 66.832], ["M5", 129.06, 66.832], ["M5", 131.22, 66.832], ["M5", 133.38, 66.832], ["M5", 135.54, 66.832], ["M5", 137.70, 66.832],
+  ["M5", 1.62, 75.472], ["M5", 3.78, 75.472], ["M5", 5.94, 75.472], ["M5", 8.10, 75.472], ["M5", 10.26, 75.472], ["M5", 12.42, 75.472], ["M5", 14.58, 75.472], ["M5", 16.74, 75.472], ["M5", 18.90, 75.472], ["M5", 21.06, 75.472], ["M5", 23.22, 75.472], ["M5", 25.38, 75.472], ["M5", 27.54, 75.472], ["M5", 29.70, 75.472], ["M5", 31.86, 75.472], ["M5", 34.02, 75.472], ["M5", 36.18, 75.472], ["M5", 38.34, 75.472], ["M5", 40.50, 75.472], ["M5", 42.66, 75.472], ["M5", 44.82, 75.472], ["M5", 46.98, 75.472], ["M5", 49.14, 75.472], ["M5", 51.30, 75.472], ["M5", 53.46, 75.472], ["M5", 55.62, 75.472], ["M5", 57.78, 75.472], ["M5", 59.94, 75.472], ["M5", 62.10, 75.472], ["M5", 64.26, 75.472], ["M5", 66.42, 75.472], ["M5", 68.58, 75.472], ["M5", 70.74, 75.472], ["M5", 72.90, 75.472], ["M5", 75.06, 75.472], ["M5", 77.22, 75.472], ["M5", 79.38, 75.472], ["M5", 81.54, 75.472], ["M5", 83.70, 75.472], ["M5", 85.86, 75.472], ["M5", 88.02, 75.472], ["M5", 90.18, 75.472], ["M5", 92.34, 75.472], ["M5", 94.50, 75.472], ["M5", 96.66, 75.472], ["M5", 98.82, 75.472], ["M5", 100.98, 75.472], ["M5", 103.14, 75.472], ["M5", 105.30, 75.472], ["M5", 107.46, 75.472], ["M5", 109.62, 75.472], ["M5", 111.78, 75.472], ["M5", 113.94, 75.472], ["M5", 116.10, 75.472], ["M5", 118.26, 75.472], ["M5", 120.42, 75.472], ["M5", 122.58, 75.472], ["M5", 124.74, 75.472], ["M5", 126.90, 75.472], ["M5", 129.06, 75.472], ["M5", 131.22, 75.472], ["M5", 133.38, 75.472], ["M5", 135.54, 75.472], ["M5", 137.70, 75.472],
+  ["M5", 1.62, 84.112], ["M5", 3.78, 84.112], ["M5", 5.94, 84.112], ["M5", 8.10, 84.112], ["M5", 10.26, 84.112], ["M5", 12.42, 84.112], ["M5", 14.58, 84.112], ["M5", 16.74, 84.112], ["M5", 18.90, 84.112], ["M5", 21.06, 84.112], ["M5", 23.22, 84.112], ["M5", 25.38, 84.112], ["M5", 27.54, 84.112], ["M5", 29.70, 84.112], ["M5", 31.86, 84.112], ["M5", 34.02, 84.112], ["M5", 36.18, 84.112], ["M5", 38.34, 84.112], ["M5", 40.50, 84.112], ["M5", 42.66, 84.112], ["M5", 44.82, 84.112], ["M5", 46.98, 84.112], ["M5", 49.14, 84.112], ["M5", 51.30, 84.112], ["M5", 53.46, 84.112], ["M5", 55.62, 84.112], ["M5", 57.78, 84.112], ["M5", 59.94, 84.112], ["M5", 62.10, 84.112], ["M5", 64.26, 84.112], ["M5", 66.42, 84.112], ["M5", 68.58, 84.112], ["M5", 70.74, 84.112], ["M5", 72.90, 84.112], ["M5", 75.06, 84.112], ["M5", 77.22, 84.112], ["M5", 79.38, 84.112], ["M5", 81.54, 84.112], ["M5", 83.70, 84.112], ["M5", 85.86, 84.112], ["M5", 88.02, 84.112], ["M5", 90.18, 84.112], ["M5", 92.34, 84.112], ["M5", 94.50, 84.112], ["M5", 96.66, 84.112], ["M5", 98.82, 84.112], ["M5", 100.98, 84.112], ["M5", 103.14, 84.112], ["M5", 105.30, 84.112], ["M5", 107.46, 84.112], ["M5", 109.62, 84.112], ["M5", 111.78, 84.112], ["M5", 113.94, 84.112], ["M5", 116.10, 84.112], ["M5", 118.26, 84.112], ["M5", 120.42, 84.112], ["M5", 122.58, 84.112], ["M5", 124.74, 84.112], ["M5", 126.90, 84.112], ["M5", 129.06, 84.112], ["M5", 131.22, 84.112], ["M5", 133.38, 84.112], ["M5", 135.54, 84.112], ["M5", 137.70, 84.112],
 ]
 
 # COVERAGE EXCLUSIONS

@@ -16,11 +16,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 8.64 -spacing 4.2 -offset
 # Each M8 strap is centred on a reserved M6 track (the offset places a strap's
 # centre), and the stacks use the single-cut vias whose M6 pads are one
 # track wide, so every pad over a tile sits on a track that the tile leaves
-# free.
+# free. VDD and VSS pairs are 4.224 um apart rather than half the pitch,
+# which would fall between reserved tracks.
 set m8_width $::floorplan_m8_width
-set m8_step $::floorplan_m8_step
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {2 * $m8_step}] \
-  -spacing [expr {$m8_step - $m8_width}] -offset $::floorplan_m8_center -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $::floorplan_m8_pitch \
+  -spacing [expr {$::floorplan_m8_pair - $m8_width}] -offset $::floorplan_m8_center -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $::floorplan_m9_width -pitch [expr {2 * $::floorplan_m9_step}] \
   -spacing [expr {$::floorplan_m9_step - $::floorplan_m9_width}] -offset $::floorplan_m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}

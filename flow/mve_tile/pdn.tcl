@@ -18,7 +18,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch [expr {2 * $strap_step}] \
   -spacing [expr {$strap_step - $strap_width}] -offset [dict get $straps first_center] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# Two cuts a layer from each rail to each strap. A stack as wide as the
+# strap would take half of the M3 tracks.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 
 # MACROS
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 2.16
