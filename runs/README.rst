@@ -138,3 +138,12 @@ standard cells (taps left out) and macros.
      - n/a
      - not run
      - n/a
+   * - 013
+     - tile, power grid
+     - routed, static IR 0.30% (VDD) and 0.37% (VSS)
+     - +0.081
+     - 0
+     - -0.009
+     - 0.099
+     - 0 after detailed routing
+     - 4,722 cells, 1,756 macros
