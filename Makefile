@@ -60,10 +60,10 @@ tile_views = mkdir -p $(1) && \
 	grep -v set_driving_cell $(BUILD)/$(TILE)/synth/$(TILE).sdc > $(1)/views.sdc && \
 	for corner in $(VIEW_CORNERS); do \
 		$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/timing_view.tcl RUN_LOG_NAME_STEM=$(2)_view_$$corner \
-			CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(1) VIEW_SOURCE=$(2) || exit 1; \
+			CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(1) VIEW_SOURCE=$(2) FLOW_VARIANT=$(3) || exit 1; \
 	done && \
-	$(PYTHON) flow/abstract.py --def $(TILE_OUT)/$(2).def --floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json \
-		--settings flow/floorplan.toml --out $(1)/$(TILE).lef
+	$(PYTHON) flow/abstract.py --def $(BUILD)/$(TILE)/results/asap7/$(TILE)/$(3)/$(2).def \
+		--floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json --settings flow/floorplan.toml --out $(1)/$(TILE).lef
 
 # CHECKS AND PICTURES
 # The floorplan check holds a placed level to its plan. Pictures are drawn
@@ -76,7 +76,7 @@ picture = env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $
 	PICTURE_DEF=$(call results,$(1))/3_place.def PICTURE=$(3) PICTURE_WIDTH=$(4) \
 	openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 routed_picture = env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(2)" \
-	PICTURE_DEF=$(call results,$(1))/6_final.def PICTURE=$(3) PICTURE_WIDTH=$(4) PICTURE_WIRES=1 \
+	PICTURE_DEF=$(BUILD)/$(1)/results/asap7/$(1)/$(or $(5),base)/6_final.def PICTURE=$(3) PICTURE_WIDTH=$(4) PICTURE_WIRES=1 \
 	openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/routed_picture.log 2>&1
 
 .PHONY: FORCE
@@ -93,13 +93,14 @@ flow-ci: tile-check
 TILE       := mve_tile
 TILE_VIEWS := $(BUILD)/$(TILE)/abstract
 TILE_HANDOFF := $(BUILD)/$(TILE)/views
+TILE_ECO   := $(BUILD)/$(TILE)/results/asap7/$(TILE)/eco
 TILE_OUT   := $(call results,$(TILE))
 TILE_KEYS  := $(call keys,$(TILE))
 TILE_BACK_END := flow/$(TILE)/back_end.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
 TILE_HOOKS := $(filter-out $(TILE_BACK_END),$(wildcard flow/$(TILE)/*)) flow/platform.mk flow/tapcell.tcl
 VIEW_CORNERS := slow typical fast
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-views \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-eco tile-abstract tile-views \
 	tile-check tile-picture tile-routed-picture tile
 tile-synth: $(BUILD)/$(TILE)/synth/$(TILE).v
 tile-floorplan: $(TILE_OUT)/2_floorplan.odb
@@ -109,6 +110,7 @@ tile-grt: $(TILE_OUT)/5_1_grt.odb
 tile-route: $(TILE_OUT)/5_route.odb
 tile-final: $(TILE_OUT)/6_final.odb
 tile-gds: $(TILE_OUT)/6_final.gds
+tile-eco: $(TILE_ECO)/6_final.gds
 tile-abstract: $(TILE_VIEWS)/$(TILE).lef
 tile-views: $(TILE_HANDOFF)/$(TILE).lef $(TILE_HANDOFF)/$(TILE).gds
 tile: tile-place tile-abstract tile-check tile-views
@@ -119,8 +121,8 @@ tile-check: tile-place tile-abstract
 tile-picture: tile-place
 	$(call picture,$(TILE),$(MACRO_LEFS),doc/images/mve_tile_placed.png,560)
 
-tile-routed-picture: tile-final
-	$(call routed_picture,$(TILE),$(MACRO_LEFS),doc/images/mve_tile_routed.png,560)
+tile-routed-picture: tile-eco
+	$(call routed_picture,$(TILE),$(MACRO_LEFS),doc/images/mve_tile_routed.png,560,eco)
 
 $(TILE_KEYS)/synth.key: FORCE
 	@$(STAGE) $@ --text "$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE)" $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk
@@ -188,19 +190,39 @@ $(TILE_KEYS)/abstract.key: $(TILE_OUT)/3_place.def FORCE
 	@$(STAGE) $@ --text "$(VIEW_CORNERS)" $< flow/abstract.py flow/timing_view.tcl flow/floorplan.toml
 
 $(TILE_VIEWS)/$(TILE).lef: $(TILE_KEYS)/abstract.key
-	$(call tile_views,$(TILE_VIEWS),3_place)
+	$(call tile_views,$(TILE_VIEWS),3_place,base)
 
-$(TILE_KEYS)/views.key: $(TILE_OUT)/6_final.odb FORCE
-	@$(STAGE) $@ --text "$(VIEW_CORNERS)" $< $(TILE_OUT)/6_final.def $(TILE_OUT)/6_final.spef \
+# ECO
+# The routed tile was repaired under the functional constraints. Its
+# remaining shift-mode hold misses are repaired on the routed database as a
+# variant of its own, from which the hand-off views are written.
+TILE_ECO := $(BUILD)/$(TILE)/results/asap7/$(TILE)/eco
+
+$(TILE_KEYS)/eco.key: $(TILE_OUT)/6_final.odb FORCE
+	@$(STAGE) $@ $< $(TILE_OUT)/6_final.spef constraints/$(TILE)_shift.sdc flow/eco_hold.tcl $(TILE_BACK_END)
+
+$(TILE_ECO)/6_1_fill.odb: $(TILE_KEYS)/eco.key
+	$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
+		ECO_SDC=$(CURDIR)/constraints/$(TILE)_shift.sdc ECO_RESULTS=$(CURDIR)/$(TILE_ECO)
+
+$(TILE_ECO)/6_final.odb: $(TILE_ECO)/6_1_fill.odb
+	$(call flow,$(TILE)) FLOW_VARIANT=eco do-6_report
+	cp $(TILE_ECO)/6_1_fill.sdc $(TILE_ECO)/6_final.sdc
+
+$(TILE_ECO)/6_final.gds: $(TILE_ECO)/6_final.odb
+	$(call flow,$(TILE)) FLOW_VARIANT=eco do-gds
+
+$(TILE_KEYS)/views.key: $(TILE_ECO)/6_final.odb FORCE
+	@$(STAGE) $@ --text "$(VIEW_CORNERS)" $< $(TILE_ECO)/6_final.def $(TILE_ECO)/6_final.spef \
 		flow/abstract.py flow/timing_view.tcl flow/floorplan.toml
 
 $(TILE_HANDOFF)/$(TILE).lef: $(TILE_KEYS)/views.key
-	$(call tile_views,$(TILE_HANDOFF),6_final)
-	cp $(TILE_OUT)/6_final.v $(TILE_HANDOFF)/$(TILE).v
-	cp $(TILE_OUT)/6_final.spef $(TILE_HANDOFF)/$(TILE).spef
-	cp $(TILE_OUT)/6_final.sdc $(TILE_HANDOFF)/$(TILE).sdc
+	$(call tile_views,$(TILE_HANDOFF),6_final,eco)
+	cp $(TILE_ECO)/6_final.v $(TILE_HANDOFF)/$(TILE).v
+	cp $(TILE_ECO)/6_final.spef $(TILE_HANDOFF)/$(TILE).spef
+	cp $(TILE_ECO)/6_final.sdc $(TILE_HANDOFF)/$(TILE).sdc
 
-$(TILE_HANDOFF)/$(TILE).gds: $(TILE_OUT)/6_final.gds
+$(TILE_HANDOFF)/$(TILE).gds: $(TILE_ECO)/6_final.gds
 	mkdir -p $(TILE_HANDOFF)
 	cp $< $@
 

@@ -20,8 +20,8 @@ ifeq ($(FLAT_STAGE),placed)
 	tools/write_netlist.sh $(ENGINE_OUT)/3_place.odb $(FLAT_INPUTS)/$(ENGINE).v
 	cp $(ENGINE_OUT)/3_place.def $(FLAT_INPUTS)/$(ENGINE).def
 else
-	cp $(TILE_OUT)/6_final.v $(FLAT_INPUTS)/$(TILE).v
-	cp $(TILE_OUT)/6_final.spef $(FLAT_INPUTS)/$(TILE).spef
+	cp $(TILE_ECO)/6_final.v $(FLAT_INPUTS)/$(TILE).v
+	cp $(TILE_ECO)/6_final.spef $(FLAT_INPUTS)/$(TILE).spef
 	cp $(ENGINE_OUT)/6_final.v $(FLAT_INPUTS)/$(ENGINE).v
 	cp $(ENGINE_OUT)/6_final.spef $(FLAT_INPUTS)/$(ENGINE).spef
 	cp $(ENGINE_OUT)/6_final.def $(FLAT_INPUTS)/$(ENGINE).def
