@@ -23,7 +23,7 @@ sdc = ["constraints/mve_engine_shift.sdc"]
 [[macro]]
 name = "mve_tile"
 lef = "$tile/views/mve_tile.lef"
-gds = "$tile/results/asap7/mve_tile/base/6_final.gds"
+gds = "$tile/results/asap7/mve_tile/eco/6_final.gds"
 lib = { slow = "$tile/views/mve_tile_slow.lib", typical = "$tile/views/mve_tile_typical.lib", fast = "$tile/views/mve_tile_fast.lib" }
 
 [[macro]]

@@ -1,11 +1,14 @@
 include = "signoff/mve_tile.limits.toml"
 design = "designs/mve_tile.json"
 
+# The signed layout is the routed tile after its hold ECO, a variant of its
+# own beside the flow's base results.
 [vars]
-results = "build/mve_tile/results/asap7/mve_tile/base"
+base = "build/mve_tile/results/asap7/mve_tile/base"
+results = "build/mve_tile/results/asap7/mve_tile/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
