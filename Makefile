@@ -230,6 +230,7 @@ $(TILE_HANDOFF)/$(TILE).gds: $(TILE_ECO)/6_final.gds
 # The engine is built on the placed tile's abstract and timing views.
 ENGINE       := mve_engine
 ENGINE_OUT   := $(call results,$(ENGINE))
+ENGINE_ECO   := $(BUILD)/$(ENGINE)/results/asap7/$(ENGINE)/eco
 ENGINE_KEYS  := $(call keys,$(ENGINE))
 ENGINE_BACK_END := flow/$(ENGINE)/back_end.mk flow/$(ENGINE)/final_report.tcl flow/clock_tree.tcl flow/clock_tree_repair.tcl
 ENGINE_HOOKS := $(filter-out $(ENGINE_BACK_END),$(wildcard flow/$(ENGINE)/*)) flow/platform.mk flow/tapcell.tcl
@@ -237,7 +238,7 @@ TILE_HANDOFF_FILES := $(TILE_HANDOFF)/$(TILE).lef $(foreach corner,$(VIEW_CORNER
 	$(TILE_HANDOFF)/$(TILE).gds
 TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-gds \
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-gds engine-eco \
 	engine-check engine-picture engine-routed-picture engine
 engine-synth: $(BUILD)/$(ENGINE)/synth/$(ENGINE).v
 engine-floorplan: $(ENGINE_OUT)/2_floorplan.odb
@@ -247,7 +248,8 @@ engine-grt: $(ENGINE_OUT)/5_1_grt.odb
 engine-route: $(ENGINE_OUT)/5_route.odb
 engine-final: $(ENGINE_OUT)/6_final.odb
 engine-gds: $(ENGINE_OUT)/6_final.gds
-engine: engine-place engine-check engine-gds
+engine-eco: $(ENGINE_ECO)/6_final.gds
+engine: engine-place engine-check engine-eco
 
 engine-check: engine-place
 	$(call check,$(ENGINE),$(TILE_VIEWS)/$(TILE).lef)
@@ -255,8 +257,8 @@ engine-check: engine-place
 engine-picture: engine-place
 	$(call picture,$(ENGINE),$(TILE_VIEWS)/$(TILE).lef,doc/images/mve_engine_placed.png,1300)
 
-engine-routed-picture: engine-final
-	$(call routed_picture,$(ENGINE),$(TILE_HANDOFF)/$(TILE).lef,doc/images/mve_engine_routed.png,700)
+engine-routed-picture: engine-eco
+	$(call routed_picture,$(ENGINE),$(TILE_HANDOFF)/$(TILE).lef,doc/images/mve_engine_routed.png,700,eco)
 
 $(ENGINE_KEYS)/synth.key: $(TILE_VIEWS)/$(TILE).lef FORCE
 	@$(STAGE) $@ --text "$(SS_LIBS) $(SYNTH_DONT_USE)" $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk \
@@ -320,5 +322,21 @@ $(ENGINE_OUT)/6_final.odb: $(ENGINE_KEYS)/final.key
 
 $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) do-gds
+
+# The engine's shift-mode hold misses at its own crossings are repaired the
+# same way as the tile's.
+$(ENGINE_KEYS)/eco.key: $(ENGINE_OUT)/6_final.odb FORCE
+	@$(STAGE) $@ $< $(ENGINE_OUT)/6_final.spef constraints/$(ENGINE)_shift.sdc flow/eco_hold.tcl $(ENGINE_BACK_END)
+
+$(ENGINE_ECO)/6_1_fill.odb: $(ENGINE_KEYS)/eco.key
+	$(call flow,$(ENGINE),$(TILE_HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
+		ECO_SDC=$(CURDIR)/constraints/$(ENGINE)_shift.sdc ECO_RESULTS=$(CURDIR)/$(ENGINE_ECO)
+
+$(ENGINE_ECO)/6_final.odb: $(ENGINE_ECO)/6_1_fill.odb
+	$(call flow,$(ENGINE),$(TILE_HANDOFF)) FLOW_VARIANT=eco do-6_report
+	cp $(ENGINE_ECO)/6_1_fill.sdc $(ENGINE_ECO)/6_final.sdc
+
+$(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/6_final.odb
+	$(call flow,$(ENGINE),$(TILE_HANDOFF)) FLOW_VARIANT=eco do-gds
 
 include tools/equivalence.mk

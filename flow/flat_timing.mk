@@ -22,9 +22,9 @@ ifeq ($(FLAT_STAGE),placed)
 else
 	cp $(TILE_ECO)/6_final.v $(FLAT_INPUTS)/$(TILE).v
 	cp $(TILE_ECO)/6_final.spef $(FLAT_INPUTS)/$(TILE).spef
-	cp $(ENGINE_OUT)/6_final.v $(FLAT_INPUTS)/$(ENGINE).v
-	cp $(ENGINE_OUT)/6_final.spef $(FLAT_INPUTS)/$(ENGINE).spef
-	cp $(ENGINE_OUT)/6_final.def $(FLAT_INPUTS)/$(ENGINE).def
+	cp $(ENGINE_ECO)/6_final.v $(FLAT_INPUTS)/$(ENGINE).v
+	cp $(ENGINE_ECO)/6_final.spef $(FLAT_INPUTS)/$(ENGINE).spef
+	cp $(ENGINE_ECO)/6_final.def $(FLAT_INPUTS)/$(ENGINE).def
 endif
 	cp $(TILE_VIEWS)/$(TILE).lef $(FLAT_INPUTS)/$(TILE).lef
 	printf 'commit %s\ndate %s\nstage %s\n' "$$(git rev-parse --short HEAD)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" \
