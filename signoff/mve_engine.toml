@@ -1,12 +1,15 @@
 include = "signoff/mve_engine.limits.toml"
 design = "designs/mve_engine.json"
 
+# The signed layout is the routed engine after its hold ECO, a variant of
+# its own beside the flow's base results.
 [vars]
-results = "build/mve_engine/results/asap7/mve_engine/base"
+base = "build/mve_engine/results/asap7/mve_engine/base"
+results = "build/mve_engine/results/asap7/mve_engine/eco"
 tile = "build/mve_tile"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
