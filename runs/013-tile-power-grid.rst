@@ -154,10 +154,21 @@ Routing and timing
 Every edge left over still has free tracks, and detailed routing ends with
 no violation, as in run 012. Setup slack after placement is +0.081 ns with
 no failing endpoint, against +0.082 ns before, and the placer's final
-overflow is unchanged at 0.099.
-The floorplan checks pass at both levels, including the engine's M7 columns
+overflow is unchanged at 0.099. The floorplan checks pass at both levels, including the engine's M7 columns
 and its pads on reserved M6 tracks, and the engine's M8 stacks land on
 exactly the sign-off sources of both the R0 and the MY copies.
+
+On the routed tile, the grid, routing, DRC, electrical and slack checks of
+sign-off were run as well. Grid, routing, DRC (on the 36 sampled windows
+of 126) and electrical pass. Setup slack
+is +0.070 ns at SS (+0.074 ns in run 012), but hold in shift mode misses
+at FF::
+
+  fail hold/shift/FF: -0.001213 ns (at least 0), scan_in[7] to u_ring_node.u_status_crossing.acknowledge$_SDFF_PP0_/SI; 5 of 19382 endpoints miss, by 0.002612 ns in all
+
+Run 012 met it by 5 ps. Our layout was rebuilt with the present flow,
+whose hold constraints have changed since run 012 as well, so the miss
+cannot be put on the grid alone. It is left to the back end's hold repair.
 
 The NoC keeps about 13 of every 17 M7 tracks between columns, about 1,650
 of the 2,160 across a tile, where it kept 64 of 67 before. The integration
@@ -167,7 +178,10 @@ Open
 ----
 
 - Both levels must be rebuilt from the floorplan on, and both signed off
-  again. Only the power and IR checks have seen this grid.
+  again. Of the tile's checks only power, IR, grid, routing, DRC,
+  electrical and slack have seen this grid.
+- Hold in shift mode at FF misses by 1.2 ps at 5 endpoints from
+  ``scan_in[7]``.
 - The engine's own IR drop on the denser M8 has not been run.
 - A grid of fed straps over the banks alone would return most of the M7
   tracks to the NoC, at the cost of columns that differ between R0 and MY
