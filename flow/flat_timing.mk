@@ -19,14 +19,15 @@ ifeq ($(FLAT_STAGE),placed)
 	tools/write_netlist.sh $(TILE_OUT)/3_place.odb $(FLAT_INPUTS)/$(TILE).v
 	tools/write_netlist.sh $(ENGINE_OUT)/3_place.odb $(FLAT_INPUTS)/$(ENGINE).v
 	cp $(ENGINE_OUT)/3_place.def $(FLAT_INPUTS)/$(ENGINE).def
+	cp $(TILE_VIEWS)/$(TILE).lef $(FLAT_INPUTS)/$(TILE).lef
 else
 	cp $(TILE_ECO)/6_final.v $(FLAT_INPUTS)/$(TILE).v
 	cp $(TILE_ECO)/6_final.spef $(FLAT_INPUTS)/$(TILE).spef
 	cp $(ENGINE_ECO)/6_final.v $(FLAT_INPUTS)/$(ENGINE).v
 	cp $(ENGINE_ECO)/6_final.spef $(FLAT_INPUTS)/$(ENGINE).spef
 	cp $(ENGINE_ECO)/6_final.def $(FLAT_INPUTS)/$(ENGINE).def
+	cp $(TILE_HANDOFF)/$(TILE).lef $(FLAT_INPUTS)/$(TILE).lef
 endif
-	cp $(TILE_VIEWS)/$(TILE).lef $(FLAT_INPUTS)/$(TILE).lef
 	printf 'commit %s\ndate %s\nstage %s\n' "$$(git rev-parse --short HEAD)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" \
 		$(FLAT_STAGE) > $(FLAT_DIR)/run.txt
 	cd $(FLAT_INPUTS) && sha256sum * >> ../run.txt
