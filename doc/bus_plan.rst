@@ -84,22 +84,22 @@ The engine places the station registers without a fence, so each register sits w
 ============  =====  =========  ========  ======  ========  ======
 Station       Stage  Registers  Median x  y, 10%  Median y  y, 90%
 ============  =====  =========  ========  ======  ========  ======
-u_station_r0  trunk  208        153.7     43.6    68.8      130.2
-u_station_r0  row    208        154.8     42.9    64.1      78.6
-u_station_r1  trunk  208        153.1     88.0    148.0     168.0
-u_station_r1  row    208        154.4     89.6    144.6     168.0
-u_station_r2  trunk  208        153.6     89.3    233.6     261.1
-u_station_r2  row    208        154.9     92.9    233.7     262.2
-u_station_r3  trunk  208        153.7     88.8    244.1     262.5
-u_station_r3  row    208        154.4     109.7   246.2     267.8
+u_station_r0  trunk  208        153.1     39.7    71.1      119.7
+u_station_r0  row    208        153.7     41.9    64.1      79.7
+u_station_r1  trunk  208        152.1     89.6    148.8     168.0
+u_station_r1  row    208        152.9     93.2    147.6     167.7
+u_station_r2  trunk  208        152.5     92.6    233.6     260.6
+u_station_r2  row    208        152.9     118.5   234.0     261.4
+u_station_r3  trunk  208        152.3     92.3    243.4     261.7
+u_station_r3  row    208        152.7     96.1    247.1     265.1
 ============  =====  =========  ========  ======  ========  ======
 
 Stations 0 to 2 hold most of their registers beside their own row, and the two stages of a station sit together rather than spread along the trunk. Two groups stray:
 
-- The operand index registers of every station sit between 11 and 153 um, nearer the buffer head that drives them than their rows. The index bits of row 3 therefore reach ``u_tile_w3`` and ``u_tile_e3`` through hops of up to 285 um from ``row_op_index`` to the tiles' ``beat_index`` registers.
-- Only one register of station 3, ``row_ring_reset_n``, lies beside row 3. The row stage's median is at 246 um, and the ``res_push`` and ``drain_done`` registers of both stages sit between 153 and 171 um, beside row 1.
+- The operand index registers of every station sit between 18 and 140 um, nearer the buffer head that drives them than their rows. The index bits of row 3 therefore reach ``u_tile_w3`` and ``u_tile_e3`` through hops of up to 279 um from ``row_op_index`` to the tiles' ``beat_index`` registers.
+- Only one register of station 3, ``row_ring_reset_n``, lies beside row 3. The row stage's median is at 247 um, and the ``res_push`` and ``drain_done`` registers of both stages sit between 152 and 172 um, beside row 1.
 
-The specification's data flow expects the trunk stage of rows 2 and 3 halfway along the trunk and the row stage beside the row, so that no hop is longer than about 200 um. The routed engine meets timing without that, but five segments have a longer hop (the "Longest" column of the layer table): the row-to-tile operand hop (285 um), the head-to-trunk operand hop (231 um), the two reset synchronizer-to-trunk hops (230 and 267 um), and the ring hop from ``u_tile_w3`` back to the master (293 um), which the integration notes expect, since it crosses four rows.
+The specification's data flow expects the trunk stage of rows 2 and 3 halfway along the trunk and the row stage beside the row, so that no hop is longer than about 200 um. The routed engine meets timing without that, but six segments have a longer hop (the "Longest" column of the layer table): the row-to-tile hops of the operand (279 um) and codebook (204 um) buses, the head-to-trunk operand hop (229 um), the two reset synchronizer-to-trunk hops (207 and 253 um), and the ring hop from ``u_tile_w3`` back to the master (297 um), which the integration notes expect, since it crosses four rows.
 
 Layers
 ------
@@ -109,44 +109,44 @@ The engine routes signals on M2 to M7. Over the tiles it may use only every thir
 ==========  ======================  ====  =======  =====  ======  ======  ======  ======  ======  ==========  =======  =======
 Bus         Segment                 Nets  Routed   M2     M3      M4      M5      M6      M7      Over tiles  Longest  HPWL
 ==========  ======================  ====  =======  =====  ======  ======  ======  ======  ======  ==========  =======  =======
-operand     E0 port to E1 head      603   2234.4   300.6  849.9   156.2   759.9   6.2     161.6   0.0         46.9     2252.1
-operand     E1 head to E2 trunk     578   8793.6   268.2  2637.7  165.1   3718.8  26.1    1977.8  0.0         230.7    8777.9
-operand     E2 trunk to E3 row      526   1786.7   291.0  758.4   135.9   436.1   2.4     162.9   0.0         48.8     1825.3
-operand     E3 row to E4 tile       975   21543.4  731.2  7052.0  3466.0  6642.6  2021.2  1630.5  7.8         284.7    21486.4
-codebook    port to head            394   3699.8   201.7  861.2   173.5   1691.3  32.3    739.8   0.0         148.9    3681.2
-codebook    head to trunk           514   13418.9  161.4  3943.9  182.4   5631.9  41.6    3457.7  0.0         198.2    13376.4
-codebook    trunk to row            594   1147.0   306.4  578.2   104.3   158.1   0.0     0.0     0.0         55.7     1191.7
-codebook    row to tile             903   17960.1  736.3  3903.2  5434.2  3184.9  4080.0  621.4   11.2        192.7    17953.4
-pull        collector to trunk      19    70.9     15.7   45.2    10.0    0.0     0.0     0.0     0.0         15.8     72.8
-pull        trunk to row            22    133.9    16.5   97.8    4.5     15.1    0.0     0.0     0.0         38.7     135.1
-pull        row to tile             30    581.2    45.5   383.2   34.7    102.6   0.4     14.9    0.2         156.8    581.3
-result      tile to row             1267  18986.0  678.6  4503.2  7326.4  4568.6  1282.0  627.2   10.1        115.4    19073.5
-result      row to trunk            664   5982.4   269.8  2698.1  82.5    2178.4  6.6     746.9   0.0         96.2     6012.8
-result      trunk to capture        695   10188.4  269.2  3418.3  150.1   4767.4  22.3    1561.0  0.0         126.6    10192.0
-res_push    tile to row             36    703.8    21.7   328.2   41.1    261.3   0.4     51.0    0.2         145.2    702.9
-res_push    row to trunk            17    42.0     6.3    17.6    5.4     12.7    0.0     0.0     0.0         18.6     44.2
-res_push    trunk to collector      23    109.6    17.2   42.2    26.2    24.0    0.0     0.0     0.0         14.5     111.1
-drain_done  tile to row             25    573.7    7.0    214.6   49.1    274.2   0.5     28.3    0.2         152.9    574.5
-drain_done  row to trunk            17    92.8     16.6   62.7    7.1     6.4     0.0     0.0     0.0         17.2     93.5
-drain_done  trunk to issue          20    114.8    9.3    22.3    22.9    55.8    4.6     0.0     0.0         39.9     115.5
-core_reset  synchronizer to trunk   18    366.7    30.0   76.7    44.0    144.4   13.2    58.4    0.0         230.4    325.7
-core_reset  trunk to row            8     11.6     5.5    5.1     1.0     0.0     0.0     0.0     0.0         5.2      11.6
-core_reset  row to tile             13    234.7    27.7   24.5    63.7    7.9     53.0    57.9    0.2         102.7    234.5
-ring_reset  synchronizer to trunk   9     270.6    3.2    71.8    2.5     54.5    2.2     136.4   0.0         266.6    270.2
-ring_reset  trunk to row            9     27.1     1.5    6.3     1.1     18.3    0.0     0.0     0.0         19.5     28.2
-ring_reset  row to tile             14    197.6    45.7   53.4    37.6    0.2     60.7    0.0     0.2         58.8     198.2
-ring        master to u_tile_w0     18    70.2     12.1   15.8    37.8    2.4     2.2     0.0     0.2         7.2      70.2
-ring        u_tile_w0 to u_tile_e0  18    346.9    23.4   32.6    180.8   4.4     105.6   0.0     0.4         38.8     347.9
-ring        u_tile_e0 to u_tile_e1  31    953.2    13.3   343.6   40.9    437.1   10.3    108.1   0.2         99.1     939.3
-ring        u_tile_e1 to u_tile_w1  16    349.2    84.9   26.6    172.5   9.0     55.6    0.6     0.4         38.8     350.4
-ring        u_tile_w1 to u_tile_w2  36    946.4    18.3   400.6   36.6    372.6   3.2     115.2   0.5         99.1     939.0
-ring        u_tile_w2 to u_tile_e2  16    346.2    25.0   27.9    258.9   8.3     26.1    0.0     0.4         38.8     348.4
-ring        u_tile_e2 to u_tile_e3  32    944.5    11.2   385.2   41.8    343.5   2.8     159.9   0.2         99.1     937.6
-ring        u_tile_e3 to u_tile_w3  16    349.0    148.3  26.0    154.4   10.0    10.3    0.0     0.4         38.8     350.7
-ring        u_tile_w3 to master     86    2648.2   22.1   976.4   39.2    1009.7  17.0    583.9   0.2         293.0    2617.3
+operand     E0 port to E1 head      605   2116.8   261.0  750.0   156.3   712.5   22.9    214.2   0.0         43.3     2130.4
+operand     E1 head to E2 trunk     552   8159.2   239.1  2135.2  141.8   4098.2  23.7    1521.2  0.0         228.6    8150.2
+operand     E2 trunk to E3 row      538   1844.1   266.9  767.1   116.6   514.5   5.3     173.8   0.0         48.5     1876.2
+operand     E3 row to E4 tile       991   21273.2  710.2  7588.0  3595.1  6039.4  1826.2  1514.3  7.8         278.6    21234.8
+codebook    port to head            428   2797.3   234.0  653.8   164.5   1156.1  26.6    562.2   0.0         144.4    2803.4
+codebook    head to trunk           594   13696.8  205.5  4336.3  174.7   5759.8  41.2    3179.3  0.0         195.0    13640.8
+codebook    trunk to row            596   927.6    295.6  411.2   109.8   110.9   0.0     0.0     0.0         30.1     978.4
+codebook    row to tile             905   18038.5  816.0  4201.6  5538.4  3067.9  3898.9  515.6   11.2        204.1    18049.9
+pull        collector to trunk      17    61.3     22.9   14.6    9.0     14.8    0.0     0.0     0.0         18.8     63.4
+pull        trunk to row            17    109.7    16.5   27.3    20.9    32.0    0.0     13.1    0.0         32.1     111.4
+pull        row to tile             28    548.4    20.0   293.4   31.1    188.5   0.0     15.4    0.2         141.1    547.2
+result      tile to row             1075  18926.8  818.9  5030.8  7058.8  4317.6  1238.7  462.0   10.1        105.7    19000.1
+result      row to trunk            654   5978.4   266.2  2512.3  111.8   2349.4  6.7     732.0   0.0         97.7     6003.4
+result      trunk to capture        693   9966.6   264.8  3265.5  167.1   4844.3  17.4    1407.4  0.0         121.7    9966.5
+res_push    tile to row             30    716.9    6.7    195.7   54.2    401.0   5.1     54.1    0.2         147.3    711.3
+res_push    row to trunk            18    69.9     12.9   26.8    3.8     26.4    0.0     0.0     0.0         15.7     71.4
+res_push    trunk to collector      17    76.0     15.9   27.5    22.8    9.9     0.0     0.0     0.0         12.4     77.0
+drain_done  tile to row             19    507.0    13.2   158.4   56.7    201.0   0.5     77.2    0.2         156.2    505.1
+drain_done  row to trunk            19    83.6     21.5   53.3    3.0     4.7     1.2     0.0     0.0         20.9     84.7
+drain_done  trunk to issue          17    70.0     10.7   37.7    10.4    11.1    0.0     0.0     0.0         15.2     71.3
+core_reset  synchronizer to trunk   15    269.2    35.0   111.8   12.5    30.7    4.4     74.8    0.0         207.3    243.6
+core_reset  trunk to row            9     7.8      4.5    3.4     0.0     0.0     0.0     0.0     0.0         1.9      8.7
+core_reset  row to tile             13    230.1    9.7    32.2    81.5    25.9    51.4    29.4    0.2         100.3    230.4
+ring_reset  synchronizer to trunk   11    261.3    3.8    51.2    3.1     98.1    2.3     102.7   0.0         253.3    259.9
+ring_reset  trunk to row            9     44.7     3.1    41.2    0.5     0.0     0.0     0.0     0.0         32.3     45.5
+ring_reset  row to tile             12    198.1    16.2   57.0    43.8    0.3     80.6    0.1     0.2         57.2     197.9
+ring        master to u_tile_w0     18    81.8     10.2   15.3    53.9    0.2     2.2     0.0     0.2         7.0      82.2
+ring        u_tile_w0 to u_tile_e0  19    351.9    10.3   34.4    275.1   8.3     23.8    0.0     0.4         38.8     348.1
+ring        u_tile_e0 to u_tile_e1  37    945.4    12.9   411.8   36.2    452.0   8.1     24.5    0.2         99.1     940.3
+ring        u_tile_e1 to u_tile_w1  18    349.5    166.0  29.8    146.0   6.2     1.5     0.0     0.4         38.8     350.9
+ring        u_tile_w1 to u_tile_w2  35    954.4    30.4   536.5   34.0    318.3   1.4     33.8    0.5         99.1     939.7
+ring        u_tile_w2 to u_tile_e2  17    345.6    26.0   31.7    249.1   4.3     34.6    0.0     0.4         38.8     348.0
+ring        u_tile_e2 to u_tile_e3  37    944.6    11.0   498.9   38.0    346.8   7.3     42.5    0.2         99.1     940.4
+ring        u_tile_e3 to u_tile_w3  16    349.0    122.7  22.3    153.4   13.6    37.0    0.0     0.4         38.8     350.4
+ring        u_tile_w3 to master     93    2697.1   26.5   975.0   44.6    1043.2  17.2    590.7   0.2         297.1    2656.1
 ==========  ======================  ====  =======  =====  ======  ======  ======  ======  ======  ==========  =======  =======
 
-The long hops along the spine run mostly on M5 and M3, the vertical layers, and M7 carries a fifth to a quarter of the head-to-trunk wire of the operand and codebook buses. The hops to and from the tiles run along the spine on the same layers and turn to the tile pins on M4 and M6, the horizontal layers. The tile pins are on M4. M2 carries little.
+The long hops along the spine run mostly on M5 and M3, the vertical layers, and M7 carries about a fifth of the head-to-trunk wire of the operand and codebook buses. The hops to and from the tiles run along the spine on the same layers and turn to the tile pins on M4 and M6, the horizontal layers. The tile pins are on M4. M2 carries little.
 
 Feedthroughs
 ------------
@@ -162,16 +162,16 @@ Flat timing
 
 The engine is timed flat in one session for each mode and corner: the slow corner (SS, setup and hold) and the fast corner (FF, hold), in ``func`` and ``shift``. A session reads the libraries of the corner with the SRAMs' typical views, the engine's final netlist and the tile's final netlist, which all eight tile instances link to. It then reads the engine's SPEF, and the tile's SPEF once for each instance with ``read_spef -path``, before the engine's SDC of the mode with the clocks propagated. Both SPEFs come from the layout flow's extraction, which has one RC set, so the fast corner uses the same parasitics. The run stops if a file is missing, if a cell has no library, if more than 0.1% of a scope's loaded drivers have no parasitics, if a segment has no path, or if a tile passes a signal from an input to an output. A missing tile SPEF, a library list without the LVT libraries, a tile SPEF cut to 2,000 of its 31,987 nets (placement estimates written for the test), an SDC without clocks and the feedthrough above each stopped it.
 
-The figures below come from the run at commit ``0828ab9`` on 2026-12-21 at 12:00 UTC, on copies of the routed databases of both levels taken at its start (the tile written at 11:42 and the engine at 11:49). Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
+The figures below come from the run of 2026-12-21 at 13:06 UTC, with the scripts of commit ``291eb36``, on the hold-repaired (ECO) databases of both routed levels built from commit ``ee63594``, the tile's at 13:00 and the engine's at 13:05 on the tile's hand-off views. Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
 
-=====  ==========  =========  ===========  ===========
-Mode   Path group  Setup SS   Hold SS      Hold FF
-=====  ==========  =========  ===========  ===========
-func   clk         0.066 (0)  0.032 (0)    0.007 (0)
-func   ring_clk    2.327 (0)  0.051 (0)    0.015 (0)
-func   path delay  0.845 (0)
-shift  scan_clk    4.298 (0)  -0.091 (10)  -0.048 (12)
-=====  ==========  =========  ===========  ===========
+=====  ==========  =========  ============  ============
+Mode   Path group  Setup SS   Hold SS       Hold FF
+=====  ==========  =========  ============  ============
+func   clk         0.059 (0)  0.017 (0)     0.009 (0)
+func   ring_clk    2.328 (0)  0.052 (0)     0.016 (0)
+func   path delay  0.792 (0)
+shift  scan_clk    3.471 (0)  -0.048 (271)  -0.029 (271)
+=====  ==========  =========  ============  ============
 
 The port budgets count from the mean clock arrival of the registers. In the flat run that mean takes in the tiles' registers too, whereas sign-off times the engine with the tile as a macro and takes the engine's own. Only paths from and to the ports are affected, and no bus segment.
 
@@ -180,143 +180,143 @@ The table below gives each segment's worst setup and hold slack in ``func`` mode
 ==========  ======================  ===  ========  =======  =======
 Bus         Segment                 Row  Setup SS  Hold SS  Hold FF
 ==========  ======================  ===  ========  =======  =======
-operand     E0 port to E1 head      -    0.644     0.095    0.041
-operand     E1 head to E2 trunk     0    0.622     0.052    0.017
-operand     E1 head to E2 trunk     1    0.512     0.052    0.016
-operand     E1 head to E2 trunk     2    0.410     0.056    0.018
-operand     E1 head to E2 trunk     3    0.411     0.074    0.027
-operand     E2 trunk to E3 row      0    0.794     0.054    0.019
-operand     E2 trunk to E3 row      1    0.799     0.065    0.024
-operand     E2 trunk to E3 row      2    0.813     0.064    0.023
-operand     E2 trunk to E3 row      3    0.809     0.064    0.023
-operand     E3 row to E4 tile       0    0.613     0.208    0.085
-operand     E3 row to E4 tile       1    0.508     0.200    0.078
-operand     E3 row to E4 tile       2    0.351     0.215    0.086
-operand     E3 row to E4 tile       3    0.294     0.286    0.114
-codebook    port to head            -    0.462     0.118    0.052
-codebook    head to trunk           0    0.737     0.054    0.018
-codebook    head to trunk           1    0.673     0.068    0.026
-codebook    head to trunk           2    0.541     0.073    0.027
-codebook    head to trunk           3    0.541     0.092    0.038
-codebook    trunk to row            0    0.823     0.057    0.021
-codebook    trunk to row            1    0.909     0.051    0.018
-codebook    trunk to row            2    0.876     0.058    0.019
-codebook    trunk to row            3    0.866     0.059    0.020
-codebook    row to tile             0    0.602     0.207    0.086
-codebook    row to tile             1    0.622     0.200    0.081
-codebook    row to tile             2    0.537     0.206    0.081
-codebook    row to tile             3    0.438     0.287    0.113
-pull        collector to trunk      0    0.828     0.082    0.031
-pull        collector to trunk      1    0.902     0.061    0.022
-pull        collector to trunk      2    0.859     0.089    0.034
-pull        collector to trunk      3    0.919     0.069    0.026
-pull        trunk to row            0    0.798     0.077    0.030
-pull        trunk to row            1    0.820     0.087    0.034
-pull        trunk to row            2    0.867     0.069    0.028
-pull        trunk to row            3    0.841     0.078    0.030
-pull        row to tile             0    0.539     0.327    0.147
-pull        row to tile             1    0.684     0.215    0.087
-pull        row to tile             2    0.644     0.241    0.097
-pull        row to tile             3    0.526     0.347    0.146
-result      tile to row             0    0.680     0.140    0.060
-result      tile to row             1    0.661     0.140    0.060
-result      tile to row             2    0.680     0.127    0.055
-result      tile to row             3    0.675     0.104    0.054
-result      row to trunk            0    0.725     0.059    0.022
-result      row to trunk            1    0.805     0.041    0.013
-result      row to trunk            2    0.857     0.056    0.018
-result      row to trunk            3    0.754     0.064    0.025
-result      trunk to capture        0    0.706     0.087    0.036
-result      trunk to capture        1    0.811     0.083    0.034
-result      trunk to capture        2    0.756     0.094    0.038
-result      trunk to capture        3    0.667     0.103    0.042
-res_push    tile to row             0    0.682     0.177    0.079
-res_push    tile to row             1    0.717     0.170    0.071
-res_push    tile to row             2    0.699     0.185    0.080
-res_push    tile to row             3    0.631     0.219    0.108
-res_push    row to trunk            0    0.839     0.067    0.025
-res_push    row to trunk            1    0.921     0.065    0.023
-res_push    row to trunk            2    0.914     0.069    0.026
-res_push    row to trunk            3    0.915     0.074    0.029
-res_push    trunk to collector      0    0.827     0.088    0.033
-res_push    trunk to collector      1    0.806     0.099    0.039
-res_push    trunk to collector      2    0.860     0.083    0.031
-res_push    trunk to collector      3    0.865     0.086    0.032
-drain_done  tile to row             0    0.710     0.166    0.070
-drain_done  tile to row             1    0.705     0.172    0.071
-drain_done  tile to row             2    0.722     0.147    0.060
-drain_done  tile to row             3    0.593     0.262    0.123
-drain_done  row to trunk            0    0.906     0.073    0.027
-drain_done  row to trunk            1    0.859     0.076    0.028
-drain_done  row to trunk            2    0.898     0.050    0.015
-drain_done  row to trunk            3    0.898     0.067    0.025
-drain_done  trunk to issue          0    0.837     0.089    0.039
-drain_done  trunk to issue          1    0.875     0.078    0.030
-drain_done  trunk to issue          2    0.910     0.079    0.030
-drain_done  trunk to issue          3    0.911     0.077    0.030
-core_reset  synchronizer to trunk   0    0.729     0.201    0.098
-core_reset  synchronizer to trunk   1    0.488     0.376    0.184
-core_reset  synchronizer to trunk   2    0.213     0.594    0.297
-core_reset  synchronizer to trunk   3    0.212     0.594    0.299
-core_reset  trunk to row            0    0.904     0.083    0.032
-core_reset  trunk to row            1    0.930     0.076    0.029
-core_reset  trunk to row            2    0.933     0.073    0.028
-core_reset  trunk to row            3    0.931     0.076    0.029
-core_reset  row to tile             0    0.653     0.246    0.102
-core_reset  row to tile             1    0.642     0.210    0.085
-core_reset  row to tile             2    0.662     0.230    0.091
-core_reset  row to tile             3    0.549     0.329    0.130
-ring_reset  synchronizer to trunk   0    4.703     0.157    0.074
-ring_reset  synchronizer to trunk   1    4.608     0.241    0.119
-ring_reset  synchronizer to trunk   2    4.498     0.313    0.157
-ring_reset  synchronizer to trunk   3    4.450     0.354    0.176
-ring_reset  trunk to row            0    4.821     0.076    0.032
-ring_reset  trunk to row            1    4.817     0.067    0.028
-ring_reset  trunk to row            2    4.818     0.063    0.026
-ring_reset  trunk to row            3    4.786     0.108    0.048
-ring_reset  row to tile             0    4.377     0.148    0.066
-ring_reset  row to tile             1    4.384     0.141    0.066
-ring_reset  row to tile             2    4.369     0.148    0.065
-ring_reset  row to tile             3    4.347     0.216    0.097
-ring        master to u_tile_w0     -    4.459     0.129    0.055
-ring        u_tile_w0 to u_tile_e0  -    4.361     0.215    0.095
-ring        u_tile_e0 to u_tile_e1  -    4.255     0.269    0.127
-ring        u_tile_e1 to u_tile_w1  -    4.357     0.189    0.084
-ring        u_tile_w1 to u_tile_w2  -    4.237     0.300    0.132
-ring        u_tile_w2 to u_tile_e2  -    4.386     0.188    0.083
-ring        u_tile_e2 to u_tile_e3  -    4.242     0.263    0.118
-ring        u_tile_e3 to u_tile_w3  -    4.364     0.189    0.083
-ring        u_tile_w3 to master     -    4.265     0.396    0.191
+operand     E0 port to E1 head      -    0.659     0.104    0.043
+operand     E1 head to E2 trunk     0    0.706     0.051    0.016
+operand     E1 head to E2 trunk     1    0.525     0.054    0.017
+operand     E1 head to E2 trunk     2    0.432     0.051    0.016
+operand     E1 head to E2 trunk     3    0.432     0.051    0.016
+operand     E2 trunk to E3 row      0    0.800     0.061    0.021
+operand     E2 trunk to E3 row      1    0.781     0.052    0.019
+operand     E2 trunk to E3 row      2    0.801     0.061    0.023
+operand     E2 trunk to E3 row      3    0.798     0.061    0.023
+operand     E3 row to E4 tile       0    0.655     0.174    0.061
+operand     E3 row to E4 tile       1    0.529     0.183    0.077
+operand     E3 row to E4 tile       2    0.391     0.191    0.076
+operand     E3 row to E4 tile       3    0.276     0.281    0.108
+codebook    port to head            -    0.403     0.132    0.059
+codebook    head to trunk           0    0.668     0.053    0.017
+codebook    head to trunk           1    0.642     0.093    0.038
+codebook    head to trunk           2    0.528     0.090    0.037
+codebook    head to trunk           3    0.528     0.088    0.036
+codebook    trunk to row            0    0.852     0.059    0.019
+codebook    trunk to row            1    0.858     0.053    0.021
+codebook    trunk to row            2    0.862     0.036    0.013
+codebook    trunk to row            3    0.870     0.038    0.013
+codebook    row to tile             0    0.611     0.185    0.061
+codebook    row to tile             1    0.641     0.192    0.075
+codebook    row to tile             2    0.528     0.189    0.078
+codebook    row to tile             3    0.432     0.280    0.109
+pull        collector to trunk      0    0.913     0.071    0.026
+pull        collector to trunk      1    0.904     0.068    0.025
+pull        collector to trunk      2    0.918     0.078    0.030
+pull        collector to trunk      3    0.882     0.084    0.033
+pull        trunk to row            0    0.889     0.078    0.033
+pull        trunk to row            1    0.922     0.080    0.032
+pull        trunk to row            2    0.868     0.084    0.032
+pull        trunk to row            3    0.894     0.078    0.029
+pull        row to tile             0    0.581     0.299    0.121
+pull        row to tile             1    0.693     0.203    0.082
+pull        row to tile             2    0.661     0.223    0.094
+pull        row to tile             3    0.557     0.246    0.097
+result      tile to row             0    0.687     0.097    0.050
+result      tile to row             1    0.687     0.110    0.048
+result      tile to row             2    0.652     0.131    0.056
+result      tile to row             3    0.660     0.109    0.058
+result      row to trunk            0    0.717     0.061    0.021
+result      row to trunk            1    0.839     0.056    0.019
+result      row to trunk            2    0.835     0.045    0.016
+result      row to trunk            3    0.725     0.067    0.025
+result      trunk to capture        0    0.665     0.099    0.041
+result      trunk to capture        1    0.821     0.081    0.032
+result      trunk to capture        2    0.780     0.075    0.030
+result      trunk to capture        3    0.653     0.071    0.028
+res_push    tile to row             0    0.607     0.227    0.119
+res_push    tile to row             1    0.757     0.128    0.057
+res_push    tile to row             2    0.701     0.180    0.079
+res_push    tile to row             3    0.628     0.208    0.105
+res_push    row to trunk            0    0.873     0.085    0.036
+res_push    row to trunk            1    0.898     0.081    0.032
+res_push    row to trunk            2    0.926     0.077    0.030
+res_push    row to trunk            3    0.916     0.067    0.025
+res_push    trunk to collector      0    0.875     0.087    0.034
+res_push    trunk to collector      1    0.895     0.075    0.029
+res_push    trunk to collector      2    0.871     0.052    0.019
+res_push    trunk to collector      3    0.868     0.056    0.021
+drain_done  tile to row             0    0.706     0.137    0.069
+drain_done  tile to row             1    0.773     0.126    0.054
+drain_done  tile to row             2    0.719     0.159    0.067
+drain_done  tile to row             3    0.597     0.268    0.132
+drain_done  row to trunk            0    0.892     0.066    0.024
+drain_done  row to trunk            1    0.846     0.083    0.032
+drain_done  row to trunk            2    0.857     0.062    0.023
+drain_done  row to trunk            3    0.851     0.068    0.025
+drain_done  trunk to issue          0    0.877     0.087    0.034
+drain_done  trunk to issue          1    0.864     0.077    0.029
+drain_done  trunk to issue          2    0.871     0.050    0.019
+drain_done  trunk to issue          3    0.903     0.086    0.034
+core_reset  synchronizer to trunk   0    0.818     0.150    0.070
+core_reset  synchronizer to trunk   1    0.524     0.330    0.158
+core_reset  synchronizer to trunk   2    0.180     0.609    0.295
+core_reset  synchronizer to trunk   3    0.185     0.603    0.298
+core_reset  trunk to row            0    0.912     0.064    0.024
+core_reset  trunk to row            1    0.929     0.077    0.030
+core_reset  trunk to row            2    0.881     0.060    0.024
+core_reset  trunk to row            3    0.932     0.075    0.029
+core_reset  row to tile             0    0.680     0.217    0.077
+core_reset  row to tile             1    0.684     0.219    0.087
+core_reset  row to tile             2    0.684     0.210    0.084
+core_reset  row to tile             3    0.580     0.300    0.117
+ring_reset  synchronizer to trunk   0    4.657     0.195    0.091
+ring_reset  synchronizer to trunk   1    4.483     0.345    0.161
+ring_reset  synchronizer to trunk   2    4.366     0.424    0.204
+ring_reset  synchronizer to trunk   3    4.312     0.460    0.222
+ring_reset  trunk to row            0    4.823     0.074    0.030
+ring_reset  trunk to row            1    4.813     0.072    0.030
+ring_reset  trunk to row            2    4.818     0.073    0.031
+ring_reset  trunk to row            3    4.776     0.119    0.053
+ring_reset  row to tile             0    4.371     0.154    0.076
+ring_reset  row to tile             1    4.347     0.137    0.070
+ring_reset  row to tile             2    4.382     0.161    0.079
+ring_reset  row to tile             3    4.305     0.235    0.115
+ring        master to u_tile_w0     -    4.396     0.145    0.065
+ring        u_tile_w0 to u_tile_e0  -    4.291     0.249    0.111
+ring        u_tile_e0 to u_tile_e1  -    4.190     0.308    0.143
+ring        u_tile_e1 to u_tile_w1  -    4.289     0.253    0.114
+ring        u_tile_w1 to u_tile_w2  -    4.187     0.287    0.131
+ring        u_tile_w2 to u_tile_e2  -    4.292     0.229    0.103
+ring        u_tile_e2 to u_tile_e3  -    4.139     0.311    0.144
+ring        u_tile_e3 to u_tile_w3  -    4.321     0.228    0.102
+ring        u_tile_w3 to master     -    4.208     0.482    0.226
 ==========  ======================  ===  ========  =======  =======
 
-Every segment meets setup and hold at both corners. The least setup slack is on the core reset from its synchronizer to the trunk registers of rows 2 and 3 (0.212 ns), and then on the row-to-tile operand hop of row 3 (0.294 ns), which is the long hop above. The least hold slack at FF is 0.013 to 0.018 ns, on hops between two spine registers with no logic between them (``row_res_data`` to ``trunk_res_data`` of row 1, ``row_drain_done`` to ``trunk_drain_done`` of row 2, and the head-to-trunk operand hops). The station-to-tile segments keep at least 0.065 ns at FF, the tile-to-station segments 0.054 ns and the ring hops 0.055 ns.
+Every segment meets setup and hold at both corners. The least setup slack is on the core reset from its synchronizer to the trunk registers of rows 2 and 3 (0.180 ns), and then on the row-to-tile operand hop of row 3 (0.276 ns), which is the long hop above. The least hold slack at FF is 0.013 to 0.016 ns, on hops between two spine registers with no logic between them (``trunk_cb_data`` to ``row_cb_data`` of rows 2 and 3, and the head-to-trunk operand hops). The station-to-tile segments keep at least 0.061 ns at FF, the tile-to-station segments 0.048 ns and the ring hops 0.065 ns.
 
 In ``shift`` mode all bus segments meet setup and hold:
 
 ==========  ========  =======  =======
 Bus         Setup SS  Hold SS  Hold FF
 ==========  ========  =======  =======
-operand     9.183     0.052    0.016
-codebook    9.327     0.051    0.018
-pull        9.415     0.061    0.022
-result      9.550     0.041    0.013
-res_push    9.520     0.065    0.023
-drain_done  9.482     0.050    0.015
-core_reset  9.101     0.073    0.028
-ring_reset  9.347     0.063    0.026
-ring        9.237     0.129    0.055
+operand     9.165     0.051    0.016
+codebook    9.292     0.036    0.013
+pull        9.446     0.068    0.025
+result      9.541     0.045    0.016
+res_push    9.496     0.052    0.019
+drain_done  9.486     0.050    0.019
+core_reset  9.069     0.060    0.024
+ring_reset  9.305     0.072    0.030
+ring        9.139     0.145    0.065
 ==========  ========  =======  =======
 
-Outside the bus segments, ``shift`` misses hold at 10 endpoints at SS (worst -0.091 ns) and 12 at FF (worst -0.048 ns). In this mode one scan clock drives both clock ports, and the ``ring_clk`` registers, in the spine and in the tiles, are clocked about 105 ps after the ``clk`` registers and after the mean arrival that the port delays count from (571 against 465 ps at SS for ``u_ring_reset_sync``).
+Outside the bus segments, ``shift`` misses hold at 271 endpoints at SS (worst -0.048 ns) and at the same 271 at FF (worst -0.029 ns), all of them in the tiles' ``clk`` to ``ring_clk`` crossings of ``u_ring_node``:
 
-- 2 are ``rst_n`` and ``ring_rst_n`` into the first stages of their synchronizers (worst -0.091 ns at SS), with a minimum input delay of 0.
-- 8 are the first stages of the request synchronizers of the tiles' ``clk`` to ``ring_clk`` crossings (worst -0.022 ns at SS), and at FF also two first stages of the ring master's crossing synchronizers (worst -0.008 ns). The crossings have no hold exception in ``shift``.
+- 255 are the destination data registers of the status crossing (worst -0.031 ns at SS).
+- 8 are the first stages of its request synchronizers (worst -0.048 ns at SS).
+- 8 are the first stages of the synchronizers that bring the core reset into ``ring_clk`` (worst -0.042 ns at SS).
 
-``func`` meets hold at both corners. These misses stand in ``signoff/pending``.
+In this mode one scan clock drives both clock ports, and the crossings have no hold exception. Inside a tile the ``ring_clk`` registers are clocked about 112 ps after the ``clk`` registers, behind the delay chain of the tile's ``ring_clk`` tree, and the engine brings ``ring_clk`` to the tile 27 ps after ``clk`` (272 against 244 ps at ``u_tile_e1`` at SS). The tile's own timing has both clocks reach its pins together, so these misses show only in flat timing. ``func`` meets hold at both corners. The misses stand in ``signoff/pending``.
 
 Open
 ----
 
-- Hold in ``shift`` mode, above.
-- Station registers away from their rows, and five segments with a hop over 200 um, above. A region for each station's stages would bring them back to the plan.
-- The routed engine netlist holds buffers named ``rebuffer*`` with no output connection, and the timer warns that nothing drives 56 nets that cells read, such as the input of ``rebuffer602``.
+- Hold in ``shift`` mode in the tiles' crossings, above.
+- Station registers away from their rows, and six segments with a hop over 200 um, above. A region for each station's stages would bring them back to the plan.
