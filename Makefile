@@ -340,3 +340,4 @@ $(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/6_final.odb
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) FLOW_VARIANT=eco do-gds
 
 include tools/equivalence.mk
+include flow/flat_timing.mk
