@@ -341,3 +341,4 @@ $(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/6_final.odb
 
 include tools/equivalence.mk
 include flow/flat_timing.mk
+include tests/checks/checks.mk

@@ -44,3 +44,32 @@ ci-equivalence: tile-equivalence
 ci-early: tile-place engine-synth
 	signoff run signoff/mve_tile.toml --early $(TILE_OUT)/3_place.def --out $(BUILD)/ci/tile_early
 	signoff run signoff/mve_engine.toml --early $(BUILD)/$(ENGINE)/synth/$(ENGINE).v --out $(BUILD)/ci/engine_early
+
+# SIGN-OFF
+# Every level from its sources to GDS, ECOs included, then the sign-off
+# command on each level and the project's own checks. Each step runs even if
+# an earlier one failed, so one run shows every miss, and the target fails if
+# any step did.
+.PHONY: signoff signoff-tile signoff-engine signoff-own
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-engine || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-tile: tile-eco tile-views
+	signoff run signoff/mve_tile.toml --out $(BUILD)/signoff/mve_tile
+
+signoff-engine: engine-eco
+	signoff run signoff/mve_engine.toml --out $(BUILD)/signoff/mve_engine
+
+signoff-own: tile-eco engine-eco
+	status=0; \
+	$(MAKE) --no-print-directory ci-checks || status=1; \
+	tests/checks/scan_shift/run.sh tile || status=1; \
+	tests/checks/scan_shift/run.sh engine || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory checks-physical || status=1; \
+	exit $$status
