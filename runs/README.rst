@@ -9,6 +9,12 @@ SRAM views are typical only, so every slack here is an estimate. Overflow is
 the global placer's final overflow. DRC is not run before routing. Areas are
 standard cells (taps left out) and macros.
 
+From run 010 on, a routed level's slacks are sign-off's, from extracted
+parasitics with propagated clocks, where a sign-off ran, and its hold is
+the worst of both modes and all corners. Overflow is then the global
+router's, in gcell edges over capacity before its repairs, and DRC counts
+the router's violations after detailed routing.
+
 .. list-table::
    :header-rows: 1
 
@@ -138,6 +144,42 @@ standard cells (taps left out) and macros.
      - n/a
      - not run
      - n/a
+   * - 010
+     - tile
+     - GDS, first sign-off
+     - +0.053
+     - 0
+     - -0.168 (shift)
+     - 24 edges
+     - 0
+     - 5,033 cells, 1,756 macros
+   * - 011
+     - tile
+     - GDS, sign-off
+     - +0.053
+     - 0
+     - -0.044 (shift)
+     - 5 edges
+     - 0
+     - 4,914 cells, 1,756 macros
+   * - 011
+     - engine
+     - global route failed, then detailed route
+     - +0.105 (global route)
+     - 0
+     - +0.012 (global route)
+     - 230,198 tracks, then 0
+     - 2,560, then 0
+     - n/a
+   * - 012
+     - tile
+     - GDS, whole sign-off
+     - +0.054
+     - 0
+     - -0.001 (shift)
+     - 6 edges
+     - 0
+     - 4,946 cells, 1,756 macros
    * - 013
      - tile, power grid
      - routed, static IR 0.30% (VDD) and 0.37% (VSS)
@@ -147,3 +189,12 @@ standard cells (taps left out) and macros.
      - 0.099
      - 0 after detailed routing
      - 4,722 cells, 1,756 macros
+   * - 014
+     - tile, after the hold ECO
+     - GDS, whole sign-off (mutants open)
+     - +0.070
+     - 0
+     - +0.011
+     - 3 edges
+     - 0
+     - 4,925 cells, 1,756 macros

@@ -1,0 +1,113 @@
+014 Hold ECO and the engine's sign-off
+======================================
+
+The engine's first whole sign-off ran on the layout of run 011 with the
+tile of run 012 and was stopped after 30 minutes in DRC, which checks 244
+windows of 10 um at this size. Before that it had found::
+
+  FAIL  structure  fail undriven: 56 undriven nets and pins: output329.A, output332.A, ...
+  FAIL  slack      fail hold/shift/SS: -0.07111 ns, ring_rst_n to u_ring_reset_sync.sync_stage1$_DFF_P_/D
+  FAIL  equiv      fail macros: 16 of 1184 macro inputs differ from the synthesised netlist: u_tile_w2/scan_in[0], ...
+  FAIL  ir         fail drop/VDD: 27.436 % (at most 2.5), 192 mV at u_tile_e0 (239.76, 43.2)
+  PASS  lvs        7 of 7 items passed
+
+- The stitch cut the RTL's scan wiring between the tiles but left the port
+  buffers on it, with no driver. It now removes every net it leaves without
+  a driver or a load, with the ties and buffers that only served it (114
+  cells and 178 nets at the engine).
+- The resets and ``scan_en`` are now timed for hold in the layout (run 012).
+- The stitched chains enter the tiles in another order than the RTL's scan
+  wiring. The equivalence checks now hold the tiles' ``scan_in`` low, as
+  they hold ``scan_en``, since no tile reads them in functional mode.
+
+Hold ECO
+--------
+
+The flow repairs hold under the functional constraints, where the
+crossings between ``clk`` and ``ring_clk`` have no hold check. In shift mode
+one scan clock drives both domains, and the tile's whole sign-off (run 012)
+and the engine's (below) found the status crossings short::
+
+  tile    fail hold/shift/FF: -0.000732 ns, u_ring_node.u_status_crossing.acknowledge to u_acknowledge_sync.sync_stage1; 1 endpoint
+  engine  fail hold/shift/FF: -0.018668 ns, u_ring_master.u_status_crossing.acknowledge to u_acknowledge_sync.sync_stage1; 14 endpoints
+
+``flow/eco_hold.tcl`` takes each level's routed database, times it under
+its shift constraints with its extracted parasitics at both corners, and
+pads only the ends under 3 ps of hold slack. It removes the fillers, routes
+the changed nets incrementally, fills the rows again and writes a variant
+``eco`` of its own, from which the stock final report, the GDS, the
+hand-off views and flat timing are taken. With the flow's own margin of
+12 ps the same repair put 467 buffers on scan paths that already met hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile layout
+     - Hold buffers
+     - Router violations
+     - Shift hold, FF (ns)
+     - Func hold, FF (ns)
+     - Setup, SS (ns)
+   * - commit 4154fbc, before the ECO
+     - n/a
+     - 0
+     - -0.001 (sign-off)
+     - +0.012 (sign-off)
+     - +0.054 (sign-off)
+   * - commit 4154fbc, after the ECO
+     - 1
+     - 0
+     - +0.011
+     - +0.012
+     - +0.049
+   * - commit 5f96ea4 (grid of run 013), after the ECO
+     - 14
+     - 0
+     - +0.006
+     - n/a
+     - n/a
+
+The figures after the ECO come from the ECO's own extraction and timing,
+not from sign-off.
+
+Sign-off at commit ee63594
+--------------------------
+
+Both levels were built from synthesis on a clean checkout of commit
+ee63594, with the tile grid of run 013 and both ECOs, in a build folder of
+their own. The tile's whole sign-off::
+
+  PASS  slack        36 of 36 items passed
+  OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+  PASS  drc          3 of 3 items passed
+  FAIL  ir           fail pending/drop/VDD: nothing fails under the pending row mve_tile:ir:drop/VDD: remove the row
+  SIGNOFF FAIL mve_tile (not signed off): 25 passed; failed: ir; open: mutants
+
+The grid of run 013 brings the tile's drop to 0.35% (2.5 mV), so its IR
+rows are gone from ``signoff/pending``, and the tile's only open item is the
+bench's mutant score. The run wrote the tile's rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile, commit ee63594
+     - SS
+     - TT
+     - FF
+   * - setup, functional (ns)
+     - +0.070
+     - +0.380
+     - +0.490
+   * - hold, functional (ns)
+     - +0.040
+     - +0.024
+     - +0.011
+   * - hold, shift (ns)
+     - +0.028
+     - +0.016
+     - +0.011
+
+Cells 32,073 placed (4,925 um2) and 1,756 um2 of macros, 56.5% of the
+core; 184,000 um of signal wire and 314,000 vias; no router or DRC marker;
+clock skew 36 ps, port skew 29 ps, clock slew 26.8 ps at TT and latency
+347 ps; 54.9 mW.
