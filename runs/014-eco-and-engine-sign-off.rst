@@ -111,3 +111,57 @@ Cells 32,073 placed (4,925 um2) and 1,756 um2 of macros, 56.5% of the
 core; 184,000 um of signal wire and 314,000 vias; no router or DRC marker;
 clock skew 36 ps, port skew 29 ps, clock slew 26.8 ps at TT and latency
 347 ps; 54.9 mW.
+
+The engine ran every check but DRC, which takes most of a sign-off at this
+size and is left until the rest passes (``runs/014-mve_engine-signoff.txt``
+has the check lines of both levels' runs)::
+
+  FAIL  slack   fail hold/shift/FF: -0.000341 ns (at least 0), ring_in_valid to u_ring_master.entry_valid$_SDFF_PP0_/D; 1 of 16115 endpoints miss
+  OPEN  ir      fail drop/VDD: 6.2383 % (at most 2.5), 43.7 mV at u_tile_e3 (241.38, 328.32)
+  FAIL  lvs     fail shorts: 1 shorts: VDD to VSS to _00547_ to _01351_ (the database has no metal on M5 at 6.324 185.760 um)
+  FAIL  levels  fail mve_tile: build/signoff/mve_tile/report.json says FAIL
+  SIGNOFF FAIL mve_engine (not signed off): 24 passed; failed: lvs, slack, levels; open: ir; not run: drc
+
+- The ECO left one shift-mode hold end 0.3 ps short at FF. The engine's
+  ``ring_clk`` registers are clocked about 50 ps after its ``clk``
+  registers, so in shift mode its ring inputs, timed from the scan clock's
+  mean arrival, lose that much hold, and the ECO's own extraction read this
+  path 4.6 ps better than sign-off, inside its 3 ps margin.
+- The grids of run 013 brought the engine's drop from 27.4% to 6.2%, still
+  over its 2.5% share. The tile's current enters at one node at its centre
+  and reaches the bumps through the single-cut M5 to M8 stacks.
+- LVS finds one short between VDD, VSS and two of the operand buffer's nets,
+  at M5 in the channel between rows 1 and 2. The engine of run 011, on the
+  earlier grids, passed LVS.
+- The tile run that ``levels`` reads had failed on the stale IR rows of
+  ``signoff/pending`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine, commit ee63594
+     - SS
+     - TT
+     - FF
+   * - setup, functional (ns)
+     - +0.124
+     - +0.249
+     - +0.312
+   * - hold, functional (ns)
+     - +0.032
+     - +0.019
+     - +0.008
+   * - hold, shift (ns)
+     - +0.033
+     - +0.011
+     - -0.0003
+
+The engine has 17,930 cells (2,939 um2) in the spine and channels beside
+95,551 um2 of tiles, 234,320 cells over both levels, 183,000 um of signal
+wire, no router violation, no global-route overflow, clock skew 57 ps and
+port skew 47 ps among its own registers, clock slew 31 ps and latency
+613 ps, and 445 mW.
+
+Not run or open: the engine's DRC, flat timing of both routed levels on
+these layouts (the flat scripts now read the ECO variants), and a whole
+sign-off of the engine with the tile's run passing ``levels``.

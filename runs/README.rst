@@ -198,3 +198,12 @@ the router's violations after detailed routing.
      - 3 edges
      - 0
      - 4,925 cells, 1,756 macros
+   * - 014
+     - engine, after the hold ECO
+     - GDS, sign-off without DRC
+     - +0.124
+     - 0
+     - -0.0003 (shift)
+     - 0 edges
+     - 0
+     - 2,939 cells, 95,551 tiles
