@@ -209,8 +209,9 @@ $(TILE_ECO)/6_final.odb: $(TILE_ECO)/6_1_fill.odb
 	$(call flow,$(TILE)) FLOW_VARIANT=eco do-6_report
 	cp $(TILE_ECO)/6_1_fill.sdc $(TILE_ECO)/6_final.sdc
 
-$(TILE_ECO)/6_final.gds: $(TILE_ECO)/6_final.odb
+$(TILE_ECO)/6_final.gds: $(TILE_ECO)/6_final.odb flow/unique_vias.py
 	$(call flow,$(TILE)) FLOW_VARIANT=eco do-gds
+	klayout -b -r flow/unique_vias.py -rd gds=$@
 
 $(TILE_KEYS)/views.key: $(TILE_ECO)/6_final.odb FORCE
 	@$(STAGE) $@ --text "$(VIEW_CORNERS)" $< $(TILE_ECO)/6_final.def $(TILE_ECO)/6_final.spef \
