@@ -321,7 +321,7 @@ $(ENGINE_KEYS)/final.key: $(ENGINE_OUT)/5_route.odb FORCE
 $(ENGINE_OUT)/6_final.odb: $(ENGINE_KEYS)/final.key
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) do-finish
 
-$(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb
+$(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb $(TILE_HANDOFF)/$(TILE).gds
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) do-gds
 
 # The engine's shift-mode hold misses at its own crossings are repaired the
@@ -337,7 +337,7 @@ $(ENGINE_ECO)/6_final.odb: $(ENGINE_ECO)/6_1_fill.odb
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) FLOW_VARIANT=eco do-6_report
 	cp $(ENGINE_ECO)/6_1_fill.sdc $(ENGINE_ECO)/6_final.sdc
 
-$(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/6_final.odb
+$(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/6_final.odb $(TILE_HANDOFF)/$(TILE).gds
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) FLOW_VARIANT=eco do-gds
 
 include tools/equivalence.mk
