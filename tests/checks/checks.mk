@@ -1,12 +1,13 @@
 # PHYSICAL TARGETS
-# Targets that sign-off does not measure, checked on each level's final DEF
-# and the tile's floorplan. Other layouts can be named on the command line,
-# such as the placed DEFs before routing.
+# Targets that sign-off does not measure, checked on the final DEF that each
+# level's sign-off reads (after its ECO) and on the tile's floorplan. Other
+# layouts can be named on the command line, such as the placed DEFs.
 PHYSICAL         := $(BUILD)/checks_physical
 PHYSICAL_CHECK   := $(PYTHON) tests/checks/physical/check_physical.py
 PHYSICAL_FAULT   := $(PYTHON) tests/checks/physical/faults.py
-TILE_FINAL_DEF   ?= $(call results,mve_tile)/6_final.def
-ENGINE_FINAL_DEF ?= $(call results,mve_engine)/6_final.def
+TILE_FINAL_DEF   ?= $(TILE_ECO)/6_final.def
+ENGINE_FINAL_DEF ?= $(ENGINE_ECO)/6_final.def
+TILE_LEF         ?= $(TILE_HANDOFF)/mve_tile.lef
 TILE_START_DB    ?= $(call results,mve_tile)/2_floorplan.odb
 TILE_START_DEF   := $(PHYSICAL)/mve_tile_floorplan.def
 TILE_IR_REPORT   ?= $(BUILD)/signoff/mve_tile/report.json
@@ -20,8 +21,8 @@ physical = mkdir -p $(PHYSICAL) && $(PHYSICAL_CHECK) $(2) > $(PHYSICAL)/$(1).log
 	status=$$?; cat $(PHYSICAL)/$(1).log; exit $$status
 
 slvt_args     = slvt $(1) $(2)
-channels_args = channels --def $(1) --lef $(CELL_LEFS) $(TILE_VIEWS)/mve_tile.lef
-layers_args   = layers --def $(1) --tech-lef $(TECH_LEF) --lef $(TILE_VIEWS)/mve_tile.lef \
+channels_args = channels --def $(1) --lef $(CELL_LEFS) $(TILE_LEF)
+layers_args   = layers --def $(1) --tech-lef $(TECH_LEF) --lef $(TILE_LEF) \
 	--floorplan $(ENGINE_PLAN) --settings flow/floorplan.toml
 tracks_args   = tracks --def $(1) --tech-lef $(TECH_LEF) --settings flow/floorplan.toml
 ir_args       = ir --level mve_tile $(1) signoff/mve_tile.limits.toml --level mve_engine $(2) signoff/mve_engine.limits.toml
