@@ -70,27 +70,30 @@ hand-off views and flat timing are taken. With the flow's own margin of
 The figures after the ECO come from the ECO's own extraction and timing,
 not from sign-off.
 
-Sign-off at commit ee63594
+Sign-off at commit 535d2e9
 --------------------------
 
-Both levels were built from synthesis on a clean checkout of commit
-ee63594, with the tile grid of run 013 and both ECOs, in a build folder of
-their own. The tile's whole sign-off::
+Both levels were built from synthesis on a clean checkout, with the tile
+grid of run 013 and both ECOs, in a build folder of their own. The tile's
+first whole run on commit ee63594 failed only on the stale IR rows of
+``signoff/pending``. With those removed and the tile's via cells renamed
+(below), its whole sign-off on commit 535d2e9 reads::
 
   PASS  slack        36 of 36 items passed
   OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+  PASS  lvs          7 of 7 items passed
   PASS  drc          3 of 3 items passed
-  FAIL  ir           fail pending/drop/VDD: nothing fails under the pending row mve_tile:ir:drop/VDD: remove the row
-  SIGNOFF FAIL mve_tile (not signed off): 25 passed; failed: ir; open: mutants
+  PASS  ir           2 of 2 items passed
+  SIGNOFF OPEN mve_tile (not signed off): 26 passed; open: mutants
 
-The grid of run 013 brings the tile's drop to 0.35% (2.5 mV), so its IR
-rows are gone from ``signoff/pending``, and the tile's only open item is the
-bench's mutant score. The run wrote the tile's rows of ``runs/signoff.csv``.
+The grid of run 013 brings the tile's drop to 0.35% (2.5 mV), and the
+tile's only open item is the bench's mutant score. The run wrote the tile's
+rows of ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Tile, commit ee63594
+   * - Tile, commit 535d2e9
      - SS
      - TT
      - FF
@@ -131,8 +134,14 @@ has the check lines of both levels' runs)::
   over its 2.5% share. The tile's current enters at one node at its centre
   and reaches the bumps through the single-cut M5 to M8 stacks.
 - LVS finds one short between VDD, VSS and two of the operand buffer's nets,
-  at M5 in the channel between rows 1 and 2. The engine of run 011, on the
-  earlier grids, passed LVS.
+  at M5 in the channel between rows 1 and 2, where the database has no M5.
+  The router names the vias it generates by their shape, and with the
+  tile's new 0.504 um straps both levels defined a ``VIA45_1_2_58_58``, the
+  tile's with 0.504 um of M5 and the engine's with 0.12 um. In the merged
+  GDS the tile's definition replaced the engine's, and its wider M5 reached
+  the wires beside the engine's straps. The tile's GDS now names its via
+  cells after the tile (``flow/unique_vias.py``), and the engine's GDS is
+  merged again whenever the tile's changes.
 - The tile run that ``levels`` reads had failed on the stale IR rows of
   ``signoff/pending`` only.
 
