@@ -200,7 +200,7 @@ the router's violations after detailed routing.
      - 4,925 cells, 1,756 macros
    * - 014
      - engine, after the hold ECO
-     - GDS, sign-off without DRC
+     - GDS, sign-off up to LVS, DRC running
      - +0.124
      - 0
      - -0.0003 (shift)
