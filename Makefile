@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include tools/eco.mk
 include tests/verification.mk
 
 # RTL AND CONSTRAINTS
@@ -97,7 +98,8 @@ TILE_ECO   := $(BUILD)/$(TILE)/results/asap7/$(TILE)/eco
 TILE_OUT   := $(call results,$(TILE))
 TILE_KEYS  := $(call keys,$(TILE))
 TILE_BACK_END := flow/$(TILE)/back_end.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
-TILE_HOOKS := $(filter-out $(TILE_BACK_END),$(wildcard flow/$(TILE)/*)) flow/platform.mk flow/tapcell.tcl
+TILE_ECO_SDC  := flow/$(TILE)/shift_skew.sdc
+TILE_HOOKS := $(filter-out $(TILE_BACK_END) $(TILE_ECO_SDC),$(wildcard flow/$(TILE)/*)) flow/platform.mk flow/tapcell.tcl
 VIEW_CORNERS := slow typical fast
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-eco tile-abstract tile-views \
@@ -198,12 +200,16 @@ $(TILE_VIEWS)/$(TILE).lef: $(TILE_KEYS)/abstract.key
 # variant of its own, from which the hand-off views are written.
 TILE_ECO := $(BUILD)/$(TILE)/results/asap7/$(TILE)/eco
 
+TILE_ECO_MARGIN := 3
+
 $(TILE_KEYS)/eco.key: $(TILE_OUT)/6_final.odb FORCE
-	@$(STAGE) $@ $< $(TILE_OUT)/6_final.spef constraints/$(TILE)_shift.sdc flow/eco_hold.tcl $(TILE_BACK_END)
+	@$(STAGE) $@ --text "$(TILE_ECO_MARGIN)" $< $(TILE_OUT)/6_final.spef constraints/$(TILE)_shift.sdc \
+		$(TILE_ECO_SDC) flow/eco_hold.tcl $(TILE_BACK_END)
 
 $(TILE_ECO)/6_1_fill.odb: $(TILE_KEYS)/eco.key
 	$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
-		ECO_SDC=$(CURDIR)/constraints/$(TILE)_shift.sdc ECO_RESULTS=$(CURDIR)/$(TILE_ECO)
+		ECO_SDC=$(CURDIR)/constraints/$(TILE)_shift.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_EXTRA_SDC=$(CURDIR)/$(TILE_ECO_SDC) \
+		ECO_HOLD_MARGIN=$(TILE_ECO_MARGIN) ECO_RESULTS=$(CURDIR)/$(TILE_ECO)
 
 $(TILE_ECO)/6_final.odb: $(TILE_ECO)/6_1_fill.odb
 	$(call flow,$(TILE)) FLOW_VARIANT=eco do-6_report
@@ -326,12 +332,18 @@ $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb $(TILE_HANDOFF)/$(TILE).gds
 
 # The engine's shift-mode hold misses at its own crossings are repaired the
 # same way as the tile's.
+# Sign-off read the engine's worst shift-mode hold path 4.6 ps worse than
+# the ECO's own extraction did, so the engine's ECO keeps 10 ps in hand.
+ENGINE_ECO_MARGIN := 10
+
 $(ENGINE_KEYS)/eco.key: $(ENGINE_OUT)/6_final.odb FORCE
-	@$(STAGE) $@ $< $(ENGINE_OUT)/6_final.spef constraints/$(ENGINE)_shift.sdc flow/eco_hold.tcl $(ENGINE_BACK_END)
+	@$(STAGE) $@ --text "$(ENGINE_ECO_MARGIN)" $< $(ENGINE_OUT)/6_final.spef constraints/$(ENGINE)_shift.sdc \
+		flow/eco_hold.tcl $(ENGINE_BACK_END)
 
 $(ENGINE_ECO)/6_1_fill.odb: $(ENGINE_KEYS)/eco.key
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
-		ECO_SDC=$(CURDIR)/constraints/$(ENGINE)_shift.sdc ECO_RESULTS=$(CURDIR)/$(ENGINE_ECO)
+		ECO_SDC=$(CURDIR)/constraints/$(ENGINE)_shift.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_HOLD_MARGIN=$(ENGINE_ECO_MARGIN) \
+		ECO_RESULTS=$(CURDIR)/$(ENGINE_ECO)
 
 $(ENGINE_ECO)/6_final.odb: $(ENGINE_ECO)/6_1_fill.odb
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) FLOW_VARIANT=eco do-6_report

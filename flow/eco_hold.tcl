@@ -12,6 +12,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # of them that miss are repaired here on the routed database.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+if {[info exists ::env(ECO_EXTRA_SDC)] && $::env(ECO_EXTRA_SDC) ne ""} {
+  read_sdc $::env(ECO_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
@@ -20,11 +23,13 @@ report_worst_slack -min
 report_worst_slack -max
 
 # HOLD REPAIR
-# A margin of 3 ps keeps the patch to the ends that miss. The flow's own
-# margin of 12 ps put 467 buffers on scan paths that already meet hold.
+# A small margin keeps the patch to the ends that miss. The flow's own
+# margin of 12 ps put 467 buffers on scan paths of the tile that already
+# meet hold.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 3 -hold_missed_only
+set repair_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -28,7 +28,7 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M3 M5
 export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY         = 0.75
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mve_engine/place.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 
 # CLOCK TREE, ROUTING AND GDS
