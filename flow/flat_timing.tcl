@@ -442,6 +442,14 @@ foreach item [lrange $rows 0 [expr {$clock_rows - 1}]] {
   puts $report [format "  %-12s %-6s %9s  %6s failing  %s -> %s" $group $check $slack $count $startpoint $endpoint]
 }
 puts $report "\nFeedthroughs: [expr {[llength $feedthroughs] == 0 ? "none" : [join $feedthroughs "; "]}]"
+if {$stage eq "routed"} {
+  puts $report "\nClock arrival at the tile pins (ps, latest rise)"
+  foreach tile $tiles {
+    set core [get_property [get_pins $tile/clk] arrival_max_rise]
+    set ring [get_property [get_pins $tile/ring_clk] arrival_max_rise]
+    puts $report [format "  %-10s clk %7.1f  ring_clk %7.1f  ring_clk after clk %6.1f" $tile $core $ring [expr {$ring - $core}]]
+  }
+}
 puts $report "\nSpine bus segments (ns)"
 foreach item [lrange $rows $clock_rows end] {
   lassign $item bus name row check slack count startpoint endpoint
