@@ -79,74 +79,84 @@ The ring runs ``u_ring_master``, ``u_tile_w0``, ``u_tile_e0``, ``u_tile_e1``, ``
 Stations
 --------
 
-The engine places the station registers without a fence, so each register sits where the placer found its two ends. The table gives the heights of each stage from the routed DEF, against the tile rows, which span 0 to 86.4 um (row 0), 95.04 to 181.44 um (row 1), 190.08 to 276.48 um (row 2) and 285.12 to 371.52 um (row 3). The spine runs from x = 138.24 to 172.8 um.
+Each stage of a station has a band of the spine, set in ``flow/floorplan.toml``. Both stages of rows 0 and 1 sit beside their row, and the trunk stage of rows 2 and 3 about halfway between the buffer head (near y = 78 um) and the row, so that no hop along the trunk is much longer than 150 um. After global placement the layout hook ``flow/mve_engine/place.tcl`` moves each stage's 208 registers into its band, in their placed order from south to north and at their placed x, and detailed placement legalizes them there. A fence would have kept the spine logic out of the bands, and the southern spine has no room to spare. The floorplan check fails when a station register lies more than 2 um outside its band.
+
+============  =====  ===============
+Station       Stage  Band (y, um)
+============  =====  ===============
+u_station_r0  trunk  30 to 55
+u_station_r0  row    55 to 80
+u_station_r1  trunk  105 to 140
+u_station_r1  row    140 to 175
+u_station_r2  trunk  140 to 170
+u_station_r2  row    200 to 265
+u_station_r3  trunk  190 to 215
+u_station_r3  row    295 to 360
+============  =====  ===============
+
+The table below gives the heights of each stage from the routed DEF, against the tile rows, which span 0 to 86.4 um (row 0), 95.04 to 181.44 um (row 1), 190.08 to 276.48 um (row 2) and 285.12 to 371.52 um (row 3). The spine runs from x = 138.24 to 172.8 um.
 
 ============  =====  =========  ========  ======  ========  ======
 Station       Stage  Registers  Median x  y, 10%  Median y  y, 90%
 ============  =====  =========  ========  ======  ========  ======
-u_station_r0  trunk  208        153.1     39.7    71.1      119.7
-u_station_r0  row    208        153.7     41.9    64.1      79.7
-u_station_r1  trunk  208        152.1     89.6    148.8     168.0
-u_station_r1  row    208        152.9     93.2    147.6     167.7
-u_station_r2  trunk  208        152.5     92.6    233.6     260.6
-u_station_r2  row    208        152.9     118.5   234.0     261.4
-u_station_r3  trunk  208        152.3     92.3    243.4     261.7
-u_station_r3  row    208        152.7     96.1    247.1     265.1
+u_station_r0  trunk  208        153.4     32.6    42.9      52.1
+u_station_r0  row    208        153.9     57.2    67.6      77.8
+u_station_r1  trunk  208        152.6     108.2   122.2     136.6
+u_station_r1  row    208        152.7     143.6   157.3     171.2
+u_station_r2  trunk  208        152.5     142.8   154.8     166.9
+u_station_r2  row    208        153.2     206.0   232.3     258.7
+u_station_r3  trunk  208        152.4     192.2   202.5     212.2
+u_station_r3  row    208        152.6     301.3   327.1     353.2
 ============  =====  =========  ========  ======  ========  ======
 
-Stations 0 to 2 hold most of their registers beside their own row, and the two stages of a station sit together rather than spread along the trunk. Two groups stray:
-
-- The operand index registers of every station sit between 18 and 140 um, nearer the buffer head that drives them than their rows. The index bits of row 3 therefore reach ``u_tile_w3`` and ``u_tile_e3`` through hops of up to 279 um from ``row_op_index`` to the tiles' ``beat_index`` registers.
-- Only one register of station 3, ``row_ring_reset_n``, lies beside row 3. The row stage's median is at 247 um, and the ``res_push`` and ``drain_done`` registers of both stages sit between 152 and 172 um, beside row 1.
-
-The specification's data flow expects the trunk stage of rows 2 and 3 halfway along the trunk and the row stage beside the row, so that no hop is longer than about 200 um. The routed engine meets timing without that, but six segments have a longer hop (the "Longest" column of the layer table): the row-to-tile hops of the operand (279 um) and codebook (204 um) buses, the head-to-trunk operand hop (229 um), the two reset synchronizer-to-trunk hops (207 and 253 um), and the ring hop from ``u_tile_w3`` back to the master (297 um), which the integration notes expect, since it crosses four rows.
+Every register lies in its band. The longest hops along the spine are now the head-to-trunk operand hop of row 3 (181 um), the core reset from its synchronizer to the trunk of row 3 (166 um) and the ring reset on the same way (203 um), against up to 279 um when the placer chose the heights. The ring hop from ``u_tile_w3`` back to the master (297 um) crosses four rows, as the integration notes expect, and has over 4 ns of setup slack.
 
 Layers
 ------
 
 The engine routes signals on M2 to M7. Over the tiles it may use only every third M6 track, and M7 only in the spine and the channels. The table gives the routed wire of every net between the two registers of each segment, over all rows, by layer. A segment's nets are found in the DEF by tracing forward from the source registers' outputs through buffers and logic to the sink registers' data pins or the tile pins, and a net counts if it leads to a sink. A source register's net also carries its scan connection, which is counted with it. "Over tiles" is the part of that wire inside a tile's outline, and "Longest" the longest Manhattan distance from a source pin to a sink pin that it reaches. HPWL is the half-perimeter of the same nets, which is all that a placed DEF gives.
 
-==========  ======================  ====  =======  =====  ======  ======  ======  ======  ======  ==========  =======  =======
-Bus         Segment                 Nets  Routed   M2     M3      M4      M5      M6      M7      Over tiles  Longest  HPWL
-==========  ======================  ====  =======  =====  ======  ======  ======  ======  ======  ==========  =======  =======
-operand     E0 port to E1 head      605   2116.8   261.0  750.0   156.3   712.5   22.9    214.2   0.0         43.3     2130.4
-operand     E1 head to E2 trunk     552   8159.2   239.1  2135.2  141.8   4098.2  23.7    1521.2  0.0         228.6    8150.2
-operand     E2 trunk to E3 row      538   1844.1   266.9  767.1   116.6   514.5   5.3     173.8   0.0         48.5     1876.2
-operand     E3 row to E4 tile       991   21273.2  710.2  7588.0  3595.1  6039.4  1826.2  1514.3  7.8         278.6    21234.8
-codebook    port to head            428   2797.3   234.0  653.8   164.5   1156.1  26.6    562.2   0.0         144.4    2803.4
-codebook    head to trunk           594   13696.8  205.5  4336.3  174.7   5759.8  41.2    3179.3  0.0         195.0    13640.8
-codebook    trunk to row            596   927.6    295.6  411.2   109.8   110.9   0.0     0.0     0.0         30.1     978.4
-codebook    row to tile             905   18038.5  816.0  4201.6  5538.4  3067.9  3898.9  515.6   11.2        204.1    18049.9
-pull        collector to trunk      17    61.3     22.9   14.6    9.0     14.8    0.0     0.0     0.0         18.8     63.4
-pull        trunk to row            17    109.7    16.5   27.3    20.9    32.0    0.0     13.1    0.0         32.1     111.4
-pull        row to tile             28    548.4    20.0   293.4   31.1    188.5   0.0     15.4    0.2         141.1    547.2
-result      tile to row             1075  18926.8  818.9  5030.8  7058.8  4317.6  1238.7  462.0   10.1        105.7    19000.1
-result      row to trunk            654   5978.4   266.2  2512.3  111.8   2349.4  6.7     732.0   0.0         97.7     6003.4
-result      trunk to capture        693   9966.6   264.8  3265.5  167.1   4844.3  17.4    1407.4  0.0         121.7    9966.5
-res_push    tile to row             30    716.9    6.7    195.7   54.2    401.0   5.1     54.1    0.2         147.3    711.3
-res_push    row to trunk            18    69.9     12.9   26.8    3.8     26.4    0.0     0.0     0.0         15.7     71.4
-res_push    trunk to collector      17    76.0     15.9   27.5    22.8    9.9     0.0     0.0     0.0         12.4     77.0
-drain_done  tile to row             19    507.0    13.2   158.4   56.7    201.0   0.5     77.2    0.2         156.2    505.1
-drain_done  row to trunk            19    83.6     21.5   53.3    3.0     4.7     1.2     0.0     0.0         20.9     84.7
-drain_done  trunk to issue          17    70.0     10.7   37.7    10.4    11.1    0.0     0.0     0.0         15.2     71.3
-core_reset  synchronizer to trunk   15    269.2    35.0   111.8   12.5    30.7    4.4     74.8    0.0         207.3    243.6
-core_reset  trunk to row            9     7.8      4.5    3.4     0.0     0.0     0.0     0.0     0.0         1.9      8.7
-core_reset  row to tile             13    230.1    9.7    32.2    81.5    25.9    51.4    29.4    0.2         100.3    230.4
-ring_reset  synchronizer to trunk   11    261.3    3.8    51.2    3.1     98.1    2.3     102.7   0.0         253.3    259.9
-ring_reset  trunk to row            9     44.7     3.1    41.2    0.5     0.0     0.0     0.0     0.0         32.3     45.5
-ring_reset  row to tile             12    198.1    16.2   57.0    43.8    0.3     80.6    0.1     0.2         57.2     197.9
-ring        master to u_tile_w0     18    81.8     10.2   15.3    53.9    0.2     2.2     0.0     0.2         7.0      82.2
-ring        u_tile_w0 to u_tile_e0  19    351.9    10.3   34.4    275.1   8.3     23.8    0.0     0.4         38.8     348.1
-ring        u_tile_e0 to u_tile_e1  37    945.4    12.9   411.8   36.2    452.0   8.1     24.5    0.2         99.1     940.3
-ring        u_tile_e1 to u_tile_w1  18    349.5    166.0  29.8    146.0   6.2     1.5     0.0     0.4         38.8     350.9
-ring        u_tile_w1 to u_tile_w2  35    954.4    30.4   536.5   34.0    318.3   1.4     33.8    0.5         99.1     939.7
-ring        u_tile_w2 to u_tile_e2  17    345.6    26.0   31.7    249.1   4.3     34.6    0.0     0.4         38.8     348.0
-ring        u_tile_e2 to u_tile_e3  37    944.6    11.0   498.9   38.0    346.8   7.3     42.5    0.2         99.1     940.4
-ring        u_tile_e3 to u_tile_w3  16    349.0    122.7  22.3    153.4   13.6    37.0    0.0     0.4         38.8     350.4
-ring        u_tile_w3 to master     93    2697.1   26.5   975.0   44.6    1043.2  17.2    590.7   0.2         297.1    2656.1
-==========  ======================  ====  =======  =====  ======  ======  ======  ======  ======  ==========  =======  =======
+==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
+Bus         Segment                 Nets  Routed   M2      M3       M4      M5       M6      M7      Over tiles  Longest  HPWL
+==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
+operand     E0 port to E1 head      602   2126.1   277.6   842.3    171.8   687.2    7.9     139.4   0.0         43.5     2136.0
+operand     E1 head to E2 trunk     586   12123.8  280.3   3498.2   267.2   4615.4   61.5    3401.2  0.0         180.5    12011.1
+operand     E2 trunk to E3 row      1243  26419.4  426.0   10466.8  453.5   10376.9  116.7   4579.5  0.0         148.1    26217.5
+operand     E3 row to E4 tile       1041  24301.6  1090.3  6770.3   3676.7  6271.9   1811.1  4681.4  7.8         74.6     24053.2
+codebook    port to head            480   2974.0   280.4   798.6    206.2   1076.8   68.9    543.1   0.0         145.0    2971.8
+codebook    head to trunk           586   13276.4  264.6   3895.3   295.2   5112.4   107.7   3601.2  0.0         154.9    13069.8
+codebook    trunk to row            1206  20881.4  410.9   8362.2   359.1   8205.3   79.7    3464.2  0.0         150.3    20815.3
+codebook    row to tile             852   14701.6  1463.7  2315.3   4753.6  1723.0   4247.2  198.7   11.2        62.2     14635.1
+pull        collector to trunk      25    394.8    20.3    98.4     11.0    192.6    0.8     71.7    0.0         100.9    396.2
+pull        trunk to row            38    856.2    20.1    389.3    21.2    300.5    1.3     123.8   0.0         144.0    853.9
+pull        row to tile             37    734.4    40.8    390.8    22.8    173.3    5.7     101.1   0.2         42.3     726.7
+result      tile to row             1340  14753.4  709.4   2082.4   7112.7  2287.6   1556.7  1004.5  10.1        71.5     14752.5
+result      row to trunk            1081  18117.8  488.8   7634.9   390.4   7508.7   41.6    2053.6  0.0         147.8    18059.4
+result      trunk to capture        825   13088.3  394.6   3549.1   365.2   5568.3   97.7    3113.4  0.0         113.6    12945.8
+res_push    tile to row             26    298.8    8.8     106.5    54.9    112.4    4.5     11.7    0.2         64.3     297.6
+res_push    row to trunk            46    899.4    38.8    338.9    16.3    415.8    3.7     85.9    0.0         109.7    894.8
+res_push    trunk to collector      29    393.5    23.4    129.9    12.5    139.9    13.4    74.4    0.0         107.2    391.5
+drain_done  tile to row             22    403.7    6.5     196.6    64.2    135.3    1.2     0.0     0.2         57.0     400.7
+drain_done  row to trunk            34    658.4    17.5    243.4    22.5    256.7    0.6     117.7   0.0         110.4    658.6
+drain_done  trunk to issue          26    249.1    18.5    86.5     23.2    109.5    1.1     10.2    0.0         47.5     250.1
+core_reset  synchronizer to trunk   13    242.3    22.4    70.9     30.5    35.8     1.1     81.5    0.0         166.1    206.4
+core_reset  trunk to row            16    272.4    15.1    74.5     1.6     153.9    0.1     27.1    0.0         118.5    272.3
+core_reset  row to tile             12    193.9    21.3    24.8     66.2    17.3     63.9    0.4     0.2         37.4     192.2
+ring_reset  synchronizer to trunk   7     212.3    3.3     44.1     6.0     126.8    1.1     31.0    0.0         203.3    208.7
+ring_reset  trunk to row            16    318.9    3.9     111.5    2.6     81.8     1.7     117.4   0.0         145.9    317.1
+ring_reset  row to tile             16    334.3    33.7    46.8     53.2    116.4    61.8    22.4    0.2         59.2     332.6
+ring        master to u_tile_w0     18    81.7     11.7    14.1     52.1    1.6      2.2     0.0     0.2         7.1      82.0
+ring        u_tile_w0 to u_tile_e0  17    353.0    22.9    32.0     227.9   11.2     58.9    0.1     0.4         38.8     348.2
+ring        u_tile_e0 to u_tile_e1  34    949.0    9.4     323.8    42.2    508.1    9.0     56.4    0.2         99.1     939.2
+ring        u_tile_e1 to u_tile_w1  15    350.5    58.8    20.4     146.5   13.8     107.4   3.6     0.4         38.8     350.3
+ring        u_tile_w1 to u_tile_w2  36    967.7    27.4    360.4    45.3    430.2    6.5     97.8    0.5         99.1     939.4
+ring        u_tile_w2 to u_tile_e2  13    347.9    22.2    21.3     147.0   15.7     141.5   0.1     0.4         38.8     349.1
+ring        u_tile_e2 to u_tile_e3  34    940.4    9.8     524.0    37.2    356.5    5.0     8.0     0.2         99.1     938.9
+ring        u_tile_e3 to u_tile_w3  14    349.2    66.3    19.9     218.7   16.7     27.6    0.0     0.4         38.8     349.9
+ring        u_tile_w3 to master     94    2713.6   25.4    1106.9   57.8    926.5    21.2    575.7   0.2         297.3    2659.5
+==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
 
-The long hops along the spine run mostly on M5 and M3, the vertical layers, and M7 carries about a fifth of the head-to-trunk wire of the operand and codebook buses. The hops to and from the tiles run along the spine on the same layers and turn to the tile pins on M4 and M6, the horizontal layers. The tile pins are on M4. M2 carries little.
+The long hops along the spine run mostly on M5 and M3, the vertical layers, and M7 carries about a quarter of the head-to-trunk wire of the operand and codebook buses. The hops to and from the tiles run along the spine on the same layers and turn to the tile pins on M4 and M6, the horizontal layers. The tile pins are on M4. M2 carries little.
 
 Feedthroughs
 ------------
@@ -162,16 +172,16 @@ Flat timing
 
 The engine is timed flat in one session for each mode and corner: the slow corner (SS, setup and hold) and the fast corner (FF, hold), in ``func`` and ``shift``. A session reads the libraries of the corner with the SRAMs' typical views, the engine's final netlist and the tile's final netlist, which all eight tile instances link to. It then reads the engine's SPEF, and the tile's SPEF once for each instance with ``read_spef -path``, before the engine's SDC of the mode with the clocks propagated. Both SPEFs come from the layout flow's extraction, which has one RC set, so the fast corner uses the same parasitics. The run stops if a file is missing, if a cell has no library, if more than 0.1% of a scope's loaded drivers have no parasitics, if a segment has no path, or if a tile passes a signal from an input to an output. A missing tile SPEF, a library list without the LVT libraries, a tile SPEF cut to 2,000 of its 31,987 nets (placement estimates written for the test), an SDC without clocks and the feedthrough above each stopped it.
 
-The figures below come from the run of 2026-12-21 at 13:06 UTC, with the scripts of commit ``291eb36``, on the hold-repaired (ECO) databases of both routed levels built from commit ``ee63594``, the tile's at 13:00 and the engine's at 13:05 on the tile's hand-off views. Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
+The figures below come from the run of 2026-12-21 at 15:00 UTC, with the scripts of commit ``8d2afc2``, on the hold-repaired (ECO) databases of both routed levels built with the settings of that commit (run 015). Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
 
-=====  ==========  =========  ============  ============
-Mode   Path group  Setup SS   Hold SS       Hold FF
-=====  ==========  =========  ============  ============
-func   clk         0.059 (0)  0.017 (0)     0.009 (0)
-func   ring_clk    2.328 (0)  0.052 (0)     0.016 (0)
-func   path delay  0.792 (0)
-shift  scan_clk    3.471 (0)  -0.048 (271)  -0.029 (271)
-=====  ==========  =========  ============  ============
+=====  ==========  =========  =========  =========
+Mode   Path group  Setup SS   Hold SS    Hold FF
+=====  ==========  =========  =========  =========
+func   clk         0.059 (0)  0.035 (0)  0.010 (0)
+func   ring_clk    2.300 (0)  0.046 (0)  0.014 (0)
+func   path delay  0.716 (0)
+shift  scan_clk    3.489 (0)  0.015 (0)  0.004 (0)
+=====  ==========  =========  =========  =========
 
 The port budgets count from the mean clock arrival of the registers. In the flat run that mean takes in the tiles' registers too, whereas sign-off times the engine with the tile as a macro and takes the engine's own. Only paths from and to the ports are affected, and no bus segment.
 
@@ -180,143 +190,136 @@ The table below gives each segment's worst setup and hold slack in ``func`` mode
 ==========  ======================  ===  ========  =======  =======
 Bus         Segment                 Row  Setup SS  Hold SS  Hold FF
 ==========  ======================  ===  ========  =======  =======
-operand     E0 port to E1 head      -    0.659     0.104    0.043
-operand     E1 head to E2 trunk     0    0.706     0.051    0.016
-operand     E1 head to E2 trunk     1    0.525     0.054    0.017
-operand     E1 head to E2 trunk     2    0.432     0.051    0.016
-operand     E1 head to E2 trunk     3    0.432     0.051    0.016
-operand     E2 trunk to E3 row      0    0.800     0.061    0.021
-operand     E2 trunk to E3 row      1    0.781     0.052    0.019
-operand     E2 trunk to E3 row      2    0.801     0.061    0.023
-operand     E2 trunk to E3 row      3    0.798     0.061    0.023
-operand     E3 row to E4 tile       0    0.655     0.174    0.061
-operand     E3 row to E4 tile       1    0.529     0.183    0.077
-operand     E3 row to E4 tile       2    0.391     0.191    0.076
-operand     E3 row to E4 tile       3    0.276     0.281    0.108
-codebook    port to head            -    0.403     0.132    0.059
-codebook    head to trunk           0    0.668     0.053    0.017
-codebook    head to trunk           1    0.642     0.093    0.038
-codebook    head to trunk           2    0.528     0.090    0.037
-codebook    head to trunk           3    0.528     0.088    0.036
-codebook    trunk to row            0    0.852     0.059    0.019
-codebook    trunk to row            1    0.858     0.053    0.021
-codebook    trunk to row            2    0.862     0.036    0.013
-codebook    trunk to row            3    0.870     0.038    0.013
-codebook    row to tile             0    0.611     0.185    0.061
-codebook    row to tile             1    0.641     0.192    0.075
-codebook    row to tile             2    0.528     0.189    0.078
-codebook    row to tile             3    0.432     0.280    0.109
-pull        collector to trunk      0    0.913     0.071    0.026
-pull        collector to trunk      1    0.904     0.068    0.025
-pull        collector to trunk      2    0.918     0.078    0.030
-pull        collector to trunk      3    0.882     0.084    0.033
-pull        trunk to row            0    0.889     0.078    0.033
-pull        trunk to row            1    0.922     0.080    0.032
-pull        trunk to row            2    0.868     0.084    0.032
-pull        trunk to row            3    0.894     0.078    0.029
-pull        row to tile             0    0.581     0.299    0.121
-pull        row to tile             1    0.693     0.203    0.082
-pull        row to tile             2    0.661     0.223    0.094
-pull        row to tile             3    0.557     0.246    0.097
-result      tile to row             0    0.687     0.097    0.050
-result      tile to row             1    0.687     0.110    0.048
-result      tile to row             2    0.652     0.131    0.056
-result      tile to row             3    0.660     0.109    0.058
-result      row to trunk            0    0.717     0.061    0.021
-result      row to trunk            1    0.839     0.056    0.019
-result      row to trunk            2    0.835     0.045    0.016
-result      row to trunk            3    0.725     0.067    0.025
-result      trunk to capture        0    0.665     0.099    0.041
-result      trunk to capture        1    0.821     0.081    0.032
-result      trunk to capture        2    0.780     0.075    0.030
-result      trunk to capture        3    0.653     0.071    0.028
-res_push    tile to row             0    0.607     0.227    0.119
-res_push    tile to row             1    0.757     0.128    0.057
-res_push    tile to row             2    0.701     0.180    0.079
-res_push    tile to row             3    0.628     0.208    0.105
-res_push    row to trunk            0    0.873     0.085    0.036
-res_push    row to trunk            1    0.898     0.081    0.032
-res_push    row to trunk            2    0.926     0.077    0.030
-res_push    row to trunk            3    0.916     0.067    0.025
-res_push    trunk to collector      0    0.875     0.087    0.034
-res_push    trunk to collector      1    0.895     0.075    0.029
-res_push    trunk to collector      2    0.871     0.052    0.019
-res_push    trunk to collector      3    0.868     0.056    0.021
-drain_done  tile to row             0    0.706     0.137    0.069
-drain_done  tile to row             1    0.773     0.126    0.054
-drain_done  tile to row             2    0.719     0.159    0.067
-drain_done  tile to row             3    0.597     0.268    0.132
-drain_done  row to trunk            0    0.892     0.066    0.024
-drain_done  row to trunk            1    0.846     0.083    0.032
-drain_done  row to trunk            2    0.857     0.062    0.023
-drain_done  row to trunk            3    0.851     0.068    0.025
-drain_done  trunk to issue          0    0.877     0.087    0.034
-drain_done  trunk to issue          1    0.864     0.077    0.029
-drain_done  trunk to issue          2    0.871     0.050    0.019
-drain_done  trunk to issue          3    0.903     0.086    0.034
-core_reset  synchronizer to trunk   0    0.818     0.150    0.070
-core_reset  synchronizer to trunk   1    0.524     0.330    0.158
-core_reset  synchronizer to trunk   2    0.180     0.609    0.295
-core_reset  synchronizer to trunk   3    0.185     0.603    0.298
-core_reset  trunk to row            0    0.912     0.064    0.024
-core_reset  trunk to row            1    0.929     0.077    0.030
-core_reset  trunk to row            2    0.881     0.060    0.024
-core_reset  trunk to row            3    0.932     0.075    0.029
-core_reset  row to tile             0    0.680     0.217    0.077
-core_reset  row to tile             1    0.684     0.219    0.087
-core_reset  row to tile             2    0.684     0.210    0.084
-core_reset  row to tile             3    0.580     0.300    0.117
-ring_reset  synchronizer to trunk   0    4.657     0.195    0.091
-ring_reset  synchronizer to trunk   1    4.483     0.345    0.161
-ring_reset  synchronizer to trunk   2    4.366     0.424    0.204
-ring_reset  synchronizer to trunk   3    4.312     0.460    0.222
-ring_reset  trunk to row            0    4.823     0.074    0.030
-ring_reset  trunk to row            1    4.813     0.072    0.030
-ring_reset  trunk to row            2    4.818     0.073    0.031
-ring_reset  trunk to row            3    4.776     0.119    0.053
-ring_reset  row to tile             0    4.371     0.154    0.076
-ring_reset  row to tile             1    4.347     0.137    0.070
-ring_reset  row to tile             2    4.382     0.161    0.079
-ring_reset  row to tile             3    4.305     0.235    0.115
-ring        master to u_tile_w0     -    4.396     0.145    0.065
-ring        u_tile_w0 to u_tile_e0  -    4.291     0.249    0.111
-ring        u_tile_e0 to u_tile_e1  -    4.190     0.308    0.143
-ring        u_tile_e1 to u_tile_w1  -    4.289     0.253    0.114
-ring        u_tile_w1 to u_tile_w2  -    4.187     0.287    0.131
-ring        u_tile_w2 to u_tile_e2  -    4.292     0.229    0.103
-ring        u_tile_e2 to u_tile_e3  -    4.139     0.311    0.144
-ring        u_tile_e3 to u_tile_w3  -    4.321     0.228    0.102
-ring        u_tile_w3 to master     -    4.208     0.482    0.226
+operand     E0 port to E1 head      -    0.644     0.110    0.047
+operand     E1 head to E2 trunk     0    0.732     0.057    0.019
+operand     E1 head to E2 trunk     1    0.533     0.074    0.030
+operand     E1 head to E2 trunk     2    0.527     0.092    0.037
+operand     E1 head to E2 trunk     3    0.470     0.164    0.075
+operand     E2 trunk to E3 row      0    0.784     0.086    0.034
+operand     E2 trunk to E3 row      1    0.688     0.094    0.040
+operand     E2 trunk to E3 row      2    0.592     0.170    0.075
+operand     E2 trunk to E3 row      3    0.392     0.183    0.084
+operand     E3 row to E4 tile       0    0.577     0.190    0.070
+operand     E3 row to E4 tile       1    0.451     0.197    0.079
+operand     E3 row to E4 tile       2    0.234     0.198    0.082
+operand     E3 row to E4 tile       3    0.195     0.179    0.066
+codebook    port to head            -    0.482     0.153    0.067
+codebook    head to trunk           0    0.567     0.074    0.030
+codebook    head to trunk           1    0.629     0.103    0.041
+codebook    head to trunk           2    0.535     0.067    0.023
+codebook    head to trunk           3    0.326     0.125    0.059
+codebook    trunk to row            0    0.628     0.092    0.038
+codebook    trunk to row            1    0.787     0.097    0.042
+codebook    trunk to row            2    0.743     0.142    0.064
+codebook    trunk to row            3    0.639     0.153    0.069
+codebook    row to tile             0    0.520     0.214    0.077
+codebook    row to tile             1    0.588     0.243    0.096
+codebook    row to tile             2    0.487     0.198    0.078
+codebook    row to tile             3    0.277     0.194    0.070
+pull        collector to trunk      0    0.715     0.163    0.071
+pull        collector to trunk      1    0.823     0.088    0.035
+pull        collector to trunk      2    0.888     0.077    0.034
+pull        collector to trunk      3    0.873     0.093    0.039
+pull        trunk to row            0    0.648     0.283    0.129
+pull        trunk to row            1    0.804     0.124    0.054
+pull        trunk to row            2    0.820     0.119    0.053
+pull        trunk to row            3    0.715     0.195    0.088
+pull        row to tile             0    0.504     0.322    0.138
+pull        row to tile             1    0.642     0.242    0.099
+pull        row to tile             2    0.588     0.207    0.082
+pull        row to tile             3    0.460     0.380    0.162
+result      tile to row             0    0.680     0.119    0.059
+result      tile to row             1    0.657     0.141    0.064
+result      tile to row             2    0.653     0.171    0.074
+result      tile to row             3    0.708     0.115    0.056
+result      row to trunk            0    0.658     0.063    0.025
+result      row to trunk            1    0.797     0.071    0.026
+result      row to trunk            2    0.768     0.107    0.048
+result      row to trunk            3    0.614     0.150    0.071
+result      trunk to capture        0    0.631     0.157    0.072
+result      trunk to capture        1    0.794     0.120    0.052
+result      trunk to capture        2    0.808     0.091    0.032
+result      trunk to capture        3    0.726     0.133    0.057
+res_push    tile to row             0    0.716     0.155    0.079
+res_push    tile to row             1    0.707     0.141    0.069
+res_push    tile to row             2    0.701     0.175    0.077
+res_push    tile to row             3    0.741     0.148    0.070
+res_push    row to trunk            0    0.619     0.266    0.128
+res_push    row to trunk            1    0.795     0.119    0.051
+res_push    row to trunk            2    0.795     0.119    0.052
+res_push    row to trunk            3    0.652     0.282    0.129
+res_push    trunk to collector      0    0.709     0.192    0.086
+res_push    trunk to collector      1    0.835     0.101    0.041
+res_push    trunk to collector      2    0.845     0.089    0.038
+res_push    trunk to collector      3    0.851     0.105    0.043
+drain_done  tile to row             0    0.701     0.161    0.079
+drain_done  tile to row             1    0.722     0.158    0.073
+drain_done  tile to row             2    0.706     0.177    0.077
+drain_done  tile to row             3    0.507     0.116    0.054
+drain_done  row to trunk            0    0.843     0.101    0.040
+drain_done  row to trunk            1    0.827     0.096    0.036
+drain_done  row to trunk            2    0.797     0.113    0.051
+drain_done  row to trunk            3    0.651     0.267    0.125
+drain_done  trunk to issue          0    0.828     0.111    0.047
+drain_done  trunk to issue          1    0.826     0.111    0.047
+drain_done  trunk to issue          2    0.837     0.095    0.041
+drain_done  trunk to issue          3    0.827     0.111    0.046
+core_reset  synchronizer to trunk   0    0.828     0.117    0.058
+core_reset  synchronizer to trunk   1    0.646     0.210    0.106
+core_reset  synchronizer to trunk   2    0.468     0.368    0.190
+core_reset  synchronizer to trunk   3    0.309     0.503    0.255
+core_reset  trunk to row            0    0.833     0.105    0.047
+core_reset  trunk to row            1    0.822     0.108    0.050
+core_reset  trunk to row            2    0.758     0.189    0.081
+core_reset  trunk to row            3    0.766     0.195    0.093
+core_reset  row to tile             0    0.617     0.272    0.108
+core_reset  row to tile             1    0.644     0.254    0.103
+core_reset  row to tile             2    0.682     0.210    0.084
+core_reset  row to tile             3    0.660     0.230    0.084
+ring_reset  synchronizer to trunk   0    4.714     0.132    0.059
+ring_reset  synchronizer to trunk   1    4.568     0.242    0.112
+ring_reset  synchronizer to trunk   2    4.512     0.291    0.136
+ring_reset  synchronizer to trunk   3    4.454     0.345    0.161
+ring_reset  trunk to row            0    4.738     0.151    0.066
+ring_reset  trunk to row            1    4.757     0.130    0.061
+ring_reset  trunk to row            2    4.707     0.154    0.071
+ring_reset  trunk to row            3    4.605     0.241    0.116
+ring_reset  row to tile             0    3.768     0.400    0.193
+ring_reset  row to tile             1    3.720     0.396    0.195
+ring_reset  row to tile             2    3.789     0.376    0.179
+ring_reset  row to tile             3    3.662     0.484    0.229
+ring        master to u_tile_w0     -    3.897     0.350    0.167
+ring        u_tile_w0 to u_tile_e0  -    3.784     0.447    0.214
+ring        u_tile_e0 to u_tile_e1  -    3.664     0.518    0.251
+ring        u_tile_e1 to u_tile_w1  -    3.811     0.436    0.209
+ring        u_tile_w1 to u_tile_w2  -    3.657     0.543    0.257
+ring        u_tile_w2 to u_tile_e2  -    3.810     0.437    0.210
+ring        u_tile_e2 to u_tile_e3  -    3.690     0.513    0.245
+ring        u_tile_e3 to u_tile_w3  -    3.813     0.435    0.209
+ring        u_tile_w3 to master     -    4.175     0.475    0.229
 ==========  ======================  ===  ========  =======  =======
 
-Every segment meets setup and hold at both corners. The least setup slack is on the core reset from its synchronizer to the trunk registers of rows 2 and 3 (0.180 ns), and then on the row-to-tile operand hop of row 3 (0.276 ns), which is the long hop above. The least hold slack at FF is 0.013 to 0.016 ns, on hops between two spine registers with no logic between them (``trunk_cb_data`` to ``row_cb_data`` of rows 2 and 3, and the head-to-trunk operand hops). The station-to-tile segments keep at least 0.061 ns at FF, the tile-to-station segments 0.048 ns and the ring hops 0.065 ns.
+Every segment meets setup and hold at both corners. The least setup slack is on the row-to-tile operand hops of rows 3 and 2 (0.195 and 0.234 ns), where the station's row stage drives both tiles of the row. The least hold slack at FF is 0.019 to 0.030 ns, on hops between two spine registers with no logic between them (the head-to-trunk hops of rows 0 and 1 and the row-to-trunk result hops). The station-to-tile segments keep at least 0.066 ns at FF, the tile-to-station segments 0.054 ns and the ring hops 0.167 ns.
 
 In ``shift`` mode all bus segments meet setup and hold:
 
 ==========  ========  =======  =======
 Bus         Setup SS  Hold SS  Hold FF
 ==========  ========  =======  =======
-operand     9.165     0.051    0.016
-codebook    9.292     0.036    0.013
-pull        9.446     0.068    0.025
-result      9.541     0.045    0.016
-res_push    9.496     0.052    0.019
-drain_done  9.486     0.050    0.019
-core_reset  9.069     0.060    0.024
-ring_reset  9.305     0.072    0.030
-ring        9.139     0.145    0.065
+operand     9.084     0.057    0.019
+codebook    9.166     0.067    0.023
+pull        9.349     0.077    0.034
+result      9.503     0.063    0.025
+res_push    9.508     0.089    0.038
+drain_done  9.396     0.095    0.036
+core_reset  9.198     0.105    0.047
+ring_reset  8.662     0.130    0.059
+ring        8.657     0.350    0.167
 ==========  ========  =======  =======
 
-Outside the bus segments, ``shift`` misses hold at 271 endpoints at SS (worst -0.048 ns) and at the same 271 at FF (worst -0.029 ns), all of them in the tiles' ``clk`` to ``ring_clk`` crossings of ``u_ring_node``:
-
-- 255 are the destination data registers of the status crossing (worst -0.031 ns at SS).
-- 8 are the first stages of its request synchronizers (worst -0.048 ns at SS).
-- 8 are the first stages of the synchronizers that bring the core reset into ``ring_clk`` (worst -0.042 ns at SS).
-
-In this mode one scan clock drives both clock ports, and the crossings have no hold exception. Inside a tile the ``ring_clk`` registers are clocked about 112 ps after the ``clk`` registers, behind the delay chain of the tile's ``ring_clk`` tree, and the engine brings ``ring_clk`` to the tile 27 ps after ``clk`` (272 against 244 ps at ``u_tile_e1`` at SS). The tile's own timing has both clocks reach its pins together, so these misses show only in flat timing. ``func`` meets hold at both corners. The misses stand in ``signoff/pending``.
+Outside the bus segments, ``shift`` meets hold at both corners too (+0.015 ns at SS and +0.004 ns at FF, both from ``ring_in_data`` into the ring master). In this mode one scan clock drives both clock ports, and the crossings between ``clk`` and ``ring_clk`` have no hold exception. The tile's own timing has both clocks reach its pins together, but the engine's two trees do not. In earlier layouts ``ring_clk`` reached a tile pin up to 53 ps after ``clk`` (SS) or 33 ps before it (FF), and in this one 2 to 24 ps before it. Before run 015 this left 271 endpoints in the tiles' crossings short by up to 0.048 ns. The tile's hold ECO now allows ``ring_clk`` from 60 ps before to 90 ps after ``clk`` at its pins (``flow/mve_tile/shift_skew.sdc``), and the integration notes give that window as a budget of the engine.
 
 Open
 ----
 
-- Hold in ``shift`` mode in the tiles' crossings, above.
-- Station registers away from their rows, and six segments with a hop over 200 um, above. A region for each station's stages would bring them back to the plan.
+Nothing in the bus plan is open. The figures rest on the layout flow's extraction and the SRAMs' typical views, so they are estimates where a path meets a macro, and no bus segment does.
