@@ -240,13 +240,12 @@ def engine_floorplan(settings, tile):
         sys.exit("floorplan: the M8 VSS straps are off the reserved M6 tracks")
     if m8_center - half_width < 0 or m8_center + pair + half_width > pitch:
         sys.exit("floorplan: an M8 strap crosses a tile edge")
-    # M9 groups of both nets alternate, and each group must leave a wide
-    # metal's spacing of 1 um to its neighbours and between its own straps.
-    group_width = (engine["m9_straps"] - 1) * engine["m9_strap_pitch"] + engine["m9_width"]
-    if engine["m9_strap_pitch"] - engine["m9_width"] < 1.0 or engine["m9_step"] - group_width < 1.0:
-        sys.exit("floorplan: the M9 straps are closer than 1 um")
-    if engine["m9_offset"] - group_width / 2 < 0:
-        sys.exit("floorplan: the first M9 group starts outside the die")
+    # Wide M9 needs 1 um of spacing, and the grid builder drops a strap that
+    # stands exactly that far from its neighbour.
+    if engine["m9_step"] - engine["m9_width"] < 1.05:
+        sys.exit("floorplan: the M9 straps are 1 um apart or closer")
+    if engine["m9_offset"] - engine["m9_width"] / 2 < 0:
+        sys.exit("floorplan: the first M9 strap starts outside the die")
     bands = {}
     for stage in ("trunk", "row"):
         for row, (low, high) in enumerate(engine["stations"][stage]):
@@ -263,7 +262,7 @@ def engine_floorplan(settings, tile):
         "noc_gap": engine["noc_gap"], "m8_width": engine["m8_width"], "m8_pitch": engine["m8_pitch"],
         "m8_pair": engine["m8_pair"],
         "m8_center": round(m8_center, 4), "m9_width": engine["m9_width"], "m9_step": engine["m9_step"],
-        "m9_offset": engine["m9_offset"], "m9_straps": engine["m9_straps"], "m9_strap_pitch": engine["m9_strap_pitch"],
+        "m9_offset": engine["m9_offset"],
         "routing": [engine["min_routing_layer"], engine["max_routing_layer"]],
         "station_bands": bands,
     }

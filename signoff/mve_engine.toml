@@ -1,6 +1,9 @@
 include = "signoff/mve_engine.limits.toml"
 design = "designs/mve_engine.json"
 
+# DRC alone checks 244 windows of the engine and takes about an hour.
+patience = 3
+
 # The signed layout is the routed engine after its hold ECO, a variant of
 # its own beside the flow's base results.
 [vars]
@@ -76,115 +79,115 @@ from = ["u_ring_master.u_config_crossing.held_data", "u_ring_master.u_status_cro
 reason = "held words that load only while the request is low and are captured on the synchronized request"
 
 # POWER
-# The SoC's bumps sit one rail every 43.2 um across (every second M9 group of
-# its net) and every 50 um up, in rows from y = 25 um to the top of the
-# 371.52 um outline. VDD groups are centred at 4.0 + 21.6 k um and VSS groups
-# 10.8 um east of them, each of three straps 3 um apart. A bump's 16 um pad
-# lands on all three straps of its group, so each bump is given as feed
-# points on those straps at its centre line and 7.2 um above and below.
+# The SoC's bumps sit one rail every 43.2 um across and every 50 um up, in
+# rows from y = 25 um to the top of the 371.52 um outline: VDD on the M9
+# straps at 25.6 + 43.2 k um and VSS 10.8 um east of them. The straps of one
+# net are 7.2 um apart, so a bump's 16 um pad lands on three of them. Each
+# bump is given as feed points on those three straps, at its centre line and
+# 7.2 um above and below.
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 22.6, 17.8], ["M9", 22.6, 25.0], ["M9", 22.6, 32.2], ["M9", 25.6, 17.8], ["M9", 25.6, 25.0], ["M9", 25.6, 32.2], ["M9", 28.6, 17.8], ["M9", 28.6, 25.0], ["M9", 28.6, 32.2],
-  ["M9", 65.8, 17.8], ["M9", 65.8, 25.0], ["M9", 65.8, 32.2], ["M9", 68.8, 17.8], ["M9", 68.8, 25.0], ["M9", 68.8, 32.2], ["M9", 71.8, 17.8], ["M9", 71.8, 25.0], ["M9", 71.8, 32.2],
-  ["M9", 109.0, 17.8], ["M9", 109.0, 25.0], ["M9", 109.0, 32.2], ["M9", 112.0, 17.8], ["M9", 112.0, 25.0], ["M9", 112.0, 32.2], ["M9", 115.0, 17.8], ["M9", 115.0, 25.0], ["M9", 115.0, 32.2],
-  ["M9", 152.2, 17.8], ["M9", 152.2, 25.0], ["M9", 152.2, 32.2], ["M9", 155.2, 17.8], ["M9", 155.2, 25.0], ["M9", 155.2, 32.2], ["M9", 158.2, 17.8], ["M9", 158.2, 25.0], ["M9", 158.2, 32.2],
-  ["M9", 195.4, 17.8], ["M9", 195.4, 25.0], ["M9", 195.4, 32.2], ["M9", 198.4, 17.8], ["M9", 198.4, 25.0], ["M9", 198.4, 32.2], ["M9", 201.4, 17.8], ["M9", 201.4, 25.0], ["M9", 201.4, 32.2],
-  ["M9", 238.6, 17.8], ["M9", 238.6, 25.0], ["M9", 238.6, 32.2], ["M9", 241.6, 17.8], ["M9", 241.6, 25.0], ["M9", 241.6, 32.2], ["M9", 244.6, 17.8], ["M9", 244.6, 25.0], ["M9", 244.6, 32.2],
-  ["M9", 281.8, 17.8], ["M9", 281.8, 25.0], ["M9", 281.8, 32.2], ["M9", 284.8, 17.8], ["M9", 284.8, 25.0], ["M9", 284.8, 32.2], ["M9", 287.8, 17.8], ["M9", 287.8, 25.0], ["M9", 287.8, 32.2],
-  ["M9", 22.6, 67.8], ["M9", 22.6, 75.0], ["M9", 22.6, 82.2], ["M9", 25.6, 67.8], ["M9", 25.6, 75.0], ["M9", 25.6, 82.2], ["M9", 28.6, 67.8], ["M9", 28.6, 75.0], ["M9", 28.6, 82.2],
-  ["M9", 65.8, 67.8], ["M9", 65.8, 75.0], ["M9", 65.8, 82.2], ["M9", 68.8, 67.8], ["M9", 68.8, 75.0], ["M9", 68.8, 82.2], ["M9", 71.8, 67.8], ["M9", 71.8, 75.0], ["M9", 71.8, 82.2],
-  ["M9", 109.0, 67.8], ["M9", 109.0, 75.0], ["M9", 109.0, 82.2], ["M9", 112.0, 67.8], ["M9", 112.0, 75.0], ["M9", 112.0, 82.2], ["M9", 115.0, 67.8], ["M9", 115.0, 75.0], ["M9", 115.0, 82.2],
-  ["M9", 152.2, 67.8], ["M9", 152.2, 75.0], ["M9", 152.2, 82.2], ["M9", 155.2, 67.8], ["M9", 155.2, 75.0], ["M9", 155.2, 82.2], ["M9", 158.2, 67.8], ["M9", 158.2, 75.0], ["M9", 158.2, 82.2],
-  ["M9", 195.4, 67.8], ["M9", 195.4, 75.0], ["M9", 195.4, 82.2], ["M9", 198.4, 67.8], ["M9", 198.4, 75.0], ["M9", 198.4, 82.2], ["M9", 201.4, 67.8], ["M9", 201.4, 75.0], ["M9", 201.4, 82.2],
-  ["M9", 238.6, 67.8], ["M9", 238.6, 75.0], ["M9", 238.6, 82.2], ["M9", 241.6, 67.8], ["M9", 241.6, 75.0], ["M9", 241.6, 82.2], ["M9", 244.6, 67.8], ["M9", 244.6, 75.0], ["M9", 244.6, 82.2],
-  ["M9", 281.8, 67.8], ["M9", 281.8, 75.0], ["M9", 281.8, 82.2], ["M9", 284.8, 67.8], ["M9", 284.8, 75.0], ["M9", 284.8, 82.2], ["M9", 287.8, 67.8], ["M9", 287.8, 75.0], ["M9", 287.8, 82.2],
-  ["M9", 22.6, 117.8], ["M9", 22.6, 125.0], ["M9", 22.6, 132.2], ["M9", 25.6, 117.8], ["M9", 25.6, 125.0], ["M9", 25.6, 132.2], ["M9", 28.6, 117.8], ["M9", 28.6, 125.0], ["M9", 28.6, 132.2],
-  ["M9", 65.8, 117.8], ["M9", 65.8, 125.0], ["M9", 65.8, 132.2], ["M9", 68.8, 117.8], ["M9", 68.8, 125.0], ["M9", 68.8, 132.2], ["M9", 71.8, 117.8], ["M9", 71.8, 125.0], ["M9", 71.8, 132.2],
-  ["M9", 109.0, 117.8], ["M9", 109.0, 125.0], ["M9", 109.0, 132.2], ["M9", 112.0, 117.8], ["M9", 112.0, 125.0], ["M9", 112.0, 132.2], ["M9", 115.0, 117.8], ["M9", 115.0, 125.0], ["M9", 115.0, 132.2],
-  ["M9", 152.2, 117.8], ["M9", 152.2, 125.0], ["M9", 152.2, 132.2], ["M9", 155.2, 117.8], ["M9", 155.2, 125.0], ["M9", 155.2, 132.2], ["M9", 158.2, 117.8], ["M9", 158.2, 125.0], ["M9", 158.2, 132.2],
-  ["M9", 195.4, 117.8], ["M9", 195.4, 125.0], ["M9", 195.4, 132.2], ["M9", 198.4, 117.8], ["M9", 198.4, 125.0], ["M9", 198.4, 132.2], ["M9", 201.4, 117.8], ["M9", 201.4, 125.0], ["M9", 201.4, 132.2],
-  ["M9", 238.6, 117.8], ["M9", 238.6, 125.0], ["M9", 238.6, 132.2], ["M9", 241.6, 117.8], ["M9", 241.6, 125.0], ["M9", 241.6, 132.2], ["M9", 244.6, 117.8], ["M9", 244.6, 125.0], ["M9", 244.6, 132.2],
-  ["M9", 281.8, 117.8], ["M9", 281.8, 125.0], ["M9", 281.8, 132.2], ["M9", 284.8, 117.8], ["M9", 284.8, 125.0], ["M9", 284.8, 132.2], ["M9", 287.8, 117.8], ["M9", 287.8, 125.0], ["M9", 287.8, 132.2],
-  ["M9", 22.6, 167.8], ["M9", 22.6, 175.0], ["M9", 22.6, 182.2], ["M9", 25.6, 167.8], ["M9", 25.6, 175.0], ["M9", 25.6, 182.2], ["M9", 28.6, 167.8], ["M9", 28.6, 175.0], ["M9", 28.6, 182.2],
-  ["M9", 65.8, 167.8], ["M9", 65.8, 175.0], ["M9", 65.8, 182.2], ["M9", 68.8, 167.8], ["M9", 68.8, 175.0], ["M9", 68.8, 182.2], ["M9", 71.8, 167.8], ["M9", 71.8, 175.0], ["M9", 71.8, 182.2],
-  ["M9", 109.0, 167.8], ["M9", 109.0, 175.0], ["M9", 109.0, 182.2], ["M9", 112.0, 167.8], ["M9", 112.0, 175.0], ["M9", 112.0, 182.2], ["M9", 115.0, 167.8], ["M9", 115.0, 175.0], ["M9", 115.0, 182.2],
-  ["M9", 152.2, 167.8], ["M9", 152.2, 175.0], ["M9", 152.2, 182.2], ["M9", 155.2, 167.8], ["M9", 155.2, 175.0], ["M9", 155.2, 182.2], ["M9", 158.2, 167.8], ["M9", 158.2, 175.0], ["M9", 158.2, 182.2],
-  ["M9", 195.4, 167.8], ["M9", 195.4, 175.0], ["M9", 195.4, 182.2], ["M9", 198.4, 167.8], ["M9", 198.4, 175.0], ["M9", 198.4, 182.2], ["M9", 201.4, 167.8], ["M9", 201.4, 175.0], ["M9", 201.4, 182.2],
-  ["M9", 238.6, 167.8], ["M9", 238.6, 175.0], ["M9", 238.6, 182.2], ["M9", 241.6, 167.8], ["M9", 241.6, 175.0], ["M9", 241.6, 182.2], ["M9", 244.6, 167.8], ["M9", 244.6, 175.0], ["M9", 244.6, 182.2],
-  ["M9", 281.8, 167.8], ["M9", 281.8, 175.0], ["M9", 281.8, 182.2], ["M9", 284.8, 167.8], ["M9", 284.8, 175.0], ["M9", 284.8, 182.2], ["M9", 287.8, 167.8], ["M9", 287.8, 175.0], ["M9", 287.8, 182.2],
-  ["M9", 22.6, 217.8], ["M9", 22.6, 225.0], ["M9", 22.6, 232.2], ["M9", 25.6, 217.8], ["M9", 25.6, 225.0], ["M9", 25.6, 232.2], ["M9", 28.6, 217.8], ["M9", 28.6, 225.0], ["M9", 28.6, 232.2],
-  ["M9", 65.8, 217.8], ["M9", 65.8, 225.0], ["M9", 65.8, 232.2], ["M9", 68.8, 217.8], ["M9", 68.8, 225.0], ["M9", 68.8, 232.2], ["M9", 71.8, 217.8], ["M9", 71.8, 225.0], ["M9", 71.8, 232.2],
-  ["M9", 109.0, 217.8], ["M9", 109.0, 225.0], ["M9", 109.0, 232.2], ["M9", 112.0, 217.8], ["M9", 112.0, 225.0], ["M9", 112.0, 232.2], ["M9", 115.0, 217.8], ["M9", 115.0, 225.0], ["M9", 115.0, 232.2],
-  ["M9", 152.2, 217.8], ["M9", 152.2, 225.0], ["M9", 152.2, 232.2], ["M9", 155.2, 217.8], ["M9", 155.2, 225.0], ["M9", 155.2, 232.2], ["M9", 158.2, 217.8], ["M9", 158.2, 225.0], ["M9", 158.2, 232.2],
-  ["M9", 195.4, 217.8], ["M9", 195.4, 225.0], ["M9", 195.4, 232.2], ["M9", 198.4, 217.8], ["M9", 198.4, 225.0], ["M9", 198.4, 232.2], ["M9", 201.4, 217.8], ["M9", 201.4, 225.0], ["M9", 201.4, 232.2],
-  ["M9", 238.6, 217.8], ["M9", 238.6, 225.0], ["M9", 238.6, 232.2], ["M9", 241.6, 217.8], ["M9", 241.6, 225.0], ["M9", 241.6, 232.2], ["M9", 244.6, 217.8], ["M9", 244.6, 225.0], ["M9", 244.6, 232.2],
-  ["M9", 281.8, 217.8], ["M9", 281.8, 225.0], ["M9", 281.8, 232.2], ["M9", 284.8, 217.8], ["M9", 284.8, 225.0], ["M9", 284.8, 232.2], ["M9", 287.8, 217.8], ["M9", 287.8, 225.0], ["M9", 287.8, 232.2],
-  ["M9", 22.6, 267.8], ["M9", 22.6, 275.0], ["M9", 22.6, 282.2], ["M9", 25.6, 267.8], ["M9", 25.6, 275.0], ["M9", 25.6, 282.2], ["M9", 28.6, 267.8], ["M9", 28.6, 275.0], ["M9", 28.6, 282.2],
-  ["M9", 65.8, 267.8], ["M9", 65.8, 275.0], ["M9", 65.8, 282.2], ["M9", 68.8, 267.8], ["M9", 68.8, 275.0], ["M9", 68.8, 282.2], ["M9", 71.8, 267.8], ["M9", 71.8, 275.0], ["M9", 71.8, 282.2],
-  ["M9", 109.0, 267.8], ["M9", 109.0, 275.0], ["M9", 109.0, 282.2], ["M9", 112.0, 267.8], ["M9", 112.0, 275.0], ["M9", 112.0, 282.2], ["M9", 115.0, 267.8], ["M9", 115.0, 275.0], ["M9", 115.0, 282.2],
-  ["M9", 152.2, 267.8], ["M9", 152.2, 275.0], ["M9", 152.2, 282.2], ["M9", 155.2, 267.8], ["M9", 155.2, 275.0], ["M9", 155.2, 282.2], ["M9", 158.2, 267.8], ["M9", 158.2, 275.0], ["M9", 158.2, 282.2],
-  ["M9", 195.4, 267.8], ["M9", 195.4, 275.0], ["M9", 195.4, 282.2], ["M9", 198.4, 267.8], ["M9", 198.4, 275.0], ["M9", 198.4, 282.2], ["M9", 201.4, 267.8], ["M9", 201.4, 275.0], ["M9", 201.4, 282.2],
-  ["M9", 238.6, 267.8], ["M9", 238.6, 275.0], ["M9", 238.6, 282.2], ["M9", 241.6, 267.8], ["M9", 241.6, 275.0], ["M9", 241.6, 282.2], ["M9", 244.6, 267.8], ["M9", 244.6, 275.0], ["M9", 244.6, 282.2],
-  ["M9", 281.8, 267.8], ["M9", 281.8, 275.0], ["M9", 281.8, 282.2], ["M9", 284.8, 267.8], ["M9", 284.8, 275.0], ["M9", 284.8, 282.2], ["M9", 287.8, 267.8], ["M9", 287.8, 275.0], ["M9", 287.8, 282.2],
-  ["M9", 22.6, 317.8], ["M9", 22.6, 325.0], ["M9", 22.6, 332.2], ["M9", 25.6, 317.8], ["M9", 25.6, 325.0], ["M9", 25.6, 332.2], ["M9", 28.6, 317.8], ["M9", 28.6, 325.0], ["M9", 28.6, 332.2],
-  ["M9", 65.8, 317.8], ["M9", 65.8, 325.0], ["M9", 65.8, 332.2], ["M9", 68.8, 317.8], ["M9", 68.8, 325.0], ["M9", 68.8, 332.2], ["M9", 71.8, 317.8], ["M9", 71.8, 325.0], ["M9", 71.8, 332.2],
-  ["M9", 109.0, 317.8], ["M9", 109.0, 325.0], ["M9", 109.0, 332.2], ["M9", 112.0, 317.8], ["M9", 112.0, 325.0], ["M9", 112.0, 332.2], ["M9", 115.0, 317.8], ["M9", 115.0, 325.0], ["M9", 115.0, 332.2],
-  ["M9", 152.2, 317.8], ["M9", 152.2, 325.0], ["M9", 152.2, 332.2], ["M9", 155.2, 317.8], ["M9", 155.2, 325.0], ["M9", 155.2, 332.2], ["M9", 158.2, 317.8], ["M9", 158.2, 325.0], ["M9", 158.2, 332.2],
-  ["M9", 195.4, 317.8], ["M9", 195.4, 325.0], ["M9", 195.4, 332.2], ["M9", 198.4, 317.8], ["M9", 198.4, 325.0], ["M9", 198.4, 332.2], ["M9", 201.4, 317.8], ["M9", 201.4, 325.0], ["M9", 201.4, 332.2],
-  ["M9", 238.6, 317.8], ["M9", 238.6, 325.0], ["M9", 238.6, 332.2], ["M9", 241.6, 317.8], ["M9", 241.6, 325.0], ["M9", 241.6, 332.2], ["M9", 244.6, 317.8], ["M9", 244.6, 325.0], ["M9", 244.6, 332.2],
-  ["M9", 281.8, 317.8], ["M9", 281.8, 325.0], ["M9", 281.8, 332.2], ["M9", 284.8, 317.8], ["M9", 284.8, 325.0], ["M9", 284.8, 332.2], ["M9", 287.8, 317.8], ["M9", 287.8, 325.0], ["M9", 287.8, 332.2],
+  ["M9", 18.4, 17.8], ["M9", 18.4, 25.0], ["M9", 18.4, 32.2], ["M9", 25.6, 17.8], ["M9", 25.6, 25.0], ["M9", 25.6, 32.2], ["M9", 32.8, 17.8], ["M9", 32.8, 25.0], ["M9", 32.8, 32.2],
+  ["M9", 61.6, 17.8], ["M9", 61.6, 25.0], ["M9", 61.6, 32.2], ["M9", 68.8, 17.8], ["M9", 68.8, 25.0], ["M9", 68.8, 32.2], ["M9", 76.0, 17.8], ["M9", 76.0, 25.0], ["M9", 76.0, 32.2],
+  ["M9", 104.8, 17.8], ["M9", 104.8, 25.0], ["M9", 104.8, 32.2], ["M9", 112.0, 17.8], ["M9", 112.0, 25.0], ["M9", 112.0, 32.2], ["M9", 119.2, 17.8], ["M9", 119.2, 25.0], ["M9", 119.2, 32.2],
+  ["M9", 148.0, 17.8], ["M9", 148.0, 25.0], ["M9", 148.0, 32.2], ["M9", 155.2, 17.8], ["M9", 155.2, 25.0], ["M9", 155.2, 32.2], ["M9", 162.4, 17.8], ["M9", 162.4, 25.0], ["M9", 162.4, 32.2],
+  ["M9", 191.2, 17.8], ["M9", 191.2, 25.0], ["M9", 191.2, 32.2], ["M9", 198.4, 17.8], ["M9", 198.4, 25.0], ["M9", 198.4, 32.2], ["M9", 205.6, 17.8], ["M9", 205.6, 25.0], ["M9", 205.6, 32.2],
+  ["M9", 234.4, 17.8], ["M9", 234.4, 25.0], ["M9", 234.4, 32.2], ["M9", 241.6, 17.8], ["M9", 241.6, 25.0], ["M9", 241.6, 32.2], ["M9", 248.8, 17.8], ["M9", 248.8, 25.0], ["M9", 248.8, 32.2],
+  ["M9", 277.6, 17.8], ["M9", 277.6, 25.0], ["M9", 277.6, 32.2], ["M9", 284.8, 17.8], ["M9", 284.8, 25.0], ["M9", 284.8, 32.2], ["M9", 292.0, 17.8], ["M9", 292.0, 25.0], ["M9", 292.0, 32.2],
+  ["M9", 18.4, 67.8], ["M9", 18.4, 75.0], ["M9", 18.4, 82.2], ["M9", 25.6, 67.8], ["M9", 25.6, 75.0], ["M9", 25.6, 82.2], ["M9", 32.8, 67.8], ["M9", 32.8, 75.0], ["M9", 32.8, 82.2],
+  ["M9", 61.6, 67.8], ["M9", 61.6, 75.0], ["M9", 61.6, 82.2], ["M9", 68.8, 67.8], ["M9", 68.8, 75.0], ["M9", 68.8, 82.2], ["M9", 76.0, 67.8], ["M9", 76.0, 75.0], ["M9", 76.0, 82.2],
+  ["M9", 104.8, 67.8], ["M9", 104.8, 75.0], ["M9", 104.8, 82.2], ["M9", 112.0, 67.8], ["M9", 112.0, 75.0], ["M9", 112.0, 82.2], ["M9", 119.2, 67.8], ["M9", 119.2, 75.0], ["M9", 119.2, 82.2],
+  ["M9", 148.0, 67.8], ["M9", 148.0, 75.0], ["M9", 148.0, 82.2], ["M9", 155.2, 67.8], ["M9", 155.2, 75.0], ["M9", 155.2, 82.2], ["M9", 162.4, 67.8], ["M9", 162.4, 75.0], ["M9", 162.4, 82.2],
+  ["M9", 191.2, 67.8], ["M9", 191.2, 75.0], ["M9", 191.2, 82.2], ["M9", 198.4, 67.8], ["M9", 198.4, 75.0], ["M9", 198.4, 82.2], ["M9", 205.6, 67.8], ["M9", 205.6, 75.0], ["M9", 205.6, 82.2],
+  ["M9", 234.4, 67.8], ["M9", 234.4, 75.0], ["M9", 234.4, 82.2], ["M9", 241.6, 67.8], ["M9", 241.6, 75.0], ["M9", 241.6, 82.2], ["M9", 248.8, 67.8], ["M9", 248.8, 75.0], ["M9", 248.8, 82.2],
+  ["M9", 277.6, 67.8], ["M9", 277.6, 75.0], ["M9", 277.6, 82.2], ["M9", 284.8, 67.8], ["M9", 284.8, 75.0], ["M9", 284.8, 82.2], ["M9", 292.0, 67.8], ["M9", 292.0, 75.0], ["M9", 292.0, 82.2],
+  ["M9", 18.4, 117.8], ["M9", 18.4, 125.0], ["M9", 18.4, 132.2], ["M9", 25.6, 117.8], ["M9", 25.6, 125.0], ["M9", 25.6, 132.2], ["M9", 32.8, 117.8], ["M9", 32.8, 125.0], ["M9", 32.8, 132.2],
+  ["M9", 61.6, 117.8], ["M9", 61.6, 125.0], ["M9", 61.6, 132.2], ["M9", 68.8, 117.8], ["M9", 68.8, 125.0], ["M9", 68.8, 132.2], ["M9", 76.0, 117.8], ["M9", 76.0, 125.0], ["M9", 76.0, 132.2],
+  ["M9", 104.8, 117.8], ["M9", 104.8, 125.0], ["M9", 104.8, 132.2], ["M9", 112.0, 117.8], ["M9", 112.0, 125.0], ["M9", 112.0, 132.2], ["M9", 119.2, 117.8], ["M9", 119.2, 125.0], ["M9", 119.2, 132.2],
+  ["M9", 148.0, 117.8], ["M9", 148.0, 125.0], ["M9", 148.0, 132.2], ["M9", 155.2, 117.8], ["M9", 155.2, 125.0], ["M9", 155.2, 132.2], ["M9", 162.4, 117.8], ["M9", 162.4, 125.0], ["M9", 162.4, 132.2],
+  ["M9", 191.2, 117.8], ["M9", 191.2, 125.0], ["M9", 191.2, 132.2], ["M9", 198.4, 117.8], ["M9", 198.4, 125.0], ["M9", 198.4, 132.2], ["M9", 205.6, 117.8], ["M9", 205.6, 125.0], ["M9", 205.6, 132.2],
+  ["M9", 234.4, 117.8], ["M9", 234.4, 125.0], ["M9", 234.4, 132.2], ["M9", 241.6, 117.8], ["M9", 241.6, 125.0], ["M9", 241.6, 132.2], ["M9", 248.8, 117.8], ["M9", 248.8, 125.0], ["M9", 248.8, 132.2],
+  ["M9", 277.6, 117.8], ["M9", 277.6, 125.0], ["M9", 277.6, 132.2], ["M9", 284.8, 117.8], ["M9", 284.8, 125.0], ["M9", 284.8, 132.2], ["M9", 292.0, 117.8], ["M9", 292.0, 125.0], ["M9", 292.0, 132.2],
+  ["M9", 18.4, 167.8], ["M9", 18.4, 175.0], ["M9", 18.4, 182.2], ["M9", 25.6, 167.8], ["M9", 25.6, 175.0], ["M9", 25.6, 182.2], ["M9", 32.8, 167.8], ["M9", 32.8, 175.0], ["M9", 32.8, 182.2],
+  ["M9", 61.6, 167.8], ["M9", 61.6, 175.0], ["M9", 61.6, 182.2], ["M9", 68.8, 167.8], ["M9", 68.8, 175.0], ["M9", 68.8, 182.2], ["M9", 76.0, 167.8], ["M9", 76.0, 175.0], ["M9", 76.0, 182.2],
+  ["M9", 104.8, 167.8], ["M9", 104.8, 175.0], ["M9", 104.8, 182.2], ["M9", 112.0, 167.8], ["M9", 112.0, 175.0], ["M9", 112.0, 182.2], ["M9", 119.2, 167.8], ["M9", 119.2, 175.0], ["M9", 119.2, 182.2],
+  ["M9", 148.0, 167.8], ["M9", 148.0, 175.0], ["M9", 148.0, 182.2], ["M9", 155.2, 167.8], ["M9", 155.2, 175.0], ["M9", 155.2, 182.2], ["M9", 162.4, 167.8], ["M9", 162.4, 175.0], ["M9", 162.4, 182.2],
+  ["M9", 191.2, 167.8], ["M9", 191.2, 175.0], ["M9", 191.2, 182.2], ["M9", 198.4, 167.8], ["M9", 198.4, 175.0], ["M9", 198.4, 182.2], ["M9", 205.6, 167.8], ["M9", 205.6, 175.0], ["M9", 205.6, 182.2],
+  ["M9", 234.4, 167.8], ["M9", 234.4, 175.0], ["M9", 234.4, 182.2], ["M9", 241.6, 167.8], ["M9", 241.6, 175.0], ["M9", 241.6, 182.2], ["M9", 248.8, 167.8], ["M9", 248.8, 175.0], ["M9", 248.8, 182.2],
+  ["M9", 277.6, 167.8], ["M9", 277.6, 175.0], ["M9", 277.6, 182.2], ["M9", 284.8, 167.8], ["M9", 284.8, 175.0], ["M9", 284.8, 182.2], ["M9", 292.0, 167.8], ["M9", 292.0, 175.0], ["M9", 292.0, 182.2],
+  ["M9", 18.4, 217.8], ["M9", 18.4, 225.0], ["M9", 18.4, 232.2], ["M9", 25.6, 217.8], ["M9", 25.6, 225.0], ["M9", 25.6, 232.2], ["M9", 32.8, 217.8], ["M9", 32.8, 225.0], ["M9", 32.8, 232.2],
+  ["M9", 61.6, 217.8], ["M9", 61.6, 225.0], ["M9", 61.6, 232.2], ["M9", 68.8, 217.8], ["M9", 68.8, 225.0], ["M9", 68.8, 232.2], ["M9", 76.0, 217.8], ["M9", 76.0, 225.0], ["M9", 76.0, 232.2],
+  ["M9", 104.8, 217.8], ["M9", 104.8, 225.0], ["M9", 104.8, 232.2], ["M9", 112.0, 217.8], ["M9", 112.0, 225.0], ["M9", 112.0, 232.2], ["M9", 119.2, 217.8], ["M9", 119.2, 225.0], ["M9", 119.2, 232.2],
+  ["M9", 148.0, 217.8], ["M9", 148.0, 225.0], ["M9", 148.0, 232.2], ["M9", 155.2, 217.8], ["M9", 155.2, 225.0], ["M9", 155.2, 232.2], ["M9", 162.4, 217.8], ["M9", 162.4, 225.0], ["M9", 162.4, 232.2],
+  ["M9", 191.2, 217.8], ["M9", 191.2, 225.0], ["M9", 191.2, 232.2], ["M9", 198.4, 217.8], ["M9", 198.4, 225.0], ["M9", 198.4, 232.2], ["M9", 205.6, 217.8], ["M9", 205.6, 225.0], ["M9", 205.6, 232.2],
+  ["M9", 234.4, 217.8], ["M9", 234.4, 225.0], ["M9", 234.4, 232.2], ["M9", 241.6, 217.8], ["M9", 241.6, 225.0], ["M9", 241.6, 232.2], ["M9", 248.8, 217.8], ["M9", 248.8, 225.0], ["M9", 248.8, 232.2],
+  ["M9", 277.6, 217.8], ["M9", 277.6, 225.0], ["M9", 277.6, 232.2], ["M9", 284.8, 217.8], ["M9", 284.8, 225.0], ["M9", 284.8, 232.2], ["M9", 292.0, 217.8], ["M9", 292.0, 225.0], ["M9", 292.0, 232.2],
+  ["M9", 18.4, 267.8], ["M9", 18.4, 275.0], ["M9", 18.4, 282.2], ["M9", 25.6, 267.8], ["M9", 25.6, 275.0], ["M9", 25.6, 282.2], ["M9", 32.8, 267.8], ["M9", 32.8, 275.0], ["M9", 32.8, 282.2],
+  ["M9", 61.6, 267.8], ["M9", 61.6, 275.0], ["M9", 61.6, 282.2], ["M9", 68.8, 267.8], ["M9", 68.8, 275.0], ["M9", 68.8, 282.2], ["M9", 76.0, 267.8], ["M9", 76.0, 275.0], ["M9", 76.0, 282.2],
+  ["M9", 104.8, 267.8], ["M9", 104.8, 275.0], ["M9", 104.8, 282.2], ["M9", 112.0, 267.8], ["M9", 112.0, 275.0], ["M9", 112.0, 282.2], ["M9", 119.2, 267.8], ["M9", 119.2, 275.0], ["M9", 119.2, 282.2],
+  ["M9", 148.0, 267.8], ["M9", 148.0, 275.0], ["M9", 148.0, 282.2], ["M9", 155.2, 267.8], ["M9", 155.2, 275.0], ["M9", 155.2, 282.2], ["M9", 162.4, 267.8], ["M9", 162.4, 275.0], ["M9", 162.4, 282.2],
+  ["M9", 191.2, 267.8], ["M9", 191.2, 275.0], ["M9", 191.2, 282.2], ["M9", 198.4, 267.8], ["M9", 198.4, 275.0], ["M9", 198.4, 282.2], ["M9", 205.6, 267.8], ["M9", 205.6, 275.0], ["M9", 205.6, 282.2],
+  ["M9", 234.4, 267.8], ["M9", 234.4, 275.0], ["M9", 234.4, 282.2], ["M9", 241.6, 267.8], ["M9", 241.6, 275.0], ["M9", 241.6, 282.2], ["M9", 248.8, 267.8], ["M9", 248.8, 275.0], ["M9", 248.8, 282.2],
+  ["M9", 277.6, 267.8], ["M9", 277.6, 275.0], ["M9", 277.6, 282.2], ["M9", 284.8, 267.8], ["M9", 284.8, 275.0], ["M9", 284.8, 282.2], ["M9", 292.0, 267.8], ["M9", 292.0, 275.0], ["M9", 292.0, 282.2],
+  ["M9", 18.4, 317.8], ["M9", 18.4, 325.0], ["M9", 18.4, 332.2], ["M9", 25.6, 317.8], ["M9", 25.6, 325.0], ["M9", 25.6, 332.2], ["M9", 32.8, 317.8], ["M9", 32.8, 325.0], ["M9", 32.8, 332.2],
+  ["M9", 61.6, 317.8], ["M9", 61.6, 325.0], ["M9", 61.6, 332.2], ["M9", 68.8, 317.8], ["M9", 68.8, 325.0], ["M9", 68.8, 332.2], ["M9", 76.0, 317.8], ["M9", 76.0, 325.0], ["M9", 76.0, 332.2],
+  ["M9", 104.8, 317.8], ["M9", 104.8, 325.0], ["M9", 104.8, 332.2], ["M9", 112.0, 317.8], ["M9", 112.0, 325.0], ["M9", 112.0, 332.2], ["M9", 119.2, 317.8], ["M9", 119.2, 325.0], ["M9", 119.2, 332.2],
+  ["M9", 148.0, 317.8], ["M9", 148.0, 325.0], ["M9", 148.0, 332.2], ["M9", 155.2, 317.8], ["M9", 155.2, 325.0], ["M9", 155.2, 332.2], ["M9", 162.4, 317.8], ["M9", 162.4, 325.0], ["M9", 162.4, 332.2],
+  ["M9", 191.2, 317.8], ["M9", 191.2, 325.0], ["M9", 191.2, 332.2], ["M9", 198.4, 317.8], ["M9", 198.4, 325.0], ["M9", 198.4, 332.2], ["M9", 205.6, 317.8], ["M9", 205.6, 325.0], ["M9", 205.6, 332.2],
+  ["M9", 234.4, 317.8], ["M9", 234.4, 325.0], ["M9", 234.4, 332.2], ["M9", 241.6, 317.8], ["M9", 241.6, 325.0], ["M9", 241.6, 332.2], ["M9", 248.8, 317.8], ["M9", 248.8, 325.0], ["M9", 248.8, 332.2],
+  ["M9", 277.6, 317.8], ["M9", 277.6, 325.0], ["M9", 277.6, 332.2], ["M9", 284.8, 317.8], ["M9", 284.8, 325.0], ["M9", 284.8, 332.2], ["M9", 292.0, 317.8], ["M9", 292.0, 325.0], ["M9", 292.0, 332.2],
 ]
 sources.VSS = [
-  ["M9", 33.4, 17.8], ["M9", 33.4, 25.0], ["M9", 33.4, 32.2], ["M9", 36.4, 17.8], ["M9", 36.4, 25.0], ["M9", 36.4, 32.2], ["M9", 39.4, 17.8], ["M9", 39.4, 25.0], ["M9", 39.4, 32.2],
-  ["M9", 76.6, 17.8], ["M9", 76.6, 25.0], ["M9", 76.6, 32.2], ["M9", 79.6, 17.8], ["M9", 79.6, 25.0], ["M9", 79.6, 32.2], ["M9", 82.6, 17.8], ["M9", 82.6, 25.0], ["M9", 82.6, 32.2],
-  ["M9", 119.8, 17.8], ["M9", 119.8, 25.0], ["M9", 119.8, 32.2], ["M9", 122.8, 17.8], ["M9", 122.8, 25.0], ["M9", 122.8, 32.2], ["M9", 125.8, 17.8], ["M9", 125.8, 25.0], ["M9", 125.8, 32.2],
-  ["M9", 163.0, 17.8], ["M9", 163.0, 25.0], ["M9", 163.0, 32.2], ["M9", 166.0, 17.8], ["M9", 166.0, 25.0], ["M9", 166.0, 32.2], ["M9", 169.0, 17.8], ["M9", 169.0, 25.0], ["M9", 169.0, 32.2],
-  ["M9", 206.2, 17.8], ["M9", 206.2, 25.0], ["M9", 206.2, 32.2], ["M9", 209.2, 17.8], ["M9", 209.2, 25.0], ["M9", 209.2, 32.2], ["M9", 212.2, 17.8], ["M9", 212.2, 25.0], ["M9", 212.2, 32.2],
-  ["M9", 249.4, 17.8], ["M9", 249.4, 25.0], ["M9", 249.4, 32.2], ["M9", 252.4, 17.8], ["M9", 252.4, 25.0], ["M9", 252.4, 32.2], ["M9", 255.4, 17.8], ["M9", 255.4, 25.0], ["M9", 255.4, 32.2],
-  ["M9", 292.6, 17.8], ["M9", 292.6, 25.0], ["M9", 292.6, 32.2], ["M9", 295.6, 17.8], ["M9", 295.6, 25.0], ["M9", 295.6, 32.2], ["M9", 298.6, 17.8], ["M9", 298.6, 25.0], ["M9", 298.6, 32.2],
-  ["M9", 33.4, 67.8], ["M9", 33.4, 75.0], ["M9", 33.4, 82.2], ["M9", 36.4, 67.8], ["M9", 36.4, 75.0], ["M9", 36.4, 82.2], ["M9", 39.4, 67.8], ["M9", 39.4, 75.0], ["M9", 39.4, 82.2],
-  ["M9", 76.6, 67.8], ["M9", 76.6, 75.0], ["M9", 76.6, 82.2], ["M9", 79.6, 67.8], ["M9", 79.6, 75.0], ["M9", 79.6, 82.2], ["M9", 82.6, 67.8], ["M9", 82.6, 75.0], ["M9", 82.6, 82.2],
-  ["M9", 119.8, 67.8], ["M9", 119.8, 75.0], ["M9", 119.8, 82.2], ["M9", 122.8, 67.8], ["M9", 122.8, 75.0], ["M9", 122.8, 82.2], ["M9", 125.8, 67.8], ["M9", 125.8, 75.0], ["M9", 125.8, 82.2],
-  ["M9", 163.0, 67.8], ["M9", 163.0, 75.0], ["M9", 163.0, 82.2], ["M9", 166.0, 67.8], ["M9", 166.0, 75.0], ["M9", 166.0, 82.2], ["M9", 169.0, 67.8], ["M9", 169.0, 75.0], ["M9", 169.0, 82.2],
-  ["M9", 206.2, 67.8], ["M9", 206.2, 75.0], ["M9", 206.2, 82.2], ["M9", 209.2, 67.8], ["M9", 209.2, 75.0], ["M9", 209.2, 82.2], ["M9", 212.2, 67.8], ["M9", 212.2, 75.0], ["M9", 212.2, 82.2],
-  ["M9", 249.4, 67.8], ["M9", 249.4, 75.0], ["M9", 249.4, 82.2], ["M9", 252.4, 67.8], ["M9", 252.4, 75.0], ["M9", 252.4, 82.2], ["M9", 255.4, 67.8], ["M9", 255.4, 75.0], ["M9", 255.4, 82.2],
-  ["M9", 292.6, 67.8], ["M9", 292.6, 75.0], ["M9", 292.6, 82.2], ["M9", 295.6, 67.8], ["M9", 295.6, 75.0], ["M9", 295.6, 82.2], ["M9", 298.6, 67.8], ["M9", 298.6, 75.0], ["M9", 298.6, 82.2],
-  ["M9", 33.4, 117.8], ["M9", 33.4, 125.0], ["M9", 33.4, 132.2], ["M9", 36.4, 117.8], ["M9", 36.4, 125.0], ["M9", 36.4, 132.2], ["M9", 39.4, 117.8], ["M9", 39.4, 125.0], ["M9", 39.4, 132.2],
-  ["M9", 76.6, 117.8], ["M9", 76.6, 125.0], ["M9", 76.6, 132.2], ["M9", 79.6, 117.8], ["M9", 79.6, 125.0], ["M9", 79.6, 132.2], ["M9", 82.6, 117.8], ["M9", 82.6, 125.0], ["M9", 82.6, 132.2],
-  ["M9", 119.8, 117.8], ["M9", 119.8, 125.0], ["M9", 119.8, 132.2], ["M9", 122.8, 117.8], ["M9", 122.8, 125.0], ["M9", 122.8, 132.2], ["M9", 125.8, 117.8], ["M9", 125.8, 125.0], ["M9", 125.8, 132.2],
-  ["M9", 163.0, 117.8], ["M9", 163.0, 125.0], ["M9", 163.0, 132.2], ["M9", 166.0, 117.8], ["M9", 166.0, 125.0], ["M9", 166.0, 132.2], ["M9", 169.0, 117.8], ["M9", 169.0, 125.0], ["M9", 169.0, 132.2],
-  ["M9", 206.2, 117.8], ["M9", 206.2, 125.0], ["M9", 206.2, 132.2], ["M9", 209.2, 117.8], ["M9", 209.2, 125.0], ["M9", 209.2, 132.2], ["M9", 212.2, 117.8], ["M9", 212.2, 125.0], ["M9", 212.2, 132.2],
-  ["M9", 249.4, 117.8], ["M9", 249.4, 125.0], ["M9", 249.4, 132.2], ["M9", 252.4, 117.8], ["M9", 252.4, 125.0], ["M9", 252.4, 132.2], ["M9", 255.4, 117.8], ["M9", 255.4, 125.0], ["M9", 255.4, 132.2],
-  ["M9", 292.6, 117.8], ["M9", 292.6, 125.0], ["M9", 292.6, 132.2], ["M9", 295.6, 117.8], ["M9", 295.6, 125.0], ["M9", 295.6, 132.2], ["M9", 298.6, 117.8], ["M9", 298.6, 125.0], ["M9", 298.6, 132.2],
-  ["M9", 33.4, 167.8], ["M9", 33.4, 175.0], ["M9", 33.4, 182.2], ["M9", 36.4, 167.8], ["M9", 36.4, 175.0], ["M9", 36.4, 182.2], ["M9", 39.4, 167.8], ["M9", 39.4, 175.0], ["M9", 39.4, 182.2],
-  ["M9", 76.6, 167.8], ["M9", 76.6, 175.0], ["M9", 76.6, 182.2], ["M9", 79.6, 167.8], ["M9", 79.6, 175.0], ["M9", 79.6, 182.2], ["M9", 82.6, 167.8], ["M9", 82.6, 175.0], ["M9", 82.6, 182.2],
-  ["M9", 119.8, 167.8], ["M9", 119.8, 175.0], ["M9", 119.8, 182.2], ["M9", 122.8, 167.8], ["M9", 122.8, 175.0], ["M9", 122.8, 182.2], ["M9", 125.8, 167.8], ["M9", 125.8, 175.0], ["M9", 125.8, 182.2],
-  ["M9", 163.0, 167.8], ["M9", 163.0, 175.0], ["M9", 163.0, 182.2], ["M9", 166.0, 167.8], ["M9", 166.0, 175.0], ["M9", 166.0, 182.2], ["M9", 169.0, 167.8], ["M9", 169.0, 175.0], ["M9", 169.0, 182.2],
-  ["M9", 206.2, 167.8], ["M9", 206.2, 175.0], ["M9", 206.2, 182.2], ["M9", 209.2, 167.8], ["M9", 209.2, 175.0], ["M9", 209.2, 182.2], ["M9", 212.2, 167.8], ["M9", 212.2, 175.0], ["M9", 212.2, 182.2],
-  ["M9", 249.4, 167.8], ["M9", 249.4, 175.0], ["M9", 249.4, 182.2], ["M9", 252.4, 167.8], ["M9", 252.4, 175.0], ["M9", 252.4, 182.2], ["M9", 255.4, 167.8], ["M9", 255.4, 175.0], ["M9", 255.4, 182.2],
-  ["M9", 292.6, 167.8], ["M9", 292.6, 175.0], ["M9", 292.6, 182.2], ["M9", 295.6, 167.8], ["M9", 295.6, 175.0], ["M9", 295.6, 182.2], ["M9", 298.6, 167.8], ["M9", 298.6, 175.0], ["M9", 298.6, 182.2],
-  ["M9", 33.4, 217.8], ["M9", 33.4, 225.0], ["M9", 33.4, 232.2], ["M9", 36.4, 217.8], ["M9", 36.4, 225.0], ["M9", 36.4, 232.2], ["M9", 39.4, 217.8], ["M9", 39.4, 225.0], ["M9", 39.4, 232.2],
-  ["M9", 76.6, 217.8], ["M9", 76.6, 225.0], ["M9", 76.6, 232.2], ["M9", 79.6, 217.8], ["M9", 79.6, 225.0], ["M9", 79.6, 232.2], ["M9", 82.6, 217.8], ["M9", 82.6, 225.0], ["M9", 82.6, 232.2],
-  ["M9", 119.8, 217.8], ["M9", 119.8, 225.0], ["M9", 119.8, 232.2], ["M9", 122.8, 217.8], ["M9", 122.8, 225.0], ["M9", 122.8, 232.2], ["M9", 125.8, 217.8], ["M9", 125.8, 225.0], ["M9", 125.8, 232.2],
-  ["M9", 163.0, 217.8], ["M9", 163.0, 225.0], ["M9", 163.0, 232.2], ["M9", 166.0, 217.8], ["M9", 166.0, 225.0], ["M9", 166.0, 232.2], ["M9", 169.0, 217.8], ["M9", 169.0, 225.0], ["M9", 169.0, 232.2],
-  ["M9", 206.2, 217.8], ["M9", 206.2, 225.0], ["M9", 206.2, 232.2], ["M9", 209.2, 217.8], ["M9", 209.2, 225.0], ["M9", 209.2, 232.2], ["M9", 212.2, 217.8], ["M9", 212.2, 225.0], ["M9", 212.2, 232.2],
-  ["M9", 249.4, 217.8], ["M9", 249.4, 225.0], ["M9", 249.4, 232.2], ["M9", 252.4, 217.8], ["M9", 252.4, 225.0], ["M9", 252.4, 232.2], ["M9", 255.4, 217.8], ["M9", 255.4, 225.0], ["M9", 255.4, 232.2],
-  ["M9", 292.6, 217.8], ["M9", 292.6, 225.0], ["M9", 292.6, 232.2], ["M9", 295.6, 217.8], ["M9", 295.6, 225.0], ["M9", 295.6, 232.2], ["M9", 298.6, 217.8], ["M9", 298.6, 225.0], ["M9", 298.6, 232.2],
-  ["M9", 33.4, 267.8], ["M9", 33.4, 275.0], ["M9", 33.4, 282.2], ["M9", 36.4, 267.8], ["M9", 36.4, 275.0], ["M9", 36.4, 282.2], ["M9", 39.4, 267.8], ["M9", 39.4, 275.0], ["M9", 39.4, 282.2],
-  ["M9", 76.6, 267.8], ["M9", 76.6, 275.0], ["M9", 76.6, 282.2], ["M9", 79.6, 267.8], ["M9", 79.6, 275.0], ["M9", 79.6, 282.2], ["M9", 82.6, 267.8], ["M9", 82.6, 275.0], ["M9", 82.6, 282.2],
-  ["M9", 119.8, 267.8], ["M9", 119.8, 275.0], ["M9", 119.8, 282.2], ["M9", 122.8, 267.8], ["M9", 122.8, 275.0], ["M9", 122.8, 282.2], ["M9", 125.8, 267.8], ["M9", 125.8, 275.0], ["M9", 125.8, 282.2],
-  ["M9", 163.0, 267.8], ["M9", 163.0, 275.0], ["M9", 163.0, 282.2], ["M9", 166.0, 267.8], ["M9", 166.0, 275.0], ["M9", 166.0, 282.2], ["M9", 169.0, 267.8], ["M9", 169.0, 275.0], ["M9", 169.0, 282.2],
-  ["M9", 206.2, 267.8], ["M9", 206.2, 275.0], ["M9", 206.2, 282.2], ["M9", 209.2, 267.8], ["M9", 209.2, 275.0], ["M9", 209.2, 282.2], ["M9", 212.2, 267.8], ["M9", 212.2, 275.0], ["M9", 212.2, 282.2],
-  ["M9", 249.4, 267.8], ["M9", 249.4, 275.0], ["M9", 249.4, 282.2], ["M9", 252.4, 267.8], ["M9", 252.4, 275.0], ["M9", 252.4, 282.2], ["M9", 255.4, 267.8], ["M9", 255.4, 275.0], ["M9", 255.4, 282.2],
-  ["M9", 292.6, 267.8], ["M9", 292.6, 275.0], ["M9", 292.6, 282.2], ["M9", 295.6, 267.8], ["M9", 295.6, 275.0], ["M9", 295.6, 282.2], ["M9", 298.6, 267.8], ["M9", 298.6, 275.0], ["M9", 298.6, 282.2],
-  ["M9", 33.4, 317.8], ["M9", 33.4, 325.0], ["M9", 33.4, 332.2], ["M9", 36.4, 317.8], ["M9", 36.4, 325.0], ["M9", 36.4, 332.2], ["M9", 39.4, 317.8], ["M9", 39.4, 325.0], ["M9", 39.4, 332.2],
-  ["M9", 76.6, 317.8], ["M9", 76.6, 325.0], ["M9", 76.6, 332.2], ["M9", 79.6, 317.8], ["M9", 79.6, 325.0], ["M9", 79.6, 332.2], ["M9", 82.6, 317.8], ["M9", 82.6, 325.0], ["M9", 82.6, 332.2],
-  ["M9", 119.8, 317.8], ["M9", 119.8, 325.0], ["M9", 119.8, 332.2], ["M9", 122.8, 317.8], ["M9", 122.8, 325.0], ["M9", 122.8, 332.2], ["M9", 125.8, 317.8], ["M9", 125.8, 325.0], ["M9", 125.8, 332.2],
-  ["M9", 163.0, 317.8], ["M9", 163.0, 325.0], ["M9", 163.0, 332.2], ["M9", 166.0, 317.8], ["M9", 166.0, 325.0], ["M9", 166.0, 332.2], ["M9", 169.0, 317.8], ["M9", 169.0, 325.0], ["M9", 169.0, 332.2],
-  ["M9", 206.2, 317.8], ["M9", 206.2, 325.0], ["M9", 206.2, 332.2], ["M9", 209.2, 317.8], ["M9", 209.2, 325.0], ["M9", 209.2, 332.2], ["M9", 212.2, 317.8], ["M9", 212.2, 325.0], ["M9", 212.2, 332.2],
-  ["M9", 249.4, 317.8], ["M9", 249.4, 325.0], ["M9", 249.4, 332.2], ["M9", 252.4, 317.8], ["M9", 252.4, 325.0], ["M9", 252.4, 332.2], ["M9", 255.4, 317.8], ["M9", 255.4, 325.0], ["M9", 255.4, 332.2],
-  ["M9", 292.6, 317.8], ["M9", 292.6, 325.0], ["M9", 292.6, 332.2], ["M9", 295.6, 317.8], ["M9", 295.6, 325.0], ["M9", 295.6, 332.2], ["M9", 298.6, 317.8], ["M9", 298.6, 325.0], ["M9", 298.6, 332.2],
+  ["M9", 29.2, 17.8], ["M9", 29.2, 25.0], ["M9", 29.2, 32.2], ["M9", 36.4, 17.8], ["M9", 36.4, 25.0], ["M9", 36.4, 32.2], ["M9", 43.6, 17.8], ["M9", 43.6, 25.0], ["M9", 43.6, 32.2],
+  ["M9", 72.4, 17.8], ["M9", 72.4, 25.0], ["M9", 72.4, 32.2], ["M9", 79.6, 17.8], ["M9", 79.6, 25.0], ["M9", 79.6, 32.2], ["M9", 86.8, 17.8], ["M9", 86.8, 25.0], ["M9", 86.8, 32.2],
+  ["M9", 115.6, 17.8], ["M9", 115.6, 25.0], ["M9", 115.6, 32.2], ["M9", 122.8, 17.8], ["M9", 122.8, 25.0], ["M9", 122.8, 32.2], ["M9", 130.0, 17.8], ["M9", 130.0, 25.0], ["M9", 130.0, 32.2],
+  ["M9", 158.8, 17.8], ["M9", 158.8, 25.0], ["M9", 158.8, 32.2], ["M9", 166.0, 17.8], ["M9", 166.0, 25.0], ["M9", 166.0, 32.2], ["M9", 173.2, 17.8], ["M9", 173.2, 25.0], ["M9", 173.2, 32.2],
+  ["M9", 202.0, 17.8], ["M9", 202.0, 25.0], ["M9", 202.0, 32.2], ["M9", 209.2, 17.8], ["M9", 209.2, 25.0], ["M9", 209.2, 32.2], ["M9", 216.4, 17.8], ["M9", 216.4, 25.0], ["M9", 216.4, 32.2],
+  ["M9", 245.2, 17.8], ["M9", 245.2, 25.0], ["M9", 245.2, 32.2], ["M9", 252.4, 17.8], ["M9", 252.4, 25.0], ["M9", 252.4, 32.2], ["M9", 259.6, 17.8], ["M9", 259.6, 25.0], ["M9", 259.6, 32.2],
+  ["M9", 288.4, 17.8], ["M9", 288.4, 25.0], ["M9", 288.4, 32.2], ["M9", 295.6, 17.8], ["M9", 295.6, 25.0], ["M9", 295.6, 32.2], ["M9", 302.8, 17.8], ["M9", 302.8, 25.0], ["M9", 302.8, 32.2],
+  ["M9", 29.2, 67.8], ["M9", 29.2, 75.0], ["M9", 29.2, 82.2], ["M9", 36.4, 67.8], ["M9", 36.4, 75.0], ["M9", 36.4, 82.2], ["M9", 43.6, 67.8], ["M9", 43.6, 75.0], ["M9", 43.6, 82.2],
+  ["M9", 72.4, 67.8], ["M9", 72.4, 75.0], ["M9", 72.4, 82.2], ["M9", 79.6, 67.8], ["M9", 79.6, 75.0], ["M9", 79.6, 82.2], ["M9", 86.8, 67.8], ["M9", 86.8, 75.0], ["M9", 86.8, 82.2],
+  ["M9", 115.6, 67.8], ["M9", 115.6, 75.0], ["M9", 115.6, 82.2], ["M9", 122.8, 67.8], ["M9", 122.8, 75.0], ["M9", 122.8, 82.2], ["M9", 130.0, 67.8], ["M9", 130.0, 75.0], ["M9", 130.0, 82.2],
+  ["M9", 158.8, 67.8], ["M9", 158.8, 75.0], ["M9", 158.8, 82.2], ["M9", 166.0, 67.8], ["M9", 166.0, 75.0], ["M9", 166.0, 82.2], ["M9", 173.2, 67.8], ["M9", 173.2, 75.0], ["M9", 173.2, 82.2],
+  ["M9", 202.0, 67.8], ["M9", 202.0, 75.0], ["M9", 202.0, 82.2], ["M9", 209.2, 67.8], ["M9", 209.2, 75.0], ["M9", 209.2, 82.2], ["M9", 216.4, 67.8], ["M9", 216.4, 75.0], ["M9", 216.4, 82.2],
+  ["M9", 245.2, 67.8], ["M9", 245.2, 75.0], ["M9", 245.2, 82.2], ["M9", 252.4, 67.8], ["M9", 252.4, 75.0], ["M9", 252.4, 82.2], ["M9", 259.6, 67.8], ["M9", 259.6, 75.0], ["M9", 259.6, 82.2],
+  ["M9", 288.4, 67.8], ["M9", 288.4, 75.0], ["M9", 288.4, 82.2], ["M9", 295.6, 67.8], ["M9", 295.6, 75.0], ["M9", 295.6, 82.2], ["M9", 302.8, 67.8], ["M9", 302.8, 75.0], ["M9", 302.8, 82.2],
+  ["M9", 29.2, 117.8], ["M9", 29.2, 125.0], ["M9", 29.2, 132.2], ["M9", 36.4, 117.8], ["M9", 36.4, 125.0], ["M9", 36.4, 132.2], ["M9", 43.6, 117.8], ["M9", 43.6, 125.0], ["M9", 43.6, 132.2],
+  ["M9", 72.4, 117.8], ["M9", 72.4, 125.0], ["M9", 72.4, 132.2], ["M9", 79.6, 117.8], ["M9", 79.6, 125.0], ["M9", 79.6, 132.2], ["M9", 86.8, 117.8], ["M9", 86.8, 125.0], ["M9", 86.8, 132.2],
+  ["M9", 115.6, 117.8], ["M9", 115.6, 125.0], ["M9", 115.6, 132.2], ["M9", 122.8, 117.8], ["M9", 122.8, 125.0], ["M9", 122.8, 132.2], ["M9", 130.0, 117.8], ["M9", 130.0, 125.0], ["M9", 130.0, 132.2],
+  ["M9", 158.8, 117.8], ["M9", 158.8, 125.0], ["M9", 158.8, 132.2], ["M9", 166.0, 117.8], ["M9", 166.0, 125.0], ["M9", 166.0, 132.2], ["M9", 173.2, 117.8], ["M9", 173.2, 125.0], ["M9", 173.2, 132.2],
+  ["M9", 202.0, 117.8], ["M9", 202.0, 125.0], ["M9", 202.0, 132.2], ["M9", 209.2, 117.8], ["M9", 209.2, 125.0], ["M9", 209.2, 132.2], ["M9", 216.4, 117.8], ["M9", 216.4, 125.0], ["M9", 216.4, 132.2],
+  ["M9", 245.2, 117.8], ["M9", 245.2, 125.0], ["M9", 245.2, 132.2], ["M9", 252.4, 117.8], ["M9", 252.4, 125.0], ["M9", 252.4, 132.2], ["M9", 259.6, 117.8], ["M9", 259.6, 125.0], ["M9", 259.6, 132.2],
+  ["M9", 288.4, 117.8], ["M9", 288.4, 125.0], ["M9", 288.4, 132.2], ["M9", 295.6, 117.8], ["M9", 295.6, 125.0], ["M9", 295.6, 132.2], ["M9", 302.8, 117.8], ["M9", 302.8, 125.0], ["M9", 302.8, 132.2],
+  ["M9", 29.2, 167.8], ["M9", 29.2, 175.0], ["M9", 29.2, 182.2], ["M9", 36.4, 167.8], ["M9", 36.4, 175.0], ["M9", 36.4, 182.2], ["M9", 43.6, 167.8], ["M9", 43.6, 175.0], ["M9", 43.6, 182.2],
+  ["M9", 72.4, 167.8], ["M9", 72.4, 175.0], ["M9", 72.4, 182.2], ["M9", 79.6, 167.8], ["M9", 79.6, 175.0], ["M9", 79.6, 182.2], ["M9", 86.8, 167.8], ["M9", 86.8, 175.0], ["M9", 86.8, 182.2],
+  ["M9", 115.6, 167.8], ["M9", 115.6, 175.0], ["M9", 115.6, 182.2], ["M9", 122.8, 167.8], ["M9", 122.8, 175.0], ["M9", 122.8, 182.2], ["M9", 130.0, 167.8], ["M9", 130.0, 175.0], ["M9", 130.0, 182.2],
+  ["M9", 158.8, 167.8], ["M9", 158.8, 175.0], ["M9", 158.8, 182.2], ["M9", 166.0, 167.8], ["M9", 166.0, 175.0], ["M9", 166.0, 182.2], ["M9", 173.2, 167.8], ["M9", 173.2, 175.0], ["M9", 173.2, 182.2],
+  ["M9", 202.0, 167.8], ["M9", 202.0, 175.0], ["M9", 202.0, 182.2], ["M9", 209.2, 167.8], ["M9", 209.2, 175.0], ["M9", 209.2, 182.2], ["M9", 216.4, 167.8], ["M9", 216.4, 175.0], ["M9", 216.4, 182.2],
+  ["M9", 245.2, 167.8], ["M9", 245.2, 175.0], ["M9", 245.2, 182.2], ["M9", 252.4, 167.8], ["M9", 252.4, 175.0], ["M9", 252.4, 182.2], ["M9", 259.6, 167.8], ["M9", 259.6, 175.0], ["M9", 259.6, 182.2],
+  ["M9", 288.4, 167.8], ["M9", 288.4, 175.0], ["M9", 288.4, 182.2], ["M9", 295.6, 167.8], ["M9", 295.6, 175.0], ["M9", 295.6, 182.2], ["M9", 302.8, 167.8], ["M9", 302.8, 175.0], ["M9", 302.8, 182.2],
+  ["M9", 29.2, 217.8], ["M9", 29.2, 225.0], ["M9", 29.2, 232.2], ["M9", 36.4, 217.8], ["M9", 36.4, 225.0], ["M9", 36.4, 232.2], ["M9", 43.6, 217.8], ["M9", 43.6, 225.0], ["M9", 43.6, 232.2],
+  ["M9", 72.4, 217.8], ["M9", 72.4, 225.0], ["M9", 72.4, 232.2], ["M9", 79.6, 217.8], ["M9", 79.6, 225.0], ["M9", 79.6, 232.2], ["M9", 86.8, 217.8], ["M9", 86.8, 225.0], ["M9", 86.8, 232.2],
+  ["M9", 115.6, 217.8], ["M9", 115.6, 225.0], ["M9", 115.6, 232.2], ["M9", 122.8, 217.8], ["M9", 122.8, 225.0], ["M9", 122.8, 232.2], ["M9", 130.0, 217.8], ["M9", 130.0, 225.0], ["M9", 130.0, 232.2],
+  ["M9", 158.8, 217.8], ["M9", 158.8, 225.0], ["M9", 158.8, 232.2], ["M9", 166.0, 217.8], ["M9", 166.0, 225.0], ["M9", 166.0, 232.2], ["M9", 173.2, 217.8], ["M9", 173.2, 225.0], ["M9", 173.2, 232.2],
+  ["M9", 202.0, 217.8], ["M9", 202.0, 225.0], ["M9", 202.0, 232.2], ["M9", 209.2, 217.8], ["M9", 209.2, 225.0], ["M9", 209.2, 232.2], ["M9", 216.4, 217.8], ["M9", 216.4, 225.0], ["M9", 216.4, 232.2],
+  ["M9", 245.2, 217.8], ["M9", 245.2, 225.0], ["M9", 245.2, 232.2], ["M9", 252.4, 217.8], ["M9", 252.4, 225.0], ["M9", 252.4, 232.2], ["M9", 259.6, 217.8], ["M9", 259.6, 225.0], ["M9", 259.6, 232.2],
+  ["M9", 288.4, 217.8], ["M9", 288.4, 225.0], ["M9", 288.4, 232.2], ["M9", 295.6, 217.8], ["M9", 295.6, 225.0], ["M9", 295.6, 232.2], ["M9", 302.8, 217.8], ["M9", 302.8, 225.0], ["M9", 302.8, 232.2],
+  ["M9", 29.2, 267.8], ["M9", 29.2, 275.0], ["M9", 29.2, 282.2], ["M9", 36.4, 267.8], ["M9", 36.4, 275.0], ["M9", 36.4, 282.2], ["M9", 43.6, 267.8], ["M9", 43.6, 275.0], ["M9", 43.6, 282.2],
+  ["M9", 72.4, 267.8], ["M9", 72.4, 275.0], ["M9", 72.4, 282.2], ["M9", 79.6, 267.8], ["M9", 79.6, 275.0], ["M9", 79.6, 282.2], ["M9", 86.8, 267.8], ["M9", 86.8, 275.0], ["M9", 86.8, 282.2],
+  ["M9", 115.6, 267.8], ["M9", 115.6, 275.0], ["M9", 115.6, 282.2], ["M9", 122.8, 267.8], ["M9", 122.8, 275.0], ["M9", 122.8, 282.2], ["M9", 130.0, 267.8], ["M9", 130.0, 275.0], ["M9", 130.0, 282.2],
+  ["M9", 158.8, 267.8], ["M9", 158.8, 275.0], ["M9", 158.8, 282.2], ["M9", 166.0, 267.8], ["M9", 166.0, 275.0], ["M9", 166.0, 282.2], ["M9", 173.2, 267.8], ["M9", 173.2, 275.0], ["M9", 173.2, 282.2],
+  ["M9", 202.0, 267.8], ["M9", 202.0, 275.0], ["M9", 202.0, 282.2], ["M9", 209.2, 267.8], ["M9", 209.2, 275.0], ["M9", 209.2, 282.2], ["M9", 216.4, 267.8], ["M9", 216.4, 275.0], ["M9", 216.4, 282.2],
+  ["M9", 245.2, 267.8], ["M9", 245.2, 275.0], ["M9", 245.2, 282.2], ["M9", 252.4, 267.8], ["M9", 252.4, 275.0], ["M9", 252.4, 282.2], ["M9", 259.6, 267.8], ["M9", 259.6, 275.0], ["M9", 259.6, 282.2],
+  ["M9", 288.4, 267.8], ["M9", 288.4, 275.0], ["M9", 288.4, 282.2], ["M9", 295.6, 267.8], ["M9", 295.6, 275.0], ["M9", 295.6, 282.2], ["M9", 302.8, 267.8], ["M9", 302.8, 275.0], ["M9", 302.8, 282.2],
+  ["M9", 29.2, 317.8], ["M9", 29.2, 325.0], ["M9", 29.2, 332.2], ["M9", 36.4, 317.8], ["M9", 36.4, 325.0], ["M9", 36.4, 332.2], ["M9", 43.6, 317.8], ["M9", 43.6, 325.0], ["M9", 43.6, 332.2],
+  ["M9", 72.4, 317.8], ["M9", 72.4, 325.0], ["M9", 72.4, 332.2], ["M9", 79.6, 317.8], ["M9", 79.6, 325.0], ["M9", 79.6, 332.2], ["M9", 86.8, 317.8], ["M9", 86.8, 325.0], ["M9", 86.8, 332.2],
+  ["M9", 115.6, 317.8], ["M9", 115.6, 325.0], ["M9", 115.6, 332.2], ["M9", 122.8, 317.8], ["M9", 122.8, 325.0], ["M9", 122.8, 332.2], ["M9", 130.0, 317.8], ["M9", 130.0, 325.0], ["M9", 130.0, 332.2],
+  ["M9", 158.8, 317.8], ["M9", 158.8, 325.0], ["M9", 158.8, 332.2], ["M9", 166.0, 317.8], ["M9", 166.0, 325.0], ["M9", 166.0, 332.2], ["M9", 173.2, 317.8], ["M9", 173.2, 325.0], ["M9", 173.2, 332.2],
+  ["M9", 202.0, 317.8], ["M9", 202.0, 325.0], ["M9", 202.0, 332.2], ["M9", 209.2, 317.8], ["M9", 209.2, 325.0], ["M9", 209.2, 332.2], ["M9", 216.4, 317.8], ["M9", 216.4, 325.0], ["M9", 216.4, 332.2],
+  ["M9", 245.2, 317.8], ["M9", 245.2, 325.0], ["M9", 245.2, 332.2], ["M9", 252.4, 317.8], ["M9", 252.4, 325.0], ["M9", 252.4, 332.2], ["M9", 259.6, 317.8], ["M9", 259.6, 325.0], ["M9", 259.6, 332.2],
+  ["M9", 288.4, 317.8], ["M9", 288.4, 325.0], ["M9", 288.4, 332.2], ["M9", 295.6, 317.8], ["M9", 295.6, 325.0], ["M9", 295.6, 332.2], ["M9", 302.8, 317.8], ["M9", 302.8, 325.0], ["M9", 302.8, 332.2],
 ]
 
 # COVERAGE EXCLUSIONS

@@ -22,14 +22,10 @@ set m8_width $::floorplan_m8_width
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $::floorplan_m8_pitch \
   -spacing [expr {$::floorplan_m8_pair - $m8_width}] -offset $::floorplan_m8_center -starts_with POWER
 
-# Each net's M9 is a group of straps of the widest allowed M9, side by side,
-# because a single strap spreads the current of a bump too thinly.
-set m9_center [expr {($::floorplan_m9_straps - 1) / 2.0}]
-for {set strap 0} {$strap < $::floorplan_m9_straps} {incr strap} {
-  add_pdn_stripe -grid core -layer M9 -width $::floorplan_m9_width -pitch [expr {2 * $::floorplan_m9_step}] \
-    -spacing [expr {$::floorplan_m9_step - $::floorplan_m9_width}] \
-    -offset [expr {$::floorplan_m9_offset + ($strap - $m9_center) * $::floorplan_m9_strap_pitch}] -starts_with POWER
-}
+# M9 straps of the two nets alternate closely, so the 16 um pad of every
+# bump lands on three straps of its net.
+add_pdn_stripe -grid core -layer M9 -width $::floorplan_m9_width -pitch [expr {2 * $::floorplan_m9_step}] \
+  -spacing [expr {$::floorplan_m9_step - $::floorplan_m9_width}] -offset $::floorplan_m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -max_rows 1 -max_columns 1 -min_width_layers {M6}
