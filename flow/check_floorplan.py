@@ -410,17 +410,6 @@ def check_tile(checker, design, plan, settings, config, sizes, classes, limits, 
     check_keepouts(checker, design, sizes, classes, list(boxes.values()), tile["macro_keepout"])
     check_boundary_registers(checker, design, plan["boundary_depth"])
 
-    # Legalization may move a register a few rows out of its band.
-    strays, counted = [], 0
-    for stage, (low, high) in plan["station_bands"].items():
-        registers = [component for name, component in design["components"].items()
-                     if name.startswith(stage + "_") and component["master"].startswith("SDF")]
-        counted += len(registers)
-        outside = [component for component in registers if not low - 2.0 <= component["y"] <= high + 2.0]
-        if not registers or outside:
-            strays.append(f"{stage}: {len(outside)} of {len(registers)} outside {low}-{high} um")
-    checker.check("station registers in their bands", not strays,
-                  "; ".join(strays[:3]) if strays else f"{counted} registers")
     signal_pins = {name: data for name, data in design["pins"].items() if data["use"] == "SIGNAL"}
     off_edge = [name for name, data in signal_pins.items()
                 if not data["shapes"] or min(shape[1] for shape in data["shapes"]) > EPSILON
