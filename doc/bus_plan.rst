@@ -172,15 +172,15 @@ Flat timing
 
 The engine is timed flat in one session for each mode and corner: the slow corner (SS, setup and hold) and the fast corner (FF, hold), in ``func`` and ``shift``. A session reads the libraries of the corner with the SRAMs' typical views, the engine's final netlist and the tile's final netlist, which all eight tile instances link to. It then reads the engine's SPEF, and the tile's SPEF once for each instance with ``read_spef -path``, before the engine's SDC of the mode with the clocks propagated. Both SPEFs come from the layout flow's extraction, which has one RC set, so the fast corner uses the same parasitics. The run stops if a file is missing, if a cell has no library, if more than 0.1% of a scope's loaded drivers have no parasitics, if a segment has no path, or if a tile passes a signal from an input to an output. A missing tile SPEF, a library list without the LVT libraries, a tile SPEF cut to 2,000 of its 31,987 nets (placement estimates written for the test), an SDC without clocks and the feedthrough above each stopped it.
 
-The figures below come from the run of 2026-12-21 at 15:00 UTC, with the scripts of commit ``8d2afc2``, on the hold-repaired (ECO) databases of both routed levels built with the settings of that commit (run 015). Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
+The figures below come from the run of 2026-12-21 at 15:30 UTC, with the scripts of commit ``5106cda``, on the hold-repaired (ECO) databases of both routed levels built with the settings of that commit (run 015). Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
 
 =====  ==========  =========  =========  =========
 Mode   Path group  Setup SS   Hold SS    Hold FF
 =====  ==========  =========  =========  =========
-func   clk         0.059 (0)  0.035 (0)  0.010 (0)
+func   clk         0.059 (0)  0.035 (0)  0.011 (0)
 func   ring_clk    2.300 (0)  0.046 (0)  0.014 (0)
 func   path delay  0.716 (0)
-shift  scan_clk    3.489 (0)  0.015 (0)  0.004 (0)
+shift  scan_clk    3.486 (0)  0.011 (0)  0.004 (0)
 =====  ==========  =========  =========  =========
 
 The port budgets count from the mean clock arrival of the registers. In the flat run that mean takes in the tiles' registers too, whereas sign-off times the engine with the tile as a macro and takes the engine's own. Only paths from and to the ports are affected, and no bus segment.
@@ -192,132 +192,132 @@ Bus         Segment                 Row  Setup SS  Hold SS  Hold FF
 ==========  ======================  ===  ========  =======  =======
 operand     E0 port to E1 head      -    0.644     0.110    0.047
 operand     E1 head to E2 trunk     0    0.732     0.057    0.019
-operand     E1 head to E2 trunk     1    0.533     0.074    0.030
-operand     E1 head to E2 trunk     2    0.527     0.092    0.037
-operand     E1 head to E2 trunk     3    0.470     0.164    0.075
+operand     E1 head to E2 trunk     1    0.532     0.075    0.030
+operand     E1 head to E2 trunk     2    0.527     0.093    0.038
+operand     E1 head to E2 trunk     3    0.470     0.164    0.074
 operand     E2 trunk to E3 row      0    0.784     0.086    0.034
-operand     E2 trunk to E3 row      1    0.688     0.094    0.040
-operand     E2 trunk to E3 row      2    0.592     0.170    0.075
+operand     E2 trunk to E3 row      1    0.688     0.092    0.039
+operand     E2 trunk to E3 row      2    0.593     0.170    0.075
 operand     E2 trunk to E3 row      3    0.392     0.183    0.084
-operand     E3 row to E4 tile       0    0.577     0.190    0.070
+operand     E3 row to E4 tile       0    0.577     0.190    0.071
 operand     E3 row to E4 tile       1    0.451     0.197    0.079
-operand     E3 row to E4 tile       2    0.234     0.198    0.082
-operand     E3 row to E4 tile       3    0.195     0.179    0.066
-codebook    port to head            -    0.482     0.153    0.067
-codebook    head to trunk           0    0.567     0.074    0.030
-codebook    head to trunk           1    0.629     0.103    0.041
-codebook    head to trunk           2    0.535     0.067    0.023
-codebook    head to trunk           3    0.326     0.125    0.059
+operand     E3 row to E4 tile       2    0.234     0.198    0.081
+operand     E3 row to E4 tile       3    0.196     0.179    0.066
+codebook    port to head            -    0.482     0.154    0.067
+codebook    head to trunk           0    0.567     0.073    0.029
+codebook    head to trunk           1    0.628     0.104    0.041
+codebook    head to trunk           2    0.536     0.068    0.024
+codebook    head to trunk           3    0.327     0.124    0.059
 codebook    trunk to row            0    0.628     0.092    0.038
-codebook    trunk to row            1    0.787     0.097    0.042
+codebook    trunk to row            1    0.788     0.095    0.042
 codebook    trunk to row            2    0.743     0.142    0.064
-codebook    trunk to row            3    0.639     0.153    0.069
+codebook    trunk to row            3    0.639     0.155    0.070
 codebook    row to tile             0    0.520     0.214    0.077
-codebook    row to tile             1    0.588     0.243    0.096
-codebook    row to tile             2    0.487     0.198    0.078
-codebook    row to tile             3    0.277     0.194    0.070
-pull        collector to trunk      0    0.715     0.163    0.071
-pull        collector to trunk      1    0.823     0.088    0.035
-pull        collector to trunk      2    0.888     0.077    0.034
+codebook    row to tile             1    0.588     0.243    0.097
+codebook    row to tile             2    0.488     0.198    0.078
+codebook    row to tile             3    0.278     0.194    0.070
+pull        collector to trunk      0    0.714     0.164    0.072
+pull        collector to trunk      1    0.822     0.089    0.035
+pull        collector to trunk      2    0.887     0.077    0.034
 pull        collector to trunk      3    0.873     0.093    0.039
-pull        trunk to row            0    0.648     0.283    0.129
-pull        trunk to row            1    0.804     0.124    0.054
+pull        trunk to row            0    0.648     0.282    0.129
+pull        trunk to row            1    0.805     0.123    0.054
 pull        trunk to row            2    0.820     0.119    0.053
-pull        trunk to row            3    0.715     0.195    0.088
+pull        trunk to row            3    0.716     0.194    0.088
 pull        row to tile             0    0.504     0.322    0.138
-pull        row to tile             1    0.642     0.242    0.099
-pull        row to tile             2    0.588     0.207    0.082
-pull        row to tile             3    0.460     0.380    0.162
+pull        row to tile             1    0.642     0.243    0.099
+pull        row to tile             2    0.588     0.206    0.082
+pull        row to tile             3    0.460     0.379    0.162
 result      tile to row             0    0.680     0.119    0.059
 result      tile to row             1    0.657     0.141    0.064
-result      tile to row             2    0.653     0.171    0.074
-result      tile to row             3    0.708     0.115    0.056
-result      row to trunk            0    0.658     0.063    0.025
-result      row to trunk            1    0.797     0.071    0.026
+result      tile to row             2    0.652     0.171    0.075
+result      tile to row             3    0.708     0.116    0.056
+result      row to trunk            0    0.657     0.063    0.025
+result      row to trunk            1    0.796     0.072    0.026
 result      row to trunk            2    0.768     0.107    0.048
-result      row to trunk            3    0.614     0.150    0.071
-result      trunk to capture        0    0.631     0.157    0.072
-result      trunk to capture        1    0.794     0.120    0.052
-result      trunk to capture        2    0.808     0.091    0.032
-result      trunk to capture        3    0.726     0.133    0.057
+result      row to trunk            3    0.613     0.150    0.071
+result      trunk to capture        0    0.631     0.158    0.072
+result      trunk to capture        1    0.795     0.120    0.052
+result      trunk to capture        2    0.807     0.091    0.033
+result      trunk to capture        3    0.725     0.134    0.058
 res_push    tile to row             0    0.716     0.155    0.079
 res_push    tile to row             1    0.707     0.141    0.069
 res_push    tile to row             2    0.701     0.175    0.077
-res_push    tile to row             3    0.741     0.148    0.070
+res_push    tile to row             3    0.740     0.149    0.071
 res_push    row to trunk            0    0.619     0.266    0.128
-res_push    row to trunk            1    0.795     0.119    0.051
-res_push    row to trunk            2    0.795     0.119    0.052
+res_push    row to trunk            1    0.794     0.120    0.051
+res_push    row to trunk            2    0.795     0.119    0.053
 res_push    row to trunk            3    0.652     0.282    0.129
-res_push    trunk to collector      0    0.709     0.192    0.086
-res_push    trunk to collector      1    0.835     0.101    0.041
-res_push    trunk to collector      2    0.845     0.089    0.038
-res_push    trunk to collector      3    0.851     0.105    0.043
-drain_done  tile to row             0    0.701     0.161    0.079
-drain_done  tile to row             1    0.722     0.158    0.073
-drain_done  tile to row             2    0.706     0.177    0.077
-drain_done  tile to row             3    0.507     0.116    0.054
-drain_done  row to trunk            0    0.843     0.101    0.040
-drain_done  row to trunk            1    0.827     0.096    0.036
-drain_done  row to trunk            2    0.797     0.113    0.051
-drain_done  row to trunk            3    0.651     0.267    0.125
-drain_done  trunk to issue          0    0.828     0.111    0.047
-drain_done  trunk to issue          1    0.826     0.111    0.047
-drain_done  trunk to issue          2    0.837     0.095    0.041
-drain_done  trunk to issue          3    0.827     0.111    0.046
+res_push    trunk to collector      0    0.710     0.192    0.086
+res_push    trunk to collector      1    0.836     0.100    0.041
+res_push    trunk to collector      2    0.846     0.088    0.038
+res_push    trunk to collector      3    0.850     0.105    0.043
+drain_done  tile to row             0    0.702     0.161    0.078
+drain_done  tile to row             1    0.722     0.157    0.073
+drain_done  tile to row             2    0.705     0.178    0.077
+drain_done  tile to row             3    0.507     0.117    0.054
+drain_done  row to trunk            0    0.844     0.101    0.040
+drain_done  row to trunk            1    0.826     0.097    0.036
+drain_done  row to trunk            2    0.797     0.114    0.052
+drain_done  row to trunk            3    0.652     0.267    0.125
+drain_done  trunk to issue          0    0.827     0.111    0.048
+drain_done  trunk to issue          1    0.827     0.110    0.047
+drain_done  trunk to issue          2    0.838     0.094    0.041
+drain_done  trunk to issue          3    0.826     0.112    0.047
 core_reset  synchronizer to trunk   0    0.828     0.117    0.058
-core_reset  synchronizer to trunk   1    0.646     0.210    0.106
+core_reset  synchronizer to trunk   1    0.646     0.211    0.106
 core_reset  synchronizer to trunk   2    0.468     0.368    0.190
-core_reset  synchronizer to trunk   3    0.309     0.503    0.255
-core_reset  trunk to row            0    0.833     0.105    0.047
-core_reset  trunk to row            1    0.822     0.108    0.050
-core_reset  trunk to row            2    0.758     0.189    0.081
+core_reset  synchronizer to trunk   3    0.308     0.504    0.255
+core_reset  trunk to row            0    0.832     0.105    0.047
+core_reset  trunk to row            1    0.823     0.107    0.049
+core_reset  trunk to row            2    0.757     0.190    0.081
 core_reset  trunk to row            3    0.766     0.195    0.093
-core_reset  row to tile             0    0.617     0.272    0.108
-core_reset  row to tile             1    0.644     0.254    0.103
-core_reset  row to tile             2    0.682     0.210    0.084
-core_reset  row to tile             3    0.660     0.230    0.084
-ring_reset  synchronizer to trunk   0    4.714     0.132    0.059
-ring_reset  synchronizer to trunk   1    4.568     0.242    0.112
+core_reset  row to tile             0    0.617     0.273    0.108
+core_reset  row to tile             1    0.644     0.254    0.104
+core_reset  row to tile             2    0.683     0.210    0.083
+core_reset  row to tile             3    0.661     0.229    0.084
+ring_reset  synchronizer to trunk   0    4.714     0.132    0.058
+ring_reset  synchronizer to trunk   1    4.569     0.242    0.111
 ring_reset  synchronizer to trunk   2    4.512     0.291    0.136
-ring_reset  synchronizer to trunk   3    4.454     0.345    0.161
+ring_reset  synchronizer to trunk   3    4.455     0.344    0.161
 ring_reset  trunk to row            0    4.738     0.151    0.066
 ring_reset  trunk to row            1    4.757     0.130    0.061
-ring_reset  trunk to row            2    4.707     0.154    0.071
+ring_reset  trunk to row            2    4.707     0.153    0.071
 ring_reset  trunk to row            3    4.605     0.241    0.116
 ring_reset  row to tile             0    3.768     0.400    0.193
-ring_reset  row to tile             1    3.720     0.396    0.195
-ring_reset  row to tile             2    3.789     0.376    0.179
+ring_reset  row to tile             1    3.719     0.397    0.195
+ring_reset  row to tile             2    3.788     0.376    0.179
 ring_reset  row to tile             3    3.662     0.484    0.229
 ring        master to u_tile_w0     -    3.897     0.350    0.167
 ring        u_tile_w0 to u_tile_e0  -    3.784     0.447    0.214
-ring        u_tile_e0 to u_tile_e1  -    3.664     0.518    0.251
+ring        u_tile_e0 to u_tile_e1  -    3.664     0.519    0.252
 ring        u_tile_e1 to u_tile_w1  -    3.811     0.436    0.209
-ring        u_tile_w1 to u_tile_w2  -    3.657     0.543    0.257
+ring        u_tile_w1 to u_tile_w2  -    3.657     0.542    0.256
 ring        u_tile_w2 to u_tile_e2  -    3.810     0.437    0.210
 ring        u_tile_e2 to u_tile_e3  -    3.690     0.513    0.245
 ring        u_tile_e3 to u_tile_w3  -    3.813     0.435    0.209
-ring        u_tile_w3 to master     -    4.175     0.475    0.229
+ring        u_tile_w3 to master     -    4.174     0.476    0.230
 ==========  ======================  ===  ========  =======  =======
 
-Every segment meets setup and hold at both corners. The least setup slack is on the row-to-tile operand hops of rows 3 and 2 (0.195 and 0.234 ns), where the station's row stage drives both tiles of the row. The least hold slack at FF is 0.019 to 0.030 ns, on hops between two spine registers with no logic between them (the head-to-trunk hops of rows 0 and 1 and the row-to-trunk result hops). The station-to-tile segments keep at least 0.066 ns at FF, the tile-to-station segments 0.054 ns and the ring hops 0.167 ns.
+Every segment meets setup and hold at both corners. The least setup slack is on the row-to-tile operand hops of rows 3 and 2 (0.196 and 0.234 ns), where the station's row stage drives both tiles of the row. The least hold slack at FF is 0.019 to 0.025 ns, on hops between two spine registers with no logic between them (the head-to-trunk operand hop of row 0, the head-to-trunk codebook hop of row 2 and the row-to-trunk result hop of row 0). The station-to-tile segments keep at least 0.066 ns at FF, the tile-to-station segments 0.054 ns and the ring hops 0.167 ns.
 
 In ``shift`` mode all bus segments meet setup and hold:
 
 ==========  ========  =======  =======
 Bus         Setup SS  Hold SS  Hold FF
 ==========  ========  =======  =======
-operand     9.084     0.057    0.019
-codebook    9.166     0.067    0.023
+operand     9.085     0.057    0.019
+codebook    9.167     0.068    0.024
 pull        9.349     0.077    0.034
-result      9.503     0.063    0.025
-res_push    9.508     0.089    0.038
-drain_done  9.396     0.095    0.036
-core_reset  9.198     0.105    0.047
-ring_reset  8.662     0.130    0.059
+result      9.502     0.063    0.025
+res_push    9.508     0.088    0.038
+drain_done  9.396     0.094    0.036
+core_reset  9.197     0.105    0.047
+ring_reset  8.662     0.130    0.058
 ring        8.657     0.350    0.167
 ==========  ========  =======  =======
 
-Outside the bus segments, ``shift`` meets hold at both corners too (+0.015 ns at SS and +0.004 ns at FF, both from ``ring_in_data`` into the ring master). In this mode one scan clock drives both clock ports, and the crossings between ``clk`` and ``ring_clk`` have no hold exception. The tile's own timing has both clocks reach its pins together, but the engine's two trees do not. In earlier layouts ``ring_clk`` reached a tile pin up to 53 ps after ``clk`` (SS) or 33 ps before it (FF), and in this one 2 to 24 ps before it. Before run 015 this left 271 endpoints in the tiles' crossings short by up to 0.048 ns. The tile's hold ECO now allows ``ring_clk`` from 60 ps before to 90 ps after ``clk`` at its pins (``flow/mve_tile/shift_skew.sdc``), and the integration notes give that window as a budget of the engine.
+Outside the bus segments, ``shift`` meets hold at both corners too (+0.011 ns at SS and +0.004 ns at FF, both from ``ring_in_data`` into the ring master). In this mode one scan clock drives both clock ports, and the crossings between ``clk`` and ``ring_clk`` have no hold exception. The tile's own timing has both clocks reach its pins together, but the engine's two trees do not. In earlier layouts ``ring_clk`` reached a tile pin up to 53 ps after ``clk`` (SS) or 33 ps before it (FF), and in this one 1 to 22 ps before it. Before run 015 this left 271 endpoints in the tiles' crossings short by up to 0.048 ns. The tile's hold ECO now allows ``ring_clk`` from 60 ps before to 90 ps after ``clk`` at its pins (``flow/mve_tile/shift_skew.sdc``), and the integration notes give that window as a budget of the engine.
 
 Open
 ----

@@ -32,7 +32,7 @@ Clocks and resets
 
 In scan shift the SoC must drive the same scan clock on both clock ports and hold ``scan_en`` high. In functional operation ``scan_en`` must be held low, and the constraints of the ``func`` mode set it to 0 by case analysis.
 
-In shift mode the crossings between ``clk`` and ``ring_clk`` are timed as paths of one clock, so they depend on where each tree delivers the scan clock. The tile meets hold with ``ring_clk`` at its pin anywhere from 60 ps before to 90 ps after ``clk``, since its hold ECO pads its crossings for that window. The engine must keep its trees within it at every tile, which flat timing checks. In the layout of run 015 ``ring_clk`` reaches the tiles 14 to 24 ps before ``clk`` at SS and 2 to 18 ps before it at FF, and flat timing lists these arrivals for every tile.
+In shift mode the crossings between ``clk`` and ``ring_clk`` are timed as paths of one clock, so they depend on where each tree delivers the scan clock. The tile meets hold with ``ring_clk`` at its pin anywhere from 60 ps before to 90 ps after ``clk``, since its hold ECO pads its crossings for that window. The engine must keep its trees within it at every tile, which flat timing checks. In the layout of run 015 ``ring_clk`` reaches the tiles 12 to 22 ps before ``clk`` at SS and 1 to 16 ps before it at FF, and flat timing lists these arrivals for every tile.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Every register has a synchronous reset or none, so both clocks must run while a reset is asserted. The engine synchronizes each reset into its own clock with a two-stage synchronizer, and passes the synchronized reset into the other clock through a second one. The minimum assertion times are given with the engine ports in the interface specification. The tiles receive their resets from the spine pipeline, so at the tile ``rst_n`` and ``ring_rst_n`` are synchronous inputs.
 
@@ -165,9 +165,9 @@ No other engine shape lies on M7 over a tile. The M6 pads of the stacks sit on t
 Engine grid and bumps
 ---------------------
 
-The engine's mesh is M8 and M9 over the whole outline. M8 runs east-west in straps of 1.8 um, one of each net every 8.64 um as above. M9 runs north-south in groups of three straps of 2 um, 3 um apart, with a VDD group every 21.6 um from x = 4.0 um and a VSS group 10.8 um east of each. The M9 straps are the engine's supply pins, and the SoC's bumps land on them.
+The engine's mesh is M8 and M9 over the whole outline. M8 runs east-west in straps of 1.8 um, one of each net every 8.64 um as above. M9 runs north-south in straps of 1.9 um, VDD and VSS alternating every 3.6 um from a first VDD strap at x = 4.0 um. The M9 straps are the engine's supply pins, and the SoC's bumps land on them.
 
-Static IR drop is judged against an assumed bump map, given in ``signoff/mve_engine.toml``: a VDD bump on every second VDD group (every 43.2 um across) and every 50 um up, from y = 25 um, and the VSS bumps 10.8 um east of them, 49 of each net. Each bump has a 16 um pad over the three straps of its group. The SoC must give the engine at least these bumps, or a denser map. The engine's share of the drop is 2.5% and the tile's 0.5%.
+Static IR drop is judged against an assumed bump map, given in ``signoff/mve_engine.toml``: a VDD bump every 43.2 um across (x = 25.6 + 43.2 k um) and every 50 um up from y = 25 um, and each VSS bump 10.8 um east of a VDD bump, 49 of each net. Each bump has a 16 um pad, which lands on three straps of its net. The SoC must give the engine at least these bumps, or a denser map. The engine's share of the drop is 2.5% and the tile's 0.5%.
 
 Scan chains
 -----------

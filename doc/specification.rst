@@ -217,9 +217,21 @@ The reference model in ``model/`` is bit exact, and writes the expected results 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ff89017``, the last change to ``rtl/``. At that point the testbench's 12 runs pass in both simulators, every line and branch of the RTL is covered (100% at both levels, with three exclusions that carry their reasons in the sign-off configurations), the engine's mutants pass, and the tile's first whole sign-off run showed no failure that the RTL causes. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+The RTL was frozen at commit ``ff89017``. At that point the testbench's 12 runs pass in both simulators, every line and branch of the RTL is covered (100% at both levels, with three exclusions that carry their reasons in the sign-off configurations), the engine's mutants pass, and the tile's first whole sign-off run showed no failure that the RTL causes. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``4171522``
+     - ``mve_mac`` holds a lane's first drain word while either result slot of its channel is unread, in both modes
+     - a failing test: an INT8 block followed by a BF16 block, with result back-pressure that fills a tile's result FIFO at the last step of an INT8 lane, returned wrong words and then hung, because the BF16 hazard checked the even slot only
 
 Two weaknesses of the frozen RTL are known and accepted:
 
 - ``mve_mac`` indexes its lanes' drain data with a lane number that can exceed the array for the unit that serves one lane at 3 lanes. The value is never used in that case, but the RTL reads X there, so the tile's equivalence job treats an X of the RTL as free.
-- Five mutants of the tile cannot change any output (two clock gates held open, a sticky bit below a quarter of the last place, a write half a cycle early that only the bypass could see, and two result slots flagged one cycle early). The tile's mutant figure is 25 of 30 against 26, and the row stands in the open items.
+- Five mutants of the tile's present draw cannot change any output: a lane's clock gate held open, a sticky bit that decides no rounding (proved equal to the true adder over the pipeline's depth), a bank write half a cycle early that only the bypass could see, and two result slots flagged early that the result writer never reads before they land. The tile's mutant figure is 25 of 30 against 26, and the row stands in the open items.
