@@ -333,8 +333,10 @@ $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb $(TILE_HANDOFF)/$(TILE).gds
 # The engine's shift-mode hold misses at its own crossings are repaired the
 # same way as the tile's.
 # Sign-off read the engine's worst shift-mode hold path 4.6 ps worse than
-# the ECO's own extraction did, so the engine's ECO keeps 10 ps in hand.
-ENGINE_ECO_MARGIN := 10
+# the ECO's own extraction did, and flat timing, whose port budgets count
+# from the mean clock of both levels, reads the ring inputs up to 11 ps
+# worse again, so the engine's ECO keeps 20 ps in hand.
+ENGINE_ECO_MARGIN := 20
 
 $(ENGINE_KEYS)/eco.key: $(ENGINE_OUT)/6_final.odb FORCE
 	@$(STAGE) $@ --text "$(ENGINE_ECO_MARGIN)" $< $(ENGINE_OUT)/6_final.spef constraints/$(ENGINE)_shift.sdc \
