@@ -99,62 +99,62 @@ The table below gives the heights of each stage from the routed DEF, against the
 ============  =====  =========  ========  ======  ========  ======
 Station       Stage  Registers  Median x  y, 10%  Median y  y, 90%
 ============  =====  =========  ========  ======  ========  ======
-u_station_r0  trunk  208        152.5     32.1    42.7      52.7
-u_station_r0  row    208        153.0     57.0    67.8      77.5
-u_station_r1  trunk  208        152.5     108.3   122.0     136.6
-u_station_r1  row    208        152.6     143.1   157.4     171.5
-u_station_r2  trunk  208        151.9     142.8   155.0     167.1
-u_station_r2  row    208        152.8     206.0   232.5     258.7
-u_station_r3  trunk  208        152.5     192.2   202.4     212.5
-u_station_r3  row    208        153.2     301.3   327.1     353.5
+u_station_r0  trunk  208        154.7     32.1    42.7      52.7
+u_station_r0  row    208        155.0     57.2    67.2      77.8
+u_station_r1  trunk  208        152.7     108.0   122.6     136.9
+u_station_r1  row    208        152.8     143.3   157.1     171.5
+u_station_r2  trunk  208        153.3     142.8   155.1     166.9
+u_station_r2  row    208        153.8     206.0   232.5     258.7
+u_station_r3  trunk  208        153.2     192.2   202.5     212.5
+u_station_r3  row    208        153.7     301.0   327.4     353.5
 ============  =====  =========  ========  ======  ========  ======
 
-Every register lies in its band. The longest hops along the spine are now the head-to-trunk operand hop of row 3 (182 um), the core reset from its synchronizer to the trunk of row 3 (176 um) and the ring reset on the same way (204 um), against up to 279 um when the placer chose the heights. The ring hop from ``u_tile_w3`` back to the master (300 um) crosses four rows, as the integration notes expect, and has over 4 ns of setup slack.
+Every register lies in its band. The longest hops along the spine are now the head-to-trunk operand hop of row 3 (181 um), the core reset from its synchronizer to the trunk of row 3 (149 um) and the ring reset on the same way (204 um), against up to 279 um when the placer chose the heights. The ring hop from ``u_tile_w3`` back to the master (300 um) crosses four rows, as the integration notes expect, and has over 4 ns of setup slack.
 
 Layers
 ------
 
 The engine routes signals on M2 to M7. Over the tiles it may use only every third M6 track, and M7 only in the spine and the channels. The table gives the routed wire of every net between the two registers of each segment, over all rows, by layer. A segment's nets are found in the DEF by tracing forward from the source registers' outputs through buffers and logic to the sink registers' data pins or the tile pins, and a net counts if it leads to a sink. A source register's net also carries its scan connection, which is counted with it. "Over tiles" is the part of that wire inside a tile's outline, and "Longest" the longest Manhattan distance from a source pin to a sink pin that it reaches. HPWL is the half-perimeter of the same nets, which is all that a placed DEF gives.
 
-==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
-Bus         Segment                 Nets  Routed   M2      M3       M4      M5       M6      M7      Over tiles  Longest  HPWL
-==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
-operand     E0 port to E1 head      607   2160.4   292.2   790.5    205.7   662.0    23.0    187.1   0.0         49.3     2165.3
-operand     E1 head to E2 trunk     725   12898.0  366.9   3978.1   300.9   4772.5   86.8    3392.8  0.0         181.8    12765.3
-operand     E2 trunk to E3 row      1260  26732.8  420.6   10075.7  360.5   10616.4  118.2   5141.3  0.0         146.9    26613.1
-operand     E3 row to E4 tile       1054  24885.5  1057.6  6533.3   3528.6  6540.8   1964.9  5260.2  7.8         83.2     24678.2
-codebook    port to head            331   1543.0   171.9   480.3    126.0   507.3    14.6    243.0   0.0         97.3     1535.1
-codebook    head to trunk           562   13585.9  256.6   4053.7   299.3   5032.4   142.0   3802.0  0.0         155.9    13347.0
-codebook    trunk to row            1198  20754.7  409.4   7681.1   389.7   8787.7   87.7    3399.2  0.0         152.0    20667.9
-codebook    row to tile             877   14956.8  1371.3  2385.2   4957.6  1675.9   4215.2  351.5   11.2        61.4     14852.9
-pull        collector to trunk      28    425.7    16.2    70.7     17.8    164.5    3.6     153.0   0.0         103.4    421.4
-pull        trunk to row            37    790.5    19.5    229.4    10.2    309.3    9.8     212.4   0.0         128.6    784.6
-pull        row to tile             40    788.2    34.8    419.6    35.8    247.0    6.4     44.7    0.2         43.6     788.9
-result      tile to row             1776  15427.7  1026.3  2454.3   7096.6  2302.1   1548.4  1000.1  10.1        70.3     15482.0
-result      row to trunk            1079  17993.9  438.6   7358.5   449.7   7721.0   50.2    1975.9  0.0         147.4    17952.9
-result      trunk to capture        841   13451.0  379.5   3862.8   393.4   5358.7   136.0   3320.7  0.0         115.3    13314.4
-res_push    tile to row             45    284.6    18.1    85.2     58.6    113.3    1.3     8.1     0.2         69.6     287.0
-res_push    row to trunk            37    775.4    20.2    255.0    32.0    287.7    4.8     175.8   0.0         109.3    771.3
-res_push    trunk to collector      29    364.0    9.2     105.9    13.0    137.9    10.7    87.4    0.0         99.6     359.0
-drain_done  tile to row             46    522.8    19.4    225.7    66.6    172.9    0.8     37.4    0.2         65.4     522.5
-drain_done  row to trunk            34    672.6    19.7    188.0    25.3    309.4    6.5     123.7   0.0         109.8    671.6
-drain_done  trunk to issue          26    290.8    13.1    76.6     17.3    145.9    2.0     36.0    0.0         86.3     288.7
-core_reset  synchronizer to trunk   15    293.4    36.6    97.3     32.1    95.9     3.0     28.4    0.0         175.9    250.1
-core_reset  trunk to row            17    266.2    2.7     54.6     4.5     150.8    1.4     52.2    0.0         116.4    266.7
-core_reset  row to tile             10    188.1    31.3    27.1     69.6    15.1     44.8    0.1     0.2         43.7     186.5
-ring_reset  synchronizer to trunk   9     226.6    5.9     93.3     5.6     85.6     1.0     35.1    0.0         204.4    220.7
-ring_reset  trunk to row            19    331.1    3.4     134.2    8.0     128.5    6.4     50.5    0.0         142.9    322.4
-ring_reset  row to tile             17    362.4    39.5    96.5     56.6    83.8     55.1    30.9    0.2         58.1     359.8
-ring        master to u_tile_w0     18    71.2     19.1    13.6     34.7    1.6      2.2     0.0     0.2         6.3      70.7
-ring        u_tile_w0 to u_tile_e0  16    354.1    10.8    32.1     215.9   11.6     83.1    0.6     0.4         38.8     348.2
-ring        u_tile_e0 to u_tile_e1  31    944.8    11.5    388.6    34.6    451.1    9.7     49.3    0.2         99.1     938.8
-ring        u_tile_e1 to u_tile_w1  11    349.6    6.4     6.8      106.9   16.2     198.5   14.8    0.4         38.8     349.5
-ring        u_tile_w1 to u_tile_w2  35    954.6    24.0    420.3    36.1    385.9    5.8     82.4    0.5         99.1     939.3
-ring        u_tile_w2 to u_tile_e2  12    347.0    4.2     10.4     152.9   23.7     153.6   2.1     0.4         38.8     348.7
-ring        u_tile_e2 to u_tile_e3  32    944.0    11.0    513.7    40.5    368.4    3.5     6.9     0.2         99.1     938.3
-ring        u_tile_e3 to u_tile_w3  13    348.4    33.0    9.1      193.5   27.0     85.8    0.0     0.4         38.8     349.8
-ring        u_tile_w3 to master     97    2718.5   22.9    963.3    48.1    1201.3   14.4    468.6   0.2         299.6    2682.5
-==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
+==========  ======================  ====  =======  ======  =======  ======  ======  ======  ======  ==========  =======  =======
+Bus         Segment                 Nets  Routed   M2      M3       M4      M5      M6      M7      Over tiles  Longest  HPWL
+==========  ======================  ====  =======  ======  =======  ======  ======  ======  ======  ==========  =======  =======
+operand     E0 port to E1 head      614   2571.7   286.4   756.5    150.6   962.6   19.7    395.9   0.0         66.6     2582.0
+operand     E1 head to E2 trunk     591   12043.0  251.1   3208.8   255.2   4698.6  98.5    3530.8  0.0         181.3    11888.3
+operand     E2 trunk to E3 row      1242  26422.1  417.4   10713.3  341.8   9904.2  94.3    4951.1  0.0         147.7    26325.1
+operand     E3 row to E4 tile       1039  24838.9  1229.9  7581.3   3556.4  7115.0  1738.8  3617.5  7.8         76.1     24615.6
+codebook    port to head            347   1954.1   187.6   576.0    130.3   562.8   22.9    474.4   0.0         74.6     1935.1
+codebook    head to trunk           514   12780.2  233.3   3916.8   236.0   4443.5  84.0    3866.6  0.0         157.0    12611.8
+codebook    trunk to row            1209  20389.8  413.7   7499.0   297.3   8505.5  59.4    3614.9  0.0         151.2    20356.3
+codebook    row to tile             845   14807.7  1542.9  2469.6   5664.5  1788.7  3252.9  89.3    11.2        62.3     14774.9
+pull        collector to trunk      24    334.2    17.8    66.5     15.7    153.2   1.6     79.4    0.0         88.2     335.5
+pull        trunk to row            35    729.6    16.7    293.5    18.8    305.3   2.6     92.7    0.0         109.6    726.2
+pull        row to tile             36    697.9    55.7    302.4    43.0    260.8   3.1     32.8    0.2         46.3     699.5
+result      tile to row             1416  14855.9  680.6   2221.2   7493.4  2380.2  1164.7  915.7   10.1        71.6     14916.8
+result      row to trunk            1078  17718.6  415.9   7467.8   279.7   7515.1  29.0    2011.1  0.0         150.3    17705.2
+result      trunk to capture        843   13335.5  409.4   4116.4   325.4   5334.3  119.0   3031.0  0.0         103.3    13198.0
+res_push    tile to row             32    380.5    12.5    134.5    49.5    115.4   16.2    52.4    0.2         67.7     382.4
+res_push    row to trunk            38    709.6    21.9    269.0    9.7     185.4   7.6     216.0   0.0         108.1    708.8
+res_push    trunk to collector      26    332.5    19.0    82.4     11.5    124.4   2.5     92.6    0.0         85.8     333.0
+drain_done  tile to row             40    486.2    25.0    157.4    63.4    198.7   5.1     36.5    0.2         50.5     488.4
+drain_done  row to trunk            33    612.1    13.6    276.6    12.3    216.4   2.1     91.1    0.0         107.0    611.6
+drain_done  trunk to issue          22    175.2    11.4    77.6     8.2     42.4    12.2    23.4    0.0         49.0     177.2
+core_reset  synchronizer to trunk   14    352.8    27.1    96.5     32.5    77.0    3.2     116.4   0.0         148.5    326.0
+core_reset  trunk to row            18    282.3    4.2     86.3     6.5     117.5   0.4     67.4    0.0         134.5    282.7
+core_reset  row to tile             12    196.8    50.0    22.9     57.8    27.8    38.1    0.3     0.2         39.2     195.3
+ring_reset  synchronizer to trunk   7     211.4    2.5     20.9     6.0     106.5   1.8     73.7    0.0         204.3    209.4
+ring_reset  trunk to row            18    323.2    4.2     184.1    2.6     58.3    0.2     73.8    0.0         146.0    322.1
+ring_reset  row to tile             15    312.3    24.2    110.1    37.8    58.9    81.2    0.1     0.2         54.3     310.9
+ring        master to u_tile_w0     18    84.3     15.1    16.8     48.1    4.4     0.0     0.0     0.2         8.9      84.7
+ring        u_tile_w0 to u_tile_e0  17    352.3    31.6    34.6     212.2   7.9     65.8    0.1     0.4         38.8     348.3
+ring        u_tile_e0 to u_tile_e1  32    954.2    17.8    403.0    39.6    439.6   8.0     46.1    0.2         99.1     939.0
+ring        u_tile_e1 to u_tile_w1  15    356.6    8.3     13.5     63.7    26.2    241.0   3.9     0.4         38.8     350.6
+ring        u_tile_w1 to u_tile_w2  34    956.6    21.3    374.4    38.0    375.9   8.5     138.5   0.5         99.1     939.6
+ring        u_tile_w2 to u_tile_e2  13    348.5    26.4    13.8     147.8   20.4    136.7   3.5     0.4         38.8     349.4
+ring        u_tile_e2 to u_tile_e3  32    947.8    9.6     347.4    41.6    459.2   7.9     82.1    0.2         99.1     938.4
+ring        u_tile_e3 to u_tile_w3  14    348.7    70.6    19.9     228.6   16.4    13.3    0.0     0.4         38.8     350.4
+ring        u_tile_w3 to master     92    2713.3   18.2    985.1    47.0    1063.1  13.9    585.9   0.2         299.6    2677.8
+==========  ======================  ====  =======  ======  =======  ======  ======  ======  ======  ==========  =======  =======
 
 The long hops along the spine run mostly on M5 and M3, the vertical layers, and M7 carries about a quarter of the head-to-trunk wire of the operand and codebook buses. The hops to and from the tiles run along the spine on the same layers and turn to the tile pins on M4 and M6, the horizontal layers. The tile pins are on M4. M2 carries little.
 
@@ -172,15 +172,15 @@ Flat timing
 
 The engine is timed flat in one session for each mode and corner: the slow corner (SS, setup and hold) and the fast corner (FF, hold), in ``func`` and ``shift``. A session reads the libraries of the corner with the SRAMs' typical views, the engine's final netlist and the tile's final netlist, which all eight tile instances link to. It then reads the engine's SPEF, and the tile's SPEF once for each instance with ``read_spef -path``, before the engine's SDC of the mode with the clocks propagated. Both SPEFs come from the layout flow's extraction, which has one RC set, so the fast corner uses the same parasitics. The run stops if a file is missing, if a cell has no library, if more than 0.1% of a scope's loaded drivers have no parasitics, if a segment has no path, or if a tile passes a signal from an input to an output. A missing tile SPEF, a library list without the LVT libraries, a tile SPEF cut to 2,000 of its 31,987 nets (placement estimates written for the test), an SDC without clocks and the feedthrough above each stopped it.
 
-The figures below come from the run of 2026-12-21 at 15:46 UTC, with the scripts of commit ``056fa53``, on the hold-repaired (ECO) databases of both routed levels built with the settings of that commit (run 015). Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
+The figures below come from the run of 2026-12-21 at 17:00 UTC, with the scripts of commit ``3a28ff1``, on the hold-repaired (ECO) databases of both routed levels built with the settings of that commit (run 015). Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
 
 =====  ==========  =========  =========  =========
 Mode   Path group  Setup SS   Hold SS    Hold FF
 =====  ==========  =========  =========  =========
-func   clk         0.046 (0)  0.021 (0)  0.006 (0)
-func   ring_clk    2.304 (0)  0.049 (0)  0.014 (0)
-func   path delay  0.736 (0)
-shift  scan_clk    4.357 (0)  0.018 (0)  0.001 (0)
+func   clk         0.038 (0)  0.025 (0)  0.011 (0)
+func   ring_clk    2.240 (0)  0.055 (0)  0.018 (0)
+func   path delay  0.727 (0)
+shift  scan_clk    4.324 (0)  0.026 (0)  0.008 (0)
 =====  ==========  =========  =========  =========
 
 The port budgets count from the mean clock arrival of the registers. In the flat run that mean takes in the tiles' registers too, whereas sign-off times the engine with the tile as a macro and takes the engine's own. Only paths from and to the ports are affected, and no bus segment.
@@ -190,134 +190,134 @@ The table below gives each segment's worst setup and hold slack in ``func`` mode
 ==========  ======================  ===  ========  =======  =======
 Bus         Segment                 Row  Setup SS  Hold SS  Hold FF
 ==========  ======================  ===  ========  =======  =======
-operand     E0 port to E1 head      -    0.698     0.101    0.045
-operand     E1 head to E2 trunk     0    0.714     0.076    0.025
-operand     E1 head to E2 trunk     1    0.524     0.125    0.043
-operand     E1 head to E2 trunk     2    0.518     0.136    0.046
-operand     E1 head to E2 trunk     3    0.463     0.149    0.055
-operand     E2 trunk to E3 row      0    0.765     0.069    0.028
-operand     E2 trunk to E3 row      1    0.569     0.093    0.037
-operand     E2 trunk to E3 row      2    0.581     0.176    0.079
-operand     E2 trunk to E3 row      3    0.334     0.183    0.087
-operand     E3 row to E4 tile       0    0.521     0.219    0.083
-operand     E3 row to E4 tile       1    0.431     0.238    0.107
-operand     E3 row to E4 tile       2    0.243     0.231    0.104
-operand     E3 row to E4 tile       3    0.211     0.206    0.083
-codebook    port to head            -    0.508     0.102    0.044
-codebook    head to trunk           0    0.630     0.064    0.025
-codebook    head to trunk           1    0.646     0.097    0.030
-codebook    head to trunk           2    0.494     0.112    0.051
-codebook    head to trunk           3    0.353     0.165    0.072
-codebook    trunk to row            0    0.771     0.086    0.034
-codebook    trunk to row            1    0.786     0.103    0.043
-codebook    trunk to row            2    0.710     0.144    0.064
-codebook    trunk to row            3    0.634     0.146    0.069
-codebook    row to tile             0    0.545     0.237    0.092
-codebook    row to tile             1    0.554     0.254    0.113
-codebook    row to tile             2    0.489     0.226    0.100
-codebook    row to tile             3    0.281     0.224    0.092
-pull        collector to trunk      0    0.712     0.168    0.083
-pull        collector to trunk      1    0.829     0.102    0.042
-pull        collector to trunk      2    0.865     0.096    0.041
-pull        collector to trunk      3    0.858     0.086    0.034
-pull        trunk to row            0    0.625     0.269    0.128
-pull        trunk to row            1    0.816     0.101    0.041
-pull        trunk to row            2    0.781     0.153    0.069
-pull        trunk to row            3    0.706     0.187    0.087
-pull        row to tile             0    0.461     0.367    0.155
-pull        row to tile             1    0.612     0.275    0.123
-pull        row to tile             2    0.553     0.243    0.109
-pull        row to tile             3    0.291     0.334    0.148
-result      tile to row             0    0.652     0.136    0.065
-result      tile to row             1    0.594     0.228    0.094
-result      tile to row             2    0.559     0.233    0.092
-result      tile to row             3    0.621     0.162    0.071
-result      row to trunk            0    0.724     0.057    0.019
-result      row to trunk            1    0.781     0.078    0.032
-result      row to trunk            2    0.762     0.109    0.048
-result      row to trunk            3    0.572     0.141    0.067
-result      trunk to capture        0    0.610     0.146    0.055
-result      trunk to capture        1    0.801     0.120    0.049
-result      trunk to capture        2    0.788     0.097    0.038
-result      trunk to capture        3    0.709     0.142    0.061
-res_push    tile to row             0    0.691     0.157    0.078
-res_push    tile to row             1    0.645     0.243    0.098
-res_push    tile to row             2    0.615     0.249    0.100
-res_push    tile to row             3    0.664     0.207    0.088
-res_push    row to trunk            0    0.654     0.157    0.070
-res_push    row to trunk            1    0.826     0.074    0.030
-res_push    row to trunk            2    0.807     0.145    0.064
-res_push    row to trunk            3    0.687     0.224    0.103
-res_push    trunk to collector      0    0.697     0.158    0.060
-res_push    trunk to collector      1    0.835     0.097    0.039
-res_push    trunk to collector      2    0.858     0.101    0.042
-res_push    trunk to collector      3    0.858     0.112    0.047
-drain_done  tile to row             0    0.697     0.138    0.071
-drain_done  tile to row             1    0.662     0.230    0.092
-drain_done  tile to row             2    0.613     0.238    0.098
-drain_done  tile to row             3    0.674     0.195    0.091
-drain_done  row to trunk            0    0.821     0.088    0.035
-drain_done  row to trunk            1    0.827     0.102    0.041
-drain_done  row to trunk            2    0.802     0.146    0.066
-drain_done  row to trunk            3    0.664     0.252    0.116
-drain_done  trunk to issue          0    0.795     0.124    0.058
-drain_done  trunk to issue          1    0.861     0.052    0.028
-drain_done  trunk to issue          2    0.864     0.120    0.050
-drain_done  trunk to issue          3    0.737     0.151    0.065
-core_reset  synchronizer to trunk   0    0.777     0.184    0.087
-core_reset  synchronizer to trunk   1    0.560     0.283    0.133
-core_reset  synchronizer to trunk   2    0.385     0.434    0.214
-core_reset  synchronizer to trunk   3    0.313     0.502    0.249
-core_reset  trunk to row            0    0.848     0.110    0.051
-core_reset  trunk to row            1    0.795     0.133    0.057
-core_reset  trunk to row            2    0.728     0.206    0.088
-core_reset  trunk to row            3    0.736     0.197    0.093
-core_reset  row to tile             0    0.618     0.271    0.110
-core_reset  row to tile             1    0.615     0.276    0.125
-core_reset  row to tile             2    0.654     0.234    0.106
-core_reset  row to tile             3    0.661     0.226    0.093
-ring_reset  synchronizer to trunk   0    4.680     0.170    0.081
-ring_reset  synchronizer to trunk   1    4.554     0.274    0.131
-ring_reset  synchronizer to trunk   2    4.455     0.360    0.174
-ring_reset  synchronizer to trunk   3    4.374     0.412    0.199
-ring_reset  trunk to row            0    4.736     0.154    0.069
-ring_reset  trunk to row            1    4.724     0.164    0.075
-ring_reset  trunk to row            2    4.658     0.177    0.079
-ring_reset  trunk to row            3    4.622     0.235    0.112
-ring_reset  row to tile             0    3.854     0.404    0.185
-ring_reset  row to tile             1    3.877     0.390    0.181
-ring_reset  row to tile             2    3.939     0.364    0.173
-ring_reset  row to tile             3    3.774     0.466    0.218
-ring        master to u_tile_w0     -    3.989     0.322    0.150
-ring        u_tile_w0 to u_tile_e0  -    3.823     0.447    0.211
-ring        u_tile_e0 to u_tile_e1  -    3.725     0.518    0.247
-ring        u_tile_e1 to u_tile_w1  -    3.849     0.444    0.205
-ring        u_tile_w1 to u_tile_w2  -    3.691     0.541    0.257
-ring        u_tile_w2 to u_tile_e2  -    3.823     0.444    0.205
-ring        u_tile_e2 to u_tile_e3  -    3.722     0.520    0.243
-ring        u_tile_e3 to u_tile_w3  -    3.854     0.445    0.208
-ring        u_tile_w3 to master     -    4.115     0.508    0.239
+operand     E0 port to E1 head      -    0.633     0.099    0.041
+operand     E1 head to E2 trunk     0    0.740     0.056    0.020
+operand     E1 head to E2 trunk     1    0.547     0.060    0.023
+operand     E1 head to E2 trunk     2    0.543     0.091    0.042
+operand     E1 head to E2 trunk     3    0.432     0.155    0.064
+operand     E2 trunk to E3 row      0    0.774     0.056    0.026
+operand     E2 trunk to E3 row      1    0.604     0.095    0.034
+operand     E2 trunk to E3 row      2    0.587     0.170    0.073
+operand     E2 trunk to E3 row      3    0.381     0.181    0.085
+operand     E3 row to E4 tile       0    0.533     0.205    0.072
+operand     E3 row to E4 tile       1    0.447     0.233    0.099
+operand     E3 row to E4 tile       2    0.234     0.220    0.090
+operand     E3 row to E4 tile       3    0.192     0.217    0.084
+codebook    port to head            -    0.494     0.118    0.050
+codebook    head to trunk           0    0.680     0.065    0.026
+codebook    head to trunk           1    0.649     0.075    0.031
+codebook    head to trunk           2    0.577     0.090    0.042
+codebook    head to trunk           3    0.472     0.144    0.068
+codebook    trunk to row            0    0.759     0.081    0.034
+codebook    trunk to row            1    0.790     0.090    0.037
+codebook    trunk to row            2    0.715     0.142    0.063
+codebook    trunk to row            3    0.614     0.171    0.080
+codebook    row to tile             0    0.596     0.221    0.085
+codebook    row to tile             1    0.604     0.238    0.100
+codebook    row to tile             2    0.511     0.216    0.089
+codebook    row to tile             3    0.304     0.212    0.085
+pull        collector to trunk      0    0.744     0.111    0.050
+pull        collector to trunk      1    0.820     0.088    0.036
+pull        collector to trunk      2    0.855     0.092    0.044
+pull        collector to trunk      3    0.869     0.091    0.041
+pull        trunk to row            0    0.729     0.185    0.088
+pull        trunk to row            1    0.815     0.093    0.039
+pull        trunk to row            2    0.787     0.144    0.067
+pull        trunk to row            3    0.685     0.196    0.093
+pull        row to tile             0    0.551     0.294    0.119
+pull        row to tile             1    0.642     0.249    0.105
+pull        row to tile             2    0.629     0.236    0.097
+pull        row to tile             3    0.381     0.438    0.191
+result      tile to row             0    0.669     0.104    0.052
+result      tile to row             1    0.646     0.145    0.062
+result      tile to row             2    0.642     0.188    0.080
+result      tile to row             3    0.652     0.145    0.060
+result      row to trunk            0    0.685     0.063    0.026
+result      row to trunk            1    0.792     0.079    0.034
+result      row to trunk            2    0.762     0.122    0.058
+result      row to trunk            3    0.652     0.166    0.076
+result      trunk to capture        0    0.637     0.155    0.069
+result      trunk to capture        1    0.788     0.119    0.048
+result      trunk to capture        2    0.694     0.110    0.046
+result      trunk to capture        3    0.676     0.147    0.068
+res_push    tile to row             0    0.695     0.126    0.067
+res_push    tile to row             1    0.707     0.183    0.079
+res_push    tile to row             2    0.677     0.203    0.085
+res_push    tile to row             3    0.685     0.182    0.079
+res_push    row to trunk            0    0.768     0.082    0.037
+res_push    row to trunk            1    0.820     0.095    0.037
+res_push    row to trunk            2    0.798     0.150    0.069
+res_push    row to trunk            3    0.681     0.266    0.122
+res_push    trunk to collector      0    0.764     0.144    0.060
+res_push    trunk to collector      1    0.815     0.087    0.035
+res_push    trunk to collector      2    0.911     0.098    0.040
+res_push    trunk to collector      3    0.825     0.124    0.057
+drain_done  tile to row             0    0.715     0.160    0.076
+drain_done  tile to row             1    0.701     0.180    0.079
+drain_done  tile to row             2    0.673     0.200    0.084
+drain_done  tile to row             3    0.640     0.165    0.076
+drain_done  row to trunk            0    0.826     0.097    0.034
+drain_done  row to trunk            1    0.827     0.090    0.036
+drain_done  row to trunk            2    0.782     0.140    0.068
+drain_done  row to trunk            3    0.646     0.215    0.100
+drain_done  trunk to issue          0    0.888     0.081    0.034
+drain_done  trunk to issue          1    0.846     0.106    0.044
+drain_done  trunk to issue          2    0.898     0.090    0.037
+drain_done  trunk to issue          3    0.827     0.125    0.056
+core_reset  synchronizer to trunk   0    0.577     0.302    0.143
+core_reset  synchronizer to trunk   1    0.635     0.249    0.118
+core_reset  synchronizer to trunk   2    0.480     0.371    0.185
+core_reset  synchronizer to trunk   3    0.435     0.414    0.201
+core_reset  trunk to row            0    0.838     0.089    0.040
+core_reset  trunk to row            1    0.798     0.119    0.050
+core_reset  trunk to row            2    0.766     0.179    0.079
+core_reset  trunk to row            3    0.716     0.237    0.112
+core_reset  row to tile             0    0.618     0.265    0.104
+core_reset  row to tile             1    0.601     0.287    0.121
+core_reset  row to tile             2    0.636     0.246    0.101
+core_reset  row to tile             3    0.593     0.283    0.116
+ring_reset  synchronizer to trunk   0    4.777     0.097    0.043
+ring_reset  synchronizer to trunk   1    4.581     0.254    0.119
+ring_reset  synchronizer to trunk   2    4.535     0.296    0.142
+ring_reset  synchronizer to trunk   3    4.464     0.343    0.166
+ring_reset  trunk to row            0    4.750     0.138    0.062
+ring_reset  trunk to row            1    4.716     0.173    0.077
+ring_reset  trunk to row            2    4.681     0.168    0.079
+ring_reset  trunk to row            3    4.639     0.216    0.106
+ring_reset  row to tile             0    3.914     0.382    0.177
+ring_reset  row to tile             1    3.932     0.368    0.176
+ring_reset  row to tile             2    3.946     0.341    0.160
+ring_reset  row to tile             3    3.824     0.410    0.194
+ring        master to u_tile_w0     -    3.989     0.318    0.150
+ring        u_tile_w0 to u_tile_e0  -    3.803     0.442    0.211
+ring        u_tile_e0 to u_tile_e1  -    3.687     0.524    0.254
+ring        u_tile_e1 to u_tile_w1  -    3.802     0.445    0.212
+ring        u_tile_w1 to u_tile_w2  -    3.648     0.522    0.244
+ring        u_tile_w2 to u_tile_e2  -    3.802     0.444    0.211
+ring        u_tile_e2 to u_tile_e3  -    3.709     0.528    0.250
+ring        u_tile_e3 to u_tile_w3  -    3.834     0.440    0.210
+ring        u_tile_w3 to master     -    4.137     0.507    0.242
 ==========  ======================  ===  ========  =======  =======
 
-Every segment meets setup and hold at both corners. The least setup slack is on the row-to-tile operand hops of rows 3 and 2 (0.211 and 0.243 ns), where the station's row stage drives both tiles of the row. The least hold slack at FF is 0.019 to 0.025 ns, on hops between two spine registers with no logic between them (the row-to-trunk result hop of row 0 and the head-to-trunk operand and codebook hops of row 0). The station-to-tile segments keep at least 0.083 ns at FF, the tile-to-station segments 0.065 ns and the ring hops 0.150 ns.
+Every segment meets setup and hold at both corners. The least setup slack is on the row-to-tile operand hops of rows 3 and 2 (0.192 and 0.234 ns), where the station's row stage drives both tiles of the row. The least hold slack at FF is 0.020 to 0.026 ns, on hops between two spine registers with no logic between them (the head-to-trunk operand hops of rows 0 and 1 and the head-to-trunk codebook hop of row 0). The station-to-tile segments keep at least 0.072 ns at FF, the tile-to-station segments 0.052 ns and the ring hops 0.150 ns.
 
 In ``shift`` mode all bus segments meet setup and hold:
 
 ==========  ========  =======  =======
 Bus         Setup SS  Hold SS  Hold FF
 ==========  ========  =======  =======
-operand     9.100     0.069    0.025
-codebook    9.170     0.064    0.025
-pull        9.180     0.086    0.034
-result      9.448     0.057    0.019
-res_push    9.504     0.074    0.030
-drain_done  9.502     0.052    0.028
-core_reset  9.202     0.110    0.051
-ring_reset  8.774     0.154    0.069
-ring        8.691     0.322    0.150
+operand     9.081     0.056    0.020
+codebook    9.193     0.065    0.026
+pull        9.270     0.088    0.036
+result      9.526     0.063    0.026
+res_push    9.566     0.082    0.035
+drain_done  9.529     0.081    0.034
+core_reset  9.324     0.089    0.040
+ring_reset  8.824     0.097    0.043
+ring        8.648     0.318    0.150
 ==========  ========  =======  =======
 
-Outside the bus segments, ``shift`` meets hold at both corners too (+0.018 ns at SS and +0.001 ns at FF, both from ``ring_in_data`` into the ring master). In this mode one scan clock drives both clock ports, and the crossings between ``clk`` and ``ring_clk`` have no hold exception. The tile's own timing has both clocks reach its pins together, but the engine's two trees do not. In earlier layouts ``ring_clk`` reached a tile pin up to 53 ps after ``clk`` (SS) or 33 ps before it (FF), and in this one from 5 ps before it to 8 ps after it. Before run 015 this left 271 endpoints in the tiles' crossings short by up to 0.048 ns. The tile's hold ECO now allows ``ring_clk`` from 60 ps before to 90 ps after ``clk`` at its pins (``flow/mve_tile/shift_skew.sdc``), and the integration notes give that window as a budget of the engine.
+Outside the bus segments, ``shift`` meets hold at both corners too (+0.026 ns at SS and +0.008 ns at FF, the latter from ``ring_in_data`` into the ring master). In this mode one scan clock drives both clock ports, and the crossings between ``clk`` and ``ring_clk`` have no hold exception. The tile's own timing has both clocks reach its pins together, but the engine's two trees do not. In earlier layouts ``ring_clk`` reached a tile pin up to 53 ps after ``clk`` (SS) or 33 ps before it (FF), and in this one from 5 ps before it to 14 ps after it. Before run 015 this left 271 endpoints in the tiles' crossings short by up to 0.048 ns. The tile's hold ECO now allows ``ring_clk`` from 60 ps before to 90 ps after ``clk`` at its pins (``flow/mve_tile/shift_skew.sdc``), and the integration notes give that window as a budget of the engine.
 
 Open
 ----

@@ -32,7 +32,7 @@ Clocks and resets
 
 In scan shift the SoC must drive the same scan clock on both clock ports and hold ``scan_en`` high. In functional operation ``scan_en`` must be held low, and the constraints of the ``func`` mode set it to 0 by case analysis.
 
-In shift mode the crossings between ``clk`` and ``ring_clk`` are timed as paths of one clock, so they depend on where each tree delivers the scan clock. The tile meets hold with ``ring_clk`` at its pin anywhere from 60 ps before to 90 ps after ``clk``, since its hold ECO pads its crossings for that window. The engine must keep its trees within it at every tile, which flat timing checks. In the layout of run 015 ``ring_clk`` reaches the tiles from 5 ps before to 5 ps after ``clk`` at SS and from 3 ps before to 8 ps after it at FF, and flat timing lists these arrivals for every tile.
+In shift mode the crossings between ``clk`` and ``ring_clk`` are timed as paths of one clock, so they depend on where each tree delivers the scan clock. The tile meets hold with ``ring_clk`` at its pin anywhere from 60 ps before to 90 ps after ``clk``, since its hold ECO pads its crossings for that window. The engine must keep its trees within it at every tile, which flat timing checks. In the layout of run 015 ``ring_clk`` reaches the tiles from 3 ps before to 14 ps after ``clk`` at SS and from 5 ps before to 9 ps after it at FF, and flat timing lists these arrivals for every tile.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Every register has a synchronous reset or none, so both clocks must run while a reset is asserted. The engine synchronizes each reset into its own clock with a two-stage synchronizer, and passes the synchronized reset into the other clock through a second one. The minimum assertion times are given with the engine ports in the interface specification. The tiles receive their resets from the spine pipeline, so at the tile ``rst_n`` and ``ring_rst_n`` are synchronous inputs.
 

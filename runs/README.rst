@@ -207,3 +207,12 @@ the router's violations after detailed routing.
      - 0 edges
      - 0
      - 2,939 cells, 95,551 tiles
+   * - 015
+     - tile, after the hold ECO
+     - GDS, whole sign-off (mutants open)
+     - +0.058
+     - 0
+     - +0.010
+     - 5 edges
+     - 0
+     - 4,959 cells, 1,756 macros
