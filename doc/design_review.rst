@@ -39,7 +39,7 @@ First review
      - A tile fed only at its edges through M5 drops about 2.6 mV divided by one net's metal share at 67 mA, so 0.5% would take half of M5 per net. Via stacks over the tile put M7 pads where the NoC routes.
      - high
      - Via stacks stay, with their M7 pads in fixed power columns listed in the integration notes. The tile's supply pins are its M5 straps. The IR limit is shared as 0.5% in the tile and 2.5% in the engine.
-     - IR drop at both levels and the summed drop (not built yet), layer check of M7 over the tiles in the floorplan check
+     - IR drop at both levels (0.35% tile, 1.83% engine, run 015) and the summed drop (2.18%), layer check of M7 over the tiles in the floorplan check
    * - R6
      - Reserved M6 tracks repeat every 0.192 um. The narrowest wide M6 strap needs 0.304 um with its spacing, so every tile M6 strap covers reserved tracks.
      - high
@@ -112,7 +112,7 @@ Second review
      - The tile's 0.5% is checked with the whole M5 strap as a source, and the engine's 2.5% ends at the via stacks, so the drop along the straps between stacks is in neither share.
      - medium
      - The tile's IR run places its sources only where the engine's via stacks land on M5.
-     - IR drop of the tile (not built yet)
+     - IR drop of the tile (0.35% against 0.5%, runs 013 and 015)
    * - S6
      - ``N`` = 256, blocks back to back, ``ring_rst_n`` low for 3,000 core cycles. The plan both keeps the old configuration and gives the next block the reset one.
      - medium

@@ -183,3 +183,41 @@ Flat timing of the rebuilt levels (commit 3a28ff1, 2026-12-21 17:00 UTC):
      - 279 um
      - 204 um
 
+Sign-off of both levels
+-----------------------
+
+The tile's whole run on commit 821ab5d and the engine's on commit 25be070
+(``runs/015-mve_tile-signoff.txt``, ``runs/015-mve_engine-signoff.txt``)::
+
+  tile    SIGNOFF OPEN mve_tile (not signed off): 27 passed; open: mutants
+  engine  PASS  ir     2 of 2 items passed
+          PASS  drc    3 of 3 items passed
+          OPEN  levels fail mve_tile: build/signoff/mve_tile/report.json says OPEN
+          SIGNOFF OPEN mve_engine (not signed off): 28 passed; open: levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Run 014
+     - Run 015
+   * - setup, SS (ns)
+     - +0.124
+     - +0.129
+   * - hold, worst of modes and corners (ns)
+     - -0.0003 (shift, FF)
+     - +0.019
+   * - IR drop, VDD / VSS (%)
+     - 6.24 / 5.25
+     - 1.83 / 1.72
+   * - DRC
+     - not reached
+     - pass, 244 windows
+   * - cells in the spine and channels
+     - 17,930
+     - 21,751 (1,172 of them hold buffers of the ECO)
+
+The tile's run reads setup +0.048 ns and hold +0.012 ns, 0.35% of drop and
+54.9 mW; its DRC passes on its 36 windows and on two more draws of 36
+(``--seed 2`` and ``--seed 3``). The own checks of ``make signoff-own`` pass,
+the summed drop among them (2.18% against 3%).

@@ -216,3 +216,12 @@ the router's violations after detailed routing.
      - 5 edges
      - 0
      - 4,959 cells, 1,756 macros
+   * - 015
+     - engine, after the hold ECO
+     - GDS, whole sign-off (open: the tile's run)
+     - +0.129
+     - 0
+     - +0.019
+     - 1 edge
+     - 0
+     - 3,255 cells, 95,551 tiles

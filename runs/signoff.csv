@@ -1,19 +1,19 @@
 name,figure,value
 mve_engine,bench_beat_rate_pct,100
 mve_engine,bench_cycles,4266
-mve_engine,cell_area_um2,2938.63
+mve_engine,cell_area_um2,3255.13
 mve_engine,core_area_um2,115558
 mve_engine,die_area_um2,115558
 mve_engine,excepted_endpoints,64
 mve_engine,exceptions,7
-mve_engine,hold_slack_ns,-0.000341
+mve_engine,hold_slack_ns,0.018632
 mve_engine,max_delays_ns,1.111
 mve_engine,period_ns,1.111
-mve_engine,power_mw,445.032
-mve_engine,setup_slack_ns,0.124185
-mve_engine,synth_cells,9882
+mve_engine,power_mw,446.005
+mve_engine,setup_slack_ns,0.128664
+mve_engine,synth_cells,9883
 mve_engine,timed_endpoints,27409
-mve_engine,wire_length_um,182999
+mve_engine,wire_length_um,252440
 mve_tile,bench_beat_rate_pct,100
 mve_tile,bench_cycles,4266
 mve_tile,cell_area_um2,4925.21
