@@ -220,4 +220,5 @@ The tile's whole run on commit 821ab5d and the engine's on commit 25be070
 The tile's run reads setup +0.048 ns and hold +0.012 ns, 0.35% of drop and
 54.9 mW; its DRC passes on its 36 windows and on two more draws of 36
 (``--seed 2`` and ``--seed 3``). The own checks of ``make signoff-own`` pass,
-the summed drop among them (2.18% against 3%).
+the summed drop among them (2.18% against 3%). CI (``make ci`` in a fresh
+clone of commit 25be070) passes all 9 steps in 14 minutes.
