@@ -25,6 +25,8 @@ Main figures
      - per tile 6 ``fakeregfile_64x64`` banks and 1 ``fakeram7_256x32`` codebook, 56 in all
    * - Cells
      - planned about 26,000 per tile, 13,000 in the spine and 221,000 in all; the trial synthesis gave 28,072 per tile at 3 lanes (see Lane count)
+   * - Outline
+     - at most 12,000 um2 for the tile and 116,000 um2 for the engine
    * - Operand latency
      - 5 cycles from the port to the bank read in every tile (6 allowed)
    * - Lane accumulate loop
@@ -167,7 +169,7 @@ Lanes per tile set the size. The plan had 4 lanes, and the requirements accept 3
      - 12
      - about 295,000
 
-The engine figure is eight tiles and the spine (10,527 cells at 4 lanes, scaled by the index bits for 3 and 5). Three lanes come nearest the planned 26,000 cells per tile and 221,000 in all, so the design uses ``LANES`` = 3. Each tile then has 6 banks and one codebook macro, 56 macros in all, and a beat carries 24 indices. The two multiply-accumulate units stay, because a unit's drain of two lanes already fills most of a block at ``N`` = 128 in INT8 mode. The run record of the trial synthesis has the details.
+The engine figure is eight tiles and the spine (10,527 cells at 4 lanes, scaled by the index bits for 3 and 5). The size targets are these estimates. The sign-off configurations carry a cell setting of twice each level's estimate (52,000 for the tile and 26,000 for the spine) as a ceiling and not as a target, because synthesis settings alone move a count by half. Three lanes come nearest the planned 26,000 cells per tile and 221,000 in all, so the design uses ``LANES`` = 3. Each tile then has 6 banks and one codebook macro, 56 macros in all, and a beat carries 24 indices. The two multiply-accumulate units stay, because a unit's drain of two lanes already fills most of a block at ``N`` = 128 in INT8 mode. The run record of the trial synthesis has the details.
 
 Floorplan
 ---------
@@ -230,8 +232,10 @@ Changes after the freeze:
    * - ``4171522``
      - ``mve_mac`` holds a lane's first drain word while either result slot of its channel is unread, in both modes
      - a failing test: an INT8 block followed by a BF16 block, with result back-pressure that fills a tile's result FIFO at the last step of an INT8 lane, returned wrong words and then hung, because the BF16 hazard checked the even slot only
+   * - RTLFIX
+     - ``mve_mac`` selects its lanes' drain data and the rounding step's exponent and range flags by naming each entry, and ``mve_drain`` loads its pending block and its wait flag under one enable each
+     - a review finding: at 3 lanes the unit that serves one lane read ``drain_data`` past its single entry (and at 5 lanes past its third), and the rounding step indexed three entries with two bits. The RTL gave X there, the reference synthesis reported it, and the tile's equivalence job had to take the RTL's X as a don't-care. The drain's two pending registers were written under two exclusive conditions, which the reference also gave an X default. After the change the reference synthesis reports no X at 3, 4 or 5 lanes, at either level, and the equivalence job takes X as free
 
-Two weaknesses of the frozen RTL are known and accepted:
+One weakness of the frozen RTL is known and accepted:
 
-- ``mve_mac`` indexes its lanes' drain data with a lane number that can exceed the array for the unit that serves one lane at 3 lanes. The value is never used in that case, but the RTL reads X there, so the tile's equivalence job treats an X of the RTL as free.
 - Five mutants of the tile's present draw cannot change any output: a lane's clock gate held open, a sticky bit that decides no rounding (proved equal to the true adder over the pipeline's depth), a bank write half a cycle early that only the bypass could see, and two result slots flagged early that the result writer never reads before they land. The tile's mutant figure is 25 of 30 against 26, and the row stands in the open items.
