@@ -232,7 +232,7 @@ Changes after the freeze:
    * - ``4171522``
      - ``mve_mac`` holds a lane's first drain word while either result slot of its channel is unread, in both modes
      - a failing test: an INT8 block followed by a BF16 block, with result back-pressure that fills a tile's result FIFO at the last step of an INT8 lane, returned wrong words and then hung, because the BF16 hazard checked the even slot only
-   * - RTLFIX
+   * - ``37a0eef``
      - ``mve_mac`` selects its lanes' drain data and the rounding step's exponent and range flags by naming each entry, and ``mve_drain`` loads its pending block and its wait flag under one enable each
      - a review finding: at 3 lanes the unit that serves one lane read ``drain_data`` past its single entry (and at 5 lanes past its third), and the rounding step indexed three entries with two bits. The RTL gave X there, the reference synthesis reported it, and the tile's equivalence job had to take the RTL's X as a don't-care. The drain's two pending registers were written under two exclusive conditions, which the reference also gave an X default. After the change the reference synthesis reports no X at 3, 4 or 5 lanes, at either level, and the equivalence job takes X as free
 
