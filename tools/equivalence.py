@@ -116,8 +116,12 @@ def main():
     command += [str(root / name) for name in design["files"]]
     if run(command, work / "reference.log", cwd=root) != 0 or not (inputs / "reference.v").is_file():
         fail(f"could not write the reference (log {work / 'reference.log'})")
-    findings = [line.split()[0] for line in open(inputs / "findings.txt") if line.strip()]
-    golden_x = "dont_care" if X_FINDINGS & set(findings) else "free"
+    # An X of the reference would have to be taken as a don't-care, which
+    # weakens the proof, so the RTL must give none.
+    findings = [line.strip() for line in open(inputs / "findings.txt") if line.strip()]
+    unknown = [line for line in findings if line.split()[0] in X_FINDINGS]
+    if unknown:
+        fail("the reference has X or undriven values: " + "; ".join(unknown))
 
     # SCAN WIRING OF BOXES
     # Scan pins of boxes that the stitched chains reach by another path than
@@ -156,7 +160,7 @@ def main():
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(pathlib.Path(library).resolve() for library in options.lib)}",
         "mode: replace",
-        f"golden_x: {golden_x}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
         "hints: ['in/stages']",
