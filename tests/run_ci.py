@@ -1,42 +1,67 @@
 #!/usr/bin/env python3
 
+import pathlib
 import subprocess
 import sys
+import threading
 import time
 
 # STEPS
-# Each step is a make target. A step that cannot run fails, like one whose
-# check fails, and later steps still run so that one landing shows every fault.
-STEPS = [
-    ("reference model and cases", "ci-model"),
-    ("unit benches", "ci-unit"),
-    ("simulation checks", "ci-checks"),
-    ("tile sources: lock, design, bench, coverage", "ci-signoff-tile"),
-    ("engine sources: lock, design, bench, coverage, mutants", "ci-signoff-engine"),
-    ("tile through placement and its floorplan check", "ci-flow"),
-    ("scan chains of the placed tile", "ci-scan"),
-    ("placed tile against the RTL", "ci-equivalence"),
-    ("early sign-off of both levels", "ci-early"),
-]
+# Each step is a make target. The two lanes share no target and run side by
+# side; the steps of one lane run in order. A step that cannot run fails,
+# like one whose check fails, and later steps still run so that one landing
+# shows every fault.
+LANES = {
+    "sources": [
+        ("reference model and cases", "ci-model"),
+        ("unit benches", "ci-unit"),
+        ("simulation checks", "ci-checks"),
+        ("tile sources: lock, design, bench, coverage, mutants", "ci-signoff-tile"),
+    ],
+    "layout": [
+        ("engine sources: lock, design, bench, coverage, mutants", "ci-signoff-engine"),
+        ("tile through placement and its floorplan check", "ci-flow"),
+        ("scan chains of the placed tile", "ci-scan"),
+        ("placed tile against the RTL", "ci-equivalence"),
+        ("early sign-off of both levels", "ci-early"),
+    ],
+}
+LOGS = pathlib.Path("build/ci/logs")
+
+lock = threading.Lock()
+results = []
+
+
+def run_lane(name, steps, only):
+    for title, target in steps:
+        if only and target not in only:
+            continue
+        log = LOGS / f"{target}.log"
+        start = time.time()
+        with open(log, "w") as stream:
+            result = subprocess.run(["make", "--no-print-directory", target], stdout=stream, stderr=subprocess.STDOUT)
+        minutes = (time.time() - start) / 60
+        verdict = "PASS" if result.returncode == 0 else "FAIL"
+        with lock:
+            if result.returncode != 0:
+                print(f"--- last lines of {log}", flush=True)
+                print("".join(open(log, errors="replace").readlines()[-40:]), flush=True)
+            print(f"CI {verdict} {target} ({title}), {minutes:.1f} min, lane {name}", flush=True)
+            results.append(result.returncode == 0)
 
 
 def main():
     only = set(sys.argv[1:])
-    passed = 0
-    failed = 0
-    for title, target in STEPS:
-        if only and target not in only:
-            continue
-        start = time.time()
-        result = subprocess.run(["make", "--no-print-directory", target])
-        minutes = (time.time() - start) / 60
-        verdict = "PASS" if result.returncode == 0 else "FAIL"
-        print(f"CI {verdict} {target} ({title}), {minutes:.1f} min", flush=True)
-        if result.returncode == 0:
-            passed += 1
-        else:
-            failed += 1
-    print(f"{passed} passed, {failed} failed")
+    LOGS.mkdir(parents=True, exist_ok=True)
+    start = time.time()
+    threads = [threading.Thread(target=run_lane, args=(name, steps, only)) for name, steps in LANES.items()]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    passed = results.count(True)
+    failed = results.count(False)
+    print(f"{passed} passed, {failed} failed, {(time.time() - start) / 60:.1f} min")
     return 1 if failed else 0
 
 

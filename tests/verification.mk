@@ -24,11 +24,10 @@ ci-checks:
 	tests/checks/four_state_reset/run.sh
 
 # Mutants run from the first landing whose bench passed, and coverage from
-# the RTL freeze on. The engine's mutants are drawn over every module, the
-# tile's included, so the tile's own draw is left to the whole sign-off run
-# to keep this under half an hour.
+# the RTL freeze on. An open row of signoff/pending keeps a step at OPEN,
+# which passes.
 ci-signoff-tile:
-	signoff run signoff/mve_tile.toml --only lock,design,bench,coverage --out $(BUILD)/ci/tile_sources
+	signoff run signoff/mve_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tile_sources
 
 ci-signoff-engine:
 	signoff run signoff/mve_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/engine_sources
