@@ -357,3 +357,4 @@ $(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/6_final.odb $(TILE_HANDOFF)/$(TILE).gds
 include tools/equivalence.mk
 include flow/flat_timing.mk
 include tests/checks/checks.mk
+include flow/feed_points.mk

@@ -79,14 +79,14 @@ from = ["u_ring_master.u_config_crossing.held_data", "u_ring_master.u_status_cro
 reason = "held words that load only while the request is low and are captured on the synchronized request"
 
 # POWER
-# The SoC's bumps sit one rail every 43.2 um across and every 50 um up, in
-# rows from y = 25 um to the top of the 371.52 um outline: VDD on the M9
-# straps at 25.6 + 43.2 k um and VSS 10.8 um east of them. The straps of one
-# net are 7.2 um apart, so a bump's 16 um pad lands on three of them. Each
-# bump is given as feed points on those three straps, at its centre line and
-# 7.2 um above and below.
+# The feed points stand for the SoC's bumps, on the bump map of the floorplan
+# settings. A bump's pad covers three M9 straps of its net, and each bump is
+# given as nine points, three on each of those straps, at its centre line and
+# one strap pitch of its net above and below.
 [power]
 workload = "test=workload"
+# GENERATED FEED POINTS
+# Written by flow/feed_points.py (make feed-points) down to the end marker.
 sources.VDD = [
   ["M9", 18.4, 17.8], ["M9", 18.4, 25.0], ["M9", 18.4, 32.2], ["M9", 25.6, 17.8], ["M9", 25.6, 25.0], ["M9", 25.6, 32.2], ["M9", 32.8, 17.8], ["M9", 32.8, 25.0], ["M9", 32.8, 32.2],
   ["M9", 61.6, 17.8], ["M9", 61.6, 25.0], ["M9", 61.6, 32.2], ["M9", 68.8, 17.8], ["M9", 68.8, 25.0], ["M9", 68.8, 32.2], ["M9", 76.0, 17.8], ["M9", 76.0, 25.0], ["M9", 76.0, 32.2],
@@ -189,6 +189,7 @@ sources.VSS = [
   ["M9", 245.2, 317.8], ["M9", 245.2, 325.0], ["M9", 245.2, 332.2], ["M9", 252.4, 317.8], ["M9", 252.4, 325.0], ["M9", 252.4, 332.2], ["M9", 259.6, 317.8], ["M9", 259.6, 325.0], ["M9", 259.6, 332.2],
   ["M9", 288.4, 317.8], ["M9", 288.4, 325.0], ["M9", 288.4, 332.2], ["M9", 295.6, 317.8], ["M9", 295.6, 325.0], ["M9", 295.6, 332.2], ["M9", 302.8, 317.8], ["M9", 302.8, 325.0], ["M9", 302.8, 332.2],
 ]
+# END OF GENERATED FEED POINTS
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]

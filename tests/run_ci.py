@@ -21,6 +21,7 @@ LANES = {
     "layout": [
         ("engine sources: lock, design, bench, coverage, mutants", "ci-signoff-engine"),
         ("tile through placement and its floorplan check", "ci-flow"),
+        ("feed points of the IR-drop checks against their generator", "ci-feed-points"),
         ("scan chains of the placed tile", "ci-scan"),
         ("placed tile against the RTL", "ci-equivalence"),
         ("early sign-off of both levels", "ci-early"),

@@ -3,7 +3,7 @@
 # the sign-off of the sources. Continuous integration runs them through
 # tests/run_ci.py, which prints one verdict line.
 
-.PHONY: ci ci-model ci-unit ci-checks ci-signoff-tile ci-signoff-engine ci-flow ci-scan ci-equivalence ci-early
+.PHONY: ci ci-model ci-unit ci-checks ci-signoff-tile ci-signoff-engine ci-flow ci-feed-points ci-scan ci-equivalence ci-early
 
 ci:
 	$(PYTHON) tests/run_ci.py
@@ -33,6 +33,9 @@ ci-signoff-engine:
 	signoff run signoff/mve_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/engine_sources
 
 ci-flow: flow-ci
+
+ci-feed-points: tile-floorplan
+	$(MAKE) --no-print-directory check-feed-points
 
 ci-scan: tile-place
 	tests/checks/scan_shift/run.sh tile
