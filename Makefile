@@ -358,3 +358,4 @@ include tools/equivalence.mk
 include flow/flat_timing.mk
 include tests/checks/checks.mk
 include flow/feed_points.mk
+include flow/handoff.mk

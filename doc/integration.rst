@@ -199,3 +199,345 @@ The flops are swapped for scan flops after the floorplan and stitched by locatio
      - the engine's flops of that clock, then chain ``j - 8`` of ``u_tile_w2``, ``u_tile_e2``, ``u_tile_w3`` and ``u_tile_e3``
 
 No chain ends on the first stage of a synchronizer. On the placed design at 3 lanes a tile's ``clk`` chains hold 892 or 893 flops and its ``ring_clk`` chain 63. An engine ``clk`` chain holds 3,916 to 3,921 flops and its ``ring_clk`` chains 298 and 299, so a load takes about 39 us at 100 MHz. The scan shift check in ``tests/checks/scan_shift`` traces and flushes every chain at both levels.
+
+Hand-off views
+--------------
+
+Each level is handed off as a hardened block, with views written from its signed layout, which is the routed database after its hold ECO. ``make tile-views`` writes the tile's views into ``build/mve_tile/views`` and ``make handoff`` writes the engine's into ``build/mve_engine/views``. Like the layout stages, both redo their work only when the content of an input changes. On the layouts of run 015 ``make handoff`` takes about 40 s on up to four threads, of which 27 s go to the check of the abstract, and ``make handoff-ports`` another 50 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Target
+     - Corner or mode
+     - Rests on
+   * - ``mve_tile.gds``
+     - ``tile-views``
+     -
+     - the tile's GDS after its hold ECO, in which the SRAM macros are empty cells because the platform has no layout for them
+   * - ``mve_tile.lef``
+     - ``tile-views``
+     -
+     - the tile's routed DEF after the ECO, and its floorplan
+   * - ``mve_tile_slow.lib``, ``mve_tile_typical.lib``, ``mve_tile_fast.lib``
+     - ``tile-views``
+     - SS, TT and FF, ``func`` with the layout's hold checks on ``scan_en`` and the resets
+     - the routed database and SPEF after the ECO with propagated clocks, and the SRAMs' typical views at every corner
+   * - ``mve_tile.v``, ``mve_tile.spef``
+     - ``tile-views``
+     -
+     - the tile's netlist and the flow's extraction after the ECO
+   * - ``mve_tile.sdc``
+     - ``tile-views``
+     - ``func`` with the layout's hold checks
+     - the constraints as the router wrote them after the ECO, with the reference pins resolved
+   * - ``mve_tile.lef`` and the three ``mve_tile_*.lib`` in ``build/mve_tile/abstract``
+     - ``tile-abstract``
+     - as the routed views
+     - the placed tile with estimated wires and ideal clocks, read only by the engine's synthesis and placement
+   * - ``mve_engine.gds``
+     - ``handoff``
+     -
+     - the engine's GDS after its hold ECO, with the tile's GDS merged into all eight tiles
+   * - ``mve_engine.lef``
+     - ``handoff``
+     -
+     - the engine's routed DEF after the ECO, and its floorplan
+   * - ``mve_engine_slow.lib``, ``mve_engine_typical.lib``, ``mve_engine_fast.lib``
+     - ``handoff``
+     - SS, TT and FF, ``func``
+     - the routed database and SPEF after the ECO with propagated clocks, and the tile's routed view of the same corner
+   * - ``mve_engine.v``, ``mve_tile.v``
+     - ``handoff``
+     -
+     - the engine's netlist after the ECO, and a copy of the tile's, to which every tile instance links
+   * - ``mve_engine.spef``, ``mve_tile.spef``
+     - ``handoff``
+     -
+     - each level's extraction after its ECO. The tile's is read once for each instance (``read_spef -path``).
+   * - ``mve_engine_func.sdc``, ``mve_engine_shift.sdc``
+     - ``handoff``
+     - ``func``, ``shift``
+     - the constraints as sign-off reads them
+
+Both SPEF files come from the flow's extraction, which has one RC set, so they serve every corner. The following holds for the timing views.
+
+- Each view is written in a session that loads one corner only. With several corners loaded, the fast view takes the slow clock-to-output and hides hold misses at the top. The engine's session stops if a tile links to the view of another corner.
+- The views are written from a copy of the constraints without ``set_driving_cell``, because the timing model would otherwise count the driver of the clock port into every arc.
+- The engine's views come from its functional constraints alone, as the SoC will time the engine. The tile's come from the tile's layout constraints, which add the hold checks that the engine's layout repairs.
+- The model leaves out the exceptions that name ``-to``, as the router warns when it writes the engine's views. These are the bounds on the crossings between ``clk`` and ``ring_clk`` inside the engine. We checked once by hand that no path from or to a port of the groups compared below falls under them in the engine alone at SS.
+- The mode SDC files take ``at_mean_arrival`` from the sign-off command's ``/opt/signoff/sdc.tcl``, so a tool that reads them needs that file or its own version of the procedure.
+- Every view that holds a tile times the SRAM macros by their typical view at every corner, with the 10% derate of the constraints. Figures that rest on them, such as the minimum clock period in the Liberty views and any path through an SRAM, are estimates.
+
+Engine abstract
+---------------
+
+The abstract is written from the engine's routed DEF and floorplan by ``flow/engine_abstract.py``, which uses the pin reader of the tile's abstract writer and leaves the tile's abstract unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Content
+   * - Size
+     - 311.04 by 371.52 um, the die
+   * - Signal pins
+     - 321 ports on the south edge across the spine, between x = 138.27 and 172.79 um, as the layout places them. 192 are on M3 (0.018 by 0.037 um) and 129 on M5 (0.024 by 0.084 um).
+   * - Supply pins
+     - ``VDD`` and ``VSS``, each on its 43 M8 straps (1.8 um, east-west) and its 43 M9 straps (1.9 um, north-south), cut at the outline
+   * - M1 to M6
+     - closed, but for a window over each port on M3 and M5, one spacing wider on either side and one spacing deeper than the ports, to a depth of 0.055 um on M3 and 0.108 um on M5. Touching windows are joined, which leaves 70 on M3 and 44 on M5.
+   * - M7
+     - closed over the spine and the channels. Over each tile only its 128 power columns are closed, each 0.2 um wide over the full height of the tile, so 81.5% of the tile area is open.
+   * - M8 and M9
+     - open between the supply straps
+
+The ports get windows rather than one strip open along the edge, as the tile's abstract has, because the spine runs M5 supply straps down to its south edge between the ports (``VSS`` at x = 170.58 um). A first trial with windows 0.1 um deeper than the ports also left an M5 via of ``cb_data[15]`` 3 nm inside a window. The M7 obstructions take the design-rule width of one M7 track (0.032 um). As wide metal they would ask the NoC for the wide spacing of 0.072 um, though the engine puts only one-track wires and pads there.
+
+``make handoff`` checks the abstract against the routed DEF in OpenROAD and moves it into the views only if it passes. The check covers the following.
+
+- The abstract reads without a warning on the technology LEF alone. A read by the router, done once by hand, gave no warning either.
+- Its size equals the die.
+- Every port has the layer, rectangle, direction and use of the layout.
+- The supply pins lie on M8 and M9 alone and hold each of the 172 straps of the layout.
+- M1 to M6 are closed everywhere but in the windows, which the check derives again from the layout's ports.
+- Over each tile M7 is closed only on the power columns of the floorplan, and outside the tiles it is closed everywhere.
+- No wire or via shape of the layout lies where the top could see it. Of the 58,985 shapes that the check looks at, the 381 in the windows belong to the port's own net and lie within its pin's span, the 30,720 over the tiles lie in the power columns, and the 18,344 on M8 and M9 lie in the supply pins.
+
+The check failed, as it should, on copies of the abstract with M7 closed over a tile, a pin left out, the height 1.52 um short, an undefined layer, a port moved by one track, M4 open along the south edge, windows deeper than the ports and a ``VDD`` strap left out of its pin. It also failed on an abstract written from a floorplan whose power columns were moved by 0.3 um, where it found the M7 pad of a ``VDD`` stack outside the columns.
+
+No top has been placed or routed on the abstract, so access to the ports from a top is untried. The abstract carries no antenna values.
+
+Engine timing views against flat timing
+---------------------------------------
+
+``make handoff-ports`` times the engine's ports in ``func`` mode at SS and FF, each way in a session of its own, from the files handed off and under the functional constraints with their driving cells.
+
+- Model. The engine's Liberty as a black box at a top with ideal clocks, as an SoC reads it before its clock tree is built.
+- Engine alone. The routed engine with the tiles as their routed views, as the engine's views were written.
+- Flat. Both levels from their netlists and SPEF, as flat timing reads them.
+
+Each row gives the worst slack of the paths from the group's inputs or to its outputs. No worst path passes an SRAM. The flat sessions find the same worst ``clk`` hold as flat timing itself at both corners, 0.025 ns from ``res_ready`` at SS and 0.011 ns from ``op_index[61]`` at FF. The figures come from the hold-repaired databases of run 015, built with the settings of commit ``3a28ff1``, whose netlists and SPEF are the files that flat timing read at commit ``25be070`` (input digest ``f0af72436bb7``). The tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
+
+.. list-table:: Worst port slack at the slow corner (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Model
+     - Engine alone
+     - Flat
+     - Model less flat
+   * - ``op_*`` inputs
+     - setup
+     - 0.263
+     - 0.162
+     - 0.198
+     - +0.065
+   * - ``op_*`` inputs
+     - hold
+     - 0.133
+     - 0.065
+     - 0.036
+     - +0.097
+   * - ``op_*`` outputs
+     - setup
+     - 0.416
+     - 0.397
+     - 0.338
+     - +0.078
+   * - ``op_*`` outputs
+     - hold
+     - 0.153
+     - 0.098
+     - 0.105
+     - +0.048
+   * - ``cb_*`` inputs
+     - setup
+     - 0.313
+     - 0.212
+     - 0.248
+     - +0.065
+   * - ``cb_*`` inputs
+     - hold
+     - 0.142
+     - 0.076
+     - 0.046
+     - +0.096
+   * - ``cb_*`` outputs
+     - setup
+     - 0.436
+     - 0.417
+     - 0.358
+     - +0.078
+   * - ``cb_*`` outputs
+     - hold
+     - 0.156
+     - 0.101
+     - 0.108
+     - +0.048
+   * - ``res_*`` inputs
+     - setup
+     - 0.229
+     - 0.128
+     - 0.164
+     - +0.065
+   * - ``res_*`` inputs
+     - hold
+     - 0.122
+     - 0.055
+     - 0.025
+     - +0.097
+   * - ``res_*`` outputs
+     - setup
+     - 0.283
+     - 0.264
+     - 0.205
+     - +0.078
+   * - ``res_*`` outputs
+     - hold
+     - 0.214
+     - 0.160
+     - 0.166
+     - +0.048
+   * - ``ring_*`` inputs
+     - setup
+     - 2.434
+     - 2.385
+     - 2.382
+     - +0.052
+   * - ``ring_*`` inputs
+     - hold
+     - 0.135
+     - 0.085
+     - 0.088
+     - +0.047
+   * - ``ring_*`` outputs
+     - setup
+     - 2.762
+     - 2.780
+     - 2.742
+     - +0.020
+   * - ``ring_*`` outputs
+     - hold
+     - 0.095
+     - 0.115
+     - 0.070
+     - +0.025
+
+.. list-table:: Worst port slack at the fast corner (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Model
+     - Engine alone
+     - Flat
+     - Model less flat
+   * - ``op_*`` inputs
+     - setup
+     - 0.398
+     - 0.347
+     - 0.360
+     - +0.038
+   * - ``op_*`` inputs
+     - hold
+     - 0.073
+     - 0.021
+     - 0.011
+     - +0.062
+   * - ``op_*`` outputs
+     - setup
+     - 0.545
+     - 0.521
+     - 0.494
+     - +0.051
+   * - ``op_*`` outputs
+     - hold
+     - 0.069
+     - 0.044
+     - 0.040
+     - +0.029
+   * - ``cb_*`` inputs
+     - setup
+     - 0.453
+     - 0.403
+     - 0.416
+     - +0.037
+   * - ``cb_*`` inputs
+     - hold
+     - 0.079
+     - 0.028
+     - 0.018
+     - +0.061
+   * - ``cb_*`` outputs
+     - setup
+     - 0.555
+     - 0.531
+     - 0.504
+     - +0.051
+   * - ``cb_*`` outputs
+     - hold
+     - 0.069
+     - 0.045
+     - 0.041
+     - +0.028
+   * - ``res_*`` inputs
+     - setup
+     - 0.359
+     - 0.308
+     - 0.321
+     - +0.038
+   * - ``res_*`` inputs
+     - hold
+     - 0.083
+     - 0.032
+     - 0.022
+     - +0.061
+   * - ``res_*`` outputs
+     - setup
+     - 0.486
+     - 0.463
+     - 0.435
+     - +0.051
+   * - ``res_*`` outputs
+     - hold
+     - 0.097
+     - 0.076
+     - 0.069
+     - +0.028
+   * - ``ring_*`` inputs
+     - setup
+     - 2.708
+     - 2.680
+     - 2.681
+     - +0.027
+   * - ``ring_*`` inputs
+     - hold
+     - 0.054
+     - 0.028
+     - 0.028
+     - +0.026
+   * - ``ring_*`` outputs
+     - setup
+     - 2.866
+     - 2.878
+     - 2.852
+     - +0.014
+   * - ``ring_*`` outputs
+     - hold
+     - 0.042
+     - 0.050
+     - 0.025
+     - +0.017
+
+The model reads every row better than flat timing, by 14 to 97 ps, and most for hold at the inputs. The model's arcs are not the cause. With the clocks propagated and every budget counted from the clock pin, ``make handoff-ports`` finds the model within 5 ps of the engine alone on every row at both corners. The differences come from the point that each counts the port budgets from.
+
+- The constraints count each budget from one reference register near the mean clock arrival, at its late arrival for setup and its early arrival for hold, with no common-path credit against the register at the other end. In the engine alone at SS the clock reaches the reference register 565 ps (early) to 649 ps (late) after the edge, and the 84 ps between the two count against the ports in both checks.
+- At a top with ideal clocks the router sets the model's clock pin ahead of the edge by the model's own clock-tree delay, the shortest (509 ps at SS) for a setup capture and the longest (588 ps) for a hold capture, and counts the budgets from the edge. The ideal clock also drops the delay and slew of the clock port's driving cell, which are worth 43 to 48 ps at SS. For the ``op_*`` inputs at SS the model thus counts setup as if from 552 ps where the engine alone counts from 649 ps, and hold as if from 636 ps where the engine alone counts from 565 ps. That gives 97 ps of the 101 ps by which the model reads setup better, and 71 ps against the 68 ps for hold. The rest is the model's own 3 ps.
+- Flat timing takes its mean arrival over the tiles' registers as well, so its reference register lies in a tile. The clock reaches it 36 ps (late) and 30 ps (early) before the engine's reference, along a path that shares less with the spine's registers, and this moves the flat figures by up to 59 ps from those of the engine alone, in either direction.
+
+The flat figures are the binding ones. Their smallest margins are the hold of the inputs, 25 ps at SS and 11 ps at FF, which the model reads as 122 and 73 ps. An SoC must therefore time the engine's ports with its own clock tree built, where the model holds to within 5 ps of the engine at its clock pin, or take the differences above off the model's slack at a top with ideal clocks.
+
+The figures were made by these targets with ``HANDOFF_ROOT`` set to a scratch folder, from the files named above. The typical view was written but has not been compared with anything.
