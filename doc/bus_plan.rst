@@ -7,11 +7,14 @@ This note gives each bus with its registers, the layers it uses, the check for f
 
 .. code-block:: sh
 
-   make flat-timing   # flat timing of the engine, both modes, SS and FF
-   make bus-layers    # wire per layer of each bus segment, from the engine's DEF
-   make bus-plan      # both, and the tables of this note
+   make flat-timing     # flat timing of the engine, both modes, SS and FF
+   make bus-layers      # wire per layer of each bus segment, from the engine's DEF
+   make bus-plan        # both, and the tables of this note
+   make bus-plan-check  # the tables of this note against the last flat run
 
 ``FLAT_STAGE=placed`` runs the same steps on the placed databases, without parasitics and with ideal clocks, which gives estimates only.
+
+The sign-off target runs ``bus-plan-check`` after flat timing. It rebuilds the slack, layer and station tables from the last flat run and fails if a figure differs from this note at the precision printed here, if a row is missing or extra, or if the note names another run. The note names its run by the input digest given under Flat timing, which is taken over the checksums of the six files that the run read. The run's date and commit are not compared, because the sign-off target repeats flat timing on the same databases after the note is committed. The station bands and the list of buses are not compared.
 
 Buses
 -----
@@ -172,7 +175,7 @@ Flat timing
 
 The engine is timed flat in one session for each mode and corner: the slow corner (SS, setup and hold) and the fast corner (FF, hold), in ``func`` and ``shift``. A session reads the libraries of the corner with the SRAMs' typical views, the engine's final netlist and the tile's final netlist, which all eight tile instances link to. It then reads the engine's SPEF, and the tile's SPEF once for each instance with ``read_spef -path``, before the engine's SDC of the mode with the clocks propagated. Both SPEFs come from the layout flow's extraction, which has one RC set, so the fast corner uses the same parasitics. The run stops if a file is missing, if a cell has no library, if more than 0.1% of a scope's loaded drivers have no parasitics, if a segment has no path, or if a tile passes a signal from an input to an output. A missing tile SPEF, a library list without the LVT libraries, a tile SPEF cut to 2,000 of its 31,987 nets (placement estimates written for the test), an SDC without clocks and the feedthrough above each stopped it.
 
-The figures below come from the run of 2026-12-21 at 17:00 UTC, with the scripts of commit ``3a28ff1``, on the hold-repaired (ECO) databases of both routed levels built with the settings of that commit (run 015). Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
+The tables of this note come from the run of 2026-12-21 at 17:52 UTC, with the scripts of commit ``25be070``, on the hold-repaired (ECO) databases of both routed levels built with the settings of commit ``3a28ff1`` (run 015), which has the input digest ``f0af72436bb7``. Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
 
 =====  ==========  =========  =========  =========
 Mode   Path group  Setup SS   Hold SS    Hold FF

@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import hashlib
+import re
+import sys
 from collections import defaultdict
 
 BUSES = ["operand", "codebook", "pull", "result", "res_push", "drain_done", "core_reset", "ring_reset", "ring"]
@@ -22,12 +25,35 @@ def worst(values):
     return f"{min(numbers):.3f}" if numbers else "none"
 
 
+def read_run(path):
+    """Commit, date and stage of a flat run, and a digest of its inputs."""
+    fields = {}
+    sums = []
+    with open(path) as run:
+        for line in run:
+            if re.match(r"[0-9a-f]{64}  \S+$", line):
+                sums.append(line)
+            elif line.split(" ", 1)[0] in ("commit", "date", "stage"):
+                fields[line.split(" ", 1)[0]] = line.split(" ", 1)[1].strip()
+            else:
+                sys.exit(f"bus_tables: {path}: unexpected line {line.strip()!r}")
+    if len(fields) != 3 or not sums:
+        sys.exit(f"bus_tables: {path} lacks the commit, date, stage or checksums of the run")
+    fields["digest"] = hashlib.sha256("".join(sums).encode()).hexdigest()[:12]
+    return fields
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tables of the bus plan from the flat timing and layer runs.")
+    parser.add_argument("--run", required=True, help="run.txt of the flat timing")
     parser.add_argument("--slack", required=True, help="summary CSV of the flat timing")
     parser.add_argument("--layers", required=True, help="CSV of bus_layers.py")
     parser.add_argument("--stations", required=True, help="station CSV of bus_layers.py")
     args = parser.parse_args()
+
+    run = read_run(args.run)
+    print(f"Flat timing of the {run['stage']} databases with input digest ``{run['digest']}``, "
+          f"run on {run['date']} at commit {run['commit']}\n")
 
     slack = defaultdict(dict)
     order = []

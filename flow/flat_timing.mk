@@ -55,11 +55,26 @@ flat-timing: flat-inputs
 # BUS PLAN
 # Wire per layer of each bus segment comes from the engine's DEF of the same
 # stage, and the tables of the bus plan from both runs.
-.PHONY: bus-layers bus-plan
+bus_layers = $(PYTHON) flow/bus_layers.py --def $(FLAT_INPUTS)/$(ENGINE).def --lef $(CELL_LEFS) $(FLAT_INPUTS)/$(TILE).lef \
+	--out $(FLAT_DIR)/bus_layers.csv --stations $(FLAT_DIR)/stations.csv
+bus_tables = $(PYTHON) flow/bus_tables.py --run $(FLAT_DIR)/run.txt --slack $(FLAT_DIR)/summary.csv \
+	--layers $(FLAT_DIR)/bus_layers.csv --stations $(FLAT_DIR)/stations.csv > $(FLAT_DIR)/bus_plan_tables.rst
+
+.PHONY: bus-layers bus-plan bus-plan-check
 bus-layers: flat-inputs
-	$(PYTHON) flow/bus_layers.py --def $(FLAT_INPUTS)/$(ENGINE).def --lef $(CELL_LEFS) $(FLAT_INPUTS)/$(TILE).lef \
-		--out $(FLAT_DIR)/bus_layers.csv --stations $(FLAT_DIR)/stations.csv
+	$(bus_layers)
 
 bus-plan: flat-timing bus-layers
-	$(PYTHON) flow/bus_tables.py --slack $(FLAT_DIR)/summary.csv --layers $(FLAT_DIR)/bus_layers.csv \
-		--stations $(FLAT_DIR)/stations.csv > $(FLAT_DIR)/bus_plan_tables.rst
+	$(bus_tables)
+
+# The check rebuilds the tables from the last flat run, and from its own
+# copies of the layouts, so it first makes sure that they are still the files
+# that the run read.
+BUS_PLAN ?= doc/bus_plan.rst
+
+bus-plan-check:
+	@cd $(FLAT_INPUTS) && grep -E '^[0-9a-f]{64}  ' $(abspath $(FLAT_DIR))/run.txt | sha256sum --check --quiet \
+		|| { echo "bus plan check: FAIL (the inputs of the flat run are missing or changed)"; exit 1; }
+	$(bus_layers) > $(FLAT_DIR)/bus_layers.log 2>&1 || { tail -n 5 $(FLAT_DIR)/bus_layers.log; exit 1; }
+	$(bus_tables)
+	$(PYTHON) flow/check_bus_plan.py $(BUS_PLAN) $(FLAT_DIR)/bus_plan_tables.rst

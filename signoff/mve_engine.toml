@@ -206,3 +206,83 @@ reason = "the ring master leaves ring reset in the same ring_clk cycle as every 
 module = "mve_ring_node"
 text = ["(node_position == 2'd3 ? 2'd3 : node_position + 2'd1)"]
 reason = "the ring master forwards the ring input beat for beat, and the interface allows only frames of three valid beats with an idle cycle after each, so a node never sees more than three valid beats in a row, and this arm needs five"
+
+# FAULTS
+# The project's own checks of the engine, each on a faulty copy of the RTL,
+# of a layout or of the bus plan.
+[[fault]]
+patch = "tests/faults/operand_row_index.patch"
+command = "SIM_THREADS=1 tests/checks/operand_latency/run.sh"
+says = "operand latency: FAIL"
+
+[[fault]]
+patch = "tests/faults/no_result_bypass.patch"
+command = "SIM_THREADS=1 tests/checks/accumulate_loop/run.sh"
+says = "accumulate loop: FAIL"
+
+[[fault]]
+patch = "tests/faults/credit_count_reset.patch"
+command = "SIM_THREADS=1 tests/checks/four_state_reset/run.sh"
+says = "four-state reset: FAIL"
+
+[[fault]]
+name = "tile_spef_cut"
+build = "make --no-print-directory -f tests/faults/faults.mk cut-spef"
+command = "make --no-print-directory flat-timing"
+says = "flat_timing: the SPEF leaves more than"
+needs = ["build/mve_tile/results/asap7/mve_tile/eco/6_final.v", "build/mve_tile/results/asap7/mve_tile/eco/6_final.spef",
+         "build/mve_engine/results/asap7/mve_engine/eco/6_final.v", "build/mve_engine/results/asap7/mve_engine/eco/6_final.spef",
+         "build/mve_engine/results/asap7/mve_engine/eco/6_final.def"]
+
+[[fault]]
+name = "tile_feedthrough"
+build = "make --no-print-directory -f tests/faults/faults.mk feedthrough"
+command = "make --no-print-directory flat-timing"
+says = "tiles pass a signal from an input to an output"
+needs = ["build/mve_tile/results/asap7/mve_tile/eco/6_final.v", "build/mve_tile/results/asap7/mve_tile/eco/6_final.spef",
+         "build/mve_engine/results/asap7/mve_engine/eco/6_final.v", "build/mve_engine/results/asap7/mve_engine/eco/6_final.spef",
+         "build/mve_engine/results/asap7/mve_engine/eco/6_final.def"]
+
+[[fault]]
+name = "bus_plan_figure"
+build = "make --no-print-directory -f tests/faults/faults.mk bus-plan"
+command = "make --no-print-directory bus-plan-check"
+says = "FAIL Segments in func mode (ns): row"
+needs = ["build/flat_timing/inputs/mve_engine.def", "build/flat_timing/inputs/mve_engine.spef", "build/flat_timing/inputs/mve_engine.v",
+         "build/flat_timing/inputs/mve_tile.spef", "build/flat_timing/inputs/mve_tile.v"]
+
+[[fault]]
+name = "channel_cell"
+build = "make --no-print-directory -f tests/faults/faults.mk channel-cell"
+command = "make --no-print-directory check-channels"
+says = "FAIL channels hold nothing but buffers"
+needs = ["build/mve_engine/results/asap7/mve_engine/eco/6_final.def"]
+
+[[fault]]
+name = "m7_over_tile"
+build = "make --no-print-directory -f tests/faults/faults.mk wire-m7"
+command = "make --no-print-directory check-layers"
+says = "FAIL no signal wire of the engine on M7 over a tile"
+needs = ["build/mve_engine/results/asap7/mve_engine/eco/6_final.def"]
+
+[[fault]]
+name = "station_band"
+build = "make --no-print-directory -f tests/faults/faults.mk station-band"
+command = "make --no-print-directory -o build/mve_engine/results/asap7/mve_engine/base/3_place.def engine-check"
+says = "FAIL station registers in their bands"
+needs = ["build/mve_engine/results/asap7/mve_engine/base/3_place.def"]
+
+[[fault]]
+name = "scan_link_skipped"
+build = "make --no-print-directory -f tests/faults/faults.mk engine-scan-link"
+command = "SIM_THREADS=1 tests/checks/scan_shift/run.sh engine"
+says = "scan shift engine: FAIL"
+needs = ["build/mve_engine/results/asap7/mve_engine/base/3_place.odb", "build/mve_tile/results/asap7/mve_tile/base/3_place.odb"]
+
+# The SLVT check reads both levels, so its fault is planted where both exist.
+[[fault]]
+name = "slvt_share"
+build = "make --no-print-directory -f tests/faults/faults.mk slvt"
+command = "make --no-print-directory check-slvt"
+says = "FAIL mve_tile SLVT at most 25% of cells"
+needs = ["build/mve_tile/results/asap7/mve_tile/eco/6_final.def", "build/mve_engine/results/asap7/mve_engine/eco/6_final.def"]

@@ -137,3 +137,42 @@ reason = "the ring master leaves ring reset in the same ring_clk cycle as every 
 module = "mve_ring_node"
 text = ["(node_position == 2'd3 ? 2'd3 : node_position + 2'd1)"]
 reason = "the ring master forwards the ring input beat for beat, and the interface allows only frames of three valid beats with an idle cycle after each, so a node never sees more than three valid beats in a row, and this arm needs five"
+
+# FAULTS
+# The project's own checks of the tile, each on a damaged copy of its input.
+# The placed tile's floorplan check was also seen to fail in run 004.
+[[fault]]
+name = "scan_link_skipped"
+build = "make --no-print-directory -f tests/faults/faults.mk tile-scan-link"
+command = "SIM_THREADS=1 tests/checks/scan_shift/run.sh tile"
+says = "scan shift tile: FAIL"
+needs = ["build/mve_tile/results/asap7/mve_tile/base/3_place.odb"]
+
+[[fault]]
+name = "bank_orientation"
+build = "make --no-print-directory -f tests/faults/faults.mk bank-orientation"
+command = "make --no-print-directory -o build/mve_tile/results/asap7/mve_tile/base/3_place.def -o build/mve_tile/abstract/mve_tile.lef tile-check"
+says = "FAIL macros in their slots and orientations"
+needs = ["build/mve_tile/results/asap7/mve_tile/base/3_place.def"]
+
+[[fault]]
+name = "reserved_m6_track"
+build = "make --no-print-directory -f tests/faults/faults.mk tile-track"
+command = "make --no-print-directory check-tracks"
+says = "FAIL mve_tile leaves every third M6 track free"
+needs = ["build/mve_tile/results/asap7/mve_tile/eco/6_final.def"]
+
+[[fault]]
+name = "floorplan_utilization"
+build = "make --no-print-directory -f tests/faults/faults.mk grow-die"
+command = "make --no-print-directory check-utilization"
+says = "FAIL tile utilization at the floorplan"
+needs = ["build/mve_tile/results/asap7/mve_tile/base/2_floorplan.odb", "build/mve_tile/results/asap7/mve_tile/eco/6_final.def"]
+
+# The lists of feed points are generated, and a hand edit must be found.
+[[fault]]
+name = "edited_feed_point"
+build = '''sed -i 's/^  \["M5", 0.54, 2.128]/  ["M5", 0.54, 2.218]/' signoff/mve_tile.toml'''
+command = "make --no-print-directory check-feed-points"
+says = "differs from the generated lists"
+needs = ["build/mve_tile/floorplan/floorplan.json"]

@@ -73,5 +73,6 @@ signoff-own: tile-eco engine-eco
 	tests/checks/scan_shift/run.sh tile || status=1; \
 	tests/checks/scan_shift/run.sh engine || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory bus-plan-check || status=1; \
 	$(MAKE) --no-print-directory checks-physical || status=1; \
 	exit $$status

@@ -1,0 +1,51 @@
+# Every target damages a built file in place. Run them only in a throw-away
+# copy of the project, as the sign-off faults check does.
+include tools/tools.mk
+
+PYTHON      ?= python3
+PLANT       := $(PYTHON) tests/faults/plant.py
+DAMAGE      := $(PYTHON) tests/checks/physical/faults.py
+TILE_BASE   := build/mve_tile/results/asap7/mve_tile/base
+TILE_ECO    := build/mve_tile/results/asap7/mve_tile/eco
+ENGINE_BASE := build/mve_engine/results/asap7/mve_engine/base
+ENGINE_ECO  := build/mve_engine/results/asap7/mve_engine/eco
+
+.PHONY: tile-scan-link engine-scan-link grow-die bank-orientation station-band cut-spef feedthrough bus-plan slvt tile-track \
+	channel-cell wire-m7
+
+# LAYOUT DATABASES
+tile-scan-link:
+	env FAULT_DATABASE=$(TILE_BASE)/3_place.odb $(PNR_EXE) -threads 1 -exit tests/faults/skip_scan_link.tcl
+
+engine-scan-link:
+	env FAULT_DATABASE=$(ENGINE_BASE)/3_place.odb $(PNR_EXE) -threads 1 -exit tests/faults/skip_scan_link.tcl
+
+grow-die:
+	env FAULT_DATABASE=$(TILE_BASE)/2_floorplan.odb $(PNR_EXE) -threads 1 -exit tests/faults/grow_die.tcl
+
+# PLACED DEF, FINAL NETLIST AND SPEF, BUS PLAN
+bank-orientation:
+	$(PLANT) $@ $(TILE_BASE)/3_place.def
+
+station-band:
+	$(PLANT) $@ $(ENGINE_BASE)/3_place.def
+
+cut-spef:
+	$(PLANT) $@ $(TILE_ECO)/6_final.spef
+
+feedthrough:
+	$(PLANT) $@ $(TILE_ECO)/6_final.v
+
+bus-plan:
+	$(PLANT) $@ doc/bus_plan.rst
+
+# FINAL DEF
+# The physical checks' own faulty copies take the place of the final DEF.
+slvt tile-track:
+	$(DAMAGE) $@ --def $(TILE_ECO)/6_final.def --out $(TILE_ECO)/faulty.def
+	mv $(TILE_ECO)/faulty.def $(TILE_ECO)/6_final.def
+
+channel-cell wire-m7:
+	$(DAMAGE) $@ --def $(ENGINE_ECO)/6_final.def --floorplan build/mve_engine/floorplan/floorplan.json \
+		--out $(ENGINE_ECO)/faulty.def
+	mv $(ENGINE_ECO)/faulty.def $(ENGINE_ECO)/6_final.def
