@@ -49,7 +49,7 @@ ci-early: tile-place engine-synth
 
 # SIGN-OFF
 # Every level from its sources to GDS, ECOs included, then the sign-off
-# command on each level and the project's own checks. Each step runs even if
+# command on each level, the project's own checks and the hand-off views. Each step runs even if
 # an earlier one failed, so one run shows every miss, and the target fails if
 # any step did.
 .PHONY: signoff signoff-tile signoff-engine signoff-own
@@ -59,6 +59,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-engine || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-ports || status=1; \
 	exit $$status
 
 signoff-tile: tile-eco tile-views
