@@ -15,7 +15,9 @@ export FLOORPLAN_DATA     = $(FLOORPLAN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/mve_engine/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X  = 2.16
-export MACRO_ROWS_HALO_Y  = 2.16
+# Half a channel, so no row is left in a channel beside the tiles and the
+# channels stay plain.
+export MACRO_ROWS_HALO_Y  = 4.32
 export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/mve_engine/pdn.tcl
 export POST_PDN_TCL       = $(FLOW_DIR)/mve_engine/keepouts.tcl

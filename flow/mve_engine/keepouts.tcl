@@ -25,18 +25,6 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $left] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# PLAIN CHANNELS
-# The rows that the macro halo leaves in a channel beside the tiles are
-# blocked, so no cell of the spine spreads or hangs into a channel.
-lassign $::floorplan_spine spine_west spine_east
-foreach channel $::floorplan_channels {
-  lassign $channel bottom top
-  foreach {left right} [list 0 $spine_west $spine_east $::floorplan_width] {
-    odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-      [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
-  }
-}
-
 # M6 PADS
 # The grid squares each M6 pad of a via stack up to the layer's least area,
 # 0.054 um on a side, which is no allowed M6 width and over a tile covers the
