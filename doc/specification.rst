@@ -216,6 +216,18 @@ Verification
 
 The reference model in ``model/`` is bit exact, and writes the expected results of the testbench's cases into ``tests/cases/``. The self-checking testbench in ``tb/`` is written from the interface specification. Its runs cover a sustained INT8 workload at ``N`` = 128 that reports the beat rate, mode changes, small ``N``, back-pressure and credit gaps, late and early codebook sets, FP special values and saturation, each reset alone in mid-traffic with an access in the first cycle after it, ring register access, and a single block with nothing after it. The design review table lists the test or run that covers each finding.
 
+Internal behaviours
+~~~~~~~~~~~~~~~~~~~
+
+Some behaviours of the tile save power or are hidden by a later stage, so no port shows them. We state them here, and the testbench checks them from inside the tile:
+
+- Lane clock gate. A lane's pipeline clock has a rising edge in a cycle exactly when the lane takes in a beat, holds one in a stage from L1 to the register that writes the bank, is in reset, or has ``scan_en`` high. A lane with nothing in flight receives no clock edge.
+- Bank write. A bank writes the word on its write port at the rising edge of ``clk`` that samples the write. A read sampled at the same edge returns the word from before that write.
+- Alignment. In L2 of every adder, in the lanes and in the multiply-accumulate units, the lost-bits mask covers exactly the bits of the smaller operand's 27-bit field (the mantissa and three places below it) that the alignment shift drops, which are the bits below the shift. A shift of 27 or more drops the whole field. The sticky bit is the OR of the dropped bits.
+- Result slots. A multiply-accumulate unit flags a result slot ready once for each last product (index 15) of that slot, after that product has been added into the slot's accumulators. From then until the slot is popped, its accumulators do not change.
+
+The checks are bound into ``mve_lane``, ``mve_bank_ram``, ``mve_lane_adder`` and ``mve_mac``. They run with the testbench's own file list, in all of its runs on the RTL of the engine and in both simulators. The sign-off command's bench leaves them out, because it accepts no bench that binds into the design. They do not run on netlists either. A netlist of the tile is one flat module, so the gate-level runs and the mutant check have no instance for them to bind into.
+
 RTL freeze
 ----------
 
@@ -239,3 +251,13 @@ Changes after the freeze:
 One weakness of the frozen RTL is known and accepted:
 
 - Five mutants of the tile's present draw cannot change any output: a lane's clock gate held open, a sticky bit that decides no rounding (proved equal to the true adder over the pipeline's depth), a bank write half a cycle early that only the bypass could see, and two result slots flagged early that the result writer never reads before they land. The tile's mutant figure is 25 of 30 against 26, and the row stands in the open items.
+
+A third attempt on these five checks the internal behaviours above from inside the testbench. Each check catches its mutant when the mutant is planted in a copy of the RTL, in both simulators, but none can see it in the mutant check, which simulates the flat netlist of the tile, where no module is left for a checker to bind into. The sign-off command also refuses these checks in its own bench, so they run in the project's own run of the testbench.
+
+- Lane clock gate held open. The lane gate check fails in every run as soon as the checks are switched on after reset, with lane 2's gate alone as with every lane's.
+- Bank write half a cycle early. The bank write check fails in the back-pressure run, where a gap of one cycle puts a read and a write of one word on the same edge. It fails there with lane 2's bank 1 alone as with every bank.
+- Sticky mask bit. The alignment check fails at the first shift of 27 or more in 11 of the 12 runs, also with the bit stuck only in the drawn adder (unit 1, path 0). The adders' outputs do not change, as the proof showed.
+- Landing condition stuck at 1 in unit 1. The result slot check fails in 11 of the 12 runs, at the first flag raised with no last product of its slot issued.
+- Slot 3 of unit 0 flagged when slot 2 lands. The result slot check fails in 11 of the 12 runs. In BF16 blocks the flag rises with no last product of slot 3 issued, and in INT8 blocks the slot's accumulators change after the flag. Slots 1, 5 and 7 give the same result.
+
+The ``ring`` run sends no blocks, so it catches only the first of these. A mutant run with the checkers added to the tile's bench still caught 25 of 30, with the same five survivors, and its bench built none of the checkers.

@@ -176,3 +176,11 @@ build = '''sed -i 's/^  \["M5", 0.54, 2.128]/  ["M5", 0.54, 2.218]/' signoff/mve
 command = "make --no-print-directory check-feed-points"
 says = "differs from the generated lists"
 needs = ["build/mve_tile/floorplan/floorplan.json"]
+
+# The checks bound into the tile's modules run in the project's own run of
+# the testbench, so a gate held open is planted there.
+[[fault]]
+patch = "tests/faults/lane_gate_open.patch"
+command = "tests/checks/internal_checks/run.sh"
+says = "internal checks: FAIL"
+release = true

@@ -22,6 +22,7 @@ ci-checks:
 	tests/checks/operand_latency/run.sh
 	tests/checks/accumulate_loop/run.sh
 	tests/checks/four_state_reset/run.sh
+	tests/checks/internal_checks/run.sh
 
 # Mutants run from the first landing whose bench passed, and coverage from
 # the RTL freeze on. An open row of signoff/pending keeps a step at OPEN,
@@ -49,9 +50,9 @@ ci-early: tile-place engine-synth
 
 # SIGN-OFF
 # Every level from its sources to GDS, ECOs included, then the sign-off
-# command on each level, the project's own checks and the hand-off views. Each step runs even if
-# an earlier one failed, so one run shows every miss, and the target fails if
-# any step did.
+# command on each level, the project's own checks and the hand-off views.
+# Each step runs even if an earlier one failed, so one run shows every miss,
+# and the target fails if any step did.
 .PHONY: signoff signoff-tile signoff-engine signoff-own
 
 signoff:

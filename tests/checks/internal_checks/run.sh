@@ -1,0 +1,92 @@
+#!/bin/sh
+# Usage: run.sh. RTL_DIR selects another copy of the RTL, and CHECK_DIR
+# another folder for the logs.
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
+build=${CHECK_DIR:-$root/build/checks/internal_checks}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+if [ ! -f "$cells" ]; then
+  echo "internal checks: FAIL (no cell models at $cells)"
+  exit 1
+fi
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+rm -f "$build"/*.log
+cd "$root"
+
+# FILES
+# The testbench's own list adds the bound checkers, which the sign-off
+# bench leaves out.
+{
+  ls "$rtl"/*pkg.sv
+  ls "$rtl"/mve_*.sv | grep -v 'pkg\.sv$'
+  ls "$rtl"/sim/*.sv
+  echo "-v $cells"
+  sed "s|^|$root/|" tb/files.f
+} > "$build/files.f"
+
+runs=$(python3 -c "import json; print(' '.join(a.lstrip('+').replace(' +', ',') for a in json.load(open('designs/mve_tile.json'))['bench']['plusargs']))")
+if [ -z "$runs" ]; then
+  echo "internal checks: FAIL (no runs in designs/mve_tile.json)"
+  exit 1
+fi
+
+# $1 simulator, $2 run name, $3 log. A run passes only on BENCH PASS as its
+# last line, with no error or failed assertion before it.
+judge() {
+  last=$(grep -v -e '^- ' -e '^$' "$3" | tail -n 1)
+  if [ "$last" != "BENCH PASS" ] || grep -q -i -e 'error' -e 'assertion failed' "$3"; then
+    echo "$1 $2: FAIL ($(grep -m 1 -i -e error -e 'assertion failed' "$3" || echo "$last"))"
+    return 1
+  fi
+  echo "$1 $2: PASS"
+}
+
+failed=0
+
+# VERILATOR
+if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    --x-initial unique --x-assign unique --top-module mve_tb -Mdir "$build/obj" -o bench \
+    -f "$build/files.f" > "$build/verilator_build.log" 2>&1; then
+  echo "internal checks: FAIL (Verilator build, log $build/verilator_build.log)"
+  exit 1
+fi
+for run in $runs; do
+  plusargs=$(echo "+$run" | sed 's/,/ +/g')
+  # shellcheck disable=SC2086
+  timeout 300 "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns=1.111 > "$build/verilator_$run.log" 2>&1
+  judge verilator "$run" "$build/verilator_$run.log" || failed=1
+done
+
+# FOUR-STATE SIMULATOR
+# This simulator goes on after a failed assertion, so a broken checker can
+# write millions of lines. The log is cut at 20 MB, which ends the run.
+for run in $runs; do
+  plusargs=$(echo "+$run" | sed 's/,/ +/g')
+  rm -f "$build/four_state_$run.status"
+  # shellcheck disable=SC2086
+  { SIM_THREADS=${SIM_THREADS:-4} timeout 900 tools/sim.sh "$build/files.f" mve_tb 1 $plusargs +period_ns=1.111 2>&1
+    echo $? > "$build/four_state_$run.status"; } | head -c 20000000 > "$build/four_state_$run.log"
+  status=$(cat "$build/four_state_$run.status" 2>/dev/null || echo cut)
+  judge four-state "$run" "$build/four_state_$run.log" || failed=1
+  if [ "$status" != 0 ]; then
+    echo "four-state $run: FAIL (simulator exit $status)"
+    failed=1
+  fi
+done
+
+# A bind whose module is gone checks nothing, and only this simulator says so.
+if grep -q 'bind' "$build"/four_state_*.log; then
+  grep -h 'bind' "$build"/four_state_*.log | sort -u
+  echo "internal checks: FAIL (a checker found no module to bind into)"
+  exit 1
+fi
+
+if [ $failed -ne 0 ]; then
+  echo "internal checks: FAIL (logs in $build)"
+  exit 1
+fi
+echo "internal checks: PASS"
