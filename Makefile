@@ -240,7 +240,7 @@ ENGINE_OUT   := $(call results,$(ENGINE))
 ENGINE_ECO   := $(BUILD)/$(ENGINE)/results/asap7/$(ENGINE)/eco
 ENGINE_KEYS  := $(call keys,$(ENGINE))
 ENGINE_BACK_END := flow/$(ENGINE)/back_end.mk flow/$(ENGINE)/final_report.tcl flow/clock_tree.tcl flow/clock_tree_repair.tcl
-ENGINE_HOOKS := $(filter-out $(ENGINE_BACK_END),$(wildcard flow/$(ENGINE)/*)) flow/platform.mk flow/tapcell.tcl
+ENGINE_HOOKS := $(filter-out $(ENGINE_BACK_END) flow/$(ENGINE)/port_reference.sdc,$(wildcard flow/$(ENGINE)/*)) flow/platform.mk flow/tapcell.tcl
 TILE_HANDOFF_FILES := $(TILE_HANDOFF)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_HANDOFF)/$(TILE)_$(corner).lib) \
 	$(TILE_HANDOFF)/$(TILE).gds
 TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
@@ -338,14 +338,16 @@ $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb $(TILE_HANDOFF)/$(TILE).gds
 # worse again, so the engine's ECO keeps 20 ps in hand.
 ENGINE_ECO_MARGIN := 20
 
+ENGINE_ECO_SDC := flow/$(ENGINE)/port_reference.sdc
+
 $(ENGINE_KEYS)/eco.key: $(ENGINE_OUT)/6_final.odb FORCE
 	@$(STAGE) $@ --text "$(ENGINE_ECO_MARGIN)" $< $(ENGINE_OUT)/6_final.spef constraints/$(ENGINE)_shift.sdc \
-		flow/eco_hold.tcl $(ENGINE_BACK_END)
+		$(ENGINE_ECO_SDC) flow/eco_hold.tcl $(ENGINE_BACK_END)
 
 $(ENGINE_ECO)/6_1_fill.odb: $(ENGINE_KEYS)/eco.key
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
 		ECO_SDC=$(CURDIR)/constraints/$(ENGINE)_shift.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_HOLD_MARGIN=$(ENGINE_ECO_MARGIN) \
-		ECO_RESULTS=$(CURDIR)/$(ENGINE_ECO)
+		ECO_EXTRA_SDC=$(CURDIR)/$(ENGINE_ECO_SDC) ECO_RESULTS=$(CURDIR)/$(ENGINE_ECO)
 
 $(ENGINE_ECO)/6_final.odb: $(ENGINE_ECO)/6_1_fill.odb
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) FLOW_VARIANT=eco do-6_report

@@ -15,9 +15,7 @@ export FLOORPLAN_DATA     = $(FLOORPLAN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/mve_engine/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X  = 2.16
-# Half a channel, so no row is left in a channel beside the tiles and the
-# channels stay plain.
-export MACRO_ROWS_HALO_Y  = 4.32
+export MACRO_ROWS_HALO_Y  = 2.16
 export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/mve_engine/pdn.tcl
 export POST_PDN_TCL       = $(FLOW_DIR)/mve_engine/keepouts.tcl
@@ -31,6 +29,7 @@ export IO_PLACER_V           = M3 M5
 export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY         = 0.75
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mve_engine/place.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/mve_engine/channels.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 
 # CLOCK TREE, ROUTING AND GDS
