@@ -203,7 +203,7 @@ No chain ends on the first stage of a synchronizer. On the placed design at 3 la
 Hand-off views
 --------------
 
-Each level is handed off as a hardened block, with views written from its signed layout, which is the routed database after its hold ECO. ``make tile-views`` writes the tile's views into ``build/mve_tile/views`` and ``make handoff`` writes the engine's into ``build/mve_engine/views``. Like the layout stages, both redo their work only when the content of an input changes. On the layouts of run 015 ``make handoff`` takes about 40 s on up to four threads, of which 27 s go to the check of the abstract, and ``make handoff-ports`` another 50 s.
+Each level is handed off as a hardened block, with views written from its signed layout, which is the routed database after its hold ECO. ``make tile-views`` writes the tile's views into ``build/mve_tile/views`` and ``make handoff`` writes the engine's into ``build/mve_engine/views``. Like the layout stages, both redo their work only when the content of an input changes. On the layouts of commit ``8124cce``, ``make handoff`` took about 60 s on up to four threads, of which 15 s went to comparing the inputs of every stage and 28 s to the check of the abstract. ``make handoff-ports`` took another 53 s.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,7 @@ The abstract is written from the engine's routed DEF and floorplan by ``flow/eng
    * - Supply pins
      - ``VDD`` and ``VSS``, each on its 43 M8 straps (1.8 um, east-west) and its 43 M9 straps (1.9 um, north-south), cut at the outline
    * - M1 to M6
-     - closed, but for a window over each port on M3 and M5, one spacing wider on either side and one spacing deeper than the ports, to a depth of 0.055 um on M3 and 0.108 um on M5. Touching windows are joined, which leaves 70 on M3 and 44 on M5.
+     - closed, but for a window over each port on M3 and M5, one spacing wider on either side and one spacing deeper than the ports, to a depth of 0.055 um on M3 and 0.108 um on M5. Touching windows are joined, which on the layouts of commit 8124cce leaves 79 on M3 and 58 on M5.
    * - M7
      - closed over the spine and the channels. Over each tile only its 128 power columns are closed, each 0.2 um wide over the full height of the tile, so 81.5% of the tile area is open.
    * - M8 and M9
@@ -303,7 +303,7 @@ The ports get windows rather than one strip open along the edge, as the tile's a
 - The supply pins lie on M8 and M9 alone and hold each of the 172 straps of the layout.
 - M1 to M6 are closed everywhere but in the windows, which the check derives again from the layout's ports.
 - Over each tile M7 is closed only on the power columns of the floorplan, and outside the tiles it is closed everywhere.
-- No wire or via shape of the layout lies where the top could see it. Of the 58,985 shapes that the check looks at, the 381 in the windows belong to the port's own net and lie within its pin's span, the 30,720 over the tiles lie in the power columns, and the 18,344 on M8 and M9 lie in the supply pins.
+- No wire or via shape of the layout lies where the top could see it. Of the 60,171 shapes that the check looks at on the layouts of commit 8124cce, the 389 in the windows belong to the port's own net and lie within its pin's span, the 30,720 over the tiles lie in the power columns, and the 18,344 on M8 and M9 lie in the supply pins.
 
 The check failed, as it should, on copies of the abstract with M7 closed over a tile, a pin left out, the height 1.52 um short, an undefined layer, a port moved by one track, M4 open along the south edge, windows deeper than the ports and a ``VDD`` strap left out of its pin. It also failed on an abstract written from a floorplan whose power columns were moved by 0.3 um, where it found the M7 pad of a ``VDD`` stack outside the columns.
 
@@ -318,7 +318,7 @@ Engine timing views against flat timing
 - Engine alone. The routed engine with the tiles as their routed views, as the engine's views were written.
 - Flat. Both levels from their netlists and SPEF, as flat timing reads them.
 
-Each row gives the worst slack of the paths from the group's inputs or to its outputs. No worst path passes an SRAM. The flat sessions find the same worst ``clk`` hold as flat timing itself at both corners, 0.025 ns from ``res_ready`` at SS and 0.011 ns from ``op_index[61]`` at FF. The figures come from the hold-repaired databases of run 015, built with the settings of commit ``3a28ff1``, whose netlists and SPEF are the files that flat timing read at commit ``25be070`` (input digest ``f0af72436bb7``). The tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
+Each row gives the worst slack of the paths from the group's inputs or to its outputs. No worst path passes an SRAM. The worst ``clk`` hold of flat timing itself is no longer at a port. It is 0.044 ns at SS, inside the result collector (``capture_data[9]`` to ``g_entry[3].held[9]``), and 0.013 ns at FF, on a scan input inside ``u_tile_w0``. The flat sessions' worst port hold lies above it at both corners, 0.077 ns at SS and 0.030 ns at FF, both from ``op_index[83]``. The figures come from the hold-repaired databases of both levels in the layouts of commit ``8124cce``, whose netlists and SPEF are the files that flat timing read on 2026-12-21 at 20:52 UTC (input digest ``e3a236f754e2``). The tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
 
 .. list-table:: Worst port slack at the slow corner (ns)
    :header-rows: 1
@@ -331,100 +331,100 @@ Each row gives the worst slack of the paths from the group's inputs or to its ou
      - Model less flat
    * - ``op_*`` inputs
      - setup
-     - 0.263
-     - 0.162
-     - 0.198
-     - +0.065
+     - 0.232
+     - 0.113
+     - 0.160
+     - +0.072
    * - ``op_*`` inputs
      - hold
-     - 0.133
-     - 0.065
-     - 0.036
-     - +0.097
-   * - ``op_*`` outputs
-     - setup
-     - 0.416
-     - 0.397
-     - 0.338
-     - +0.078
-   * - ``op_*`` outputs
-     - hold
-     - 0.153
-     - 0.098
-     - 0.105
-     - +0.048
-   * - ``cb_*`` inputs
-     - setup
-     - 0.313
-     - 0.212
-     - 0.248
-     - +0.065
-   * - ``cb_*`` inputs
-     - hold
-     - 0.142
-     - 0.076
-     - 0.046
-     - +0.096
-   * - ``cb_*`` outputs
-     - setup
-     - 0.436
-     - 0.417
-     - 0.358
-     - +0.078
-   * - ``cb_*`` outputs
-     - hold
-     - 0.156
-     - 0.101
-     - 0.108
-     - +0.048
-   * - ``res_*`` inputs
-     - setup
-     - 0.229
-     - 0.128
-     - 0.164
-     - +0.065
-   * - ``res_*`` inputs
-     - hold
+     - 0.192
      - 0.122
-     - 0.055
-     - 0.025
-     - +0.097
-   * - ``res_*`` outputs
+     - 0.077
+     - +0.115
+   * - ``op_*`` outputs
      - setup
-     - 0.283
-     - 0.264
-     - 0.205
-     - +0.078
-   * - ``res_*`` outputs
+     - 0.445
+     - 0.444
+     - 0.350
+     - +0.095
+   * - ``op_*`` outputs
      - hold
-     - 0.214
-     - 0.160
-     - 0.166
-     - +0.048
-   * - ``ring_*`` inputs
+     - 0.178
+     - 0.123
+     - 0.121
+     - +0.057
+   * - ``cb_*`` inputs
      - setup
-     - 2.434
-     - 2.385
-     - 2.382
-     - +0.052
-   * - ``ring_*`` inputs
+     - 0.275
+     - 0.157
+     - 0.204
+     - +0.071
+   * - ``cb_*`` inputs
      - hold
+     - 0.200
+     - 0.134
+     - 0.089
+     - +0.111
+   * - ``cb_*`` outputs
+     - setup
+     - 0.389
+     - 0.369
+     - 0.294
+     - +0.095
+   * - ``cb_*`` outputs
+     - hold
+     - 0.189
      - 0.135
-     - 0.085
-     - 0.088
-     - +0.047
+     - 0.133
+     - +0.056
+   * - ``res_*`` inputs
+     - setup
+     - 0.166
+     - 0.047
+     - 0.094
+     - +0.072
+   * - ``res_*`` inputs
+     - hold
+     - 0.194
+     - 0.128
+     - 0.083
+     - +0.111
+   * - ``res_*`` outputs
+     - setup
+     - 0.250
+     - 0.229
+     - 0.155
+     - +0.095
+   * - ``res_*`` outputs
+     - hold
+     - 0.261
+     - 0.187
+     - 0.204
+     - +0.057
+   * - ``ring_*`` inputs
+     - setup
+     - 2.390
+     - 2.332
+     - 2.340
+     - +0.050
+   * - ``ring_*`` inputs
+     - hold
+     - 0.166
+     - 0.122
+     - 0.114
+     - +0.052
    * - ``ring_*`` outputs
      - setup
-     - 2.762
-     - 2.780
-     - 2.742
-     - +0.020
+     - 2.766
+     - 2.781
+     - 2.739
+     - +0.027
    * - ``ring_*`` outputs
      - hold
-     - 0.095
-     - 0.115
-     - 0.070
-     - +0.025
+     - 0.110
+     - 0.110
+     - 0.084
+     - +0.026
 
 .. list-table:: Worst port slack at the fast corner (ns)
    :header-rows: 1
@@ -437,107 +437,107 @@ Each row gives the worst slack of the paths from the group's inputs or to its ou
      - Model less flat
    * - ``op_*`` inputs
      - setup
-     - 0.398
+     - 0.388
+     - 0.327
      - 0.347
-     - 0.360
-     - +0.038
+     - +0.041
    * - ``op_*`` inputs
      - hold
-     - 0.073
-     - 0.021
-     - 0.011
+     - 0.092
+     - 0.049
+     - 0.030
      - +0.062
    * - ``op_*`` outputs
      - setup
-     - 0.545
-     - 0.521
-     - 0.494
-     - +0.051
+     - 0.547
+     - 0.531
+     - 0.499
+     - +0.048
    * - ``op_*`` outputs
      - hold
-     - 0.069
-     - 0.044
-     - 0.040
+     - 0.084
+     - 0.047
+     - 0.055
      - +0.029
    * - ``cb_*`` inputs
      - setup
-     - 0.453
-     - 0.403
-     - 0.416
-     - +0.037
+     - 0.434
+     - 0.374
+     - 0.394
+     - +0.040
    * - ``cb_*`` inputs
      - hold
-     - 0.079
-     - 0.028
-     - 0.018
+     - 0.092
+     - 0.051
+     - 0.031
      - +0.061
    * - ``cb_*`` outputs
      - setup
-     - 0.555
-     - 0.531
-     - 0.504
-     - +0.051
+     - 0.520
+     - 0.503
+     - 0.471
+     - +0.049
    * - ``cb_*`` outputs
      - hold
-     - 0.069
-     - 0.045
-     - 0.041
+     - 0.088
+     - 0.052
+     - 0.060
      - +0.028
    * - ``res_*`` inputs
      - setup
-     - 0.359
-     - 0.308
-     - 0.321
-     - +0.038
+     - 0.326
+     - 0.265
+     - 0.285
+     - +0.041
    * - ``res_*`` inputs
-     - hold
-     - 0.083
-     - 0.032
-     - 0.022
-     - +0.061
-   * - ``res_*`` outputs
-     - setup
-     - 0.486
-     - 0.463
-     - 0.435
-     - +0.051
-   * - ``res_*`` outputs
      - hold
      - 0.097
-     - 0.076
-     - 0.069
-     - +0.028
+     - 0.056
+     - 0.036
+     - +0.061
+   * - ``res_*`` outputs
+     - setup
+     - 0.453
+     - 0.436
+     - 0.404
+     - +0.049
+   * - ``res_*`` outputs
+     - hold
+     - 0.124
+     - 0.088
+     - 0.095
+     - +0.029
    * - ``ring_*`` inputs
      - setup
-     - 2.708
-     - 2.680
-     - 2.681
+     - 2.687
+     - 2.651
+     - 2.660
      - +0.027
    * - ``ring_*`` inputs
      - hold
-     - 0.054
-     - 0.028
-     - 0.028
-     - +0.026
+     - 0.076
+     - 0.052
+     - 0.044
+     - +0.032
    * - ``ring_*`` outputs
      - setup
-     - 2.866
-     - 2.878
-     - 2.852
-     - +0.014
+     - 2.872
+     - 2.881
+     - 2.854
+     - +0.018
    * - ``ring_*`` outputs
      - hold
-     - 0.042
-     - 0.050
-     - 0.025
-     - +0.017
+     - 0.052
+     - 0.048
+     - 0.039
+     - +0.013
 
-The model reads every row better than flat timing, by 14 to 97 ps, and most for hold at the inputs. The model's arcs are not the cause. With the clocks propagated and every budget counted from the clock pin, ``make handoff-ports`` finds the model within 5 ps of the engine alone on every row at both corners. The differences come from the point that each counts the port budgets from.
+The model reads every row better than flat timing, by 13 to 115 ps, and most for hold at the inputs. The model's arcs are not the cause. With the clocks propagated and every budget counted from the clock pin, ``make handoff-ports`` finds the model within 5 ps of the engine alone on every row at both corners. The differences come from the point that each counts the port budgets from.
 
-- The constraints count each budget from one reference register near the mean clock arrival, at its late arrival for setup and its early arrival for hold, with no common-path credit against the register at the other end. In the engine alone at SS the clock reaches the reference register 565 ps (early) to 649 ps (late) after the edge, and the 84 ps between the two count against the ports in both checks.
-- At a top with ideal clocks the router sets the model's clock pin ahead of the edge by the model's own clock-tree delay, the shortest (509 ps at SS) for a setup capture and the longest (588 ps) for a hold capture, and counts the budgets from the edge. The ideal clock also drops the delay and slew of the clock port's driving cell, which are worth 43 to 48 ps at SS. For the ``op_*`` inputs at SS the model thus counts setup as if from 552 ps where the engine alone counts from 649 ps, and hold as if from 636 ps where the engine alone counts from 565 ps. That gives 97 ps of the 101 ps by which the model reads setup better, and 71 ps against the 68 ps for hold. The rest is the model's own 3 ps.
-- Flat timing takes its mean arrival over the tiles' registers as well, so its reference register lies in a tile. The clock reaches it 36 ps (late) and 30 ps (early) before the engine's reference, along a path that shares less with the spine's registers, and this moves the flat figures by up to 59 ps from those of the engine alone, in either direction.
+- The constraints count each budget from one reference register near the mean clock arrival, at its late arrival for setup and its early arrival for hold. An input gets no common-path credit against the register that captures it. In the engine alone at SS the clock reaches the reference register 540 ps (early) to 615 ps (late) after the edge, and the 75 ps between the two count against the inputs in both checks. An output does get credit for the clock path that its register shares with the reference register, 46 to 65 ps in the engine alone at SS.
+- At a top with ideal clocks the router sets the model's clock pin ahead of the edge by the model's own clock-tree delay, the shortest (461 ps at SS) for a setup capture and the longest (568 ps) for a hold capture, and counts the budgets from the edge. The ideal clock also drops the delay and slew of the clock port's driving cell, which are worth 38 ps for setup and 43 ps for hold at SS. For the ``op_*`` inputs at SS the model thus counts setup as if from 499 ps where the engine alone counts from 615 ps, and hold as if from 610 ps where the engine alone counts from 540 ps. That gives 116 ps of the 119 ps by which the model reads setup better, and all of the 70 ps for hold. The rest is the model's own 3 ps.
+- Flat timing takes its mean arrival over the tiles' registers as well, so its reference register lies in a tile (``u_tile_e3`` for the ``op_*``, ``cb_*`` and ``res_*`` outputs at SS). The clock reaches it 47 ps (late) and 45 ps (early) before the engine's reference, along a path that shares less with the spine's registers, and an output gets only 16 to 24 ps of common-path credit at SS. The inputs thus gain 47 ps for setup and lose 45 ps for hold, and the outputs lose up to 94 ps for setup. The flat figures therefore lie up to 94 ps from those of the engine alone, in either direction.
 
-The flat figures are the binding ones. Their smallest margins are the hold of the inputs, 25 ps at SS and 11 ps at FF, which the model reads as 122 and 73 ps. An SoC must therefore time the engine's ports with its own clock tree built, where the model holds to within 5 ps of the engine at its clock pin, or take the differences above off the model's slack at a top with ideal clocks.
+The flat figures are the binding ones. Their smallest margins are the hold of the ``op_*`` inputs, 77 ps at SS and 30 ps at FF, which the model reads as 192 and 92 ps. An SoC must therefore time the engine's ports with its own clock tree built, where the model holds to within 5 ps of the engine at its clock pin, or take the differences above off the model's slack at a top with ideal clocks.
 
-The figures were made by these targets with ``HANDOFF_ROOT`` set to a scratch folder, from the files named above. The typical view was written but has not been compared with anything.
+The figures were made by these targets in their default folders, from the files named above. The typical view was written but has not been compared with anything.
