@@ -184,3 +184,9 @@ patch = "tests/faults/lane_gate_open.patch"
 command = "tests/checks/internal_checks/run.sh"
 says = "internal checks: FAIL"
 release = true
+
+# The bank model's clock check fails the bench on a write port that runs on
+# the inverted clock.
+[[fault]]
+patch = "tests/faults/bank_write_clock_inverted.patch"
+fails = "bench"
