@@ -118,3 +118,33 @@ Second review
      - medium
      - The core keeps its last configuration until the ring side, out of reset, sends the reset one. Blocks starting within 100 ns after the reset ends may use either.
      - ``test=ring_reset`` (long reset)
+
+Findings on the signed layouts
+------------------------------
+
+These findings concern the signed layouts of run 015, their sign-off configurations and the equivalence job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The tile's mutants caught 25 of 30 against 26. Five survivors change no port: a lane's clock gate held open, a bank's write clock inverted, a stuck bit of a sticky mask, and two faults in the condition that flags a result slot. A testbench that passes with a gate held open cannot show the clock gating that the requirements ask for.
+     - medium
+     - No design change. The internal behaviours are stated in the specification and checked by checkers bound into the tile's modules (``tests/checks/internal_checks``), which catch every survivor planted in the RTL but cannot run in the mutant check. The bank model now checks that both of its ports rise on one edge, which catches the inverted write clock in the mutant check (26 of 30). A new survivor after the RTL change below got a better special case.
+     - ``tests/checks/internal_checks`` with the patches in ``tests/faults``, ``test=special``, the tile's ``mutants``
+   * - T2
+     - At 3 lanes the multiply-accumulate unit that serves one lane reads ``drain_data[1]`` of a one-entry array, and the rounding step indexes three entries with two bits. The RTL gives X there, and the tile's equivalence job took the RTL's X as a don't-care, so a netlist that differs there would have been proved equal.
+     - medium
+     - Every select names its entries, and the drain's pending registers load under one enable (commit ``37a0eef``). The equivalence job takes X as free and fails on any X of the reference.
+     - ``tools/reference_findings.sh`` at 3, 4 and 5 lanes, tile equivalence in CI
+   * - T3
+     - The feed points of both IR-drop checks were typed in, several hundred for the tile. A change of strap pitch or bump map would leave the checks fed at points off the straps, and the drop figures would mean nothing.
+     - medium
+     - ``flow/feed_points.py`` writes both lists from the floorplan settings and the outlines, and ``make check-feed-points`` fails on a committed list that differs.
+     - ``ci-feed-points``, the tile's ``edited_feed_point`` fault
