@@ -248,9 +248,7 @@ Changes after the freeze:
      - ``mve_mac`` selects its lanes' drain data and the rounding step's exponent and range flags by naming each entry, and ``mve_drain`` loads its pending block and its wait flag under one enable each
      - a review finding: at 3 lanes the unit that serves one lane read ``drain_data`` past its single entry (and at 5 lanes past its third), and the rounding step indexed three entries with two bits. The RTL gave X there, the reference synthesis reported it, and the tile's equivalence job had to take the RTL's X as a don't-care. The drain's two pending registers were written under two exclusive conditions, which the reference also gave an X default. After the change the reference synthesis reports no X at 3, 4 or 5 lanes, at either level, and the equivalence job takes X as free
 
-One weakness of the frozen RTL is known and accepted:
-
-- Five mutants of the tile's present draw cannot change any output: a lane's clock gate held open, a sticky bit that decides no rounding (proved equal to the true adder over the pipeline's depth), a bank write half a cycle early that only the bypass could see, and two result slots flagged early that the result writer never reads before they land. The tile's mutant figure is 25 of 30 against 26, and the row stands in the open items.
+Five mutants of the tile's present draw change no output at the ports: a lane's clock gate held open, a sticky bit that decides no rounding (proved equal to the true adder over the pipeline's depth), a bank write half a cycle early that only the bypass could see, and two result slots flagged early that the result writer never reads before they land. Two attempts found no port test for any of them.
 
 A third attempt on these five checks the internal behaviours above from inside the testbench. Each check catches its mutant when the mutant is planted in a copy of the RTL, in both simulators, but none can see it in the mutant check, which simulates the flat netlist of the tile, where no module is left for a checker to bind into. The sign-off command also refuses these checks in its own bench, so they run in the project's own run of the testbench.
 
@@ -261,3 +259,5 @@ A third attempt on these five checks the internal behaviours above from inside t
 - Slot 3 of unit 0 flagged when slot 2 lands. The result slot check fails in 11 of the 12 runs. In BF16 blocks the flag rises with no last product of slot 3 issued, and in INT8 blocks the slot's accumulators change after the flag. Slots 1, 5 and 7 give the same result.
 
 The ``ring`` run sends no blocks, so it catches only the first of these. A mutant run with the checkers added to the tile's bench still caught 25 of 30, with the same five survivors, and its bench built none of the checkers.
+
+A fourth attempt adds a check to the simulation model of the bank macro, which stays an instance in the flat netlist and is therefore simulated by the mutant check. The model reports an error when a rising edge of ``wclk`` is not also a rising edge of ``rclk``, because the bank write above holds only while both ports share the clock edge. With one bank's write clock inverted it fails in every run, in both simulators, and the mutant check then caught 26 of 30. The four survivors are the other four mutants above.
