@@ -49,24 +49,38 @@ ci-early: tile-place engine-synth
 	signoff run signoff/mve_engine.toml --early $(BUILD)/$(ENGINE)/synth/$(ENGINE).v --out $(BUILD)/ci/engine_early
 
 # SIGN-OFF
-# Every level from its sources to GDS, ECOs included, then the sign-off
-# command on each level, the project's own checks and the hand-off views.
-# Each step runs even if an earlier one failed, so one run shows every miss,
-# and the target fails if any step did.
-.PHONY: signoff signoff-tile signoff-engine signoff-own
+# Every level from its sources to GDS, ECOs included, with the placed
+# databases and floorplan checks, then flat timing and the bus plan, the
+# sign-off command on each level, the rest of the project's own checks and
+# the hand-off views. The faults of the sign-off runs plant damage in copies
+# of the placed databases and of the flat run, so those come first, and the
+# IR-drop sum reads both sign-off reports, so it comes after. Each step runs
+# even if an earlier one failed, so one run shows every miss, and the target
+# fails if any step did.
+.PHONY: signoff signoff-layouts signoff-tile signoff-engine signoff-own
 
 signoff:
 	status=0; \
+	$(MAKE) --no-print-directory signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory bus-plan-check || status=1; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-engine || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-ports || status=1; \
 	exit $$status
 
-signoff-tile: tile-eco tile-views
+signoff-layouts:
+	status=0; \
+	$(MAKE) --no-print-directory tile || status=1; \
+	$(MAKE) --no-print-directory tile-eco || status=1; \
+	$(MAKE) --no-print-directory engine || status=1; \
+	exit $$status
+
+signoff-tile: tile-place tile-abstract tile-eco tile-views
 	signoff run signoff/mve_tile.toml --out $(BUILD)/signoff/mve_tile
 
-signoff-engine: engine-eco
+signoff-engine: engine-place engine-eco
 	signoff run signoff/mve_engine.toml --out $(BUILD)/signoff/mve_engine
 
 signoff-own: tile-eco engine-eco
@@ -74,7 +88,5 @@ signoff-own: tile-eco engine-eco
 	$(MAKE) --no-print-directory ci-checks || status=1; \
 	tests/checks/scan_shift/run.sh tile || status=1; \
 	tests/checks/scan_shift/run.sh engine || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory bus-plan-check || status=1; \
 	$(MAKE) --no-print-directory checks-physical || status=1; \
 	exit $$status
