@@ -225,3 +225,21 @@ the router's violations after detailed routing.
      - 1 edge
      - 0
      - 3,255 cells, 95,551 tiles
+   * - 016
+     - tile, after the hold ECO
+     - GDS, whole sign-off (mutants open, 24 of 30)
+     - +0.071
+     - 0
+     - +0.013
+     - 1 edge
+     - 0
+     - 4,976 cells, 1,756 macros
+   * - 016
+     - engine, first rebuild
+     - GDS, whole sign-off (open: the tile's run)
+     - +0.130
+     - 0
+     - +0.015
+     - not recorded
+     - 0
+     - 3,303 cells, 95,551 tiles

@@ -6,11 +6,11 @@ mve_engine,core_area_um2,115558
 mve_engine,die_area_um2,115558
 mve_engine,excepted_endpoints,64
 mve_engine,exceptions,7
-mve_engine,hold_slack_ns,0.018632
+mve_engine,hold_slack_ns,0.019034
 mve_engine,max_delays_ns,1.111
 mve_engine,period_ns,1.111
 mve_engine,power_mw,446.005
-mve_engine,setup_slack_ns,0.128664
+mve_engine,setup_slack_ns,0.046733
 mve_engine,synth_cells,9883
 mve_engine,timed_endpoints,27409
 mve_engine,wire_length_um,252440
