@@ -243,3 +243,21 @@ the router's violations after detailed routing.
      - not recorded
      - 0
      - 3,303 cells, 95,551 tiles
+   * - 017
+     - tile, release 1.0
+     - GDS, ``--release`` sign-off PASS
+     - +0.071
+     - 0
+     - +0.013
+     - 1 edge
+     - 0
+     - 4,976 cells, 1,756 macros
+   * - 017
+     - engine, release 1.0
+     - GDS, ``--release`` sign-off PASS
+     - +0.047
+     - 0
+     - +0.019
+     - 6 edges
+     - 0
+     - 3,308 cells, 95,551 tiles
