@@ -27,4 +27,4 @@ tile-equivalence-fault: tile-place
 # low in both designs.
 engine-equivalence: engine-place tile-equivalence
 	$(call equivalence,$(ENGINE),$(ENGINE),$(SS_LIBS) $(TILE_VIEWS)/$(TILE)_slow.lib) \
-		--blackbox $(TILE) --tie-low $(TILE):scan_in:8
+		--blackbox $(TILE_TOP) --tie-low $(TILE_TOP):scan_in:8

@@ -3,9 +3,9 @@
 SYNTH_EXE ?= gatesyn
 PNR_EXE   ?= /usr/local/bin/laypnr
 
-# $(call synthesize,LEVEL,RTL,SDC,LIBS,LEFS,DONT_USE,BLACKBOXES,RESETS)
+# $(call synthesize,LEVEL,RTL,SDC,LIBS,LEFS,DONT_USE,BLACKBOXES,RESETS,TOP)
 synthesize = mkdir -p $(BUILD)/$(1)/synth && \
-	env DESIGN_NAME=$(1) RTL_FILES="$(2)" SDC_FILE=$(3) LIB_FILES="$(4)" LEF_FILES="$(5)" \
+	env DESIGN_NAME=$(9) RTL_FILES="$(2)" SDC_FILE=$(3) LIB_FILES="$(4)" LEF_FILES="$(5)" \
 	    DONT_USE="$(6)" BLACKBOXES="$(7)" RESET_INPUTS="$(8)" RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
 	    SDC_READ_DIR=$(SDC_READ_DIR) NUM_CORES=$(NUM_CORES) \
 	    REPORTS_DIR=$(BUILD)/$(1)/synth NETLIST=$(BUILD)/$(1)/synth/$(1).v \
