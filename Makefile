@@ -4,6 +4,24 @@ PYTHON    ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
+# CONFIGURATION
+# LANES selects the configuration: release 1.0 at 3 lanes, or the derivative
+# at 4. Both build the same modules, mve_tile and mve_engine, as levels of
+# their own names, each in a build folder of its own.
+LANES ?= 3
+ifeq ($(LANES),3)
+LEVEL_SUFFIX :=
+else ifeq ($(LANES),4)
+LEVEL_SUFFIX := _l4
+else
+$(error LANES is 3 (release 1.0) or 4 (the derivative), not $(LANES))
+endif
+TILE_TOP   := mve_tile
+ENGINE_TOP := mve_engine
+TILE       := $(TILE_TOP)$(LEVEL_SUFFIX)
+ENGINE     := $(ENGINE_TOP)$(LEVEL_SUFFIX)
+top_of      = $(if $(filter $(TILE),$(1)),$(TILE_TOP),$(ENGINE_TOP))
+
 include tools/tools.mk
 include tools/eco.mk
 include tests/verification.mk
@@ -11,10 +29,10 @@ include tests/verification.mk
 # RTL AND CONSTRAINTS
 # The design descriptions list each level's sources and flow constraints.
 design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' designs/$(1).json)
-TILE_RTL     := $(call design_list,mve_tile,["files"])
-ENGINE_RTL   := $(call design_list,mve_engine,["files"])
-TILE_SDC     := $(call design_list,mve_tile,["flow"]["sdc"])
-ENGINE_SDC   := $(call design_list,mve_engine,["flow"]["sdc"])
+TILE_RTL     := $(call design_list,$(TILE),["files"])
+ENGINE_RTL   := $(call design_list,$(ENGINE),["files"])
+TILE_SDC     := $(call design_list,$(TILE),["flow"]["sdc"])
+ENGINE_SDC   := $(call design_list,$(ENGINE),["flow"]["sdc"])
 SDC_READ_DIR ?= /opt/signoff
 
 # LIBRARIES
@@ -46,7 +64,7 @@ STAGE   = $(PYTHON) flow/stage.py
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 keys    = $(BUILD)/$(1)/keys
 flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(call top_of,$(1))/config.mk DESIGN_NICKNAME=$(1) WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	FLOW_DIR=$(CURDIR)/flow FLOORPLAN_DIR=$(CURDIR)/$(BUILD)/$(1)/floorplan \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).v SDC_FILE=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).sdc \
 	LAYOUT_SDC=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).sdc \
@@ -64,15 +82,15 @@ tile_views = mkdir -p $(1) && \
 			CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(1) VIEW_SOURCE=$(2) FLOW_VARIANT=$(3) || exit 1; \
 	done && \
 	$(PYTHON) flow/abstract.py --def $(BUILD)/$(TILE)/results/asap7/$(TILE)/$(3)/$(2).def \
-		--floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json --settings flow/floorplan.toml --out $(1)/$(TILE).lef
+		--floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json --settings flow/floorplan.toml --out $(1)/$(TILE_TOP).lef
 
 # CHECKS AND PICTURES
 # The floorplan check holds a placed level to its plan. Pictures are drawn
 # from the DEF by the open layout tool, which cannot read the router's
 # databases.
 check = $(PYTHON) flow/check_floorplan.py $(1) --def $(call results,$(1))/3_place.def \
-	--floorplan $(BUILD)/$(1)/floorplan/floorplan.json --tile-floorplan $(BUILD)/mve_tile/floorplan/floorplan.json \
-	--settings flow/floorplan.toml --config flow/$(1)/config.mk --lef $(CELL_LEFS) $(2)
+	--floorplan $(BUILD)/$(1)/floorplan/floorplan.json --tile-floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json \
+	--settings flow/floorplan.toml --config flow/$(call top_of,$(1))/config.mk --lef $(CELL_LEFS) $(2)
 picture = env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(2)" \
 	PICTURE_DEF=$(call results,$(1))/3_place.def PICTURE=$(3) PICTURE_WIDTH=$(4) \
 	openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
@@ -91,15 +109,14 @@ FORCE:
 flow-ci: tile-check
 
 # TILE
-TILE       := mve_tile
 TILE_VIEWS := $(BUILD)/$(TILE)/abstract
 TILE_HANDOFF := $(BUILD)/$(TILE)/views
 TILE_ECO   := $(BUILD)/$(TILE)/results/asap7/$(TILE)/eco
 TILE_OUT   := $(call results,$(TILE))
 TILE_KEYS  := $(call keys,$(TILE))
-TILE_BACK_END := flow/$(TILE)/back_end.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
-TILE_ECO_SDC  := flow/$(TILE)/shift_skew.sdc
-TILE_HOOKS := $(filter-out $(TILE_BACK_END) $(TILE_ECO_SDC),$(wildcard flow/$(TILE)/*)) flow/platform.mk flow/tapcell.tcl
+TILE_BACK_END := flow/$(TILE_TOP)/back_end.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
+TILE_ECO_SDC  := flow/$(TILE_TOP)/shift_skew.sdc
+TILE_HOOKS := $(filter-out $(TILE_BACK_END) $(TILE_ECO_SDC),$(wildcard flow/$(TILE_TOP)/*)) flow/platform.mk flow/tapcell.tcl
 VIEW_CORNERS := slow typical fast
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-eco tile-abstract tile-views \
@@ -113,24 +130,24 @@ tile-route: $(TILE_OUT)/5_route.odb
 tile-final: $(TILE_OUT)/6_final.odb
 tile-gds: $(TILE_OUT)/6_final.gds
 tile-eco: $(TILE_ECO)/6_final.gds
-tile-abstract: $(TILE_VIEWS)/$(TILE).lef
-tile-views: $(TILE_HANDOFF)/$(TILE).lef $(TILE_HANDOFF)/$(TILE).gds
+tile-abstract: $(TILE_VIEWS)/$(TILE_TOP).lef
+tile-views: $(TILE_HANDOFF)/$(TILE_TOP).lef $(TILE_HANDOFF)/$(TILE_TOP).gds
 tile: tile-place tile-abstract tile-check tile-views
 
 tile-check: tile-place tile-abstract
-	$(call check,$(TILE),$(MACRO_LEFS)) --abstract $(TILE_VIEWS)/$(TILE).lef
+	$(call check,$(TILE),$(MACRO_LEFS)) --abstract $(TILE_VIEWS)/$(TILE_TOP).lef
 
 tile-picture: tile-place
-	$(call picture,$(TILE),$(MACRO_LEFS),doc/images/mve_tile_placed.png,560)
+	$(call picture,$(TILE),$(MACRO_LEFS),doc/images/$(TILE)_placed.png,560)
 
 tile-routed-picture: tile-eco
-	$(call routed_picture,$(TILE),$(MACRO_LEFS),doc/images/mve_tile_routed.png,560,eco)
+	$(call routed_picture,$(TILE),$(MACRO_LEFS),doc/images/$(TILE)_routed.png,560,eco)
 
 $(TILE_KEYS)/synth.key: FORCE
 	@$(STAGE) $@ --text "$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE)" $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk
 
 $(BUILD)/$(TILE)/synth/$(TILE).v: $(TILE_KEYS)/synth.key
-	$(call synthesize,$(TILE),$(TILE_RTL),$(TILE_SDC),$(SS_LIBS) $(MACRO_LIBS),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_DONT_USE),,rst_n ring_rst_n)
+	$(call synthesize,$(TILE),$(TILE_RTL),$(TILE_SDC),$(SS_LIBS) $(MACRO_LIBS),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_DONT_USE),,rst_n ring_rst_n,$(TILE_TOP))
 
 # The layout's constraints are the functional ones with scan_en timed.
 $(BUILD)/$(TILE)/synth/$(TILE).sdc: $(TILE_SDC) flow/shift_hold.sdc
@@ -191,7 +208,7 @@ $(TILE_OUT)/6_final.gds: $(TILE_OUT)/6_final.odb
 $(TILE_KEYS)/abstract.key: $(TILE_OUT)/3_place.def FORCE
 	@$(STAGE) $@ --text "$(VIEW_CORNERS)" $< flow/abstract.py flow/timing_view.tcl flow/floorplan.toml
 
-$(TILE_VIEWS)/$(TILE).lef: $(TILE_KEYS)/abstract.key
+$(TILE_VIEWS)/$(TILE_TOP).lef: $(TILE_KEYS)/abstract.key
 	$(call tile_views,$(TILE_VIEWS),3_place,base)
 
 # ECO
@@ -203,12 +220,12 @@ TILE_ECO := $(BUILD)/$(TILE)/results/asap7/$(TILE)/eco
 TILE_ECO_MARGIN := 3
 
 $(TILE_KEYS)/eco.key: $(TILE_OUT)/6_final.odb FORCE
-	@$(STAGE) $@ --text "$(TILE_ECO_MARGIN)" $< $(TILE_OUT)/6_final.spef constraints/$(TILE)_shift.sdc \
+	@$(STAGE) $@ --text "$(TILE_ECO_MARGIN)" $< $(TILE_OUT)/6_final.spef constraints/$(TILE_TOP)_shift.sdc \
 		$(TILE_ECO_SDC) flow/eco_hold.tcl $(TILE_BACK_END)
 
 $(TILE_ECO)/6_1_fill.odb: $(TILE_KEYS)/eco.key
 	$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
-		ECO_SDC=$(CURDIR)/constraints/$(TILE)_shift.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_EXTRA_SDC=$(CURDIR)/$(TILE_ECO_SDC) \
+		ECO_SDC=$(CURDIR)/constraints/$(TILE_TOP)_shift.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_EXTRA_SDC=$(CURDIR)/$(TILE_ECO_SDC) \
 		ECO_HOLD_MARGIN=$(TILE_ECO_MARGIN) ECO_RESULTS=$(CURDIR)/$(TILE_ECO)
 
 $(TILE_ECO)/6_final.odb: $(TILE_ECO)/6_1_fill.odb
@@ -223,27 +240,26 @@ $(TILE_KEYS)/views.key: $(TILE_ECO)/6_final.odb FORCE
 	@$(STAGE) $@ --text "$(VIEW_CORNERS)" $< $(TILE_ECO)/6_final.def $(TILE_ECO)/6_final.spef \
 		flow/abstract.py flow/timing_view.tcl flow/floorplan.toml
 
-$(TILE_HANDOFF)/$(TILE).lef: $(TILE_KEYS)/views.key
+$(TILE_HANDOFF)/$(TILE_TOP).lef: $(TILE_KEYS)/views.key
 	$(call tile_views,$(TILE_HANDOFF),6_final,eco)
-	cp $(TILE_ECO)/6_final.v $(TILE_HANDOFF)/$(TILE).v
-	cp $(TILE_ECO)/6_final.spef $(TILE_HANDOFF)/$(TILE).spef
-	cp $(TILE_ECO)/6_final.sdc $(TILE_HANDOFF)/$(TILE).sdc
+	cp $(TILE_ECO)/6_final.v $(TILE_HANDOFF)/$(TILE_TOP).v
+	cp $(TILE_ECO)/6_final.spef $(TILE_HANDOFF)/$(TILE_TOP).spef
+	cp $(TILE_ECO)/6_final.sdc $(TILE_HANDOFF)/$(TILE_TOP).sdc
 
-$(TILE_HANDOFF)/$(TILE).gds: $(TILE_ECO)/6_final.gds
+$(TILE_HANDOFF)/$(TILE_TOP).gds: $(TILE_ECO)/6_final.gds
 	mkdir -p $(TILE_HANDOFF)
 	cp $< $@
 
 # ENGINE
 # The engine is built on the placed tile's abstract and timing views.
-ENGINE       := mve_engine
 ENGINE_OUT   := $(call results,$(ENGINE))
 ENGINE_ECO   := $(BUILD)/$(ENGINE)/results/asap7/$(ENGINE)/eco
 ENGINE_KEYS  := $(call keys,$(ENGINE))
-ENGINE_BACK_END := flow/$(ENGINE)/back_end.mk flow/$(ENGINE)/final_report.tcl flow/clock_tree.tcl flow/clock_tree_repair.tcl
-ENGINE_HOOKS := $(filter-out $(ENGINE_BACK_END) flow/$(ENGINE)/port_reference.sdc,$(wildcard flow/$(ENGINE)/*)) flow/platform.mk flow/tapcell.tcl
-TILE_HANDOFF_FILES := $(TILE_HANDOFF)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_HANDOFF)/$(TILE)_$(corner).lib) \
-	$(TILE_HANDOFF)/$(TILE).gds
-TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
+ENGINE_BACK_END := flow/$(ENGINE_TOP)/back_end.mk flow/$(ENGINE_TOP)/final_report.tcl flow/clock_tree.tcl flow/clock_tree_repair.tcl
+ENGINE_HOOKS := $(filter-out $(ENGINE_BACK_END) flow/$(ENGINE_TOP)/port_reference.sdc,$(wildcard flow/$(ENGINE_TOP)/*)) flow/platform.mk flow/tapcell.tcl
+TILE_HANDOFF_FILES := $(TILE_HANDOFF)/$(TILE_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_HANDOFF)/$(TILE_TOP)_$(corner).lib) \
+	$(TILE_HANDOFF)/$(TILE_TOP).gds
+TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE_TOP)_$(corner).lib)
 
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-gds engine-eco \
 	engine-check engine-picture engine-routed-picture engine
@@ -259,22 +275,22 @@ engine-eco: $(ENGINE_ECO)/6_final.gds
 engine: engine-place engine-check engine-eco
 
 engine-check: engine-place
-	$(call check,$(ENGINE),$(TILE_VIEWS)/$(TILE).lef)
+	$(call check,$(ENGINE),$(TILE_VIEWS)/$(TILE_TOP).lef)
 
 engine-picture: engine-place
-	$(call picture,$(ENGINE),$(TILE_VIEWS)/$(TILE).lef,doc/images/mve_engine_placed.png,1300)
+	$(call picture,$(ENGINE),$(TILE_VIEWS)/$(TILE_TOP).lef,doc/images/$(ENGINE)_placed.png,1300)
 
 engine-routed-picture: engine-eco
-	$(call routed_picture,$(ENGINE),$(TILE_HANDOFF)/$(TILE).lef,doc/images/mve_engine_routed.png,700,eco)
+	$(call routed_picture,$(ENGINE),$(TILE_HANDOFF)/$(TILE_TOP).lef,doc/images/$(ENGINE)_routed.png,700,eco)
 
-$(ENGINE_KEYS)/synth.key: $(TILE_VIEWS)/$(TILE).lef FORCE
+$(ENGINE_KEYS)/synth.key: $(TILE_VIEWS)/$(TILE_TOP).lef FORCE
 	@$(STAGE) $@ --text "$(SS_LIBS) $(SYNTH_DONT_USE)" $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk \
-		$(TILE_VIEWS)/$(TILE)_slow.lib
+		$(TILE_VIEWS)/$(TILE_TOP)_slow.lib
 
 $(BUILD)/$(ENGINE)/synth/$(ENGINE).v: $(ENGINE_KEYS)/synth.key
-	$(call synthesize,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(SS_LIBS) $(TILE_VIEWS)/$(TILE)_slow.lib,$(TECH_LEF) $(CELL_LEFS) $(TILE_VIEWS)/$(TILE).lef,$(SYNTH_DONT_USE),$(TILE),)
+	$(call synthesize,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(SS_LIBS) $(TILE_VIEWS)/$(TILE_TOP)_slow.lib,$(TECH_LEF) $(CELL_LEFS) $(TILE_VIEWS)/$(TILE_TOP).lef,$(SYNTH_DONT_USE),$(TILE_TOP),,$(ENGINE_TOP))
 
-$(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc: $(ENGINE_SDC) flow/shift_hold.sdc flow/$(ENGINE)/reset_hold.sdc
+$(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc: $(ENGINE_SDC) flow/shift_hold.sdc flow/$(ENGINE_TOP)/reset_hold.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 
@@ -327,7 +343,7 @@ $(ENGINE_KEYS)/final.key: $(ENGINE_OUT)/5_route.odb FORCE
 $(ENGINE_OUT)/6_final.odb: $(ENGINE_KEYS)/final.key
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) do-finish
 
-$(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb $(TILE_HANDOFF)/$(TILE).gds
+$(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb $(TILE_HANDOFF)/$(TILE_TOP).gds
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) do-gds
 
 # The engine's shift-mode hold misses at its own crossings are repaired the
@@ -338,22 +354,22 @@ $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb $(TILE_HANDOFF)/$(TILE).gds
 # worse again, so the engine's ECO keeps 20 ps in hand.
 ENGINE_ECO_MARGIN := 20
 
-ENGINE_ECO_SDC := flow/$(ENGINE)/port_reference.sdc
+ENGINE_ECO_SDC := flow/$(ENGINE_TOP)/port_reference.sdc
 
 $(ENGINE_KEYS)/eco.key: $(ENGINE_OUT)/6_final.odb FORCE
-	@$(STAGE) $@ --text "$(ENGINE_ECO_MARGIN)" $< $(ENGINE_OUT)/6_final.spef constraints/$(ENGINE)_shift.sdc \
+	@$(STAGE) $@ --text "$(ENGINE_ECO_MARGIN)" $< $(ENGINE_OUT)/6_final.spef constraints/$(ENGINE_TOP)_shift.sdc \
 		$(ENGINE_ECO_SDC) flow/eco_hold.tcl $(ENGINE_BACK_END)
 
 $(ENGINE_ECO)/6_1_fill.odb: $(ENGINE_KEYS)/eco.key
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
-		ECO_SDC=$(CURDIR)/constraints/$(ENGINE)_shift.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_HOLD_MARGIN=$(ENGINE_ECO_MARGIN) \
+		ECO_SDC=$(CURDIR)/constraints/$(ENGINE_TOP)_shift.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_HOLD_MARGIN=$(ENGINE_ECO_MARGIN) \
 		ECO_EXTRA_SDC=$(CURDIR)/$(ENGINE_ECO_SDC) ECO_RESULTS=$(CURDIR)/$(ENGINE_ECO)
 
 $(ENGINE_ECO)/6_final.odb: $(ENGINE_ECO)/6_1_fill.odb
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) FLOW_VARIANT=eco do-6_report
 	cp $(ENGINE_ECO)/6_1_fill.sdc $(ENGINE_ECO)/6_final.sdc
 
-$(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/6_final.odb $(TILE_HANDOFF)/$(TILE).gds
+$(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/6_final.odb $(TILE_HANDOFF)/$(TILE_TOP).gds
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) FLOW_VARIANT=eco do-gds
 
 include tools/equivalence.mk

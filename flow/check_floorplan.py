@@ -7,6 +7,8 @@ import re
 import sys
 import tomllib
 
+from floorplan import level_kind, level_settings
+
 EPSILON = 0.002
 SYNC_FIRST_STAGE = "sync_stage1"
 SCAN_ENABLE_FANOUT = 128
@@ -627,7 +629,7 @@ def check_engine(checker, design, plan, settings, config, sizes, classes, limits
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
-    parser.add_argument("level", choices=["mve_tile", "mve_engine"])
+    parser.add_argument("level", help="mve_tile or mve_engine, or a derivative level such as mve_tile_l4")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--tile-floorplan")
@@ -639,13 +641,14 @@ def main():
 
     checker = Checker()
     try:
-        settings = tomllib.loads(pathlib.Path(options.settings).read_text())
+        settings = level_settings(tomllib.loads(pathlib.Path(options.settings).read_text()), options.level)
+        kind = level_kind(options.level)
         plan = json.loads(pathlib.Path(options.floorplan).read_text())
         config = read_config(options.config)
         sizes, classes = read_lef_sizes(options.lef)
         design = read_def(options.def_file)
-        limits = settings["check"][options.level]
-        if options.level == "mve_tile":
+        limits = settings["check"][kind]
+        if kind == "mve_tile":
             check_tile(checker, design, plan, settings, config, sizes, classes, limits, options.abstract)
         else:
             tile_plan = json.loads(pathlib.Path(options.tile_floorplan).read_text())

@@ -2,11 +2,11 @@
 # The [power] sources of both sign-off configurations are generated from the
 # floorplan settings and the outlines. The engine's plan needs no netlist, so
 # it is derived here from the tile's, beside the engine's own build.
-FEED_POINTS        := $(BUILD)/feed_points
-FEED_TILE_PLAN     := $(BUILD)/mve_tile/floorplan/floorplan.json
-FEED_ENGINE_PLAN   := $(FEED_POINTS)/mve_engine/floorplan.json
-FEED_TILE_CONFIG   ?= signoff/mve_tile.toml
-FEED_ENGINE_CONFIG ?= signoff/mve_engine.toml
+FEED_POINTS        := $(BUILD)/feed_points$(LEVEL_SUFFIX)
+FEED_TILE_PLAN     := $(BUILD)/$(TILE)/floorplan/floorplan.json
+FEED_ENGINE_PLAN   := $(FEED_POINTS)/$(ENGINE)/floorplan.json
+FEED_TILE_CONFIG   ?= signoff/$(TILE).toml
+FEED_ENGINE_CONFIG ?= signoff/$(ENGINE).toml
 
 feed_points = $(PYTHON) flow/feed_points.py --settings flow/floorplan.toml \
 	--tile-floorplan $(FEED_TILE_PLAN) --engine-floorplan $(FEED_ENGINE_PLAN) \
@@ -19,8 +19,8 @@ feed_points = $(PYTHON) flow/feed_points.py --settings flow/floorplan.toml \
 feed-points-plan:
 	@test -f $(FEED_TILE_PLAN) || { echo "feed points: no $(FEED_TILE_PLAN), make tile-floorplan first"; \
 		echo "feed points: FAIL"; exit 1; }
-	$(PYTHON) flow/floorplan.py mve_engine --settings flow/floorplan.toml \
-		--tile-floorplan $(FEED_TILE_PLAN) --out $(FEED_POINTS)/mve_engine
+	$(PYTHON) flow/floorplan.py $(ENGINE) --settings flow/floorplan.toml \
+		--tile-floorplan $(FEED_TILE_PLAN) --out $(FEED_POINTS)/$(ENGINE)
 
 feed-points: feed-points-plan
 	$(feed_points)

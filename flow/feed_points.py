@@ -8,6 +8,8 @@ import pathlib
 import sys
 import tomllib
 
+from floorplan import level_settings
+
 BEGIN = "# GENERATED FEED POINTS"
 END = "# END OF GENERATED FEED POINTS"
 NOTE = "# Written by flow/feed_points.py (make feed-points) down to the end marker.\n"
@@ -185,9 +187,9 @@ def main():
 
     failed = False
     try:
-        settings = tomllib.loads(pathlib.Path(options.settings).read_text())
         tile = json.loads(pathlib.Path(options.tile_floorplan).read_text())
         engine = json.loads(pathlib.Path(options.engine_floorplan).read_text())
+        settings = level_settings(tomllib.loads(pathlib.Path(options.settings).read_text()), engine["name"])
         levels = [(pathlib.Path(options.tile_config), tile_points(tile, engine)),
                   (pathlib.Path(options.engine_config), engine_points(settings, engine))]
         for path, groups in levels:

@@ -4,7 +4,7 @@
 # corner. FLAT_STAGE=placed times the placed netlists without parasitics
 # and with ideal clocks, which gives estimates only.
 FLAT_STAGE  ?= routed
-FLAT_DIR    := $(BUILD)/flat_timing
+FLAT_DIR    := $(BUILD)/flat_timing$(LEVEL_SUFFIX)
 FLAT_INPUTS := $(FLAT_DIR)/inputs
 FLAT_RUNS   := func_slow shift_slow func_fast shift_fast
 FF_LIBS      = $(subst _SS_,_FF_,$(SS_LIBS))
@@ -16,17 +16,17 @@ flat-inputs:
 	rm -rf $(FLAT_INPUTS)
 	mkdir -p $(FLAT_INPUTS)
 ifeq ($(FLAT_STAGE),placed)
-	tools/write_netlist.sh $(TILE_OUT)/3_place.odb $(FLAT_INPUTS)/$(TILE).v
-	tools/write_netlist.sh $(ENGINE_OUT)/3_place.odb $(FLAT_INPUTS)/$(ENGINE).v
-	cp $(ENGINE_OUT)/3_place.def $(FLAT_INPUTS)/$(ENGINE).def
-	cp $(TILE_VIEWS)/$(TILE).lef $(FLAT_INPUTS)/$(TILE).lef
+	tools/write_netlist.sh $(TILE_OUT)/3_place.odb $(FLAT_INPUTS)/$(TILE_TOP).v
+	tools/write_netlist.sh $(ENGINE_OUT)/3_place.odb $(FLAT_INPUTS)/$(ENGINE_TOP).v
+	cp $(ENGINE_OUT)/3_place.def $(FLAT_INPUTS)/$(ENGINE_TOP).def
+	cp $(TILE_VIEWS)/$(TILE_TOP).lef $(FLAT_INPUTS)/$(TILE_TOP).lef
 else
-	cp $(TILE_ECO)/6_final.v $(FLAT_INPUTS)/$(TILE).v
-	cp $(TILE_ECO)/6_final.spef $(FLAT_INPUTS)/$(TILE).spef
-	cp $(ENGINE_ECO)/6_final.v $(FLAT_INPUTS)/$(ENGINE).v
-	cp $(ENGINE_ECO)/6_final.spef $(FLAT_INPUTS)/$(ENGINE).spef
-	cp $(ENGINE_ECO)/6_final.def $(FLAT_INPUTS)/$(ENGINE).def
-	cp $(TILE_HANDOFF)/$(TILE).lef $(FLAT_INPUTS)/$(TILE).lef
+	cp $(TILE_ECO)/6_final.v $(FLAT_INPUTS)/$(TILE_TOP).v
+	cp $(TILE_ECO)/6_final.spef $(FLAT_INPUTS)/$(TILE_TOP).spef
+	cp $(ENGINE_ECO)/6_final.v $(FLAT_INPUTS)/$(ENGINE_TOP).v
+	cp $(ENGINE_ECO)/6_final.spef $(FLAT_INPUTS)/$(ENGINE_TOP).spef
+	cp $(ENGINE_ECO)/6_final.def $(FLAT_INPUTS)/$(ENGINE_TOP).def
+	cp $(TILE_HANDOFF)/$(TILE_TOP).lef $(FLAT_INPUTS)/$(TILE_TOP).lef
 endif
 	printf 'commit %s\ndate %s\nstage %s\n' "$$(git rev-parse --short HEAD)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" \
 		$(FLAT_STAGE) > $(FLAT_DIR)/run.txt
@@ -34,9 +34,9 @@ endif
 
 # $(call flat_session,MODE,CORNER,LIBS)
 flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_STAGE=$(FLAT_STAGE) FLAT_DIR=$(FLAT_DIR) \
-	FLAT_LIBS="$(3) $(MACRO_LIBS)" FLAT_SDC=constraints/$(ENGINE)_$(1).sdc \
-	ENGINE_NETLIST=$(FLAT_INPUTS)/$(ENGINE).v TILE_NETLIST=$(FLAT_INPUTS)/$(TILE).v \
-	ENGINE_SPEF=$(FLAT_INPUTS)/$(ENGINE).spef TILE_SPEF=$(FLAT_INPUTS)/$(TILE).spef \
+	FLAT_LIBS="$(3) $(MACRO_LIBS)" FLAT_SDC=constraints/$(ENGINE_TOP)_$(1).sdc \
+	ENGINE_NETLIST=$(FLAT_INPUTS)/$(ENGINE_TOP).v TILE_NETLIST=$(FLAT_INPUTS)/$(TILE_TOP).v \
+	ENGINE_SPEF=$(FLAT_INPUTS)/$(ENGINE_TOP).spef TILE_SPEF=$(FLAT_INPUTS)/$(TILE_TOP).spef \
 	$(timing_session) flow/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
 	|| { tail -n 20 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
 
@@ -55,7 +55,7 @@ flat-timing: flat-inputs
 # BUS PLAN
 # Wire per layer of each bus segment comes from the engine's DEF of the same
 # stage, and the tables of the bus plan from both runs.
-bus_layers = $(PYTHON) flow/bus_layers.py --def $(FLAT_INPUTS)/$(ENGINE).def --lef $(CELL_LEFS) $(FLAT_INPUTS)/$(TILE).lef \
+bus_layers = $(PYTHON) flow/bus_layers.py --def $(FLAT_INPUTS)/$(ENGINE_TOP).def --lef $(CELL_LEFS) $(FLAT_INPUTS)/$(TILE_TOP).lef \
 	--out $(FLAT_DIR)/bus_layers.csv --stations $(FLAT_DIR)/stations.csv
 bus_tables = $(PYTHON) flow/bus_tables.py --run $(FLAT_DIR)/run.txt --slack $(FLAT_DIR)/summary.csv \
 	--layers $(FLAT_DIR)/bus_layers.csv --stations $(FLAT_DIR)/stations.csv > $(FLAT_DIR)/bus_plan_tables.rst
@@ -70,7 +70,7 @@ bus-plan: flat-timing bus-layers
 # The check rebuilds the tables from the last flat run, and from its own
 # copies of the layouts, so it first makes sure that they are still the files
 # that the run read.
-BUS_PLAN ?= doc/bus_plan.rst
+BUS_PLAN ?= doc/bus_plan$(LEVEL_SUFFIX).rst
 
 bus-plan-check:
 	@cd $(FLAT_INPUTS) && grep -E '^[0-9a-f]{64}  ' $(abspath $(FLAT_DIR))/run.txt | sha256sum --check --quiet \

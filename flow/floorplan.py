@@ -26,6 +26,29 @@ TILE_PIN_ORDER = [
 ]
 
 
+def laid_over(base, top):
+    merged = dict(base)
+    for key, value in top.items():
+        if isinstance(value, dict) and isinstance(merged.get(key), dict):
+            merged[key] = laid_over(merged[key], value)
+        else:
+            merged[key] = value
+    return merged
+
+
+def level_settings(settings, level):
+    """The settings of one level: release 1.0's, with the level's own tables laid over them."""
+    return laid_over(settings, settings.get("level", {}).get(level, {}))
+
+
+def level_kind(level):
+    """The module that a level builds, mve_tile or mve_engine."""
+    for kind in ("mve_tile", "mve_engine"):
+        if level == kind or level.startswith(kind + "_"):
+            return kind
+    sys.exit(f"floorplan: {level} is no level of mve_tile or mve_engine")
+
+
 def snap_down(value, step, offset=0.0):
     return round(math.floor((value - offset) / step + 1e-9) * step + offset, 4)
 
@@ -278,7 +301,7 @@ def tcl_value(value):
 
 def main():
     parser = argparse.ArgumentParser(description="Derive a level's outline, macro slots, pins and straps.")
-    parser.add_argument("level", choices=["mve_tile", "mve_engine"])
+    parser.add_argument("level", help="mve_tile or mve_engine, or a derivative level such as mve_tile_l4")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--lef", nargs="*", default=[])
@@ -286,14 +309,15 @@ def main():
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
-    settings = tomllib.loads(pathlib.Path(options.settings).read_text())
-    if options.level == "mve_tile":
+    settings = level_settings(tomllib.loads(pathlib.Path(options.settings).read_text()), options.level)
+    if level_kind(options.level) == "mve_tile":
         ports, masters = read_netlist(options.netlist, "mve_tile")
         plan = tile_floorplan(settings, ports, masters, read_lef_sizes(options.lef))
     else:
         tile = json.loads(pathlib.Path(options.tile_floorplan).read_text())
         plan = engine_floorplan(settings, tile)
 
+    plan["name"] = options.level
     out = pathlib.Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")

@@ -2,17 +2,17 @@
 # Targets that sign-off does not measure, checked on the final DEF that each
 # level's sign-off reads (after its ECO) and on the tile's floorplan. Other
 # layouts can be named on the command line, such as the placed DEFs.
-PHYSICAL         := $(BUILD)/checks_physical
+PHYSICAL         := $(BUILD)/checks_physical$(LEVEL_SUFFIX)
 PHYSICAL_CHECK   := $(PYTHON) tests/checks/physical/check_physical.py
 PHYSICAL_FAULT   := $(PYTHON) tests/checks/physical/faults.py
 TILE_FINAL_DEF   ?= $(TILE_ECO)/6_final.def
 ENGINE_FINAL_DEF ?= $(ENGINE_ECO)/6_final.def
-TILE_LEF         ?= $(TILE_HANDOFF)/mve_tile.lef
-TILE_START_DB    ?= $(call results,mve_tile)/2_floorplan.odb
-TILE_START_DEF   := $(PHYSICAL)/mve_tile_floorplan.def
-TILE_IR_REPORT   ?= $(BUILD)/signoff/mve_tile/report.json
-ENGINE_IR_REPORT ?= $(BUILD)/signoff/mve_engine/report.json
-ENGINE_PLAN      := $(BUILD)/mve_engine/floorplan/floorplan.json
+TILE_LEF         ?= $(TILE_HANDOFF)/$(TILE_TOP).lef
+TILE_START_DB    ?= $(call results,$(TILE))/2_floorplan.odb
+TILE_START_DEF   := $(PHYSICAL)/$(TILE)_floorplan.def
+TILE_IR_REPORT   ?= $(BUILD)/signoff/$(TILE)/report.json
+ENGINE_IR_REPORT ?= $(BUILD)/signoff/$(ENGINE)/report.json
+ENGINE_PLAN      := $(BUILD)/$(ENGINE)/floorplan/floorplan.json
 
 PHYSICAL_CHECKS := slvt channels layers tracks ir utilization
 
@@ -25,7 +25,7 @@ channels_args = channels --def $(1) --lef $(CELL_LEFS) $(TILE_LEF)
 layers_args   = layers --def $(1) --tech-lef $(TECH_LEF) --lef $(TILE_LEF) \
 	--floorplan $(ENGINE_PLAN) --settings flow/floorplan.toml
 tracks_args   = tracks --def $(1) --tech-lef $(TECH_LEF) --settings flow/floorplan.toml
-ir_args       = ir --level mve_tile $(1) signoff/mve_tile.limits.toml --level mve_engine $(2) signoff/mve_engine.limits.toml
+ir_args       = ir --level $(TILE) $(1) signoff/$(TILE).limits.toml --level $(ENGINE) $(2) signoff/$(ENGINE).limits.toml
 util_args     = utilization --start $(1) --final $(2) --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/floorplan.toml
 
 .PHONY: checks-physical checks-physical-faults $(addprefix check-,$(PHYSICAL_CHECKS))
@@ -53,7 +53,7 @@ check-utilization:
 checks-physical:
 	@failed=""; \
 	for check in $(PHYSICAL_CHECKS); do \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANES=$(LANES) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "physical checks: FAIL ($$failed )"; exit 1; fi; \
 	echo "physical checks: PASS"
@@ -79,7 +79,7 @@ checks-physical-faults:
 	$(PHYSICAL_FAULT) via-m6 --def $(ENGINE_FINAL_DEF) --floorplan $(ENGINE_PLAN) --out $(FAULTS)/via_m6.def
 	$(PHYSICAL_FAULT) tile-track --def $(TILE_FINAL_DEF) --out $(FAULTS)/tile_track.def
 	$(PHYSICAL_FAULT) utilization --def $(TILE_START_DEF) --out $(FAULTS)/utilization.def
-	$(PHYSICAL_FAULT) ir --tile-def $(TILE_FINAL_DEF) --engine-def $(ENGINE_FINAL_DEF) --out $(FAULTS)
+	$(PHYSICAL_FAULT) ir --tile-def $(TILE_FINAL_DEF) --engine-def $(ENGINE_FINAL_DEF) --levels $(TILE) $(ENGINE) --out $(FAULTS)
 	@failed=""; \
 	for case in "slvt|$(call slvt_args,$(FAULTS)/slvt.def,$(ENGINE_FINAL_DEF))" \
 		"channel_row|$(call channels_args,$(FAULTS)/channel_row.def)" \
@@ -87,8 +87,8 @@ checks-physical-faults:
 		"wire_m7|$(call layers_args,$(FAULTS)/wire_m7.def)" \
 		"via_m6|$(call layers_args,$(FAULTS)/via_m6.def)" \
 		"tile_track|$(call tracks_args,$(FAULTS)/tile_track.def)" \
-		"ir_no_figure|$(call ir_args,$(FAULTS)/no_figure_mve_tile.json,$(FAULTS)/no_figure_mve_engine.json)" \
-		"ir_over|$(call ir_args,$(FAULTS)/over_mve_tile.json,$(FAULTS)/over_mve_engine.json)" \
+		"ir_no_figure|$(call ir_args,$(FAULTS)/no_figure_$(TILE).json,$(FAULTS)/no_figure_$(ENGINE).json)" \
+		"ir_over|$(call ir_args,$(FAULTS)/over_$(TILE).json,$(FAULTS)/over_$(ENGINE).json)" \
 		"utilization|$(call util_args,$(FAULTS)/utilization.def,$(TILE_FINAL_DEF))"; do \
 		name=$${case%%|*}; \
 		$(PHYSICAL_CHECK) $${case#*|} > $(FAULTS)/$$name.log 2>&1; \

@@ -5,10 +5,13 @@ include tools/tools.mk
 PYTHON      ?= python3
 PLANT       := $(PYTHON) tests/faults/plant.py
 DAMAGE      := $(PYTHON) tests/checks/physical/faults.py
-TILE_BASE   := build/mve_tile/results/asap7/mve_tile/base
-TILE_ECO    := build/mve_tile/results/asap7/mve_tile/eco
-ENGINE_BASE := build/mve_engine/results/asap7/mve_engine/base
-ENGINE_ECO  := build/mve_engine/results/asap7/mve_engine/eco
+LANES       ?= 3
+TILE        := mve_tile$(if $(filter 4,$(LANES)),_l4)
+ENGINE      := mve_engine$(if $(filter 4,$(LANES)),_l4)
+TILE_BASE   := build/$(TILE)/results/asap7/$(TILE)/base
+TILE_ECO    := build/$(TILE)/results/asap7/$(TILE)/eco
+ENGINE_BASE := build/$(ENGINE)/results/asap7/$(ENGINE)/base
+ENGINE_ECO  := build/$(ENGINE)/results/asap7/$(ENGINE)/eco
 
 .PHONY: tile-scan-link engine-scan-link grow-die bank-orientation station-band cut-spef feedthrough bus-plan slvt tile-track \
 	channel-cell wire-m7
@@ -37,7 +40,7 @@ feedthrough:
 	$(PLANT) $@ $(TILE_ECO)/6_final.v
 
 bus-plan:
-	$(PLANT) $@ doc/bus_plan.rst
+	$(PLANT) $@ doc/bus_plan$(if $(filter 4,$(LANES)),_l4).rst
 
 # FINAL DEF
 # The physical checks' own faulty copies take the place of the final DEF.
@@ -46,6 +49,6 @@ slvt tile-track:
 	mv $(TILE_ECO)/faulty.def $(TILE_ECO)/6_final.def
 
 channel-cell wire-m7:
-	$(DAMAGE) $@ --def $(ENGINE_ECO)/6_final.def --floorplan build/mve_engine/floorplan/floorplan.json \
+	$(DAMAGE) $@ --def $(ENGINE_ECO)/6_final.def --floorplan build/$(ENGINE)/floorplan/floorplan.json \
 		--out $(ENGINE_ECO)/faulty.def
 	mv $(ENGINE_ECO)/faulty.def $(ENGINE_ECO)/6_final.def

@@ -112,9 +112,10 @@ def ir_reports(options):
     """Reports of both levels: one with no figure, then two whose figures add up past 3%."""
     out = pathlib.Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
-    for case, figures in (("no_figure", {"mve_tile": None, "mve_engine": 2.4}),
-                          ("over", {"mve_tile": 0.7, "mve_engine": 2.4})):
-        for level, layout in (("mve_tile", options.tile_def), ("mve_engine", options.engine_def)):
+    tile, engine = options.levels
+    for case, figures in (("no_figure", {tile: None, engine: 2.4}),
+                          ("over", {tile: 0.7, engine: 2.4})):
+        for level, layout in ((tile, options.tile_def), (engine, options.engine_def)):
             digest = hashlib.sha256(pathlib.Path(layout).read_bytes()).hexdigest()
             report = {"name": level, "figures": {} if figures[level] is None else {"ir_drop_pct": figures[level]},
                       "inputs": {layout: digest}}
@@ -132,6 +133,7 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--tile-def")
     parser.add_argument("--engine-def")
+    parser.add_argument("--levels", nargs=2, default=["mve_tile", "mve_engine"], metavar=("TILE", "ENGINE"))
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     if options.fault == "ir":

@@ -1,14 +1,20 @@
 #!/bin/sh
 # Usage: run.sh tile|engine [--broken]. TILE_NETLIST and ENGINE_NETLIST select
 # netlists other than those written from the placed databases. --broken
-# simulates a copy with one link of chain 3 skipped, and must fail.
+# simulates a copy with one link of chain 3 skipped, and must fail. LANES=4
+# selects the derivative's levels.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/checks/scan_shift
 level=${1:-tile}
 broken=${2:-}
-build=$root/build/scan/$level
+case ${LANES:-3} in
+  3) suffix= ;;
+  4) suffix=_l4 ;;
+  *) echo "scan shift $level: FAIL (LANES is 3 or 4, not $LANES)"; exit 1 ;;
+esac
+build=$root/build/scan$suffix/$level
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 python=${PYTHON:-python3}
 
@@ -35,9 +41,9 @@ mkdir -p "$build"
 # NETLISTS
 # Written from the placed and stitched database of each level unless given.
 write_netlist() {
-  database=$root/build/$1/results/asap7/$1/base/3_place.odb
+  database=$root/build/$1$suffix/results/asap7/$1$suffix/base/3_place.odb
   [ -f "$database" ] || fail "no placed database at $database"
-  echo "$1: $database"
+  echo "$1$suffix: $database"
   [ "$database" -nt "$(dirname "$database")/2_floorplan.odb" ] || echo "$1: the placed database is older than the floorplan"
   "$root/tools/write_netlist.sh" "$database" "$build/$1.v" > "$build/$1_netlist.log" 2>&1 \
     || fail "could not write the netlist of $1 (log $build/$1_netlist.log)"
