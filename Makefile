@@ -116,7 +116,7 @@ TILE_OUT   := $(call results,$(TILE))
 TILE_KEYS  := $(call keys,$(TILE))
 TILE_BACK_END := flow/$(TILE_TOP)/back_end.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
 TILE_ECO_SDC  := flow/$(TILE_TOP)/shift_skew.sdc
-TILE_HOOKS := $(filter-out $(TILE_BACK_END) $(TILE_ECO_SDC),$(wildcard flow/$(TILE_TOP)/*)) flow/platform.mk flow/tapcell.tcl
+TILE_HOOKS := $(filter-out $(TILE_BACK_END) $(TILE_ECO_SDC) flow/$(TILE_TOP)/scan_out_budget.sdc,$(wildcard flow/$(TILE_TOP)/*)) flow/platform.mk flow/tapcell.tcl
 VIEW_CORNERS := slow typical fast
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-eco tile-abstract tile-views \
@@ -149,8 +149,11 @@ $(TILE_KEYS)/synth.key: FORCE
 $(BUILD)/$(TILE)/synth/$(TILE).v: $(TILE_KEYS)/synth.key
 	$(call synthesize,$(TILE),$(TILE_RTL),$(TILE_SDC),$(SS_LIBS) $(MACRO_LIBS),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_DONT_USE),,rst_n ring_rst_n,$(TILE_TOP))
 
-# The layout's constraints are the functional ones with scan_en timed.
-$(BUILD)/$(TILE)/synth/$(TILE).sdc: $(TILE_SDC) flow/shift_hold.sdc
+# The layout's constraints are the functional ones with scan_en timed. The
+# derivative's tile also times its scan outputs for the taller engine.
+TILE_LAYOUT_SDC := $(TILE_SDC) flow/shift_hold.sdc $(if $(filter 4,$(LANES)),flow/$(TILE_TOP)/scan_out_budget.sdc)
+
+$(BUILD)/$(TILE)/synth/$(TILE).sdc: $(TILE_LAYOUT_SDC)
 	mkdir -p $(@D)
 	cat $^ > $@
 
