@@ -17,6 +17,9 @@ LANES = {
         ("unit benches", "ci-unit"),
         ("simulation checks", "ci-checks"),
         ("tile sources: lock, design, bench, coverage, mutants", "ci-signoff-tile"),
+        ("simulation checks of the 4-lane derivative", "ci-checks-l4"),
+        ("4-lane sources of both levels: lock, design, bench, coverage", "ci-signoff-l4"),
+        ("derivative tile through placement and its floorplan check", "ci-flow-l4"),
     ],
     "layout": [
         ("engine sources: lock, design, bench, coverage, mutants", "ci-signoff-engine"),

@@ -3,7 +3,8 @@
 # the sign-off of the sources. Continuous integration runs them through
 # tests/run_ci.py, which prints one verdict line.
 
-.PHONY: ci ci-model ci-unit ci-checks ci-signoff-tile ci-signoff-engine ci-flow ci-feed-points ci-scan ci-equivalence ci-early
+.PHONY: ci ci-model ci-unit ci-checks ci-signoff-tile ci-signoff-engine ci-flow ci-feed-points ci-scan ci-equivalence ci-early \
+	ci-checks-l4 ci-signoff-l4 ci-flow-l4
 
 ci:
 	$(PYTHON) tests/run_ci.py
@@ -17,6 +18,7 @@ ci-unit:
 	tests/unit/run_lane.sh
 	tests/unit/run_tile.sh
 	tests/unit/run_engine.sh
+	LANES=4 tests/unit/run_engine.sh
 
 ci-checks:
 	tests/checks/operand_latency/run.sh
@@ -33,7 +35,22 @@ ci-signoff-tile:
 ci-signoff-engine:
 	signoff run signoff/mve_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/engine_sources
 
+# The 4-lane derivative shares every RTL file but the package with the
+# release. Mutants are drawn from the text of the RTL, so they are the
+# release's and are left to its steps. Coverage is run again, because the
+# package changes which arms the cases reach.
+ci-checks-l4: checks-simulation-l4
+
+ci-signoff-l4:
+	status=0; \
+	signoff run signoff/mve_tile_l4.toml -j 4 --only lock,design,bench,coverage --out $(BUILD)/ci/tile_l4_sources || status=1; \
+	signoff run signoff/mve_engine_l4.toml -j 4 --only lock,design,bench,coverage --out $(BUILD)/ci/engine_l4_sources || status=1; \
+	exit $$status
+
 ci-flow: flow-ci
+
+ci-flow-l4:
+	$(MAKE) --no-print-directory LANES=4 flow-ci
 
 ci-feed-points: tile-floorplan
 	$(MAKE) --no-print-directory check-feed-points
@@ -49,17 +66,24 @@ ci-early: tile-place engine-synth
 	signoff run signoff/mve_engine.toml --early $(BUILD)/$(ENGINE)/synth/$(ENGINE).v --out $(BUILD)/ci/engine_early
 
 # SIGN-OFF
-# Every level from its sources to GDS, ECOs included, with the placed
-# databases and floorplan checks, then flat timing and the bus plan, the
-# sign-off command on each level, the rest of the project's own checks and
-# the hand-off views. The faults of the sign-off runs plant damage in copies
-# of the placed databases and of the flat run, so those come first, and the
-# IR-drop sum reads both sign-off reports, so it comes after. Each step runs
-# even if an earlier one failed, so one run shows every miss, and the target
-# fails if any step did.
-.PHONY: signoff signoff-layouts signoff-tile signoff-engine signoff-own
+# Both configurations, release 1.0 and then the 4-lane derivative, each from
+# its sources to GDS with its ECOs, its placed databases and floorplan checks,
+# flat timing and the bus plan, the sign-off command on each level, the rest
+# of the project's own checks, the hand-off views and the integration trial
+# of the engine's abstract. The faults of the sign-off runs plant damage in
+# copies of the placed databases and of the flat run, so those come first,
+# and the IR-drop sum reads both sign-off reports, so it comes after. Each
+# step runs even if an earlier one failed, so one run shows every miss, and
+# the target fails if any step did.
+.PHONY: signoff signoff-configuration signoff-layouts signoff-tile signoff-engine signoff-own
 
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory LANES=3 signoff-configuration || status=1; \
+	$(MAKE) --no-print-directory LANES=4 signoff-configuration || status=1; \
+	exit $$status
+
+signoff-configuration:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-layouts || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
@@ -68,6 +92,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-engine || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-ports || status=1; \
+	$(MAKE) --no-print-directory integration-trial integration-trial-fault || status=1; \
 	exit $$status
 
 signoff-layouts:
@@ -78,15 +103,15 @@ signoff-layouts:
 	exit $$status
 
 signoff-tile: tile-place tile-abstract tile-eco tile-views
-	signoff run signoff/mve_tile.toml --out $(BUILD)/signoff/mve_tile
+	signoff run signoff/$(TILE).toml --out $(BUILD)/signoff/$(TILE)
 
 signoff-engine: engine-place engine-eco
-	signoff run signoff/mve_engine.toml --out $(BUILD)/signoff/mve_engine
+	signoff run signoff/$(ENGINE).toml --out $(BUILD)/signoff/$(ENGINE)
 
 signoff-own: tile-eco engine-eco
 	status=0; \
-	$(MAKE) --no-print-directory ci-checks || status=1; \
-	tests/checks/scan_shift/run.sh tile || status=1; \
-	tests/checks/scan_shift/run.sh engine || status=1; \
+	$(MAKE) --no-print-directory checks-simulation || status=1; \
+	LANES=$(LANES) tests/checks/scan_shift/run.sh tile || status=1; \
+	LANES=$(LANES) tests/checks/scan_shift/run.sh engine || status=1; \
 	$(MAKE) --no-print-directory checks-physical || status=1; \
 	exit $$status

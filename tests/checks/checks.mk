@@ -100,3 +100,23 @@ checks-physical-faults:
 	done; \
 	if [ -n "$$failed" ]; then echo "physical check faults: FAIL ($$failed )"; exit 1; fi; \
 	echo "physical check faults: PASS"
+
+# SIMULATION CHECKS
+# The project's own checks on the RTL at the lane count of LANES, or of the
+# derivative. Every check runs, and the target fails if any of them failed.
+SIMULATION_CHECKS := operand_latency accumulate_loop four_state_reset internal_checks
+
+simulation_checks = failed=""; \
+	for check in $(SIMULATION_CHECKS); do \
+		LANES=$(1) tests/checks/$$check/run.sh || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "simulation checks at $(1) lanes: FAIL ($$failed )"; exit 1; fi; \
+	echo "simulation checks at $(1) lanes: PASS"
+
+.PHONY: checks-simulation checks-simulation-l4
+
+checks-simulation:
+	@$(call simulation_checks,$(or $(LANES),3))
+
+checks-simulation-l4:
+	@$(call simulation_checks,4)

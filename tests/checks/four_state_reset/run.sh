@@ -1,11 +1,11 @@
 #!/bin/sh
-# Usage: run.sh [SEED]. RTL_DIR selects another copy of the RTL.
+# Usage: run.sh [SEED]. RTL_DIR selects another copy of the RTL, and LANES=4
+# the 4-lane derivative.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/checks/four_state_reset
 rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
-build=$root/build/checks/four_state_reset
 seed=${1:-1}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -13,11 +13,27 @@ if [ ! -f "$cells" ]; then
   echo "FOUR-STATE RESET FAIL: no cell models at $cells"
   exit 1
 fi
+
+# CONFIGURATION
+# The derivative differs from the release in its package alone.
+case ${LANES:-3} in
+  3) design=designs/mve_engine.json; build=$root/build/checks/four_state_reset ;;
+  4) design=designs/mve_engine_l4.json; build=$root/build/checks/four_state_reset_l4 ;;
+  *) echo "four-state reset: FAIL (LANES=$LANES, the configurations have 3 or 4 lanes)"; exit 1 ;;
+esac
+package=$(python3 -c "import json, sys; print(*[f for f in json.load(open(sys.argv[1]))['files'] if f.endswith('_pkg.sv')])" \
+  "$root/$design")
+package=$rtl/${package#rtl/}
+if [ ! -f "$package" ]; then
+  echo "four-state reset: FAIL (no package $package for $design)"
+  exit 1
+fi
+[ "${LANES:-3}" = 3 ] || echo "four-state reset: $LANES lanes, $design"
 mkdir -p "$build"
 
 # packages first
 {
-  ls "$rtl"/*pkg.sv
+  echo "$package"
   ls "$rtl"/mve_*.sv | grep -v 'pkg\.sv$'
   ls "$rtl"/sim/*.sv
   echo "-v $cells"

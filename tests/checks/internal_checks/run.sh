@@ -1,17 +1,33 @@
 #!/bin/sh
-# Usage: run.sh. RTL_DIR selects another copy of the RTL, and CHECK_DIR
-# another folder for the logs.
+# Usage: run.sh. RTL_DIR selects another copy of the RTL, CHECK_DIR another
+# folder for the logs, and LANES=4 the 4-lane derivative.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
-build=${CHECK_DIR:-$root/build/checks/internal_checks}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 if [ ! -f "$cells" ]; then
   echo "internal checks: FAIL (no cell models at $cells)"
   exit 1
 fi
+
+# CONFIGURATION
+# The derivative differs from the release in its package alone. The runs are
+# those of the tile's sign-off bench.
+case ${LANES:-3} in
+  3) design=designs/mve_engine.json; tile=designs/mve_tile.json; build=${CHECK_DIR:-$root/build/checks/internal_checks} ;;
+  4) design=designs/mve_engine_l4.json; tile=designs/mve_tile_l4.json; build=${CHECK_DIR:-$root/build/checks/internal_checks_l4} ;;
+  *) echo "internal checks: FAIL (LANES=$LANES, the configurations have 3 or 4 lanes)"; exit 1 ;;
+esac
+package=$(python3 -c "import json, sys; print(*[f for f in json.load(open(sys.argv[1]))['files'] if f.endswith('_pkg.sv')])" \
+  "$root/$design")
+package=$rtl/${package#rtl/}
+if [ ! -f "$package" ]; then
+  echo "internal checks: FAIL (no package $package for $design)"
+  exit 1
+fi
+[ "${LANES:-3}" = 3 ] || echo "internal checks: $LANES lanes, $design"
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 rm -f "$build"/*.log
@@ -21,16 +37,16 @@ cd "$root"
 # The testbench's own list adds the bound checkers, which the sign-off
 # bench leaves out.
 {
-  ls "$rtl"/*pkg.sv
+  echo "$package"
   ls "$rtl"/mve_*.sv | grep -v 'pkg\.sv$'
   ls "$rtl"/sim/*.sv
   echo "-v $cells"
   sed "s|^|$root/|" tb/files.f
 } > "$build/files.f"
 
-runs=$(python3 -c "import json; print(' '.join(a.lstrip('+').replace(' +', ',') for a in json.load(open('designs/mve_tile.json'))['bench']['plusargs']))")
+runs=$(python3 -c "import json, sys; print(' '.join(a.lstrip('+').replace(' +', ',') for a in json.load(open(sys.argv[1]))['bench']['plusargs']))" "$tile")
 if [ -z "$runs" ]; then
-  echo "internal checks: FAIL (no runs in designs/mve_tile.json)"
+  echo "internal checks: FAIL (no runs in $tile)"
   exit 1
 fi
 
@@ -48,7 +64,7 @@ judge() {
 failed=0
 
 # VERILATOR
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+if ! verilator --binary --timing -j "${SIM_THREADS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     --x-initial unique --x-assign unique --top-module mve_tb -Mdir "$build/obj" -o bench \
     -f "$build/files.f" > "$build/verilator_build.log" 2>&1; then
   echo "internal checks: FAIL (Verilator build, log $build/verilator_build.log)"
