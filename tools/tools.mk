@@ -17,3 +17,7 @@ FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
 
 # Flat timing runs a script alone in the place-and-route tool, on four threads.
 timing_session = $(PNR_EXE) -no_init -no_splash -threads 4 -exit
+
+# The integration trial routes its top in the place-and-route tool, on two
+# threads.
+trial_session = $(PNR_EXE) -no_init -no_splash -threads 2 -exit
