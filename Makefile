@@ -380,3 +380,4 @@ include flow/flat_timing.mk
 include tests/checks/checks.mk
 include flow/feed_points.mk
 include flow/handoff.mk
+include flow/integration_trial.mk

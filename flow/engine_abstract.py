@@ -147,10 +147,14 @@ def main():
     # on either side and one spacing deeper than the deepest port of its
     # layer. The spine runs supply straps down to the edge between the ports,
     # and vias of port wires come within 0.1 um of the edge, so a strip open
-    # along the edge would hide them.
+    # along the edge would hide them. As wide metal the blocks would ask a
+    # top wire in a window for the wide spacing, which the window, one
+    # spacing wide, cannot give, so they take the rules of a one-track wire.
+    # The engine's own shapes keep their spacing from its pins, so a top
+    # wire on a pin's footprint keeps it too.
     lines.append("  OBS")
     for layer in CLOSED_LAYERS:
-        lines.append(f"    LAYER {layer} ;")
+        lines.append(f"    LAYER {layer} DESIGNRULEWIDTH {layer_rule(tech_lef, layer, 'WIDTH'):.3f} ;")
         if layer not in depth:
             lines.append(f"      {rect((0, 0, width, height))}")
             continue

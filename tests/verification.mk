@@ -92,7 +92,8 @@ signoff-configuration:
 	$(MAKE) --no-print-directory signoff-engine || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-ports || status=1; \
-	$(MAKE) --no-print-directory integration-trial integration-trial-fault || status=1; \
+	$(MAKE) --no-print-directory integration-trial || status=1; \
+	$(MAKE) --no-print-directory integration-trial-fault || status=1; \
 	exit $$status
 
 signoff-layouts:
