@@ -14,6 +14,21 @@ mve_engine,setup_slack_ns,0.046733
 mve_engine,synth_cells,9883
 mve_engine,timed_endpoints,27409
 mve_engine,wire_length_um,252440
+mve_engine_l4,bench_beat_rate_pct,100
+mve_engine_l4,bench_cycles,4328
+mve_engine_l4,cell_area_um2,3640.35
+mve_engine_l4,core_area_um2,133324
+mve_engine_l4,die_area_um2,133324
+mve_engine_l4,excepted_endpoints,64
+mve_engine_l4,exceptions,7
+mve_engine_l4,hold_slack_ns,0.018926
+mve_engine_l4,max_delays_ns,1.111
+mve_engine_l4,period_ns,1.111
+mve_engine_l4,power_mw,579.323
+mve_engine_l4,setup_slack_ns,0.03996
+mve_engine_l4,synth_cells,10529
+mve_engine_l4,timed_endpoints,29233
+mve_engine_l4,wire_length_um,296980
 mve_tile,bench_beat_rate_pct,100
 mve_tile,bench_cycles,4266
 mve_tile,cell_area_um2,4925.21
@@ -29,3 +44,18 @@ mve_tile,setup_slack_ns,0.070368
 mve_tile,synth_cells,28065
 mve_tile,timed_endpoints,32619
 mve_tile,wire_length_um,183913
+mve_tile_l4,bench_beat_rate_pct,100
+mve_tile_l4,bench_cycles,4328
+mve_tile_l4,cell_area_um2,5523.88
+mve_tile_l4,core_area_um2,13959.5
+mve_tile_l4,die_area_um2,13959.5
+mve_tile_l4,excepted_endpoints,70
+mve_tile_l4,exceptions,5
+mve_tile_l4,hold_slack_ns,0.011619
+mve_tile_l4,max_delays_ns,1.111
+mve_tile_l4,period_ns,1.111
+mve_tile_l4,power_mw,71.3796
+mve_tile_l4,setup_slack_ns,0.053066
+mve_tile_l4,synth_cells,31997
+mve_tile_l4,timed_endpoints,36044
+mve_tile_l4,wire_length_um,213357
