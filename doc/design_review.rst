@@ -148,3 +148,38 @@ These findings concern the signed layouts of run 015, their sign-off configurati
      - medium
      - ``flow/feed_points.py`` writes both lists from the floorplan settings and the outlines, and ``make check-feed-points`` fails on a committed list that differs.
      - ``ci-feed-points``, the tile's ``edited_feed_point`` fault
+
+Review of the 4-lane derivative
+-------------------------------
+
+The plan of the derivative was reviewed in the same way before it was built. The runs named below are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``LANES`` = 3 is a localparam of the one package that both levels list. Overriding the tile's parameter in the engine is refused for a hardened block and leaves the spine at 3 lanes, and changing the package rebuilds release 1.0 at 4 lanes, past its outline goals. The test cases existed for 3 lanes only.
+     - high
+     - Each configuration has its own package (``rtl/mve_pkg.sv``, ``rtl/lanes4/mve_pkg.sv``), listed first in its own design descriptions. Every other RTL file is shared and unchanged, the modules keep their names, the cases are generated for each package, and the flow takes level and lane count from ``LANES``.
+     - Release 1.0 rebuilt from the derivative's last commit with the checksums of its release record, and ``levels`` of ``mve_engine`` (run 020). The derivative's ``design`` and ``bench`` with 16-bit tile indices and 8 banks (run 019). ``tests/cases/check_generated.py`` for both sets.
+   * - D2
+     - At 328.32 um the release bump map at 43.2 um pitch lands seven VDD columns, the last feeding straps up to x = 292 um, while the east tiles' outer banks are centred near x = 324 um. The drop along M8 to them was estimated at about 3% against the engine's 2.5%.
+     - medium
+     - A bump map derived for the derivative's outline, nine columns at 36 um and eight rows at 50 um (72 bumps of each net), stated in the integration notes. The feed points of the engine's IR check are generated from it.
+     - ``ir`` of ``mve_engine_l4`` (2.05% at most, run 019), the project's IR sum (2.40%), ``check-feed-points`` in CI
+   * - D3
+     - Between two rows of 28 um banks in a 95.04 um tile the band is 39.04 um, and the codebook macro is 42 um tall. The plan put it there.
+     - medium
+     - The codebook macro keeps its own column near the pin edge, as in release 1.0. Only the MACs and the result buffer sit between the lane rows.
+     - The floorplan check of the placed derivative tile (``ci-flow-l4`` in CI), ``macros`` of ``mve_tile_l4``
+   * - D4
+     - At 146.88 by 95.04 um the tile holds its cells and macros at 54% with a margin of a few percent. The generator's next outline, 146.88 by 103.68 um, would grow the engine to 144,671 um2 with nothing in the limits to flag it.
+     - medium
+     - Outline goals of 14,000 um2 for the tile and 134,000 um2 for the engine in the specification's limits from the start.
+     - ``goals`` of both derivative levels (13,959 and 133,324 um2, run 019), utilization in the floorplan check

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The engine ``mve_engine`` is one block with its ports on the south edge, and it holds eight copies of the hardened tile ``mve_tile`` on either side of the spine. Both levels are timed in two modes, ``func`` and ``shift``, with one SDC file per level and mode. These notes give what the SoC and the engine's top level need from each other. The ports and their behaviour are in the interface specification.
+The engine ``mve_engine`` is one block with its ports on the south edge, and it holds eight copies of the hardened tile ``mve_tile`` on either side of the spine. Both levels are timed in two modes, ``func`` and ``shift``, with one SDC file per level and mode. These notes give what the SoC and the engine's top level need from each other. The ports and their behaviour are in the interface specification. Figures are those of release 1.0 at 3 lanes, except in the section on the 4-lane derivative.
 
 Clocks and resets
 -----------------
@@ -287,13 +287,13 @@ The abstract is written from the engine's routed DEF and floorplan by ``flow/eng
    * - Supply pins
      - ``VDD`` and ``VSS``, each on its 43 M8 straps (1.8 um, east-west) and its 43 M9 straps (1.9 um, north-south), cut at the outline
    * - M1 to M6
-     - closed, but for a window over each port on M3 and M5, one spacing wider on either side and one spacing deeper than the ports, to a depth of 0.055 um on M3 and 0.108 um on M5. Touching windows are joined, which on the layouts of commit 8124cce leaves 79 on M3 and 58 on M5.
+     - closed, with the design-rule width of one track of each layer, but for a window over each port on M3 and M5, one spacing wider on either side and one spacing deeper than the ports, to a depth of 0.055 um on M3 and 0.108 um on M5. Touching windows are joined, which on the layouts of commit 8124cce leaves 79 on M3 and 58 on M5.
    * - M7
      - closed over the spine and the channels. Over each tile only its 128 power columns are closed, each 0.2 um wide over the full height of the tile, so 81.5% of the tile area is open.
    * - M8 and M9
      - open between the supply straps
 
-The ports get windows rather than one strip open along the edge, as the tile's abstract has, because the spine runs M5 supply straps down to its south edge between the ports (``VSS`` at x = 170.58 um). A first trial with windows 0.1 um deeper than the ports also left an M5 via of ``cb_data[15]`` 3 nm inside a window. The M7 obstructions take the design-rule width of one M7 track (0.032 um). As wide metal they would ask the NoC for the wide spacing of 0.072 um, though the engine puts only one-track wires and pads there.
+The ports get windows rather than one strip open along the edge, as the tile's abstract has, because the spine runs M5 supply straps down to its south edge between the ports (``VSS`` at x = 170.58 um). A first trial with windows 0.1 um deeper than the ports also left an M5 via of ``cb_data[15]`` 3 nm inside a window. The M7 obstructions take the design-rule width of one M7 track (0.032 um). As wide metal they would ask the NoC for the wide spacing of 0.072 um, though the engine puts only one-track wires and pads there. The obstructions of M1 to M6 take the width of one track of their layer for the same reason: as wide metal they asked a top wire in a port's window for the wide spacing, which a window one spacing wide cannot give (the integration trial below). The engine's own shapes keep their spacing from its pins, so a top wire that stays on a pin's footprint inside the window keeps it too.
 
 ``make handoff`` checks the abstract against the routed DEF in OpenROAD and moves it into the views only if it passes. The check covers the following.
 
@@ -307,7 +307,33 @@ The ports get windows rather than one strip open along the edge, as the tile's a
 
 The check failed, as it should, on copies of the abstract with M7 closed over a tile, a pin left out, the height 1.52 um short, an undefined layer, a port moved by one track, M4 open along the south edge, windows deeper than the ports and a ``VDD`` strap left out of its pin. It also failed on an abstract written from a floorplan whose power columns were moved by 0.3 um, where it found the M7 pad of a ``VDD`` stack outside the columns.
 
-No top has been placed or routed on the abstract, so access to the ports from a top is untried. The abstract carries no antenna values.
+The abstract carries no antenna values.
+
+Integration trial
+~~~~~~~~~~~~~~~~~
+
+``make integration-trial`` places the engine's abstract 8.64 um inside a top of our own (a test, not a shipped design), gives every signal port a top pin straight below it on the die's south edge, and runs a straight M7 wire along every track over each tile that keeps the M7 spacing from the abstract's obstructions, as a stand-in for the NoC. The router routes the top, and a check in OpenROAD then requires an empty violation report, every port joined to its pin and clear of the engine's other shapes, and every stand-in wire straight and clear of the engine's obstructions, its pins and the power columns of the floorplan. ``make LANES=4 integration-trial`` does the same on the derivative's abstract, and ``make signoff`` runs both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Ports routed
+     - Stand-in wires
+     - M7 tracks used across each tile
+     - Router violations
+   * - release 1.0
+     - 321 of 321
+     - 12,668
+     - 1,583 (east) and 1,584 (west) of 2,160
+     - 0
+   * - derivative
+     - 353 of 353
+     - 13,460
+     - 1,682 (east) and 1,683 (west) of 2,295
+     - 0
+
+The trial uses about 65 tracks fewer than the estimate of about 1,650 above (about 1,750 for the derivative), because a wire must keep 0.032 um from a column's 0.2 um obstruction, so a column closes about 4.5 tracks rather than 4. Its first run, on abstracts whose M1 to M6 obstructions were wide metal, left 90 spacing violations at release 1.0's M5 ports and 68 at the derivative's, all between a port's wire and the obstruction beside its window. With the design-rule width on those obstructions both trials route without a violation. ``make integration-trial-fault`` runs the trial on a copy of the abstract with one power column of ``u_tile_w0`` left open on M7, and the check fails, as it should, on five stand-in wires over the column. The figures are from the abstracts of commit ``d2b7055``, in ``build/integration_trial``. The stand-in checks spacing at the least width only, and no real NoC or antenna rule was tried.
 
 Engine timing views against flat timing
 ---------------------------------------
@@ -541,3 +567,391 @@ The model reads every row better than flat timing, by 13 to 115 ps, and most for
 The flat figures are the binding ones. Their smallest margins are the hold of the ``op_*`` inputs, 77 ps at SS and 30 ps at FF, which the model reads as 192 and 92 ps. An SoC must therefore time the engine's ports with its own clock tree built, where the model holds to within 5 ps of the engine at its clock pin, or take the differences above off the model's slack at a top with ideal clocks.
 
 The figures were made by these targets in their default folders, from the files named above. The typical view was written but has not been compared with anything.
+
+4-lane derivative
+-----------------
+
+The derivative builds the same modules, ``mve_tile`` and ``mve_engine``, with 4 lanes per tile from the package ``rtl/lanes4/mve_pkg.sv``, as the levels ``mve_tile_l4`` and ``mve_engine_l4`` (``make LANES=4``). A chip uses one configuration. Both define modules of the same names, so the views of one cannot be read into a design beside those of the other. The derivative's ports behave as release 1.0's, and its clocks, resets, constraint files, exceptions and scan chains are those of the sections above. On the placed derivative a tile's ``clk`` chains hold 981 flops each and its ``ring_clk`` chain 63. An engine ``clk`` chain holds 4,297 or 4,298 flops and its ``ring_clk`` chains 298 and 299, so a load takes about 43 us at 100 MHz, and the scan shift check flushed every chain at both levels.
+
+Both levels were built to GDS with their hold ECOs by the flow of commit ``12bfb78``, and whole runs of the sign-off command gave SIGNOFF PASS at both (run 019). The tile keeps +0.053 ns of setup at SS and +0.012 ns of hold at FF, and the engine +0.040 and +0.019 ns. These slacks rest on the SRAMs' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Derivative
+   * - Lanes per tile
+     - 3
+     - 4
+   * - Engine ``op_index``
+     - ``[95:0]``
+     - ``[127:0]``
+   * - Tile ``op_index``
+     - ``[11:0]``
+     - ``[15:0]``
+   * - Tile pins
+     - 232 (148 in, 84 out)
+     - 236 (152 in, 84 out)
+   * - Engine signal ports
+     - 321
+     - 353
+   * - Macros
+     - 6 banks and 1 codebook per tile, 56 in all
+     - 8 banks and 1 codebook per tile, 72 in all
+   * - Tile outline
+     - 138.24 by 86.4 um
+     - 146.88 by 95.04 um
+   * - Engine outline
+     - 311.04 by 371.52 um
+     - 328.32 by 406.08 um
+   * - Power columns over each tile
+     - 128
+     - 136
+   * - Bumps of each net
+     - 49, every 43.2 by 50 um
+     - 72, every 36 by 50 um
+
+The index widths follow from ``TILE_INDEX_WIDTH`` = 4 ``L`` and ``ENGINE_INDEX_WIDTH`` = 32 ``L`` in the package, and the views' netlists declare the same. The tile's 236 pins keep the order of the section Tile pins, with ``op_index[7:0]`` at the north end and ``op_index[15:8]`` at the south end. They span about 79 um, from 8.03 to 86.99 um above the tile's south edge, centred on the 95.04 um edge.
+
+Port budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative reads release 1.0's constraint files, and its sign-off configurations carry release 1.0's port limits. Every budget of the sections Engine port budgets and Tile port budgets therefore holds for it, including the tile's 444 ps on ``scan_out[6:0]``.
+
+The tile's layout adds one constraint (``flow/mve_tile/scan_out_budget.sdc``), which times ``scan_out[6:0]`` with 700 ps of output delay in place of 444 ps. The engine passes the last tile's scan outputs to its ports without a register, so in ``func`` mode the tile's path and the engine's wire share one budget. In the derivative the wire from row 3 to the ports takes about 170 ps, and that row's clock arrives about 70 ps after the mean of both levels. The port limit of the tile stays 444 ps. In the engine's triage run the worst of these paths, from ``scan_out[0]`` of ``u_tile_e3`` to the port ``scan_out[8]``, keeps 0.183 ns of setup at SS.
+
+Power columns of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's tile lays out its M5 straps by the same rule as release 1.0's, 0.504 um wide and alternating VDD and VSS every 1.08 um from a first centre 0.54 um east of the west edge. On the 146.88 um tile that gives 136 straps, 68 of each net, and so 136 power columns.
+
+- Column centres lie at 0.54 + 1.08 k um from the tile's west edge, for k from 0 to 135.
+- The tile's LEF (``build/mve_tile_l4/views/mve_tile.lef``) has its 68 ``VDD`` and 68 ``VSS`` straps at these centres, and the engine's abstract closes M7 over each of the eight tiles on 136 columns of 0.2 um, at the same centres and over the tile's full height.
+- The width is 17 steps of 8.64 um, so an MY copy sees the columns at the same positions, with the nets swapped.
+- A column has a pad of each net every 8.64 um, 11 of each over the 95.04 um tile. The tile's IR check takes these 748 crossings of each net as its sources.
+- The columns leave the NoC about 1,750 of the 2,295 M7 tracks across a tile, and M7 stays open on 81.5% of the tile area, as in release 1.0.
+
+Bumps of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's engine is 17.28 um wider than release 1.0's, and release 1.0's bump map does not reach its east edge. With VDD bumps at x = 25.6 + 43.2 k um only seven columns fit the 328.32 um outline. The last VDD bump, at x = 284.8 um, feeds straps up to x = 292.0 um, while the outer banks of the east tiles lie at the tiles' east edge, centred at x = 324.1 um, about 32 um beyond that strap. Eight columns at 43.2 um do not fit either. A bump must sit on the M9 straps of its net, which repeat every 7.2 um, so the first VDD bump can lie no further west than x = 11.2 um, and the last VSS pad would then end at x = 332.4 um. The derivative's map therefore has nine columns at 36 um.
+
+The map stands in ``flow/floorplan.toml`` for the level ``mve_engine_l4``. A VDD bump sits every 36.0 um across from x = 18.4 um and every 50.0 um up from y = 25.0 um, and each VSS bump 10.8 um east of a VDD bump, with 16 um pads on M9 straps of 7.2 um pitch. A bump counts where its whole pad lies over the engine, which on the 328.32 by 406.08 um outline gives nine columns (VDD from x = 18.4 to 306.4 um, VSS from 29.2 to 317.2 um) and eight rows (y = 25 to 375 um). That is 72 bumps of each net against 49 in release 1.0. Each pad lands on three straps of its net. The engine's sign-off configuration (``signoff/mve_engine_l4.toml``) lists 648 feed points for each net, nine for each of the 72 bumps. The outer banks of the east tiles now lie 10.5 um from a fed VDD strap (x = 313.6 um) and on a fed VSS strap (x = 324.4 um). The SoC must give the derivative's engine at least these bumps, or a denser map.
+
+Static IR drop of the derivative, from its whole sign-off runs (run 019), with the power of the workload in ``func`` mode at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Drop
+     - Limit
+     - Worst point
+   * - tile
+     - ``VDD``
+     - 0.30% (2.13 mV)
+     - 0.5%
+     - the memory clock buffer at (55.0, 92.6) um
+   * - tile
+     - ``VSS``
+     - 0.35% (2.45 mV)
+     - 0.5%
+     - bank 1 of lane 0 at (91.3, 80.9) um
+   * - engine
+     - ``VDD``
+     - 2.04% (14.2 mV)
+     - 2.5%
+     - ``u_tile_e0`` at (254.3, 47.5) um
+   * - engine
+     - ``VSS``
+     - 2.05% (14.3 mV)
+     - 2.5%
+     - ``u_tile_w1`` at (72.9, 151.2) um
+
+Both levels together drop at most 2.40% (``VSS``), against the specification's limit of 3% (``make LANES=4 checks-physical``). Release 1.0's engine drops 1.83% on the same rules. The engine's worst points lie inside tiles of rows 0 and 1, where the tiles' own current is largest, and not at the outer banks of the east tiles. A run of the IR check alone, without the power of the tiles, read 0.88% and 1.02% in the southern spine, and must not be taken for the engine's figure.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's views carry the names of release 1.0's, by module, in the folders of its levels. ``make LANES=4 tile-views`` writes the tile's into ``build/mve_tile_l4/views``, ``make LANES=4 handoff`` the engine's into ``build/mve_engine_l4/views``, and ``make LANES=4 handoff-ports`` the port timing into ``build/mve_engine_l4/handoff/ports``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Target
+     - Corner or mode
+     - Rests on
+   * - ``mve_tile.gds``
+     - ``LANES=4 tile-views``
+     -
+     - the derivative tile's GDS after its hold ECO, with the SRAM macros as empty cells
+   * - ``mve_tile.lef``
+     - ``LANES=4 tile-views``
+     -
+     - the tile's routed DEF after the ECO, and its floorplan
+   * - ``mve_tile_slow.lib``, ``mve_tile_typical.lib``, ``mve_tile_fast.lib``
+     - ``LANES=4 tile-views``
+     - SS, TT and FF, ``func`` with the layout's hold checks and ``scan_out[6:0]`` at 700 ps
+     - the routed database and SPEF after the ECO with propagated clocks, and the SRAMs' typical views at every corner
+   * - ``mve_tile.v``, ``mve_tile.spef``
+     - ``LANES=4 tile-views``
+     -
+     - the tile's netlist and the flow's extraction after the ECO
+   * - ``mve_tile.sdc``
+     - ``LANES=4 tile-views``
+     - ``func`` with the layout's hold checks and ``scan_out[6:0]`` at 700 ps
+     - the constraints as the router wrote them after the ECO, with the reference pins resolved
+   * - ``mve_tile.lef`` and the three ``mve_tile_*.lib`` in ``build/mve_tile_l4/abstract``
+     - ``LANES=4 tile-abstract``
+     - as the routed views
+     - the placed tile with estimated wires and ideal clocks, read only by the engine's synthesis and placement
+   * - ``mve_engine.gds``
+     - ``LANES=4 handoff``
+     -
+     - the derivative engine's GDS after its hold ECO, with the tile's GDS merged into all eight tiles
+   * - ``mve_engine.lef``
+     - ``LANES=4 handoff``
+     -
+     - the engine's routed DEF after the ECO, and its floorplan
+   * - ``mve_engine_slow.lib``, ``mve_engine_typical.lib``, ``mve_engine_fast.lib``
+     - ``LANES=4 handoff``
+     - SS, TT and FF, ``func``
+     - the routed database and SPEF after the ECO with propagated clocks, and the derivative tile's routed view of the same corner
+   * - ``mve_engine.v``, ``mve_tile.v``
+     - ``LANES=4 handoff``
+     -
+     - the engine's netlist after the ECO, and a copy of the tile's
+   * - ``mve_engine.spef``, ``mve_tile.spef``
+     - ``LANES=4 handoff``
+     -
+     - each level's extraction after its ECO, the tile's read once for each instance
+   * - ``mve_engine_func.sdc``, ``mve_engine_shift.sdc``
+     - ``LANES=4 handoff``
+     - ``func``, ``shift``
+     - release 1.0's constraints of the engine, as sign-off reads them
+
+What the section Hand-off views says of the timing views holds for these too. The derivative's abstract is 328.32 by 406.08 um, with 353 signal ports on the south edge between x = 146.92 and 181.42 um (215 on M3 and 138 on M5), and ``VDD`` and ``VSS`` each on 47 M8 straps and 45 M9 straps. Its check passed on the layouts of commit ``12bfb78``, with 57 windows on M3 and 40 on M5 and M7 open on 81.5% of the tile area. Of the 69,602 shapes that it looked at, the 406 in the windows belong to their port's own net, the 35,904 over the tiles lie in the power columns and the 21,192 on M8 and M9 lie in the supply pins. The integration trial above routes a top on the derivative's abstract too. The abstract carries no antenna values.
+
+Derivative's timing views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LANES=4 handoff-ports`` times the derivative engine's ports as the section Engine timing views against flat timing describes. The figures come from the hold-repaired databases of both levels, with the flow of commit ``12bfb78``. Their netlists and SPEF are the files that the derivative's flat timing read on 2026-12-22 at 02:35 UTC (input digest ``133798cf3d90``). No worst path passes an SRAM, but the tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
+
+.. list-table:: Worst port slack of the derivative at the slow corner (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Model
+     - Engine alone
+     - Flat
+     - Model less flat
+   * - ``op_*`` inputs
+     - setup
+     - 0.272
+     - 0.126
+     - 0.201
+     - +0.071
+   * - ``op_*`` inputs
+     - hold
+     - 0.186
+     - 0.121
+     - 0.053
+     - +0.133
+   * - ``op_*`` outputs
+     - setup
+     - 0.434
+     - 0.419
+     - 0.327
+     - +0.107
+   * - ``op_*`` outputs
+     - hold
+     - 0.199
+     - 0.101
+     - 0.152
+     - +0.047
+   * - ``cb_*`` inputs
+     - setup
+     - 0.312
+     - 0.165
+     - 0.241
+     - +0.071
+   * - ``cb_*`` inputs
+     - hold
+     - 0.190
+     - 0.126
+     - 0.058
+     - +0.132
+   * - ``cb_*`` outputs
+     - setup
+     - 0.429
+     - 0.415
+     - 0.322
+     - +0.107
+   * - ``cb_*`` outputs
+     - hold
+     - 0.193
+     - 0.095
+     - 0.146
+     - +0.047
+   * - ``res_*`` inputs
+     - setup
+     - 0.186
+     - 0.039
+     - 0.114
+     - +0.072
+   * - ``res_*`` inputs
+     - hold
+     - 0.186
+     - 0.122
+     - 0.054
+     - +0.132
+   * - ``res_*`` outputs
+     - setup
+     - 0.232
+     - 0.218
+     - 0.126
+     - +0.106
+   * - ``res_*`` outputs
+     - hold
+     - 0.220
+     - 0.122
+     - 0.173
+     - +0.047
+   * - ``ring_*`` inputs
+     - setup
+     - 2.272
+     - 2.220
+     - 2.214
+     - +0.058
+   * - ``ring_*`` inputs
+     - hold
+     - 0.196
+     - 0.135
+     - 0.140
+     - +0.056
+   * - ``ring_*`` outputs
+     - setup
+     - 2.740
+     - 2.751
+     - 2.709
+     - +0.031
+   * - ``ring_*`` outputs
+     - hold
+     - 0.121
+     - 0.140
+     - 0.087
+     - +0.034
+
+.. list-table:: Worst port slack of the derivative at the fast corner (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Model
+     - Engine alone
+     - Flat
+     - Model less flat
+   * - ``op_*`` inputs
+     - setup
+     - 0.404
+     - 0.332
+     - 0.363
+     - +0.041
+   * - ``op_*`` inputs
+     - hold
+     - 0.088
+     - 0.048
+     - 0.019
+     - +0.069
+   * - ``op_*`` outputs
+     - setup
+     - 0.544
+     - 0.531
+     - 0.489
+     - +0.055
+   * - ``op_*`` outputs
+     - hold
+     - 0.091
+     - 0.044
+     - 0.062
+     - +0.029
+   * - ``cb_*`` inputs
+     - setup
+     - 0.448
+     - 0.376
+     - 0.407
+     - +0.041
+   * - ``cb_*`` inputs
+     - hold
+     - 0.088
+     - 0.049
+     - 0.020
+     - +0.068
+   * - ``cb_*`` outputs
+     - setup
+     - 0.541
+     - 0.528
+     - 0.486
+     - +0.055
+   * - ``cb_*`` outputs
+     - hold
+     - 0.088
+     - 0.041
+     - 0.060
+     - +0.028
+   * - ``res_*`` inputs
+     - setup
+     - 0.333
+     - 0.260
+     - 0.292
+     - +0.041
+   * - ``res_*`` inputs
+     - hold
+     - 0.090
+     - 0.051
+     - 0.022
+     - +0.068
+   * - ``res_*`` outputs
+     - setup
+     - 0.449
+     - 0.437
+     - 0.394
+     - +0.055
+   * - ``res_*`` outputs
+     - hold
+     - 0.102
+     - 0.055
+     - 0.073
+     - +0.029
+   * - ``ring_*`` inputs
+     - setup
+     - 2.632
+     - 2.599
+     - 2.603
+     - +0.029
+   * - ``ring_*`` inputs
+     - hold
+     - 0.088
+     - 0.058
+     - 0.056
+     - +0.032
+   * - ``ring_*`` outputs
+     - setup
+     - 2.857
+     - 2.870
+     - 2.855
+     - +0.002
+   * - ``ring_*`` outputs
+     - hold
+     - 0.055
+     - 0.064
+     - 0.054
+     - +0.001
+
+The model reads every row better than flat timing, by 1 to 133 ps, and most for hold at the inputs. Timed again with the clocks propagated and every budget counted from the clock pin, the model lies within 4 ps of the engine alone on every row at both corners. The model's own error is therefore at most 4 ps, and the rest of each difference comes from the points that the budgets count from, which the section Engine timing views against flat timing explains for release 1.0.
+
+The flat figures are the binding ones. Their smallest margins are the hold of the ``op_*`` inputs, 53 ps at SS and 19 ps at FF (both from ``op_index[59]``), which the model reads as 186 and 88 ps. The worst ``clk`` hold of flat timing itself lies outside these groups, 0.036 ns at SS on a scan input and 0.012 ns at FF inside ``u_tile_e0``. An SoC must time the derivative's ports as release 1.0's, with its own clock tree built or with the differences above taken off the model's slack.

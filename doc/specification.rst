@@ -8,29 +8,44 @@ The engine is built in ASAP7 for 0.9 GHz as two levels. The tile ``mve_tile`` is
 Main figures
 ------------
 
+Release 1.0 has 3 lanes per tile. The 4-lane derivative is built from the same RTL with its own package (see Lane count), and every figure not in this table is the same for both.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - Release 1.0
+     - 4-lane derivative
+   * - Levels
+     - ``mve_tile``, ``mve_engine``
+     - ``mve_tile_l4``, ``mve_engine_l4`` (same modules)
    * - Core clock
      - 0.9 GHz (1.111 ns), SS corner (0.63 V, 100 C), 5% OCV
+     - the same
    * - Ring clock, scan clock
      - 200 MHz and 100 MHz, asynchronous to the core clock
+     - the same
    * - Tiles, lanes, channels
      - 8 tiles, 3 lanes per tile, 4 channels per lane, 96 channels
+     - 8 tiles, 4 lanes per tile, 128 channels
    * - Throughput
      - one operand beat per cycle (24 weights applied to 2 or 4 tokens) for ``N`` of 128 or more
+     - one beat per cycle with 32 weights
    * - Macros
      - per tile 6 ``fakeregfile_64x64`` banks and 1 ``fakeram7_256x32`` codebook, 56 in all
+     - per tile 8 banks and 1 codebook, 72 in all
    * - Cells
      - planned about 26,000 per tile, 13,000 in the spine and 221,000 in all; the trial synthesis gave 28,072 per tile at 3 lanes (see Lane count)
+     - 32,006 per tile and 10,537 in the spine at its first synthesis, 266,585 in all
    * - Outline
      - at most 12,000 um2 for the tile and 116,000 um2 for the engine
+     - at most 14,000 um2 and 134,000 um2 (146.88 by 95.04 um and 328.32 by 406.08 um)
    * - Operand latency
      - 5 cycles from the port to the bank read in every tile (6 allowed)
+     - the same
    * - Lane accumulate loop
      - 4 cycles
+     - the same
 
 Clocks and modes
 ----------------
@@ -171,12 +186,21 @@ Lanes per tile set the size. The plan had 4 lanes, and the requirements accept 3
 
 The engine figure is eight tiles and the spine (10,527 cells at 4 lanes, scaled by the index bits for 3 and 5). The size targets are these estimates. The sign-off configurations carry a cell setting of twice each level's estimate (52,000 for the tile and 26,000 for the spine) as a ceiling and not as a target, because synthesis settings alone move a count by half. Three lanes come nearest the planned 26,000 cells per tile and 221,000 in all, so the design uses ``LANES`` = 3. Each tile then has 6 banks and one codebook macro, 56 macros in all, and a beat carries 24 indices. The two multiply-accumulate units stay, because a unit's drain of two lanes already fills most of a block at ``N`` = 128 in INT8 mode. The run record of the trial synthesis has the details.
 
+Derivative with 4 lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC plans for 4 lanes per tile, so that a beat carries 32 indices on the full 160-bit operand stream. We build that configuration as a derivative beside release 1.0, from release 1.0's frozen RTL. A hardened block cannot take a parameter override, so the lane count comes from the package, and each configuration has a package file of its own (``rtl/mve_pkg.sv`` and ``rtl/lanes4/mve_pkg.sv``, identical but for ``LANES``), listed first in its own design descriptions. Every other RTL file is shared. The modules keep their names, so a chip uses one configuration, and ``make LANES=4`` builds the derivative's levels in folders of their own. The test cases are generated for each lane count.
+
+At its first synthesis, with the settings of release 1.0, the derivative's tile has 32,006 cells (6,930 registers, 6,739 um2 with the macros) and its spine 10,537 cells (5,321 registers), so the engine comes to 266,585 cells against the planned 221,000, as the trial above foresaw. Neither level was padded or cut. Both MACs of a tile serve two lanes, and in INT8 mode each drains its second lane after its first. At ``N`` = 128 the last result word of a block leaves 461 cycles after its last beat, within the next block of 512 cycles, and the beat rate stays at 100%. Clocks, modes, port budgets, the operand path, the accumulate loop, the IR split and the layer rules are those of release 1.0. The outline, the tile's floorplan and the engine's bump map follow from the lane count, as given below and in the integration notes.
+
 Floorplan
 ---------
 
 The engine is a rectangle of about 300 by 400 um. A spine about 35 um wide runs north to south in the middle, and its southern part holds the operand buffer, the codebook fan-out, the collector and the ring master. The plan gave them the southern 120 um. Placed without a fence, the operand buffer, the fan-out and the ring master stay there, and the collector settles between rows 0 and 1 (about 122 to 148 um from the south edge), beside the station that merges the result bus, so the floorplan allows these units the southern 155.52 um (18 steps of 8.64 um). The engine's ports sit on the south edge across the spine, facing the NoC. Four rows of tile pairs sit on either side, row 0 in the south. East tiles are placed R0 and west tiles MY, so every tile's pin edge (its west edge in R0) faces the spine. Channels between rows are at most 10 um.
 
 The tile is about 3:2, wider east to west, so the spine stays short. The plan's first estimate, for 4 lanes, was about 4,000 um2 of cells and 2,224 um2 of macros, or about 132 by 88 um at 54% utilization. At 3 lanes the trial synthesis gave 4,088 um2 of cells and 1,720 um2 of macros, which at 54% needs about 10,760 um2 of core. Its width is a multiple of 8.64 um, the least common multiple of the site width and the pitches of the vertical layers, so a mirrored copy stays on every track grid. Each lane's two banks face each other (one R0, one MY) across the lane's datapath. Lanes 0 and 1 sit along the north edge and lane 2 along the south edge, with the multiply-accumulate units and the codebook macro between them and the boundary registers at the pin edge. Macros touch the core edge or leave at least 14 um, so no short row loses its taps. The floorplan scripts derive the final sizes from the synthesized area.
+
+The derivative's tile keeps this structure at 146.88 by 95.04 um (13,959 um2, 52.2% from synthesis). Lanes 0 and 1 sit along the north edge and lanes 2 and 3 along the south edge, each with its two banks facing across its datapath, and the codebook macro keeps its own column near the pin edge, because the 39 um band between the lane rows is lower than the 42 um macro. The multiply-accumulate units and the result buffer sit in that band. The derivative's engine is 328.32 by 406.08 um, with the same 34.56 um spine and 8.64 um channels, and its station bands and bump map are set for its outline in ``flow/floorplan.toml``.
 
 Layers and power
 ----------------

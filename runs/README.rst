@@ -261,3 +261,66 @@ the router's violations after detailed routing.
      - 6 edges
      - 0
      - 3,308 cells, 95,551 tiles
+   * - 018
+     - tile, derivative
+     - GDS, slack, electrical and IR checks
+     - +0.053
+     - 0
+     - +0.012
+     - 1 edge
+     - 0
+     - 5,524 cells, 2,224 macros
+   * - 018
+     - engine, derivative
+     - GDS, slack, electrical and IR checks
+     - +0.040
+     - 0
+     - +0.019
+     - 3 edges
+     - 0
+     - 3,640 cells, 111,672 tiles
+   * - 019
+     - tile, derivative
+     - GDS, whole sign-off PASS
+     - +0.053
+     - 0
+     - +0.012
+     - 1 edge
+     - 0
+     - 5,524 cells, 2,224 macros
+   * - 019
+     - engine, derivative
+     - GDS, whole sign-off PASS
+     - +0.040
+     - 0
+     - +0.019
+     - 3 edges
+     - 0
+     - 3,640 cells, 111,672 tiles
+   * - 020
+     - tile, release 1.0
+     - rebuilt with equal checksums, whole sign-off PASS
+     - +0.071
+     - 0
+     - +0.013
+     - 1 edge
+     - 0
+     - 4,976 cells, 1,756 macros
+   * - 020
+     - engine, release 1.0
+     - rebuilt with equal checksums, ``levels`` PASS
+     - +0.047
+     - 0
+     - +0.019
+     - 6 edges
+     - 0
+     - 3,308 cells, 95,551 tiles
+   * - 021
+     - trial top on both engine abstracts
+     - routed, trial check PASS
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - 0
+     - 127,651 and 146,313 die
