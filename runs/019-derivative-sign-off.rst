@@ -81,7 +81,30 @@ the sticky mask, a clock gate held open and two faults of
 ``result_landed``). Its control draw leaves three: ``idle_seen`` of the ring
 node stuck at 1, and two faults of the compare that steers a MAC's clear to
 one of its lanes (``rtl/mve_tile.sv`` line 122). Release 1.0's control draw
-caught 19 of 20.
+caught 19 of 20, and its one survivor is the same ``idle_seen`` fault. None
+of the three can be told apart by a legal stimulus, so no test was added:
+
+- ``idle_seen`` stuck at 1 changes only the branch taken when a node sees a
+  valid beat at its first edge out of ring reset. The ring master and every
+  node leave ring reset in the same ``ring_clk`` cycle with their registers
+  cleared, so that never happens. The same reason stands in the coverage
+  exclusion of that branch.
+- The two faults on the compare act on lane 2, the first of MAC 1's two
+  lanes. MAC 1 drains lane 2 and then lane 3 in one drain, walking all 64
+  addresses of each. Stuck at 1, lane 2 is cleared again while lane 3
+  drains. Inverted, lane 2 is cleared at all 64 addresses during lane 3's
+  drain instead of its own. Either way every word of lane 2 is read before
+  its clear and is zero when ``drain_done`` rises, and the bank is not
+  given out again before. At 3 lanes the lane is MAC 1's only one, and the
+  inverted fault is caught.
+
+We planted each fault in every tile of a scratch copy of the RTL and ran
+all 12 runs of the bench at both lane counts: at 4 lanes every run passed
+with each of the three, while the same stuck fault on lane 3 or lane 1,
+which clears a lane before it is read, failed 11 of 12 runs. These
+arguments rest on reasoning and simulation, not on a proof. A second
+mutant run (``--only design,bench,coverage,mutants``) gave the same scores
+and survivors at 4 lanes, and 26 of 30 (control 19 of 20) at 3 lanes.
 
 Coverage misses the same four lines at 3 and 4 lanes, the third rounding
 step of the BF16 product in ``mve_mac``. A product of a 24-bit and an 8-bit
