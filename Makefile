@@ -380,4 +380,5 @@ include flow/flat_timing.mk
 include tests/checks/checks.mk
 include flow/feed_points.mk
 include flow/handoff.mk
+include flow/drc_coverage.mk
 include flow/integration_trial.mk
