@@ -324,3 +324,48 @@ the router's violations after detailed routing.
      - n/a
      - 0
      - 127,651 and 146,313 die
+   * - 022
+     - tile, release 1.0
+     - release 1.1, ``make signoff`` and ``--release`` PASS
+     - +0.071
+     - 0
+     - +0.013
+     - 1 edge
+     - 0
+     - 4,976 cells, 1,756 macros
+   * - 022
+     - engine, release 1.0
+     - release 1.1, ``make signoff`` and ``--release`` PASS
+     - +0.047
+     - 0
+     - +0.019
+     - 6 edges
+     - 0
+     - 3,308 cells, 95,551 tiles
+   * - 022
+     - tile, derivative
+     - release 1.1, ``make signoff`` and ``--release`` PASS
+     - +0.053
+     - 0
+     - +0.012
+     - 1 edge
+     - 0
+     - 5,524 cells, 2,224 macros
+   * - 022
+     - engine, derivative
+     - release 1.1, ``make signoff`` and ``--release`` PASS
+     - +0.040
+     - 0
+     - +0.019
+     - 3 edges
+     - 0
+     - 3,640 cells, 111,672 tiles
+   * - 023
+     - all four levels
+     - DRC draws with ``--seed``, no violation
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - 0
+     - n/a
