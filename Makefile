@@ -16,6 +16,19 @@ LEVEL_SUFFIX := _l4
 else
 $(error LANES is 3 (release 1.0) or 4 (the derivative), not $(LANES))
 endif
+
+# ECO=1 selects the levels of ECO 1, a change to the derivative's routed
+# layouts, built from the patched copy of the sources (eco/eco.mk).
+ECO ?=
+ifeq ($(ECO),1)
+ifneq ($(LANES),4)
+$(error ECO 1 is a change to the derivative, so it takes LANES=4)
+endif
+LEVEL_SUFFIX := _l4_eco1
+else ifneq ($(ECO),)
+$(error ECO is 1 (ECO 1) or empty, not $(ECO))
+endif
+
 TILE_TOP   := mve_tile
 ENGINE_TOP := mve_engine
 TILE       := $(TILE_TOP)$(LEVEL_SUFFIX)
@@ -222,6 +235,8 @@ TILE_ECO := $(BUILD)/$(TILE)/results/asap7/$(TILE)/eco
 
 TILE_ECO_MARGIN := 3
 
+# The ECO levels take their routed database from the ECO stage instead.
+ifeq ($(ECO),)
 $(TILE_KEYS)/eco.key: $(TILE_OUT)/6_final.odb FORCE
 	@$(STAGE) $@ --text "$(TILE_ECO_MARGIN)" $< $(TILE_OUT)/6_final.spef constraints/$(TILE_TOP)_shift.sdc \
 		$(TILE_ECO_SDC) flow/eco_hold.tcl $(TILE_BACK_END)
@@ -230,6 +245,7 @@ $(TILE_ECO)/6_1_fill.odb: $(TILE_KEYS)/eco.key
 	$(call flow,$(TILE)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
 		ECO_SDC=$(CURDIR)/constraints/$(TILE_TOP)_shift.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_EXTRA_SDC=$(CURDIR)/$(TILE_ECO_SDC) \
 		ECO_HOLD_MARGIN=$(TILE_ECO_MARGIN) ECO_RESULTS=$(CURDIR)/$(TILE_ECO)
+endif
 
 $(TILE_ECO)/6_final.odb: $(TILE_ECO)/6_1_fill.odb
 	$(call flow,$(TILE)) FLOW_VARIANT=eco do-6_report
@@ -359,6 +375,7 @@ ENGINE_ECO_MARGIN := 20
 
 ENGINE_ECO_SDC := flow/$(ENGINE_TOP)/port_reference.sdc
 
+ifeq ($(ECO),)
 $(ENGINE_KEYS)/eco.key: $(ENGINE_OUT)/6_final.odb FORCE
 	@$(STAGE) $@ --text "$(ENGINE_ECO_MARGIN)" $< $(ENGINE_OUT)/6_final.spef constraints/$(ENGINE_TOP)_shift.sdc \
 		$(ENGINE_ECO_SDC) flow/eco_hold.tcl $(ENGINE_BACK_END)
@@ -367,6 +384,7 @@ $(ENGINE_ECO)/6_1_fill.odb: $(ENGINE_KEYS)/eco.key
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
 		ECO_SDC=$(CURDIR)/constraints/$(ENGINE_TOP)_shift.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_HOLD_MARGIN=$(ENGINE_ECO_MARGIN) \
 		ECO_EXTRA_SDC=$(CURDIR)/$(ENGINE_ECO_SDC) ECO_RESULTS=$(CURDIR)/$(ENGINE_ECO)
+endif
 
 $(ENGINE_ECO)/6_final.odb: $(ENGINE_ECO)/6_1_fill.odb
 	$(call flow,$(ENGINE),$(TILE_HANDOFF)) FLOW_VARIANT=eco do-6_report
@@ -382,3 +400,4 @@ include flow/feed_points.mk
 include flow/handoff.mk
 include flow/drc_coverage.mk
 include flow/integration_trial.mk
+include eco/eco.mk

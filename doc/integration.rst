@@ -955,3 +955,18 @@ Derivative's timing views against flat timing
 The model reads every row better than flat timing, by 1 to 133 ps, and most for hold at the inputs. Timed again with the clocks propagated and every budget counted from the clock pin, the model lies within 4 ps of the engine alone on every row at both corners. The model's own error is therefore at most 4 ps, and the rest of each difference comes from the points that the budgets count from, which the section Engine timing views against flat timing explains for release 1.0.
 
 The flat figures are the binding ones. Their smallest margins are the hold of the ``op_*`` inputs, 53 ps at SS and 19 ps at FF (both from ``op_index[59]``), which the model reads as 186 and 88 ps. The worst ``clk`` hold of flat timing itself lies outside these groups, 0.036 ns at SS on a scan input and 0.012 ns at FF inside ``u_tile_e0``. An SoC must time the derivative's ports as release 1.0's, with its own clock tree built or with the differences above taken off the model's slack.
+
+ECO 1
+-----
+
+ECO 1 changes the derivative's tiles so that software can clear SAT_COUNT and CB_WAITS with a ring write, and gives TILE_ID a revision field. Its levels are ``mve_tile_l4_eco1`` and ``mve_engine_l4_eco1`` (``make LANES=4 ECO=1``). The engine's ports, pins, constraints, clocks and resets are the derivative's, and a chip that takes ECO 1 takes it in place of the derivative's views. The interface specification states every figure that software needs, in its section "ECO 1: clearing the tile counters". This section says where to find them.
+
+Software
+~~~~~~~~
+
+- Revision. TILE_ID[11:8] reads 1 after ECO 1 and 0 before (register table of that section). Software reads it at every tile before it relies on a clear.
+- Clearing a counter. A ring write to register 1 (SAT_COUNT) or 2 (CB_WAITS) of node ``t`` clears that counter of tile ``t``, whatever its data bytes. The write takes effect when its third beat passes the node (subsection Clear requests). A write to TILE_ID is still ignored.
+- Delays. When the clear has happened, and from when a read returns only events after it, are the bounds of subsection Delays, counted in ``ring_clk`` cycles from the cycle in which the write frame's last beat is on ``ring_out``. A second write to a counter whose handshake is still busy is delayed, never lost, and its bounds are the table's second and fourth rows.
+- Counts per layer. The four steps of subsection Counts per layer give exact counts. The minimum gap is the one of step 4: the next layer's first operand beat starts no earlier than one ``ring_clk`` cycle after the last clear frame has left ``ring_out``.
+- A clear in a running stream. Subsection Clears in a running stream gives the ``clk`` edges at which each tile splits its count, the spread across the eight tiles, and why a codebook wait may fall on either side.
+- Resets. Subsection Resets and clears says what a core reset and a ring reset do to a clear in flight. After a core reset both counters read zero whatever was in flight. A ring reset completes a clear whose request was raised and drops a pending one.

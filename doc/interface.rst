@@ -323,3 +323,102 @@ The tile's pins all sit on its edge that faces the spine. Every functional input
      - in, in, out
 
 That is ``220 + 4L`` pins (232). ``cb_addr`` is ``{set, q}`` for beat ``q`` of the tile's share of a set, 7 bits for 3 or 4 lanes and 8 bits for 5. A pull sampled at the tile's input at edge ``T`` is answered from its output register at edge ``T + 1``. At all other times ``res_valid`` and ``res_data`` are zero, so the spine can merge the tiles' result buses with an OR. ``res_push`` pulses once for every word that enters the tile's result buffer, and ``drain_done`` once for every bank clear and every drained block. The budgets at the tile's ports are in the integration notes.
+
+ECO 1: clearing the tile counters
+---------------------------------
+
+ECO 1 lets software clear SAT_COUNT and CB_WAITS of a tile with a ring write, so that it can count saturations and codebook waits per layer without a core reset. It also gives TILE_ID a revision field. It applies to the 4-lane derivative only, as the levels ``mve_tile_l4_eco1`` and ``mve_engine_l4_eco1``. Everything in the sections above holds after the ECO, except the three tile registers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 14 44 14 14
+
+   * - Node
+     - Reg
+     - Name
+     - Bits
+     - Access
+     - Reset
+   * - ``t``
+     - 0
+     - TILE_ID
+     - [2:0] ``tile_id``, [7:4] lanes per tile ``L``, [11:8] revision, 1 after ECO 1 (0 before)
+     - read
+     - constant
+   * - ``t``
+     - 1
+     - SAT_COUNT
+     - [15:0] lane beats that saturated in INT8 mode, held at 65535. A write clears it and its data bytes are ignored.
+     - read, write to clear
+     - 0x0000
+   * - ``t``
+     - 2
+     - CB_WAITS
+     - [15:0] drains that waited for their codebook set, held at 65535. A write clears it and its data bytes are ignored.
+     - read, write to clear
+     - 0x0000
+
+Software tells the revision from TILE_ID[11:8]: 0 for releases 1.0 and 1.1, 1 after ECO 1.
+
+Clear requests
+~~~~~~~~~~~~~~
+
+A write to SAT_COUNT or CB_WAITS takes effect when its third beat passes the tile's node, as for the engine's registers, and the frame goes on unchanged. Each counter has a clear request of its own, which crosses from ``ring_clk`` to ``clk`` in a four-phase request and acknowledge handshake with two-stage synchronizers each way. The core clears the counter in the cycle in which it first sees the request, and raises the acknowledge.
+
+The ring side cannot tell whether the core has already acted on a request in flight. A write that arrives while the counter's handshake is busy (request high, or acknowledge still seen high) therefore sets the counter's pending flag, and the pending clear is raised once the handshake has returned to zero. Later writes merge into the pending flag, which has not been raised yet, and a write in the cycle in which the pending clear is raised merges into it. So every event after the last write's clear reaches the counter, and a write is never lost.
+
+Both counters are built from one counter module. In a ``clk`` cycle with a clear and counted events, the clear comes first and the events are added, so the counter holds that cycle's events afterwards. A clear never makes the counter miss an event of a later cycle.
+
+Delays
+~~~~~~
+
+Let ``w`` be the ``ring_clk`` cycle in which the write frame's last beat is on ``ring_out``, so the frame has left ``ring_out`` from cycle ``w + 1`` on. The tiles' ring positions ``k`` are 0 for ``u_tile_w0`` to 7 for ``u_tile_w3``, in the ring order given under Ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Bound
+     - ``ring_clk`` cycles
+   * - The clear has happened, at the last tile of the ring and every other, by the end of cycle
+     - ``w + 1``
+   * - The same for a write that found its counter's handshake busy
+     - ``w + 8``
+   * - A read whose header is at ``ring_in`` in cycle ``r`` returns only events after the clear, for ``r`` at least
+     - ``w + 4``
+   * - The same for a write that found its counter's handshake busy
+     - ``w + 11``
+
+The bounds come from the ring pipeline and the two crossings, with every synchronizer allowed to resolve one edge late. The ``clk`` period (1.111 ns) is used at its nominal value, and 4 ``clk`` periods (4.44 ns) fit in one ``ring_clk`` period (5 ns).
+
+- The third beat is in the node register of position ``k`` in cycle ``w - 8 + k``, and the request rises at the edge that ends it. The core's synchronizer and its clear take 3 ``clk`` edges, or 4 if it resolves late, so the clear lands before the next ``ring_clk`` edge. At the last tile (``k = 7``) that is by the end of cycle ``w``, and we add one cycle for the skew between the clock trees and the port.
+- A busy handshake ends as follows. The acknowledge rises within the ring cycle after the request. The ring side sees it after 2 or 3 edges and drops the request at the edge after. The core drops the acknowledge within that ring cycle. The ring side sees it low 2 or 3 edges later and raises a pending request at the next edge. That is at most 8 ring cycles from one request to the next. A write whose request would rise one cycle after a busy handshake began waits at most 7 cycles more than an unhindered one.
+- The status copy that a read returns is renewed by the status crossing. Its round trip is at most 8 ring cycles with late synchronizers (6 without). A clear that lands just after the core loaded the copy is in the ring side's copy at most 12 ring edges after the clear: the capture of the load before the clear at most 4 edges after it, and the next capture at most 8 after that. The header of a read in cycle ``r`` is in node ``k`` in cycle ``r + 2 + k`` and takes the copy held in that cycle. With the clear at position ``k`` before the edge that starts cycle ``w - 6 + k``, the copy is renewed from cycle ``w + 5 + k`` on, which a header at ``ring_in`` in cycle ``w + 3`` reaches, and we add one cycle as above.
+
+A count of events before the clear can be read at any time before the clear frame. Events are counted when they happen: a saturation when the lane's sum is saturated at L4, and a codebook wait when the drain finds its set incomplete. Both come long before the block's last result word at the port.
+
+Clears in a running stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write sent while operand beats flow splits the count at a ``clk`` edge that differs from tile to tile. At position ``k``, with the frame's header at ``ring_in`` in cycle ``c``, the request rises at the ``ring_clk`` edge that starts cycle ``c + 5 + k``. The core clears at the third ``clk`` edge after that ring edge, or the fourth if its synchronizer resolves late. Events counted at the second edge or earlier are cleared, those counted at the fourth edge or later remain, and those at the third edge go either way. The saturation of a beat is counted 12 ``clk`` cycles after the beat is sampled at the operand port: the operand path to the bank read (5 cycles), the lane's four stages, its result register and the tile's saturation register.
+
+There is no broadcast. A clear of all eight tiles takes eight frames, at least 4 ring cycles apart, so the tiles' splits lie over at least 21 ring cycles in all (eight frames to the tiles in reverse ring order), about 95 beats of the stream at full rate. A codebook wait is counted against the block that drains, and the drain of a block comes after its beats, so a wait that follows a clear in a running stream may belong to beats that came before it.
+
+Counts per layer
+~~~~~~~~~~~~~~~~
+
+For exact counts per layer, software follows this sequence for every layer:
+
+1. Wait until the last result word of the layer has left the result port. Every event of the layer has then been counted.
+2. Read SAT_COUNT and CB_WAITS of every tile.
+3. Write SAT_COUNT and CB_WAITS of every tile, 16 frames in any order.
+4. Send the next layer's first operand beat no earlier than the start of cycle ``w + 2`` of the last clear frame, one ``ring_clk`` cycle after the frame has left ``ring_out``.
+
+Each clear of step 3 goes to its own counter, whose last clear was a layer earlier, so none finds its handshake busy and the first bound applies. A read in step 2 of the next layer, or any read at least 4 cycles after a clear frame has left ``ring_out``, returns counts of that layer only.
+
+Resets and clears
+~~~~~~~~~~~~~~~~~
+
+- A core reset clears both counters, as before the ECO. The ring side drops its requests and pending flags while it sees the core in reset (through the synchronizer that hides the status), and writes that pass the node meanwhile are dropped, so no crossing waits on a core in reset. A request that the core sees after the reset clears counters that are still zero, because no event can happen before the first block issues, 128 cycles after the reset. Whatever was in flight, both counters read zero after a core reset.
+- A ring reset clears the requests and pending flags, and loses the frames in flight. A request that was raised before the ring reset completes, because it stays high for at least one ring cycle, longer than the 4 ``clk`` periods that the core needs. A pending clear, and a write whose third beat had not passed the node, are dropped. The counters keep counting through a ring reset.
+- The first write after either reset is served as usual. The handshake is back at zero within 4 ring cycles after the ring side leaves its reset or sees the core out of reset, before any frame can reach a node.
