@@ -285,3 +285,51 @@ A third attempt on these five checks the internal behaviours above from inside t
 The ``ring`` run sends no blocks, so it catches only the first of these. A mutant run with the checkers added to the tile's bench still caught 25 of 30, with the same five survivors, and its bench built none of the checkers.
 
 A fourth attempt adds a check to the simulation model of the bank macro, which stays an instance in the flat netlist and is therefore simulated by the mutant check. The model reports an error when a rising edge of ``wclk`` is not also a rising edge of ``rclk``, because the bank write above holds only while both ports share the clock edge. With one bank's write clock inverted it fails in every run, in both simulators, and the mutant check then caught 26 of 30. The four survivors are the other four mutants above.
+
+ECO 1
+-----
+
+ECO 1 makes SAT_COUNT and CB_WAITS of every tile clearable by a ring write, and adds a revision field to TILE_ID, on the derivative only. The interface specification gives the registers, the clear requests, every delay with its derivation, and the rules for software (section "ECO 1: clearing the tile counters"). It is a late functional change to signed-off layouts, so the derivative of release 1.1 and release 1.0 stay as they are. Their RTL, testbench, flow and scripts do not change, and make rebuilds them to the checksums of their release records.
+
+Design
+~~~~~~
+
+The change is four patches in ``eco/``, to the RTL, the model, the case generator and the testbench. make applies them to a copy of the sources under the build folder, and the ECO levels ``mve_tile_l4_eco1`` and ``mve_engine_l4_eco1`` are built from that copy (``make LANES=4 ECO=1``).
+
+- ``mve_event_counter`` holds a 16-bit count that saturates at 65535. Both counters are instances of it. A clear loads the cycle's events, so the clear comes first and the events are added, and an assertion in the module checks that rule. The count's pre-ECO next value stays a net of its own, with the clear applied after it, so the routed tile's sum logic stays in use.
+- ``mve_clear_crossing`` carries one counter's clear from ``ring_clk`` to ``clk``: a four-phase request and acknowledge handshake through two ``mve_sync`` synchronizers, with the pending flag on the ring side.
+- ``mve_ring_node`` decodes writes to its registers 1 and 2 at the header and raises the clear when the third beat passes. Its ring side drops requests and pending flags in a ring reset and while it sees the core in reset. TILE_ID reads revision 1 in bits [11:8].
+
+The patch adds 16 flops to each tile: 10 on the ring side (two write targets, and a request, a pending flag and two acknowledge synchronizer stages for each counter) and 6 on the core side (two request synchronizer stages and an acknowledge for each counter). The 32 counter flops stay where they are, under the names of the counter module.
+
+Layout
+~~~~~~
+
+No tool computes the patch. The ECO stage starts from the derivative tile's routed database after its hold ECO. It compares the netlist of that database with the patched RTL synthesized alone, register by register, and copies into the database the cones of the new registers and of the registers whose next-state function changed. Where a net of a copied cone has the function of a net that the database already has, over the same registers and ports, the copy stops and that net is used. Functions are compared by simulation with random words, and the sign-off command's equivalence check proves the result against the synthesized netlist. The new flops become scan flops and join chain 7 (``ring_clk``) or the nearest ``clk`` chain, and their clock pins join the nearest leaf net of their clock. New cells go into free sites with every start cell locked. The touched nets are routed incrementally, the touched paths are repaired for setup and hold, and fill and GDS follow. The outline, pins, pin order, macros, power grid and clock tree, but for the new sinks, stay as they are. The stage fails on any violation in the router's report and on an unplaced or overlapping cell.
+
+The engine's RTL, netlist and layout do not change. It takes the ECO tile's views, its routed database is reported and streamed again with them, and its scan chains grow by the tiles' new flops. A miss at a tile port in flat timing is fixed in the tile.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The sign-off configurations of both levels hold the derivative's limits and a ``[frozen]`` table whose start is the derivative's routed database after its hold ECO. Our own goals for the tile were set from the patch's synthesized cones before the first ECO run, and are not raised after a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``cells_added``
+     - at most 187
+     - The cone copy of the patch adds 89 cells (16 scan flops and 73 gates) and reuses 58 nets of the routed tile, with no start cell left dead (its report before any layout step). We allow two repair cells, buffers or delay cells, for each of the 49 new and changed end points (16 new flops, 32 counter bits and ``high_byte[0]``), 98 in all.
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - ``cells_removed``
+     - 0
+     - the copy reuses the start database's nets, so no start cell loses its loads
+   * - ``nets_rerouted``
+     - at most 510
+     - The copy adds 89 nets and adds loads to 58. The 33 changed end points leave their old data nets, the 16 new flops join at most 16 clock leaf nets and split 16 scan chain links, and ``scan_en`` gains 16 loads, so 213 nets are touched. Each of the 98 repair cells adds a net and splits one (196). A quarter more, 102 nets, is allowed for neighbours that the router rips up to clear its violations.
