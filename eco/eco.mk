@@ -41,16 +41,26 @@ $(START_ENGINE_ECO)/6_1_fill.odb:
 
 $(BUILD)/$(TILE)/floorplan/floorplan.json: $(START_TILE_ECO)/6_final.odb
 	rm -rf $(@D)
+	mkdir -p $(dir $(@D))
 	cp -r $(BUILD)/mve_tile_l4/floorplan $(@D)
 
 $(BUILD)/$(ENGINE)/floorplan/floorplan.json: $(START_ENGINE_ECO)/6_1_fill.odb
 	rm -rf $(@D)
+	mkdir -p $(dir $(@D))
 	cp -r $(BUILD)/mve_engine_l4/floorplan $(@D)
 
 # SYNTHESIS
 # The patched tile is synthesized as the derivative was, by the Makefile's
 # own rule. Its netlist is the reference of the ECO level.
 $(TILE_KEYS)/synth.key: $(ECO1_SRC)/applied
+
+# The tile's views are written under the layout's constraints, which no
+# flow stage of the ECO level writes.
+$(TILE_KEYS)/views.key: $(BUILD)/$(TILE)/synth/$(TILE).sdc
+
+# The floorplan settings of the derivative's engine serve the ECO engine,
+# whose floorplan it keeps.
+PLAN_ENGINE := mve_engine_l4
 
 # ENGINE
 # The engine's netlist and layout do not change. Its routed database is

@@ -7,6 +7,7 @@ FEED_TILE_PLAN     := $(BUILD)/$(TILE)/floorplan/floorplan.json
 FEED_ENGINE_PLAN   := $(FEED_POINTS)/$(ENGINE)/floorplan.json
 FEED_TILE_CONFIG   ?= signoff/$(TILE).toml
 FEED_ENGINE_CONFIG ?= signoff/$(ENGINE).toml
+PLAN_ENGINE        ?= $(ENGINE)
 
 feed_points = $(PYTHON) flow/feed_points.py --settings flow/floorplan.toml \
 	--tile-floorplan $(FEED_TILE_PLAN) --engine-floorplan $(FEED_ENGINE_PLAN) \
@@ -19,7 +20,7 @@ feed_points = $(PYTHON) flow/feed_points.py --settings flow/floorplan.toml \
 feed-points-plan:
 	@test -f $(FEED_TILE_PLAN) || { echo "feed points: no $(FEED_TILE_PLAN), make tile-floorplan first"; \
 		echo "feed points: FAIL"; exit 1; }
-	$(PYTHON) flow/floorplan.py $(ENGINE) --settings flow/floorplan.toml \
+	$(PYTHON) flow/floorplan.py $(PLAN_ENGINE) --settings flow/floorplan.toml \
 		--tile-floorplan $(FEED_TILE_PLAN) --out $(FEED_POINTS)/$(ENGINE)
 
 feed-points: feed-points-plan

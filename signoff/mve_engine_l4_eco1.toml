@@ -263,3 +263,77 @@ text = ["(node_position == 2'd3 ? 2'd3 : node_position + 2'd1)"]
 reason = "the ring master forwards the ring input beat for beat, and the interface allows only frames of three valid beats with an idle cycle after each, so a node never sees more than three valid beats in a row, and this arm needs five"
 
 # FAULTS
+# The project's own checks of the ECO engine, each on a faulty copy of the
+# patched RTL, of a layout or of the bus plan.
+[[fault]]
+patch = "tests/faults/eco1_operand_row_index.patch"
+command = "LANES=4 ECO=1 SIM_THREADS=1 tests/checks/operand_latency/run.sh"
+says = "operand latency: FAIL"
+
+[[fault]]
+patch = "tests/faults/eco1_no_result_bypass.patch"
+command = "LANES=4 ECO=1 SIM_THREADS=1 tests/checks/accumulate_loop/run.sh"
+says = "accumulate loop: FAIL"
+
+[[fault]]
+patch = "tests/faults/eco1_credit_count_reset.patch"
+command = "LANES=4 ECO=1 SIM_THREADS=1 tests/checks/four_state_reset/run.sh"
+says = "four-state reset: FAIL"
+
+[[fault]]
+name = "tile_spef_cut"
+build = "make --no-print-directory -f tests/faults/faults.mk LANES=4 ECO=1 cut-spef"
+command = "make --no-print-directory LANES=4 ECO=1 flat-timing"
+says = "flat_timing: the SPEF leaves more than"
+needs = ["build/mve_tile_l4_eco1/results/asap7/mve_tile_l4_eco1/eco/6_final.v", "build/mve_tile_l4_eco1/results/asap7/mve_tile_l4_eco1/eco/6_final.spef",
+         "build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.v", "build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.spef",
+         "build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.def"]
+
+[[fault]]
+name = "tile_feedthrough"
+build = "make --no-print-directory -f tests/faults/faults.mk LANES=4 ECO=1 feedthrough"
+command = "make --no-print-directory LANES=4 ECO=1 flat-timing"
+says = "tiles pass a signal from an input to an output"
+needs = ["build/mve_tile_l4_eco1/results/asap7/mve_tile_l4_eco1/eco/6_final.v", "build/mve_tile_l4_eco1/results/asap7/mve_tile_l4_eco1/eco/6_final.spef",
+         "build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.v", "build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.spef",
+         "build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.def"]
+
+# The ECO engine's flat run is held to the derivative's bus plan.
+[[fault]]
+name = "bus_plan_figure"
+build = "make --no-print-directory -f tests/faults/faults.mk LANES=4 ECO=1 bus-plan"
+command = "make --no-print-directory LANES=4 ECO=1 bus-plan-check"
+says = "FAIL Segments in func mode (ns): row"
+needs = ["build/flat_timing_l4_eco1/inputs/mve_engine.def", "build/flat_timing_l4_eco1/inputs/mve_engine.spef", "build/flat_timing_l4_eco1/inputs/mve_engine.v",
+         "build/flat_timing_l4_eco1/inputs/mve_tile.spef", "build/flat_timing_l4_eco1/inputs/mve_tile.v"]
+
+[[fault]]
+name = "channel_cell"
+build = "make --no-print-directory -f tests/faults/faults.mk LANES=4 ECO=1 channel-cell"
+command = "make --no-print-directory LANES=4 ECO=1 check-channels"
+says = "FAIL channels hold nothing but buffers"
+needs = ["build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.def"]
+
+[[fault]]
+name = "m7_over_tile"
+build = "make --no-print-directory -f tests/faults/faults.mk LANES=4 ECO=1 wire-m7"
+command = "make --no-print-directory LANES=4 ECO=1 check-layers"
+says = "FAIL no signal wire of the engine on M7 over a tile"
+needs = ["build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.def"]
+
+# The engine's chains pass through the ECO tiles, so both routed databases
+# are read.
+[[fault]]
+name = "scan_link_skipped"
+build = "make --no-print-directory -f tests/faults/faults.mk LANES=4 ECO=1 engine-scan-link"
+command = "LANES=4 ECO=1 SIM_THREADS=1 tests/checks/scan_shift/run.sh engine"
+says = "scan shift engine: FAIL"
+needs = ["build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.odb", "build/mve_tile_l4_eco1/results/asap7/mve_tile_l4_eco1/eco/6_final.odb"]
+
+# The SLVT check reads both levels, so its fault is planted where both exist.
+[[fault]]
+name = "slvt_share"
+build = "make --no-print-directory -f tests/faults/faults.mk LANES=4 ECO=1 slvt"
+command = "make --no-print-directory LANES=4 ECO=1 check-slvt"
+says = "FAIL mve_tile SLVT at most 25% of cells"
+needs = ["build/mve_tile_l4_eco1/results/asap7/mve_tile_l4_eco1/eco/6_final.def", "build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.def"]

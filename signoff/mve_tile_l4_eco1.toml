@@ -176,3 +176,50 @@ text = ["(node_position == 2'd3 ? 2'd3 : node_position + 2'd1)"]
 reason = "the ring master forwards the ring input beat for beat, and the interface allows only frames of three valid beats with an idle cycle after each, so a node never sees more than three valid beats in a row, and this arm needs five"
 
 # FAULTS
+# The project's own checks of the ECO tile, each on a damaged copy of its
+# input. The scan check reads the routed database after the ECO, and the
+# simulation checks read the patched copy of the sources.
+[[fault]]
+name = "scan_link_skipped"
+build = "make --no-print-directory -f tests/faults/faults.mk LANES=4 ECO=1 tile-scan-link"
+command = "LANES=4 ECO=1 SIM_THREADS=1 tests/checks/scan_shift/run.sh tile"
+says = "scan shift tile: FAIL"
+needs = ["build/mve_tile_l4_eco1/results/asap7/mve_tile_l4_eco1/eco/6_final.odb"]
+
+[[fault]]
+name = "reserved_m6_track"
+build = "make --no-print-directory -f tests/faults/faults.mk LANES=4 ECO=1 tile-track"
+command = "make --no-print-directory LANES=4 ECO=1 check-tracks"
+says = "FAIL mve_tile leaves every third M6 track free"
+needs = ["build/mve_tile_l4_eco1/results/asap7/mve_tile_l4_eco1/eco/6_final.def"]
+
+# The ECO tile keeps the derivative tile's floorplan, so that is where the
+# die is grown.
+[[fault]]
+name = "floorplan_utilization"
+build = "make --no-print-directory -f tests/faults/faults.mk LANES=4 ECO=1 grow-die"
+command = "make --no-print-directory LANES=4 ECO=1 check-utilization"
+says = "FAIL tile utilization at the floorplan"
+needs = ["build/mve_tile_l4/results/asap7/mve_tile_l4/base/2_floorplan.odb", "build/mve_tile_l4_eco1/results/asap7/mve_tile_l4_eco1/eco/6_final.def"]
+
+# The lists of feed points are generated, and a hand edit must be found.
+[[fault]]
+name = "edited_feed_point"
+build = '''sed -i 's/^  \["M5", 0.54, 2.128]/  ["M5", 0.54, 2.218]/' signoff/mve_tile_l4_eco1.toml'''
+command = "make --no-print-directory LANES=4 ECO=1 check-feed-points"
+says = "differs from the generated lists"
+needs = ["build/mve_tile_l4_eco1/floorplan/floorplan.json"]
+
+# The checks bound into the tile's modules run in the project's own run of
+# the patched testbench, so a gate held open is planted in the patched RTL.
+[[fault]]
+patch = "tests/faults/eco1_lane_gate_open.patch"
+command = "LANES=4 ECO=1 tests/checks/internal_checks/run.sh"
+says = "internal checks: FAIL"
+release = true
+
+# The bank model's clock check fails the bench on a write port that runs on
+# the inverted clock.
+[[fault]]
+patch = "tests/faults/eco1_bank_write_clock_inverted.patch"
+fails = "bench"

@@ -4,7 +4,7 @@
 # tests/run_ci.py, which prints one verdict line.
 
 .PHONY: ci ci-model ci-unit ci-checks ci-signoff-tile ci-signoff-engine ci-flow ci-feed-points ci-scan ci-equivalence ci-early \
-	ci-checks-l4 ci-signoff-l4 ci-flow-l4
+	ci-checks-l4 ci-signoff-l4 ci-flow-l4 ci-checks-eco1 ci-signoff-eco1
 
 ci:
 	$(PYTHON) tests/run_ci.py
@@ -45,6 +45,17 @@ ci-signoff-l4:
 	status=0; \
 	signoff run signoff/mve_tile_l4.toml -j 4 --only lock,design,bench,coverage --out $(BUILD)/ci/tile_l4_sources || status=1; \
 	signoff run signoff/mve_engine_l4.toml -j 4 --only lock,design,bench,coverage --out $(BUILD)/ci/engine_l4_sources || status=1; \
+	exit $$status
+
+# ECO 1 is built and tested from a copy of the sources with its patches
+# applied, which is made first.
+ci-checks-eco1:
+	$(MAKE) --no-print-directory LANES=4 ECO=1 checks-simulation
+
+ci-signoff-eco1: eco1-sources
+	status=0; \
+	signoff run signoff/mve_tile_l4_eco1.toml -j 4 --only lock,design,bench --out $(BUILD)/ci/tile_l4_eco1_sources || status=1; \
+	signoff run signoff/mve_engine_l4_eco1.toml -j 4 --only lock,design,bench --out $(BUILD)/ci/engine_l4_eco1_sources || status=1; \
 	exit $$status
 
 ci-flow: flow-ci
@@ -96,23 +107,35 @@ signoff-configuration:
 	$(MAKE) --no-print-directory integration-trial-fault || status=1; \
 	exit $$status
 
+# The levels of ECO 1 are made from the derivative's routed layouts by the
+# ECO stage, in this order, and neither level runs its flow from synthesis.
+ifeq ($(ECO),1)
+SIGNOFF_LAYOUTS := tile-eco tile-views engine-eco
+SIGNOFF_TILE    := tile-synth tile-eco tile-views
+SIGNOFF_ENGINE  := eco1-sources tile-views engine-eco
+else
+SIGNOFF_LAYOUTS := tile tile-eco engine
+SIGNOFF_TILE    := tile-place tile-abstract tile-eco tile-views
+SIGNOFF_ENGINE  := engine-place engine-eco
+endif
+
 signoff-layouts:
 	status=0; \
-	$(MAKE) --no-print-directory tile || status=1; \
-	$(MAKE) --no-print-directory tile-eco || status=1; \
-	$(MAKE) --no-print-directory engine || status=1; \
+	for target in $(SIGNOFF_LAYOUTS); do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	exit $$status
 
-signoff-tile: tile-place tile-abstract tile-eco tile-views
+signoff-tile: $(SIGNOFF_TILE)
 	signoff run signoff/$(TILE).toml --out $(BUILD)/signoff/$(TILE)
 
-signoff-engine: engine-place engine-eco
+signoff-engine: $(SIGNOFF_ENGINE)
 	signoff run signoff/$(ENGINE).toml --out $(BUILD)/signoff/$(ENGINE)
 
-signoff-own: tile-eco engine-eco
+signoff-own: tile-eco $(if $(filter 1,$(ECO)),tile-views) engine-eco
 	status=0; \
 	$(MAKE) --no-print-directory checks-simulation || status=1; \
-	LANES=$(LANES) tests/checks/scan_shift/run.sh tile || status=1; \
-	LANES=$(LANES) tests/checks/scan_shift/run.sh engine || status=1; \
+	LANES=$(LANES) ECO=$(ECO) tests/checks/scan_shift/run.sh tile || status=1; \
+	LANES=$(LANES) ECO=$(ECO) tests/checks/scan_shift/run.sh engine || status=1; \
 	$(MAKE) --no-print-directory checks-physical || status=1; \
 	exit $$status

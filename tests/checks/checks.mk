@@ -8,6 +8,10 @@ PHYSICAL_FAULT   := $(PYTHON) tests/checks/physical/faults.py
 TILE_FINAL_DEF   ?= $(TILE_ECO)/6_final.def
 ENGINE_FINAL_DEF ?= $(ENGINE_ECO)/6_final.def
 TILE_LEF         ?= $(TILE_HANDOFF)/$(TILE_TOP).lef
+# The ECO tile keeps the floorplan of the derivative's tile, where it started.
+ifeq ($(ECO),1)
+TILE_START_DB    ?= $(call results,$(TILE_TOP)_l4)/2_floorplan.odb
+endif
 TILE_START_DB    ?= $(call results,$(TILE))/2_floorplan.odb
 TILE_START_DEF   := $(PHYSICAL)/$(TILE)_floorplan.def
 TILE_IR_REPORT   ?= $(BUILD)/signoff/$(TILE)/report.json
@@ -53,7 +57,7 @@ check-utilization:
 checks-physical:
 	@failed=""; \
 	for check in $(PHYSICAL_CHECKS); do \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANES=$(LANES) check-$$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANES=$(LANES) ECO=$(ECO) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "physical checks: FAIL ($$failed )"; exit 1; fi; \
 	echo "physical checks: PASS"
@@ -103,20 +107,22 @@ checks-physical-faults:
 
 # SIMULATION CHECKS
 # The project's own checks on the RTL at the lane count of LANES, or of the
-# derivative. Every check runs, and the target fails if any of them failed.
+# derivative, and with ECO=1 on the patched copy of ECO 1. Every check runs,
+# and the target fails if any of them failed.
 SIMULATION_CHECKS := operand_latency accumulate_loop four_state_reset internal_checks
 
+# $(call simulation_checks,LANES,ECO)
 simulation_checks = failed=""; \
 	for check in $(SIMULATION_CHECKS); do \
-		LANES=$(1) tests/checks/$$check/run.sh || failed="$$failed $$check"; \
+		LANES=$(1) ECO=$(2) tests/checks/$$check/run.sh || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "simulation checks at $(1) lanes: FAIL ($$failed )"; exit 1; fi; \
-	echo "simulation checks at $(1) lanes: PASS"
+	if [ -n "$$failed" ]; then echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2)): FAIL ($$failed )"; exit 1; fi; \
+	echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2)): PASS"
 
 .PHONY: checks-simulation checks-simulation-l4
 
-checks-simulation:
-	@$(call simulation_checks,$(or $(LANES),3))
+checks-simulation: $(if $(filter 1,$(ECO)),eco1-sources)
+	@$(call simulation_checks,$(or $(LANES),3),$(ECO))
 
 checks-simulation-l4:
 	@$(call simulation_checks,4)

@@ -6,25 +6,39 @@ PYTHON      ?= python3
 PLANT       := $(PYTHON) tests/faults/plant.py
 DAMAGE      := $(PYTHON) tests/checks/physical/faults.py
 LANES       ?= 3
-TILE        := mve_tile$(if $(filter 4,$(LANES)),_l4)
-ENGINE      := mve_engine$(if $(filter 4,$(LANES)),_l4)
+ECO         ?=
+SUFFIX      := $(if $(filter 4,$(LANES)),_l4)$(if $(filter 1,$(ECO)),_eco1)
+TILE        := mve_tile$(SUFFIX)
+ENGINE      := mve_engine$(SUFFIX)
 TILE_BASE   := build/$(TILE)/results/asap7/$(TILE)/base
 TILE_ECO    := build/$(TILE)/results/asap7/$(TILE)/eco
 ENGINE_BASE := build/$(ENGINE)/results/asap7/$(ENGINE)/base
 ENGINE_ECO  := build/$(ENGINE)/results/asap7/$(ENGINE)/eco
+
+# The scan check reads the ECO levels' routed databases, and the ECO tile
+# starts from the derivative tile's floorplan.
+ifeq ($(ECO),1)
+TILE_SCAN   := $(TILE_ECO)/6_final.odb
+ENGINE_SCAN := $(ENGINE_ECO)/6_final.odb
+TILE_START  := build/mve_tile_l4/results/asap7/mve_tile_l4/base/2_floorplan.odb
+else
+TILE_SCAN   := $(TILE_BASE)/3_place.odb
+ENGINE_SCAN := $(ENGINE_BASE)/3_place.odb
+TILE_START  := $(TILE_BASE)/2_floorplan.odb
+endif
 
 .PHONY: tile-scan-link engine-scan-link grow-die bank-orientation station-band cut-spef feedthrough bus-plan slvt tile-track \
 	channel-cell wire-m7
 
 # LAYOUT DATABASES
 tile-scan-link:
-	env FAULT_DATABASE=$(TILE_BASE)/3_place.odb $(PNR_EXE) -threads 1 -exit tests/faults/skip_scan_link.tcl
+	env FAULT_DATABASE=$(TILE_SCAN) $(PNR_EXE) -threads 1 -exit tests/faults/skip_scan_link.tcl
 
 engine-scan-link:
-	env FAULT_DATABASE=$(ENGINE_BASE)/3_place.odb $(PNR_EXE) -threads 1 -exit tests/faults/skip_scan_link.tcl
+	env FAULT_DATABASE=$(ENGINE_SCAN) $(PNR_EXE) -threads 1 -exit tests/faults/skip_scan_link.tcl
 
 grow-die:
-	env FAULT_DATABASE=$(TILE_BASE)/2_floorplan.odb $(PNR_EXE) -threads 1 -exit tests/faults/grow_die.tcl
+	env FAULT_DATABASE=$(TILE_START) $(PNR_EXE) -threads 1 -exit tests/faults/grow_die.tcl
 
 # PLACED DEF, FINAL NETLIST AND SPEF, BUS PLAN
 bank-orientation:

@@ -1,11 +1,9 @@
 #!/bin/sh
-# Usage: run.sh [SEED]. RTL_DIR selects another copy of the RTL, and LANES=4
-# the 4-lane derivative.
+# Usage: run.sh [SEED]. RTL_DIR selects another copy of the RTL, LANES=4
+# the 4-lane derivative, and LANES=4 ECO=1 the patched copy of ECO 1.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-here=$root/tests/checks/four_state_reset
-rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
 seed=${1:-1}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -21,9 +19,31 @@ case ${LANES:-3} in
   4) design=designs/mve_engine_l4.json; build=$root/build/checks/four_state_reset_l4 ;;
   *) echo "four-state reset: FAIL (LANES=$LANES, the configurations have 3 or 4 lanes)"; exit 1 ;;
 esac
+sources=$root
+
+# ECO 1 runs on the patched copy of the RTL and of this check's testbench.
+case ${ECO:-} in
+  '') ;;
+  1)
+    if [ "${LANES:-3}" != 4 ]; then
+      echo "four-state reset: FAIL (ECO 1 is a change to the derivative, so it takes LANES=4)"
+      exit 1
+    fi
+    design=designs/mve_engine_l4_eco1.json
+    build=${build}_eco1
+    sources=$root/build/eco1/src
+    if [ ! -f "$sources/applied" ]; then
+      echo "four-state reset: FAIL (no patched sources at $sources, make eco1-sources first)"
+      exit 1
+    fi
+    ;;
+  *) echo "four-state reset: FAIL (ECO=$ECO, the only ECO is 1)"; exit 1 ;;
+esac
+here=$sources/tests/checks/four_state_reset
+rtl=$(cd "${RTL_DIR:-$sources/rtl}" && pwd)
 package=$(python3 -c "import json, sys; print(*[f for f in json.load(open(sys.argv[1]))['files'] if f.endswith('_pkg.sv')])" \
   "$root/$design")
-package=$rtl/${package#rtl/}
+package=$rtl/${package#*rtl/}
 if [ ! -f "$package" ]; then
   echo "four-state reset: FAIL (no package $package for $design)"
   exit 1

@@ -1,10 +1,10 @@
 #!/bin/sh
 # Usage: run.sh. RTL_DIR selects another copy of the RTL, CHECK_DIR another
-# folder for the logs, and LANES=4 the 4-lane derivative.
+# folder for the logs, LANES=4 the 4-lane derivative, and LANES=4 ECO=1 the
+# patched copy of ECO 1.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 if [ ! -f "$cells" ]; then
@@ -20,9 +20,32 @@ case ${LANES:-3} in
   4) design=designs/mve_engine_l4.json; tile=designs/mve_tile_l4.json; build=${CHECK_DIR:-$root/build/checks/internal_checks_l4} ;;
   *) echo "internal checks: FAIL (LANES=$LANES, the configurations have 3 or 4 lanes)"; exit 1 ;;
 esac
+sources=$root
+
+# ECO 1 runs on the patched copy of the RTL, the testbench and the cases,
+# which the testbench reads from its working folder.
+case ${ECO:-} in
+  '') ;;
+  1)
+    if [ "${LANES:-3}" != 4 ]; then
+      echo "internal checks: FAIL (ECO 1 is a change to the derivative, so it takes LANES=4)"
+      exit 1
+    fi
+    design=designs/mve_engine_l4_eco1.json
+    tile=designs/mve_tile_l4_eco1.json
+    build=${CHECK_DIR:-$root/build/checks/internal_checks_l4_eco1}
+    sources=$root/build/eco1/src
+    if [ ! -f "$sources/applied" ]; then
+      echo "internal checks: FAIL (no patched sources at $sources, make eco1-sources first)"
+      exit 1
+    fi
+    ;;
+  *) echo "internal checks: FAIL (ECO=$ECO, the only ECO is 1)"; exit 1 ;;
+esac
+rtl=$(cd "${RTL_DIR:-$sources/rtl}" && pwd)
 package=$(python3 -c "import json, sys; print(*[f for f in json.load(open(sys.argv[1]))['files'] if f.endswith('_pkg.sv')])" \
   "$root/$design")
-package=$rtl/${package#rtl/}
+package=$rtl/${package#*rtl/}
 if [ ! -f "$package" ]; then
   echo "internal checks: FAIL (no package $package for $design)"
   exit 1
@@ -31,7 +54,7 @@ fi
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 rm -f "$build"/*.log
-cd "$root"
+cd "$sources"
 
 # FILES
 # The testbench's own list adds the bound checkers, which the sign-off
@@ -41,10 +64,10 @@ cd "$root"
   ls "$rtl"/mve_*.sv | grep -v 'pkg\.sv$'
   ls "$rtl"/sim/*.sv
   echo "-v $cells"
-  sed "s|^|$root/|" tb/files.f
+  sed "s|^|$sources/|" tb/files.f
 } > "$build/files.f"
 
-runs=$(python3 -c "import json, sys; print(' '.join(a.lstrip('+').replace(' +', ',') for a in json.load(open(sys.argv[1]))['bench']['plusargs']))" "$tile")
+runs=$(python3 -c "import json, sys; print(' '.join(a.lstrip('+').replace(' +', ',') for a in json.load(open(sys.argv[1]))['bench']['plusargs']))" "$root/$tile")
 if [ -z "$runs" ]; then
   echo "internal checks: FAIL (no runs in $tile)"
   exit 1
@@ -84,7 +107,7 @@ for run in $runs; do
   plusargs=$(echo "+$run" | sed 's/,/ +/g')
   rm -f "$build/four_state_$run.status"
   # shellcheck disable=SC2086
-  { SIM_THREADS=${SIM_THREADS:-4} timeout 900 tools/sim.sh "$build/files.f" mve_tb 1 $plusargs +period_ns=1.111 2>&1
+  { SIM_THREADS=${SIM_THREADS:-4} timeout 900 "$root/tools/sim.sh" "$build/files.f" mve_tb 1 $plusargs +period_ns=1.111 2>&1
     echo $? > "$build/four_state_$run.status"; } | head -c 20000000 > "$build/four_state_$run.log"
   status=$(cat "$build/four_state_$run.status" 2>/dev/null || echo cut)
   judge four-state "$run" "$build/four_state_$run.log" || failed=1

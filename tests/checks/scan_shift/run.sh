@@ -1,8 +1,8 @@
 #!/bin/sh
 # Usage: run.sh tile|engine [--broken]. TILE_NETLIST and ENGINE_NETLIST select
-# netlists other than those written from the placed databases. --broken
+# netlists other than those written from the levels' databases. --broken
 # simulates a copy with one link of chain 3 skipped, and must fail. LANES=4
-# selects the derivative's levels.
+# selects the derivative's levels, and LANES=4 ECO=1 those of ECO 1.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -13,6 +13,25 @@ case ${LANES:-3} in
   3) suffix= ;;
   4) suffix=_l4 ;;
   *) echo "scan shift $level: FAIL (LANES is 3 or 4, not $LANES)"; exit 1 ;;
+esac
+
+# The chain order is read from the placed database, where the chains are
+# stitched. ECO 1 adds flops to the chains of the routed tile, so its levels
+# are read from their routed databases after the ECO.
+database_stage=base/3_place
+database_kind=placed
+case ${ECO:-} in
+  '') ;;
+  1)
+    if [ "$suffix" != _l4 ]; then
+      echo "scan shift $level: FAIL (ECO 1 is a change to the derivative, so it takes LANES=4)"
+      exit 1
+    fi
+    suffix=_l4_eco1
+    database_stage=eco/6_final
+    database_kind=routed
+    ;;
+  *) echo "scan shift $level: FAIL (ECO=$ECO, the only ECO is 1)"; exit 1 ;;
 esac
 build=$root/build/scan$suffix/$level
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -39,12 +58,14 @@ done
 mkdir -p "$build"
 
 # NETLISTS
-# Written from the placed and stitched database of each level unless given.
+# Written from the stitched database of each level unless given.
 write_netlist() {
-  database=$root/build/$1$suffix/results/asap7/$1$suffix/base/3_place.odb
-  [ -f "$database" ] || fail "no placed database at $database"
+  database=$root/build/$1$suffix/results/asap7/$1$suffix/$database_stage.odb
+  [ -f "$database" ] || fail "no $database_kind database at $database"
   echo "$1$suffix: $database"
-  [ "$database" -nt "$(dirname "$database")/2_floorplan.odb" ] || echo "$1: the placed database is older than the floorplan"
+  if [ "$database_kind" = placed ]; then
+    [ "$database" -nt "$(dirname "$database")/2_floorplan.odb" ] || echo "$1: the placed database is older than the floorplan"
+  fi
   "$root/tools/write_netlist.sh" "$database" "$build/$1.v" > "$build/$1_netlist.log" 2>&1 \
     || fail "could not write the netlist of $1 (log $build/$1_netlist.log)"
 }
@@ -88,7 +109,7 @@ if [ -n "$broken" ]; then
 fi
 
 # SIMULATION
-$python "$here/scan_chains.py" models --models "$cells"/asap7sc7p5t_*.v --netlists $netlists \
+$python "$here/scan_chains.py" models --models "$cells"/asap7sc7p5t_*.v "$cells/empty.v" --netlists $netlists \
   --out low_vt_cells.v || fail "no models for the netlists' cells"
 {
   for model in "$cells"/asap7sc7p5t_*.v "$cells/empty.v"; do

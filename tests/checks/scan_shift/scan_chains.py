@@ -408,6 +408,9 @@ def cell_models(arguments):
                     directions[port.strip()] = direction
             ports = [port.strip() for port in match.group(2).split(",")]
             headers[match.group(1)] = (ports, directions)
+        # fill, decap and tap cells of a routed netlist
+        for name in re.findall(r"^module\s+(\w+_ASAP7_75t_R)\s*;", text, flags=re.M):
+            headers[name] = ([], {})
 
     with open(arguments.out, "w") as out:
         for cell in sorted(used):
