@@ -20,6 +20,8 @@ LANES = {
         ("simulation checks of the 4-lane derivative", "ci-checks-l4"),
         ("4-lane sources of both levels: lock, design, bench, coverage", "ci-signoff-l4"),
         ("derivative tile through placement and its floorplan check", "ci-flow-l4"),
+        ("simulation checks of ECO 1 on its patched sources", "ci-checks-eco1"),
+        ("ECO 1 sources of both levels: lock, design, bench", "ci-signoff-eco1"),
     ],
     "layout": [
         ("engine sources: lock, design, bench, coverage, mutants", "ci-signoff-engine"),

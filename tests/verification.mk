@@ -77,8 +77,9 @@ ci-early: tile-place engine-synth
 	signoff run signoff/mve_engine.toml --early $(BUILD)/$(ENGINE)/synth/$(ENGINE).v --out $(BUILD)/ci/engine_early
 
 # SIGN-OFF
-# Both configurations, release 1.0 and then the 4-lane derivative, each from
-# its sources to GDS with its ECOs, its placed databases and floorplan checks,
+# Both configurations, release 1.0 and then the 4-lane derivative, and then
+# ECO 1 on the derivative's routed layouts, each from its sources to GDS with
+# its ECOs, its placed databases and floorplan checks,
 # flat timing and the bus plan, the sign-off command on each level, the rest
 # of the project's own checks, the hand-off views and the integration trial
 # of the engine's abstract. The faults of the sign-off runs plant damage in
@@ -92,6 +93,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory LANES=3 signoff-configuration || status=1; \
 	$(MAKE) --no-print-directory LANES=4 signoff-configuration || status=1; \
+	$(MAKE) --no-print-directory LANES=4 ECO=1 signoff-configuration || status=1; \
 	exit $$status
 
 signoff-configuration:
