@@ -400,4 +400,5 @@ include flow/feed_points.mk
 include flow/handoff.mk
 include flow/drc_coverage.mk
 include flow/integration_trial.mk
+include flow/compare_views.mk
 include eco/eco.mk

@@ -69,11 +69,7 @@ bus-plan: flat-timing bus-layers
 
 # The check rebuilds the tables from the last flat run, and from its own
 # copies of the layouts, so it first makes sure that they are still the files
-# that the run read. ECO 1 leaves the engine's own layout as it is, so its
-# flat run is held to the derivative's bus plan.
-ifeq ($(ECO),1)
-BUS_PLAN ?= doc/bus_plan_l4.rst
-endif
+# that the run read.
 BUS_PLAN ?= doc/bus_plan$(LEVEL_SUFFIX).rst
 
 bus-plan-check:

@@ -298,7 +298,7 @@ needs = ["build/mve_tile_l4_eco1/results/asap7/mve_tile_l4_eco1/eco/6_final.v", 
          "build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.v", "build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.spef",
          "build/mve_engine_l4_eco1/results/asap7/mve_engine_l4_eco1/eco/6_final.def"]
 
-# The ECO engine's flat run is held to the derivative's bus plan.
+# The ECO engine's flat run is held to its own bus plan note.
 [[fault]]
 name = "bus_plan_figure"
 build = "make --no-print-directory -f tests/faults/faults.mk LANES=4 ECO=1 bus-plan"

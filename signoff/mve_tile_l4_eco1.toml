@@ -223,3 +223,12 @@ release = true
 [[fault]]
 patch = "tests/faults/eco1_bank_write_clock_inverted.patch"
 fails = "bench"
+
+# A chip takes the ECO tile in place of the derivative's, and the comparison
+# of their views must see a pin that moved.
+[[fault]]
+name = "moved_tile_pin"
+build = '''sed -i '/^  PIN op_index\[0\]$/,/^  END op_index\[0\]$/s/RECT 0.000 86.976 0.200 87.000/RECT 0.000 87.024 0.200 87.048/' build/mve_tile_l4_eco1/views/mve_tile.lef'''
+command = "make --no-print-directory LANES=4 ECO=1 compare-views"
+says = "FAIL Signal pin shapes and layers: pin op_index[0]"
+needs = ["build/mve_tile_l4/views/mve_tile.lef", "build/mve_tile_l4_eco1/views/mve_tile.lef"]

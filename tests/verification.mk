@@ -107,6 +107,7 @@ signoff-configuration:
 	$(MAKE) --no-print-directory handoff handoff-ports || status=1; \
 	$(MAKE) --no-print-directory integration-trial || status=1; \
 	$(MAKE) --no-print-directory integration-trial-fault || status=1; \
+	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory compare-views compare-views-fault compare-handoff || status=1;) \
 	exit $$status
 
 # The levels of ECO 1 are made from the derivative's routed layouts by the
@@ -128,11 +129,15 @@ signoff-layouts:
 	done; \
 	exit $$status
 
+# RELEASE=1 runs each level under the release bars, where nothing may be
+# open, in place of an ordinary run.
+SIGNOFF_OPTIONS := $(if $(filter 1,$(RELEASE)),--release)
+
 signoff-tile: $(SIGNOFF_TILE)
-	signoff run signoff/$(TILE).toml --out $(BUILD)/signoff/$(TILE)
+	signoff run signoff/$(TILE).toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(TILE)
 
 signoff-engine: $(SIGNOFF_ENGINE)
-	signoff run signoff/$(ENGINE).toml --out $(BUILD)/signoff/$(ENGINE)
+	signoff run signoff/$(ENGINE).toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(ENGINE)
 
 signoff-own: tile-eco $(if $(filter 1,$(ECO)),tile-views) engine-eco
 	status=0; \

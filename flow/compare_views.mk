@@ -1,0 +1,68 @@
+# TILE VIEWS OF ECO 1 AGAINST THE DERIVATIVE'S
+# A chip takes the ECO tile in place of the derivative's, so its abstract
+# must keep every pin and obstruction of the derivative tile's. The
+# comparison fails on any change there, and lists the timing of each port
+# group at every corner beside the derivative's. Like the integration
+# trial it reads both tiles' views as they stand, which tile-views writes
+# (with LANES=4 for the derivative's).
+COMPARE_REFERENCE ?= $(BUILD)/mve_tile_l4/views
+COMPARE_LEF       ?= $(TILE_HANDOFF)/$(TILE_TOP).lef
+COMPARE_DIR       ?= $(BUILD)/$(TILE)/compare
+
+# $(call compare_views,LEF,TABLE)
+compare_views = $(PYTHON) flow/compare_views.py --corners $(VIEW_CORNERS) \
+	--reference-lef $(COMPARE_REFERENCE)/$(TILE_TOP).lef --lef $(1) \
+	--reference-libs $(foreach corner,$(VIEW_CORNERS),$(COMPARE_REFERENCE)/$(TILE_TOP)_$(corner).lib) \
+	--libs $(foreach corner,$(VIEW_CORNERS),$(TILE_HANDOFF)/$(TILE_TOP)_$(corner).lib) \
+	--reference-name Derivative --name "ECO 1" --out $(2)
+
+.PHONY: compare-views compare-views-fault compare-handoff
+compare-views:
+	$(if $(filter 1,$(ECO)),,$(error compare-views compares the ECO tile with the derivative's, so it takes LANES=4 ECO=1))
+	mkdir -p $(COMPARE_DIR)
+	$(call compare_views,$(COMPARE_LEF),$(COMPARE_DIR)/views.rst)
+
+# The record lists which hand-off files of both levels equal the
+# derivative's, and fails on a missing one. The engine's netlist and SPEF
+# equal the derivative's by design.
+COMPARE_ENGINE_REFERENCE ?= $(BUILD)/mve_engine_l4/views
+COMPARE_TILE_FILES   := $(TILE_TOP).gds $(TILE_TOP).lef $(TILE_TOP).v $(TILE_TOP).spef $(TILE_TOP).sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(TILE_TOP)_$(corner).lib)
+COMPARE_ENGINE_FILES := $(ENGINE_TOP).gds $(ENGINE_TOP).lef $(ENGINE_TOP).v $(ENGINE_TOP).spef $(TILE_TOP).v $(TILE_TOP).spef \
+	$(ENGINE_TOP)_func.sdc $(ENGINE_TOP)_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(ENGINE_TOP)_$(corner).lib)
+
+# $(call compare_files,FOLDER,REFERENCE,FILES)
+compare_files = for file in $(3); do \
+		if test ! -s $(1)/$$file; then echo "missing $(1)/$$file"; \
+		elif test ! -s $(2)/$$file; then echo "missing $(2)/$$file"; \
+		elif cmp -s $(1)/$$file $(2)/$$file; then echo "equal   $(1)/$$file"; \
+		else echo "differs $(1)/$$file"; fi; \
+	done
+
+compare-handoff:
+	$(if $(filter 1,$(ECO)),,$(error compare-handoff takes LANES=4 ECO=1))
+	mkdir -p $(COMPARE_DIR)
+	{ $(call compare_files,$(TILE_HANDOFF),$(COMPARE_REFERENCE),$(COMPARE_TILE_FILES)); \
+	  $(call compare_files,$(HANDOFF),$(COMPARE_ENGINE_REFERENCE),$(COMPARE_ENGINE_FILES)); } > $(COMPARE_DIR)/files.txt
+	cat $(COMPARE_DIR)/files.txt
+	! grep -q '^missing' $(COMPARE_DIR)/files.txt
+
+# The comparison must fail on a copy of the ECO tile's abstract with one
+# pin moved by one M4 track.
+COMPARE_FAULT_PIN ?= op_index[0]
+COMPARE_FAULT_DIR ?= $(COMPARE_DIR)/fault
+
+compare-views-fault:
+	$(if $(filter 1,$(ECO)),,$(error compare-views-fault takes LANES=4 ECO=1))
+	rm -rf $(COMPARE_FAULT_DIR)
+	mkdir -p $(COMPARE_FAULT_DIR)
+	awk -v pin='$(COMPARE_FAULT_PIN)' '$$1 == "PIN" { inside = $$2 == pin } $$1 == "END" && $$2 == pin { inside = 0 } \
+		inside && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048); $$0 = "        " $$0 } \
+		{ print }' $(COMPARE_LEF) > $(COMPARE_FAULT_DIR)/$(TILE_TOP).lef
+	test "$$(diff $(COMPARE_LEF) $(COMPARE_FAULT_DIR)/$(TILE_TOP).lef | grep -c '^<')" = 1
+	@if $(call compare_views,$(COMPARE_FAULT_DIR)/$(TILE_TOP).lef,$(COMPARE_FAULT_DIR)/views.rst) \
+		> $(COMPARE_FAULT_DIR)/compare.log 2>&1; then \
+		echo "compare_views: passed with pin $(COMPARE_FAULT_PIN) moved"; exit 1; \
+	fi
+	grep -F 'compare_views: FAIL Signal pin shapes and layers: pin $(COMPARE_FAULT_PIN) ' $(COMPARE_FAULT_DIR)/compare.log
+	@echo "compare_views: failed as it should, on the moved pin"
