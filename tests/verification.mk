@@ -146,3 +146,12 @@ signoff-own: tile-eco $(if $(filter 1,$(ECO)),tile-views) engine-eco
 	LANES=$(LANES) ECO=$(ECO) tests/checks/scan_shift/run.sh engine || status=1; \
 	$(MAKE) --no-print-directory checks-physical || status=1; \
 	exit $$status
+
+# PROOFS
+# The derivative tile's three control-draw mutant survivors, each proved
+# equal to the RTL by k-induction under the specification's rules, and each
+# proof seen to fail on a fault that the ports show. About 25 minutes on 4
+# threads, outside CI.
+.PHONY: proofs
+proofs:
+	tests/proofs/run.sh
