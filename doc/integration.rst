@@ -970,3 +970,209 @@ Software
 - Counts per layer. The four steps of subsection Counts per layer give exact counts. The minimum gap is the one of step 4: the next layer's first operand beat starts no earlier than one ``ring_clk`` cycle after the last clear frame has left ``ring_out``.
 - A clear in a running stream. Subsection Clears in a running stream gives the ``clk`` edges at which each tile splits its count, the spread across the eight tiles, and why a codebook wait may fall on either side.
 - Resets. Subsection Resets and clears says what a core reset and a ring reset do to a clear in flight. After a core reset both counters read zero whatever was in flight. A ring reset completes a clear whose request was raised and drops a pending one.
+
+Views of ECO 1
+~~~~~~~~~~~~~~
+
+ECO 1's views carry the names of the derivative's, by module, in the folders of its levels. ``make LANES=4 ECO=1 tile-views`` writes the tile's into ``build/mve_tile_l4_eco1/views``, ``make LANES=4 ECO=1 handoff`` the engine's into ``build/mve_engine_l4_eco1/views``, and ``make LANES=4 ECO=1 handoff-ports`` the port timing into ``build/mve_engine_l4_eco1/handoff/ports``. The targets and the way each view is written are the derivative's. Only the layouts they read differ. The tile's views come from its routed database after ECO 1, which is the derivative tile's after its hold ECO with the patch copied in, routed and repaired. The engine's come from its own routed database, which is the derivative engine's unchanged, reported and streamed again with the ECO tile's views. With the tile's views up to date, ``handoff`` and ``handoff-ports`` took about a minute together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Target
+     - Corner or mode
+     - Rests on
+   * - ``mve_tile.gds``
+     - ``LANES=4 ECO=1 tile-views``
+     -
+     - the ECO tile's GDS, with the SRAM macros as empty cells
+   * - ``mve_tile.lef``
+     - ``LANES=4 ECO=1 tile-views``
+     -
+     - the ECO tile's routed DEF, and the derivative tile's floorplan, which it keeps
+   * - ``mve_tile_slow.lib``, ``mve_tile_typical.lib``, ``mve_tile_fast.lib``
+     - ``LANES=4 ECO=1 tile-views``
+     - SS, TT and FF, ``func`` with the layout's hold checks and ``scan_out[6:0]`` at 700 ps
+     - the ECO tile's routed database and SPEF with propagated clocks, and the SRAMs' typical views at every corner
+   * - ``mve_tile.v``, ``mve_tile.spef``
+     - ``LANES=4 ECO=1 tile-views``
+     -
+     - the ECO tile's netlist and the flow's extraction
+   * - ``mve_tile.sdc``
+     - ``LANES=4 ECO=1 tile-views``
+     - ``func`` with the layout's hold checks and ``scan_out[6:0]`` at 700 ps
+     - the constraints as the router wrote them after ECO 1
+   * - ``mve_engine.gds``
+     - ``LANES=4 ECO=1 handoff``
+     -
+     - the engine's GDS, with the ECO tile's GDS merged into all eight tiles
+   * - ``mve_engine.lef``
+     - ``LANES=4 ECO=1 handoff``
+     -
+     - the engine's routed DEF, and its floorplan
+   * - ``mve_engine_slow.lib``, ``mve_engine_typical.lib``, ``mve_engine_fast.lib``
+     - ``LANES=4 ECO=1 handoff``
+     - SS, TT and FF, ``func``
+     - the engine's routed database and SPEF with propagated clocks, and the ECO tile's view of the same corner
+   * - ``mve_engine.v``, ``mve_tile.v``
+     - ``LANES=4 ECO=1 handoff``
+     -
+     - the engine's netlist, and a copy of the ECO tile's
+   * - ``mve_engine.spef``, ``mve_tile.spef``
+     - ``LANES=4 ECO=1 handoff``
+     -
+     - each level's extraction, the ECO tile's read once for each instance
+   * - ``mve_engine_func.sdc``, ``mve_engine_shift.sdc``
+     - ``LANES=4 ECO=1 handoff``
+     - ``func``, ``shift``
+     - release 1.0's constraints of the engine, as sign-off reads them
+
+What the section Hand-off views says of the timing views holds for these too. Every view that holds a tile times the SRAMs by their typical view at every corner, so the minimum clock periods of the Liberty views and every path through an SRAM are estimates.
+
+Several files equal the derivative's byte for byte, and ``make LANES=4 ECO=1 compare-handoff`` lists them. The engine's netlist and SPEF are equal by design, because ECO 1 leaves the engine's netlist and layout as they are. The tile's abstract is equal because no pin, strap or obstruction of the tile moved, the engine's because its layout did not change, and the SDC files because the constraints did not change. Every other file differs from the derivative's: the tile's GDS, netlist, SPEF and Liberty views, the engine's GDS, the copies of the tile's netlist and SPEF beside the engine's, and the engine's Liberty views, which link the ECO tile's. In the engine's GDS the ``mve_tile`` cell holds as many shapes on every layer as the ECO tile's GDS, whose own shapes differ from the derivative tile's in number on five layers. The abstract check passed with the derivative's figures: 57 windows on M3 and 40 on M5, M7 open on 81.5% of the tile area, and 69,602 shapes hidden (406 in the windows on their port's own pins, 35,904 over the tiles in the power columns, 21,192 on M8 and M9 in the supply pins).
+
+Tile views against the derivative's
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make LANES=4 ECO=1 compare-views`` reads the ECO tile's abstract and Liberty views beside the derivative tile's, as both stand, and writes its tables into ``build/mve_tile_l4_eco1/compare/views.rst``. It fails if a pin differs in name, direction, use, layer or shape, if the order of the pins along the edge differs, if an obstruction differs on any layer, or if the Liberty views differ in a pin, a direction or an arc. A tile whose pins or obstructions moved cannot take the derivative's place in the engine, so such a change is a fault of the ECO.
+
+The comparison passed. The ECO tile keeps all 238 pins (152 inputs, 84 outputs, ``VDD`` and ``VSS``), the 236 signal pins on M4 in the same order from ``op_index[0]`` to ``op_index[15]``, the 136 supply straps on M5, and every obstruction (one shape each on M1 to M4, 137 on M5 and 495 on M6). The Liberty views have the same pins and arcs at every corner.
+
+The timing figures are read from each arc's tables at 20 ps on the clock and data pins and 5.76 fF on the outputs. For each port group of the section Tile port budgets and each corner, the table gives the worst arc of the derivative and of ECO 1: the largest setup and hold constraints, the latest clock-to-output delay and the earliest.
+
+.. list-table:: Worst arc of each port group (ps, derivative and ECO 1)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
+     - setup
+     - -67.8, -67.9
+     - -63.5, -63.6
+     - -52.5, -52.6
+   * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
+     - hold
+     - 193.3, 193.4
+     - 146.3, 146.3
+     - 118.0, 118.0
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
+     - clock to output, late
+     - 561.0, 561.0
+     - 384.3, 384.3
+     - 284.6, 284.6
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
+     - clock to output, early
+     - 425.3, 426.7
+     - 298.2, 299.3
+     - 223.9, 224.7
+   * - ``scan_in[6:0]``
+     - setup
+     - -98.1, -98.1
+     - -78.7, -79.1
+     - -63.7, -64.0
+   * - ``scan_in[6:0]``
+     - hold
+     - 259.1, 259.1
+     - 181.4, 181.4
+     - 136.2, 136.2
+   * - ``scan_out[6:0]``
+     - clock to output, late
+     - 556.1, 556.3
+     - 385.5, 385.6
+     - 286.8, 286.9
+   * - ``scan_out[6:0]``
+     - clock to output, early
+     - 467.8, 468.1
+     - 331.3, 331.5
+     - 247.7, 247.8
+   * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
+     - setup
+     - 489.4, 520.7
+     - 313.6, 333.7
+     - 220.1, 234.3
+   * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
+     - hold
+     - 97.5, 94.6
+     - 72.2, 71.2
+     - 57.3, 56.7
+   * - ``ring_out_*``, ``scan_out[7]``
+     - clock to output, late
+     - 592.8, 618.0
+     - 404.6, 420.9
+     - 297.4, 308.9
+   * - ``ring_out_*``, ``scan_out[7]``
+     - clock to output, early
+     - 556.5, 559.0
+     - 382.7, 384.1
+     - 283.0, 283.9
+
+The ``clk`` groups move by less than 2 ps at the worst arc and by at most 4.2 ps at any port (``res_push``). The ring groups move by up to 32 ps, on paths that ECO 1 touched. We traced the worst of them at SS in the routed databases of both tiles.
+
+- ``ring_in_data[5]`` and ``ring_rst_n`` need 31 to 32 ps more setup and up to 25.5 ps less hold. The ECO's hold repair added one buffer in front of ``u_ring_node.node_data[5]``, which both reach, and the new registers load the first buffer after ``ring_rst_n``. ``ring_in_valid`` and ``tile_id[0]`` need 17 to 19 ps more setup.
+- Six of the nine ``ring_out_*`` ports leave 9 to 29 ps later, late and early alike, most of all ``ring_out_data[1]``. The new clear logic adds a load to the ring node's output registers and to the inverters behind them (seen at ``ring_out_valid``, ``ring_out_data[0]`` and ``ring_out_data[1]``).
+- ``scan_out[7]`` leaves 14 ps later. The ``ring_clk`` leaf of its register now also clocks ten of the new registers (23 loads against 13), so its clock arrives about 9 ps later.
+
+Every ring figure stays far inside the ring's budget of 2,000 ps on each side of a 5,000 ps period. The tile's ``scan_en``, which no port group names, needs 71.5 ps more setup against ``clk`` at SS (1,898 ps), which we did not trace. ECO 1 added scan flops to chains 1 and 7.
+
+.. list-table:: Clock pins at SS (ps)
+   :header-rows: 1
+
+   * - Pin
+     - Figure
+     - Derivative
+     - ECO 1
+   * - ``clk``
+     - insertion delay, early and late
+     - 295.7 and 391.9
+     - 295.8 and 391.9
+   * - ``clk``
+     - minimum period
+     - 1,063.7
+     - 1,099.6
+   * - ``ring_clk``
+     - insertion delay, early and late
+     - 404.8 and 412.6
+     - 406.0 and 421.4
+   * - ``ring_clk``
+     - minimum period
+     - 896.1
+     - 945.5
+
+The ``ring_clk`` tree is up to 9 ps later, because the new ``ring_clk`` registers hang on its leaves. The ``clk`` minimum period of the slow view rose by 36 ps, to 11 ps under the period of 1,111 ps. The ECO's own report reads the same loss (setup slack at SS down from 47.3 to 11.9 ps). Like every minimum period of these views it rests on the SRAMs' typical views, so it is an estimate.
+
+``make LANES=4 ECO=1 compare-views-fault`` moves one pin of a copy of the ECO tile's abstract (``op_index[0]``) by one M4 track, 0.048 um, and the comparison fails, as it should, on that pin. Copies with a pin left out, two pins swapped, an M5 obstruction narrowed by 4 nm and Liberty pins of another direction failed too.
+
+Engine port timing
+^^^^^^^^^^^^^^^^^^
+
+The engine's port timing from the ECO views (``make LANES=4 ECO=1 handoff-ports``) differs from the derivative's by at most 10 ps in the model and 14 ps in flat timing, both on ring rows. The engine alone on the tile's views reads the same figures to the ps. The smallest flat margins are still the hold of the ``op_*`` inputs, 52 ps at SS (53 ps for the derivative) and 19 ps at FF, and the model reads them as 186 and 88 ps. The model now reads two rows worse than flat timing, the ring outputs at FF, by 6 ps for setup and 10 ps for hold, where the derivative's read them 1 to 2 ps better. A model that errs there errs on the safe side. Timed from the clock pin, the model stays within 4 ps of the engine alone at every row, so the section Derivative's timing views against flat timing holds for ECO 1 too.
+
+Integration trial of ECO 1
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO engine's abstract equals the derivative's, so ``make LANES=4 ECO=1 integration-trial`` gives the derivative's figures, and its routed top is the same DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Ports routed
+     - Stand-in wires
+     - M7 tracks used across each tile
+     - Router violations
+   * - derivative
+     - 353 of 353
+     - 13,460
+     - 1,682 (east) and 1,683 (west) of 2,295
+     - 0
+   * - ECO 1
+     - 353 of 353
+     - 13,460
+     - 1,682 (east) and 1,683 (west) of 2,295
+     - 0
+
+``make LANES=4 ECO=1 integration-trial-fault`` leaves the 64th power column (x = 78.2 to 78.4 um in ``u_tile_w0``) open on a copy of the abstract, and the check fails, as it should, on five stand-in wires over the column.
