@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/lanes4"
+      "build/eco1/src/tests/cases/lanes4"
     ],
     "plusargs": [
       "+test=workload",
@@ -70,7 +70,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=single"
+      "+test=clears +cases=build/eco1/src/tests/cases/lanes4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/lanes4"
+      "build/eco1/src/tests/cases/lanes4"
     ],
     "instance": "dut.u_tile_w0",
     "plusargs": [
@@ -71,7 +71,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=single"
+      "+test=clears +cases=build/eco1/src/tests/cases/lanes4"
     ]
   },
   "spec": "doc/specification.rst",

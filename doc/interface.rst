@@ -400,7 +400,7 @@ A count of events before the clear can be read at any time before the clear fram
 Clears in a running stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write sent while operand beats flow splits the count at a ``clk`` edge that differs from tile to tile. At position ``k``, with the frame's header at ``ring_in`` in cycle ``c``, the request rises at the ``ring_clk`` edge that starts cycle ``c + 5 + k``. The core clears at the third ``clk`` edge after that ring edge, or the fourth if its synchronizer resolves late. Events counted at the second edge or earlier are cleared, those counted at the fourth edge or later remain, and those at the third edge go either way. The saturation of a beat is counted 12 ``clk`` cycles after the beat is sampled at the operand port: the operand path to the bank read (5 cycles), the lane's four stages, its result register and the tile's saturation register.
+A write sent while operand beats flow splits the count at a ``clk`` edge that differs from tile to tile. At position ``k``, with the frame's header at ``ring_in`` in cycle ``c``, the request rises at the ``ring_clk`` edge that starts cycle ``c + 5 + k``. The core clears at the third ``clk`` edge after that ring edge, or the fourth if its synchronizer resolves late. Events counted at the second edge or earlier are cleared, those counted at the fourth edge or later remain, and those at the third edge go either way. The saturation of a beat is counted 11 ``clk`` cycles after the beat is sampled at the operand port: the operand path to the bank read (5 cycles), the lane's four stages, whose last is the result register, the tile's saturation register and the count. In RTL simulation no synchronizer resolves late, so the clear lands at the third edge, unless a ``clk`` edge coincides with the ring edge.
 
 There is no broadcast. A clear of all eight tiles takes eight frames, at least 4 ring cycles apart, so the tiles' splits lie over at least 21 ring cycles in all (eight frames to the tiles in reverse ring order), about 95 beats of the stream at full rate. A codebook wait is counted against the block that drains, and the drain of a block comes after its beats, so a wait that follows a clear in a running stream may belong to beats that came before it.
 

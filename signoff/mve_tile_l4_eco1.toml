@@ -232,3 +232,13 @@ build = '''sed -i '/^  PIN op_index\[0\]$/,/^  END op_index\[0\]$/s/RECT 0.000 8
 command = "make --no-print-directory LANES=4 ECO=1 compare-views"
 says = "FAIL Signal pin shapes and layers: pin op_index[0]"
 needs = ["build/mve_tile_l4/views/mve_tile.lef", "build/mve_tile_l4_eco1/views/mve_tile.lef"]
+
+# The testbench's clear runs must see a write merged into a handshake in
+# flight, and a clear that drops the events of its own cycle.
+[[fault]]
+patch = "tests/faults/eco1_merge_into_flight.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_add_lost_on_clear.patch"
+fails = "bench"

@@ -49,7 +49,7 @@ ci-signoff-l4:
 
 # ECO 1 is built and tested from a copy of the sources with its patches
 # applied, which is made first.
-ci-checks-eco1:
+ci-checks-eco1: eco1-cases-check
 	$(MAKE) --no-print-directory LANES=4 ECO=1 checks-simulation
 
 ci-signoff-eco1: eco1-sources

@@ -24,6 +24,7 @@ sources=$root
 
 # ECO 1 runs on the patched copy of the RTL, the testbench and the cases,
 # which the testbench reads from its working folder.
+released=
 case ${ECO:-} in
   '') ;;
   1)
@@ -33,6 +34,7 @@ case ${ECO:-} in
     fi
     design=designs/mve_engine_l4_eco1.json
     tile=designs/mve_tile_l4_eco1.json
+    released=designs/mve_tile_l4.json
     build=${CHECK_DIR:-$root/build/checks/internal_checks_l4_eco1}
     sources=$root/build/eco1/src
     if [ ! -f "$sources/applied" ]; then
@@ -67,7 +69,18 @@ cd "$sources"
   sed "s|^|$sources/|" tb/files.f
 } > "$build/files.f"
 
-runs=$(python3 -c "import json, sys; print(' '.join(a.lstrip('+').replace(' +', ',') for a in json.load(open(sys.argv[1]))['bench']['plusargs']))" "$root/$tile")
+# At ECO 1 every run of the released bench goes first, since the sign-off
+# bench of the ECO level, at most 12 runs, leaves one of them out for the
+# clear runs.
+runs=$(python3 -c "
+import json, sys
+runs = []
+for path in sys.argv[1:]:
+    for argument in json.load(open(path))['bench']['plusargs']:
+        run = argument.lstrip('+').replace(' +', ',')
+        if run not in runs:
+            runs.append(run)
+print(' '.join(runs))" ${released:+"$root/$released"} "$root/$tile")
 if [ -z "$runs" ]; then
   echo "internal checks: FAIL (no runs in $tile)"
   exit 1
