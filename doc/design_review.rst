@@ -183,3 +183,43 @@ The plan of the derivative was reviewed in the same way before it was built. The
      - medium
      - Outline goals of 14,000 um2 for the tile and 134,000 um2 for the engine in the specification's limits from the start.
      - ``goals`` of both derivative levels (13,959 and 133,324 um2, run 019), utilization in the floorplan check
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1 was reviewed in the same way before the patches were written, working through ordinary operation, each reset alone, the first access after each reset, scan and the budgets of a change on routed databases. The runs named below are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - CB_WAITS cannot reach 65535 in a simulation. A drain waits for its set at most once, and each drain needs a set of its own, so 65535 waits take about 33.6 million cycles. A write only clears and nothing preloads a counter. The clear passes a synchronizer that the specification only bounds, so a bench at the ports cannot aim it at one ``clk`` cycle.
+     - high
+     - Both counters are one counter module, so the held value is tested through SAT_COUNT, which can add up to 4 a cycle and is cleared as it reaches 65535. CB_WAITS is cleared at small counts. The write is moved one ``clk`` cycle at a time against saturating beats, and every count is checked against the window of the interface specification. The same-cycle rule is an assertion in the counter module.
+     - Runs ``clear_hold`` (a clear landing as SAT_COUNT reaches 65535, and a count held there), ``clear_rest`` (CB_WAITS cleared at a count of 1) and ``clear_sweep`` (96 splits, each count checked), the assertion ``clear_then_add`` of ``mve_event_counter``, and the planted faults ``held_ignores_clear``, ``hold_wraps`` and ``add_lost_on_clear`` (runs 024 and 025)
+   * - E2
+     - The first write's request rises at ring edge ``r0`` and the core clears within about four ``clk`` cycles. A second write to the same counter passes the node at least four ring cycles later, after the core has acted. Merged into the first handshake, it leaves the events of those four ring cycles, about 15 ``clk`` cycles and up to 60 saturations at 4 a cycle, in a count that it should have cleared.
+     - high
+     - A pending flag for each counter. A write during a handshake sets it, the pending clear is raised once the handshake is back at zero, and later writes merge into it. The interface specification bounds the delay of such a write (``w + 8``).
+     - Run ``clear_repeat`` (two and three clears in a row to one register and to both, with a read at ``w + 11``), which fails with the planted faults ``merge_into_flight`` and ``pending_never_raised`` (run 025)
+   * - E3
+     - A clear of all eight tiles takes eight frames, so the tiles' counts split at points at least 21 ring cycles apart, about 95 beats at full rate. A count per layer was not defined against the operand stream, and CB_WAITS counts a drain's wait after the next layer's first beats.
+     - medium
+     - The interface specification gives the window in which a clear in a running stream splits each tile's count, and a sequence for counts per layer: clears after the layer's last result word, and the next layer's first beat one ring cycle after the last clear frame has left ``ring_out``.
+     - Run ``clear_layers`` (the sequence at every tile, exact counts per layer) and ``clear_sweep`` (the split of each tile against the specified window)
+   * - E4
+     - DRC of the tile runs on a sample of its windows that the sign-off command draws. New cells go into free sites, which are the windows least likely to be drawn. Choosing draws to reach them would chase the command's sample.
+     - medium
+     - No draws are chosen for coverage. The ECO stage fails on any violation in the router's report and on an unplaced or overlapping cell, and the sign-off command's routing and placement checks hold every wire and cell. The run record says that the deck ran on a sample.
+     - The ECO stage's router reports, ``frozen``, ``goals`` and ``drc`` of ``mve_tile_l4_eco1`` on the command's sample of 36 windows (runs 024 and 025)
+   * - E5
+     - The plan gave the bank clear after a core reset as 128 cycles in one place and 64 in another.
+     - low
+     - Both say 64 cycles for each bank, 128 for both, as the interface specification's reset section does.
+     - The specification's reset section, and the core reset runs of the testbench
