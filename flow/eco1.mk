@@ -61,3 +61,13 @@ eco1-layout-check: $(TILE_ECO)/6_final.odb
 		--prove '$(ECO1_PROVED)' --report $(ECO1_REPORTS)/7_eco1_result.txt | tee $(ECO1_REPORTS)/7_eco1_result.log
 	grep -q ": 0 new and 0 changed end points, 0 changed clocks" $(ECO1_REPORTS)/7_eco1_result.log
 	@echo "eco1-layout-check: passed"
+
+# PICTURE
+# The ECO tile with every cell that the ECO added marked, drawn from its GDS
+# by the open layout tool.
+.PHONY: eco1-picture
+eco1-picture: $(TILE_ECO)/6_final.gds
+	mkdir -p $(BUILD)/$(TILE)/picture
+	$(PYTHON) flow/added_cells.py $(START_TILE_ECO)/6_final.def $(TILE_ECO)/6_final.def > $(BUILD)/$(TILE)/picture/added.txt
+	klayout -zz -r flow/eco_picture.py -rd gds=$(TILE_ECO)/6_final.gds -rd added=$(BUILD)/$(TILE)/picture/added.txt \
+		-rd picture=doc/images/$(TILE)_added.png -rd width=560
