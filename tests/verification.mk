@@ -145,6 +145,7 @@ signoff-own: tile-eco $(if $(filter 1,$(ECO)),tile-views) engine-eco
 	LANES=$(LANES) ECO=$(ECO) tests/checks/scan_shift/run.sh tile || status=1; \
 	LANES=$(LANES) ECO=$(ECO) tests/checks/scan_shift/run.sh engine || status=1; \
 	$(MAKE) --no-print-directory checks-physical || status=1; \
+	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco1-engine-unchanged eco1-engine-unchanged-fault || status=1;) \
 	exit $$status
 
 # PROOFS
