@@ -54,7 +54,7 @@ feedthrough:
 	$(PLANT) $@ $(TILE_ECO)/6_final.v
 
 bus-plan:
-	$(PLANT) $@ doc/bus_plan$(if $(filter 4,$(LANES)),_l4).rst
+	$(PLANT) $@ doc/bus_plan$(SUFFIX).rst
 
 # FINAL DEF
 # The physical checks' own faulty copies take the place of the final DEF.
