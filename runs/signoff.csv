@@ -29,6 +29,21 @@ mve_engine_l4,setup_slack_ns,0.03996
 mve_engine_l4,synth_cells,10529
 mve_engine_l4,timed_endpoints,29233
 mve_engine_l4,wire_length_um,296980
+mve_engine_l4_eco1,bench_beat_rate_pct,100
+mve_engine_l4_eco1,bench_cycles,4328
+mve_engine_l4_eco1,cell_area_um2,3640.35
+mve_engine_l4_eco1,core_area_um2,133324
+mve_engine_l4_eco1,die_area_um2,133324
+mve_engine_l4_eco1,excepted_endpoints,64
+mve_engine_l4_eco1,exceptions,7
+mve_engine_l4_eco1,hold_slack_ns,0.018926
+mve_engine_l4_eco1,max_delays_ns,1.111
+mve_engine_l4_eco1,period_ns,1.111
+mve_engine_l4_eco1,power_mw,579.419
+mve_engine_l4_eco1,setup_slack_ns,0.03996
+mve_engine_l4_eco1,synth_cells,10529
+mve_engine_l4_eco1,timed_endpoints,29233
+mve_engine_l4_eco1,wire_length_um,296980
 mve_tile,bench_beat_rate_pct,100
 mve_tile,bench_cycles,4266
 mve_tile,cell_area_um2,4925.21
@@ -59,3 +74,18 @@ mve_tile_l4,setup_slack_ns,0.053066
 mve_tile_l4,synth_cells,31997
 mve_tile_l4,timed_endpoints,36044
 mve_tile_l4,wire_length_um,213357
+mve_tile_l4_eco1,bench_beat_rate_pct,100
+mve_tile_l4_eco1,bench_cycles,4328
+mve_tile_l4_eco1,cell_area_um2,5538.88
+mve_tile_l4_eco1,core_area_um2,13959.5
+mve_tile_l4_eco1,die_area_um2,13959.5
+mve_tile_l4_eco1,excepted_endpoints,78
+mve_tile_l4_eco1,exceptions,5
+mve_tile_l4_eco1,hold_slack_ns,0.011474
+mve_tile_l4_eco1,max_delays_ns,1.111
+mve_tile_l4_eco1,period_ns,1.111
+mve_tile_l4_eco1,power_mw,71.3916
+mve_tile_l4_eco1,setup_slack_ns,0.019283
+mve_tile_l4_eco1,synth_cells,32227
+mve_tile_l4_eco1,timed_endpoints,36124
+mve_tile_l4_eco1,wire_length_um,214290
