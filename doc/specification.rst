@@ -337,6 +337,6 @@ The sign-off configurations of both levels hold the derivative's limits and a ``
 Verification of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench patch adds six runs, each checked against the interface specification's bounds and windows and written by someone other than the author of the RTL patch. ``clear_rest`` reads TILE_ID's revision at every tile and clears each counter at rest, CB_WAITS at a count of 1. ``clear_sweep`` clears the eight SAT_COUNT registers in a saturating stream twelve times, each time one ``clk`` cycle later against the ring, and checks every count against its tile's split. ``clear_repeat`` sends two and three clears in a row to one register and to both. ``clear_resets`` clears around a core reset and a ring reset and accesses the ring in the first cycle after each. ``clear_layers`` follows the per-layer sequence at every tile with exact counts, and ``clear_hold`` clears SAT_COUNT as it reaches 65535. The released runs pass unchanged on the patched RTL, but for the TILE_ID value that ``ring`` reads, and the workload still runs at the full beat rate.
+The testbench patch adds six runs, each checked against the interface specification's bounds and windows and written by someone other than the author of the RTL patch. ``clear_rest`` reads TILE_ID's revision at every tile and clears each counter at rest, CB_WAITS at a count of 1. ``clear_sweep`` clears the eight SAT_COUNT registers in a saturating stream twelve times, each time one ``clk`` cycle later against the ring, and checks every count against its tile's split. ``clear_repeat`` sends two and three clears in a row to one register and to both, and three to CB_WAITS of one tile with a codebook wait counted between the first two clears and the third. ``clear_resets`` clears around a core reset and a ring reset and accesses the ring in the first cycle after each. ``clear_layers`` follows the per-layer sequence at every tile with exact counts, and ``clear_hold`` clears SAT_COUNT as it reaches 65535. The released runs pass unchanged on the patched RTL, but for the TILE_ID value that ``ring`` reads, and the workload still runs at the full beat rate.
 
 Each new run was first seen to fail on the unpatched RTL and on wrong patches planted in a copy (``eco/faults``). A write merged into a handshake in flight fails ``clear_repeat``, and a clear that drops the events of its own cycle fails the sweep, the repeats, the resets and the held count. The sign-off bench holds at most 12 runs, so the ECO level's list takes the six clear runs as one run, ``clears``, in place of ``single``. The project's own run of the testbench at the ECO level runs all 13. Equivalence proves the ECO tile's layout against the patched RTL synthesized alone, and the ECO tile's mutants are drawn from the patched RTL.
