@@ -207,7 +207,7 @@ The plan of ECO 1 was reviewed in the same way before the patches were written, 
      - The first write's request rises at ring edge ``r0`` and the core clears within about four ``clk`` cycles. A second write to the same counter passes the node at least four ring cycles later, after the core has acted. Merged into the first handshake, it leaves the events of those four ring cycles, about 15 ``clk`` cycles and up to 60 saturations at 4 a cycle, in a count that it should have cleared.
      - high
      - A pending flag for each counter. A write during a handshake sets it, the pending clear is raised once the handshake is back at zero, and later writes merge into it. The interface specification bounds the delay of such a write (``w + 8``).
-     - Run ``clear_repeat`` (two and three clears in a row to one register and to both, with a read at ``w + 11``), which fails with the planted faults ``merge_into_flight`` and ``pending_never_raised`` (run 025)
+     - Run ``clear_repeat`` (two and three clears in a row to one register and to both, with a read at ``w + 11``, and three to CB_WAITS around a codebook wait), which fails with the planted faults ``merge_into_flight``, ``pending_never_raised`` and ``waits_merge_into_flight``, the last being the mutant that survived the ECO tile's first mutant run (run 025)
    * - E3
      - A clear of all eight tiles takes eight frames, so the tiles' counts split at points at least 21 ring cycles apart, about 95 beats at full rate. A count per layer was not defined against the operand stream, and CB_WAITS counts a drain's wait after the next layer's first beats.
      - medium
