@@ -107,23 +107,25 @@ if ! verilator --binary --timing -j "${SIM_THREADS:-4}" --timescale 1ns/1ps -Wno
   exit 1
 fi
 for run in $runs; do
-  plusargs=$(echo "+$run" | sed 's/,/ +/g')
+  plusargs=$(echo "+$run" | sed -e 's/,/ +/g' -e "s|+cases=|+cases=$root/|")
+  log=$build/verilator_${run%%,*}.log
   # shellcheck disable=SC2086
-  timeout 300 "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns=1.111 > "$build/verilator_$run.log" 2>&1
-  judge verilator "$run" "$build/verilator_$run.log" || failed=1
+  timeout 300 "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns=1.111 > "$log" 2>&1
+  judge verilator "$run" "$log" || failed=1
 done
 
 # FOUR-STATE SIMULATOR
 # This simulator goes on after a failed assertion, so a broken checker can
 # write millions of lines. The log is cut at 20 MB, which ends the run.
 for run in $runs; do
-  plusargs=$(echo "+$run" | sed 's/,/ +/g')
-  rm -f "$build/four_state_$run.status"
+  plusargs=$(echo "+$run" | sed -e 's/,/ +/g' -e "s|+cases=|+cases=$root/|")
+  log=$build/four_state_${run%%,*}
+  rm -f "$log.status"
   # shellcheck disable=SC2086
   { SIM_THREADS=${SIM_THREADS:-4} timeout 900 "$root/tools/sim.sh" "$build/files.f" mve_tb 1 $plusargs +period_ns=1.111 2>&1
-    echo $? > "$build/four_state_$run.status"; } | head -c 20000000 > "$build/four_state_$run.log"
-  status=$(cat "$build/four_state_$run.status" 2>/dev/null || echo cut)
-  judge four-state "$run" "$build/four_state_$run.log" || failed=1
+    echo $? > "$log.status"; } | head -c 20000000 > "$log.log"
+  status=$(cat "$log.status" 2>/dev/null || echo cut)
+  judge four-state "$run" "$log.log" || failed=1
   if [ "$status" != 0 ]; then
     echo "four-state $run: FAIL (simulator exit $status)"
     failed=1
