@@ -35,8 +35,8 @@ Release 1.0 has 3 lanes per tile. The 4-lane derivative is built from the same R
      - per tile 6 ``fakeregfile_64x64`` banks and 1 ``fakeram7_256x32`` codebook, 56 in all
      - per tile 8 banks and 1 codebook, 72 in all
    * - Cells
-     - planned about 26,000 per tile, 13,000 in the spine and 221,000 in all; the trial synthesis gave 28,072 per tile at 3 lanes (see Lane count)
-     - 32,006 per tile and 10,537 in the spine at its first synthesis, 266,585 in all
+     - planned about 26,000 per tile, 13,000 in the spine and 221,000 in all; the trial synthesis gave 28,072 per tile at 3 lanes by synthesis's cell report, macros included (see Lane count)
+     - 32,006 per tile and 10,537 in the spine at its first synthesis, 266,585 in all, by synthesis's cell report, which counts the macros (the sign-off command's ``synth_cells``, without them, reads 31,997 and 10,529)
    * - Outline
      - at most 12,000 um2 for the tile and 116,000 um2 for the engine
      - at most 14,000 um2 and 134,000 um2 (146.88 by 95.04 um and 328.32 by 406.08 um)
@@ -191,7 +191,7 @@ Derivative with 4 lanes
 
 The SoC plans for 4 lanes per tile, so that a beat carries 32 indices on the full 160-bit operand stream. We build that configuration as a derivative beside release 1.0, from release 1.0's frozen RTL. A hardened block cannot take a parameter override, so the lane count comes from the package, and each configuration has a package file of its own (``rtl/mve_pkg.sv`` and ``rtl/lanes4/mve_pkg.sv``, identical but for ``LANES``), listed first in its own design descriptions. Every other RTL file is shared. The modules keep their names, so a chip uses one configuration, and ``make LANES=4`` builds the derivative's levels in folders of their own. The test cases are generated for each lane count.
 
-At its first synthesis, with the settings of release 1.0, the derivative's tile has 32,006 cells (6,930 registers, 6,739 um2 with the macros) and its spine 10,537 cells (5,321 registers), so the engine comes to 266,585 cells against the planned 221,000, as the trial above foresaw. Neither level was padded or cut. Both MACs of a tile serve two lanes, and in INT8 mode each drains its second lane after its first. At ``N`` = 128 the last result word of a block leaves 461 cycles after its last beat, within the next block of 512 cycles, and the beat rate stays at 100%. Clocks, modes, port budgets, the operand path, the accumulate loop, the IR split and the layer rules are those of release 1.0. The outline, the tile's floorplan and the engine's bump map follow from the lane count, as given below and in the integration notes.
+At its first synthesis, with the settings of release 1.0, synthesis's cell report gives the derivative's tile 32,006 cells (6,930 registers, 6,739 um2 with the macros) and its spine 10,537 cells (5,321 registers), so the engine comes to 266,585 cells against the planned 221,000, as the trial above foresaw. These counts include the 9 macros of each tile and the 8 tiles of the spine. The sign-off command counts standard cells alone (``synth_cells``): 31,997 for the tile and 10,529 for the spine (run 019). Neither level was padded or cut. Both MACs of a tile serve two lanes, and in INT8 mode each drains its second lane after its first. At ``N`` = 128 the last result word of a block leaves 461 cycles after its last beat, within the next block of 512 cycles, and the beat rate stays at 100%. Clocks, modes, port budgets, the operand path, the accumulate loop, the IR split and the layer rules are those of release 1.0. The outline, the tile's floorplan and the engine's bump map follow from the lane count, as given below and in the integration notes.
 
 Floorplan
 ---------
