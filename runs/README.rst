@@ -369,3 +369,30 @@ the router's violations after detailed routing.
      - n/a
      - 0
      - n/a
+   * - 024
+     - tile, ECO 1
+     - ECO stage on the routed derivative tile, first sign-off (bench only failed)
+     - +0.019
+     - 0
+     - +0.011
+     - n/a (incremental)
+     - 0
+     - 5,539 cells, 2,224 macros; 127 cells added
+   * - 025
+     - tile, ECO 1
+     - sign-off with ``--record``, mutants 25 of 30, then 26 of 30 after a better test
+     - +0.019
+     - 0
+     - +0.011
+     - n/a (incremental)
+     - 0
+     - 5,539 cells, 2,224 macros
+   * - 025
+     - engine, ECO 1
+     - sign-off with ``--record``, the frozen check refuses an unchanged layout
+     - +0.040
+     - 0
+     - +0.019
+     - unchanged
+     - 0
+     - 3,640 cells, 111,672 tiles
