@@ -115,7 +115,7 @@ Figures
      - 99.3%, 99.6% (the same ``mve_mac`` arm missed)
    * - Tile mutants
      - 26 of 30 (control 17 of 20)
-     - 26 of 30 after the better test (control 16 of 20 with one proved equal)
+     - 26 of 30 after the better test (control 17 of 20), one more of each proved equal by the command
    * - Synthesized cells, sign-off's count without macros
      - 31,997
      - 32,227

@@ -396,3 +396,12 @@ the router's violations after detailed routing.
      - unchanged
      - 0
      - 3,640 cells, 111,672 tiles
+   * - 026
+     - all six levels
+     - release 1.2, ``make RELEASE=1 signoff``: PASS at five levels, the ECO engine FAIL on ``frozen`` alone (``tool:`` row)
+     - +0.071, +0.047, +0.053, +0.040, +0.019, +0.040
+     - 0
+     - +0.013, +0.019, +0.012, +0.019, +0.011, +0.019
+     - as runs 022 and 024
+     - 0
+     - as runs 022 and 024
