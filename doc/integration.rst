@@ -1028,7 +1028,7 @@ ECO 1's views carry the names of the derivative's, by module, in the folders of 
      - ``func``, ``shift``
      - release 1.0's constraints of the engine, as sign-off reads them
 
-What the section Hand-off views says of the timing views holds for these too. Every view that holds a tile times the SRAMs by their typical view at every corner, so the minimum clock periods of the Liberty views and every path through an SRAM are estimates.
+The views of release 1.2's run (run 026, commit ``a677213``) are those that the comparisons below read, and equal those of the first ECO runs byte for byte. What the section Hand-off views says of the timing views holds for these too. Every view that holds a tile times the SRAMs by their typical view at every corner, so the minimum clock periods of the Liberty views and every path through an SRAM are estimates.
 
 Several files equal the derivative's byte for byte, and ``make LANES=4 ECO=1 compare-handoff`` lists them. The engine's netlist and SPEF are equal by design, because ECO 1 leaves the engine's netlist and layout as they are. The tile's abstract is equal because no pin, strap or obstruction of the tile moved, the engine's because its layout did not change, and the SDC files because the constraints did not change. Every other file differs from the derivative's: the tile's GDS, netlist, SPEF and Liberty views, the engine's GDS, the copies of the tile's netlist and SPEF beside the engine's, and the engine's Liberty views, which link the ECO tile's. In the engine's GDS the ``mve_tile`` cell holds as many shapes on every layer as the ECO tile's GDS, whose own shapes differ from the derivative tile's in number on five layers. The abstract check passed with the derivative's figures: 57 windows on M3 and 40 on M5, M7 open on 81.5% of the tile area, and 69,602 shapes hidden (406 in the windows on their port's own pins, 35,904 over the tiles in the power columns, 21,192 on M8 and M9 in the supply pins).
 
