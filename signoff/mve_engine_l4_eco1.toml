@@ -19,11 +19,27 @@ def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
 # FROZEN
-# ECO 1 changes no cell, wire, pin or shape of the engine's own layout.
+# ECO 1 leaves the engine's layout as it is, so its DEF equals the start's
+# and a layout comparison would prove nothing. The start is therefore the
+# derivative engine's final netlist after its hold ECO. That the DEF, netlist
+# and SPEF are the derivative's byte for byte is checked by
+# eco1-engine-unchanged.
 [frozen]
-start = "$start/6_final.def"
-keep = ["netlist", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+start = "$start/6_final.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
+
+# GOALS OF ECO 1
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # MODES
 [[mode]]
