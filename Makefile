@@ -29,6 +29,19 @@ else ifneq ($(ECO),)
 $(error ECO is 1 (ECO 1) or empty, not $(ECO))
 endif
 
+# GRADE=1ghz selects the levels of the speed grade of 1.0 GHz, a new layout
+# of ECO 1's function from synthesis on, built from a patched copy of its own
+# (speed_grade/speed_grade.mk).
+GRADE ?=
+ifeq ($(GRADE),1ghz)
+ifneq ($(LANES)$(ECO),4)
+$(error the speed grade is built from the derivative with ECO 1's patches, so it takes LANES=4 and no ECO)
+endif
+LEVEL_SUFFIX := _l4_1ghz
+else ifneq ($(GRADE),)
+$(error GRADE is 1ghz or empty, not $(GRADE))
+endif
+
 TILE_TOP   := mve_tile
 ENGINE_TOP := mve_engine
 TILE       := $(TILE_TOP)$(LEVEL_SUFFIX)
@@ -57,6 +70,12 @@ SS_LIBS     = $(foreach vt,RVT LVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
 	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# Timing after the layout reads every threshold that the layout may use.
+TIMING_VTS     = RVT LVT
+TIMING_SS_LIBS = $(foreach vt,$(TIMING_VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
 TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
 MACRO_LEFS := $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram7_256x32.lef
@@ -65,6 +84,12 @@ MACRO_LEFS := $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram7_256x32.lef
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *_ASAP7_75t_SL \
 	DFF*_ASAP7_75t_L DHL*_ASAP7_75t_L DLL*_ASAP7_75t_L
 FLOW_DONT_USE  := $(SYNTH_DONT_USE) ICG*
+
+# A level may take other cells and flow settings than these
+# (speed_grade/speed_grade.mk).
+flow_dont_use = $(FLOW_DONT_USE)
+flow_settings =
+flow_key_text = --text "$(call flow_dont_use,$(1))" $(if $(call flow_settings,$(1)),--text '$(call flow_settings,$(1))')
 
 # LAYOUT FLOW
 # Each level runs the stock flow from the gate netlist, one stage at a time,
@@ -82,7 +107,7 @@ flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).v SDC_FILE=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).sdc \
 	LAYOUT_SDC=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).sdc \
 	TILE_VIEWS=$(CURDIR)/$(or $(2),$(TILE_VIEWS)) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_ARGS)
+	DONT_USE_CELLS="$(call flow_dont_use,$(1))" $(call flow_settings,$(1)) $(FLOW_TOOL_ARGS)
 
 # TILE VIEWS
 # The abstract and one timing view a corner, each in a session of its own,
@@ -171,13 +196,15 @@ $(BUILD)/$(TILE)/synth/$(TILE).sdc: $(TILE_LAYOUT_SDC)
 	cat $^ > $@
 
 $(TILE_KEYS)/floorplan.key: $(BUILD)/$(TILE)/synth/$(TILE).v $(BUILD)/$(TILE)/synth/$(TILE).sdc FORCE
-	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< $(BUILD)/$(TILE)/synth/$(TILE).sdc \
-		flow/floorplan.py flow/floorplan.toml flow/scan_swap.tcl tools/check_flow_log.sh $(TILE_HOOKS)
+	@$(STAGE) $@ $(call flow_key_text,$(TILE)) $< $(BUILD)/$(TILE)/synth/$(TILE).sdc \
+		flow/floorplan.py flow/floorplan.toml flow/scan_swap.tcl tools/check_flow_log.sh $(TILE_HOOKS) $(TILE_PLAN_INPUTS)
+
+tile_plan = $(PYTHON) flow/floorplan.py $(TILE) --settings flow/floorplan.toml \
+	--netlist $(BUILD)/$(TILE)/synth/$(TILE).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	--out $(BUILD)/$(TILE)/floorplan
 
 $(TILE_OUT)/2_floorplan.odb: $(TILE_KEYS)/floorplan.key
-	$(PYTHON) flow/floorplan.py $(TILE) --settings flow/floorplan.toml \
-		--netlist $(BUILD)/$(TILE)/synth/$(TILE).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
-		--out $(BUILD)/$(TILE)/floorplan
+	$(tile_plan)
 	mkdir -p $(TILE_OUT)
 	cp $(BUILD)/$(TILE)/synth/$(TILE).v $(TILE_OUT)/1_2_yosys.v
 	cp $(BUILD)/$(TILE)/synth/$(TILE).sdc $(TILE_OUT)/1_2_yosys.sdc
@@ -186,7 +213,7 @@ $(TILE_OUT)/2_floorplan.odb: $(TILE_KEYS)/floorplan.key
 	$(call flow,$(TILE)) do-floorplan
 
 $(TILE_KEYS)/place.key: $(TILE_OUT)/2_floorplan.odb FORCE
-	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< flow/scan_stitch.tcl flow/place_repair.tcl $(TILE_HOOKS)
+	@$(STAGE) $@ $(call flow_key_text,$(TILE)) $< flow/scan_stitch.tcl flow/place_repair.tcl $(TILE_HOOKS)
 
 $(TILE_OUT)/3_place.odb: $(TILE_KEYS)/place.key
 	$(call flow,$(TILE)) do-place
@@ -314,13 +341,15 @@ $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc: $(ENGINE_SDC) flow/shift_hold.sdc flow/$
 	cat $^ > $@
 
 $(ENGINE_KEYS)/floorplan.key: $(BUILD)/$(ENGINE)/synth/$(ENGINE).v $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc FORCE
-	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc $(TILE_VIEW_FILES) \
+	@$(STAGE) $@ $(call flow_key_text,$(ENGINE)) $< $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc $(TILE_VIEW_FILES) \
 		$(BUILD)/$(TILE)/floorplan/floorplan.json flow/floorplan.py flow/floorplan.toml flow/scan_swap.tcl \
-		tools/check_flow_log.sh $(ENGINE_HOOKS)
+		tools/check_flow_log.sh $(ENGINE_HOOKS) $(ENGINE_PLAN_INPUTS)
+
+engine_plan = $(PYTHON) flow/floorplan.py $(ENGINE) --settings flow/floorplan.toml \
+	--tile-floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json --out $(BUILD)/$(ENGINE)/floorplan
 
 $(ENGINE_OUT)/2_floorplan.odb: $(ENGINE_KEYS)/floorplan.key
-	$(PYTHON) flow/floorplan.py $(ENGINE) --settings flow/floorplan.toml \
-		--tile-floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json --out $(BUILD)/$(ENGINE)/floorplan
+	$(engine_plan)
 	mkdir -p $(ENGINE_OUT)
 	cp $(BUILD)/$(ENGINE)/synth/$(ENGINE).v $(ENGINE_OUT)/1_2_yosys.v
 	cp $(BUILD)/$(ENGINE)/synth/$(ENGINE).sdc $(ENGINE_OUT)/1_2_yosys.sdc
@@ -329,7 +358,7 @@ $(ENGINE_OUT)/2_floorplan.odb: $(ENGINE_KEYS)/floorplan.key
 	$(call flow,$(ENGINE)) do-floorplan
 
 $(ENGINE_KEYS)/place.key: $(ENGINE_OUT)/2_floorplan.odb FORCE
-	@$(STAGE) $@ --text "$(FLOW_DONT_USE)" $< flow/scan_stitch.tcl flow/place_repair.tcl $(ENGINE_HOOKS)
+	@$(STAGE) $@ $(call flow_key_text,$(ENGINE)) $< flow/scan_stitch.tcl flow/place_repair.tcl $(ENGINE_HOOKS)
 
 $(ENGINE_OUT)/3_place.odb: $(ENGINE_KEYS)/place.key
 	$(call flow,$(ENGINE)) do-place
@@ -375,13 +404,17 @@ ENGINE_ECO_MARGIN := 20
 
 ENGINE_ECO_SDC := flow/$(ENGINE_TOP)/port_reference.sdc
 
+# A level may repair in another script, with settings of its own.
+ENGINE_ECO_SCRIPT ?= flow/eco_hold.tcl
+ENGINE_ECO_ARGS   ?=
+
 ifeq ($(ECO),)
 $(ENGINE_KEYS)/eco.key: $(ENGINE_OUT)/6_final.odb FORCE
-	@$(STAGE) $@ --text "$(ENGINE_ECO_MARGIN)" $< $(ENGINE_OUT)/6_final.spef constraints/$(ENGINE_TOP)_shift.sdc \
-		$(ENGINE_ECO_SDC) flow/eco_hold.tcl $(ENGINE_BACK_END)
+	@$(STAGE) $@ --text "$(ENGINE_ECO_MARGIN)" $(if $(ENGINE_ECO_ARGS),--text '$(ENGINE_ECO_ARGS)') $< $(ENGINE_OUT)/6_final.spef \
+		constraints/$(ENGINE_TOP)_shift.sdc $(ENGINE_ECO_SDC) $(ENGINE_ECO_SCRIPT) $(ENGINE_BACK_END)
 
 $(ENGINE_ECO)/6_1_fill.odb: $(ENGINE_KEYS)/eco.key
-	$(call flow,$(ENGINE),$(TILE_HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
+	$(call flow,$(ENGINE),$(TILE_HANDOFF)) run RUN_SCRIPT=$(CURDIR)/$(ENGINE_ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco_hold $(ENGINE_ECO_ARGS) \
 		ECO_SDC=$(CURDIR)/constraints/$(ENGINE_TOP)_shift.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_HOLD_MARGIN=$(ENGINE_ECO_MARGIN) \
 		ECO_EXTRA_SDC=$(CURDIR)/$(ENGINE_ECO_SDC) ECO_RESULTS=$(CURDIR)/$(ENGINE_ECO)
 endif
@@ -402,3 +435,5 @@ include flow/drc_coverage.mk
 include flow/integration_trial.mk
 include flow/compare_views.mk
 include eco/eco.mk
+include speed_grade/speed_grade.mk
+include flow/estimates.mk

@@ -641,9 +641,11 @@ def main():
 
     checker = Checker()
     try:
-        settings = level_settings(tomllib.loads(pathlib.Path(options.settings).read_text()), options.level)
-        kind = level_kind(options.level)
         plan = json.loads(pathlib.Path(options.floorplan).read_text())
+        # A level that keeps another level's floorplan is held to that
+        # level's settings.
+        settings = level_settings(tomllib.loads(pathlib.Path(options.settings).read_text()), plan.get("name", options.level))
+        kind = level_kind(options.level)
         config = read_config(options.config)
         sizes, classes = read_lef_sizes(options.lef)
         design = read_def(options.def_file)

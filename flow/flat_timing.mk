@@ -7,7 +7,7 @@ FLAT_STAGE  ?= routed
 FLAT_DIR    := $(BUILD)/flat_timing$(LEVEL_SUFFIX)
 FLAT_INPUTS := $(FLAT_DIR)/inputs
 FLAT_RUNS   := func_slow shift_slow func_fast shift_fast
-FF_LIBS      = $(subst _SS_,_FF_,$(SS_LIBS))
+FF_LIBS      = $(subst _SS_,_FF_,$(TIMING_SS_LIBS))
 
 # Every run works on copies taken at its start, so that all its sessions see
 # the same databases while the layout of either level runs on.
@@ -32,9 +32,13 @@ endif
 		$(FLAT_STAGE) > $(FLAT_DIR)/run.txt
 	cd $(FLAT_INPUTS) && sha256sum * >> ../run.txt
 
+# The functional constraints are the level's own, those of its design
+# description, and the shift constraints are shared.
+flat_sdc = $(if $(filter func,$(1)),$(ENGINE_SDC),constraints/$(ENGINE_TOP)_$(1).sdc)
+
 # $(call flat_session,MODE,CORNER,LIBS)
 flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_STAGE=$(FLAT_STAGE) FLAT_DIR=$(FLAT_DIR) \
-	FLAT_LIBS="$(3) $(MACRO_LIBS)" FLAT_SDC=constraints/$(ENGINE_TOP)_$(1).sdc \
+	FLAT_LIBS="$(3) $(MACRO_LIBS)" FLAT_SDC=$(call flat_sdc,$(1)) \
 	ENGINE_NETLIST=$(FLAT_INPUTS)/$(ENGINE_TOP).v TILE_NETLIST=$(FLAT_INPUTS)/$(TILE_TOP).v \
 	ENGINE_SPEF=$(FLAT_INPUTS)/$(ENGINE_TOP).spef TILE_SPEF=$(FLAT_INPUTS)/$(TILE_TOP).spef \
 	$(timing_session) flow/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
@@ -43,8 +47,8 @@ flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_STAGE=$(FLAT_STAGE) FLAT
 .PHONY: flat-timing
 flat-timing: flat-inputs
 	rm -f $(FLAT_DIR)/summary.csv $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).csv)
-	$(call flat_session,func,slow,$(SS_LIBS))
-	$(call flat_session,shift,slow,$(SS_LIBS))
+	$(call flat_session,func,slow,$(TIMING_SS_LIBS))
+	$(call flat_session,shift,slow,$(TIMING_SS_LIBS))
 	$(call flat_session,func,fast,$(FF_LIBS))
 	$(call flat_session,shift,fast,$(FF_LIBS))
 	head -n 1 $(FLAT_DIR)/func_slow.csv > $(FLAT_DIR)/summary.csv.tmp

@@ -3,7 +3,9 @@
 # (the routed database after the hold ECO) beside the tile's views. Each
 # timing view is written in a session of its own, with the tile's routed view
 # of the same corner linked in. HANDOFF_ROOT moves the views, their logs and
-# their key elsewhere, for trials.
+# their key elsewhere, for trials. The functional constraints are the
+# level's own (ENGINE_SDC, from its design description), and the shift
+# constraints are shared.
 HANDOFF_ROOT ?= $(BUILD)/$(ENGINE)
 HANDOFF      := $(HANDOFF_ROOT)/views
 HANDOFF_WORK := $(HANDOFF_ROOT)/handoff
@@ -12,14 +14,14 @@ HANDOFF_KEY  := $(HANDOFF_ROOT)/keys/handoff.key
 HANDOFF_TILE_FILES := $(TILE_HANDOFF)/$(TILE_TOP).v $(TILE_HANDOFF)/$(TILE_TOP).spef $(TILE_HANDOFF)/$(TILE_TOP).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(TILE_HANDOFF)/$(TILE_TOP)_$(corner).lib)
 HANDOFF_INPUTS := $(addprefix $(ENGINE_ECO)/6_final.,odb def gds v spef) $(BUILD)/$(ENGINE)/floorplan/floorplan.json \
-	constraints/$(ENGINE_TOP)_func.sdc constraints/$(ENGINE_TOP)_shift.sdc $(HANDOFF_TILE_FILES) \
+	$(ENGINE_SDC) constraints/$(ENGINE_TOP)_shift.sdc $(HANDOFF_TILE_FILES) \
 	flow/handoff_view.tcl flow/engine_abstract.py flow/abstract.py flow/check_abstract.tcl
 
 .PHONY: handoff handoff-ports
 handoff: $(HANDOFF)/$(ENGINE_TOP).lef
 
 $(HANDOFF_KEY): $(ENGINE_ECO)/6_final.gds $(TILE_HANDOFF)/$(TILE_TOP).lef FORCE
-	@$(STAGE) $@ --text "$(VIEW_CORNERS) $(SS_LIBS) $(TECH_LEF) $(CELL_LEFS)" $(HANDOFF_INPUTS)
+	@$(STAGE) $@ --text "$(VIEW_CORNERS) $(TIMING_SS_LIBS) $(TECH_LEF) $(CELL_LEFS)" $(HANDOFF_INPUTS)
 
 # The abstract is moved into place last, once it has passed its check, so
 # that the views are complete whenever it stands.
@@ -30,11 +32,11 @@ $(HANDOFF)/$(ENGINE_TOP).lef: $(HANDOFF_KEY)
 	cp $(ENGINE_ECO)/6_final.v $(HANDOFF)/$(ENGINE_TOP).v
 	cp $(ENGINE_ECO)/6_final.spef $(HANDOFF)/$(ENGINE_TOP).spef
 	cp $(TILE_HANDOFF)/$(TILE_TOP).v $(TILE_HANDOFF)/$(TILE_TOP).spef $(HANDOFF)/
-	cp constraints/$(ENGINE_TOP)_func.sdc constraints/$(ENGINE_TOP)_shift.sdc $(HANDOFF)/
-	grep -v set_driving_cell constraints/$(ENGINE_TOP)_func.sdc > $(HANDOFF_WORK)/views.sdc
+	cp $(ENGINE_SDC) constraints/$(ENGINE_TOP)_shift.sdc $(HANDOFF)/
+	grep -v set_driving_cell $(ENGINE_SDC) > $(HANDOFF_WORK)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
 		case $$corner in slow) key=SS ;; typical) key=TT ;; fast) key=FF ;; *) echo "no libraries for $$corner"; exit 1 ;; esac; \
-		env VIEW_CORNER=$$corner VIEW_LIBS="$(subst _SS_,_$${key}_,$(SS_LIBS)) $(TILE_HANDOFF)/$(TILE_TOP)_$$corner.lib" \
+		env VIEW_CORNER=$$corner VIEW_LIBS="$(subst _SS_,_$${key}_,$(TIMING_SS_LIBS)) $(TILE_HANDOFF)/$(TILE_TOP)_$$corner.lib" \
 			VIEW_ODB=$(ENGINE_ECO)/6_final.odb VIEW_SPEF=$(ENGINE_ECO)/6_final.spef VIEW_SDC=$(HANDOFF_WORK)/views.sdc \
 			VIEW_LIB=$(HANDOFF)/$(ENGINE_TOP)_$$corner.lib $(timing_session) flow/handoff_view.tcl \
 			> $(HANDOFF_WORK)/view_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/view_$$corner.log; exit 1; }; \
@@ -60,7 +62,7 @@ HANDOFF_PORTS := $(HANDOFF_WORK)/ports
 
 # $(call port_session,SOURCE,CORNER,LIBS[,pin])
 port_session = env PORT_SOURCE=$(1) PORT_CORNER=$(2) PORT_LIBS="$(3)" PORT_REFERENCE=$(or $(4),mean) \
-	PORT_DIR=$(HANDOFF_PORTS) PORT_SDC=constraints/$(ENGINE_TOP)_func.sdc \
+	PORT_DIR=$(HANDOFF_PORTS) PORT_SDC=$(ENGINE_SDC) \
 	ENGINE_NETLIST=$(HANDOFF)/$(ENGINE_TOP).v ENGINE_SPEF=$(HANDOFF)/$(ENGINE_TOP).spef \
 	TILE_NETLIST=$(HANDOFF)/$(TILE_TOP).v TILE_SPEF=$(HANDOFF)/$(TILE_TOP).spef \
 	$(timing_session) flow/port_timing.tcl > $(HANDOFF_PORTS)/$(1)_$(2)$(if $(4),_$(4)).log 2>&1 \
@@ -72,11 +74,11 @@ handoff-ports: handoff
 	printf 'commit %s\ndate %s\n' "$$(git rev-parse --short HEAD)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" > $(HANDOFF_PORTS)/run.txt
 	sha256sum $(addprefix $(HANDOFF)/,$(ENGINE_TOP).v $(ENGINE_TOP).spef $(TILE_TOP).v $(TILE_TOP).spef $(ENGINE_TOP)_slow.lib $(ENGINE_TOP)_fast.lib) \
 		$(TILE_HANDOFF)/$(TILE_TOP)_slow.lib $(TILE_HANDOFF)/$(TILE_TOP)_fast.lib >> $(HANDOFF_PORTS)/run.txt
-	$(call port_session,model,slow,$(SS_LIBS) $(HANDOFF)/$(ENGINE_TOP)_slow.lib)
-	$(call port_session,model,slow,$(SS_LIBS) $(HANDOFF)/$(ENGINE_TOP)_slow.lib,pin)
-	$(call port_session,engine,slow,$(SS_LIBS) $(TILE_HANDOFF)/$(TILE_TOP)_slow.lib)
-	$(call port_session,engine,slow,$(SS_LIBS) $(TILE_HANDOFF)/$(TILE_TOP)_slow.lib,pin)
-	$(call port_session,flat,slow,$(SS_LIBS) $(MACRO_LIBS))
+	$(call port_session,model,slow,$(TIMING_SS_LIBS) $(HANDOFF)/$(ENGINE_TOP)_slow.lib)
+	$(call port_session,model,slow,$(TIMING_SS_LIBS) $(HANDOFF)/$(ENGINE_TOP)_slow.lib,pin)
+	$(call port_session,engine,slow,$(TIMING_SS_LIBS) $(TILE_HANDOFF)/$(TILE_TOP)_slow.lib)
+	$(call port_session,engine,slow,$(TIMING_SS_LIBS) $(TILE_HANDOFF)/$(TILE_TOP)_slow.lib,pin)
+	$(call port_session,flat,slow,$(TIMING_SS_LIBS) $(MACRO_LIBS))
 	$(call port_session,model,fast,$(FF_LIBS) $(HANDOFF)/$(ENGINE_TOP)_fast.lib)
 	$(call port_session,model,fast,$(FF_LIBS) $(HANDOFF)/$(ENGINE_TOP)_fast.lib,pin)
 	$(call port_session,engine,fast,$(FF_LIBS) $(TILE_HANDOFF)/$(TILE_TOP)_fast.lib)
