@@ -112,6 +112,7 @@ signoff-configuration:
 
 # The levels of ECO 1 are made from the derivative's routed layouts by the
 # ECO stage, in this order, and neither level runs its flow from synthesis.
+# The speed grade is laid out anew from synthesis, as the derivative is.
 ifeq ($(ECO),1)
 SIGNOFF_LAYOUTS := tile-eco tile-views engine-eco
 SIGNOFF_TILE    := tile-synth tile-eco tile-views
@@ -142,8 +143,8 @@ signoff-engine: $(SIGNOFF_ENGINE)
 signoff-own: tile-eco $(if $(filter 1,$(ECO)),tile-views) engine-eco
 	status=0; \
 	$(MAKE) --no-print-directory checks-simulation || status=1; \
-	LANES=$(LANES) ECO=$(ECO) tests/checks/scan_shift/run.sh tile || status=1; \
-	LANES=$(LANES) ECO=$(ECO) tests/checks/scan_shift/run.sh engine || status=1; \
+	LANES=$(LANES) ECO=$(ECO)$(if $(GRADE), GRADE=$(GRADE)) tests/checks/scan_shift/run.sh tile || status=1; \
+	LANES=$(LANES) ECO=$(ECO)$(if $(GRADE), GRADE=$(GRADE)) tests/checks/scan_shift/run.sh engine || status=1; \
 	$(MAKE) --no-print-directory checks-physical || status=1; \
 	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco1-engine-unchanged eco1-engine-unchanged-fault || status=1;) \
 	exit $$status

@@ -57,7 +57,7 @@ check-utilization:
 checks-physical:
 	@failed=""; \
 	for check in $(PHYSICAL_CHECKS); do \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANES=$(LANES) ECO=$(ECO) check-$$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANES=$(LANES) ECO=$(ECO)$(if $(GRADE), GRADE=$(GRADE)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "physical checks: FAIL ($$failed )"; exit 1; fi; \
 	echo "physical checks: PASS"
@@ -107,22 +107,23 @@ checks-physical-faults:
 
 # SIMULATION CHECKS
 # The project's own checks on the RTL at the lane count of LANES, or of the
-# derivative, and with ECO=1 on the patched copy of ECO 1. Every check runs,
-# and the target fails if any of them failed.
+# derivative, with ECO=1 on the patched copy of ECO 1, and with GRADE=1ghz on
+# that of the speed grade. Every check runs, and the target fails if any of
+# them failed.
 SIMULATION_CHECKS := operand_latency accumulate_loop four_state_reset internal_checks
 
-# $(call simulation_checks,LANES,ECO)
+# $(call simulation_checks,LANES,ECO[,GRADE])
 simulation_checks = failed=""; \
 	for check in $(SIMULATION_CHECKS); do \
-		LANES=$(1) ECO=$(2) tests/checks/$$check/run.sh || failed="$$failed $$check"; \
+		LANES=$(1) ECO=$(2)$(if $(3), GRADE=$(3)) tests/checks/$$check/run.sh || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2)): FAIL ($$failed )"; exit 1; fi; \
-	echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2)): PASS"
+	if [ -n "$$failed" ]; then echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2))$(if $(3), in the $(3) grade): FAIL ($$failed )"; exit 1; fi; \
+	echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2))$(if $(3), in the $(3) grade): PASS"
 
 .PHONY: checks-simulation checks-simulation-l4
 
-checks-simulation: $(if $(filter 1,$(ECO)),eco1-sources)
-	@$(call simulation_checks,$(or $(LANES),3),$(ECO))
+checks-simulation: $(if $(filter 1,$(ECO)),eco1-sources) $(if $(filter 1ghz,$(GRADE)),grade-sources)
+	@$(call simulation_checks,$(or $(LANES),3),$(ECO),$(GRADE))
 
 checks-simulation-l4:
 	@$(call simulation_checks,4)

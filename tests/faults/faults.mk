@@ -7,7 +7,8 @@ PLANT       := $(PYTHON) tests/faults/plant.py
 DAMAGE      := $(PYTHON) tests/checks/physical/faults.py
 LANES       ?= 3
 ECO         ?=
-SUFFIX      := $(if $(filter 4,$(LANES)),_l4)$(if $(filter 1,$(ECO)),_eco1)
+GRADE       ?=
+SUFFIX      := $(if $(filter 4,$(LANES)),_l4)$(if $(filter 1,$(ECO)),_eco1)$(if $(filter 1ghz,$(GRADE)),_1ghz)
 TILE        := mve_tile$(SUFFIX)
 ENGINE      := mve_engine$(SUFFIX)
 TILE_BASE   := build/$(TILE)/results/asap7/$(TILE)/base
@@ -16,7 +17,8 @@ ENGINE_BASE := build/$(ENGINE)/results/asap7/$(ENGINE)/base
 ENGINE_ECO  := build/$(ENGINE)/results/asap7/$(ENGINE)/eco
 
 # The scan check reads the ECO levels' routed databases, and the ECO tile
-# starts from the derivative tile's floorplan.
+# starts from the derivative tile's floorplan. The speed grade is a fresh
+# layout, read as the derivative's is.
 ifeq ($(ECO),1)
 TILE_SCAN   := $(TILE_ECO)/6_final.odb
 ENGINE_SCAN := $(ENGINE_ECO)/6_final.odb

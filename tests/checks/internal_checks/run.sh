@@ -1,7 +1,8 @@
 #!/bin/sh
 # Usage: run.sh. RTL_DIR selects another copy of the RTL, CHECK_DIR another
-# folder for the logs, LANES=4 the 4-lane derivative, and LANES=4 ECO=1 the
-# patched copy of ECO 1.
+# folder for the logs, LANES=4 the 4-lane derivative, LANES=4 ECO=1 the
+# patched copy of ECO 1, and LANES=4 GRADE=1ghz that of the speed grade of
+# 1.0 GHz.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -44,6 +45,30 @@ case ${ECO:-} in
     ;;
   *) echo "internal checks: FAIL (ECO=$ECO, the only ECO is 1)"; exit 1 ;;
 esac
+
+# The speed grade runs on its own patched copy, which holds ECO 1's patches,
+# at its own clk period.
+period=1.111
+case ${GRADE:-} in
+  '') ;;
+  1ghz)
+    if [ "${LANES:-3}" != 4 ] || [ -n "${ECO:-}" ]; then
+      echo "internal checks: FAIL (the speed grade is built from the derivative with ECO 1's patches, so it takes LANES=4 and no ECO)"
+      exit 1
+    fi
+    design=designs/mve_engine_l4_1ghz.json
+    tile=designs/mve_tile_l4_1ghz.json
+    released=designs/mve_tile_l4.json
+    build=${CHECK_DIR:-$root/build/checks/internal_checks_l4_1ghz}
+    sources=$root/build/grade_1ghz/src
+    period=1.0
+    if [ ! -f "$sources/applied" ]; then
+      echo "internal checks: FAIL (no patched sources at $sources, make LANES=4 GRADE=1ghz grade-sources first)"
+      exit 1
+    fi
+    ;;
+  *) echo "internal checks: FAIL (GRADE=$GRADE, the only grade is 1ghz)"; exit 1 ;;
+esac
 rtl=$(cd "${RTL_DIR:-$sources/rtl}" && pwd)
 package=$(python3 -c "import json, sys; print(*[f for f in json.load(open(sys.argv[1]))['files'] if f.endswith('_pkg.sv')])" \
   "$root/$design")
@@ -69,9 +94,9 @@ cd "$sources"
   sed "s|^|$sources/|" tb/files.f
 } > "$build/files.f"
 
-# At ECO 1 every run of the released bench goes first, since the sign-off
-# bench of the ECO level, at most 12 runs, leaves one of them out for the
-# clear runs.
+# At ECO 1 and in the speed grade every run of the released bench goes
+# first, since the sign-off bench of these levels, at most 12 runs, leaves
+# one of them out for the clear runs.
 runs=$(python3 -c "
 import json, sys
 runs = []
@@ -110,7 +135,7 @@ for run in $runs; do
   plusargs=$(echo "+$run" | sed -e 's/,/ +/g' -e "s|+cases=|+cases=$root/|")
   log=$build/verilator_${run%%,*}.log
   # shellcheck disable=SC2086
-  timeout 300 "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns=1.111 > "$log" 2>&1
+  timeout 300 "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns=$period > "$log" 2>&1
   judge verilator "$run" "$log" || failed=1
 done
 
@@ -122,7 +147,7 @@ for run in $runs; do
   log=$build/four_state_${run%%,*}
   rm -f "$log.status"
   # shellcheck disable=SC2086
-  { SIM_THREADS=${SIM_THREADS:-4} timeout 900 "$root/tools/sim.sh" "$build/files.f" mve_tb 1 $plusargs +period_ns=1.111 2>&1
+  { SIM_THREADS=${SIM_THREADS:-4} timeout 900 "$root/tools/sim.sh" "$build/files.f" mve_tb 1 $plusargs +period_ns=$period 2>&1
     echo $? > "$log.status"; } | head -c 20000000 > "$log.log"
   status=$(cat "$log.status" 2>/dev/null || echo cut)
   judge four-state "$run" "$log.log" || failed=1

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Usage: run.sh [SEED]. RTL_DIR selects another copy of the RTL, LANES=4
-# the 4-lane derivative, and LANES=4 ECO=1 the patched copy of ECO 1.
+# the 4-lane derivative, LANES=4 ECO=1 the patched copy of ECO 1, and
+# LANES=4 GRADE=1ghz that of the speed grade of 1.0 GHz.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -38,6 +39,25 @@ case ${ECO:-} in
     fi
     ;;
   *) echo "operand latency: FAIL (ECO=$ECO, the only ECO is 1)"; exit 1 ;;
+esac
+
+# The speed grade runs on its own patched copy, which holds ECO 1's patches.
+case ${GRADE:-} in
+  '') ;;
+  1ghz)
+    if [ "${LANES:-3}" != 4 ] || [ -n "${ECO:-}" ]; then
+      echo "operand latency: FAIL (the speed grade is built from the derivative with ECO 1's patches, so it takes LANES=4 and no ECO)"
+      exit 1
+    fi
+    design=designs/mve_engine_l4_1ghz.json
+    build=${build}_1ghz
+    sources=$root/build/grade_1ghz/src
+    if [ ! -f "$sources/applied" ]; then
+      echo "operand latency: FAIL (no patched sources at $sources, make LANES=4 GRADE=1ghz grade-sources first)"
+      exit 1
+    fi
+    ;;
+  *) echo "operand latency: FAIL (GRADE=$GRADE, the only grade is 1ghz)"; exit 1 ;;
 esac
 here=$sources/tests/checks/operand_latency
 rtl=$(cd "${RTL_DIR:-$sources/rtl}" && pwd)

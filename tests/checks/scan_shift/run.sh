@@ -2,7 +2,8 @@
 # Usage: run.sh tile|engine [--broken]. TILE_NETLIST and ENGINE_NETLIST select
 # netlists other than those written from the levels' databases. --broken
 # simulates a copy with one link of chain 3 skipped, and must fail. LANES=4
-# selects the derivative's levels, and LANES=4 ECO=1 those of ECO 1.
+# selects the derivative's levels, LANES=4 ECO=1 those of ECO 1, and
+# LANES=4 GRADE=1ghz those of the speed grade of 1.0 GHz.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -32,6 +33,20 @@ case ${ECO:-} in
     database_kind=routed
     ;;
   *) echo "scan shift $level: FAIL (ECO=$ECO, the only ECO is 1)"; exit 1 ;;
+esac
+
+# The speed grade is a fresh layout, stitched at placement like the
+# derivative's.
+case ${GRADE:-} in
+  '') ;;
+  1ghz)
+    if [ "$suffix" != _l4 ]; then
+      echo "scan shift $level: FAIL (the speed grade is built from the derivative with ECO 1's patches, so it takes LANES=4 and no ECO)"
+      exit 1
+    fi
+    suffix=_l4_1ghz
+    ;;
+  *) echo "scan shift $level: FAIL (GRADE=$GRADE, the only grade is 1ghz)"; exit 1 ;;
 esac
 build=$root/build/scan$suffix/$level
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
