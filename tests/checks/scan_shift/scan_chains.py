@@ -393,11 +393,12 @@ def break_chain(arguments):
 
 
 def cell_models(arguments):
-    """Wrappers that give each low-threshold cell of the netlists the function of
-    its regular-threshold twin, whose model is the kit's."""
+    """Wrappers that give each low-threshold and super-low-threshold cell of
+    the netlists the function of its regular-threshold twin, whose model is
+    the kit's."""
     used = set()
     for netlist in arguments.netlists:
-        used |= set(re.findall(r"^\s*(\w+_ASAP7_75t_L)\s", Path(netlist).read_text(), flags=re.M))
+        used |= set(re.findall(r"^\s*(\w+_ASAP7_75t_S?L)\s", Path(netlist).read_text(), flags=re.M))
     headers = {}
     for model in arguments.models:
         text = Path(model).read_text()
@@ -414,7 +415,7 @@ def cell_models(arguments):
 
     with open(arguments.out, "w") as out:
         for cell in sorted(used):
-            twin = cell[:-1] + "R"
+            twin = cell.rsplit("_", 1)[0] + "_R"
             if twin not in headers:
                 print(f"scan chains: no model for {twin}")
                 return 1
