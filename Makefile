@@ -437,3 +437,4 @@ include flow/compare_views.mk
 include eco/eco.mk
 include speed_grade/speed_grade.mk
 include flow/estimates.mk
+include flow/release_checksums.mk
