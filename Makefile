@@ -358,7 +358,7 @@ $(ENGINE_OUT)/2_floorplan.odb: $(ENGINE_KEYS)/floorplan.key
 	$(call flow,$(ENGINE)) do-floorplan
 
 $(ENGINE_KEYS)/place.key: $(ENGINE_OUT)/2_floorplan.odb FORCE
-	@$(STAGE) $@ $(call flow_key_text,$(ENGINE)) $< flow/scan_stitch.tcl flow/place_repair.tcl $(ENGINE_HOOKS)
+	@$(STAGE) $@ $(call flow_key_text,$(ENGINE)) $< flow/scan_stitch.tcl flow/place_repair.tcl $(ENGINE_HOOKS) $(ENGINE_PLACE_INPUTS)
 
 $(ENGINE_OUT)/3_place.odb: $(ENGINE_KEYS)/place.key
 	$(call flow,$(ENGINE)) do-place

@@ -66,3 +66,58 @@ compare-views-fault:
 	fi
 	grep -F 'compare_views: FAIL Signal pin shapes and layers: pin $(COMPARE_FAULT_PIN) ' $(COMPARE_FAULT_DIR)/compare.log
 	@echo "compare_views: failed as it should, on the moved pin"
+
+# ENGINE VIEWS OF THE SPEED GRADE AGAINST ECO 1'S
+# A chip takes the grade's engine in place of ECO 1's with the same floorplan
+# and package. Its abstract must keep every pin, the pin order, every
+# obstruction and the M7 power columns of ECO 1's engine, and both levels
+# must assume the same bump sites and IR feed points. The supply pins are
+# compared too, so an M8 strap of the grade's denser mesh that reaches the
+# abstract fails here. Both engines' port timing is listed side by side, by
+# group in views.rst and for every port in ports.csv. Both sides are read
+# as they stand, as handoff writes them (LANES=4 ECO=1 for ECO 1's).
+ENGINE_COMPARE_REFERENCE ?= $(BUILD)/mve_engine_l4_eco1
+ENGINE_COMPARE_LEF       ?= $(HANDOFF)/$(ENGINE_TOP).lef
+ENGINE_COMPARE_DIR       ?= $(BUILD)/$(ENGINE)/compare
+
+# $(call compare_engine_views,LEF,FOLDER)
+compare_engine_views = $(PYTHON) flow/compare_views.py --ports engine --corners $(VIEW_CORNERS) \
+	--reference-lef $(ENGINE_COMPARE_REFERENCE)/views/$(ENGINE_TOP).lef --lef $(1) \
+	--reference-libs $(foreach corner,$(VIEW_CORNERS),$(ENGINE_COMPARE_REFERENCE)/views/$(ENGINE_TOP)_$(corner).lib) \
+	--libs $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(ENGINE_TOP)_$(corner).lib) \
+	--settings flow/floorplan.toml --reference-plan $(ENGINE_COMPARE_REFERENCE)/floorplan/floorplan.json \
+	--plan $(BUILD)/$(ENGINE)/floorplan/floorplan.json \
+	--reference-config signoff/mve_engine_l4_eco1.toml --config signoff/$(ENGINE).toml \
+	--reference-name "ECO 1" --name "1.0 GHz grade" --out $(2)/views.rst --faults $(2)/faults.txt --ports-csv $(2)/ports.csv
+
+.PHONY: compare-engine-views compare-engine-views-fault
+compare-engine-views:
+	$(if $(filter 1ghz,$(GRADE)),,$(error compare-engine-views compares the grade's engine with ECO 1's, so it takes LANES=4 GRADE=1ghz))
+	mkdir -p $(ENGINE_COMPARE_DIR)
+	$(call compare_engine_views,$(ENGINE_COMPARE_LEF),$(ENGINE_COMPARE_DIR))
+
+# The comparison must fail on a copy of the grade's abstract with one pin
+# moved along the edge by one track of its layer (36 nm on M3, 48 nm on M5),
+# and name that pin with its new shape. The shape is looked for because the grade's pins may differ
+# from ECO 1's already.
+ENGINE_FAULT_PIN ?= op_index[0]
+ENGINE_FAULT_DIR ?= $(ENGINE_COMPARE_DIR)/fault
+
+compare-engine-views-fault:
+	$(if $(filter 1ghz,$(GRADE)),,$(error compare-engine-views-fault takes LANES=4 GRADE=1ghz))
+	rm -rf $(ENGINE_FAULT_DIR)
+	mkdir -p $(ENGINE_FAULT_DIR)
+	awk -v pin='$(ENGINE_FAULT_PIN)' -v moved=$(ENGINE_FAULT_DIR)/moved.txt \
+		'$$1 == "PIN" { inside = $$2 == pin } $$1 == "END" && $$2 == pin { inside = 0 } \
+		inside && $$1 == "LAYER" { layer = $$2; track = layer == "M3" ? 0.036 : 0.048 } \
+		inside && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + track); $$4 = sprintf("%.3f", $$4 + track); $$0 = "        " $$0; \
+			printf "%s %.3f %.3f %.3f %.3f\n", layer, $$2, $$3, $$4, $$5 > moved } \
+		{ print }' $(ENGINE_COMPARE_LEF) > $(ENGINE_FAULT_DIR)/$(ENGINE_TOP).lef
+	test "$$(diff $(ENGINE_COMPARE_LEF) $(ENGINE_FAULT_DIR)/$(ENGINE_TOP).lef | grep -c '^<')" = 1
+	@if $(call compare_engine_views,$(ENGINE_FAULT_DIR)/$(ENGINE_TOP).lef,$(ENGINE_FAULT_DIR)) \
+		> $(ENGINE_FAULT_DIR)/compare.log 2>&1; then \
+		echo "compare_views: passed with pin $(ENGINE_FAULT_PIN) moved"; exit 1; \
+	fi
+	grep -F 'compare_views: FAIL Signal pin shapes and layers: pin $(ENGINE_FAULT_PIN) ' $(ENGINE_FAULT_DIR)/faults.txt \
+		| grep -F " against $$(cat $(ENGINE_FAULT_DIR)/moved.txt)"
+	@echo "compare_views: failed as it should, on the moved pin"

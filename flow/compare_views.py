@@ -2,13 +2,20 @@
 
 import argparse
 import bisect
+import csv
+import json
 import pathlib
 import re
 import sys
+import tomllib
+
+from feed_points import NETS, Failure, engine_points
+from floorplan import level_settings
 
 # PORT GROUPS
-# The tile port budgets of the integration notes, in their order. A port
-# that no group names is listed on its own.
+# The tile port budgets of the integration notes, in their order, and the
+# engine's ports by interface. A port that no group names is listed on its
+# own.
 GROUPS = [
     ("``op_*``, ``cb_*``, ``res_pull``, ``rst_n``", r"(op_|cb_)\w+(\[\d+\])?|res_pull|rst_n"),
     ("``res_valid``, ``res_data``, ``res_push``, ``drain_done``", r"res_valid|res_data\[\d+\]|res_push|drain_done"),
@@ -16,6 +23,14 @@ GROUPS = [
     ("``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``", r"ring_in_\w+(\[\d+\])?|ring_rst_n|tile_id(\[\d+\])?|scan_in\[7\]"),
     ("``ring_out_*``, ``scan_out[7]``", r"ring_out_\w+(\[\d+\])?|scan_out\[7\]"),
 ]
+ENGINE_GROUPS = [
+    ("``op_*``", r"op_\w+(\[\d+\])?"),
+    ("``cb_*``", r"cb_\w+(\[\d+\])?"),
+    ("``res_*``", r"res_\w+(\[\d+\])?"),
+    ("``ring_*``", r"ring_\w+(\[\d+\])?"),
+    ("``scan_in``, ``scan_out``", r"scan_(in|out)\[\d+\]"),
+]
+PORT_GROUPS = {"tile": GROUPS, "engine": ENGINE_GROUPS}
 
 # Each check keeps its worst arc: the largest setup or hold constraint, the
 # latest clock to output and the earliest.
@@ -28,8 +43,8 @@ CHECKS = {
 CHECK_ORDER = list(CHECKS)
 
 
-def group_of(port):
-    for title, pattern in GROUPS:
+def group_of(port, groups=GROUPS):
+    for title, pattern in groups:
         if re.fullmatch(pattern, port):
             return title
     return f"``{port}``"
@@ -90,7 +105,7 @@ def edge_order(macro):
     return sorted(signals, key=centre)
 
 
-def compare_lef(reference, new):
+def compare_lef(reference, new, columns=False):
     rows = []
     faults = []
 
@@ -141,7 +156,19 @@ def compare_lef(reference, new):
         if not differences and old_rects != new_rects:
             differences.append(f"{layer} holds a shape twice")
         row(f"Obstructions on {layer}", shape_count(old_rects), shape_count(new_rects), differences)
+
+    # The engine closes M7 over each tile in narrow columns, where the tile's
+    # own straps take their power, and the SoC routes between them.
+    if columns:
+        old_columns, new_columns = power_columns(reference), power_columns(new)
+        differences = [f"M7 column {describe([('M7', *shape)])} only in the reference" for shape in sorted(old_columns - new_columns)]
+        differences += [f"M7 column {describe([('M7', *shape)])} only in the new views" for shape in sorted(new_columns - old_columns)]
+        row("M7 power columns", f"{len(old_columns)} columns", f"{len(new_columns)} columns", differences)
     return rows, faults
+
+
+def power_columns(macro):
+    return {shape for shape in macro["obstructions"].get("M7", []) if shape[3] - shape[1] < 1.0}
 
 
 def count_directions(pins):
@@ -339,10 +366,11 @@ def arcs(path, point):
     return directions, values, clocks
 
 
-def compare_liberty(corners, reference_libs, new_libs, point):
+def compare_liberty(corners, reference_libs, new_libs, point, port_groups=GROUPS):
     faults = []
     rows = []
     clock_rows = []
+    port_rows = []
     for corner, old_path, new_path in zip(corners, reference_libs, new_libs):
         old_directions, old_arcs, old_clocks = arcs(old_path, point)
         new_directions, new_arcs, new_clocks = arcs(new_path, point)
@@ -358,7 +386,9 @@ def compare_liberty(corners, reference_libs, new_libs, point):
             pin, check, clock = key
             if old_arcs[key] is None:
                 continue
-            groups.setdefault((group_of(pin), check, clock), []).append(pin)
+            groups.setdefault((group_of(pin, port_groups), check, clock), []).append(pin)
+            port_rows.append({"corner": corner, "port": pin, "check": check, "clock": clock,
+                              "old": old_arcs[key], "new": new_arcs[key]})
         for (group, check, clock), pins in groups.items():
             choose = CHECKS[check][1]
             old_pin = choose(pins, key=lambda pin: old_arcs[(pin, check, clock)])
@@ -377,10 +407,95 @@ def compare_liberty(corners, reference_libs, new_libs, point):
         for key in sorted(old_clocks.keys() ^ new_clocks.keys()):
             faults.append(f"Liberty at {corner}: {key[1]} of {key[0]} only in one view")
 
-    titles = [title for title, _ in GROUPS]
+    titles = [title for title, _ in port_groups]
     rows.sort(key=lambda row: (titles.index(row["group"]) if row["group"] in titles else len(titles), row["group"],
                                CHECK_ORDER.index(row["check"]), row["clock"], corners.index(row["corner"])))
-    return rows, clock_rows, faults
+    port_rows.sort(key=lambda row: (port_key(row["port"]), CHECK_ORDER.index(row["check"]), row["clock"],
+                                    corners.index(row["corner"])))
+    return rows, clock_rows, port_rows, faults
+
+
+def port_key(port):
+    """Bus bits in the order of their index."""
+    name, _, index = port.partition("[")
+    return (name, int(index.rstrip("]")) if index else -1)
+
+
+# FLOORPLAN AND BUMPS
+# The bump sites are those of each plan's own floorplan settings, and the
+# feed points those that each sign-off configuration gives its IR check.
+def compare_plans(reference_path, path, settings_path):
+    rows = []
+    faults = []
+    settings = tomllib.loads(pathlib.Path(settings_path).read_text())
+    old_plan, new_plan = (json.loads(pathlib.Path(name).read_text()) for name in (reference_path, path))
+
+    differences = [f"{key} {describe_value(old_plan.get(key))} against {describe_value(new_plan.get(key))}"
+                   for key in ("width", "height", "tile_size", "tiles", "spine", "power_columns", "noc_gap")
+                   if old_plan.get(key) != new_plan.get(key)]
+    rows.append(("Tiles and power columns of the floorplan", plan_summary(old_plan), plan_summary(new_plan), verdict(differences)))
+    faults.extend(f"Tiles and power columns of the floorplan: {difference}" for difference in differences)
+
+    old_sites, new_sites = bump_sites(settings, old_plan), bump_sites(settings, new_plan)
+    differences = []
+    for net in NETS:
+        differences += [f"{net} bump at {site} only in the reference" for site in sorted(set(old_sites[net]) - set(new_sites[net]))]
+        differences += [f"{net} bump at {site} only in the new views" for site in sorted(set(new_sites[net]) - set(old_sites[net]))]
+    rows.append(("Bump sites", f"{site_count(old_sites)} ({old_plan['name']})", f"{site_count(new_sites)} ({new_plan['name']})",
+                 verdict(differences)))
+    faults.extend(f"Bump sites: {difference}" for difference in differences)
+    return rows, faults
+
+
+def bump_sites(settings, plan):
+    """The centre of every bump of each net, in um."""
+    try:
+        groups = engine_points(level_settings(settings, plan["name"]), plan)
+    except (Failure, KeyError, TypeError, ValueError) as error:
+        sys.exit(f"compare_views: no bump map for {plan['name']}: {error}")
+    return {net: sorted(group[len(group) // 2][1:] for group in groups[net]) for net in NETS}
+
+
+def compare_feed_points(reference_path, path):
+    old_points, new_points = feed_points(reference_path), feed_points(path)
+    differences = []
+    for net in sorted(set(old_points) | set(new_points)):
+        old_net, new_net = old_points.get(net, []), new_points.get(net, [])
+        moved = [f"{net} point {point} only in the reference" for point in sorted(set(old_net) - set(new_net))]
+        moved += [f"{net} point {point} only in the new views" for point in sorted(set(new_net) - set(old_net))]
+        if not moved and old_net != new_net:
+            moved.append(f"{net} points in another order")
+        differences += moved
+    row = ("IR feed points of the sign-off configuration", point_count(old_points), point_count(new_points), verdict(differences))
+    return [row], [f"IR feed points of the sign-off configuration: {difference}" for difference in differences]
+
+
+def feed_points(path):
+    sources = tomllib.loads(pathlib.Path(path).read_text()).get("power", {}).get("sources", {})
+    if not sources:
+        sys.exit(f"compare_views: {path} gives no [power] sources")
+    return {net: [tuple(point) for point in points] for net, points in sources.items()}
+
+
+def plan_summary(plan):
+    return f"{len(plan['tiles'])} tiles, {len(plan['power_columns'])} columns each"
+
+
+def describe_value(value):
+    text = json.dumps(value)
+    return text if len(text) < 80 else text[:76] + " ..."
+
+
+def site_count(sites):
+    return ", ".join(f"{len(sites[net])} {net}" for net in NETS)
+
+
+def point_count(points):
+    return ", ".join(f"{len(points[net])} {net}" for net in sorted(points))
+
+
+def verdict(differences):
+    return "equal" if not differences else f"differs ({len(differences)})"
 
 
 # TABLES
@@ -401,7 +516,7 @@ def list_table(title, headings, rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare a tile's LEF and Liberty views with a reference's.")
+    parser = argparse.ArgumentParser(description="Compare a block's LEF and Liberty views with a reference's.")
     parser.add_argument("--reference-lef", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
@@ -412,22 +527,50 @@ def main():
     parser.add_argument("--transition", type=float, default=20.0, help="ps at the clock and data pins")
     parser.add_argument("--load", type=float, default=5.76, help="fF at the outputs")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--ports", choices=sorted(PORT_GROUPS), default="tile",
+                        help="port groups, and for the engine its M7 power columns too")
+    parser.add_argument("--settings", help="floorplan settings, for the bump sites of each plan")
+    parser.add_argument("--reference-plan")
+    parser.add_argument("--plan")
+    parser.add_argument("--reference-config", help="sign-off configuration, for its IR feed points")
+    parser.add_argument("--config")
+    parser.add_argument("--faults", help="every difference, one a line")
+    parser.add_argument("--ports-csv", help="every arc of every port on both sides")
     options = parser.parse_args()
     if not len(options.corners) == len(options.reference_libs) == len(options.libs):
         sys.exit("compare_views: one Liberty file a corner on each side")
-    for path in [options.reference_lef, options.lef] + options.reference_libs + options.libs:
+    plans = [options.settings, options.reference_plan, options.plan]
+    configs = [options.reference_config, options.config]
+    if any(plans) and not all(plans) or any(configs) and not all(configs):
+        sys.exit("compare_views: --settings, --reference-plan and --plan go together, and so do both configurations")
+    for path in [options.reference_lef, options.lef] + options.reference_libs + options.libs + \
+            [name for name in plans + configs if name]:
         if not pathlib.Path(path).is_file() or pathlib.Path(path).stat().st_size == 0:
             sys.exit(f"compare_views: {path} is missing or empty")
 
-    lef_rows, faults = compare_lef(read_lef(options.reference_lef), read_lef(options.lef))
+    engine = options.ports == "engine"
+    lef_rows, faults = compare_lef(read_lef(options.reference_lef), read_lef(options.lef), columns=engine)
+    plan_rows = []
+    if all(plans):
+        rows, plan_faults = compare_plans(options.reference_plan, options.plan, options.settings)
+        plan_rows += rows
+        faults += plan_faults
+    if all(configs):
+        rows, point_faults = compare_feed_points(options.reference_config, options.config)
+        plan_rows += rows
+        faults += point_faults
     point = {"related_pin_transition": options.transition, "constrained_pin_transition": options.transition,
              "input_net_transition": options.transition, "total_output_net_capacitance": options.load}
-    timing_rows, clock_rows, liberty_faults = compare_liberty(options.corners, options.reference_libs, options.libs, point)
+    timing_rows, clock_rows, port_rows, liberty_faults = compare_liberty(
+        options.corners, options.reference_libs, options.libs, point, PORT_GROUPS[options.ports])
     faults += liberty_faults
 
     old, new = options.reference_name, options.name
     lines = list_table("LEF abstracts", ["Item", old, new, "Result"],
                        [[item, str(before), str(after), result] for item, before, after, result in lef_rows])
+    if plan_rows:
+        lines += list_table("Floorplans and bumps", ["Item", old, new, "Result"],
+                            [[item, str(before), str(after), result] for item, before, after, result in plan_rows])
     lines += list_table(
         f"Worst arc of each port group (ps, {options.transition:g} ps transitions, {options.load:g} fF load)",
         ["Ports", "Check", "Clock", "Corner", old, new, "Difference", "Largest change at a port"],
@@ -444,13 +587,24 @@ def main():
     pathlib.Path(options.out).write_text("\n".join(lines))
     print("\n".join(lines))
 
+    if options.ports_csv:
+        with open(options.ports_csv, "w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(["corner", "port", "check", "clock", f"{old} (ps)", f"{new} (ps)", "difference (ps)"])
+            for row in port_rows:
+                writer.writerow([row["corner"], row["port"], CHECKS[row["check"]][0], row["clock"],
+                                 f"{row['old']:.1f}", f"{row['new']:.1f}", f"{row['new'] - row['old']:.1f}"])
+    if options.faults:
+        pathlib.Path(options.faults).write_text("".join(f"compare_views: FAIL {fault}\n" for fault in faults))
+
     if faults:
         for fault in faults[:40]:
             print(f"compare_views: FAIL {fault}")
         if len(faults) > 40:
             print(f"compare_views: FAIL and {len(faults) - 40} more differences")
         return 1
-    print("compare_views: pass, every pin and obstruction as in the reference")
+    kept = "every pin, obstruction, power column and bump site" if engine else "every pin and obstruction"
+    print(f"compare_views: pass, {kept} as in the reference")
     return 0
 
 

@@ -35,13 +35,12 @@ def on_pitch(value, pitch):
 # tile M5 strap of the same net that it crosses.
 
 def engine_m8_straps(engine):
-    straps = {net: [] for net in NETS}
-    for pair in range(engine.get("m8_pairs", 1)):
-        for index, net in enumerate(NETS):
-            center = engine["m8_center"] + pair * engine.get("m8_pair_step", 0.0) + index * engine["m8_pair"]
-            count = math.floor((engine["height"] - center) / engine["m8_pitch"] - EPSILON) + 1
-            straps[net] += [center + step * engine["m8_pitch"] for step in range(count)]
-    return {net: sorted(centers) for net, centers in straps.items()}
+    straps = {}
+    for index, net in enumerate(NETS):
+        center = engine["m8_center"] + index * engine["m8_pair"]
+        count = math.floor((engine["height"] - center) / engine["m8_pitch"] - EPSILON) + 1
+        straps[net] = [center + step * engine["m8_pitch"] for step in range(count)]
+    return straps
 
 
 def tile_m5_straps(tile):

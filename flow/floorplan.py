@@ -37,12 +37,8 @@ def laid_over(base, top):
 
 
 def level_settings(settings, level):
-    """The settings of one level: release 1.0's, or those of the level that it
-    names as its base, with the level's own tables laid over them."""
-    own = dict(settings.get("level", {}).get(level, {}))
-    base = own.pop("base", None)
-    start = level_settings(settings, base) if base else settings
-    return laid_over(start, own)
+    """The settings of one level: release 1.0's, with the level's own tables laid over them."""
+    return laid_over(settings, settings.get("level", {}).get(level, {}))
 
 
 def level_kind(level):
@@ -260,24 +256,12 @@ def engine_floorplan(settings, tile):
     # spacing above it.
     reserved_pitch = 3 * grid["m6_pitch"]
     pitch, pair, half_width = engine["m8_pitch"], engine["m8_pair"], engine["m8_width"] / 2
-    pairs, pair_step = engine.get("m8_pairs", 1), engine.get("m8_pair_step", 0.0)
-    span = (pairs - 1) * pair_step + pair
-    if pairs == 1:
-        m8_center = reserved_phase + round((pitch / 4 - reserved_phase) / reserved_pitch) * reserved_pitch
-    else:
-        # Several pairs in a pitch stand as one group centred in it, and wide
-        # M8 needs 1 um between neighbours of either net.
-        m8_center = reserved_phase + round(((pitch - span) / 2 - reserved_phase) / reserved_pitch) * reserved_pitch
-        gaps = (pair, pair_step - pair, pitch - span)
-        if min(gaps) - engine["m8_width"] < 1.05:
-            sys.exit("floorplan: M8 straps stand 1 um apart or closer")
-        if round(pair_step / reserved_pitch, 6) % 1:
-            sys.exit("floorplan: the M8 pairs are off the reserved M6 tracks")
+    m8_center = reserved_phase + round((pitch / 4 - reserved_phase) / reserved_pitch) * reserved_pitch
     if any(round(value / pitch, 6) % 1 for value in (tile["height"], channel)):
         sys.exit("floorplan: tile rows and channels are off the M8 pitch")
     if round(pair / reserved_pitch, 6) % 1:
         sys.exit("floorplan: the M8 VSS straps are off the reserved M6 tracks")
-    if m8_center - half_width < 0 or m8_center + span + half_width > pitch:
+    if m8_center - half_width < 0 or m8_center + pair + half_width > pitch:
         sys.exit("floorplan: an M8 strap crosses a tile edge")
     # Wide M9 needs 1 um of spacing, and the grid builder drops a strap that
     # stands exactly that far from its neighbour.
@@ -304,7 +288,7 @@ def engine_floorplan(settings, tile):
         "m9_offset": engine["m9_offset"],
         "routing": [engine["min_routing_layer"], engine["max_routing_layer"]],
         "station_bands": bands,
-    } | ({"m8_pairs": pairs, "m8_pair_step": pair_step} if pairs > 1 else {})
+    }
 
 
 def tcl_value(value):

@@ -33,11 +33,14 @@ $(ENGINE_KEYS)/synth.key: $(GRADE_SRC)/applied
 # pins, power columns and bump sites stay as the SoC has them. The tile's
 # plan is the derivative's own, copied, since a plan derived from the
 # grade's larger netlist would grow the tile. The engine's plan is derived
-# from that tile plan under the grade's settings, which are the derivative's
-# with a denser M8 mesh.
-DERIVATIVE_TILE_PLAN := $(BUILD)/mve_tile_l4/floorplan
-TILE_PLAN_INPUTS     := $(addprefix $(DERIVATIVE_TILE_PLAN)/,floorplan.json floorplan.mk floorplan.tcl)
-PLAN_ENGINE          := $(ENGINE)
+# from that tile plan under the derivative's settings, and every engine pin
+# is placed where the derivative's routed engine has it.
+DERIVATIVE_TILE_PLAN  := $(BUILD)/mve_tile_l4/floorplan
+DERIVATIVE_ENGINE_DEF := $(BUILD)/mve_engine_l4/results/asap7/mve_engine_l4/eco/6_final.def
+TILE_PLAN_INPUTS      := $(addprefix $(DERIVATIVE_TILE_PLAN)/,floorplan.json floorplan.mk floorplan.tcl)
+ENGINE_PLAN_INPUTS    := $(DERIVATIVE_ENGINE_DEF) flow/reference_pins.py
+ENGINE_PLACE_INPUTS   := $(BUILD)/$(ENGINE)/floorplan/pins.tcl
+PLAN_ENGINE           := mve_engine_l4
 
 $(TILE_PLAN_INPUTS):
 	$(MAKE) --no-print-directory LANES=4 GRADE= tile-floorplan
@@ -45,16 +48,22 @@ $(TILE_PLAN_INPUTS):
 tile_plan = rm -rf $(BUILD)/$(TILE)/floorplan && cp -r $(DERIVATIVE_TILE_PLAN) $(BUILD)/$(TILE)/floorplan
 
 engine_plan = $(PYTHON) flow/floorplan.py $(PLAN_ENGINE) --settings flow/floorplan.toml \
-	--tile-floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json --out $(BUILD)/$(ENGINE)/floorplan
+	--tile-floorplan $(BUILD)/$(TILE)/floorplan/floorplan.json --out $(BUILD)/$(ENGINE)/floorplan && \
+	$(PYTHON) flow/reference_pins.py --def $(DERIVATIVE_ENGINE_DEF) --out $(BUILD)/$(ENGINE)/floorplan/pins.tcl
 
-# THRESHOLD PLAN
-# The second attempt of the grade's timing closure, taken at the engine,
-# whose ports miss at 1.000 ns: its repairs may also take LVT flops, and
-# SLVT cells on the paths that still fail. The tile meets with the
-# derivative's RVT and LVT logic and RVT flops.
+$(DERIVATIVE_ENGINE_DEF):
+	$(MAKE) --no-print-directory LANES=4 GRADE= engine-eco
+
+# ENGINE SETTINGS
+# The engine's repairs may also take LVT flops, and SLVT cells on the paths
+# that still fail, which is the threshold plan, the second attempt of the
+# grade's timing closure. The tile meets with the derivative's RVT and LVT
+# logic and RVT flops. The engine's pins are placed before the pin placer
+# runs, each where the derivative has it.
 GRADE_ENGINE_DONT_USE := $(filter-out SDF* *_ASAP7_75t_SL DFF*_ASAP7_75t_L,$(FLOW_DONT_USE))
 flow_dont_use = $(if $(filter $(ENGINE),$(1)),$(GRADE_ENGINE_DONT_USE),$(FLOW_DONT_USE))
-flow_settings = $(if $(filter $(ENGINE),$(1)),ASAP7_USE_VT="RVT LVT SLVT")
+flow_settings = $(if $(filter $(ENGINE),$(1)),ASAP7_USE_VT="RVT LVT SLVT" \
+	PRE_IO_PLACEMENT_TCL=$(CURDIR)/$(BUILD)/$(ENGINE)/floorplan/pins.tcl)
 CELL_LEFS += $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 TIMING_VTS := RVT LVT SLVT
 

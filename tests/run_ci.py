@@ -10,7 +10,8 @@ import time
 # Each step is a make target. The two lanes share no target and run side by
 # side; the steps of one lane run in order. A step that cannot run fails,
 # like one whose check fails, and later steps still run so that one landing
-# shows every fault.
+# shows every fault. The speed grade's tile copies the derivative tile's
+# floorplan, so the grade's steps follow ci-flow-l4 in the same lane.
 LANES = {
     "sources": [
         ("reference model and cases", "ci-model"),
@@ -19,7 +20,6 @@ LANES = {
         ("tile sources: lock, design, bench, coverage, mutants", "ci-signoff-tile"),
         ("simulation checks of the 4-lane derivative", "ci-checks-l4"),
         ("4-lane sources of both levels: lock, design, bench, coverage", "ci-signoff-l4"),
-        ("derivative tile through placement and its floorplan check", "ci-flow-l4"),
         ("simulation checks of ECO 1 on its patched sources", "ci-checks-eco1"),
         ("ECO 1 sources of both levels: lock, design, bench", "ci-signoff-eco1"),
     ],
@@ -30,6 +30,10 @@ LANES = {
         ("scan chains of the placed tile", "ci-scan"),
         ("placed tile against the RTL", "ci-equivalence"),
         ("early sign-off of both levels", "ci-early"),
+        ("derivative tile through placement and its floorplan check", "ci-flow-l4"),
+        ("1.0 GHz grade sources of both levels: lock, design, bench", "ci-signoff-grade"),
+        ("1.0 GHz grade tile through placement and its floorplan check", "ci-flow-grade"),
+        ("early sign-off of both 1.0 GHz grade levels", "ci-early-grade"),
     ],
 }
 LOGS = pathlib.Path("build/ci/logs")

@@ -4,7 +4,7 @@
 # tests/run_ci.py, which prints one verdict line.
 
 .PHONY: ci ci-model ci-unit ci-checks ci-signoff-tile ci-signoff-engine ci-flow ci-feed-points ci-scan ci-equivalence ci-early \
-	ci-checks-l4 ci-signoff-l4 ci-flow-l4 ci-checks-eco1 ci-signoff-eco1
+	ci-checks-l4 ci-signoff-l4 ci-flow-l4 ci-checks-eco1 ci-signoff-eco1 ci-signoff-grade ci-flow-grade ci-early-grade early-signoff
 
 ci:
 	$(PYTHON) tests/run_ci.py
@@ -58,6 +58,23 @@ ci-signoff-eco1: eco1-sources
 	signoff run signoff/mve_engine_l4_eco1.toml -j 4 --only lock,design,bench --out $(BUILD)/ci/engine_l4_eco1_sources || status=1; \
 	exit $$status
 
+# The speed grade is built from a patched copy of its own, made first. Its
+# tile takes the derivative tile's floorplan, so CI runs its layout steps
+# after ci-flow-l4, in the same lane.
+CI_SIGNOFF_JOBS ?= 4
+
+ci-signoff-grade: grade-sources
+	status=0; \
+	signoff run signoff/mve_tile_l4_1ghz.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/tile_l4_1ghz_sources || status=1; \
+	signoff run signoff/mve_engine_l4_1ghz.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/engine_l4_1ghz_sources || status=1; \
+	exit $$status
+
+ci-flow-grade:
+	$(MAKE) --no-print-directory LANES=4 GRADE=1ghz flow-ci
+
+ci-early-grade:
+	$(MAKE) --no-print-directory LANES=4 GRADE=1ghz early-signoff
+
 ci-flow: flow-ci
 
 ci-flow-l4:
@@ -76,17 +93,25 @@ ci-early: tile-place engine-synth
 	signoff run signoff/mve_tile.toml --early $(TILE_OUT)/3_place.def --out $(BUILD)/ci/tile_early
 	signoff run signoff/mve_engine.toml --early $(BUILD)/$(ENGINE)/synth/$(ENGINE).v --out $(BUILD)/ci/engine_early
 
+# The same for the levels that LANES, ECO and GRADE select.
+early-signoff: tile-place engine-synth
+	signoff run signoff/$(TILE).toml --early $(TILE_OUT)/3_place.def --out $(BUILD)/ci/$(TILE)_early
+	signoff run signoff/$(ENGINE).toml --early $(BUILD)/$(ENGINE)/synth/$(ENGINE).v --out $(BUILD)/ci/$(ENGINE)_early
+
 # SIGN-OFF
-# Both configurations, release 1.0 and then the 4-lane derivative, and then
-# ECO 1 on the derivative's routed layouts, each from its sources to GDS with
-# its ECOs, its placed databases and floorplan checks,
-# flat timing and the bus plan, the sign-off command on each level, the rest
-# of the project's own checks, the hand-off views and the integration trial
-# of the engine's abstract. The faults of the sign-off runs plant damage in
-# copies of the placed databases and of the flat run, so those come first,
-# and the IR-drop sum reads both sign-off reports, so it comes after. Each
-# step runs even if an earlier one failed, so one run shows every miss, and
-# the target fails if any step did.
+# Both configurations, release 1.0 and then the 4-lane derivative, then
+# ECO 1 on the derivative's routed layouts, and last the speed grade of
+# 1.0 GHz, so that the released levels are built and judged first. Each is
+# taken from its sources to GDS with its ECOs, its placed databases and
+# floorplan checks, flat timing and the bus plan, the sign-off command on
+# each level, the rest of the project's own checks, the hand-off views and
+# the integration trial of the engine's abstract. ECO 1's tile views and the
+# grade's engine views are compared with those they replace, and the
+# released levels' layouts with their release checksums. The faults of
+# the sign-off runs plant damage in copies of the placed databases and of
+# the flat run, so those come first, and the IR-drop sum reads both sign-off
+# reports, so it comes after. Each step runs even if an earlier one failed,
+# so one run shows every miss, and the target fails if any step did.
 .PHONY: signoff signoff-configuration signoff-layouts signoff-tile signoff-engine signoff-own
 
 signoff:
@@ -94,6 +119,8 @@ signoff:
 	$(MAKE) --no-print-directory LANES=3 signoff-configuration || status=1; \
 	$(MAKE) --no-print-directory LANES=4 signoff-configuration || status=1; \
 	$(MAKE) --no-print-directory LANES=4 ECO=1 signoff-configuration || status=1; \
+	$(MAKE) --no-print-directory LANES=4 GRADE=1ghz signoff-configuration || status=1; \
+	$(MAKE) --no-print-directory release-checksums release-checksums-fault || status=1; \
 	exit $$status
 
 signoff-configuration:
@@ -108,6 +135,7 @@ signoff-configuration:
 	$(MAKE) --no-print-directory integration-trial || status=1; \
 	$(MAKE) --no-print-directory integration-trial-fault || status=1; \
 	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory compare-views compare-views-fault compare-handoff || status=1;) \
+	$(if $(filter 1ghz,$(GRADE)),$(MAKE) --no-print-directory compare-engine-views compare-engine-views-fault || status=1;) \
 	exit $$status
 
 # The levels of ECO 1 are made from the derivative's routed layouts by the

@@ -22,15 +22,6 @@ set m8_width $::floorplan_m8_width
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $::floorplan_m8_pitch \
   -spacing [expr {$::floorplan_m8_pair - $m8_width}] -offset $::floorplan_m8_center -starts_with POWER
 
-# A plan may hold more pairs in each pitch, each one step above the last.
-if {[info exists ::floorplan_m8_pairs]} {
-  for {set pair 1} {$pair < $::floorplan_m8_pairs} {incr pair} {
-    add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $::floorplan_m8_pitch \
-      -spacing [expr {$::floorplan_m8_pair - $m8_width}] \
-      -offset [expr {$::floorplan_m8_center + $pair * $::floorplan_m8_pair_step}] -starts_with POWER
-  }
-}
-
 # M9 straps of the two nets alternate closely, so the 16 um pad of every
 # bump lands on three straps of its net.
 add_pdn_stripe -grid core -layer M9 -width $::floorplan_m9_width -pitch [expr {2 * $::floorplan_m9_step}] \
