@@ -223,3 +223,43 @@ The plan of ECO 1 was reviewed in the same way before the patches were written, 
      - low
      - Both say 64 cycles for each bank, 128 for both, as the interface specification's reset section does.
      - The specification's reset section, and the core reset runs of the testbench
+
+Review of the speed grade of 1.0 GHz
+------------------------------------
+
+The plan of the speed grade was reviewed in the same way before its first synthesis, working through the port budgets at a faster clock, the power of the IR checks, the room left for a grid fix, what the grade's changes could reach, and the rule for attempts that miss. The runs named below are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The SoC's side of a port keeps its delay in picoseconds at a faster clock. Signed off against 400 ps of output delay, the engine could spend 565 ps before the result port while the SoC still uses its 445 ps, so the path runs 45 ps over and neither side sees it. The inputs lose 55 and 50 ps the same way.
+     - high
+     - The grade's limits keep 555, 500 and 445 ps and the ring's 2.0 ns. The path that this makes critical, ``res_ready`` into the collector, is named in the plan.
+     - The grade engine's ``slack`` and port budgets, and flat timing (runs 029 to 033, where ``res_ready`` was the limiting class, and run 035)
+   * - S2
+     - The macros counted at 2.0 and 0.6 mW give about 133 mW for the engine's 72 against about 148 mW at 1.0 GHz, so the IR check passes at a drop that the part exceeds.
+     - high
+     - The grade's tile limits count 2.23 and 0.67 mW per macro, and the workload runs ``clk`` at 1.000 ns.
+     - The grade's ``power`` and ``ir`` checks and the IR sum (run 035), and the tile's power of 79.06 mW on the workload at 1.000 ns (run 029)
+   * - S3
+     - Scaled by the clock, the engine's drop of 2.05% becomes about 2.28%, 91% of its share, and the plan froze the tile's pins and the bump map, which left no fix.
+     - medium
+     - Only the engine's abstract is frozen. An IR estimate at the first placement decides, and a level above 90% of its share gets a stronger grid inside what the abstract allows. A change of bump sites is listed as a miss, not made.
+     - The estimate of run 028 (2.27% at the engine). The denser M8 mesh that it led to changed the engine's abstract, whose M8 straps are supply pins, and was set back (run 033). The grade's ``ir`` checks and the IR sum (run 035), and the comparison of the grade engine's views with ECO 1's (``make LANES=4 GRADE=1ghz compare-engine-views``)
+   * - S4
+     - A grade patch put into ECO 1's copy, a placement hook that moves station drivers, or a threshold list opened in the shared flow would change the derivative's and ECO 1's netlists and DEF, and only the release checksums would show it.
+     - medium
+     - The grade has its own source copy and patch folder, every grade setting is a setting of its levels, and ``make signoff`` compares the six released levels' netlists, DEF and SPEF with their release checksums.
+     - ``make release-checksums`` in ``make signoff`` and its planted fault
+   * - S5
+     - A loop path 25 ps short after the placement and threshold work would, by one sentence, get an RTL patch and, by another, have a passing period recorded, which is a sign-off at another period and a sweep.
+     - medium
+     - The three attempts are named in advance. After a third miss the worst slack at 1.000 ns and the class of the limiting path stand in ``signoff/pending``, with 1.000 ns plus that slack as an estimate, and no level is signed off at another period.
+     - The run records of the attempts (runs 030 and 031) and of the last repairs at the cause (runs 032 and 033)

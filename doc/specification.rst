@@ -340,3 +340,88 @@ Verification of the ECO
 The testbench patch adds six runs, each checked against the interface specification's bounds and windows and written by someone other than the author of the RTL patch. ``clear_rest`` reads TILE_ID's revision at every tile and clears each counter at rest, CB_WAITS at a count of 1. ``clear_sweep`` clears the eight SAT_COUNT registers in a saturating stream twelve times, each time one ``clk`` cycle later against the ring, and checks every count against its tile's split. ``clear_repeat`` sends two and three clears in a row to one register and to both, and three to CB_WAITS of one tile with a codebook wait counted between the first two clears and the third. ``clear_resets`` clears around a core reset and a ring reset and accesses the ring in the first cycle after each. ``clear_layers`` follows the per-layer sequence at every tile with exact counts, and ``clear_hold`` clears SAT_COUNT as it reaches 65535. The released runs pass unchanged on the patched RTL, but for the TILE_ID value that ``ring`` reads, and the workload still runs at the full beat rate.
 
 Each new run was first seen to fail on the unpatched RTL and on wrong patches planted in a copy (``eco/faults``). A write merged into a handshake in flight fails ``clear_repeat``, and a clear that drops the events of its own cycle fails the sweep, the repeats, the resets and the held count. The sign-off bench holds at most 12 runs, so the ECO level's list takes the six clear runs as one run, ``clears``, in place of ``single``. The project's own run of the testbench at the ECO level runs all 13. Equivalence proves the ECO tile's layout against the patched RTL synthesized alone, and the ECO tile's mutants are drawn from the patched RTL.
+
+Speed grade of 1.0 GHz
+----------------------
+
+The SoC's premium bin runs the engine with ECO 1's function at 1.0 GHz (1.000 ns) at the same SS corner, in the same footprint, with the same pins, power columns and bump sites. We build it as a new layout from synthesis on, the levels ``mve_tile_l4_1ghz`` and ``mve_engine_l4_1ghz`` (``make LANES=4 GRADE=1ghz``). Its sources are a copy made by applying ECO 1's patches and then the grade's own patch in ``speed_grade/``, so nothing of the grade reaches a released level. Every setting that differs for the grade is a setting of its levels, and ``make signoff`` compares the six released levels' netlists, DEF and SPEF with the checksums of their release records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO 1
+     - Speed grade
+   * - RTL
+     - the derivative's with ECO 1's patches
+     - the same, and the collector's port stage takes ``res_ready`` as a select (``speed_grade/result_ready_select.patch``)
+   * - ``clk`` period
+     - 1.111 ns
+     - 1.000 ns
+   * - Engine port budgets
+     - 555 ps in (operand, ``res_ready``), 500 ps in (codebook), 445 ps out, 2.0 ns on the ring
+     - the same in picoseconds
+   * - Tile port budgets
+     - 444 ps in and out
+     - 400 ps in and out
+   * - Thresholds
+     - RVT and LVT logic, RVT flops, no SLVT
+     - the tile as ECO 1; the engine's repairs may also take LVT flops and SLVT cells
+   * - Engine pins
+     - placed by the pin placer inside the spine's stretch of the south edge
+     - each placed with the shape that the derivative's routed engine gives it
+   * - Engine's hold ECO
+     - shift-mode hold, under the shift constraints
+     - shift-mode hold and functional setup together, in both modes
+   * - Macro power for IR
+     - 2.0 and 0.6 mW
+     - 2.23 and 0.67 mW, scaled by the clock
+   * - Operand latency, accumulate loop, engine abstract
+     - 5 cycles, 4 cycles, 328.32 by 406.08 um
+     - the same
+
+Budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+The SoC's side of each engine port keeps its delay in picoseconds at a faster clock, so the engine's port budgets stay at 555, 500 and 445 ps, and the engine keeps less of the period: 410 ps from an operand input or ``res_ready`` to its register, after 35 ps of uncertainty. The tile's budgets are our own. The station in the spine keeps 40% of the period on either side of the tile pins, as in ECO 1, so the tile sees 400 ps of input and output delay and keeps 600 ps for its own part of each path. The grade's flat run checks the split across the hierarchy: its least row-to-tile hop keeps 0.190 ns of setup (row 3's operand bus), and no segment has less than 0.020 ns of hold at FF (bus plan of the speed grade). The scan outputs keep the derivative's layout budget of 700 ps, which leaves the tile 300 ps at 1.000 ns against the engine's 445 ps output budget and a wire of about 170 ps from row 3.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+At placement both levels met with the derivative's flow (runs 028 and 029). The tile met after routing too, and took no attempt. The engine missed by 87 ps on ``res_ready`` and by 21 ps on operand inputs, for three reasons that add up: the port budgets count from the mean clock of both levels, which at SS arrives 92 ps after the collector's registers; ``res_ready`` was merged into the enables of all 64 data registers of the port stage; and the hold ECO, which repaired shift-mode hold under the shift constraints alone, put up to five hold buffers on those paths.
+
+The three attempts of the plan were taken in order, each as far as the report showed the need:
+
+1. The fresh placement with station drivers in their bands was not taken. The station hops kept 0.142 ns routed (run 029), and every failing path started at a port.
+2. The threshold plan (run 030) met at global route and cleared the operand inputs, but the hold ECO took ``res_ready`` back to -87 ps.
+3. The RTL patch (run 031) halved the logic behind ``res_ready``, and the engine then missed by 34 ps on 45 endpoints, all inputs behind hold buffers.
+
+The last violations were burned down at their cause (run 032): the grade engine's hold ECO loads both modes as four scenes and repairs functional setup and shift-mode hold together, keeping 10 ps of setup. Its engine pins are given the derivative's shapes before the pin placer runs, so its abstract equals ECO 1's (run 033). The engine's sign-off ``slack`` check then passed at every corner and mode with 13 ps of setup and 19 ps of hold, and flat timing read 0.036 ns of setup and 0.013 ns of hold.
+
+Thresholds
+~~~~~~~~~~
+
+RVT is the first threshold, LVT the second, and SLVT only goes to cells of paths that still fail, held to 25% of cells at each level by count (``make LANES=4 GRADE=1ghz check-slvt``). The tile uses none. In the engine the repairs swap or insert cells on failing paths only, and most of its SLVT cells are buffers that the repairs inserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run 033)
+     - RVT
+     - LVT
+     - SLVT
+   * - ``mve_tile_l4_1ghz``
+     - 31,861
+     - 4,983 (13.5%)
+     - 0
+   * - ``mve_engine_l4_1ghz``
+     - 21,528
+     - 1,120 (4.7%)
+     - 969 (4.1%)
+
+Counts are placed cells of the routed levels after their ECOs, with taps, fill, macros and tiles left out.
+
+Power grid
+~~~~~~~~~~
+
+Scaled by the tile's power on the workload (79.06 mW against 71.39 mW), the derivative's IR drop becomes about 0.39% in the tile and 2.27% in the engine, 91% of the engine's 2.5% share (run 028). The plan strengthens a grid above 90% of its share inside what the engine's abstract allows. The abstract gives the engine's M8 and M9 straps as supply pins, and the bump sites and M7 power columns are fixed, while the tile's M5 straps stand under those columns. A denser M8 mesh was tried and changed the abstract, so it was set back (run 033), and the grade keeps the derivative's grid. The engine's whole sign-off run measures the drop against its share.
