@@ -9,6 +9,8 @@ SRAM views are typical only, so every slack here is an estimate. Overflow is
 the global placer's final overflow. DRC is not run before routing. Areas are
 standard cells (taps left out) and macros.
 
+Rows of the speed grade (runs 028 on) are against its 1.000 ns clock.
+
 From run 010 on, a routed level's slacks are sign-off's, from extracted
 parasitics with propagated clocks, where a sign-off ran, and its hold is
 the worst of both modes and all corners. Overflow is then the global
@@ -405,3 +407,66 @@ the router's violations after detailed routing.
      - as runs 022 and 024
      - 0
      - as runs 022 and 024
+   * - 027
+     - engine, ECO 1
+     - sign-off with ``--record`` after the frozen table took the derivative's netlist: frozen and goals pass, ``levels`` fails on a tile GDS streamed again
+     - +0.040
+     - 0
+     - +0.019
+     - unchanged
+     - 0
+     - 3,640 cells, 111,672 tiles
+   * - 028
+     - tile and engine, 1.0 GHz grade
+     - trial at placement at 1.000 ns, ideal clocks; IR estimate 2.27% at the engine
+     - +0.038, +0.063
+     - 0
+     - -0.008, -0.011 (estimate)
+     - n/a
+     - not run
+     - 5,215 and 2,599 um2 of cells
+   * - 029
+     - tile and engine, 1.0 GHz grade
+     - first full pass to GDS: the tile meets, the engine misses on ``res_ready`` and operand inputs
+     - +0.047, -0.087 (flow)
+     - not read
+     - +0.007, not read
+     - 6 and 9 edges
+     - 0, 0
+     - 36,844 and 24,214 cells
+   * - 030
+     - engine, 1.0 GHz grade
+     - attempt 2, LVT flops and SLVT on failing paths: meets at global route, misses after the hold ECO
+     - -0.087 (flow)
+     - not read
+     - not read
+     - not kept
+     - 0
+     - 24,561 cells, SLVT 4.3%
+   * - 031
+     - engine, 1.0 GHz grade
+     - attempt 3, the collector's port stage, with the denser M8 mesh
+     - -0.034
+     - -0.138
+     - +0.012
+     - not kept
+     - 0
+     - SLVT 3.7%
+   * - 032
+     - engine, 1.0 GHz grade
+     - hold ECO in both modes: sign-off ``slack`` passes
+     - +0.006
+     - 0
+     - +0.011
+     - not kept
+     - 0
+     - 25,184 cells, SLVT 3.7%
+   * - 033
+     - engine, 1.0 GHz grade
+     - engine pins and M8 mesh as the derivative's: the abstract equals ECO 1's
+     - +0.013
+     - 0
+     - +0.019
+     - 3 edges
+     - 0
+     - 23,617 cells, SLVT 4.1%
