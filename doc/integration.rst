@@ -1176,3 +1176,175 @@ The ECO engine's abstract equals the derivative's, so ``make LANES=4 ECO=1 integ
      - 0
 
 ``make LANES=4 ECO=1 integration-trial-fault`` leaves the 64th power column (x = 78.2 to 78.4 um in ``u_tile_w0``) open on a copy of the abstract, and the check fails, as it should, on five stand-in wires over the column.
+
+Speed grade of 1.0 GHz
+----------------------
+
+The grade runs ECO 1's function at 1.0 GHz for the SoC's premium bin. Its levels are ``mve_tile_l4_1ghz`` and ``mve_engine_l4_1ghz`` (``make LANES=4 GRADE=1ghz``), and its views carry the names of ECO 1's, by module, in the folders of its levels. A chip that takes the grade takes all its views in place of ECO 1's.
+
+What changes for the SoC
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Against ECO 1
+   * - ``clk``
+     - 1.000 ns in place of 1.111 ns, at the same SS corner, OCV and uncertainty
+   * - ``ring_clk``, scan clock, resets, modes
+     - unchanged
+   * - Footprint, pins, pin order, obstructions, M7 power columns, M8 and M9 supply pins, bump sites
+     - unchanged: ``make LANES=4 GRADE=1ghz compare-engine-views`` finds every pin, obstruction, power column and bump site of ECO 1's abstract (run 033)
+   * - Engine port budgets
+     - unchanged in picoseconds: 555 ps in on the operand inputs and ``res_ready``, 500 ps in on the codebook inputs, 445 ps out, 2.0 ns on the ring
+   * - Timing views
+     - new, with the port timing below
+   * - Functional constraints
+     - ``mve_engine_1ghz_func.sdc``, ECO 1's with the 1.000 ns period and the crossings' one-period bound at 1.000 ns
+   * - Register map, operand latency, every delay of the interface specification
+     - unchanged in cycles
+
+Software sees no change. The register map is ECO 1's, and every delay of the interface specification counts ``clk`` or ``ring_clk`` cycles, which the grade keeps: the only RTL change, in the collector's port stage, is proved equal to ECO 1's register for register (specification, section Speed grade of 1.0 GHz). A delay in ``clk`` cycles takes 10% less time.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make LANES=4 GRADE=1ghz tile-views`` writes the tile's views into ``build/mve_tile_l4_1ghz/views``, ``make LANES=4 GRADE=1ghz handoff`` the engine's into ``build/mve_engine_l4_1ghz/views``, and ``make LANES=4 GRADE=1ghz handoff-ports`` the port timing into ``build/mve_engine_l4_1ghz/handoff/ports``. The files and the way each is written are ECO 1's (section Views of ECO 1), from the grade's own routed databases, and the engine's timing views read the grade tile's of the same corner. The grade engine's functional constraints are named ``mve_engine_1ghz_func.sdc``. Every view that holds a tile times the SRAMs by their typical view at every corner, so every path through an SRAM and the views' minimum periods are estimates.
+
+The integration trial (``make LANES=4 GRADE=1ghz integration-trial``) routed every port of the grade engine's abstract to a top pin and the NoC's M7 stand-in over every tile with no router violation, and used 1,682 to 1,683 M7 tracks of 2,295 across each tile, as it does on ECO 1's abstract.
+
+Port timing
+~~~~~~~~~~~
+
+``make LANES=4 GRADE=1ghz compare-engine-views`` lists the port timing of both engines side by side, from their Liberty views at each corner, in ``build/mve_engine_l4_1ghz/compare/views.rst`` (by port group) and ``ports.csv`` (every port). The figures below come from the views of run 033, read at 20 ps on the clock and data pins and 5.76 fF on the outputs. ECO 1's views were written at 1.111 ns and the grade's at 1.000 ns, which changes no arc.
+
+.. list-table:: Worst arc of each port group (ps, ECO 1 and the grade)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``op_*``
+     - setup
+     - -286.1, -234.4
+     - -215.8, -182.9
+     - -167.6, -144.6
+   * - ``op_*``
+     - hold
+     - 477.9, 413.9
+     - 339.0, 297.1
+     - 262.8, 234.4
+   * - ``op_*``
+     - clock to output, late
+     - 803.8, 755.1
+     - 560.1, 526.0
+     - 420.6, 394.3
+   * - ``cb_*``
+     - setup
+     - -270.1, -214.5
+     - -205.9, -169.6
+     - -161.6, -135.8
+   * - ``cb_*``
+     - hold
+     - 479.4, 412.7
+     - 337.8, 295.6
+     - 260.8, 232.9
+   * - ``res_*``
+     - setup
+     - -186.5, -227.0
+     - -133.7, -160.7
+     - -95.5, -115.1
+   * - ``res_*``
+     - hold
+     - 450.2, 429.8
+     - 322.2, 303.0
+     - 252.8, 228.1
+   * - ``res_*``
+     - clock to output, late
+     - 987.6, 922.3
+     - 682.1, 635.2
+     - 507.3, 471.3
+   * - ``res_*``
+     - clock to output, early
+     - 788.4, 786.5
+     - 552.0, 552.8
+     - 416.8, 416.2
+   * - ``ring_*``
+     - setup
+     - 60.3, 77.6
+     - 16.5, 27.9
+     - -4.2, 3.3
+   * - ``ring_*``
+     - hold
+     - 474.2, 386.8
+     - 341.8, 286.3
+     - 264.6, 224.1
+   * - ``ring_*``
+     - clock to output, late
+     - 856.3, 754.3
+     - 597.3, 531.2
+     - 448.6, 402.5
+   * - ``rst_n``
+     - setup
+     - -289.7, -247.2
+     - -224.5, -193.9
+     - -179.1, -155.0
+
+A negative setup figure is the time by which data may arrive after the clock edge at the engine's ``clk`` pin. The operand and codebook inputs need 23 to 56 ps more setup than in ECO 1, and ``res_ready`` 20 to 41 ps less, since the grade's port stage takes it as a select. The latest clock-to-output delays are 49 to 102 ps shorter, and the earliest are shorter or within 2 ps. Hold needs less at every group. The SoC's side of each port keeps the budget above in picoseconds, and the grade's sign-off judged the engine against exactly those budgets at 1.000 ns.
+
+Power, IR drop and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's ``power`` check gives the power on the testbench's sustained workload, with the engine's figure including its eight tiles through the tile's own run. The macros count at the limits' figures, 2.0 and 0.6 mW for ECO 1 and 2.23 and 0.67 mW for the grade.
+
+.. list-table:: Power on the workload (mW, ECO 1 in run 034 and the grade in run 035)
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+     - Leakage
+   * - ECO 1 tile
+     - 71.39
+     - 2.63
+     - 6.20
+     - 3.49
+     - 59.07
+     - 1.17
+   * - grade tile
+     - 79.06
+     - 2.86
+     - 6.86
+     - 3.75
+     - 65.60
+     - 1.17
+   * - ECO 1 engine, with its tiles
+     - 579.42
+     - 1.71
+     - 3.60
+     - 2.97
+     - 571.13
+     - 0.006
+   * - grade engine, with its tiles
+     - 641.72
+     - 1.88
+     - 4.17
+     - 3.19
+     - 632.48
+     - 0.020
+
+In the engine's rows the tiles are macros, so their whole power stands under Macro. Static IR drop is 0.389% in the grade tile and 2.271% in the grade engine, 2.660% summed against 3% (ECO 1: 0.351%, 2.050% and 2.40%). The engine's grid is ECO 1's, since its M8 and M9 straps are supply pins of the abstract. The tile uses RVT and LVT cells (13.5% LVT) and no SLVT, and the engine 4.1% SLVT and 4.7% LVT (specification, section Speed grade of 1.0 GHz).
+
+What the figures rest on
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAMs have typical-only timing views, which carry 10% of derate both ways at every corner, so every slack and arc through them, and the views' minimum periods, are estimates.
+- The SRAMs' power is the limits' figure for each macro, not a measurement, so power and IR drop are estimates.
+- Power comes from the workload's activity in a simulation without cell delays, which leaves out glitch power.
+- The engine's abstract carries no antenna values, as for ECO 1.

@@ -470,3 +470,21 @@ the router's violations after detailed routing.
      - 3 edges
      - 0
      - 23,617 cells, SLVT 4.1%
+   * - 034
+     - all six levels
+     - release 1.2.1, ``make RELEASE=1 signoff`` with the lock beside the clone: SIGNOFF PASS at every level
+     - +0.071, +0.047, +0.053, +0.040, +0.019, +0.040
+     - 0
+     - +0.013, +0.019, +0.012, +0.019, +0.011, +0.019
+     - as runs 022 and 024
+     - 0
+     - as runs 022 and 024
+   * - 035
+     - tile and engine, 1.0 GHz grade
+     - sign-off with ``--record``: SIGNOFF PASS at both levels
+     - +0.047, +0.013
+     - 0
+     - +0.007, +0.019
+     - as run 033
+     - 0
+     - 5,516 um2 of cells and 2,224 of macros; 3,577 um2 of cells in the spine

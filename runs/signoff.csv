@@ -29,6 +29,21 @@ mve_engine_l4,setup_slack_ns,0.03996
 mve_engine_l4,synth_cells,10529
 mve_engine_l4,timed_endpoints,29233
 mve_engine_l4,wire_length_um,296980
+mve_engine_l4_1ghz,bench_beat_rate_pct,100
+mve_engine_l4_1ghz,bench_cycles,4393
+mve_engine_l4_1ghz,cell_area_um2,3576.5
+mve_engine_l4_1ghz,core_area_um2,133324
+mve_engine_l4_1ghz,die_area_um2,133324
+mve_engine_l4_1ghz,excepted_endpoints,64
+mve_engine_l4_1ghz,exceptions,7
+mve_engine_l4_1ghz,hold_slack_ns,0.018505
+mve_engine_l4_1ghz,max_delays_ns,1
+mve_engine_l4_1ghz,period_ns,1
+mve_engine_l4_1ghz,power_mw,641.719
+mve_engine_l4_1ghz,setup_slack_ns,0.013412
+mve_engine_l4_1ghz,synth_cells,10521
+mve_engine_l4_1ghz,timed_endpoints,29233
+mve_engine_l4_1ghz,wire_length_um,295472
 mve_engine_l4_eco1,bench_beat_rate_pct,100
 mve_engine_l4_eco1,bench_cycles,4328
 mve_engine_l4_eco1,cell_area_um2,3640.35
@@ -74,6 +89,21 @@ mve_tile_l4,setup_slack_ns,0.053066
 mve_tile_l4,synth_cells,31997
 mve_tile_l4,timed_endpoints,36044
 mve_tile_l4,wire_length_um,213357
+mve_tile_l4_1ghz,bench_beat_rate_pct,100
+mve_tile_l4_1ghz,bench_cycles,4393
+mve_tile_l4_1ghz,cell_area_um2,5515.93
+mve_tile_l4_1ghz,core_area_um2,13959.5
+mve_tile_l4_1ghz,die_area_um2,13959.5
+mve_tile_l4_1ghz,excepted_endpoints,78
+mve_tile_l4_1ghz,exceptions,5
+mve_tile_l4_1ghz,hold_slack_ns,0.006656
+mve_tile_l4_1ghz,max_delays_ns,1
+mve_tile_l4_1ghz,period_ns,1
+mve_tile_l4_1ghz,power_mw,79.0604
+mve_tile_l4_1ghz,setup_slack_ns,0.046667
+mve_tile_l4_1ghz,synth_cells,32189
+mve_tile_l4_1ghz,timed_endpoints,36124
+mve_tile_l4_1ghz,wire_length_um,215931
 mve_tile_l4_eco1,bench_beat_rate_pct,100
 mve_tile_l4_eco1,bench_cycles,4328
 mve_tile_l4_eco1,cell_area_um2,5538.88
