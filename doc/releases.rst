@@ -178,7 +178,8 @@ The grade ``mve_tile_l4_1ghz`` and ``mve_engine_l4_1ghz`` is ECO 1's function la
 - The engine's inputs missed. A fresh placement of the station drivers was not needed (the hops kept 0.142 ns), the threshold plan cleared the operand inputs (run 030), and the RTL patch, which makes ``res_ready`` a select of the collector's port stage, halved the logic behind it (run 031). The last 34 ps were burned down at their cause, a hold ECO that saw shift mode alone: the grade engine's ECO repairs functional setup and shift-mode hold together in both modes (run 032).
 - The engine's pins are given the derivative's shapes before the pin placer runs, and its M8 mesh is the derivative's, so its abstract equals ECO 1's (``make LANES=4 GRADE=1ghz compare-engine-views``, run 033).
 - Figures of run 033: the engine's sign-off ``slack`` alone +0.013 ns of setup and +0.019 ns of hold, flat timing +0.036 and +0.013 ns, SLVT 4.1% at the engine and 0% at the tile, and 1,682 to 1,683 of 2,295 M7 tracks used in the integration trial, as for ECO 1.
-- The IR estimate at placement was 2.27% at the engine, 91% of its share (run 028). The abstract gives the engine's M8 and M9 straps as supply pins, so no grid change was left inside it, and the whole sign-off run gives the figure.
+- The IR estimate at placement was 2.27% at the engine, 91% of its share (run 028). The abstract gives the engine's M8 and M9 straps as supply pins, so no grid change was left inside it. The whole sign-off run measured 2.27% at the engine and 0.39% at the tile, 2.66% summed (run 035).
+- Both levels are signed off: SIGNOFF PASS at ``mve_tile_l4_1ghz`` and ``mve_engine_l4_1ghz`` with ``--record`` (run 035), the tile's mutants 26 of 30.
 
 Release 1.2.1
 -------------

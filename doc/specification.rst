@@ -424,4 +424,4 @@ Counts are placed cells of the routed levels after their ECOs, with taps, fill, 
 Power grid
 ~~~~~~~~~~
 
-Scaled by the tile's power on the workload (79.06 mW against 71.39 mW), the derivative's IR drop becomes about 0.39% in the tile and 2.27% in the engine, 91% of the engine's 2.5% share (run 028). The plan strengthens a grid above 90% of its share inside what the engine's abstract allows. The abstract gives the engine's M8 and M9 straps as supply pins, and the bump sites and M7 power columns are fixed, while the tile's M5 straps stand under those columns. A denser M8 mesh was tried and changed the abstract, so it was set back (run 033), and the grade keeps the derivative's grid. The engine's whole sign-off run measures the drop against its share.
+Scaled by the tile's power on the workload (79.06 mW against 71.39 mW), the derivative's IR drop becomes about 0.39% in the tile and 2.27% in the engine, 91% of the engine's 2.5% share (run 028). The plan strengthens a grid above 90% of its share inside what the engine's abstract allows. The abstract gives the engine's M8 and M9 straps as supply pins, and the bump sites and M7 power columns are fixed, while the tile's M5 straps stand under those columns. A denser M8 mesh was tried and changed the abstract, so it was set back (run 033), and the grade keeps the derivative's grid. The whole sign-off runs measured 0.389% in the tile and 2.271% in the engine, 2.660% summed against 3% (run 035).
