@@ -1,7 +1,7 @@
 Releases
 ========
 
-The engine has had three releases and one fix release, each built from one commit and rebuilt by one ``make signoff`` from a clean checkout (runs 017, 022, 026 and 034). Release 1.0 is the 3-lane engine, release 1.1 adds the 4-lane derivative beside it, release 1.2 adds ECO 1 to the derivative, and release 1.2.1 signs off ECO 1's engine. The speed grade of 1.0 GHz is built beside them. Each section gives the figures and open items as the run it names left them, and the README gives the current state of sign-off.
+The engine has had four releases and one fix release, each built from one commit and rebuilt by one ``make signoff`` from a clean checkout (runs 017, 022, 026, 034 and 036). Release 1.0 is the 3-lane engine, release 1.1 adds the 4-lane derivative beside it, release 1.2 adds ECO 1 to the derivative, release 1.2.1 signs off ECO 1's engine, and release 1.3 adds the speed grade of 1.0 GHz. Each section gives the figures and open items as the run it names left them, and the README gives the current state of sign-off.
 
 4-lane derivative
 -----------------
@@ -180,6 +180,35 @@ The grade ``mve_tile_l4_1ghz`` and ``mve_engine_l4_1ghz`` is ECO 1's function la
 - Figures of run 033: the engine's sign-off ``slack`` alone +0.013 ns of setup and +0.019 ns of hold, flat timing +0.036 and +0.013 ns, SLVT 4.1% at the engine and 0% at the tile, and 1,682 to 1,683 of 2,295 M7 tracks used in the integration trial, as for ECO 1.
 - The IR estimate at placement was 2.27% at the engine, 91% of its share (run 028). The abstract gives the engine's M8 and M9 straps as supply pins, so no grid change was left inside it. The whole sign-off run measured 2.27% at the engine and 0.39% at the tile, 2.66% summed (run 035).
 - Both levels are signed off: SIGNOFF PASS at ``mve_tile_l4_1ghz`` and ``mve_engine_l4_1ghz`` with ``--record`` (run 035), the tile's mutants 26 of 30.
+
+Release 1.3
+-----------
+
+Release 1.3 is built from commit ``fee1afd``, and the tag ``v1.3`` marks the commit that adds its records. It adds the speed grade of 1.0 GHz to release 1.2.1: the grade's two levels, its make rules and patch, its engine's views, their comparison with ECO 1's, and ``make release-checksums``. One ``make NUM_CORES=8 RELEASE=1 signoff`` from a fresh clone with the specification's lock beside it took 155 minutes (run 036) and gave SIGNOFF PASS at all eight levels, each with ``lock`` passed. The six released levels came out at their release checksums, and the grade's layouts and figures equal those of its sign-off runs (run 035).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Target
+     - Folder
+   * - grade tile: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC
+     - ``make LANES=4 GRADE=1ghz tile-views``
+     - ``build/mve_tile_l4_1ghz/views``
+   * - grade engine: GDS with the grade's tiles merged, LEF abstract, Liberty at SS, TT and FF in ``func`` mode, netlists and SPEF of both levels, SDC of ``func`` and ``shift``
+     - ``make LANES=4 GRADE=1ghz handoff``
+     - ``build/mve_engine_l4_1ghz/views``
+   * - the grade engine's port timing from its Liberty, the engine alone and flat
+     - ``make LANES=4 GRADE=1ghz handoff-ports``
+     - ``build/mve_engine_l4_1ghz/handoff/ports``
+   * - the grade engine's views against ECO 1's, with the port timing of both
+     - ``make LANES=4 GRADE=1ghz compare-engine-views``
+     - ``build/mve_engine_l4_1ghz/compare``
+   * - the integration trial of the grade engine's abstract
+     - ``make LANES=4 GRADE=1ghz integration-trial``
+     - ``build/integration_trial``
+
+Open items of release 1.3, each with its figure: the grade's thin margins (13 ps of setup at the engine alone, 6.7 ps of shift-mode hold in the tile alone), the grade engine's IR drop at 91% of its share with no grid change left inside its abstract, the ECO tile's setup margin of 19 ps, DRC of sampled windows only, and slacks that rest on the SRAMs' typical-only views.
 
 Release 1.2.1
 -------------

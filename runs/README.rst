@@ -488,3 +488,12 @@ the router's violations after detailed routing.
      - as run 033
      - 0
      - 5,516 um2 of cells and 2,224 of macros; 3,577 um2 of cells in the spine
+   * - 036
+     - all eight levels
+     - release 1.3, ``make RELEASE=1 signoff`` with the lock beside the clone: SIGNOFF PASS at every level
+     - +0.071, +0.047, +0.053, +0.040, +0.019, +0.040, +0.047, +0.013
+     - 0
+     - +0.013, +0.019, +0.012, +0.019, +0.011, +0.019, +0.007, +0.019
+     - as runs 022, 024 and 033
+     - 0
+     - as runs 022, 024 and 035
