@@ -18,15 +18,22 @@ $(error LANES is 3 (release 1.0) or 4 (the derivative), not $(LANES))
 endif
 
 # ECO=1 selects the levels of ECO 1, a change to the derivative's routed
-# layouts, built from the patched copy of the sources (eco/eco.mk).
+# layouts, built from the patched copy of the sources (eco/eco.mk). ECO=2
+# selects those of ECO 2, a metal-only change to the spare base's routed
+# tile (eco/eco2/eco2.mk).
 ECO ?=
 ifeq ($(ECO),1)
 ifneq ($(LANES),4)
 $(error ECO 1 is a change to the derivative, so it takes LANES=4)
 endif
 LEVEL_SUFFIX := _l4_eco1
+else ifeq ($(ECO),2)
+ifneq ($(LANES),4)
+$(error ECO 2 is a change to the spare base of the derivative, so it takes LANES=4)
+endif
+LEVEL_SUFFIX := _l4_eco2
 else ifneq ($(ECO),)
-$(error ECO is 1 (ECO 1) or empty, not $(ECO))
+$(error ECO is 1 (ECO 1), 2 (ECO 2) or empty, not $(ECO))
 endif
 
 # GRADE=1ghz selects the levels of the speed grade of 1.0 GHz, a new layout
@@ -40,6 +47,19 @@ endif
 LEVEL_SUFFIX := _l4_1ghz
 else ifneq ($(GRADE),)
 $(error GRADE is 1ghz or empty, not $(GRADE))
+endif
+
+# SPARE=1 selects the levels of the spare base, ECO 1's function laid out
+# anew with spare cells, built from a patched copy of its own
+# (spare/spare.mk).
+SPARE ?=
+ifeq ($(SPARE),1)
+ifneq ($(LANES)$(ECO)$(GRADE),4)
+$(error the spare base is built from the derivative with ECO 1's patches, so it takes LANES=4, no ECO and no GRADE)
+endif
+LEVEL_SUFFIX := _l4_spare
+else ifneq ($(SPARE),)
+$(error SPARE is 1 or empty, not $(SPARE))
 endif
 
 TILE_TOP   := mve_tile
@@ -213,7 +233,7 @@ $(TILE_OUT)/2_floorplan.odb: $(TILE_KEYS)/floorplan.key
 	$(call flow,$(TILE)) do-floorplan
 
 $(TILE_KEYS)/place.key: $(TILE_OUT)/2_floorplan.odb FORCE
-	@$(STAGE) $@ $(call flow_key_text,$(TILE)) $< flow/scan_stitch.tcl flow/place_repair.tcl $(TILE_HOOKS)
+	@$(STAGE) $@ $(call flow_key_text,$(TILE)) $< flow/scan_stitch.tcl flow/place_repair.tcl $(TILE_HOOKS) $(TILE_PLACE_INPUTS)
 
 $(TILE_OUT)/3_place.odb: $(TILE_KEYS)/place.key
 	$(call flow,$(TILE)) do-place
@@ -436,5 +456,9 @@ include flow/integration_trial.mk
 include flow/compare_views.mk
 include eco/eco.mk
 include speed_grade/speed_grade.mk
+include spare/spare.mk
+-include flow/spare_check.mk
+-include eco/eco2/eco2.mk
+-include flow/eco2.mk
 include flow/estimates.mk
 include flow/release_checksums.mk

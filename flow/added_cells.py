@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 
@@ -38,14 +39,22 @@ def components(path):
 def main():
     parser = argparse.ArgumentParser(description="List the cells of a DEF that its start DEF lacks, fill left out, "
                                      "with their places in um.")
-    parser.add_argument("start")
+    parser.add_argument("start", help="start DEF, or a spare record with --spares")
     parser.add_argument("final")
+    parser.add_argument("--spares", action="store_true", help="list the cells of the spare record instead")
     options = parser.parse_args()
 
-    start, _ = components(options.start)
     final, units = components(options.final)
-    added = sorted(name for name, (master, _) in final.items()
-                   if name not in start and not master.startswith(("FILLER", "DECAP")))
+    if options.spares:
+        record = json.load(open(options.start))
+        added = sorted(cell for cluster in record["clusters"] for cell in cluster["cells"])
+        missing = [name for name in added if name not in final]
+        if missing:
+            sys.exit(f"added_cells: the final DEF has no spare {missing[0]}")
+    else:
+        start, _ = components(options.start)
+        added = sorted(name for name, (master, _) in final.items()
+                       if name not in start and not master.startswith(("FILLER", "DECAP")))
     if not added:
         sys.exit("added_cells: the final DEF adds no cell")
     for name in added:

@@ -67,8 +67,9 @@ compare-views-fault:
 	grep -F 'compare_views: FAIL Signal pin shapes and layers: pin $(COMPARE_FAULT_PIN) ' $(COMPARE_FAULT_DIR)/compare.log
 	@echo "compare_views: failed as it should, on the moved pin"
 
-# ENGINE VIEWS OF THE SPEED GRADE AGAINST ECO 1'S
-# A chip takes the grade's engine in place of ECO 1's with the same floorplan
+# ENGINE VIEWS OF THE SPEED GRADE AND THE SPARE BASE AGAINST ECO 1'S
+# A chip takes the grade's or the spare base's engine in place of ECO 1's
+# with the same floorplan
 # and package. Its abstract must keep every pin, the pin order, every
 # obstruction and the M7 power columns of ECO 1's engine, and both levels
 # must assume the same bump sites and IR feed points. The supply pins are
@@ -79,6 +80,8 @@ compare-views-fault:
 ENGINE_COMPARE_REFERENCE ?= $(BUILD)/mve_engine_l4_eco1
 ENGINE_COMPARE_LEF       ?= $(HANDOFF)/$(ENGINE_TOP).lef
 ENGINE_COMPARE_DIR       ?= $(BUILD)/$(ENGINE)/compare
+ENGINE_COMPARE_NAME      := $(if $(filter 1,$(SPARE)),spare base,1.0 GHz grade)
+ENGINE_COMPARE_LEVEL     := $(filter 1ghz,$(GRADE))$(filter 1,$(SPARE))
 
 # $(call compare_engine_views,LEF,FOLDER)
 compare_engine_views = $(PYTHON) flow/compare_views.py --ports engine --corners $(VIEW_CORNERS) \
@@ -88,11 +91,11 @@ compare_engine_views = $(PYTHON) flow/compare_views.py --ports engine --corners 
 	--settings flow/floorplan.toml --reference-plan $(ENGINE_COMPARE_REFERENCE)/floorplan/floorplan.json \
 	--plan $(BUILD)/$(ENGINE)/floorplan/floorplan.json \
 	--reference-config signoff/mve_engine_l4_eco1.toml --config signoff/$(ENGINE).toml \
-	--reference-name "ECO 1" --name "1.0 GHz grade" --out $(2)/views.rst --faults $(2)/faults.txt --ports-csv $(2)/ports.csv
+	--reference-name "ECO 1" --name "$(ENGINE_COMPARE_NAME)" --out $(2)/views.rst --faults $(2)/faults.txt --ports-csv $(2)/ports.csv
 
 .PHONY: compare-engine-views compare-engine-views-fault
 compare-engine-views:
-	$(if $(filter 1ghz,$(GRADE)),,$(error compare-engine-views compares the grade's engine with ECO 1's, so it takes LANES=4 GRADE=1ghz))
+	$(if $(ENGINE_COMPARE_LEVEL),,$(error compare-engine-views compares the grade's or the spare base's engine with ECO 1's, so it takes LANES=4 GRADE=1ghz or LANES=4 SPARE=1))
 	mkdir -p $(ENGINE_COMPARE_DIR)
 	$(call compare_engine_views,$(ENGINE_COMPARE_LEF),$(ENGINE_COMPARE_DIR))
 
@@ -104,7 +107,7 @@ ENGINE_FAULT_PIN ?= op_index[0]
 ENGINE_FAULT_DIR ?= $(ENGINE_COMPARE_DIR)/fault
 
 compare-engine-views-fault:
-	$(if $(filter 1ghz,$(GRADE)),,$(error compare-engine-views-fault takes LANES=4 GRADE=1ghz))
+	$(if $(ENGINE_COMPARE_LEVEL),,$(error compare-engine-views-fault takes LANES=4 GRADE=1ghz or LANES=4 SPARE=1))
 	rm -rf $(ENGINE_FAULT_DIR)
 	mkdir -p $(ENGINE_FAULT_DIR)
 	awk -v pin='$(ENGINE_FAULT_PIN)' -v moved=$(ENGINE_FAULT_DIR)/moved.txt \

@@ -1,9 +1,11 @@
 # RELEASED LAYOUTS
 # The netlist, DEF and SPEF of each released level's signed layout, after
-# its hold ECO or ECO 1's stage, against the checksums of its release.
+# its hold ECO or ECO 1's stage, against the checksums of its release. The
+# speed grade's six files were added from release 1.3.
 # make release-checksums-write writes the list from a build that holds them.
 RELEASE_CHECKSUMS := runs/release_checksums.sha256
-RELEASED_LEVELS   := mve_tile mve_engine mve_tile_l4 mve_engine_l4 mve_tile_l4_eco1 mve_engine_l4_eco1
+RELEASED_LEVELS   := mve_tile mve_engine mve_tile_l4 mve_engine_l4 mve_tile_l4_eco1 mve_engine_l4_eco1 \
+	mve_tile_l4_1ghz mve_engine_l4_1ghz
 RELEASED_FILES    := $(foreach level,$(RELEASED_LEVELS),$(foreach kind,v def spef,$(BUILD)/$(level)/results/asap7/$(level)/eco/6_final.$(kind)))
 
 .PHONY: release-checksums release-checksums-write release-checksums-fault

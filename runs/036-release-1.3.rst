@@ -57,8 +57,8 @@ the bus plan digests of each engine's note (``e3a236f754e2``,
 ``133798cf3d90``, ``1ef8f3fabdea``, ``8b5d18dc1754``). The six released
 levels came out at their release checksums, so the grade's make rules
 changed none of them (review row S4). The grade's DEFs have the checksums
-of the working build that runs 033 and 035 judged (tile ``169f01b500c3``,
-engine ``61114940e64b``), and every figure of the grade equals run 035's:
+of the working build that runs 033 and 035 judged (tile ``61114940e64b``,
+engine ``169f01b500c3``), and every figure of the grade equals run 035's:
 setup +0.047 and +0.013 ns at SS, hold +0.0067 and +0.019 ns, power 79.06
 and 641.72 mW on the workload.
 

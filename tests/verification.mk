@@ -4,7 +4,8 @@
 # tests/run_ci.py, which prints one verdict line.
 
 .PHONY: ci ci-model ci-unit ci-checks ci-signoff-tile ci-signoff-engine ci-flow ci-feed-points ci-scan ci-equivalence ci-early \
-	ci-checks-l4 ci-signoff-l4 ci-flow-l4 ci-checks-eco1 ci-signoff-eco1 ci-signoff-grade ci-flow-grade ci-early-grade early-signoff
+	ci-checks-l4 ci-signoff-l4 ci-flow-l4 ci-checks-eco1 ci-signoff-eco1 ci-signoff-grade ci-flow-grade ci-early-grade early-signoff \
+	ci-signoff-spare ci-flow-spare ci-early-spare ci-checks-eco2 ci-signoff-eco2
 
 ci:
 	$(PYTHON) tests/run_ci.py
@@ -75,6 +76,31 @@ ci-flow-grade:
 ci-early-grade:
 	$(MAKE) --no-print-directory LANES=4 GRADE=1ghz early-signoff
 
+# The spare base is built from a patched copy of its own too, and its tile
+# takes the derivative tile's floorplan. Its placed tile is held to the
+# floorplan and to the spare rule, and the spare check's faults run on it.
+ci-signoff-spare: spare-sources
+	status=0; \
+	signoff run signoff/mve_tile_l4_spare.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/tile_l4_spare_sources || status=1; \
+	signoff run signoff/mve_engine_l4_spare.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/engine_l4_spare_sources || status=1; \
+	exit $$status
+
+ci-flow-spare:
+	$(MAKE) --no-print-directory LANES=4 SPARE=1 flow-ci check-spares check-spares-faults
+
+ci-early-spare:
+	$(MAKE) --no-print-directory LANES=4 SPARE=1 early-signoff
+
+# ECO 2 is tested on the spare base's copy with its patches.
+ci-checks-eco2: eco2-sources
+	$(MAKE) --no-print-directory LANES=4 ECO=2 checks-simulation
+
+ci-signoff-eco2: eco2-sources
+	status=0; \
+	signoff run signoff/mve_tile_l4_eco2.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/tile_l4_eco2_sources || status=1; \
+	signoff run signoff/mve_engine_l4_eco2.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/engine_l4_eco2_sources || status=1; \
+	exit $$status
+
 ci-flow: flow-ci
 
 ci-flow-l4:
@@ -120,6 +146,7 @@ signoff:
 	$(MAKE) --no-print-directory LANES=4 signoff-configuration || status=1; \
 	$(MAKE) --no-print-directory LANES=4 ECO=1 signoff-configuration || status=1; \
 	$(MAKE) --no-print-directory LANES=4 GRADE=1ghz signoff-configuration || status=1; \
+	$(MAKE) --no-print-directory LANES=4 SPARE=1 signoff-configuration || status=1; \
 	$(MAKE) --no-print-directory release-checksums release-checksums-fault || status=1; \
 	exit $$status
 
@@ -135,7 +162,7 @@ signoff-configuration:
 	$(MAKE) --no-print-directory integration-trial || status=1; \
 	$(MAKE) --no-print-directory integration-trial-fault || status=1; \
 	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory compare-views compare-views-fault compare-handoff || status=1;) \
-	$(if $(filter 1ghz,$(GRADE)),$(MAKE) --no-print-directory compare-engine-views compare-engine-views-fault || status=1;) \
+	$(if $(filter 1ghz,$(GRADE))$(filter 1,$(SPARE)),$(MAKE) --no-print-directory compare-engine-views compare-engine-views-fault || status=1;) \
 	exit $$status
 
 # The levels of ECO 1 are made from the derivative's routed layouts by the
@@ -171,9 +198,10 @@ signoff-engine: $(SIGNOFF_ENGINE)
 signoff-own: tile-eco $(if $(filter 1,$(ECO)),tile-views) engine-eco
 	status=0; \
 	$(MAKE) --no-print-directory checks-simulation || status=1; \
-	LANES=$(LANES) ECO=$(ECO)$(if $(GRADE), GRADE=$(GRADE)) tests/checks/scan_shift/run.sh tile || status=1; \
-	LANES=$(LANES) ECO=$(ECO)$(if $(GRADE), GRADE=$(GRADE)) tests/checks/scan_shift/run.sh engine || status=1; \
+	LANES=$(LANES) ECO=$(ECO)$(if $(GRADE), GRADE=$(GRADE))$(if $(SPARE), SPARE=$(SPARE)) tests/checks/scan_shift/run.sh tile || status=1; \
+	LANES=$(LANES) ECO=$(ECO)$(if $(GRADE), GRADE=$(GRADE))$(if $(SPARE), SPARE=$(SPARE)) tests/checks/scan_shift/run.sh engine || status=1; \
 	$(MAKE) --no-print-directory checks-physical || status=1; \
+	$(if $(filter 1,$(SPARE)),$(MAKE) --no-print-directory spare-checks || status=1;) \
 	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco1-engine-unchanged eco1-engine-unchanged-fault || status=1;) \
 	exit $$status
 

@@ -12,6 +12,10 @@ TILE_LEF         ?= $(TILE_HANDOFF)/$(TILE_TOP).lef
 ifeq ($(ECO),1)
 TILE_START_DB    ?= $(call results,$(TILE_TOP)_l4)/2_floorplan.odb
 endif
+# The ECO 2 tile keeps the spare base's.
+ifeq ($(ECO),2)
+TILE_START_DB    ?= $(call results,$(TILE_TOP)_l4_spare)/2_floorplan.odb
+endif
 TILE_START_DB    ?= $(call results,$(TILE))/2_floorplan.odb
 TILE_START_DEF   := $(PHYSICAL)/$(TILE)_floorplan.def
 TILE_IR_REPORT   ?= $(BUILD)/signoff/$(TILE)/report.json
@@ -57,7 +61,7 @@ check-utilization:
 checks-physical:
 	@failed=""; \
 	for check in $(PHYSICAL_CHECKS); do \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANES=$(LANES) ECO=$(ECO)$(if $(GRADE), GRADE=$(GRADE)) check-$$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANES=$(LANES) ECO=$(ECO)$(if $(GRADE), GRADE=$(GRADE))$(if $(SPARE), SPARE=$(SPARE)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "physical checks: FAIL ($$failed )"; exit 1; fi; \
 	echo "physical checks: PASS"
@@ -107,23 +111,25 @@ checks-physical-faults:
 
 # SIMULATION CHECKS
 # The project's own checks on the RTL at the lane count of LANES, or of the
-# derivative, with ECO=1 on the patched copy of ECO 1, and with GRADE=1ghz on
-# that of the speed grade. Every check runs, and the target fails if any of
+# derivative, with ECO=1 on the patched copy of ECO 1, with GRADE=1ghz on
+# that of the speed grade, with SPARE=1 on that of the spare base and with
+# ECO=2 on that of ECO 2. Every check runs, and the target fails if any of
 # them failed.
 SIMULATION_CHECKS := operand_latency accumulate_loop four_state_reset internal_checks
 
-# $(call simulation_checks,LANES,ECO[,GRADE])
+# $(call simulation_checks,LANES,ECO[,GRADE[,SPARE]])
 simulation_checks = failed=""; \
 	for check in $(SIMULATION_CHECKS); do \
-		LANES=$(1) ECO=$(2)$(if $(3), GRADE=$(3)) tests/checks/$$check/run.sh || failed="$$failed $$check"; \
+		LANES=$(1) ECO=$(2)$(if $(3), GRADE=$(3))$(if $(4), SPARE=$(4)) tests/checks/$$check/run.sh || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2))$(if $(3), in the $(3) grade): FAIL ($$failed )"; exit 1; fi; \
-	echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2))$(if $(3), in the $(3) grade): PASS"
+	if [ -n "$$failed" ]; then echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2))$(if $(3), in the $(3) grade)$(if $(4), in the spare base): FAIL ($$failed )"; exit 1; fi; \
+	echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2))$(if $(3), in the $(3) grade)$(if $(4), in the spare base): PASS"
 
 .PHONY: checks-simulation checks-simulation-l4
 
-checks-simulation: $(if $(filter 1,$(ECO)),eco1-sources) $(if $(filter 1ghz,$(GRADE)),grade-sources)
-	@$(call simulation_checks,$(or $(LANES),3),$(ECO),$(GRADE))
+checks-simulation: $(if $(filter 1,$(ECO)),eco1-sources) $(if $(filter 2,$(ECO)),eco2-sources) \
+		$(if $(filter 1ghz,$(GRADE)),grade-sources) $(if $(filter 1,$(SPARE)),spare-sources)
+	@$(call simulation_checks,$(or $(LANES),3),$(ECO),$(GRADE),$(SPARE))
 
 checks-simulation-l4:
 	@$(call simulation_checks,4)

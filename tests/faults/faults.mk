@@ -8,7 +8,8 @@ DAMAGE      := $(PYTHON) tests/checks/physical/faults.py
 LANES       ?= 3
 ECO         ?=
 GRADE       ?=
-SUFFIX      := $(if $(filter 4,$(LANES)),_l4)$(if $(filter 1,$(ECO)),_eco1)$(if $(filter 1ghz,$(GRADE)),_1ghz)
+SPARE       ?=
+SUFFIX      := $(if $(filter 4,$(LANES)),_l4)$(if $(filter 1,$(ECO)),_eco1)$(if $(filter 2,$(ECO)),_eco2)$(if $(filter 1ghz,$(GRADE)),_1ghz)$(if $(filter 1,$(SPARE)),_spare)
 TILE        := mve_tile$(SUFFIX)
 ENGINE      := mve_engine$(SUFFIX)
 TILE_BASE   := build/$(TILE)/results/asap7/$(TILE)/base
@@ -23,6 +24,10 @@ ifeq ($(ECO),1)
 TILE_SCAN   := $(TILE_ECO)/6_final.odb
 ENGINE_SCAN := $(ENGINE_ECO)/6_final.odb
 TILE_START  := build/mve_tile_l4/results/asap7/mve_tile_l4/base/2_floorplan.odb
+else ifeq ($(ECO),2)
+TILE_SCAN   := $(TILE_ECO)/6_final.odb
+ENGINE_SCAN := $(ENGINE_ECO)/6_final.odb
+TILE_START  := build/mve_tile_l4_spare/results/asap7/mve_tile_l4_spare/base/2_floorplan.odb
 else
 TILE_SCAN   := $(TILE_BASE)/3_place.odb
 ENGINE_SCAN := $(ENGINE_BASE)/3_place.odb

@@ -1,15 +1,17 @@
 #!/bin/sh
 # Usage: run.sh [SEED]. RTL_DIR selects another copy of the RTL, LANES=4
 # the 4-lane derivative, LANES=4 ECO=1 the patched copy of ECO 1, and
-# LANES=4 GRADE=1ghz that of the speed grade of 1.0 GHz.
+# LANES=4 GRADE=1ghz that of the speed grade of 1.0 GHz, LANES=4 SPARE=1 that
+# of the spare base and LANES=4 ECO=2 that of ECO 2.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 seed=${1:-1}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+tie_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-if [ ! -f "$cells" ]; then
-  echo "ACCUMULATE LOOP FAIL: no cell models at $cells"
+if [ ! -f "$cells" ] || [ ! -f "$tie_cells" ]; then
+  echo "ACCUMULATE LOOP FAIL: no cell models at $cells or $tie_cells"
   exit 1
 fi
 
@@ -38,7 +40,20 @@ case ${ECO:-} in
       exit 1
     fi
     ;;
-  *) echo "accumulate loop: FAIL (ECO=$ECO, the only ECO is 1)"; exit 1 ;;
+  2)
+    if [ "${LANES:-3}" != 4 ]; then
+      echo "accumulate loop: FAIL (ECO 2 is a change to the spare base of the derivative, so it takes LANES=4)"
+      exit 1
+    fi
+    design=designs/mve_engine_l4_eco2.json
+    build=${build}_eco2
+    sources=$root/build/eco2/src
+    if [ ! -f "$sources/applied" ]; then
+      echo "accumulate loop: FAIL (no patched sources at $sources, make LANES=4 ECO=2 eco2-sources first)"
+      exit 1
+    fi
+    ;;
+  *) echo "accumulate loop: FAIL (ECO=$ECO, ECO is 1 or 2)"; exit 1 ;;
 esac
 
 # The speed grade runs on its own patched copy, which holds ECO 1's patches.
@@ -59,6 +74,26 @@ case ${GRADE:-} in
     ;;
   *) echo "accumulate loop: FAIL (GRADE=$GRADE, the only grade is 1ghz)"; exit 1 ;;
 esac
+
+# The spare base runs on its own patched copy, which holds ECO 1's patches
+# and the revision cells.
+case ${SPARE:-} in
+  '') ;;
+  1)
+    if [ "${LANES:-3}" != 4 ] || [ -n "${ECO:-}" ] || [ -n "${GRADE:-}" ]; then
+      echo "accumulate loop: FAIL (the spare base is built from the derivative with ECO 1's patches, so it takes LANES=4, no ECO and no GRADE)"
+      exit 1
+    fi
+    design=designs/mve_engine_l4_spare.json
+    build=${build}_spare
+    sources=$root/build/spare/src
+    if [ ! -f "$sources/applied" ]; then
+      echo "accumulate loop: FAIL (no patched sources at $sources, make LANES=4 SPARE=1 spare-sources first)"
+      exit 1
+    fi
+    ;;
+  *) echo "accumulate loop: FAIL (SPARE=$SPARE, SPARE is 1 or empty)"; exit 1 ;;
+esac
 here=$sources/tests/checks/accumulate_loop
 rtl=$(cd "${RTL_DIR:-$sources/rtl}" && pwd)
 package=$(python3 -c "import json, sys; print(*[f for f in json.load(open(sys.argv[1]))['files'] if f.endswith('_pkg.sv')])" \
@@ -77,6 +112,7 @@ mkdir -p "$build"
   ls "$rtl"/mve_*.sv | grep -v 'pkg\.sv$'
   ls "$rtl"/sim/*.sv
   echo "-v $cells"
+  echo "-v $tie_cells"
   echo "$here/accumulate_loop_tb.sv"
 } > "$build/files.f"
 

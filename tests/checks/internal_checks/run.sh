@@ -7,9 +7,10 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+tie_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-if [ ! -f "$cells" ]; then
-  echo "internal checks: FAIL (no cell models at $cells)"
+if [ ! -f "$cells" ] || [ ! -f "$tie_cells" ]; then
+  echo "internal checks: FAIL (no cell models at $cells or $tie_cells)"
   exit 1
 fi
 
@@ -43,7 +44,22 @@ case ${ECO:-} in
       exit 1
     fi
     ;;
-  *) echo "internal checks: FAIL (ECO=$ECO, the only ECO is 1)"; exit 1 ;;
+  2)
+    if [ "${LANES:-3}" != 4 ]; then
+      echo "internal checks: FAIL (ECO 2 is a change to the spare base of the derivative, so it takes LANES=4)"
+      exit 1
+    fi
+    design=designs/mve_engine_l4_eco2.json
+    tile=designs/mve_tile_l4_eco2.json
+    released=designs/mve_tile_l4.json
+    build=${CHECK_DIR:-$root/build/checks/internal_checks_l4_eco2}
+    sources=$root/build/eco2/src
+    if [ ! -f "$sources/applied" ]; then
+      echo "internal checks: FAIL (no patched sources at $sources, make LANES=4 ECO=2 eco2-sources first)"
+      exit 1
+    fi
+    ;;
+  *) echo "internal checks: FAIL (ECO=$ECO, ECO is 1 or 2)"; exit 1 ;;
 esac
 
 # The speed grade runs on its own patched copy, which holds ECO 1's patches,
@@ -69,6 +85,28 @@ case ${GRADE:-} in
     ;;
   *) echo "internal checks: FAIL (GRADE=$GRADE, the only grade is 1ghz)"; exit 1 ;;
 esac
+
+# The spare base runs on its own patched copy, which holds ECO 1's patches
+# and the revision cells.
+case ${SPARE:-} in
+  '') ;;
+  1)
+    if [ "${LANES:-3}" != 4 ] || [ -n "${ECO:-}" ] || [ -n "${GRADE:-}" ]; then
+      echo "internal checks: FAIL (the spare base is built from the derivative with ECO 1's patches, so it takes LANES=4, no ECO and no GRADE)"
+      exit 1
+    fi
+    design=designs/mve_engine_l4_spare.json
+    tile=designs/mve_tile_l4_spare.json
+    released=designs/mve_tile_l4.json
+    build=${CHECK_DIR:-$root/build/checks/internal_checks_l4_spare}
+    sources=$root/build/spare/src
+    if [ ! -f "$sources/applied" ]; then
+      echo "internal checks: FAIL (no patched sources at $sources, make LANES=4 SPARE=1 spare-sources first)"
+      exit 1
+    fi
+    ;;
+  *) echo "internal checks: FAIL (SPARE=$SPARE, SPARE is 1 or empty)"; exit 1 ;;
+esac
 rtl=$(cd "${RTL_DIR:-$sources/rtl}" && pwd)
 package=$(python3 -c "import json, sys; print(*[f for f in json.load(open(sys.argv[1]))['files'] if f.endswith('_pkg.sv')])" \
   "$root/$design")
@@ -91,6 +129,7 @@ cd "$sources"
   ls "$rtl"/mve_*.sv | grep -v 'pkg\.sv$'
   ls "$rtl"/sim/*.sv
   echo "-v $cells"
+  echo "-v $tie_cells"
   sed "s|^|$sources/|" tb/files.f
 } > "$build/files.f"
 

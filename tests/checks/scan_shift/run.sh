@@ -3,7 +3,8 @@
 # netlists other than those written from the levels' databases. --broken
 # simulates a copy with one link of chain 3 skipped, and must fail. LANES=4
 # selects the derivative's levels, LANES=4 ECO=1 those of ECO 1, and
-# LANES=4 GRADE=1ghz those of the speed grade of 1.0 GHz.
+# LANES=4 GRADE=1ghz those of the speed grade of 1.0 GHz, LANES=4 SPARE=1
+# those of the spare base and LANES=4 ECO=2 those of ECO 2.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -32,7 +33,16 @@ case ${ECO:-} in
     database_stage=eco/6_final
     database_kind=routed
     ;;
-  *) echo "scan shift $level: FAIL (ECO=$ECO, the only ECO is 1)"; exit 1 ;;
+  2)
+    if [ "$suffix" != _l4 ]; then
+      echo "scan shift $level: FAIL (ECO 2 is a change to the spare base of the derivative, so it takes LANES=4)"
+      exit 1
+    fi
+    suffix=_l4_eco2
+    database_stage=eco/6_final
+    database_kind=routed
+    ;;
+  *) echo "scan shift $level: FAIL (ECO=$ECO, ECO is 1 or 2)"; exit 1 ;;
 esac
 
 # The speed grade is a fresh layout, stitched at placement like the
@@ -47,6 +57,20 @@ case ${GRADE:-} in
     suffix=_l4_1ghz
     ;;
   *) echo "scan shift $level: FAIL (GRADE=$GRADE, the only grade is 1ghz)"; exit 1 ;;
+esac
+
+# The spare base is a fresh layout too, with the spare flops stitched into
+# the chains at placement.
+case ${SPARE:-} in
+  '') ;;
+  1)
+    if [ "$suffix" != _l4 ]; then
+      echo "scan shift $level: FAIL (the spare base is built from the derivative with ECO 1's patches, so it takes LANES=4, no ECO and no GRADE)"
+      exit 1
+    fi
+    suffix=_l4_spare
+    ;;
+  *) echo "scan shift $level: FAIL (SPARE=$SPARE, SPARE is 1 or empty)"; exit 1 ;;
 esac
 build=$root/build/scan$suffix/$level
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
