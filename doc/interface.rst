@@ -422,3 +422,75 @@ Resets and clears
 - A core reset clears both counters, as before the ECO. The ring side drops its requests and pending flags while it sees the core in reset (through the synchronizer that hides the status), and writes that pass the node meanwhile are dropped, so no crossing waits on a core in reset. A request that the core sees after the reset clears counters that are still zero, because no event can happen before the first block issues, 128 cycles after the reset. Whatever was in flight, both counters read zero after a core reset.
 - A ring reset clears the requests and pending flags, and loses the frames in flight. A request that was raised before the ring reset completes, because it stays high for at least one ring cycle, longer than the 4 ``clk`` periods that the core needs. A pending clear, and a write whose third beat had not passed the node, are dropped. The counters keep counting through a ring reset.
 - The first write after either reset is served as usual. The handshake is back at zero within 4 ring cycles after the ring side leaves its reset or sees the core out of reset, before any frame can reach a node.
+
+ECO 2: counting BF16 overflows
+------------------------------
+
+ECO 2 makes SAT_COUNT count the overflows of the lanes' adds in BF16 mode, as it counts saturations in INT8 mode. It is a change in metal to the spare base, a new layout of ECO 1's function with spare cells, and applies to the 4-lane derivative only, as the levels ``mve_tile_l4_eco2`` and ``mve_engine_l4_eco2``. Everything of ECO 1 holds after it, except the two tile registers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 14 44 14 14
+
+   * - Node
+     - Reg
+     - Name
+     - Bits
+     - Access
+     - Reset
+   * - ``t``
+     - 0
+     - TILE_ID
+     - [2:0] ``tile_id``, [7:4] lanes per tile ``L``, [11:8] revision, 2 after ECO 2
+     - read
+     - constant
+   * - ``t``
+     - 1
+     - SAT_COUNT
+     - [15:0] lane beats that saturated in INT8 mode or overflowed in BF16 mode, held at 65535. A write clears it and its data bytes are ignored.
+     - read, write to clear
+     - 0x0000
+
+Software tells the function from TILE_ID[11:8]. A tile that reads 2 counts BF16 overflows as below, and one that reads 0 or 1 counts nothing in BF16 mode. A layer runs in one mode, so the count of a layer is its saturations in INT8 mode and its overflows in BF16 mode.
+
+Overflows
+~~~~~~~~~
+
+An add overflows when both of its operands are finite and its result, rounded as under Arithmetic, is infinite. In BF16 mode a lane beat counts once when the add of either token (``sum_t = add32(sum_t, act_t)``) overflows. A beat in which both tokens overflow also counts once, so a tile still adds at most ``L`` in one cycle. A subnormal operand is taken as zero and is finite.
+
+Only the rounded result decides, so an exact sum above the largest finite value is counted only if it rounds to infinity. The examples give the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sum_t``
+     - ``act_t``
+     - Result
+     - Counted
+   * - 0x7F7FFFFF
+     - 0x7300 (2^103)
+     - 0x7F800000, a tie rounded to even
+     - yes
+   * - 0x7F7FFFFF
+     - 0x7280 (2^102)
+     - 0x7F7FFFFF
+     - no
+   * - 0xFF7FFFFF
+     - 0xF300 (-2^103)
+     - 0xFF800000
+     - yes
+   * - 0x7F800000 (+inf)
+     - 0xFF7F
+     - 0x7F800000
+     - no, infinite operand
+   * - 0x7F7FFFFF
+     - 0x7FC0 (NaN)
+     - 0x7FC00000
+     - no, NaN operand
+
+The following are not counted:
+
+- An add with an infinite or NaN operand, including ``inf - inf``. A group sum that has become infinite or NaN is therefore never counted again in its block, so each group sum of a block overflows at most once.
+- The multiply-accumulate's products and sums at the end of a block. They can overflow as well, and an infinite result word shows it.
+
+The INT8 count, the hold at 65535, the write to clear and every bound and window of ECO 1 stay as they are. An overflow is counted 11 ``clk`` cycles after its beat is sampled at the operand port, as a saturation is, so the splits under "Clears in a running stream" and the sequence under "Counts per layer" hold in both modes.

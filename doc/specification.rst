@@ -341,6 +341,126 @@ The testbench patch adds six runs, each checked against the interface specificat
 
 Each new run was first seen to fail on the unpatched RTL and on wrong patches planted in a copy (``eco/faults``). A write merged into a handshake in flight fails ``clear_repeat``, and a clear that drops the events of its own cycle fails the sweep, the repeats, the resets and the held count. The sign-off bench holds at most 12 runs, so the ECO level's list takes the six clear runs as one run, ``clears``, in place of ``single``. The project's own run of the testbench at the ECO level runs all 13. Equivalence proves the ECO tile's layout against the patched RTL synthesized alone, and the ECO tile's mutants are drawn from the patched RTL.
 
+Spare base
+----------
+
+The SoC's next tape-out of the 4-lane engine takes a new base for changes in the metal layers alone: ECO 1's function built from synthesis at 0.9 GHz on the derivative's floorplans, with clusters of spare cells spread by the data flow and with TILE_ID's revision bits in cells that a metal change can re-strap. Its levels are ``mve_tile_l4_spare`` and ``mve_engine_l4_spare`` (``make LANES=4 SPARE=1``). Their sources are a copy made by applying ECO 1's patches and then the patch in ``spare/``, and every spare setting is a setting of these levels, so the eight released levels keep their netlists, DEF and SPEF at the checksums of their release records. The locked bench judges the spare base as ECO 1's function, with TILE_ID[11:8] reading 1. The engine's pins take the derivative's routed shapes before the pin placer runs and its M8 mesh is the derivative's, so its abstract equals ECO 1's.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster is one kit of cells for the changes that a block like this takes late: register fields, enables, flags, selects and small compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - ``NAND2x2``, ``NOR2x2``, ``INVx2``, ``AO22x2``
+     - 2 each
+   * - ``AND2x2``, ``OR2x2``, ``OA21x2``, ``XOR2x2``, ``XNOR2x2``, ``BUFx4``
+     - 1 each
+   * - ``SDFHx2`` (scan flop)
+     - 2
+   * - ``TIELOx1``
+     - 1
+
+All are RVT at x2 where the library has the strength, 17 cells and 9.2 um of row. A lane adder's overflow term of ECO 2 takes four two-input gates, so one cluster serves one adder with room left.
+
+The placement hook finds each cluster's place by query from the floorplan settings (table ``[spares]``), where the logic that it may serve lies after global placement: the median of the instances that a name pattern matches. A pattern with a count above one is cut into that many parts along the longer side of its spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Places
+     - Clusters
+   * - tile
+     - the L4 stage of each lane's two adders, two each
+     - 16
+   * - tile
+     - the accumulate adder of each multiply-accumulate unit
+     - 4
+   * - tile
+     - the saturation counter, the codebook-wait counter, the ring node (``ring_clk``), the codebook control and the result buffer
+     - 5
+   * - tile
+     - a grid of 25 um over the rest of the logic, at points with at least 60 cells within half a step and no cluster within 10 um
+     - 12
+   * - engine
+     - the result collector and the operand buffer, four each by size; the codebook fan-out, two; the ring master (``ring_clk``), one
+     - 11
+   * - engine
+     - each station stage, at its registers' median x in the middle of the stage's band, where the placement hook moves the registers
+     - 8
+
+The tie-low cell of a cluster is fixed at the free site nearest the planned place, and the other 16 cells go beside it for detailed placement to legalize. Every spare and tie net is marked dont-touch once the chains are stitched, so that timing repair leaves them as they are.
+
+Pin rule
+~~~~~~~~
+
+- A logic spare has every input on its cluster's tie-low net and no load on its output.
+- A spare flop has D on the tie-low net, its clock pin on the root net of its domain, so that the clock tree makes it a sink (``clk`` in the lane, MAC, counter and grid clusters and in the engine's spine clusters, ``ring_clk`` at the ring node and the ring master), its scan enable on ``scan_en``, and its scan input and output in a chain of its domain. The spares go in before the chains are stitched, so the stitch links them by place like every other flop. Using one later changes no clock tree and no chain.
+- The sign-off command's structure and equivalence checks pass with the spares in the netlist, so nothing is listed for them.
+
+``flow/check_spares.py`` holds every cluster of the placement record to its planned place (6 um), every spare pin to the rule, and the revision cells to the rule below. It runs in CI on the placed tile and in ``make signoff`` on the final, filled databases of both levels, and it fails on a moved, a floating and a missing spare and on a removed revision cell (``make LANES=4 SPARE=1 check-spares-faults``). At an ECO level the spares that the ECO's record names as used are held to that record instead.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+TILE_ID[11:8] comes from ``mve_revision_cells``: one TIEHI and one TIELO cell per bit, and the bit's net taken from one of them by the parameter REVISION. Half of these cells drive nothing, and a flow deletes an unloaded cell and its tie repair replaces a loaded tie cell by a new one at its load, so the wrapper's cells are kept in synthesis (attribute ``keep``) and marked dont-touch, with their nets, from the netlist's first read on. The tie repair then passes them by. They are fixed side by side in one row, bit 8 first and the tie-high cell of each pair first, once the taps stand, inset from the ring input pins by the boundary depth and 2.16 um. They are not fixed earlier because the row cutter leaves a row whole that holds a fixed cell, and the tap at that row's end then overlapped a bank. The four bits reach the read mux of the ring node as nets, and equivalence proves both levels' netlists against the spare base's RTL.
+
+Cost
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share of cells
+     - Spare flops
+     - Area (um2)
+     - Leakage at TT (nW)
+     - Clock load (fF)
+   * - ``mve_tile_l4_spare``
+     - 37
+     - 629
+     - 1.96% synthesized, 1.66% final
+     - 74
+     - 92.2
+     - 57.6
+     - 34.5
+   * - ``mve_engine_l4_spare``
+     - 19
+     - 323
+     - 2.47% placed, 1.27% final
+     - 38
+     - 47.4
+     - 29.6
+     - 17.7
+
+Figures come from ``make LANES=4 SPARE=1 spare-cost`` on the signed layouts. Final counts include the hold buffers, which the engine has in number. The tile's spares take 0.7% of its core and half a point of utilization, its eight revision cells 0.35 um2 more.
+
+ECO 2
+-----
+
+ECO 2 makes SAT_COUNT count the lanes' own overflows in BF16 mode beside the saturations in INT8 mode, and sets TILE_ID's revision to 2. The interface specification gives the rule with its rounding edge, what is not counted and how software tells the function (section "ECO 2: counting BF16 overflows"). It is a metal-only change to the spare base's routed tile, so the spare base's sources and layout stay as they are.
+
+Design
+~~~~~~
+
+The change is patches in ``eco/eco2/``, to the RTL, the model, the lane's unit test, the cases and the testbench. make applies them to a copy of the spare base's sources (``make LANES=4 ECO=2 eco2-sources``).
+
+- ``mve_lane_adder`` forms the BF16 flag in L4 beside the INT8 flag, and both enter the same register, ``saturated``. The flag is the adder's ``overflow`` (the round to infinity) masked by three register outputs, ``l4_int_mode``, ``l4_inf`` and ``l4_nan``. ``l4_inf`` is set by an infinite operand and ``l4_nan`` by a NaN operand or ``inf - inf``, so the flag is exactly a round to infinity from two finite operands. The mask is needed because the all-ones exponent of an infinite or NaN operand can raise ``overflow`` too.
+- No register stage is added, so the count latency stays 11 ``clk`` cycles in both modes and every delay of ECO 1 holds. The lane's OR of its two adders' flags, the tile's saturation register and the counter are unchanged, so a lane beat still adds one at most.
+- The multiply-accumulate units use the same adder with the flag left open, so their FP32 overflows are not counted.
+- ``mve_ring_node`` sets its revision cells to 2.
+- The model flags an add whose operands are finite and whose rounded result is infinite, from its own arithmetic rather than the RTL's signals, and counts it as a saturation. The reference of the lane's unit test takes the same rule.
+
+Per adder the change is one term ORed into the data input of ``saturated``, about four two-input gates. Its only input inside the accumulate loop's logic is ``overflow``, and the others are register outputs, so the loop's nets gain one load per adder. The tile has eight lane adders.
+
 Speed grade of 1.0 GHz
 ----------------------
 

@@ -1,31 +1,34 @@
-# TILE VIEWS OF ECO 1 AGAINST THE DERIVATIVE'S
-# A chip takes the ECO tile in place of the derivative's, so its abstract
-# must keep every pin and obstruction of the derivative tile's. The
-# comparison fails on any change there, and lists the timing of each port
-# group at every corner beside the derivative's. Like the integration
-# trial it reads both tiles' views as they stand, which tile-views writes
-# (with LANES=4 for the derivative's).
-COMPARE_REFERENCE ?= $(BUILD)/mve_tile_l4/views
+# TILE VIEWS OF AN ECO AGAINST THOSE OF ITS START
+# A chip takes the ECO tile in place of the one it started from (ECO 1 the
+# derivative's, ECO 2 the spare base's), so its abstract must keep every pin
+# and obstruction of that tile's. The comparison fails on any change there,
+# and lists the timing of each port group at every corner beside the
+# start's. Like the integration trial it reads both tiles' views as they
+# stand, which tile-views writes (with LANES=4 for the derivative's and
+# LANES=4 SPARE=1 for the spare base's).
+COMPARE_START     := $(if $(filter 2,$(ECO)),spare,derivative)
+COMPARE_REFERENCE ?= $(BUILD)/mve_tile_l4$(if $(filter 2,$(ECO)),_spare)/views
 COMPARE_LEF       ?= $(TILE_HANDOFF)/$(TILE_TOP).lef
 COMPARE_DIR       ?= $(BUILD)/$(TILE)/compare
+COMPARE_NAMES     := $(if $(filter 2,$(ECO)),--reference-name "Spare base" --name "ECO 2",--reference-name Derivative --name "ECO 1")
 
 # $(call compare_views,LEF,TABLE)
 compare_views = $(PYTHON) flow/compare_views.py --corners $(VIEW_CORNERS) \
 	--reference-lef $(COMPARE_REFERENCE)/$(TILE_TOP).lef --lef $(1) \
 	--reference-libs $(foreach corner,$(VIEW_CORNERS),$(COMPARE_REFERENCE)/$(TILE_TOP)_$(corner).lib) \
 	--libs $(foreach corner,$(VIEW_CORNERS),$(TILE_HANDOFF)/$(TILE_TOP)_$(corner).lib) \
-	--reference-name Derivative --name "ECO 1" --out $(2)
+	$(COMPARE_NAMES) --out $(2)
 
 .PHONY: compare-views compare-views-fault compare-handoff
 compare-views:
-	$(if $(filter 1,$(ECO)),,$(error compare-views compares the ECO tile with the derivative's, so it takes LANES=4 ECO=1))
+	$(if $(filter 1 2,$(ECO)),,$(error compare-views compares an ECO tile with its start, so it takes LANES=4 ECO=1 or ECO=2))
 	mkdir -p $(COMPARE_DIR)
 	$(call compare_views,$(COMPARE_LEF),$(COMPARE_DIR)/views.rst)
 
-# The record lists which hand-off files of both levels equal the
-# derivative's, and fails on a missing one. The engine's netlist and SPEF
-# equal the derivative's by design.
-COMPARE_ENGINE_REFERENCE ?= $(BUILD)/mve_engine_l4/views
+# The record lists which hand-off files of both levels equal the start's,
+# and fails on a missing one. The engine's netlist and SPEF equal the
+# start's by design.
+COMPARE_ENGINE_REFERENCE ?= $(BUILD)/mve_engine_l4$(if $(filter 2,$(ECO)),_spare)/views
 COMPARE_TILE_FILES   := $(TILE_TOP).gds $(TILE_TOP).lef $(TILE_TOP).v $(TILE_TOP).spef $(TILE_TOP).sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(TILE_TOP)_$(corner).lib)
 COMPARE_ENGINE_FILES := $(ENGINE_TOP).gds $(ENGINE_TOP).lef $(ENGINE_TOP).v $(ENGINE_TOP).spef $(TILE_TOP).v $(TILE_TOP).spef \
@@ -40,7 +43,7 @@ compare_files = for file in $(3); do \
 	done
 
 compare-handoff:
-	$(if $(filter 1,$(ECO)),,$(error compare-handoff takes LANES=4 ECO=1))
+	$(if $(filter 1 2,$(ECO)),,$(error compare-handoff takes LANES=4 ECO=1 or ECO=2))
 	mkdir -p $(COMPARE_DIR)
 	{ $(call compare_files,$(TILE_HANDOFF),$(COMPARE_REFERENCE),$(COMPARE_TILE_FILES)); \
 	  $(call compare_files,$(HANDOFF),$(COMPARE_ENGINE_REFERENCE),$(COMPARE_ENGINE_FILES)); } > $(COMPARE_DIR)/files.txt
@@ -53,7 +56,7 @@ COMPARE_FAULT_PIN ?= op_index[0]
 COMPARE_FAULT_DIR ?= $(COMPARE_DIR)/fault
 
 compare-views-fault:
-	$(if $(filter 1,$(ECO)),,$(error compare-views-fault takes LANES=4 ECO=1))
+	$(if $(filter 1 2,$(ECO)),,$(error compare-views-fault takes LANES=4 ECO=1 or ECO=2))
 	rm -rf $(COMPARE_FAULT_DIR)
 	mkdir -p $(COMPARE_FAULT_DIR)
 	awk -v pin='$(COMPARE_FAULT_PIN)' '$$1 == "PIN" { inside = $$2 == pin } $$1 == "END" && $$2 == pin { inside = 0 } \

@@ -59,6 +59,21 @@ mve_engine_l4_eco1,setup_slack_ns,0.03996
 mve_engine_l4_eco1,synth_cells,10529
 mve_engine_l4_eco1,timed_endpoints,29233
 mve_engine_l4_eco1,wire_length_um,296980
+mve_engine_l4_spare,bench_beat_rate_pct,100
+mve_engine_l4_spare,bench_cycles,4328
+mve_engine_l4_spare,cell_area_um2,3708.98
+mve_engine_l4_spare,core_area_um2,133324
+mve_engine_l4_spare,die_area_um2,133324
+mve_engine_l4_spare,excepted_endpoints,64
+mve_engine_l4_spare,exceptions,7
+mve_engine_l4_spare,hold_slack_ns,0.01258
+mve_engine_l4_spare,max_delays_ns,1.111
+mve_engine_l4_spare,period_ns,1.111
+mve_engine_l4_spare,power_mw,581.593
+mve_engine_l4_spare,setup_slack_ns,0.03935
+mve_engine_l4_spare,synth_cells,10522
+mve_engine_l4_spare,timed_endpoints,29347
+mve_engine_l4_spare,wire_length_um,300445
 mve_tile,bench_beat_rate_pct,100
 mve_tile,bench_cycles,4266
 mve_tile,cell_area_um2,4925.21
@@ -119,3 +134,18 @@ mve_tile_l4_eco1,setup_slack_ns,0.019283
 mve_tile_l4_eco1,synth_cells,32227
 mve_tile_l4_eco1,timed_endpoints,36124
 mve_tile_l4_eco1,wire_length_um,214290
+mve_tile_l4_spare,bench_beat_rate_pct,100
+mve_tile_l4_spare,bench_cycles,4328
+mve_tile_l4_spare,cell_area_um2,5677.85
+mve_tile_l4_spare,core_area_um2,13959.5
+mve_tile_l4_spare,die_area_um2,13959.5
+mve_tile_l4_spare,excepted_endpoints,78
+mve_tile_l4_spare,exceptions,5
+mve_tile_l4_spare,hold_slack_ns,0.012248
+mve_tile_l4_spare,max_delays_ns,1.111
+mve_tile_l4_spare,period_ns,1.111
+mve_tile_l4_spare,power_mw,71.6599
+mve_tile_l4_spare,setup_slack_ns,0.066135
+mve_tile_l4_spare,synth_cells,32109
+mve_tile_l4_spare,timed_endpoints,36346
+mve_tile_l4_spare,wire_length_um,216005

@@ -74,6 +74,15 @@ revision_settings = PRE_FLOORPLAN_TCL=$(CURDIR)/flow/revision_cells.tcl \
 	POST_TAPCELL_TCL=$(CURDIR)/flow/revision_place.tcl
 flow_settings = $(call spare_settings,$(1)) $(if $(filter $(ENGINE),$(1)),PRE_IO_PLACEMENT_TCL=$(CURDIR)/$(BUILD)/$(ENGINE)/floorplan/pins.tcl,$(revision_settings))
 
+# ENGINE ECO
+# The engine's hold ECO under the shift constraints alone put five hold
+# buffers on res_ready's paths to the collector's port stage, which then
+# missed functional setup by 24 ps (run 038). As in the speed grade, the
+# spare engine repairs shift-mode hold and functional setup together, in both
+# modes at once.
+ENGINE_ECO_SCRIPT := flow/eco_modes.tcl
+ENGINE_ECO_ARGS   := ECO_SETUP_MARGIN=10
+
 endif
 
 # CHECKSUMS OF THE SPARE BASE

@@ -147,6 +147,7 @@ signoff:
 	$(MAKE) --no-print-directory LANES=4 ECO=1 signoff-configuration || status=1; \
 	$(MAKE) --no-print-directory LANES=4 GRADE=1ghz signoff-configuration || status=1; \
 	$(MAKE) --no-print-directory LANES=4 SPARE=1 signoff-configuration || status=1; \
+	$(MAKE) --no-print-directory LANES=4 ECO=2 signoff-configuration || status=1; \
 	$(MAKE) --no-print-directory release-checksums release-checksums-fault || status=1; \
 	exit $$status
 
@@ -161,7 +162,7 @@ signoff-configuration:
 	$(MAKE) --no-print-directory handoff handoff-ports || status=1; \
 	$(MAKE) --no-print-directory integration-trial || status=1; \
 	$(MAKE) --no-print-directory integration-trial-fault || status=1; \
-	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory compare-views compare-views-fault compare-handoff || status=1;) \
+	$(if $(filter 1 2,$(ECO)),$(MAKE) --no-print-directory compare-views compare-views-fault compare-handoff || status=1;) \
 	$(if $(filter 1ghz,$(GRADE))$(filter 1,$(SPARE)),$(MAKE) --no-print-directory compare-engine-views compare-engine-views-fault || status=1;) \
 	exit $$status
 
@@ -172,6 +173,10 @@ ifeq ($(ECO),1)
 SIGNOFF_LAYOUTS := tile-eco tile-views engine-eco
 SIGNOFF_TILE    := tile-synth tile-eco tile-views
 SIGNOFF_ENGINE  := eco1-sources tile-views engine-eco
+else ifeq ($(ECO),2)
+SIGNOFF_LAYOUTS := spare-checksums spare-checksums-fault tile-eco tile-views engine-eco
+SIGNOFF_TILE    := tile-synth tile-eco tile-views
+SIGNOFF_ENGINE  := eco2-sources tile-views engine-eco
 else
 SIGNOFF_LAYOUTS := tile tile-eco engine
 SIGNOFF_TILE    := tile-place tile-abstract tile-eco tile-views
@@ -195,7 +200,7 @@ signoff-tile: $(SIGNOFF_TILE)
 signoff-engine: $(SIGNOFF_ENGINE)
 	signoff run signoff/$(ENGINE).toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(ENGINE)
 
-signoff-own: tile-eco $(if $(filter 1,$(ECO)),tile-views) engine-eco
+signoff-own: tile-eco $(if $(filter 1 2,$(ECO)),tile-views) engine-eco
 	status=0; \
 	$(MAKE) --no-print-directory checks-simulation || status=1; \
 	LANES=$(LANES) ECO=$(ECO)$(if $(GRADE), GRADE=$(GRADE))$(if $(SPARE), SPARE=$(SPARE)) tests/checks/scan_shift/run.sh tile || status=1; \
@@ -203,6 +208,7 @@ signoff-own: tile-eco $(if $(filter 1,$(ECO)),tile-views) engine-eco
 	$(MAKE) --no-print-directory checks-physical || status=1; \
 	$(if $(filter 1,$(SPARE)),$(MAKE) --no-print-directory spare-checks || status=1;) \
 	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco1-engine-unchanged eco1-engine-unchanged-fault || status=1;) \
+	$(if $(filter 2,$(ECO)),$(MAKE) --no-print-directory eco2-engine-unchanged eco2-engine-unchanged-fault eco2-layout-check eco2-spare-check || status=1;) \
 	exit $$status
 
 # PROOFS

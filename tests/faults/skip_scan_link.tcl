@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 
 set moved ""
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  # Spare flops are dont-touch, which the database refuses to rewire.
   set scan_in [$inst findITerm SI]
-  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL" || [$inst isDoNotTouch]} {
     continue
   }
   set before ""
