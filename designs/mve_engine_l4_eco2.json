@@ -64,13 +64,13 @@
       "+test=modes",
       "+test=smalln",
       "+test=boundary",
-      "+test=special",
+      "+test=special +cases=build/eco2/src/tests/cases/lanes4",
       "+test=backpressure",
       "+test=cblate",
       "+test=largen",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring",
+      "+test=ring_overflows",
       "+test=clears +cases=build/eco2/src/tests/cases/lanes4"
     ]
   },

@@ -22,6 +22,9 @@ LANES = {
         ("4-lane sources of both levels: lock, design, bench, coverage", "ci-signoff-l4"),
         ("simulation checks of ECO 1 on its patched sources", "ci-checks-eco1"),
         ("ECO 1 sources of both levels: lock, design, bench", "ci-signoff-eco1"),
+        ("spare base sources of both levels: lock, design, bench", "ci-signoff-spare"),
+        ("simulation checks of ECO 2 on its patched sources", "ci-checks-eco2"),
+        ("ECO 2 sources of both levels: lock, design, bench", "ci-signoff-eco2"),
     ],
     "layout": [
         ("engine sources: lock, design, bench, coverage, mutants", "ci-signoff-engine"),
@@ -34,6 +37,8 @@ LANES = {
         ("1.0 GHz grade sources of both levels: lock, design, bench", "ci-signoff-grade"),
         ("1.0 GHz grade tile through placement and its floorplan check", "ci-flow-grade"),
         ("early sign-off of both 1.0 GHz grade levels", "ci-early-grade"),
+        ("spare base tile through placement, its floorplan and spare checks", "ci-flow-spare"),
+        ("early sign-off of both spare base levels", "ci-early-spare"),
     ],
 }
 LOGS = pathlib.Path("build/ci/logs")
