@@ -17,12 +17,12 @@ gds = "$results/6_final.gds"
 # ECO 2 rewires spare cells and revision cells in the metal and via layers
 # of the spare base's final, filled tile. No cell is added, removed, moved or
 # resized, fill included, and the clock tree, ports, pins and outline stay.
-# M1 holds the cells' own pins and rails, which no edit touches.
+# No routing layer is kept whole: every rewired pin takes a new VIA12 cut on
+# its M1 pin (run 042), and the wires run on M2 to M6.
 [frozen]
 start = "$start/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1"]
-reason = "a metal-only change: the base layers and M1 stay, and the edits are routed on M2 to M6"
+reason = "a metal-only change: the cells and fill stay as placed, and the edits are routed from VIA12 to M6"
 
 # GOALS OF ECO 2
 # Set in the specification's ECO 2 section before the first ECO run. The
