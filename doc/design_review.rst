@@ -263,3 +263,43 @@ The plan of the speed grade was reviewed in the same way before its first synthe
      - medium
      - The three attempts are named in advance. After a third miss the worst slack at 1.000 ns and the class of the limiting path stand in ``signoff/pending``, with 1.000 ns plus that slack as an estimate, and no level is signed off at another period.
      - The run records of the attempts (runs 030 and 031) and of the last repairs at the cause (runs 032 and 033)
+
+Review of the spare base and ECO 2
+----------------------------------
+
+The plan of the spare base and of ECO 2 was reviewed in the same way before their first synthesis, working through the spare kit against the ECO's gates, the frozen table against a true metal-only change, the spare flops against the clock trees, chains and checks, the revision cells through synthesis and a re-strap, the BF16 overflow rule at its rounding edges, and the area, IR and outline budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Started from the routed tile after the hold ECO, which has no fill, ECO 2 either fills, and a frozen check of the base layers fails on a true metal-only change, or it does not, and the check compares a database that never went to masks. A start rebuilt in the same run also moves with any shared script.
+     - high
+     - The ECO stage and its ``[frozen]`` start are the spare tile's final, filled database, and the stage runs no fill, placement or repair step. The spare base's netlists, DEF and SPEF get checksums at its sign-off run, and ``make signoff`` compares the rebuild with them before ECO 2 runs.
+     - ``runs/spare_checksums.sha256`` from run 040 with ``spare-checksums`` and its fault first in ECO 2's layouts; the ECO 2 tile's ``frozen`` check (base layers, ports, pins, pin order, outline, clock tree) and its goals of no cell added, removed, moved or resized (run 042)
+   * - M2
+     - A fallback let the BF16 flag take one more register stage, so an INT8 saturation that reached the counter at t+11 would arrive at t+12, and ECO 1's window run with the clear at t+12 would read 1 where the specification says 0.
+     - medium
+     - The flag is formed in L4 beside the INT8 flag and enters the same register. No stage is added, and a timing miss after three attempts in metal would be listed, not fixed by a stage, resizing or new cells.
+     - ECO 1's clear runs unchanged in ECO 2's bench, ECO 2's ``overflow_clears`` run, and the stage's timing, met at the first mapping (run 041)
+   * - M3
+     - For revision 1, four of the eight revision cells drive nothing, so synthesis deletes them, and the tie repair replaces each loaded tie cell by a new one at its load. ECO 2 then finds nothing to re-strap, while the bench and equivalence still pass at the spare base.
+     - medium
+     - The wrapper's cells are kept in synthesis and kept from dead-logic removal and the tie repair from the netlist's first read on, and fixed side by side once the taps stand. Every cluster's tie-low is fixed at insertion. The spare check requires both cells of every bit side by side with the chosen one driving the read logic.
+     - The spare check on both spare levels and its fault with a revision cell removed (runs 037, 040), and the re-strap of bits 8 and 9 in ECO 2 with the check at revision 2 (run 041)
+   * - M4
+     - A spare scan flop has its clock on the tree, its scan enable on ``scan_en`` and its scan input and output in a chain, so the rule "every spare input tied, no output loaded" fails on each of the 74 spare flops of a tile, and at ECO 2 on every spare used.
+     - medium
+     - The rule is per pin: logic spares have their inputs on the tie-low and no load, flops have D on the tie-low and clock, scan enable and chain connected. At an ECO level the spares that the ECO's record names as used are held to that record.
+     - The spare check at the spare tile and engine with its moved, floating and missing faults (runs 037, 040), and at the ECO 2 tile with 32 used spares held to the record (run 041)
+   * - M5
+     - A wrong patch that counts only token 0 passes every run built from token 0 overflows, and the runs that expect no count pass on the spare base, which counts nothing in BF16, so they can never fail.
+     - medium
+     - Runs for token 1 alone and for lanes other than lane 0, the tie case 0x7F7FFFFF plus 2^103 (counted) and its neighbour plus 2^102 (not counted), and each no-count run seen to fail on a planted wrong patch.
+     - ``eco/eco2/bench_faults.sh``: every count run failed on the spare base's RTL and every no-count run on ``counts_any_infinity`` or ``counts_before_rounding`` (PASS, 24 of 24 results); ``ring_overflows`` in the ECO 2 tile's sign-off bench (run 042)

@@ -461,6 +461,34 @@ The change is patches in ``eco/eco2/``, to the RTL, the model, the lane's unit t
 
 Per adder the change is one term ORed into the data input of ``saturated``, about four two-input gates. Its only input inside the accumulate loop's logic is ``overflow``, and the others are register outputs, so the loop's nets gain one load per adder. The tile has eight lane adders.
 
+Layout
+~~~~~~
+
+No cell is added, removed, moved or resized: ECO 2 is made in the metal and via layers of the spare tile's final, filled database, the one its GDS is streamed from, after make has compared the rebuilt spare levels with the checksums of their sign-off run. The mapping step (``flow/eco2_map.py``) finds by query, for each adder, the nets of the routed netlist that give ``l4_int_mode``, ``l4_inf`` and ``l4_nan`` (their flops' QN nets), the old data net of ``saturated``, and a net X of the adder's last stage with ``new D = old D | (X & ~l4_inf & ~l4_nan & ~l4_int_mode)``. Candidates come from signatures of random and solver-made patterns and each is proved with an SMT solver, and the one with the fewest logic levels from the registers is taken. The term is built from the nearest free spares of the adder's own clusters (two NAND2, a NOR2 and an OR2), and their whole function is proved equal to the patched data input. Revision bit 8 is re-strapped from its tie-high cell to its tie-low cell and bit 9 the other way.
+
+The stage in the router (``flow/eco2_metal.tcl``) rewires pins only, takes the wires off the touched nets and routes them again incrementally, and fails on any router violation, on a changed cell and on more rerouted nets than the ceiling. It runs no fill, placement, sizing or buffering step. The used spares and what each serves are written to the stage's record, which the spare check then holds them to. The engine's layout is the spare engine's byte for byte with ECO 2's tile views.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The goals were set before the first routing of the stage. The ceiling on rerouted nets follows from the cones, and the mapping prints its derivation before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0 each
+     - a metal-only change
+   * - ``nets_rerouted``
+     - at most 107
+     - Each adder's term adds 4 nets between spares and changes the pins of 6 or 7 (three register outputs, the tap, the old data net and the tie-low nets that the spares leave), 81 for the eight adders, and the two re-strapped bits change 4 nets: 85 touched. A quarter more, 22, is allowed for wires that the router moves aside.
+
+The tile's ``[frozen]`` table keeps the base layers (every cell and fill in its place), ports, pins, pin order, outline and clock tree. No routing layer is kept whole, because every rewired pin takes a new VIA12 cut on its M1 pin; the stage changed M2 to M6 and VIA12 to VIA56 (run 041).
+
 Speed grade of 1.0 GHz
 ----------------------
 

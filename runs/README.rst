@@ -497,3 +497,57 @@ the router's violations after detailed routing.
      - as runs 022, 024 and 033
      - 0
      - as runs 022, 024 and 035
+   * - 037
+     - spare tile, spare engine
+     - trial at placement with 37 and 19 spare clusters
+     - +0.085, +0.121
+     - 0
+     - -0.008, -0.010 (estimate)
+     - 0.099, 0.098
+     - not run
+     - 7,664 and 114,425 um2 design area (55% and 86%)
+   * - 038
+     - spare tile, spare engine
+     - first full pass: tile passes all but ``record``, engine misses setup on ``res_ready`` behind hold buffers
+     - +0.066, -0.024
+     - 0, -0.524
+     - +0.012, +0.020 at the ECO
+     - 9,397 and 5,613 tracks of first routes
+     - 0, 0
+     - 5,678 um2 of cells in the tile
+   * - 039
+     - spare engine
+     - hold ECO in both modes, ``--only slack``
+     - +0.039
+     - 0
+     - +0.013
+     - as run 038
+     - 0
+     - as run 038
+   * - 040
+     - spare tile, spare engine
+     - sign-off with ``--record``: SIGNOFF PASS at both
+     - +0.066, +0.039
+     - 0
+     - +0.012, +0.013
+     - as runs 038 and 039
+     - 0
+     - 5,678 um2 of cells and 2,224 of macros; 3,709 um2 of cells in the spine
+   * - 041
+     - ECO 2 tile
+     - metal-only stage: 32 spares, 85 nets rerouted, no cell changed
+     - +0.059 (stage's extraction)
+     - 0
+     - +0.012
+     - none (incremental)
+     - 0
+     - as run 040
+   * - 042
+     - ECO 2 tile
+     - sign-off with ``--record``: SIGNOFF PASS (a first run failed ``frozen`` on M1)
+     - +0.066
+     - 0
+     - +0.012
+     - as run 041
+     - 0
+     - as run 040

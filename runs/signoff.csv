@@ -134,6 +134,21 @@ mve_tile_l4_eco1,setup_slack_ns,0.019283
 mve_tile_l4_eco1,synth_cells,32227
 mve_tile_l4_eco1,timed_endpoints,36124
 mve_tile_l4_eco1,wire_length_um,214290
+mve_tile_l4_eco2,bench_beat_rate_pct,100
+mve_tile_l4_eco2,bench_cycles,4328
+mve_tile_l4_eco2,cell_area_um2,5677.85
+mve_tile_l4_eco2,core_area_um2,13959.5
+mve_tile_l4_eco2,die_area_um2,13959.5
+mve_tile_l4_eco2,excepted_endpoints,78
+mve_tile_l4_eco2,exceptions,5
+mve_tile_l4_eco2,hold_slack_ns,0.012246
+mve_tile_l4_eco2,max_delays_ns,1.111
+mve_tile_l4_eco2,period_ns,1.111
+mve_tile_l4_eco2,power_mw,71.6637
+mve_tile_l4_eco2,setup_slack_ns,0.066135
+mve_tile_l4_eco2,synth_cells,31244
+mve_tile_l4_eco2,timed_endpoints,36346
+mve_tile_l4_eco2,wire_length_um,216221
 mve_tile_l4_spare,bench_beat_rate_pct,100
 mve_tile_l4_spare,bench_cycles,4328
 mve_tile_l4_spare,cell_area_um2,5677.85
