@@ -126,6 +126,19 @@ eco2-engine-unchanged-fault: $(ENGINE_ECO)/6_final.def
 	! $(MAKE) --no-print-directory eco2-engine-unchanged ECO2_ENGINE_FINAL=$(BUILD)/$(ENGINE)/unchanged_fault
 	@echo "engine unchanged: failed as it should, on a moved cell"
 
+# PICTURE
+# The ECO 2 tile with the used spares and the rerouted wires marked, drawn
+# from its GDS against the spare tile's by the open layout tool.
+.PHONY: eco2-picture
+eco2-picture: $(TILE_ECO)/6_final.gds
+	mkdir -p $(BUILD)/$(TILE)/picture
+	$(PYTHON) -c 'import json, sys; [print(spare["cell"]) for spare in json.load(open(sys.argv[1]))]' $(ECO2_RECORD) \
+		| sort > $(BUILD)/$(TILE)/picture/used_names.txt
+	$(PYTHON) flow/added_cells.py --spares $(SPARE_TILE_RECORD) $(TILE_ECO)/6_final.def \
+		| grep -F -w -f $(BUILD)/$(TILE)/picture/used_names.txt > $(BUILD)/$(TILE)/picture/used.txt
+	klayout -zz -r flow/eco2_picture.py -rd gds=$(TILE_ECO)/6_final.gds -rd start_gds=$(START_TILE_SPARE)/6_final.gds \
+		-rd used=$(BUILD)/$(TILE)/picture/used.txt -rd picture=doc/images/$(TILE)_changes.png -rd width=560
+
 # SPARE CHECK
 # The spares that the stage used are held to its record, and every other
 # spare to the spare rule, with the revision cells at revision 2.
