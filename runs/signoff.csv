@@ -59,6 +59,21 @@ mve_engine_l4_eco1,setup_slack_ns,0.03996
 mve_engine_l4_eco1,synth_cells,10529
 mve_engine_l4_eco1,timed_endpoints,29233
 mve_engine_l4_eco1,wire_length_um,296980
+mve_engine_l4_eco2,bench_beat_rate_pct,100
+mve_engine_l4_eco2,bench_cycles,4328
+mve_engine_l4_eco2,cell_area_um2,3708.98
+mve_engine_l4_eco2,core_area_um2,133324
+mve_engine_l4_eco2,die_area_um2,133324
+mve_engine_l4_eco2,excepted_endpoints,64
+mve_engine_l4_eco2,exceptions,7
+mve_engine_l4_eco2,hold_slack_ns,0.01258
+mve_engine_l4_eco2,max_delays_ns,1.111
+mve_engine_l4_eco2,period_ns,1.111
+mve_engine_l4_eco2,power_mw,581.624
+mve_engine_l4_eco2,setup_slack_ns,0.03935
+mve_engine_l4_eco2,synth_cells,10522
+mve_engine_l4_eco2,timed_endpoints,29347
+mve_engine_l4_eco2,wire_length_um,300445
 mve_engine_l4_spare,bench_beat_rate_pct,100
 mve_engine_l4_spare,bench_cycles,4328
 mve_engine_l4_spare,cell_area_um2,3708.98
