@@ -551,3 +551,12 @@ the router's violations after detailed routing.
      - as run 041
      - 0
      - as run 040
+   * - 043
+     - ECO 2 engine
+     - sign-off with ``--record``: SIGNOFF PASS
+     - +0.039
+     - 0
+     - +0.013
+     - as run 040
+     - 0
+     - as run 040
