@@ -92,6 +92,12 @@ obstruction, M7 power column and bump site equal) with its fault.
 levels. The spare levels' netlists, DEF and SPEF are recorded in
 ``runs/spare_checksums.sha256`` for ECO 2's start.
 
+The tile's whole run was made again with ``--record`` at commit
+``aec878f``, after the fault script's change, and gave SIGNOFF PASS with the
+same figures (``runs/signoff.csv`` unchanged); its excerpt is that run's.
+Between ``a50aa42`` (the engine's run) and ``aec878f`` only ECO 2's files,
+records and documents changed, none of which the spare levels' runs read.
+
 Not run: ``make signoff`` from a fresh clone, so the rebuild against the
 recorded checksums has not been seen yet. DRC ran on the sampled windows
 only.
