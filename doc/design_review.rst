@@ -58,8 +58,8 @@ First review
    * - R9
      - A core reset alone clears tile 2's saturation count, but the ring copy keeps 37. A ring reset alone leaves INT8 and ``N`` = 256 in the core while the ring reads reset values.
      - medium
-     - Each domain's reset is synchronized into the other. The ring side reads reset values while the core is in reset, and the crossings repeat without pause, so both sides hold current values after either reset.
-     - ``test=core_reset``, ``test=ring_reset``
+     - Each domain's reset is synchronized into the other. The ring side reads reset values while the core is in reset. The crossings repeat without pause, and a crossing's receiving side restarts only while both sides are in reset, so the copies stay current through a reset of the receiving domain and both sides hold current values after either reset.
+     - ``test=core_reset``, ``test=ring_reset``, the crossing's unit bench and the reset runs at the engine's ports
    * - R10
      - Both units push into one buffer in completion order, and codebook writes reach tiles at different phases, so tiles 5 and 7 give another word order than the rest.
      - medium

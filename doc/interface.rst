@@ -38,7 +38,7 @@ Engine ports
    * - Operand
      - ``op_sender_ready``
      - in
-     - The sender is out of reset and counts credits.
+     - The sender is out of reset and counts credits. Read only while the initial credits are returned after a core reset. A sender must not be reset without a core reset, since it would lose its credits and the port would stop.
    * - Operand
      - ``op_credit``
      - out
@@ -157,7 +157,7 @@ Credit ports
 
 The operand and codebook ports each have an 8-entry buffer. A sender may present a beat only while it holds a credit, and spends one credit for every beat. The engine pulses ``op_credit`` (``cb_credit``) once for every entry that it frees. A beat sent without a credit is an error, and the testbench's assertions flag it.
 
-After a core reset the engine returns 8 initial credits, one per cycle. It starts once the core has received its configuration from the ring side (or sees the ring side in reset) and ``op_sender_ready`` (``cb_sender_ready``) is high. ``op_reset`` (``cb_reset``) is high while the logic behind the port is in reset. While it is high the engine ignores ``op_valid`` (``cb_valid``) and returns no credits. The sender must clear its credit count, drop the blocks or sets it has in progress, and start again at a block or set boundary once the initial credits have come back. Beats sent in the cycle in which the reset begins are lost.
+After a core reset the engine returns 8 initial credits, one per cycle. It starts once the core has received its configuration from the ring side (or sees the ring side in reset) and ``op_sender_ready`` (``cb_sender_ready``) is high. When the credits started because the core saw the ring side in reset, and the ring side leaves its reset before the eight are out, the rest wait until the configuration has arrived. ``op_reset`` (``cb_reset``) is high while the logic behind the port is in reset. While it is high the engine ignores ``op_valid`` (``cb_valid``) and returns no credits. The sender must clear its credit count, drop the blocks or sets it has in progress, and start again at a block or set boundary once the initial credits have come back. Beats sent in the cycle in which the reset begins are lost.
 
 The credit loop inside the engine is 4 cycles, so the 8 entries keep the port at full rate for a loop of up to 8 cycles in all.
 
@@ -217,7 +217,7 @@ Registers
    * - 8
      - 2
      - STATUS
-     - [0] core in reset, [1] configuration received by the core, [2] bank 0 busy, [3] bank 1 busy, [15:8] blocks issued since the core reset, modulo 256
+     - [0] core in reset. [1] configuration received by the core, cleared only by a core reset. [2] bank 0 busy and [3] bank 1 busy, each set when the last beat of a block in the bank leaves the operand buffer and cleared when every tile has drained and cleared the bank, both set from a core reset until each bank's clear ends. [15:8] blocks whose last beat has left the operand buffer since the core reset, modulo 256.
      - read
      - 0x0001 while the core is in reset
    * - ``t``
@@ -244,20 +244,24 @@ Unused bits and registers read as zero. Writes to read-only registers and to unu
 Configuration and status crossings
 ----------------------------------
 
-MODE and BLOCK_N reach the core, and the status registers reach the ring side, through request and acknowledge handshakes with held data that repeat without pause. A round trip takes less than 8 ``ring_clk`` cycles. A write of MODE or BLOCK_N therefore applies to every block whose first beat reaches the operand port after the write frame has left ``ring_out``. A status read returns a copy that is at most about 16 ``ring_clk`` cycles old, and a 16-bit value is always read from one capture.
+MODE and BLOCK_N reach the core, and the status registers reach the ring side, through request and acknowledge handshakes with held data that repeat without pause. A round trip takes at most 8 ``ring_clk`` cycles, or 6 when no synchronizer resolves late. A write of MODE or BLOCK_N therefore applies to every block whose first beat reaches the operand port after the write frame has left ``ring_out``.
+
+A status read returns the value that the core held at most 12 ``ring_clk`` cycles (9 when no synchronizer resolves late) before the start of the cycle in which the read's header is in the addressed node's register, and a 16-bit value is always read from one capture. The bound is the round trip plus the 4 ``ring_clk`` edges from the core's load to the ring side's capture, with the ``clk`` period at its nominal value.
+
+A reset of the receiving side alone does not stop the handshake, so the copy stays as current through that reset as in normal running, and, with the reset widths under Engine ports, no value loaded before the reset is delivered after it. A sending side in reset loads nothing, so the copy keeps its last value until the sending side is out of reset. The copy takes its reset value only while both sides are in reset.
 
 Resets
 ------
 
 The engine synchronizes each reset into its own clock and into the other clock, and passes the synchronized resets to the tiles through the spine pipeline, so every tile leaves reset in the same cycle.
 
-A core reset alone clears the operand and codebook buffers, the issue logic, the drain, the collector, the status counters and the core's copy of MODE and BLOCK_N. Blocks and sets in progress are lost, and the numbering of blocks and sets starts again at 0. The banks are not reset. Every lane clears its bank 0 and then its bank 1 (64 cycles each), and the first block issues after both clears. ``res_valid`` stays low and no credits are returned during the reset. The ring keeps working. While the ring side sees the core in reset, STATUS reads 0x0001, and SAT_COUNT and CB_WAITS read zero. After the reset the core receives MODE and BLOCK_N again from the ring side, and returns its credits only then, so the first block after the reset uses the configuration that was written before it.
+A core reset alone clears the operand and codebook buffers, the issue logic, the drain, the collector and the status counters. Blocks and sets in progress are lost, and the numbering of blocks and sets starts again at 0. The banks are not reset. Every lane clears its bank 0 and then its bank 1 (64 cycles each). The clears count as blocks -2 and -1, so block 0 issues after the clear of bank 0 and block 1 after that of bank 1. ``res_valid`` stays low and no credits are returned during the reset. The ring keeps working, and the core's copy of MODE and BLOCK_N follows the ring side through the reset. While the ring side sees the core in reset, STATUS reads 0x0001, and SAT_COUNT and CB_WAITS read zero. The core returns its initial credits only after a capture of MODE and BLOCK_N that follows the end of its reset, so the first block after the reset uses the configuration that the ring side holds, writes during the reset included.
 
-A ring reset alone sets the ring registers to their reset values, clears the ring pipeline and loses the frames in flight. ``ring_out_valid`` stays low and ``ring_in`` is ignored during the reset. The core keeps the configuration it last received until the ring side, out of reset, sends its reset configuration. Blocks whose first beat reaches the port more than 100 ns after ``ring_rst_n`` rises use the reset configuration. Blocks that start during the reset or in those 100 ns may use either configuration, so software must not start a block in that window if the configuration matters.
+A ring reset alone sets MODE and BLOCK_N to their reset values, clears the ring pipeline and loses the frames in flight. ``ring_out_valid`` stays low and ``ring_in`` is ignored during the reset. STATUS, SAT_COUNT and CB_WAITS show the core's values, and their copies stay current through the reset, so a read served in the first cycle after it returns values within the bound under the crossings. The core keeps the configuration it last received until the ring side, out of reset, sends its reset configuration. Blocks whose first beat reaches the port more than 100 ns after ``ring_rst_n`` rises use the reset configuration. Blocks that start during the reset or in those 100 ns may use either configuration, so software must not start a block in that window if the configuration matters.
 
 Each reset ends for the logic behind a port a few edges after the reset port rises, because it passes a two-stage synchronizer and the spine pipeline:
 
-- The ring leaves reset at the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the fifth if the synchronizer resolves late). A frame whose header is sampled at ``ring_in`` after that edge is served, and one that starts earlier is lost.
+- The ring leaves reset at the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the fifth if the synchronizer resolves late). A frame whose header is sampled at ``ring_in`` after that edge is served, and one whose header is sampled at that edge or earlier is lost.
 - The core leaves reset at the second or third rising edge of ``clk`` after ``rst_n`` rises, and ``op_reset`` and ``cb_reset`` fall one edge later. The tiles leave reset two edges after the spine. The first initial credit follows once the configuration has arrived, and a beat sent in the cycle after that credit is accepted.
 
 Where requests meet
@@ -393,7 +397,7 @@ The bounds come from the ring pipeline and the two crossings, with every synchro
 
 - The third beat is in the node register of position ``k`` in cycle ``w - 8 + k``, and the request rises at the edge that ends it. The core's synchronizer and its clear take 3 ``clk`` edges, or 4 if it resolves late, so the clear lands before the next ``ring_clk`` edge. At the last tile (``k = 7``) that is by the end of cycle ``w``, and we add one cycle for the skew between the clock trees and the port.
 - A busy handshake ends as follows. The acknowledge rises within the ring cycle after the request. The ring side sees it after 2 or 3 edges and drops the request at the edge after. The core drops the acknowledge within that ring cycle. The ring side sees it low 2 or 3 edges later and raises a pending request at the next edge. That is at most 8 ring cycles from one request to the next. A write whose request would rise one cycle after a busy handshake began waits at most 7 cycles more than an unhindered one.
-- The status copy that a read returns is renewed by the status crossing. Its round trip is at most 8 ring cycles with late synchronizers (6 without). A clear that lands just after the core loaded the copy is in the ring side's copy at most 12 ring edges after the clear: the capture of the load before the clear at most 4 edges after it, and the next capture at most 8 after that. The header of a read in cycle ``r`` is in node ``k`` in cycle ``r + 2 + k`` and takes the copy held in that cycle. With the clear at position ``k`` before the edge that starts cycle ``w - 6 + k``, the copy is renewed from cycle ``w + 5 + k`` on, which a header at ``ring_in`` in cycle ``w + 3`` reaches, and we add one cycle as above.
+- The status copy that a read returns is renewed by the status crossing, with the round trip given under the crossings. A clear that lands just after the core loaded the copy is in the ring side's copy at most 12 ring edges after the clear: the capture of the load before the clear at most 4 edges after it, and the next capture at most 8 after that. The header of a read in cycle ``r`` is in node ``k`` in cycle ``r + 2 + k`` and takes the copy held in that cycle. With the clear at position ``k`` before the edge that starts cycle ``w - 6 + k``, the copy is renewed from cycle ``w + 5 + k`` on, which a header at ``ring_in`` in cycle ``w + 3`` reaches, and we add one cycle as above.
 
 A count of events before the clear can be read at any time before the clear frame. Events are counted when they happen: a saturation when the lane's sum is saturated at L4, and a codebook wait when the drain finds its set incomplete. Both come long before the block's last result word at the port.
 
@@ -419,7 +423,7 @@ Each clear of step 3 goes to its own counter, whose last clear was a layer earli
 Resets and clears
 ~~~~~~~~~~~~~~~~~
 
-- A core reset clears both counters, as before the ECO. The ring side drops its requests and pending flags while it sees the core in reset (through the synchronizer that hides the status), and writes that pass the node meanwhile are dropped, so no crossing waits on a core in reset. A request that the core sees after the reset clears counters that are still zero, because no event can happen before the first block issues, 128 cycles after the reset. Whatever was in flight, both counters read zero after a core reset.
+- A core reset clears both counters, as before the ECO. The ring side drops its requests and pending flags while it sees the core in reset (through the synchronizer that hides the status), and writes that pass the node meanwhile are dropped, so no crossing waits on a core in reset. A request that the core sees after the reset clears counters that are still zero, because no event can happen before the first block issues, at least 64 cycles after the reset. Whatever was in flight, both counters read zero after a core reset.
 - A ring reset clears the requests and pending flags, and loses the frames in flight. A request that was raised before the ring reset completes, because it stays high for at least one ring cycle, longer than the 4 ``clk`` periods that the core needs. A pending clear, and a write whose third beat had not passed the node, are dropped. The counters keep counting through a ring reset.
 - The first write after either reset is served as usual. The handshake is back at zero within 4 ring cycles after the ring side leaves its reset or sees the core out of reset, before any frame can reach a node.
 

@@ -139,7 +139,7 @@ The tile pulses ``res_push`` for every word that enters its result buffer. The c
 Register ring
 ~~~~~~~~~~~~~
 
-The ring is 8 data bits and a valid bit on ``ring_clk``, with one register per node. The ring master at the south end of the spine holds MODE, BLOCK_N and STATUS. Every tile's node holds TILE_ID, SAT_COUNT and CB_WAITS. Values cross between ``ring_clk`` and ``clk`` through ``mve_crossing``, a four-phase request and acknowledge with held data that repeats without pause.
+The ring is 8 data bits and a valid bit on ``ring_clk``, with one register per node. The ring master at the south end of the spine holds MODE, BLOCK_N and STATUS. Every tile's node holds TILE_ID, SAT_COUNT and CB_WAITS. Values cross between ``ring_clk`` and ``clk`` through ``mve_crossing``, a four-phase request and acknowledge with held data that repeats without pause. Its receiving side restarts only while both sides are in reset, as its own clock sees them, so a reset of either domain alone leaves the handshake running.
 
 Sizes and margins
 -----------------
@@ -149,7 +149,7 @@ Sizes and margins
 - Codebook port. A set is 384 beats (``128 L``) and serves one block of ``4N`` beats, so at ``N`` = 128 the codebook port runs at three beats in four cycles. Its credit loop is sized like the operand port's, so it can run at full rate to catch up after a late set.
 - Result port. A block gives 96 (BF16) or 192 (INT8) words, at most 38% of the 512 cycles of a block at ``N`` = 128.
 - Collector. A pull's round trip is 7 cycles (pull register, two station registers, tile input and output registers, two station registers), so the 16-word buffer keeps at least 7 entries free and moves one word per cycle.
-- Status crossing. The four-phase handshake needs two synchronizer stages each way. In ``ring_clk`` cycles a round trip is at most 7, below the 10 cycles that a frame needs from the master to ``ring_out``.
+- Status crossing. The four-phase handshake needs two synchronizer stages each way. From the core's load, the ring side captures and raises the acknowledge at the third ``ring_clk`` edge. The core sees it and drops its request within the next ring cycle, since 4 ``clk`` periods fit in one ``ring_clk`` period. The acknowledge falls three ring edges later, and the core loads again within the ring cycle after that. A round trip is therefore 6 ``ring_clk`` cycles, or 8 with every synchronizer resolving late, below the 10 cycles that a frame needs from the master to ``ring_out``.
 
 Lane count
 ----------
@@ -191,7 +191,7 @@ Derivative with 4 lanes
 
 The SoC plans for 4 lanes per tile, so that a beat carries 32 indices on the full 160-bit operand stream. We build that configuration as a derivative beside release 1.0, from release 1.0's frozen RTL. A hardened block cannot take a parameter override, so the lane count comes from the package, and each configuration has a package file of its own (``rtl/mve_pkg.sv`` and ``rtl/lanes4/mve_pkg.sv``, identical but for ``LANES``), listed first in its own design descriptions. Every other RTL file is shared. The modules keep their names, so a chip uses one configuration, and ``make LANES=4`` builds the derivative's levels in folders of their own. The test cases are generated for each lane count.
 
-At its first synthesis, with the settings of release 1.0, synthesis's cell report gives the derivative's tile 32,006 cells (6,930 registers, 6,739 um2 with the macros) and its spine 10,537 cells (5,321 registers), so the engine comes to 266,585 cells against the planned 221,000, as the trial above foresaw. These counts include the 9 macros of each tile and the 8 tiles of the spine. The sign-off command counts standard cells alone (``synth_cells``): 31,997 for the tile and 10,529 for the spine (run 019). Neither level was padded or cut. Both MACs of a tile serve two lanes, and in INT8 mode each drains its second lane after its first. At ``N`` = 128 the last result word of a block leaves 461 cycles after its last beat, within the next block of 512 cycles, and the beat rate stays at 100%. Clocks, modes, port budgets, the operand path, the accumulate loop, the IR split and the layer rules are those of release 1.0. The outline, the tile's floorplan and the engine's bump map follow from the lane count, as given below and in the integration notes.
+At its first synthesis, with the settings of release 1.0, synthesis's cell report gives the derivative's tile 32,006 cells (6,930 registers, 6,739 um2 with the macros) and its spine 10,537 cells (5,321 registers), so the engine comes to 266,585 cells against the planned 221,000, as the trial above foresaw. These counts include the 9 macros of each tile and the 8 tiles of the spine. The sign-off command counts standard cells alone (``synth_cells``): 31,997 for the tile and 10,529 for the spine (run 019). Neither level was padded or cut. Both MACs of a tile serve two lanes, and in INT8 mode each drains its second lane after its first. At ``N`` = 128 the last result word of a block leaves 461 to 464 cycles after the edge that samples its last beat, depending on the phase of the codebook stream, within the next block of 512 cycles, and the beat rate stays at 100%. Clocks, modes, port budgets, the operand path, the accumulate loop, the IR split and the layer rules are those of release 1.0. The outline, the tile's floorplan and the engine's bump map follow from the lane count, as given below and in the integration notes.
 
 Floorplan
 ---------
