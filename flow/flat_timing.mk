@@ -42,19 +42,48 @@ flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_STAGE=$(FLAT_STAGE) FLAT
 	ENGINE_NETLIST=$(FLAT_INPUTS)/$(ENGINE_TOP).v TILE_NETLIST=$(FLAT_INPUTS)/$(TILE_TOP).v \
 	ENGINE_SPEF=$(FLAT_INPUTS)/$(ENGINE_TOP).spef TILE_SPEF=$(FLAT_INPUTS)/$(TILE_TOP).spef \
 	$(timing_session) flow/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
-	|| { tail -n 20 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
+	|| { tail -n 20 $(FLAT_DIR)/$(1)_$(2).log; status=1; }
 
-.PHONY: flat-timing
+# Every session runs even when an earlier one misses, so that one run shows
+# every miss, and the target fails if any session did.
+.PHONY: flat-timing flat-timing-fault
 flat-timing: flat-inputs
 	rm -f $(FLAT_DIR)/summary.csv $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).csv)
-	$(call flat_session,func,slow,$(TIMING_SS_LIBS))
-	$(call flat_session,shift,slow,$(TIMING_SS_LIBS))
-	$(call flat_session,func,fast,$(FF_LIBS))
-	$(call flat_session,shift,fast,$(FF_LIBS))
-	head -n 1 $(FLAT_DIR)/func_slow.csv > $(FLAT_DIR)/summary.csv.tmp
-	for run in $(FLAT_RUNS); do tail -n +2 $(FLAT_DIR)/$$run.csv >> $(FLAT_DIR)/summary.csv.tmp; done
-	mv $(FLAT_DIR)/summary.csv.tmp $(FLAT_DIR)/summary.csv
-	grep -h '^flat_timing:' $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
+	status=0; \
+	$(call flat_session,func,slow,$(TIMING_SS_LIBS)); \
+	$(call flat_session,shift,slow,$(TIMING_SS_LIBS)); \
+	$(call flat_session,func,fast,$(FF_LIBS)); \
+	$(call flat_session,shift,fast,$(FF_LIBS)); \
+	head -n 1 $(FLAT_DIR)/func_slow.csv > $(FLAT_DIR)/summary.csv.tmp || status=1; \
+	for run in $(FLAT_RUNS); do tail -n +2 $(FLAT_DIR)/$$run.csv >> $(FLAT_DIR)/summary.csv.tmp || status=1; done; \
+	mv $(FLAT_DIR)/summary.csv.tmp $(FLAT_DIR)/summary.csv; \
+	grep -h '^flat_timing:' $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log); \
+	exit $$status
+
+# The fault times the same layouts with every wire resistance of the tile's
+# SPEF made 40 times larger, through its unit line, so that paths inside the
+# tiles miss setup. Only a run that ends on its list of missing endpoints
+# counts as caught.
+FLAT_FAULT_DIR := $(FLAT_DIR)/fault
+
+flat-timing-fault:
+	rm -rf $(FLAT_FAULT_DIR)
+	mkdir -p $(FLAT_FAULT_DIR)
+	sed 's/^\*R_UNIT 1 /*R_UNIT 40 /' $(FLAT_INPUTS)/$(TILE_TOP).spef > $(FLAT_FAULT_DIR)/$(TILE_TOP).spef
+	@grep -q '^\*R_UNIT 40 ' $(FLAT_FAULT_DIR)/$(TILE_TOP).spef \
+		|| { echo "flat timing fault: FAIL (no resistance unit line to scale in the tile SPEF)"; exit 1; }
+	@status=0; \
+	env FLAT_MODE=func FLAT_CORNER=slow FLAT_STAGE=routed FLAT_DIR=$(FLAT_FAULT_DIR) \
+		FLAT_LIBS="$(TIMING_SS_LIBS) $(MACRO_LIBS)" FLAT_SDC=$(call flat_sdc,func) \
+		ENGINE_NETLIST=$(FLAT_INPUTS)/$(ENGINE_TOP).v TILE_NETLIST=$(FLAT_INPUTS)/$(TILE_TOP).v \
+		ENGINE_SPEF=$(FLAT_INPUTS)/$(ENGINE_TOP).spef TILE_SPEF=$(FLAT_FAULT_DIR)/$(TILE_TOP).spef \
+		$(timing_session) flow/flat_timing.tcl > $(FLAT_FAULT_DIR)/func_slow.log 2>&1 || status=1; \
+	if [ $$status = 1 ] && grep -q '^flat_timing: func_slow: [0-9]* endpoints miss' $(FLAT_FAULT_DIR)/func_slow.log; then \
+		echo "flat timing fault: failed as it should, $$(grep -o '[0-9]* endpoints miss, worst [a-z]* -*[0-9.]* ns' $(FLAT_FAULT_DIR)/func_slow.log)"; \
+	else \
+		tail -n 5 $(FLAT_FAULT_DIR)/func_slow.log; \
+		echo "flat timing fault: FAIL (the run with scaled tile wires did not end on missing endpoints)"; exit 1; \
+	fi
 
 # BUS PLAN
 # Wire per layer of each bus segment comes from the engine's DEF of the same

@@ -474,3 +474,9 @@ if {[llength $empty] > 0} {
 if {[llength $feedthroughs] > 0} {
   fail "[llength $feedthroughs] tiles pass a signal from an input to an output: [join $feedthroughs {; }]"
 }
+
+# A miss at any endpoint fails the run. The table and report above list them.
+if {[llength $failing] > 0} {
+  set worst_miss [lindex [lsort -real -index 2 $failing] 0]
+  fail "$run: [llength $failing] endpoints miss, worst [lindex $worst_miss 1] [lindex $worst_miss 2] ns in group [lindex $worst_miss 0] at [lindex $worst_miss 3]"
+}

@@ -155,6 +155,7 @@ signoff-configuration:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-layouts || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing-fault || status=1; \
 	$(MAKE) --no-print-directory bus-plan-check || status=1; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-engine || status=1; \
