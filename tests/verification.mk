@@ -20,12 +20,14 @@ ci-unit:
 	tests/unit/run_tile.sh
 	tests/unit/run_engine.sh
 	LANES=4 tests/unit/run_engine.sh
+	$(MAKE) --no-print-directory -f tests/faults/faults.mk crossing-own-reset
 
 ci-checks:
 	tests/checks/operand_latency/run.sh
 	tests/checks/accumulate_loop/run.sh
 	tests/checks/four_state_reset/run.sh
 	tests/checks/internal_checks/run.sh
+	tests/unit/run_resets.sh
 
 # Mutants run from the first landing whose bench passed, and coverage from
 # the RTL freeze on. An open row of signoff/pending keeps a step at OPEN,
@@ -68,6 +70,7 @@ ci-signoff-grade: grade-sources
 	status=0; \
 	signoff run signoff/mve_tile_l4_1ghz.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/tile_l4_1ghz_sources || status=1; \
 	signoff run signoff/mve_engine_l4_1ghz.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/engine_l4_1ghz_sources || status=1; \
+	$(MAKE) --no-print-directory LANES=4 GRADE=1ghz reset-runs || status=1; \
 	exit $$status
 
 ci-flow-grade:
@@ -83,6 +86,7 @@ ci-signoff-spare: spare-sources
 	status=0; \
 	signoff run signoff/mve_tile_l4_spare.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/tile_l4_spare_sources || status=1; \
 	signoff run signoff/mve_engine_l4_spare.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/engine_l4_spare_sources || status=1; \
+	$(MAKE) --no-print-directory LANES=4 SPARE=1 reset-runs || status=1; \
 	exit $$status
 
 ci-flow-spare:

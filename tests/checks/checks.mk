@@ -117,19 +117,30 @@ checks-physical-faults:
 # them failed.
 SIMULATION_CHECKS := operand_latency accumulate_loop four_state_reset internal_checks
 
+# The reset runs at the engine's ports take the configuration's copy of the
+# RTL. $(call reset_rtl,ECO,GRADE,SPARE)
+reset_rtl = $(if $(filter 1,$(1)),$(ECO1_SRC)/rtl,$(if $(filter 2,$(1)),$(ECO2_SRC)/rtl,$(if $(filter 1ghz,$(2)),$(GRADE_SRC)/rtl,$(if $(filter 1,$(3)),$(SPARE_SRC)/rtl,rtl))))
+
 # $(call simulation_checks,LANES,ECO[,GRADE[,SPARE]])
 simulation_checks = failed=""; \
 	for check in $(SIMULATION_CHECKS); do \
 		LANES=$(1) ECO=$(2)$(if $(3), GRADE=$(3))$(if $(4), SPARE=$(4)) tests/checks/$$check/run.sh || failed="$$failed $$check"; \
 	done; \
+	LANES=$(1) tests/unit/run_resets.sh $(call reset_rtl,$(2),$(3),$(4)) || failed="$$failed resets"; \
 	if [ -n "$$failed" ]; then echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2))$(if $(3), in the $(3) grade)$(if $(4), in the spare base): FAIL ($$failed )"; exit 1; fi; \
 	echo "simulation checks at $(1) lanes$(if $(2), with ECO $(2))$(if $(3), in the $(3) grade)$(if $(4), in the spare base): PASS"
 
-.PHONY: checks-simulation checks-simulation-l4
+.PHONY: checks-simulation checks-simulation-l4 reset-runs
 
-checks-simulation: $(if $(filter 1,$(ECO)),eco1-sources) $(if $(filter 2,$(ECO)),eco2-sources) \
-		$(if $(filter 1ghz,$(GRADE)),grade-sources) $(if $(filter 1,$(SPARE)),spare-sources)
+CONFIGURATION_SOURCES := $(if $(filter 1,$(ECO)),eco1-sources) $(if $(filter 2,$(ECO)),eco2-sources) \
+	$(if $(filter 1ghz,$(GRADE)),grade-sources) $(if $(filter 1,$(SPARE)),spare-sources)
+
+checks-simulation: $(CONFIGURATION_SOURCES)
 	@$(call simulation_checks,$(or $(LANES),3),$(ECO),$(GRADE),$(SPARE))
 
 checks-simulation-l4:
 	@$(call simulation_checks,4)
+
+# The reset runs alone, for the configuration of LANES, ECO, GRADE and SPARE
+reset-runs: $(CONFIGURATION_SOURCES)
+	LANES=$(or $(LANES),3) tests/unit/run_resets.sh $(call reset_rtl,$(ECO),$(GRADE),$(SPARE))

@@ -1,5 +1,6 @@
-# Every target damages a built file in place. Run them only in a throw-away
-# copy of the project, as the sign-off faults check does.
+# Every target but the RTL's damages a built file in place. Run them only in
+# a throw-away copy of the project, as the sign-off faults check does. The
+# RTL's target patches its own copy of the RTL in the build folder.
 include tools/tools.mk
 
 PYTHON      ?= python3
@@ -35,7 +36,7 @@ TILE_START  := $(TILE_BASE)/2_floorplan.odb
 endif
 
 .PHONY: tile-scan-link engine-scan-link grow-die bank-orientation station-band cut-spef feedthrough bus-plan slvt tile-track \
-	channel-cell wire-m7
+	channel-cell wire-m7 crossing-own-reset
 
 # LAYOUT DATABASES
 tile-scan-link:
@@ -73,3 +74,28 @@ channel-cell wire-m7:
 	$(DAMAGE) $@ --def $(ENGINE_ECO)/6_final.def --floorplan build/$(ENGINE)/floorplan/floorplan.json \
 		--out $(ENGINE_ECO)/faulty.def
 	mv $(ENGINE_ECO)/faulty.def $(ENGINE_ECO)/6_final.def
+
+# RTL
+# The crossing's receiving side restarts on its own domain's reset alone.
+# The crossing's bench and both reset runs at the engine's ports must fail.
+CROSSING_FAULT := build/unit_resets/crossing_own_reset
+
+crossing-own-reset:
+	rm -rf $(CROSSING_FAULT)
+	mkdir -p $(CROSSING_FAULT)
+	cp -r rtl $(CROSSING_FAULT)/
+	patch -d $(CROSSING_FAULT) -p1 --no-backup-if-mismatch --quiet < tests/faults/crossing_own_reset.patch
+	@missed=""; \
+	tests/unit/run_crossing.sh $(CROSSING_FAULT)/rtl $(CROSSING_FAULT) > $(CROSSING_FAULT)/crossing.log 2>&1 && missed=" crossing"; \
+	grep -q '^ERROR' $(CROSSING_FAULT)/crossing.log || missed=" crossing"; \
+	tests/unit/run_resets.sh $(CROSSING_FAULT)/rtl > $(CROSSING_FAULT)/resets.log 2>&1; \
+	for case in "core_reset|block 0 after it" "ring_reset|SAT_COUNT read .* in the first ring cycle after it"; do \
+		run=$${case%%|*}; \
+		grep -q "^reset runs: $$run FAIL" $(CROSSING_FAULT)/resets.log && \
+			grep '^ERROR' $(CROSSING_FAULT)/resets.log | grep -q "$${case#*|}" || missed="$$missed $$run"; \
+	done; \
+	grep -m 1 '^ERROR' $(CROSSING_FAULT)/crossing.log | cut -c 1-200; \
+	grep '^ERROR' $(CROSSING_FAULT)/resets.log | grep -m 1 'block 0 after it' | cut -c 1-200; \
+	grep '^ERROR' $(CROSSING_FAULT)/resets.log | grep -m 1 'in the first ring cycle after it' | cut -c 1-200; \
+	if [ -n "$$missed" ]; then echo "fault crossing_own_reset: not caught by$$missed (logs in $(CROSSING_FAULT))"; exit 1; fi; \
+	echo "fault crossing_own_reset: caught by the crossing's bench and both reset runs"

@@ -1,4 +1,4 @@
-// Unit testbench of the clock-domain crossing with a fast source and a slow destination.
+// Unit testbench of the clock-domain crossing, for a fast source and a slow destination or the reverse.
 `timescale 1ps/1ps
 module mve_crossing_tb #(
   parameter int SOURCE_HALF_PERIOD = 555,
@@ -6,14 +6,27 @@ module mve_crossing_tb #(
 );
 
   localparam int SLOW_HALF_PERIOD = SOURCE_HALF_PERIOD > DESTINATION_HALF_PERIOD ? SOURCE_HALF_PERIOD : DESTINATION_HALF_PERIOD;
-  localparam int MINIMUM_UPDATES = 200 * DESTINATION_HALF_PERIOD / (8 * SLOW_HALF_PERIOD);
+  localparam int SLOW_CYCLES = SLOW_HALF_PERIOD / DESTINATION_HALF_PERIOD;   // destination cycles per slow cycle
+  localparam int MINIMUM_UPDATES = 200 / (8 * SLOW_CYCLES);
+  localparam logic [31:0] RESET_VALUE = 32'h0000_0001;
+
+  // A word loaded at a source edge reaches request_synced at the second
+  // destination edge after it and is captured at the third. A consumer that
+  // registers it on destination_update, as the ring master's
+  // config_received does, takes it at the fourth.
+  localparam int CAPTURE_EDGES = 3;
+  localparam int DELIVERY_EDGES = CAPTURE_EDGES + 1;
+  localparam int HISTORY = 64;
+  localparam int LONGEST_RESET = 40;
+  localparam int RESET_PHASES = 8 * SLOW_CYCLES;   // destination cycles from an update to the reset
 
   logic        source_clk = 1'b0;
   logic        destination_clk = 1'b0;
   logic        source_rst_n = 1'b0;
+  logic        source_rst_n_seen;
   logic        destination_rst_n = 1'b0;
-  logic [15:0] source_data = 16'd0;
-  logic [15:0] destination_data;
+  logic [31:0] source_data = 32'd0;
+  logic [31:0] destination_data;
   logic        destination_update;
   int          errors = 0;
   int          updates = 0;
@@ -21,46 +34,103 @@ module mve_crossing_tb #(
   always #SOURCE_HALF_PERIOD source_clk = ~source_clk;
   always #DESTINATION_HALF_PERIOD destination_clk = ~destination_clk;
 
-  mve_crossing #(.WIDTH(16), .RESET_VALUE(16'h0001)) dut (.*);
+  mve_sync #(.WIDTH(1)) u_source_reset_sync (
+    .clk (destination_clk),
+    .d   (source_rst_n),
+    .q   (source_rst_n_seen)
+  );
+
+  mve_crossing #(.WIDTH(32), .RESET_VALUE(RESET_VALUE)) dut (.*);
 
   // SOURCE COUNTER
 
-  always_ff @(posedge source_clk) begin
-    if (!source_rst_n)
-      source_data <= 16'd0;
-    else
-      source_data <= source_data + 16'd3;
+  // The count runs on through a source reset, so every word that the source
+  // ever loaded is below the count of any later edge.
+  always_ff @(posedge source_clk)
+    source_data <= source_data + 32'd3;
+
+  // CONSUMER
+
+  logic received;
+
+  always_ff @(posedge destination_clk) begin
+    if (!destination_rst_n)
+      received <= 1'b0;
+    else if (destination_update)
+      received <= 1'b1;
   end
 
   // CHECKS
 
-  logic [15:0] last_seen;
+  // The source value at every destination edge, as the edge samples it
+  logic [31:0] source_seen [HISTORY];
+  int          edge_count = 0;
+  logic [31:0] last_taken = RESET_VALUE;
+  bit          in_reset = 1'b0;
+  logic [31:0] reset_start_value;
+  int          reset_edges = 0;
+  int          reset_trials = 0;
+  int          old_words = 0;
+  int          longest_old = 0;
 
-  always_ff @(posedge destination_clk) begin
-    if (!destination_rst_n) begin
-      last_seen <= 16'h0001;
-      if (destination_update) begin
-        $error("update during destination reset");
-        errors++;
-      end
-    end else if (destination_update) begin
-      updates++;
-      if (destination_data % 3 != 0 || (destination_data < last_seen && last_seen != 16'h0001)) begin
-        $error("captured %0d after %0d", destination_data, last_seen);
-        errors++;
-      end
-      last_seen <= destination_data;
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0t ps: %s", $time, message);
+  endfunction
+
+  always @(posedge destination_clk) begin
+    logic [31:0] oldest;
+
+    source_seen[edge_count % HISTORY] = source_data;
+    oldest = source_seen[(edge_count + HISTORY - DELIVERY_EDGES) % HISTORY];
+
+    // destination reset, as the consumer sees it
+    if (!destination_rst_n && !in_reset) begin
+      in_reset = 1'b1;
+      reset_start_value = source_data;
+      reset_edges = 0;
     end
+    if (!destination_rst_n)
+      reset_edges++;
+
+    if (destination_rst_n && destination_update) begin
+      updates++;
+      if (destination_data % 3 != 0)
+        fail($sformatf("delivered %0d, which the source never held", destination_data));
+      if (edge_count >= DELIVERY_EDGES && destination_data < oldest)
+        fail($sformatf("delivered %0d, while the source held %0d %0d destination edges earlier", destination_data,
+                       oldest, DELIVERY_EDGES));
+      if (destination_data > source_data)
+        fail($sformatf("delivered %0d before the source held it", destination_data));
+      if (destination_data < last_taken && last_taken != RESET_VALUE)
+        fail($sformatf("delivered %0d after %0d", destination_data, last_taken));
+      last_taken = destination_data;
+
+      // the word that sets the consumer's flag after a reset
+      if (in_reset && !received) begin
+        if (destination_data < reset_start_value) begin
+          old_words++;
+          if (reset_edges > longest_old)
+            longest_old = reset_edges;
+          if (reset_edges >= DELIVERY_EDGES)
+            fail($sformatf("delivered %0d, loaded before a destination reset of %0d cycles that began at %0d",
+                           destination_data, reset_edges, reset_start_value));
+        end
+        in_reset = 1'b0;
+      end
+    end
+    edge_count++;
   end
 
   always @(posedge source_clk) begin
-    if (dut.request && dut.load) begin
-      $error("held register loaded while the request is high");
-      errors++;
-    end
+    if (dut.request && dut.load)
+      fail("held register loaded while the request is high");
   end
 
   // SEQUENCE
+
+  logic [31:0] kept;
 
   initial begin
     repeat (10) @(posedge destination_clk);
@@ -68,71 +138,84 @@ module mve_crossing_tb #(
     destination_rst_n = 1'b1;
     @(posedge destination_clk);
     #1;
-    if (destination_data != 16'h0001) begin
-      $error("destination left reset with %h", destination_data);
-      errors++;
-    end
+    if (destination_data != RESET_VALUE)
+      fail($sformatf("destination left reset with %h", destination_data));
 
-    repeat (200) @(posedge destination_clk);
     // The round trip must stay under 8 cycles of the slower clock.
-    if (updates < MINIMUM_UPDATES) begin
-      $error("only %0d updates in 200 destination cycles", updates);
-      errors++;
-    end
+    repeat (200) @(posedge destination_clk);
+    if (updates < MINIMUM_UPDATES)
+      fail($sformatf("only %0d updates in 200 destination cycles", updates));
 
-    // Source reset alone: the destination keeps its value, then sees the restarted count.
+    // Source reset alone: the destination keeps its last value, then follows
+    // the source again.
     @(posedge source_clk);
     source_rst_n = 1'b0;
-    repeat (2) @(posedge destination_clk);
-    begin
-      automatic logic [15:0] kept = destination_data;
-      repeat (6) @(posedge destination_clk);
-      if (destination_data != kept) begin
-        $error("destination changed while the source was in reset");
-        errors++;
-      end
-    end
+    repeat (20 * SLOW_CYCLES) @(posedge destination_clk);
+    kept = destination_data;
+    repeat (20 * SLOW_CYCLES) @(posedge destination_clk);
+    if (destination_data != kept)
+      fail("destination changed while the source was in reset");
     @(posedge source_clk);
+    kept = source_data;
     source_rst_n = 1'b1;
-    last_seen = 16'h0001;
-    repeat (20 * SLOW_HALF_PERIOD / DESTINATION_HALF_PERIOD) @(posedge destination_clk);
-    if (destination_data > 16'd400) begin
-      $error("destination did not follow the restarted source: %0d", destination_data);
-      errors++;
-    end
+    repeat (20 * SLOW_CYCLES) @(posedge destination_clk);
+    if (destination_data < kept)
+      fail($sformatf("destination holds %0d after the source's reset, which ended at %0d", destination_data, kept));
 
-    // Destination reset alone: reset value, then fresh captures.
+    // Both in reset: the reset value, then fresh captures.
+    @(posedge source_clk);
+    source_rst_n = 1'b0;
     @(posedge destination_clk);
-    destination_rst_n = 1'b0;
-    repeat (3) @(posedge destination_clk);
+    #1 destination_rst_n = 1'b0;
+    repeat (20 * SLOW_CYCLES) @(posedge destination_clk);
     #1;
-    if (destination_data != 16'h0001) begin
-      $error("destination reset gave %h", destination_data);
-      errors++;
-    end
+    if (destination_data != RESET_VALUE)
+      fail($sformatf("destination held %0d with both sides in reset", destination_data));
+    kept = source_data;
+    source_rst_n = 1'b1;
     destination_rst_n = 1'b1;
-    last_seen = 16'h0001;
-    updates = 0;
-    repeat (20 * SLOW_HALF_PERIOD / DESTINATION_HALF_PERIOD) @(posedge destination_clk);
-    if (updates == 0) begin
-      $error("no capture after the destination reset");
-      errors++;
-    end
+    repeat (20 * SLOW_CYCLES) @(posedge destination_clk);
+    if (destination_data < kept || destination_data == RESET_VALUE)
+      fail($sformatf("destination holds %0d after both resets, which ended at %0d", destination_data, kept));
+
+    // Destination reset alone, of every length and from every phase of the
+    // handshake. The crossing runs on, so the first word that the consumer
+    // takes after a reset of DELIVERY_EDGES or more was loaded during it.
+    for (int length = 1; length <= LONGEST_RESET; length++)
+      for (int phase = 0; phase < RESET_PHASES; phase++) begin
+        do
+          @(posedge destination_clk);
+        while (!destination_update);
+        repeat (phase) @(posedge destination_clk);
+        #1 destination_rst_n = 1'b0;
+        repeat (length) @(posedge destination_clk);
+        #1 destination_rst_n = 1'b1;
+        reset_trials++;
+        repeat (20 * SLOW_CYCLES) begin
+          @(posedge destination_clk);
+          if (!in_reset)
+            break;
+        end
+        if (in_reset)
+          fail($sformatf("no capture after a destination reset of %0d cycles", length));
+      end
+    $display("%0d destination resets of 1 to %0d cycles; a word from before the reset came after %0d of them, the longest %0d cycles",
+             reset_trials, LONGEST_RESET, old_words, longest_old);
 
     // Stopped source: the destination ends on the last value.
     @(posedge source_clk);
-    force source_data = 16'd999;
-    repeat (20 * SLOW_HALF_PERIOD / DESTINATION_HALF_PERIOD) @(posedge destination_clk);
-    if (destination_data != 16'd999) begin
-      $error("destination holds %0d, not 999", destination_data);
-      errors++;
-    end
+    kept = source_data;
+    force source_data = kept;
+    repeat (20 * SLOW_CYCLES) @(posedge destination_clk);
+    if (destination_data != kept)
+      fail($sformatf("destination holds %0d, not %0d", destination_data, kept));
     release source_data;
 
-    if (errors == 0)
-      $display("1 passed, 0 failed");
-    else
+    if (errors != 0) begin
       $display("0 passed, 1 failed");
+      $fatal(1, "%0d crossing checks failed", errors);
+    end
+    $display("1 passed, 0 failed");
     $finish;
   end
 

@@ -27,12 +27,7 @@ for lanes in $lane_counts; do
 done
 
 # CROSSING
-for periods in "-GSOURCE_HALF_PERIOD=555 -GDESTINATION_HALF_PERIOD=2500" "-GSOURCE_HALF_PERIOD=2500 -GDESTINATION_HALF_PERIOD=555"; do
-  rm -rf "$build/crossing_obj"
-  verilator --binary --timing -j 4 -Wno-fatal $periods --Mdir "$build/crossing_obj" --top-module mve_crossing_tb -o crossing_tb \
-    "$rtl/mve_crossing.sv" "$rtl/mve_sync.sv" tests/unit/mve_crossing_tb.sv > "$build/crossing_build.log"
-  "$build/crossing_obj/crossing_tb"
-done
+tests/unit/run_crossing.sh "$rtl" "$build"
 
 # TILE
 for lanes in $lane_counts; do
