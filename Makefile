@@ -424,7 +424,14 @@ ENGINE_ECO_MARGIN := 20
 
 ENGINE_ECO_SDC := flow/$(ENGINE_TOP)/port_reference.sdc
 
-# A level may repair in another script, with settings of its own.
+# A level may repair in another script, with settings of its own. The
+# derivative's engine repairs both modes together, as the spare base's and
+# the grade's do, since its shift-only hold repair put hold buffers on
+# res_ready and missed functional setup at the collector by 12 ps.
+ifeq ($(LEVEL_SUFFIX),_l4)
+ENGINE_ECO_SCRIPT := flow/eco_modes.tcl
+ENGINE_ECO_ARGS   := ECO_SETUP_MARGIN=10
+endif
 ENGINE_ECO_SCRIPT ?= flow/eco_hold.tcl
 ENGINE_ECO_ARGS   ?=
 
