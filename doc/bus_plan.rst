@@ -102,64 +102,64 @@ The table below gives the heights of each stage from the routed DEF, against the
 ============  =====  =========  ========  ======  ========  ======
 Station       Stage  Registers  Median x  y, 10%  Median y  y, 90%
 ============  =====  =========  ========  ======  ========  ======
-u_station_r0  trunk  208        151.1     32.4    42.7      52.6
-u_station_r0  row    208        150.7     57.0    67.9      77.5
-u_station_r1  trunk  208        150.6     108.0   122.0     136.9
-u_station_r1  row    208        151.5     143.6   157.4     171.2
-u_station_r2  trunk  208        151.0     143.4   155.0     166.9
-u_station_r2  row    208        151.7     206.0   232.5     258.7
-u_station_r3  trunk  208        150.7     192.5   202.5     212.5
-u_station_r3  row    208        151.4     301.0   327.2     353.5
+u_station_r0  trunk  208        153.8     32.4    42.9      52.4
+u_station_r0  row    208        154.1     57.5    67.5      77.8
+u_station_r1  trunk  208        152.7     107.5   122.7     136.7
+u_station_r1  row    208        153.5     143.3   157.3     171.7
+u_station_r2  trunk  208        153.1     142.8   155.0     166.9
+u_station_r2  row    208        154.1     206.0   232.5     258.7
+u_station_r3  trunk  208        153.2     192.2   202.4     212.2
+u_station_r3  row    208        153.7     301.3   327.1     353.4
 ============  =====  =========  ========  ======  ========  ======
 
-Every register lies in its band or, where legalization moved it, less than 1 um outside. The longest hops along the spine all end in the trunk stage of row 3. They are the ring reset from its synchronizer (202 um), the core reset from its synchronizer (186 um) and the operand bus from the buffer head (181 um), against up to 279 um when the placer chose the heights. The ring hop from ``u_tile_w3`` back to the master (298 um) crosses four rows, as the integration notes expect, and has over 4 ns of setup slack.
+Every register lies in its band or, where legalization moved it, at most 1.0 um outside (the row stage of row 0). The longest hops along the spine all end in the trunk stage of row 3. They are the ring reset from its synchronizer (193.6 um), the operand bus from the buffer head (183.1 um) and the core reset from its synchronizer (182.5 um). The ring hop from ``u_tile_w3`` back to the master (298.7 um) crosses four rows, as the integration notes expect, and has over 4 ns of setup slack.
 
 Layers
 ------
 
 The engine routes signals on M2 to M7. Over the tiles it may use only every third M6 track, and M7 only in the spine and the channels. The table gives the routed wire of every net between the two registers of each segment, over all rows, by layer. A segment's nets are found in the DEF by tracing forward from the source registers' outputs through buffers and logic to the sink registers' data pins or the tile pins, and a net counts if it leads to a sink. A source register's net also carries its scan connection, which is counted with it. "Over tiles" is the part of that wire inside a tile's outline, and "Longest" the longest Manhattan distance from a source pin to a sink pin that it reaches. HPWL is the half-perimeter of the same nets, which is all that a placed DEF gives.
 
-==========  ======================  ====  =======  ======  ======  ======  ======  ======  ======  ==========  =======  =======
-Bus         Segment                 Nets  Routed   M2      M3      M4      M5      M6      M7      Over tiles  Longest  HPWL
-==========  ======================  ====  =======  ======  ======  ======  ======  ======  ======  ==========  =======  =======
-operand     E0 port to E1 head      624   2821.4   299.8   991.0   160.9   983.0   55.0    331.5   0.0         68.4     2793.9
-operand     E1 head to E2 trunk     574   11693.0  283.7   3708.7  215.5   4412.3  83.1    2989.6  0.0         180.6    11569.9
-operand     E2 trunk to E3 row      1197  24167.6  425.0   9475.4  464.2   9788.2  103.8   3911.0  0.0         147.3    24001.4
-operand     E3 row to E4 tile       1012  21397.8  1144.6  6496.7  3411.8  5488.0  1853.1  3003.6  7.8         73.9     21147.8
-codebook    port to head            364   2648.9   227.1   777.0   186.7   893.0   87.6    477.5   0.0         135.8    2599.9
-codebook    head to trunk           554   13290.1  251.7   3555.8  353.5   4996.0  183.4   3949.6  0.0         157.7    12994.5
-codebook    trunk to row            1211  21048.3  419.6   7950.5  457.0   7772.7  170.8   4277.6  0.0         150.5    20880.2
-codebook    row to tile             849   14839.4  1339.6  2535.9  5028.2  1623.8  4139.0  172.8   11.2        59.2     14740.0
-pull        collector to trunk      29    456.4    29.0    123.8   16.4    132.6   6.5     148.0   0.0         101.9    454.3
-pull        trunk to row            39    800.2    19.4    292.8   16.7    157.5   5.6     308.3   0.0         124.6    792.3
-pull        row to tile             36    731.6    40.8    373.1   50.1    234.2   1.1     32.3    0.2         42.7     729.2
-result      tile to row             1655  15437.2  829.3   2081.4  7315.1  2643.5  1467.7  1100.3  10.1        78.3     15447.9
-result      row to trunk            1069  18320.8  407.5   8188.5  437.6   7084.3  72.5    2130.3  0.0         146.3    18244.6
-result      trunk to capture        838   13280.9  400.0   3785.0  393.8   5621.4  116.7   2964.1  0.0         116.2    13143.0
-res_push    tile to row             35    393.6    12.6    125.1   46.1    162.8   4.5     42.5    0.2         64.8     393.8
-res_push    row to trunk            42    876.2    29.9    350.4   30.3    292.0   3.7     169.9   0.0         109.2    872.4
-res_push    trunk to collector      29    371.4    13.5    90.8    18.9    158.7   3.9     85.6    0.0         99.7     368.0
-drain_done  tile to row             45    587.6    9.9     179.4   56.8    329.8   9.0     2.7     0.2         66.5     589.5
-drain_done  row to trunk            35    662.1    19.0    252.6   11.1    184.1   4.0     191.4   0.0         108.7    657.4
-drain_done  trunk to issue          24    265.8    24.9    87.5    10.0    44.9    6.1     92.4    0.0         59.5     257.3
-core_reset  synchronizer to trunk   14    276.3    33.8    106.3   35.2    57.6    2.9     40.7    0.0         185.6    241.7
-core_reset  trunk to row            16    283.0    17.5    121.5   3.9     118.8   0.1     21.2    0.0         119.5    284.2
-core_reset  row to tile             12    201.7    12.7    20.8    90.3    14.2    51.0    12.7    0.2         39.3     198.0
-ring_reset  synchronizer to trunk   9     257.8    5.0     56.1    7.4     122.8   2.4     64.0    0.0         201.8    253.3
-ring_reset  trunk to row            19    297.3    5.5     100.0   8.3     160.3   1.1     22.0    0.0         128.8    293.4
-ring_reset  row to tile             15    276.2    31.8    101.5   43.8    24.7    73.9    0.5     0.2         46.5     273.5
-ring        master to u_tile_w0     18    72.4     12.4    12.9    47.1    0.0     0.0     0.0     0.2         6.5      73.9
-ring        u_tile_w0 to u_tile_e0  16    352.2    12.8    28.6    225.5   13.8    71.7    0.0     0.4         38.8     348.2
-ring        u_tile_e0 to u_tile_e1  34    946.3    12.0    400.0   36.9    368.5   8.9     120.0   0.2         99.1     938.9
-ring        u_tile_e1 to u_tile_w1  15    348.8    44.5    13.5    162.6   18.9    105.6   3.6     0.4         38.8     350.3
-ring        u_tile_w1 to u_tile_w2  40    969.0    38.3    490.8   35.4    296.0   7.1     101.4   0.5         99.1     940.3
-ring        u_tile_w2 to u_tile_e2  14    346.9    25.3    28.0    198.6   8.5     86.4    0.1     0.4         38.8     348.5
-ring        u_tile_e2 to u_tile_e3  34    953.6    15.9    430.0   37.0    368.9   12.0    89.9    0.2         99.1     939.5
-ring        u_tile_e3 to u_tile_w3  15    349.4    78.8    14.9    164.6   21.7    69.3    0.0     0.4         38.8     350.3
-ring        u_tile_w3 to master     92    2746.7   28.5    1205.0  62.7    954.1   26.2    470.3   0.2         298.1    2677.3
-==========  ======================  ====  =======  ======  ======  ======  ======  ======  ======  ==========  =======  =======
+==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
+Bus         Segment                 Nets  Routed   M2      M3       M4      M5       M6      M7      Over tiles  Longest  HPWL
+==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
+operand     E0 port to E1 head      633   3014.2   323.7   948.4    187.8   1169.4   25.9    359.0   0.0         62.0     3005.4
+operand     E1 head to E2 trunk     596   12406.3  266.2   3473.6   234.6   4980.2   54.7    3397.1  0.0         183.1    12316.4
+operand     E2 trunk to E3 row      1253  26607.1  422.9   10331.4  333.5   10227.1  88.5    5203.6  0.0         149.2    26530.6
+operand     E3 row to E4 tile       1106  24957.0  993.5   7921.2   3595.3  7281.2   1816.9  3348.9  7.8         75.7     24745.9
+codebook    port to head            388   2564.4   206.9   601.3    124.1   825.6    41.7    764.8   0.0         137.4    2556.8
+codebook    head to trunk           518   13037.2  209.1   3509.3   222.6   5078.0   97.1    3921.0  0.0         154.5    12863.1
+codebook    trunk to row            1213  20670.5  372.5   7946.9   341.3   8366.7   64.8    3578.4  0.0         151.3    20607.7
+codebook    row to tile             870   14825.0  1384.7  2131.2   5469.0  1498.0   3573.7  768.4   11.2        60.3     14796.9
+pull        collector to trunk      27    380.5    19.3    110.7    10.7    150.2    0.9     88.8    0.0         86.1     381.1
+pull        trunk to row            34    629.8    12.4    236.4    28.5    288.9    0.9     62.7    0.0         110.2    627.7
+pull        row to tile             36    734.3    24.7    298.4    74.4    292.9    3.9     40.1    0.2         44.9     735.6
+result      tile to row             1785  15353.4  967.5   2442.4   7525.0  2409.2   1116.9  892.5   10.1        66.2     15437.2
+result      row to trunk            1070  17880.0  402.0   7266.9   257.5   7327.3   33.5    2592.8  0.0         148.3    17876.3
+result      trunk to capture        845   13276.8  371.4   3965.8   285.8   5712.2   90.8    2850.9  0.0         95.5     13170.1
+res_push    tile to row             54    585.6    23.3    138.9    75.0    305.2    2.1     41.2    0.2         69.0     583.5
+res_push    row to trunk            38    774.8    16.1    280.0    18.5    230.9    2.4     226.9   0.0         109.8    774.6
+res_push    trunk to collector      31    339.2    9.6     59.2     17.0    168.9    4.1     80.4    0.0         88.3     338.6
+drain_done  tile to row             54    429.0    22.9    134.4    68.5    157.2    1.0     45.0    0.2         66.1     432.0
+drain_done  row to trunk            36    663.9    21.8    293.4    16.9    209.6    1.1     121.1   0.0         108.6    662.2
+drain_done  trunk to issue          28    261.8    12.3    106.1    17.7    74.6     6.1     45.1    0.0         60.1     262.8
+core_reset  synchronizer to trunk   16    287.5    33.1    95.5     33.6    44.2     13.6    67.5    0.0         182.5    252.0
+core_reset  trunk to row            17    286.9    5.8     91.3     1.6     157.7    0.6     29.9    0.0         140.2    286.7
+core_reset  row to tile             12    201.8    17.2    23.9     120.8   31.6     8.1     0.1     0.2         39.5     201.9
+ring_reset  synchronizer to trunk   9     229.8    6.2     42.7     1.7     116.0    1.0     62.2    0.0         193.6    228.3
+ring_reset  trunk to row            17    309.0    3.8     115.9    3.4     107.1    1.1     77.6    0.0         133.7    306.7
+ring_reset  row to tile             14    287.4    9.9     33.5     61.2    49.2     71.7    62.0    0.2         41.6     287.4
+ring        master to u_tile_w0     18    77.5     17.0    11.6     44.7    2.0      2.2     0.0     0.2         7.4      76.9
+ring        u_tile_w0 to u_tile_e0  16    353.3    35.0    35.3     203.3   7.9      71.6    0.2     0.4         38.8     349.1
+ring        u_tile_e0 to u_tile_e1  34    952.4    12.2    289.7    31.6    369.4    19.6    229.9   0.2         99.1     939.1
+ring        u_tile_e1 to u_tile_w1  15    355.7    7.8     13.8     101.4   28.5     203.5   0.6     0.4         38.8     354.1
+ring        u_tile_w1 to u_tile_w2  37    953.4    17.7    323.7    37.2    367.2    10.2    197.4   0.5         99.1     940.1
+ring        u_tile_w2 to u_tile_e2  15    346.7    26.9    27.8     185.2   8.8      98.0    0.0     0.4         38.8     348.6
+ring        u_tile_e2 to u_tile_e3  34    942.2    8.3     488.2    42.5    330.5    2.8     69.9    0.2         99.1     939.2
+ring        u_tile_e3 to u_tile_w3  12    348.8    33.7    11.9     164.2   24.3     114.1   0.4     0.4         38.8     349.7
+ring        u_tile_w3 to master     86    2723.0   24.5    1095.3   50.6    1164.8   14.0    373.8   0.2         298.7    2683.4
+==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
 
-The long hops along the spine run mostly on M3 and M5, the vertical layers. M7 carries about a quarter of the head-to-trunk wire of the operand bus and 30% of that of the codebook bus, where it takes more than M3. The hops to and from the tiles run along the spine on the same layers and turn to the tile pins on M4 and M6, the horizontal layers. The tile pins are on M4. M2 carries little.
+The long hops along the spine run mostly on M3 and M5, the vertical layers. M7 carries 27% of the head-to-trunk wire of the operand bus and 30% of that of the codebook bus, where it takes more than M3. The hops to and from the tiles run along the spine on the same layers and turn to the tile pins on M4 and M6, the horizontal layers. The tile pins are on M4. M2 carries little.
 
 Feedthroughs
 ------------
@@ -173,17 +173,17 @@ There are none, which three checks show:
 Flat timing
 -----------
 
-The engine is timed flat in one session for each mode and corner: the slow corner (SS, setup and hold) and the fast corner (FF, hold), in ``func`` and ``shift``. A session reads the libraries of the corner with the SRAMs' typical views, the engine's final netlist and the tile's final netlist, which all eight tile instances link to. It then reads the engine's SPEF, and the tile's SPEF once for each instance with ``read_spef -path``, before the engine's SDC of the mode with the clocks propagated. Both SPEFs come from the layout flow's extraction, which has one RC set, so the fast corner uses the same parasitics. The run stops if a file is missing, if a cell has no library, if more than 0.1% of a scope's loaded drivers have no parasitics, if a segment has no path, or if a tile passes a signal from an input to an output. A missing tile SPEF, a library list without the LVT libraries, a tile SPEF cut to 2,000 nets (placement estimates written for the test), an SDC without clocks and the feedthrough above each stopped it.
+The engine is timed flat in one session for each mode and corner: the slow corner (SS, setup and hold) and the fast corner (FF, hold), in ``func`` and ``shift``. A session reads the libraries of the corner with the SRAMs' typical views, the engine's final netlist and the tile's final netlist, which all eight tile instances link to. It then reads the engine's SPEF, and the tile's SPEF once for each instance with ``read_spef -path``, before the engine's SDC of the mode with the clocks propagated. Both SPEFs come from the layout flow's extraction, which has one RC set, so the fast corner uses the same parasitics. The run stops if a file is missing, if a cell has no library, if more than 0.1% of a scope's loaded drivers have no parasitics, if a segment has no path, or if a tile passes a signal from an input to an output. It also fails when any path group has an endpoint that misses, in setup at SS or in hold at SS and FF, in either mode, and its report lists every such endpoint. A missing tile SPEF, a library list without the LVT libraries, a tile SPEF cut to 2,000 nets (placement estimates written for the test), an SDC without clocks and the feedthrough above each stopped it. So did the tile SPEF with every wire resistance made 40 times larger (``make flat-timing-fault``), on which the ``func`` session at SS ended with 42667 endpoints missing, the worst at -2.526 ns of setup.
 
-The tables of this note come from the run of 2026-12-21 at 20:52 UTC, which has the input digest ``e3a236f754e2``. It used the scripts of commit ``8124cce`` on the hold-repaired (ECO) databases of both routed levels, which were built with the flow of the same commit. Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
+The tables of this note come from the run of 2026-12-24 at 01:13 UTC, which has the input digest ``e31fa51510ca``. It used the scripts of commit ``40a539d`` on the hold-repaired (ECO) databases of both routed levels, which were built with the flow of the same commit. Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
 
 =====  ==========  =========  =========  =========
 Mode   Path group  Setup SS   Hold SS    Hold FF
 =====  ==========  =========  =========  =========
-func   clk         0.063 (0)  0.044 (0)  0.013 (0)
-func   ring_clk    2.268 (0)  0.056 (0)  0.018 (0)
-func   path delay  0.736 (0)
-shift  scan_clk    4.150 (0)  0.044 (0)  0.013 (0)
+func   clk         0.039 (0)  0.042 (0)  0.011 (0)
+func   ring_clk    2.195 (0)  0.056 (0)  0.019 (0)
+func   path delay  0.733 (0)
+shift  scan_clk    4.542 (0)  0.042 (0)  0.011 (0)
 =====  ==========  =========  =========  =========
 
 The port budgets count from the mean clock arrival of the registers. In the flat run that mean takes in the tiles' registers too, whereas sign-off times the engine with the tile as a macro and takes the engine's own. Only paths from and to the ports are affected, and no bus segment.
@@ -193,134 +193,134 @@ The table below gives each segment's worst setup and hold slack in ``func`` mode
 ==========  ======================  ===  ========  =======  =======
 Bus         Segment                 Row  Setup SS  Hold SS  Hold FF
 ==========  ======================  ===  ========  =======  =======
-operand     E0 port to E1 head      -    0.668     0.100    0.044
-operand     E1 head to E2 trunk     0    0.727     0.065    0.021
-operand     E1 head to E2 trunk     1    0.547     0.067    0.026
-operand     E1 head to E2 trunk     2    0.538     0.097    0.043
-operand     E1 head to E2 trunk     3    0.457     0.155    0.071
-operand     E2 trunk to E3 row      0    0.738     0.078    0.035
-operand     E2 trunk to E3 row      1    0.674     0.068    0.031
-operand     E2 trunk to E3 row      2    0.580     0.134    0.060
-operand     E2 trunk to E3 row      3    0.402     0.175    0.085
-operand     E3 row to E4 tile       0    0.533     0.220    0.085
-operand     E3 row to E4 tile       1    0.450     0.228    0.098
-operand     E3 row to E4 tile       2    0.255     0.226    0.090
-operand     E3 row to E4 tile       3    0.193     0.205    0.073
-codebook    port to head            -    0.474     0.117    0.052
-codebook    head to trunk           0    0.535     0.060    0.023
-codebook    head to trunk           1    0.620     0.068    0.026
-codebook    head to trunk           2    0.465     0.081    0.035
-codebook    head to trunk           3    0.306     0.115    0.052
-codebook    trunk to row            0    0.766     0.096    0.039
-codebook    trunk to row            1    0.803     0.106    0.043
-codebook    trunk to row            2    0.675     0.119    0.053
-codebook    trunk to row            3    0.663     0.157    0.077
-codebook    row to tile             0    0.550     0.225    0.090
-codebook    row to tile             1    0.565     0.262    0.114
-codebook    row to tile             2    0.485     0.230    0.091
-codebook    row to tile             3    0.307     0.210    0.076
-pull        collector to trunk      0    0.706     0.180    0.077
-pull        collector to trunk      1    0.845     0.079    0.034
-pull        collector to trunk      2    0.796     0.108    0.041
-pull        collector to trunk      3    0.846     0.097    0.040
-pull        trunk to row            0    0.597     0.259    0.124
-pull        trunk to row            1    0.817     0.101    0.044
-pull        trunk to row            2    0.729     0.148    0.066
-pull        trunk to row            3    0.766     0.164    0.079
-pull        row to tile             0    0.485     0.338    0.145
-pull        row to tile             1    0.602     0.277    0.118
-pull        row to tile             2    0.552     0.244    0.097
-pull        row to tile             3    0.441     0.368    0.153
-result      tile to row             0    0.648     0.157    0.073
-result      tile to row             1    0.614     0.203    0.087
-result      tile to row             2    0.638     0.179    0.080
-result      tile to row             3    0.691     0.123    0.061
-result      row to trunk            0    0.696     0.058    0.021
-result      row to trunk            1    0.792     0.086    0.037
-result      row to trunk            2    0.748     0.081    0.032
-result      row to trunk            3    0.569     0.158    0.069
-result      trunk to capture        0    0.639     0.170    0.083
-result      trunk to capture        1    0.803     0.123    0.053
-result      trunk to capture        2    0.808     0.101    0.042
-result      trunk to capture        3    0.711     0.118    0.049
-res_push    tile to row             0    0.726     0.154    0.070
-res_push    tile to row             1    0.655     0.214    0.088
-res_push    tile to row             2    0.689     0.185    0.081
-res_push    tile to row             3    0.659     0.158    0.077
-res_push    row to trunk            0    0.666     0.214    0.098
-res_push    row to trunk            1    0.807     0.123    0.056
-res_push    row to trunk            2    0.785     0.104    0.044
-res_push    row to trunk            3    0.674     0.248    0.110
-res_push    trunk to collector      0    0.741     0.193    0.088
-res_push    trunk to collector      1    0.822     0.098    0.040
-res_push    trunk to collector      2    0.900     0.076    0.028
-res_push    trunk to collector      3    0.786     0.106    0.042
-drain_done  tile to row             0    0.709     0.183    0.084
-drain_done  tile to row             1    0.665     0.212    0.088
-drain_done  tile to row             2    0.692     0.186    0.082
-drain_done  tile to row             3    0.600     0.154    0.083
-drain_done  row to trunk            0    0.832     0.107    0.042
-drain_done  row to trunk            1    0.812     0.111    0.044
-drain_done  row to trunk            2    0.798     0.108    0.044
-drain_done  row to trunk            3    0.664     0.228    0.103
-drain_done  trunk to issue          0    0.815     0.127    0.057
-drain_done  trunk to issue          1    0.858     0.075    0.030
-drain_done  trunk to issue          2    0.899     0.088    0.033
-drain_done  trunk to issue          3    0.794     0.107    0.042
-core_reset  synchronizer to trunk   0    0.732     0.194    0.095
-core_reset  synchronizer to trunk   1    0.549     0.328    0.167
-core_reset  synchronizer to trunk   2    0.384     0.466    0.240
-core_reset  synchronizer to trunk   3    0.307     0.507    0.263
-core_reset  trunk to row            0    0.856     0.112    0.049
-core_reset  trunk to row            1    0.820     0.118    0.050
-core_reset  trunk to row            2    0.740     0.165    0.077
-core_reset  trunk to row            3    0.759     0.184    0.086
-core_reset  row to tile             0    0.580     0.314    0.129
-core_reset  row to tile             1    0.587     0.311    0.135
-core_reset  row to tile             2    0.648     0.246    0.098
-core_reset  row to tile             3    0.674     0.219    0.079
-ring_reset  synchronizer to trunk   0    4.719     0.138    0.064
-ring_reset  synchronizer to trunk   1    4.543     0.266    0.133
-ring_reset  synchronizer to trunk   2    4.448     0.351    0.176
-ring_reset  synchronizer to trunk   3    4.401     0.391    0.192
-ring_reset  trunk to row            0    4.742     0.146    0.066
-ring_reset  trunk to row            1    4.730     0.159    0.071
-ring_reset  trunk to row            2    4.663     0.180    0.077
-ring_reset  trunk to row            3    4.606     0.225    0.099
-ring_reset  row to tile             0    3.857     0.396    0.186
-ring_reset  row to tile             1    3.844     0.412    0.189
-ring_reset  row to tile             2    3.948     0.354    0.168
-ring_reset  row to tile             3    3.817     0.431    0.205
-ring        master to u_tile_w0     -    3.970     0.331    0.159
-ring        u_tile_w0 to u_tile_e0  -    3.849     0.441    0.208
-ring        u_tile_e0 to u_tile_e1  -    3.703     0.523    0.252
-ring        u_tile_e1 to u_tile_w1  -    3.848     0.442    0.206
-ring        u_tile_w1 to u_tile_w2  -    3.705     0.543    0.258
-ring        u_tile_w2 to u_tile_e2  -    3.848     0.443    0.206
-ring        u_tile_e2 to u_tile_e3  -    3.718     0.527    0.248
-ring        u_tile_e3 to u_tile_w3  -    3.850     0.433    0.204
-ring        u_tile_w3 to master     -    4.156     0.493    0.232
+operand     E0 port to E1 head      -    0.680     0.100    0.040
+operand     E1 head to E2 trunk     0    0.763     0.058    0.021
+operand     E1 head to E2 trunk     1    0.571     0.068    0.028
+operand     E1 head to E2 trunk     2    0.407     0.100    0.038
+operand     E1 head to E2 trunk     3    0.427     0.113    0.048
+operand     E2 trunk to E3 row      0    0.775     0.074    0.027
+operand     E2 trunk to E3 row      1    0.646     0.103    0.043
+operand     E2 trunk to E3 row      2    0.623     0.161    0.070
+operand     E2 trunk to E3 row      3    0.395     0.167    0.079
+operand     E3 row to E4 tile       0    0.584     0.206    0.084
+operand     E3 row to E4 tile       1    0.453     0.210    0.097
+operand     E3 row to E4 tile       2    0.239     0.221    0.097
+operand     E3 row to E4 tile       3    0.216     0.202    0.084
+codebook    port to head            -    0.435     0.130    0.057
+codebook    head to trunk           0    0.601     0.054    0.022
+codebook    head to trunk           1    0.671     0.104    0.042
+codebook    head to trunk           2    0.599     0.091    0.039
+codebook    head to trunk           3    0.475     0.136    0.059
+codebook    trunk to row            0    0.685     0.095    0.037
+codebook    trunk to row            1    0.782     0.109    0.048
+codebook    trunk to row            2    0.706     0.127    0.057
+codebook    trunk to row            3    0.632     0.133    0.063
+codebook    row to tile             0    0.482     0.222    0.094
+codebook    row to tile             1    0.572     0.244    0.107
+codebook    row to tile             2    0.426     0.199    0.088
+codebook    row to tile             3    0.234     0.199    0.081
+pull        collector to trunk      0    0.757     0.108    0.047
+pull        collector to trunk      1    0.827     0.084    0.036
+pull        collector to trunk      2    0.761     0.137    0.059
+pull        collector to trunk      3    0.855     0.081    0.033
+pull        trunk to row            0    0.725     0.116    0.050
+pull        trunk to row            1    0.786     0.119    0.045
+pull        trunk to row            2    0.792     0.137    0.061
+pull        trunk to row            3    0.732     0.181    0.084
+pull        row to tile             0    0.560     0.204    0.086
+pull        row to tile             1    0.646     0.246    0.108
+pull        row to tile             2    0.630     0.231    0.102
+pull        row to tile             3    0.399     0.435    0.191
+result      tile to row             0    0.664     0.158    0.068
+result      tile to row             1    0.633     0.188    0.077
+result      tile to row             2    0.612     0.221    0.093
+result      tile to row             3    0.659     0.166    0.069
+result      row to trunk            0    0.684     0.072    0.031
+result      row to trunk            1    0.793     0.077    0.033
+result      row to trunk            2    0.777     0.131    0.060
+result      row to trunk            3    0.558     0.149    0.065
+result      trunk to capture        0    0.627     0.158    0.070
+result      trunk to capture        1    0.792     0.110    0.042
+result      trunk to capture        2    0.707     0.117    0.049
+result      trunk to capture        3    0.668     0.147    0.066
+res_push    tile to row             0    0.696     0.195    0.084
+res_push    tile to row             1    0.653     0.226    0.091
+res_push    tile to row             2    0.631     0.236    0.098
+res_push    tile to row             3    0.679     0.183    0.085
+res_push    row to trunk            0    0.729     0.184    0.085
+res_push    row to trunk            1    0.815     0.080    0.039
+res_push    row to trunk            2    0.802     0.149    0.070
+res_push    row to trunk            3    0.637     0.247    0.112
+res_push    trunk to collector      0    0.727     0.175    0.073
+res_push    trunk to collector      1    0.774     0.108    0.041
+res_push    trunk to collector      2    0.912     0.088    0.035
+res_push    trunk to collector      3    0.841     0.129    0.056
+drain_done  tile to row             0    0.688     0.205    0.088
+drain_done  tile to row             1    0.651     0.227    0.091
+drain_done  tile to row             2    0.630     0.235    0.097
+drain_done  tile to row             3    0.689     0.183    0.085
+drain_done  row to trunk            0    0.824     0.117    0.051
+drain_done  row to trunk            1    0.816     0.086    0.036
+drain_done  row to trunk            2    0.789     0.141    0.067
+drain_done  row to trunk            3    0.583     0.270    0.121
+drain_done  trunk to issue          0    0.811     0.115    0.047
+drain_done  trunk to issue          1    0.776     0.122    0.047
+drain_done  trunk to issue          2    0.898     0.090    0.036
+drain_done  trunk to issue          3    0.832     0.138    0.060
+core_reset  synchronizer to trunk   0    0.713     0.218    0.106
+core_reset  synchronizer to trunk   1    0.515     0.326    0.160
+core_reset  synchronizer to trunk   2    0.222     0.569    0.286
+core_reset  synchronizer to trunk   3    0.173     0.615    0.308
+core_reset  trunk to row            0    0.846     0.097    0.039
+core_reset  trunk to row            1    0.839     0.119    0.054
+core_reset  trunk to row            2    0.766     0.191    0.082
+core_reset  trunk to row            3    0.709     0.213    0.100
+core_reset  row to tile             0    0.613     0.279    0.120
+core_reset  row to tile             1    0.645     0.253    0.113
+core_reset  row to tile             2    0.680     0.211    0.094
+core_reset  row to tile             3    0.638     0.248    0.104
+ring_reset  synchronizer to trunk   0    4.717     0.131    0.058
+ring_reset  synchronizer to trunk   1    4.557     0.270    0.129
+ring_reset  synchronizer to trunk   2    4.447     0.346    0.170
+ring_reset  synchronizer to trunk   3    4.401     0.388    0.188
+ring_reset  trunk to row            0    4.754     0.135    0.061
+ring_reset  trunk to row            1    4.712     0.132    0.060
+ring_reset  trunk to row            2    4.717     0.160    0.078
+ring_reset  trunk to row            3    4.590     0.264    0.125
+ring_reset  row to tile             0    3.913     0.371    0.173
+ring_reset  row to tile             1    3.926     0.359    0.168
+ring_reset  row to tile             2    3.910     0.320    0.144
+ring_reset  row to tile             3    3.844     0.420    0.189
+ring        master to u_tile_w0     -    4.008     0.316    0.149
+ring        u_tile_w0 to u_tile_e0  -    3.844     0.438    0.209
+ring        u_tile_e0 to u_tile_e1  -    3.727     0.522    0.256
+ring        u_tile_e1 to u_tile_w1  -    3.872     0.442    0.210
+ring        u_tile_w1 to u_tile_w2  -    3.722     0.542    0.245
+ring        u_tile_w2 to u_tile_e2  -    3.844     0.440    0.206
+ring        u_tile_e2 to u_tile_e3  -    3.744     0.511    0.242
+ring        u_tile_e3 to u_tile_w3  -    3.875     0.438    0.204
+ring        u_tile_w3 to master     -    4.178     0.501    0.240
 ==========  ======================  ===  ========  =======  =======
 
-Every segment meets setup and hold at both corners. The least setup slack is on the row-to-tile operand hops of rows 3 and 2 (0.193 and 0.255 ns), where the station's row stage drives both tiles of the row. The least hold slack at FF is 0.021 to 0.023 ns, on short hops between two spine registers of row 0 (the head-to-trunk operand and codebook hops and the row-to-trunk result hop). The station-to-tile segments keep at least 0.073 ns at FF, the tile-to-station segments 0.061 ns and the ring hops 0.159 ns.
+Every segment meets setup and hold at both corners. The least setup slack is on the core reset's hops from its synchronizer to the trunk stage of rows 3 and 2 (0.173 and 0.222 ns), and then on the row-to-tile operand hops of the same rows (0.216 and 0.239 ns), where the station's row stage drives both tiles of the row. The least hold slack at FF is 0.021 and 0.022 ns, on the head-to-trunk operand and codebook hops of row 0, which are short hops between two spine registers. The station-to-tile segments keep at least 0.081 ns at FF, the tile-to-station segments 0.068 ns and the ring hops 0.149 ns.
 
 In ``shift`` mode all bus segments meet setup and hold:
 
 ==========  ========  =======  =======
 Bus         Setup SS  Hold SS  Hold FF
 ==========  ========  =======  =======
-operand     9.082     0.065    0.021
-codebook    9.195     0.060    0.023
-pull        9.330     0.079    0.034
-result      9.458     0.058    0.021
-res_push    9.544     0.076    0.028
-drain_done  9.489     0.075    0.030
-core_reset  9.196     0.112    0.049
-ring_reset  8.817     0.138    0.064
-ring        8.703     0.331    0.159
+operand     9.105     0.058    0.021
+codebook    9.123     0.054    0.022
+pull        9.288     0.081    0.033
+result      9.447     0.072    0.031
+res_push    9.520     0.080    0.035
+drain_done  9.472     0.086    0.036
+core_reset  9.062     0.097    0.039
+ring_reset  8.844     0.131    0.058
+ring        8.722     0.316    0.149
 ==========  ========  =======  =======
 
-Outside the bus segments, ``shift`` meets hold at both corners too (+0.044 ns at SS and +0.013 ns at FF, the latter on a scan input inside ``u_tile_w0``, from ``g_mac[0].u_mac.m4_sign[0]`` to ``m4_inf[1]``). In this mode one scan clock drives both clock ports, and the crossings between ``clk`` and ``ring_clk`` have no hold exception. The tile's own timing has both clocks reach its pins together, but the engine's two trees do not. In earlier layouts ``ring_clk`` reached a tile pin up to 53 ps after ``clk`` (SS) or 33 ps before it (FF), and in the layouts of commit ``8124cce`` from 8.5 ps before it to 12.1 ps after it. Before run 015 this left 271 endpoints in the tiles' crossings short by up to 0.048 ns. The tile's hold ECO now allows ``ring_clk`` from 60 ps before to 90 ps after ``clk`` at its pins (``flow/mve_tile/shift_skew.sdc``), and the integration notes give that window as a budget of the engine.
+Outside the bus segments, ``shift`` meets hold at both corners too (+0.042 ns at SS and +0.011 ns at FF, both on a scan input inside a tile, from ``g_mac[1].u_mac.g_accumulate[0].u_adder.l2_large[31]`` to ``l3_exponent[7]``, in ``u_tile_e2`` at SS and ``u_tile_w0`` at FF). In this mode one scan clock drives both clock ports, and the crossings between ``clk`` and ``ring_clk`` have no hold exception. The tile's own timing has both clocks reach its pins together, but the engine's two trees do not. In this layout ``ring_clk`` reaches the tile pins 1.0 to 5.5 ps after ``clk`` at SS and 0.7 to 7.8 ps after it at FF. The tile's hold ECO allows ``ring_clk`` from 60 ps before to 90 ps after ``clk`` at its pins (``flow/mve_tile/shift_skew.sdc``), and the integration notes give that window as a budget of the engine.
 
 Open
 ----
