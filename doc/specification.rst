@@ -519,8 +519,8 @@ The SoC's premium bin runs the engine with ECO 1's function at 1.0 GHz (1.000 ns
      - placed by the pin placer inside the spine's stretch of the south edge
      - each placed with the shape that the derivative's routed engine gives it
    * - Engine's hold ECO
-     - shift-mode hold, under the shift constraints
-     - shift-mode hold and functional setup together, in both modes
+     - shift-mode hold and functional setup together, in both modes, with 10 ps of setup kept
+     - the same
    * - Macro power for IR
      - 2.0 and 0.6 mW
      - 2.23 and 0.67 mW, scaled by the clock
