@@ -2,10 +2,25 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/proofs
+build=${PROOFS_BUILD:-$root/build/proofs}
+proofs=${*:-ring_node_idle lane_clear crossing_capture}
 mkdir -p "$build"
 cd "$root/tests/proofs"
 status=0
+
+for proof in $proofs; do
+  if [ ! -f "$proof.sby" ]; then
+    echo "FAIL  $proof: no such proof"
+    status=1
+  fi
+done
+
+selected() {
+  case " $proofs " in
+    *" $1 "*) return 0 ;;
+  esac
+  return 1
+}
 
 # RUN
 # Each proof task runs its base case and its induction at once, so two
@@ -15,13 +30,22 @@ run() {
   sby -f -d "$build/$1_$2" "$1.sby" "$2" > "$build/$1_$2.log" 2>&1
 }
 
-run ring_node_idle equivalent
-run ring_node_idle observable
-run ring_node_idle no_reset_rule
-run lane_clear stuck &
-run lane_clear inverted &
-wait
-run lane_clear observable
+if selected ring_node_idle; then
+  run ring_node_idle equivalent
+  run ring_node_idle observable
+  run ring_node_idle no_reset_rule
+fi
+if selected lane_clear; then
+  run lane_clear stuck &
+  run lane_clear inverted &
+  wait
+  run lane_clear observable
+fi
+if selected crossing_capture; then
+  run crossing_capture equivalent
+  run crossing_capture observable
+  run crossing_capture no_width_rule
+fi
 
 # VERDICTS
 # A fault that a legal stimulus can tell apart must break its proof, by a
@@ -53,11 +77,20 @@ verdict() {
   esac
 }
 
-verdict ring_node_idle equivalent proof "idle_seen stuck at 1 equals the node"
-verdict ring_node_idle observable apart "idle_seen stuck at 0 is told apart"
-verdict ring_node_idle no_reset_rule apart "idle_seen stuck at 1 is told apart without the reset rule"
-verdict lane_clear stuck proof "lane 2 clear compare stuck at 1 equals the tile"
-verdict lane_clear inverted proof "lane 2 clear compare inverted equals the tile"
-verdict lane_clear observable apart "lane 3 clear compare stuck at 1 is told apart"
+if selected ring_node_idle; then
+  verdict ring_node_idle equivalent proof "idle_seen stuck at 1 equals the node"
+  verdict ring_node_idle observable apart "idle_seen stuck at 0 is told apart"
+  verdict ring_node_idle no_reset_rule apart "idle_seen stuck at 1 is told apart without the reset rule"
+fi
+if selected lane_clear; then
+  verdict lane_clear stuck proof "lane 2 clear compare stuck at 1 equals the tile"
+  verdict lane_clear inverted proof "lane 2 clear compare inverted equals the tile"
+  verdict lane_clear observable apart "lane 3 clear compare stuck at 1 is told apart"
+fi
+if selected crossing_capture; then
+  verdict crossing_capture equivalent proof "status capture with ~acknowledge stuck at 1 equals the node"
+  verdict crossing_capture observable apart "status capture with ~acknowledge stuck at 0 is told apart"
+  verdict crossing_capture no_width_rule apart "status capture with ~acknowledge stuck at 1 is told apart without the reset widths"
+fi
 
 exit $status
