@@ -272,7 +272,7 @@ Changes after the freeze:
      - ``mve_mac`` selects its lanes' drain data and the rounding step's exponent and range flags by naming each entry, and ``mve_drain`` loads its pending block and its wait flag under one enable each
      - a review finding: at 3 lanes the unit that serves one lane read ``drain_data`` past its single entry (and at 5 lanes past its third), and the rounding step indexed three entries with two bits. The RTL gave X there, the reference synthesis reported it, and the tile's equivalence job had to take the RTL's X as a don't-care. The drain's two pending registers were written under two exclusive conditions, which the reference also gave an X default. After the change the reference synthesis reports no X at 3, 4 or 5 lanes, at either level, and the equivalence job takes X as free
 
-Five mutants of the tile's present draw change no output at the ports: a lane's clock gate held open, a sticky bit that decides no rounding (proved equal to the true adder over the pipeline's depth), a bank write half a cycle early that only the bypass could see, and two result slots flagged early that the result writer never reads before they land. Two attempts found no port test for any of them.
+Five mutants of the tile's present draw change no output at the ports: a lane's clock gate held open, a sticky bit that decides no rounding (proved equal to the true adder over the pipeline's depth), the status crossing's capture held open while its acknowledge is high, and two result slots flagged early that the result writer never reads before they land. Two attempts found no port test for the first, second and last two. The capture shows only after a core reset shorter than the interface's minimum width, and ``make proofs`` proves it equal to the RTL under those widths (``tests/proofs``, ``crossing_capture``). The tile catches 25 of them in 30 against the bar of 26, which ``signoff/pending`` lists.
 
 A third attempt on these five checks the internal behaviours above from inside the testbench. Each check catches its mutant when the mutant is planted in a copy of the RTL, in both simulators, but none can see it in the mutant check, which simulates the flat netlist of the tile, where no module is left for a checker to bind into. The sign-off command also refuses these checks in its own bench, so they run in the project's own run of the testbench.
 
