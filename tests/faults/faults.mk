@@ -1,6 +1,7 @@
 # Every target but the RTL's damages a built file in place. Run them only in
 # a throw-away copy of the project, as the sign-off faults check does. The
-# RTL's target patches its own copy of the RTL in the build folder.
+# RTL's targets patch their own copies of the RTL in the build folder, under
+# RESETS_BUILD.
 include tools/tools.mk
 
 PYTHON      ?= python3
@@ -36,7 +37,7 @@ TILE_START  := $(TILE_BASE)/2_floorplan.odb
 endif
 
 .PHONY: tile-scan-link engine-scan-link grow-die bank-orientation station-band cut-spef feedthrough bus-plan slvt tile-track \
-	channel-cell wire-m7 crossing-own-reset
+	channel-cell wire-m7 crossing-own-reset crossing-restart-term
 
 # LAYOUT DATABASES
 tile-scan-link:
@@ -78,7 +79,10 @@ channel-cell wire-m7:
 # RTL
 # The crossing's receiving side restarts on its own domain's reset alone.
 # The crossing's bench and both reset runs at the engine's ports must fail.
-CROSSING_FAULT := build/unit_resets/crossing_own_reset
+RESETS_BUILD   ?= build/unit_resets
+CROSSING_FAULT := $(RESETS_BUILD)/crossing_own_reset
+RESTART_FAULT  := $(RESETS_BUILD)/crossing_restart_term
+export RESETS_BUILD
 
 crossing-own-reset:
 	rm -rf $(CROSSING_FAULT)
@@ -99,3 +103,24 @@ crossing-own-reset:
 	grep '^ERROR' $(CROSSING_FAULT)/resets.log | grep -m 1 'in the first ring cycle after it' | cut -c 1-200; \
 	if [ -n "$$missed" ]; then echo "fault crossing_own_reset: not caught by$$missed (logs in $(CROSSING_FAULT))"; exit 1; fi; \
 	echo "fault crossing_own_reset: caught by the crossing's bench and both reset runs"
+
+# The ring node's status crossing restarts its receiving side while it sees a
+# core reset with the ring running, instead of in a joint reset. The patch
+# plants it in a renamed copy of the crossing, so the ring master's crossings
+# stay as they are. The reset run with core resets of minimum width must fail.
+# It passes, because the faulty copy keeps within the bound on its age, so
+# the target reports the fault as not caught.
+crossing-restart-term:
+	rm -rf $(RESTART_FAULT)
+	mkdir -p $(RESTART_FAULT)
+	cp -r rtl $(RESTART_FAULT)/
+	patch -d $(RESTART_FAULT) -p1 --no-backup-if-mismatch --quiet < tests/faults/crossing_restart_term.patch
+	@tests/unit/run_resets.sh $(RESTART_FAULT)/rtl > $(RESTART_FAULT)/resets.log 2>&1; \
+	grep '^ERROR' $(RESTART_FAULT)/resets.log | grep -m 1 'minimum core reset' | cut -c 1-200; \
+	if grep -q '^reset runs: minimum_core_reset FAIL' $(RESTART_FAULT)/resets.log && \
+		grep '^ERROR' $(RESTART_FAULT)/resets.log | grep -q 'minimum core reset'; then \
+		echo "fault crossing_restart_term: caught by the reset run with core resets of minimum width"; \
+	else \
+		echo "fault crossing_restart_term: not caught by the reset run with core resets of minimum width (log $(RESTART_FAULT)/resets.log)"; \
+		exit 1; \
+	fi

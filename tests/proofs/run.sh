@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${PROOFS_BUILD:-$root/build/proofs}
-proofs=${*:-ring_node_idle lane_clear crossing_capture}
+proofs=${*:-ring_node_idle lane_clear crossing_capture crossing_reset_term}
 mkdir -p "$build"
 cd "$root/tests/proofs"
 status=0
@@ -45,6 +45,14 @@ if selected crossing_capture; then
   run crossing_capture equivalent
   run crossing_capture observable
   run crossing_capture no_width_rule
+fi
+if selected crossing_reset_term; then
+  run crossing_reset_term longer_reset &
+  run crossing_reset_term minimum_width &
+  wait
+  run crossing_reset_term free_counts &
+  run crossing_reset_term observable &
+  wait
 fi
 
 # VERDICTS
@@ -91,6 +99,12 @@ if selected crossing_capture; then
   verdict crossing_capture equivalent proof "status capture with ~acknowledge stuck at 1 equals the node"
   verdict crossing_capture observable apart "status capture with ~acknowledge stuck at 0 is told apart"
   verdict crossing_capture no_width_rule apart "status capture with ~acknowledge stuck at 1 is told apart without the reset widths"
+fi
+if selected crossing_reset_term; then
+  verdict crossing_reset_term longer_reset proof "status restart with '!destination_rst_n' inverted equals the node under core resets of 4 ring_clk edges"
+  verdict crossing_reset_term minimum_width apart "status restart with '!destination_rst_n' inverted is told apart under the interface's reset widths"
+  verdict crossing_reset_term free_counts apart "status restart with '!destination_rst_n' inverted is told apart under core resets of 4 ring_clk edges without quiet counts"
+  verdict crossing_reset_term observable apart "status restart with '!source_rst_n_seen' stuck at 1 is told apart"
 fi
 
 exit $status

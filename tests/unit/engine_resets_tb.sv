@@ -17,6 +17,9 @@ module engine_resets_tb;
   localparam int CONFIG_MARGIN = 20;       // clk cycles from a configuration write leaving ring_out to its block
   localparam int COUNT_LATENCY = 11;       // clk cycles from a beat at the operand port to its count
   localparam int STATUS_AGE = 12;          // ring_clk cycles, the oldest copy that a status read may return
+  localparam int CORE_RESET_RING = 3;      // ring_clk cycles, the shortest core reset
+  localparam int COUNTING_BEATS = 64;      // clipping beats before a reset and before the reads after it
+  localparam int READ_ROUNDS = 2;          // bursts of SAT_COUNT reads after a core reset of minimum width
   localparam int WORD_WAIT = 4000;         // clk cycles for a block's last word after its last beat
   localparam int EXTRA_WORD_WINDOW = 300;  // clk cycles watched for words after the last expected one
   localparam int LATE_SET = 200;           // clk cycles from the last beat of block 0 to its set in ring_reset
@@ -657,16 +660,8 @@ module engine_resets_tb;
     return (at - clk_time[clipping_cycles[index] + COUNT_LATENCY - 1]) / RING_PERIOD;
   endfunction
 
-  task automatic run_ring_reset();
-    int          first;
-    int          saturation [TILES];
-    logic [7:0]  headers [$];
-    logic [15:0] values [$];
-    int          edges [$];
-    logic [15:0] waits [TILES];
-    logic [15:0] status_expected;
-    bit          complete;
-
+  // Block 1 of the clipping case clips in every lane from clipping_beat on.
+  task automatic load_clipping(output int first, output int saturation [TILES]);
     load_case({clipping_root, "clipping"}, first);
     for (int tile = 0; tile < TILES; tile++)
       saturation[tile] = int'(status_mem[tile]);
@@ -678,6 +673,19 @@ module engine_resets_tb;
                        saturation[tile], saturation[0] / LANES));
         end_run();
       end
+  endtask
+
+  task automatic run_ring_reset();
+    int          first;
+    int          saturation [TILES];
+    logic [7:0]  headers [$];
+    logic [15:0] values [$];
+    int          edges [$];
+    logic [15:0] waits [TILES];
+    logic [15:0] status_expected;
+    bit          complete;
+
+    load_clipping(first, saturation);
 
     // Block 0's set is held back, so that every tile's drain waits for it.
     cb_released = 0;
@@ -772,6 +780,131 @@ module engine_resets_tb;
     end
   endtask
 
+  // CORE RESET OF MINIMUM WIDTH
+
+  // rst_n is low for exactly CORE_RESET_RING ring cycles while every tile
+  // counts, from a different point of the ring cycle in each trial. Once the
+  // tiles count again, every SAT_COUNT read must return a count of the new
+  // block no older than STATUS_AGE ring cycles.
+  real minimum_reset_phase [$] = '{0.2, 0.6, 1.0, 1.4, 1.8, 2.2, 2.6, 3.0, 3.4, 3.8, 4.2, 4.6};
+
+  // Checks a SAT_COUNT read against the counts since the last core reset and
+  // returns the copy's age in ring cycles.
+  function automatic real check_count(string what, int tile, logic [15:0] value, int header_edge);
+    int node_edge = header_edge + 1 + RING_POSITION[tile];
+    int lowest = count_at(ring_time[node_edge] - STATUS_AGE * RING_PERIOD);
+    int highest = count_at(ring_time[node_edge + 1]);
+    real age = count_age(int'(value), ring_time[node_edge]);
+
+    if ($isunknown(value) || int'(value) < lowest)
+      fail($sformatf("%s: tile %0d SAT_COUNT read %0d, while the core counted %0d %0d ring cycles before the header reached the node, so the copy is %0.1f ring cycles old",
+                     what, tile, value, lowest, STATUS_AGE, age));
+    else if (int'(value) > highest || value % LANES != 0)
+      fail($sformatf("%s: tile %0d SAT_COUNT read %0d, which the core never counted since the reset (%0d when the node took its copy)",
+                     what, tile, value, highest));
+    return age;
+  endfunction
+
+  task automatic run_minimum_core_reset();
+    int          first;
+    int          clipping;
+    int          saturation [TILES];
+    logic [7:0]  headers [$];
+    logic [15:0] values [$];
+    int          edges [$];
+    bit          complete;
+    int          errors_before;
+
+    load_clipping(first, saturation);
+    clipping = first + 1;
+    write_config(block_mode[clipping], block_length[clipping]);
+    schedule.push_back(clipping);
+    op_released = 1;
+
+    foreach (minimum_reset_phase[trial]) begin
+      string what;
+      real   reset_start;
+      real   age;
+      real   youngest = STATUS_AGE;
+      real   oldest = 0.0;
+      real   age_total = 0.0;
+      int    reads = 0;
+      int    lowest_read = 1 << 30;
+      int    highest_read = 0;
+
+      errors_before = errors;
+      what = $sformatf("minimum core reset %0d (rst_n low %0.1f ns from %0.1f ns after a ring edge)", trial,
+                       CORE_RESET_RING * RING_PERIOD, minimum_reset_phase[trial]);
+
+      // the reset while every tile counts
+      wait (clipping_cycles.size() >= COUNTING_BEATS);
+      if (op_position >= schedule.size())
+        fail($sformatf("%s: the clipping block ended before the reset", what));
+      @(posedge ring_clk);
+      #(minimum_reset_phase[trial]);
+      rst_n = 1'b0;
+      reset_start = $realtime;
+
+      // The schedule and the count history start again while the senders
+      // are held, and the reset still ends at its exact width.
+      new_schedule();
+      clipping_cycles.delete();
+      counted_from = 0;
+      block_received = 0;
+      block_mismatches = 0;
+      schedule.push_back(clipping);
+      op_released = 1;
+      if ($realtime >= reset_start + CORE_RESET_RING * RING_PERIOD)
+        fail($sformatf("%s: op_reset and cb_reset rose only %0.3f ns into the reset", what, $realtime - reset_start));
+      else
+        #(reset_start + CORE_RESET_RING * RING_PERIOD - $realtime);
+      rst_n = 1'b1;
+
+      // reads of every tile once the counts move again
+      wait (clipping_cycles.size() >= COUNTING_BEATS);
+      for (int round = 0; round < READ_ROUNDS; round++) begin
+        headers.delete();
+        for (int tile = 0; tile < TILES; tile++)
+          headers.push_back({1'b0, 4'((tile + trial + round) % TILES), SAT_COUNT_REGISTER});
+        headers.push_back({1'b0, MASTER, STATUS_REGISTER});
+        ring_burst(headers, values, edges);
+        for (int index = 0; index < TILES; index++) begin
+          age = check_count(what, int'(headers[index][6:3]), values[index], edges[index]);
+          youngest = age < youngest ? age : youngest;
+          oldest = age > oldest ? age : oldest;
+          age_total += age;
+          lowest_read = int'(values[index]) < lowest_read ? int'(values[index]) : lowest_read;
+          highest_read = int'(values[index]) > highest_read ? int'(values[index]) : highest_read;
+          reads++;
+        end
+        if (values[TILES] !== 16'h0002)
+          fail($sformatf("%s: STATUS read %h during block 0 after it, expected 0002", what, values[TILES]));
+      end
+      if (errors == errors_before)
+        $display("%s: %0d SAT_COUNT reads of %0d to %0d, copies %0.1f to %0.1f ring cycles old, %0.2f on average",
+                 what, reads, lowest_read, highest_read, youngest, oldest, age_total / reads);
+    end
+    if (op_position >= schedule.size())
+      fail("the clipping block ended before the reads after the last reset");
+
+    // the last block against the model
+    errors_before = errors;
+    wait_words("minimum core resets, the clipping block after the last", complete);
+    headers = '{{1'b0, MASTER, STATUS_REGISTER}};
+    for (int tile = 0; tile < TILES; tile++)
+      headers.push_back({1'b0, 4'(tile), SAT_COUNT_REGISTER});
+    ring_burst(headers, values, edges);
+    if (values[0] !== 16'h0102)
+      fail($sformatf("STATUS read %h after the clipping block, expected 0102", values[0]));
+    for (int tile = 0; tile < TILES; tile++)
+      if (values[tile + 1] !== 16'(saturation[tile]))
+        fail($sformatf("tile %0d SAT_COUNT read %0d after the clipping block, the model gives %0d", tile,
+                       values[tile + 1], saturation[tile]));
+    if (errors == errors_before)
+      $display("minimum core resets: the clipping block after the last gave the model's %0d words and SAT_COUNT %0d in every tile",
+               block_received, saturation[0]);
+  endtask
+
   // SEQUENCE
 
   string clipping_root = "";
@@ -795,6 +928,7 @@ module engine_resets_tb;
     case (test)
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "minimum_core_reset": run_minimum_core_reset();
       default:      fail({"unknown test ", test});
     endcase
     end_run();

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Usage: run_resets.sh [RTL folder] [seed]. LANES=4 takes the folder's package of the 4-lane derivative.
+# Usage: run_resets.sh [RTL folder] [seed]. LANES=4 takes the folder's package of the 4-lane derivative,
+# and RESETS_BUILD sets another build folder.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -23,7 +24,12 @@ esac
 [ -f "$package" ] || stop "no package $package"
 [ -f "$cells" ] && [ -f "$tie_cells" ] || stop "no cell models at $cells or $tie_cells"
 command -v verilator > /dev/null || stop "no Verilator"
-build=$root/build/unit_resets/l${lanes}_$(printf %s "$rtl" | cksum | cut -d ' ' -f 1)
+builds=${RESETS_BUILD:-$root/build/unit_resets}
+case $builds in
+  /*) ;;
+  *) builds=$PWD/$builds ;;
+esac
+build=$builds/l${lanes}_$(printf %s "$rtl" | cksum | cut -d ' ' -f 1)
 rm -rf "$build"
 mkdir -p "$build"
 echo "reset runs: $lanes lanes, RTL $rtl, logs in $build"
@@ -51,12 +57,12 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-S
 # RUNS
 # A run passes on its own pass line with no error before it.
 status=0
-for run in core_reset ring_reset; do
+for run in core_reset ring_reset minimum_core_reset; do
   log=$build/$run.log
   (cd "$root" && timeout 600 "$build/obj/bench" +verilator+rand+reset+2 +verilator+seed+"$seed" +test=$run \
     +clipping="$build/cases") > "$log" 2>&1
   code=$?
-  grep -e '^ERROR' -e '^core reset' -e '^ring reset' -e '^RESETS' "$log" | cut -c 1-300
+  grep -e '^ERROR' -e '^core reset' -e '^ring reset' -e '^minimum core reset' -e '^RESETS' "$log" | cut -c 1-300
   if [ $code -eq 0 ] && grep -q "^RESETS PASS $run" "$log" && ! grep -q -e '^ERROR' -e '%Error' "$log"; then
     echo "reset runs: $run PASS"
   else
