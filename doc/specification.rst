@@ -271,8 +271,13 @@ Changes after the freeze:
    * - ``37a0eef``
      - ``mve_mac`` selects its lanes' drain data and the rounding step's exponent and range flags by naming each entry, and ``mve_drain`` loads its pending block and its wait flag under one enable each
      - a review finding: at 3 lanes the unit that serves one lane read ``drain_data`` past its single entry (and at 5 lanes past its third), and the rounding step indexed three entries with two bits. The RTL gave X there, the reference synthesis reported it, and the tile's equivalence job had to take the RTL's X as a don't-care. The drain's two pending registers were written under two exclusive conditions, which the reference also gave an X default. After the change the reference synthesis reports no X at 3, 4 or 5 lanes, at either level, and the equivalence job takes X as free
+   * - ``0006a33``
+     - ``mve_crossing`` restarts its receiving side only while both sides are in reset, each as its own clock sees it. The ring master's status flag and the tile node's hidden flag follow the core reset alone
+     - a failing test: after a core reset alone, block 0 ran with the MODE and BLOCK_N of before the reset, and after a ring reset alone a status read in the first cycle returned a copy 40 ring cycles old
 
 Five mutants of the tile's present draw change no output at the ports: a lane's clock gate held open, a sticky bit that decides no rounding (proved equal to the true adder over the pipeline's depth), the status crossing's capture held open while its acknowledge is high, and two result slots flagged early that the result writer never reads before they land. Two attempts found no port test for the first, second and last two. The capture shows only after a core reset shorter than the interface's minimum width, and ``make proofs`` proves it equal to the RTL under those widths (``tests/proofs``, ``crossing_capture``). The tile catches 25 of them in 30 against the bar of 26, which ``signoff/pending`` lists.
+
+The control draw of release 1.0's tile also leaves one survivor in the same crossing, ``!destination_rst_n`` inverted in the restart term, and catches 18 of 20, above its bar. This mutant is not equal to the RTL. After a core reset of exactly the minimum width its status handshake can run one ``ring_clk`` cycle apart from the RTL's, which ``crossing_reset_term`` in ``tests/proofs`` shows, but its copy stays within the age bound of the interface specification. The reset run with core resets of minimum width therefore passes on it, and its planted fault (``crossing-restart-term`` in ``tests/faults``) is a listed miss.
 
 A third attempt on these five checks the internal behaviours above from inside the testbench. Each check catches its mutant when the mutant is planted in a copy of the RTL, in both simulators, but none can see it in the mutant check, which simulates the flat netlist of the tile, where no module is left for a checker to bind into. The sign-off command also refuses these checks in its own bench, so they run in the project's own run of the testbench.
 

@@ -35,6 +35,28 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# PORT BUFFERS
+# Setup repair at placement may take out the buffer of an input port, and
+# the port then drives logic directly. Each such input gets a buffer again,
+# kept out of the repair so that it is neither removed nor resized away.
+set block [ord::get_db_block]
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name [$net getName]_port -net_name [$net getName]_port]
+    set_dont_touch $buffer
+    puts "port buffer on [$net getName]"
+  }
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 set repair_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_options

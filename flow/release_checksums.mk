@@ -1,7 +1,7 @@
 # RELEASED LAYOUTS
-# The netlist, DEF and SPEF of each released level's signed layout, after
-# its hold ECO or ECO 1's stage, against the checksums of its release. The
-# speed grade's six files were added from release 1.3.
+# The netlist, DEF and SPEF of each level of release 1.3, after its hold ECO
+# or ECO 1's stage, against the checksums of its last whole sign-off run. A
+# release's own checksums are those of the list at its tag.
 # make release-checksums-write writes the list from a build that holds them.
 RELEASE_CHECKSUMS := runs/release_checksums.sha256
 RELEASED_LEVELS   := mve_tile mve_engine mve_tile_l4 mve_engine_l4 mve_tile_l4_eco1 mve_engine_l4_eco1 \
@@ -15,7 +15,7 @@ release-checksums:
 		|| { echo "release checksums: FAIL"; exit 1; }
 
 release-checksums-write:
-	{ echo "# Written by make release-checksums-write: the signed layouts of the released levels."; \
+	{ echo "# Written by make release-checksums-write: the layouts of the levels of release 1.3 at their last whole sign-off run."; \
 	  sha256sum $(RELEASED_FILES); } > $(RELEASE_CHECKSUMS)
 
 # A list with one checksum changed must fail.

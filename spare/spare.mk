@@ -101,7 +101,7 @@ spare-checksums:
 		|| { echo "spare checksums: FAIL"; exit 1; }
 
 spare-checksums-write:
-	{ echo "# Written by make spare-checksums-write: the signed layouts of the spare base."; \
+	{ echo "# Written by make spare-checksums-write: the layouts of the spare base at their last whole sign-off run."; \
 	  sha256sum $(SPARE_FILES); } > $(SPARE_CHECKSUMS)
 
 # A list with one checksum changed must fail.

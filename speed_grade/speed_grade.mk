@@ -69,8 +69,11 @@ TIMING_VTS := RVT LVT SLVT
 
 # ENGINE ECO
 # Shift-mode hold and functional setup are repaired together, in both modes
-# at once, on the routed engine.
+# at once, on the routed engine. The ECO times the inputs against the
+# register that the clock tree stage found nearest the mean clock arrival,
+# and sign-off against the one nearest it in the routed engine, which reads
+# the inputs 16 to 20 ps worse in this layout. The setup margin covers that.
 ENGINE_ECO_SCRIPT := flow/eco_modes.tcl
-ENGINE_ECO_ARGS   := ECO_SETUP_MARGIN=10
+ENGINE_ECO_ARGS   := ECO_SETUP_MARGIN=30
 
 endif
