@@ -1,16 +1,16 @@
 Bus plan of ECO 2
 =================
 
-ECO 2 changes the spare tile in its metal and via layers only. Its engine ``mve_engine_l4_eco2`` is the spare engine's database with ECO 2's tile views, and its netlist, DEF and SPEF are the spare engine's byte for byte (the DEF's SHA-256 begins with ``a86c40b8efc6``). Only its GDS differs, since the ECO 2 tile is merged into it. The buses, stations, layers and feedthroughs of the note *Bus plan of the spare base* therefore hold. This note gives ECO 2's own tables from its flat run, which ``make LANES=4 ECO=2 bus-plan-check`` compares with the routed databases by the rules of *Bus plan*.
+ECO 2 changes the spare tile in its metal and via layers only. Its engine ``mve_engine_l4_eco2`` is the spare engine's database with ECO 2's tile views, and its netlist, DEF and SPEF are the spare engine's byte for byte (the DEF's SHA-256 begins with ``ceefa5044afc``). Only its GDS differs, since the ECO 2 tile is merged into it. The buses, stations, layers and feedthroughs of the note *Bus plan of the spare base* therefore hold. This note gives ECO 2's own tables from its flat run, which ``make LANES=4 ECO=2 bus-plan-check`` compares with the routed databases by the rules of *Bus plan*.
 
 Flat timing
 -----------
 
 The ECO 2 engine is timed flat with its own netlist and SPEF and with the ECO 2 tile's, in both modes at SS and FF, against the 1.111 ns clock, and the run stops or fails on the conditions of *Bus plan*, which include an endpoint that misses in any path group (setup at SS, hold at SS and FF, in both modes). With every wire resistance of the tile's SPEF made 40 times larger (``make LANES=4 ECO=2 flat-timing-fault``), the ``func`` session at SS failed with 51655 endpoints missing, the worst at -2.239 ns of setup.
 
-The tables of this note come from the run of 2026-12-24 at 02:17 UTC, which has the input digest ``12820fe12dab``. It used the scripts of commit ``47b6168`` on the ECO 2 tile's database after its metal change and on the spare engine's repaired (ECO) database, both built with the flow of commit ``40a539d``. Paths through the SRAM macros rest on their typical-only views, so figures that include them are estimates. The brackets give the number of endpoints that fail.
+The tables of this note come from the run of 2026-12-24 at 06:02 UTC, which has the input digest ``135b4c12131b``. It used the scripts of commit ``14b8239`` on the ECO 2 tile's database after its metal change and on the spare engine's repaired (ECO) database. The engine's database was built with the flow of the same commit, and the tile's with that of commit ``8261979``, which differs from it only in the engine's ECO. Paths through the SRAM macros rest on their typical-only views, so figures that include them are estimates. The brackets give the number of endpoints that fail.
 
-Against the spare base's run, every figure of the tables is the same to the printed precision except three, each by 2 ps or less. The ring reset's row-to-tile hop of row 0 has 3.623 ns of setup (3.622 ns in the spare base), the ring reset in shift mode 8.623 ns (8.622 ns) and the worst ``scan_clk`` setup 4.307 ns (4.305 ns). The worst ``clk`` setup, 0.044 ns, is on the same path as in the spare base, from ``l3_operand_a[3]`` to ``l4_leading_zeros[4]`` in the upper adder of lane 2, here in ``u_tile_e1`` instead of ``u_tile_e0``. None of the run's endpoints fails.
+Against the spare base's run, every figure of the tables is the same to the printed precision. The worst ``clk`` setup, 0.044 ns, is on the same path as in the spare base, from ``l3_operand_a[3]`` to ``l4_leading_zeros[4]`` in the upper adder of lane 2, here in ``u_tile_e1`` instead of ``u_tile_e0``. None of the run's endpoints fails.
 
 Worst slack per path group (ns), with the failing endpoints in brackets
 
@@ -30,100 +30,100 @@ Bus         Segment                 Row  Setup SS  Hold SS  Hold FF
 ==========  ======================  ===  ========  =======  =======
 operand     E0 port to E1 head      -    0.594     0.104    0.039
 operand     E1 head to E2 trunk     0    0.782     0.059    0.020
-operand     E1 head to E2 trunk     1    0.602     0.054    0.023
+operand     E1 head to E2 trunk     1    0.601     0.054    0.023
 operand     E1 head to E2 trunk     2    0.431     0.089    0.040
-operand     E1 head to E2 trunk     3    0.475     0.156    0.069
+operand     E1 head to E2 trunk     3    0.473     0.156    0.069
 operand     E2 trunk to E3 row      0    0.760     0.061    0.028
 operand     E2 trunk to E3 row      1    0.587     0.100    0.040
-operand     E2 trunk to E3 row      2    0.472     0.168    0.072
+operand     E2 trunk to E3 row      2    0.474     0.168    0.072
 operand     E2 trunk to E3 row      3    0.357     0.138    0.065
-operand     E3 row to E4 tile       0    0.556     0.233    0.085
+operand     E3 row to E4 tile       0    0.555     0.233    0.085
 operand     E3 row to E4 tile       1    0.403     0.229    0.092
 operand     E3 row to E4 tile       2    0.240     0.232    0.092
-operand     E3 row to E4 tile       3    0.177     0.213    0.076
-codebook    port to head            -    0.370     0.099    0.042
+operand     E3 row to E4 tile       3    0.175     0.213    0.076
+codebook    port to head            -    0.370     0.098    0.042
 codebook    head to trunk           0    0.450     0.075    0.032
 codebook    head to trunk           1    0.581     0.104    0.045
-codebook    head to trunk           2    0.531     0.082    0.033
+codebook    head to trunk           2    0.531     0.082    0.032
 codebook    head to trunk           3    0.317     0.137    0.062
-codebook    trunk to row            0    0.518     0.087    0.033
-codebook    trunk to row            1    0.745     0.098    0.038
-codebook    trunk to row            2    0.667     0.149    0.067
+codebook    trunk to row            0    0.519     0.087    0.033
+codebook    trunk to row            1    0.745     0.099    0.038
+codebook    trunk to row            2    0.667     0.150    0.067
 codebook    trunk to row            3    0.609     0.157    0.073
-codebook    row to tile             0    0.318     0.230    0.084
-codebook    row to tile             1    0.541     0.233    0.095
+codebook    row to tile             0    0.319     0.230    0.084
+codebook    row to tile             1    0.542     0.233    0.095
 codebook    row to tile             2    0.507     0.232    0.095
 codebook    row to tile             3    0.254     0.214    0.076
 pull        collector to trunk      0    0.681     0.160    0.074
-pull        collector to trunk      1    0.808     0.091    0.036
+pull        collector to trunk      1    0.810     0.090    0.036
 pull        collector to trunk      2    0.852     0.115    0.051
 pull        collector to trunk      3    0.792     0.101    0.043
 pull        trunk to row            0    0.546     0.270    0.131
 pull        trunk to row            1    0.809     0.102    0.039
 pull        trunk to row            2    0.770     0.122    0.047
 pull        trunk to row            3    0.728     0.189    0.088
-pull        row to tile             0    0.425     0.418    0.179
+pull        row to tile             0    0.426     0.418    0.179
 pull        row to tile             1    0.654     0.243    0.099
 pull        row to tile             2    0.627     0.246    0.103
 pull        row to tile             3    0.356     0.363    0.152
-result      tile to row             0    0.694     0.106    0.056
-result      tile to row             1    0.653     0.124    0.057
+result      tile to row             0    0.693     0.106    0.056
+result      tile to row             1    0.654     0.125    0.058
 result      tile to row             2    0.655     0.183    0.084
 result      tile to row             3    0.698     0.108    0.056
 result      row to trunk            0    0.546     0.072    0.031
-result      row to trunk            1    0.768     0.061    0.027
+result      row to trunk            1    0.768     0.060    0.027
 result      row to trunk            2    0.718     0.091    0.041
 result      row to trunk            3    0.588     0.157    0.073
-result      trunk to capture        0    0.608     0.194    0.089
+result      trunk to capture        0    0.608     0.192    0.088
 result      trunk to capture        1    0.761     0.113    0.041
-result      trunk to capture        2    0.783     0.069    0.024
+result      trunk to capture        2    0.785     0.069    0.024
 result      trunk to capture        3    0.727     0.118    0.051
-res_push    tile to row             0    0.737     0.148    0.075
-res_push    tile to row             1    0.703     0.192    0.084
+res_push    tile to row             0    0.738     0.148    0.075
+res_push    tile to row             1    0.704     0.191    0.084
 res_push    tile to row             2    0.698     0.192    0.086
 res_push    tile to row             3    0.660     0.206    0.108
-res_push    row to trunk            0    0.542     0.331    0.160
-res_push    row to trunk            1    0.798     0.097    0.044
-res_push    row to trunk            2    0.791     0.121    0.052
+res_push    row to trunk            0    0.544     0.331    0.160
+res_push    row to trunk            1    0.797     0.098    0.044
+res_push    row to trunk            2    0.791     0.122    0.052
 res_push    row to trunk            3    0.618     0.284    0.132
-res_push    trunk to collector      0    0.703     0.206    0.091
+res_push    trunk to collector      0    0.703     0.206    0.090
 res_push    trunk to collector      1    0.803     0.110    0.042
 res_push    trunk to collector      2    0.788     0.121    0.049
 res_push    trunk to collector      3    0.857     0.106    0.047
 drain_done  tile to row             0    0.733     0.098    0.057
-drain_done  tile to row             1    0.715     0.164    0.069
+drain_done  tile to row             1    0.716     0.163    0.069
 drain_done  tile to row             2    0.693     0.189    0.086
 drain_done  tile to row             3    0.661     0.202    0.106
 drain_done  row to trunk            0    0.749     0.162    0.076
-drain_done  row to trunk            1    0.819     0.062    0.026
+drain_done  row to trunk            1    0.818     0.062    0.027
 drain_done  row to trunk            2    0.767     0.144    0.063
 drain_done  row to trunk            3    0.593     0.309    0.141
-drain_done  trunk to issue          0    0.733     0.131    0.064
-drain_done  trunk to issue          1    0.805     0.079    0.030
-drain_done  trunk to issue          2    0.789     0.124    0.050
+drain_done  trunk to issue          0    0.734     0.131    0.064
+drain_done  trunk to issue          1    0.804     0.079    0.030
+drain_done  trunk to issue          2    0.790     0.123    0.050
 drain_done  trunk to issue          3    0.855     0.114    0.049
-core_reset  synchronizer to trunk   0    0.790     0.148    0.076
+core_reset  synchronizer to trunk   0    0.789     0.148    0.076
 core_reset  synchronizer to trunk   1    0.562     0.302    0.162
 core_reset  synchronizer to trunk   2    0.506     0.342    0.180
 core_reset  synchronizer to trunk   3    0.326     0.497    0.257
 core_reset  trunk to row            0    0.849     0.114    0.049
-core_reset  trunk to row            1    0.774     0.138    0.057
+core_reset  trunk to row            1    0.773     0.139    0.057
 core_reset  trunk to row            2    0.757     0.171    0.071
 core_reset  trunk to row            3    0.691     0.232    0.106
 core_reset  row to tile             0    0.640     0.259    0.099
-core_reset  row to tile             1    0.629     0.273    0.115
+core_reset  row to tile             1    0.628     0.274    0.115
 core_reset  row to tile             2    0.642     0.253    0.104
 core_reset  row to tile             3    0.634     0.257    0.097
-ring_reset  synchronizer to trunk   0    4.667     0.182    0.086
+ring_reset  synchronizer to trunk   0    4.666     0.182    0.086
 ring_reset  synchronizer to trunk   1    4.554     0.283    0.133
-ring_reset  synchronizer to trunk   2    4.543     0.291    0.139
-ring_reset  synchronizer to trunk   3    4.424     0.327    0.156
+ring_reset  synchronizer to trunk   2    4.542     0.291    0.139
+ring_reset  synchronizer to trunk   3    4.423     0.328    0.156
 ring_reset  trunk to row            0    4.729     0.163    0.071
 ring_reset  trunk to row            1    4.724     0.135    0.061
-ring_reset  trunk to row            2    4.608     0.176    0.082
+ring_reset  trunk to row            2    4.607     0.176    0.082
 ring_reset  trunk to row            3    4.671     0.194    0.096
-ring_reset  row to tile             0    3.623     0.364    0.166
-ring_reset  row to tile             1    3.668     0.367    0.168
+ring_reset  row to tile             0    3.623     0.363    0.166
+ring_reset  row to tile             1    3.668     0.368    0.168
 ring_reset  row to tile             2    3.721     0.325    0.149
 ring_reset  row to tile             3    3.634     0.405    0.190
 ring        master to u_tile_w0     -    4.084     0.307    0.143
@@ -142,12 +142,12 @@ Worst of each bus in shift mode (ns)
 ==========  ========  =======  =======
 Bus         Setup SS  Hold SS  Hold FF
 ==========  ========  =======  =======
-operand     9.066     0.054    0.020
+operand     9.064     0.054    0.020
 codebook    9.143     0.075    0.032
-pull        9.245     0.091    0.036
-result      9.435     0.061    0.024
-res_push    9.431     0.097    0.042
-drain_done  9.482     0.062    0.026
+pull        9.245     0.090    0.036
+result      9.435     0.060    0.024
+res_push    9.433     0.098    0.042
+drain_done  9.482     0.062    0.027
 core_reset  9.215     0.114    0.049
 ring_reset  8.623     0.135    0.061
 ring        8.786     0.307    0.143
@@ -161,30 +161,30 @@ Wire per layer (um), from the ECO 2 engine's DEF
 ==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
 Bus         Segment                 Nets  Routed   M2      M3       M4      M5       M6      M7      Over tiles  Longest  HPWL
 ==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
-operand     E0 port to E1 head      745   2998.8   345.7   980.1    279.2   946.5    59.6    387.8   0.0         68.6     2930.3
-operand     E1 head to E2 trunk     690   15090.7  312.1   4401.6   328.3   6297.0   139.9   3611.8  0.0         174.7    14853.6
-operand     E2 trunk to E3 row      1495  34742.4  567.7   13289.0  645.1   13301.4  218.0   6721.1  0.0         156.3    34396.4
-operand     E3 row to E4 tile       1264  31496.2  1529.6  10243.1  3788.8  9029.1   1694.2  5211.4  8.4         82.4     31184.1
-codebook    port to head            414   3121.6   259.7   965.0    200.3   1026.7   48.2    621.7   0.0         152.1    3047.5
-codebook    head to trunk           569   15402.7  275.1   4284.9   393.2   5467.0   244.3   4738.1  0.0         164.5    14987.4
-codebook    trunk to row            1252  25035.6  462.1   9325.0   549.0   8856.0   225.0   5618.4  0.0         168.7    24685.8
-codebook    row to tile             852   16440.1  1331.4  2790.8   5040.7  2470.9   4186.2  620.2   11.2        63.9     16281.8
-pull        collector to trunk      29    504.1    29.7    167.8    18.7    156.9    3.1     127.9   0.0         116.5    495.4
+operand     E0 port to E1 head      745   2998.6   344.3   980.0    279.9   947.0    59.6    387.8   0.0         68.6     2930.3
+operand     E1 head to E2 trunk     690   15090.8  311.0   4403.5   329.2   6293.3   140.7   3613.1  0.0         174.7    14853.6
+operand     E2 trunk to E3 row      1495  34743.3  569.1   13281.2  647.7   13305.9  217.2   6722.2  0.0         156.3    34396.4
+operand     E3 row to E4 tile       1264  31503.4  1531.1  10246.9  3788.0  9026.0   1700.7  5210.7  8.4         82.4     31184.1
+codebook    port to head            414   3121.8   258.7   962.6    201.0   1025.1   49.1    625.4   0.0         152.1    3047.5
+codebook    head to trunk           569   15403.2  276.4   4284.7   393.4   5468.4   243.0   4737.3  0.0         164.5    14987.4
+codebook    trunk to row            1252  25031.3  462.1   9317.5   548.9   8862.2   221.1   5619.4  0.0         168.7    24685.8
+codebook    row to tile             852   16440.0  1334.4  2793.2   5039.4  2469.0   4184.4  619.7   11.2        63.9     16281.8
+pull        collector to trunk      29    504.0    29.4    168.1    18.8    156.6    3.1     127.9   0.0         116.5    495.4
 pull        trunk to row            38    919.8    13.3    289.3    29.3    342.7    6.7     238.5   0.0         130.5    912.6
 pull        row to tile             42    863.6    18.0    352.8    61.3    339.5    1.7     90.4    0.2         36.5     862.7
-result      tile to row             1404  15162.2  706.3   2213.4   7224.1  2399.9   1575.2  1043.3  10.1        71.6     15105.7
-result      row to trunk            1071  20892.0  549.0   8262.0   455.2   8763.7   105.6   2756.5  0.0         174.6    20701.5
-result      trunk to capture        827   14768.5  507.3   4212.3   477.3   5831.3   180.4   3560.0  0.0         128.5    14476.1
-res_push    tile to row             39    554.7    31.6    262.4    44.8    164.2    9.0     42.8    0.2         59.1     544.2
-res_push    row to trunk            46    1024.8   19.0    330.7    31.3    458.9    10.2    174.7   0.0         122.8    1018.0
+result      tile to row             1404  15163.5  707.5   2215.8   7226.8  2399.8   1572.4  1041.3  10.1        71.6     15105.7
+result      row to trunk            1071  20891.8  547.6   8267.1   449.5   8765.6   112.4   2749.6  0.0         174.6    20701.5
+result      trunk to capture        827   14765.8  506.1   4211.0   475.0   5827.1   181.0   3565.5  0.0         128.5    14476.1
+res_push    tile to row             39    554.6    31.6    262.4    44.8    164.2    9.0     42.8    0.2         59.1     544.2
+res_push    row to trunk            46    1023.4   19.1    330.7    31.4    460.5    8.6     173.1   0.0         122.8    1018.0
 res_push    trunk to collector      29    431.2    15.7    78.1     10.7    197.0    5.8     124.0   0.0         117.1    429.8
-drain_done  tile to row             38    541.9    20.2    120.0    60.3    230.1    10.2    101.2   0.2         67.5     533.7
-drain_done  row to trunk            39    787.5    16.4    222.1    32.0    389.9    10.1    117.0   0.0         123.9    772.4
+drain_done  tile to row             38    541.8    20.2    119.5    60.2    230.5    10.2    101.2   0.2         67.5     533.7
+drain_done  row to trunk            39    787.5    16.4    222.4    32.0    389.6    10.1    117.0   0.0         123.9    772.4
 drain_done  trunk to issue          27    341.4    16.9    80.1     20.6    136.0    13.0    74.9    0.0         80.8     334.2
 core_reset  synchronizer to trunk   14    285.6    22.1    69.0     26.6    91.5     12.8    63.6    0.0         206.9    255.2
-core_reset  trunk to row            18    327.3    15.4    198.5    4.6     108.9    0.0     0.0     0.0         150.5    323.6
+core_reset  trunk to row            18    327.3    15.3    198.5    4.6     108.9    0.0     0.0     0.0         150.5    323.6
 core_reset  row to tile             11    220.9    27.8    17.8     50.8    37.6     86.2    0.6     0.2         36.7     219.0
-ring_reset  synchronizer to trunk   7     215.7    2.1     31.5     8.7     87.2     2.3     84.0    0.0         189.5    213.0
+ring_reset  synchronizer to trunk   7     215.7    2.1     31.5     8.7     86.8     2.3     84.3    0.0         189.5    213.0
 ring_reset  trunk to row            17    323.6    5.6     95.9     6.7     120.1    1.0     94.2    0.0         134.2    318.6
 ring_reset  row to tile             14    270.8    9.5     73.9     95.9    22.1     43.5    25.9    0.2         39.5     267.0
 ring        master to u_tile_w0     18    113.7    14.8    24.4     50.3    2.9      21.3    0.0     0.2         12.4     114.0
