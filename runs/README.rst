@@ -560,3 +560,12 @@ the router's violations after detailed routing.
      - as run 040
      - 0
      - as run 040
+   * - 044
+     - all twelve levels, laid out again with the crossing mend
+     - sign-off with ``--record``: SIGNOFF OPEN at every level, on the tile mutant row (tiles) and ``levels`` (engines); the grade engine's first run failed slack (-0.009) and electrical
+     - tiles +0.044, +0.057, +0.047, +0.036, +0.054, +0.054; engines +0.054, +0.102, +0.102, +0.007, +0.060, +0.060
+     - 0
+     - tiles +0.011, +0.006, +0.010, +0.008, +0.012, +0.012; engines +0.019, +0.019, +0.019, +0.018, +0.019, +0.019
+     - 6,044, 9,463, 9,725 and 10,314 tracks of first routes in the tiles of release 1.0, the derivative, the grade and the spare base; 2,180, 5,040, 5,671 and 8,829 in their engines; ECO stages incremental
+     - 0
+     - cells of the tiles 4,947, 5,498, 5,513, 5,519, 5,635 and 5,635 um2 and of the spines 3,322, 3,566, 3,566, 3,610, 3,656 and 3,656 um2 (release 1.0, derivative, ECO 1, grade, spare base, ECO 2)
