@@ -32,7 +32,7 @@ Clocks and resets
 
 In scan shift the SoC must drive the same scan clock on both clock ports and hold ``scan_en`` high. In functional operation ``scan_en`` must be held low, and the constraints of the ``func`` mode set it to 0 by case analysis.
 
-In shift mode the crossings between ``clk`` and ``ring_clk`` are timed as paths of one clock, so they depend on where each tree delivers the scan clock. The tile meets hold with ``ring_clk`` at its pin anywhere from 60 ps before to 90 ps after ``clk``, since its hold ECO pads its crossings for that window. The engine must keep its trees within it at every tile, which flat timing checks. In the layout of run 015 ``ring_clk`` reaches the tiles from 3 ps before to 14 ps after ``clk`` at SS and from 5 ps before to 9 ps after it at FF, and flat timing lists these arrivals for every tile.
+In shift mode the crossings between ``clk`` and ``ring_clk`` are timed as paths of one clock, so they depend on where each tree delivers the scan clock. The tile meets hold with ``ring_clk`` at its pin anywhere from 60 ps before to 90 ps after ``clk``, since its hold ECO pads its crossings for that window. The engine must keep its trees within it at every tile, which flat timing checks. In the layouts of run 044 (flat timing with input digest ``e31fa51510ca``) ``ring_clk`` reaches the tiles from 1.0 to 5.5 ps after ``clk`` at SS and from 0.7 to 7.8 ps after it at FF, and flat timing lists these arrivals for every tile.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Every register has a synchronous reset or none, so both clocks must run while a reset is asserted. The engine synchronizes each reset into its own clock with a two-stage synchronizer, and passes the synchronized reset into the other clock through a second one. The minimum assertion times are given with the engine ports in the interface specification. The tiles receive their resets from the spine pipeline, so at the tile ``rst_n`` and ``ring_rst_n`` are synchronous inputs.
 
@@ -60,7 +60,7 @@ Constraints
 
 Times are in ps and loads in fF. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock. Cells and nets carry a derate of 5% early and late, and the two SRAM macros 10%, because they have a typical timing view only.
 
-Port delays count from the mean clock arrival at the registers. The SDC files take that reference from the sign-off command's helper (``/opt/signoff/sdc.tcl``), which gives the bare clock before the clock tree is built and a reference pin after it. The flow must therefore read the SDC again once the tree is built. The tile's timing views for the engine are written from a copy of the tile SDC without its ``set_driving_cell`` line, since the timing model would otherwise count the driver of the clock port into every arc.
+Port delays count from the mean clock arrival at the registers. The SDC files take that reference from the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which gives the bare clock before the clock tree is built and a reference pin after it. The flow must therefore read the SDC again once the tree is built. The tile's timing views for the engine are written from a copy of the tile SDC without its ``set_driving_cell`` line, since the timing model would otherwise count the driver of the clock port into every arc.
 
 Only the ``func`` mode has exceptions. Each has its reason beside it in the file.
 
@@ -146,7 +146,7 @@ All 232 pins (``220 + 4L`` at ``L`` = 3 lanes) sit on the tile's pin edge, which
 - The 232 pins span about 78 um. The floorplan generator refuses an outline whose edge cannot hold them.
 - The order from north to south is ``op_index[7:0]``, ``op_act``, ``op_valid``, ``op_channel``, ``op_mode``, ``op_bank``, ``op_last``, ``cb_valid``, ``cb_addr``, ``cb_data``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``res_pull``, ``res_valid``, ``res_data``, ``res_push``, ``drain_done``, ``ring_in_valid``, ``ring_in_data``, ``tile_id``, ``ring_out_valid``, ``ring_out_data``, ``scan_en``, ``scan_in``, ``scan_out`` and ``op_index[11:8]``, with bit 0 of each bus to the north.
 
-The exact pin positions depend on the tile's outline, which the floorplan generator derives from the synthesized area. With the present synthesis at 3 lanes (28,065 cells against the planned 26,000) the tile is 138.24 by 86.4 um, against the plan's 132 by 88 um for 4 lanes.
+The exact pin positions depend on the tile's outline, which the floorplan generator derives from the synthesized area. With the synthesis of run 007 at 3 lanes (28,065 cells against the planned 26,000) the tile is 138.24 by 86.4 um, against the plan's 132 by 88 um for 4 lanes.
 
 Power columns over the tiles
 ----------------------------
@@ -203,7 +203,7 @@ No chain ends on the first stage of a synchronizer. On the placed design at 3 la
 Hand-off views
 --------------
 
-Each level is handed off as a hardened block, with views written from its signed layout, which is the routed database after its hold ECO. ``make tile-views`` writes the tile's views into ``build/mve_tile/views`` and ``make handoff`` writes the engine's into ``build/mve_engine/views``. Like the layout stages, both redo their work only when the content of an input changes. On the layouts of commit ``8124cce``, ``make handoff`` took about 60 s on up to four threads, of which 15 s went to comparing the inputs of every stage and 28 s to the check of the abstract. ``make handoff-ports`` took another 53 s.
+Each level is handed off as a hardened block, with views written from its signed layout, which is the routed database after its hold ECO. ``make tile-views`` writes the tile's views into ``build/mve_tile/views`` and ``make handoff`` writes the engine's into ``build/mve_engine/views``. Like the layout stages, both redo their work only when the content of an input changes. On the layouts of commit ``8124cce``, ``make handoff`` took about 60 s on up to four threads, of which 15 s went to comparing the inputs of every stage and 28 s to the check of the abstract. ``make handoff-ports`` took another 53 s. These times were not measured again on the layouts of run 044.
 
 .. list-table::
    :header-rows: 1
@@ -283,11 +283,11 @@ The abstract is written from the engine's routed DEF and floorplan by ``flow/eng
    * - Size
      - 311.04 by 371.52 um, the die
    * - Signal pins
-     - 321 ports on the south edge across the spine, between x = 138.27 and 172.79 um, as the layout places them. 192 are on M3 (0.018 by 0.037 um) and 129 on M5 (0.024 by 0.084 um).
+     - 321 ports on the south edge across the spine, between x = 138.28 and 172.78 um, as the layout of run 044 places them. 190 are on M3 (0.018 by 0.037 um) and 131 on M5 (0.024 by 0.084 um).
    * - Supply pins
      - ``VDD`` and ``VSS``, each on its 43 M8 straps (1.8 um, east-west) and its 43 M9 straps (1.9 um, north-south), cut at the outline
    * - M1 to M6
-     - closed, with the design-rule width of one track of each layer, but for a window over each port on M3 and M5, one spacing wider on either side and one spacing deeper than the ports, to a depth of 0.055 um on M3 and 0.108 um on M5. Touching windows are joined, which on the layouts of commit 8124cce leaves 79 on M3 and 58 on M5.
+     - closed, with the design-rule width of one track of each layer, but for a window over each port on M3 and M5, one spacing wider on either side and one spacing deeper than the ports, to a depth of 0.055 um on M3 and 0.108 um on M5. Touching windows are joined, which on the layouts of run 044 (commit 0dd7b07) leaves 61 on M3 and 38 on M5.
    * - M7
      - closed over the spine and the channels. Over each tile only its 128 power columns are closed, each 0.2 um wide over the full height of the tile, so 81.5% of the tile area is open.
    * - M8 and M9
@@ -303,7 +303,7 @@ The ports get windows rather than one strip open along the edge, as the tile's a
 - The supply pins lie on M8 and M9 alone and hold each of the 172 straps of the layout.
 - M1 to M6 are closed everywhere but in the windows, which the check derives again from the layout's ports.
 - Over each tile M7 is closed only on the power columns of the floorplan, and outside the tiles it is closed everywhere.
-- No wire or via shape of the layout lies where the top could see it. Of the 60,171 shapes that the check looks at on the layouts of commit 8124cce, the 389 in the windows belong to the port's own net and lie within its pin's span, the 30,720 over the tiles lie in the power columns, and the 18,344 on M8 and M9 lie in the supply pins.
+- No wire or via shape of the layout lies where the top could see it. Of the 58,776 shapes that the check looks at on the layouts of run 044 (commit 0dd7b07), the 370 in the windows belong to the port's own net and lie within its pin's span, the 30,720 over the tiles lie in the power columns, and the 18,344 on M8 and M9 lie in the supply pins.
 
 The check failed, as it should, on copies of the abstract with M7 closed over a tile, a pin left out, the height 1.52 um short, an undefined layer, a port moved by one track, M4 open along the south edge, windows deeper than the ports and a ``VDD`` strap left out of its pin. It also failed on an abstract written from a floorplan whose power columns were moved by 0.3 um, where it found the M7 pad of a ``VDD`` stack outside the columns.
 
@@ -333,7 +333,7 @@ Integration trial
      - 1,682 (east) and 1,683 (west) of 2,295
      - 0
 
-The trial uses about 65 tracks fewer than the estimate of about 1,650 above (about 1,750 for the derivative), because a wire must keep 0.032 um from a column's 0.2 um obstruction, so a column closes about 4.5 tracks rather than 4. Its first run, on abstracts whose M1 to M6 obstructions were wide metal, left 90 spacing violations at release 1.0's M5 ports and 68 at the derivative's, all between a port's wire and the obstruction beside its window. With the design-rule width on those obstructions both trials route without a violation. ``make integration-trial-fault`` runs the trial on a copy of the abstract with one power column of ``u_tile_w0`` left open on M7, and the check fails, as it should, on five stand-in wires over the column. The figures are from the abstracts of commit ``d2b7055``, in ``build/integration_trial``. The stand-in checks spacing at the least width only, and no real NoC or antenna rule was tried.
+The trial uses about 65 tracks fewer than the estimate of about 1,650 above (about 1,750 for the derivative), because a wire must keep 0.032 um from a column's 0.2 um obstruction, so a column closes about 4.5 tracks rather than 4. Its first run, on abstracts whose M1 to M6 obstructions were wide metal, left 90 spacing violations at release 1.0's M5 ports and 68 at the derivative's, all between a port's wire and the obstruction beside its window. With the design-rule width on those obstructions both trials route without a violation. ``make integration-trial-fault`` runs the trial on a copy of the abstract with one power column of ``u_tile_w0`` left open on M7, and the check fails, as it should, on five stand-in wires over the column. The figures are from the abstracts of run 044, in ``build/integration_trial``, and equal those of the abstracts of commit ``d2b7055``. The stand-in checks spacing at the least width only, and no real NoC or antenna rule was tried.
 
 Engine timing views against flat timing
 ---------------------------------------
@@ -344,7 +344,7 @@ Engine timing views against flat timing
 - Engine alone. The routed engine with the tiles as their routed views, as the engine's views were written.
 - Flat. Both levels from their netlists and SPEF, as flat timing reads them.
 
-Each row gives the worst slack of the paths from the group's inputs or to its outputs. No worst path passes an SRAM. The worst ``clk`` hold of flat timing itself is no longer at a port. It is 0.044 ns at SS, inside the result collector (``capture_data[9]`` to ``g_entry[3].held[9]``), and 0.013 ns at FF, on a scan input inside ``u_tile_w0``. The flat sessions' worst port hold lies above it at both corners, 0.077 ns at SS and 0.030 ns at FF, both from ``op_index[83]``. The figures come from the hold-repaired databases of both levels in the layouts of commit ``8124cce``, whose netlists and SPEF are the files that flat timing read on 2026-12-21 at 20:52 UTC (input digest ``e3a236f754e2``). The tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
+Each row gives the worst slack of the paths from the group's inputs or to its outputs. No worst path passes an SRAM. The worst ``clk`` hold of flat timing itself is not at a port. It is 0.042 ns at SS, on a scan input inside ``u_tile_e2``, and 0.011 ns at FF, on a scan input inside ``u_tile_w0``. The flat sessions' worst port hold lies above it at both corners, 0.082 ns at SS from ``res_ready`` and 0.034 ns at FF from ``op_index[21]`` and ``cb_data[19]``. The figures come from the hold-repaired databases of both levels in the layouts of run 044 (commit ``0dd7b07``), whose netlists and SPEF are the files that flat timing read on 2026-12-24 at 04:10 UTC (input digest ``e31fa51510ca``). The tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
 
 .. list-table:: Worst port slack at the slow corner (ns)
    :header-rows: 1
@@ -357,100 +357,100 @@ Each row gives the worst slack of the paths from the group's inputs or to its ou
      - Model less flat
    * - ``op_*`` inputs
      - setup
-     - 0.232
-     - 0.113
-     - 0.160
-     - +0.072
+     - 0.226
+     - 0.122
+     - 0.166
+     - +0.060
    * - ``op_*`` inputs
      - hold
-     - 0.192
-     - 0.122
-     - 0.077
-     - +0.115
-   * - ``op_*`` outputs
-     - setup
-     - 0.445
-     - 0.444
-     - 0.350
-     - +0.095
-   * - ``op_*`` outputs
-     - hold
-     - 0.178
-     - 0.123
-     - 0.121
-     - +0.057
-   * - ``cb_*`` inputs
-     - setup
-     - 0.275
-     - 0.157
-     - 0.204
-     - +0.071
-   * - ``cb_*`` inputs
-     - hold
-     - 0.200
-     - 0.134
-     - 0.089
-     - +0.111
-   * - ``cb_*`` outputs
-     - setup
-     - 0.389
-     - 0.369
-     - 0.294
-     - +0.095
-   * - ``cb_*`` outputs
-     - hold
-     - 0.189
-     - 0.135
-     - 0.133
-     - +0.056
-   * - ``res_*`` inputs
-     - setup
-     - 0.166
-     - 0.047
-     - 0.094
-     - +0.072
-   * - ``res_*`` inputs
-     - hold
-     - 0.194
-     - 0.128
-     - 0.083
-     - +0.111
-   * - ``res_*`` outputs
-     - setup
-     - 0.250
-     - 0.229
-     - 0.155
-     - +0.095
-   * - ``res_*`` outputs
-     - hold
-     - 0.261
      - 0.187
-     - 0.204
-     - +0.057
+     - 0.128
+     - 0.085
+     - +0.102
+   * - ``op_*`` outputs
+     - setup
+     - 0.432
+     - 0.417
+     - 0.356
+     - +0.076
+   * - ``op_*`` outputs
+     - hold
+     - 0.169
+     - 0.108
+     - 0.133
+     - +0.036
+   * - ``cb_*`` inputs
+     - setup
+     - 0.279
+     - 0.175
+     - 0.219
+     - +0.060
+   * - ``cb_*`` inputs
+     - hold
+     - 0.192
+     - 0.131
+     - 0.089
+     - +0.103
+   * - ``cb_*`` outputs
+     - setup
+     - 0.431
+     - 0.416
+     - 0.355
+     - +0.076
+   * - ``cb_*`` outputs
+     - hold
+     - 0.161
+     - 0.100
+     - 0.126
+     - +0.035
+   * - ``res_*`` inputs
+     - setup
+     - 0.163
+     - 0.059
+     - 0.103
+     - +0.060
+   * - ``res_*`` inputs
+     - hold
+     - 0.184
+     - 0.124
+     - 0.082
+     - +0.102
+   * - ``res_*`` outputs
+     - setup
+     - 0.269
+     - 0.254
+     - 0.193
+     - +0.076
+   * - ``res_*`` outputs
+     - hold
+     - 0.205
+     - 0.144
+     - 0.169
+     - +0.036
    * - ``ring_*`` inputs
      - setup
-     - 2.390
-     - 2.332
-     - 2.340
-     - +0.050
+     - 2.435
+     - 2.384
+     - 2.388
+     - +0.047
    * - ``ring_*`` inputs
      - hold
-     - 0.166
+     - 0.168
      - 0.122
-     - 0.114
-     - +0.052
+     - 0.121
+     - +0.047
    * - ``ring_*`` outputs
      - setup
-     - 2.766
-     - 2.781
-     - 2.739
-     - +0.027
+     - 2.738
+     - 2.759
+     - 2.719
+     - +0.019
    * - ``ring_*`` outputs
      - hold
-     - 0.110
-     - 0.110
-     - 0.084
-     - +0.026
+     - 0.132
+     - 0.147
+     - 0.112
+     - +0.020
 
 .. list-table:: Worst port slack at the fast corner (ns)
    :header-rows: 1
@@ -463,108 +463,108 @@ Each row gives the worst slack of the paths from the group's inputs or to its ou
      - Model less flat
    * - ``op_*`` inputs
      - setup
-     - 0.388
-     - 0.327
-     - 0.347
-     - +0.041
+     - 0.381
+     - 0.328
+     - 0.348
+     - +0.033
    * - ``op_*`` inputs
      - hold
-     - 0.092
-     - 0.049
-     - 0.030
-     - +0.062
-   * - ``op_*`` outputs
-     - setup
-     - 0.547
-     - 0.531
-     - 0.499
-     - +0.048
-   * - ``op_*`` outputs
-     - hold
      - 0.084
-     - 0.047
-     - 0.055
-     - +0.029
-   * - ``cb_*`` inputs
-     - setup
-     - 0.434
-     - 0.374
-     - 0.394
-     - +0.040
-   * - ``cb_*`` inputs
-     - hold
-     - 0.092
-     - 0.051
-     - 0.031
-     - +0.061
-   * - ``cb_*`` outputs
-     - setup
-     - 0.520
-     - 0.503
-     - 0.471
-     - +0.049
-   * - ``cb_*`` outputs
-     - hold
-     - 0.088
      - 0.052
-     - 0.060
-     - +0.028
-   * - ``res_*`` inputs
+     - 0.034
+     - +0.050
+   * - ``op_*`` outputs
      - setup
-     - 0.326
-     - 0.265
-     - 0.285
+     - 0.539
+     - 0.531
+     - 0.498
      - +0.041
+   * - ``op_*`` outputs
+     - hold
+     - 0.075
+     - 0.045
+     - 0.051
+     - +0.024
+   * - ``cb_*`` inputs
+     - setup
+     - 0.433
+     - 0.380
+     - 0.400
+     - +0.033
+   * - ``cb_*`` inputs
+     - hold
+     - 0.086
+     - 0.053
+     - 0.034
+     - +0.052
+   * - ``cb_*`` outputs
+     - setup
+     - 0.539
+     - 0.530
+     - 0.498
+     - +0.041
+   * - ``cb_*`` outputs
+     - hold
+     - 0.072
+     - 0.042
+     - 0.048
+     - +0.024
+   * - ``res_*`` inputs
+     - setup
+     - 0.321
+     - 0.268
+     - 0.288
+     - +0.033
    * - ``res_*`` inputs
      - hold
-     - 0.097
-     - 0.056
-     - 0.036
-     - +0.061
+     - 0.089
+     - 0.057
+     - 0.038
+     - +0.051
    * - ``res_*`` outputs
      - setup
-     - 0.453
-     - 0.436
-     - 0.404
-     - +0.049
+     - 0.464
+     - 0.465
+     - 0.423
+     - +0.041
    * - ``res_*`` outputs
      - hold
-     - 0.124
-     - 0.088
-     - 0.095
-     - +0.029
+     - 0.091
+     - 0.061
+     - 0.067
+     - +0.024
    * - ``ring_*`` inputs
      - setup
-     - 2.687
-     - 2.651
-     - 2.660
-     - +0.027
+     - 2.704
+     - 2.676
+     - 2.678
+     - +0.026
    * - ``ring_*`` inputs
      - hold
-     - 0.076
+     - 0.078
+     - 0.053
      - 0.052
-     - 0.044
-     - +0.032
+     - +0.026
    * - ``ring_*`` outputs
      - setup
-     - 2.872
-     - 2.881
-     - 2.854
-     - +0.018
+     - 2.859
+     - 2.869
+     - 2.847
+     - +0.012
    * - ``ring_*`` outputs
      - hold
-     - 0.052
-     - 0.048
-     - 0.039
-     - +0.013
+     - 0.059
+     - 0.065
+     - 0.047
+     - +0.012
 
-The model reads every row better than flat timing, by 13 to 115 ps, and most for hold at the inputs. The model's arcs are not the cause. With the clocks propagated and every budget counted from the clock pin, ``make handoff-ports`` finds the model within 5 ps of the engine alone on every row at both corners. The differences come from the point that each counts the port budgets from.
+The model reads every row better than flat timing, by 12 to 103 ps, and most for hold at the inputs. The model's arcs are not the cause. With the clocks propagated and every budget counted from the clock pin, ``make handoff-ports`` finds the model within 5 ps of the engine alone on every row at both corners. The differences come from the point that each counts the port budgets from.
 
-- The constraints count each budget from one reference register near the mean clock arrival, at its late arrival for setup and its early arrival for hold. An input gets no common-path credit against the register that captures it. In the engine alone at SS the clock reaches the reference register 540 ps (early) to 615 ps (late) after the edge, and the 75 ps between the two count against the inputs in both checks. An output does get credit for the clock path that its register shares with the reference register, 46 to 65 ps in the engine alone at SS.
-- At a top with ideal clocks the router sets the model's clock pin ahead of the edge by the model's own clock-tree delay, the shortest (461 ps at SS) for a setup capture and the longest (568 ps) for a hold capture, and counts the budgets from the edge. The ideal clock also drops the delay and slew of the clock port's driving cell, which are worth 38 ps for setup and 43 ps for hold at SS. For the ``op_*`` inputs at SS the model thus counts setup as if from 499 ps where the engine alone counts from 615 ps, and hold as if from 610 ps where the engine alone counts from 540 ps. That gives 116 ps of the 119 ps by which the model reads setup better, and all of the 70 ps for hold. The rest is the model's own 3 ps.
-- Flat timing takes its mean arrival over the tiles' registers as well, so its reference register lies in a tile (``u_tile_e3`` for the ``op_*``, ``cb_*`` and ``res_*`` outputs at SS). The clock reaches it 47 ps (late) and 45 ps (early) before the engine's reference, along a path that shares less with the spine's registers, and an output gets only 16 to 24 ps of common-path credit at SS. The inputs thus gain 47 ps for setup and lose 45 ps for hold, and the outputs lose up to 94 ps for setup. The flat figures therefore lie up to 94 ps from those of the engine alone, in either direction.
+- The constraints count each budget from one reference register near the mean clock arrival, at its late arrival for setup and its early arrival for hold. An input gets no common-path credit against the register that captures it. In the engine alone at SS the clock reaches the reference register 565 ps (early) to 643 ps (late) after the edge, and the 77 ps between the two count against the inputs in both checks. An output does get credit for the clock path that its register shares with the reference register, 44 to 66 ps in the engine alone at SS.
+- At a top with ideal clocks the router sets the model's clock pin ahead of the edge by the model's own clock-tree delay, the shortest (501 ps at SS) for a setup capture and the longest (583 ps) for a hold capture, and counts the budgets from the edge. The ideal clock also drops the delay and slew of the clock port's driving cell, which are worth 40 ps for setup and 45 ps for hold at SS. For the ``op_*`` inputs at SS the model thus counts setup as if from 542 ps where the engine alone counts from 643 ps, and hold as if from 628 ps where the engine alone counts from 565 ps. That gives 101 ps of the 104 ps by which the model reads setup better, and 63 ps where it reads hold 59 ps better. The rest is the model's own 3 ps for setup and 4 ps against it for hold.
+- Flat timing takes its mean arrival over the tiles' registers as well, so its reference register lies in a tile (``u_tile_e0`` for the ``op_*``, ``cb_*`` and ``res_*`` outputs at SS). The clock reaches it 44 ps (late) and 43 ps (early) before the engine's reference, along a path that shares less with the spine's registers, and an output gets only 25 to 26 ps of common-path credit at SS. The inputs thus gain 44 ps for setup and lose 43 ps for hold, and the outputs lose up to 61 ps for setup. The flat figures therefore lie up to 61 ps from those of the engine alone, in either direction.
 
-The flat figures are the binding ones. Their smallest margins are the hold of the ``op_*`` inputs, 77 ps at SS and 30 ps at FF, which the model reads as 192 and 92 ps. An SoC must therefore time the engine's ports with its own clock tree built, where the model holds to within 5 ps of the engine at its clock pin, or take the differences above off the model's slack at a top with ideal clocks.
+The flat figures are the binding ones. Their smallest margins are the hold of the inputs, 82 ps at SS (``res_*``, from ``res_ready``) and 34 ps at FF (``op_*`` and ``cb_*``), which the model reads as 184 and 84 ps. An SoC must therefore time the engine's ports with its own clock tree built, where the model holds to within 5 ps of the engine at its clock pin, or take the differences above off the model's slack at a top with ideal clocks.
 
 The figures were made by these targets in their default folders, from the files named above. The typical view was written but has not been compared with anything.
 
@@ -573,7 +573,7 @@ The figures were made by these targets in their default folders, from the files 
 
 The derivative builds the same modules, ``mve_tile`` and ``mve_engine``, with 4 lanes per tile from the package ``rtl/lanes4/mve_pkg.sv``, as the levels ``mve_tile_l4`` and ``mve_engine_l4`` (``make LANES=4``). A chip uses one configuration. Both define modules of the same names, so the views of one cannot be read into a design beside those of the other. The derivative's ports behave as release 1.0's, and its clocks, resets, constraint files, exceptions and scan chains are those of the sections above. On the placed derivative a tile's ``clk`` chains hold 981 flops each and its ``ring_clk`` chain 63. An engine ``clk`` chain holds 4,297 or 4,298 flops and its ``ring_clk`` chains 298 and 299, so a load takes about 43 us at 100 MHz, and the scan shift check flushed every chain at both levels.
 
-Both levels were built to GDS with their hold ECOs by the flow of commit ``12bfb78``, and whole runs of the sign-off command gave SIGNOFF PASS at both (run 019). The tile keeps +0.053 ns of setup at SS and +0.012 ns of hold at FF, and the engine +0.040 and +0.019 ns. These slacks rest on the SRAMs' typical-only views and are estimates.
+Both levels were built to GDS with their ECOs in run 044, the tile with the flow of commit ``0dd7b07`` and the engine with that of commit ``14b8239``. Whole runs of the sign-off command ended at SIGNOFF OPEN at both levels. The tile's one open check is its mutant score (25 of 30 caught, where 26 are needed), and the engine's one open check is the one that waits on the tile's verdict. The tile keeps +0.057 ns of setup at SS and +0.006 ns of hold at FF, and the engine +0.102 and +0.019 ns. These slacks rest on the SRAMs' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +639,7 @@ The derivative's engine is 17.28 um wider than release 1.0's, and release 1.0's 
 
 The map stands in ``flow/floorplan.toml`` for the level ``mve_engine_l4``. A VDD bump sits every 36.0 um across from x = 18.4 um and every 50.0 um up from y = 25.0 um, and each VSS bump 10.8 um east of a VDD bump, with 16 um pads on M9 straps of 7.2 um pitch. A bump counts where its whole pad lies over the engine, which on the 328.32 by 406.08 um outline gives nine columns (VDD from x = 18.4 to 306.4 um, VSS from 29.2 to 317.2 um) and eight rows (y = 25 to 375 um). That is 72 bumps of each net against 49 in release 1.0. Each pad lands on three straps of its net. The engine's sign-off configuration (``signoff/mve_engine_l4.toml``) lists 648 feed points for each net, nine for each of the 72 bumps. The outer banks of the east tiles now lie 10.5 um from a fed VDD strap (x = 313.6 um) and on a fed VSS strap (x = 324.4 um). The SoC must give the derivative's engine at least these bumps, or a denser map.
 
-Static IR drop of the derivative, from its whole sign-off runs (run 019), with the power of the workload in ``func`` mode at TT:
+Static IR drop of the derivative, from its whole sign-off runs (run 044), with the power of the workload in ``func`` mode at TT:
 
 .. list-table::
    :header-rows: 1
@@ -651,9 +651,9 @@ Static IR drop of the derivative, from its whole sign-off runs (run 019), with t
      - Worst point
    * - tile
      - ``VDD``
-     - 0.30% (2.13 mV)
+     - 0.30% (2.10 mV)
      - 0.5%
-     - the memory clock buffer at (55.0, 92.6) um
+     - the memory clock buffer at (55.0, 25.7) um
    * - tile
      - ``VSS``
      - 0.35% (2.45 mV)
@@ -661,7 +661,7 @@ Static IR drop of the derivative, from its whole sign-off runs (run 019), with t
      - bank 1 of lane 0 at (91.3, 80.9) um
    * - engine
      - ``VDD``
-     - 2.04% (14.2 mV)
+     - 2.03% (14.2 mV)
      - 2.5%
      - ``u_tile_e0`` at (254.3, 47.5) um
    * - engine
@@ -670,7 +670,7 @@ Static IR drop of the derivative, from its whole sign-off runs (run 019), with t
      - 2.5%
      - ``u_tile_w1`` at (72.9, 151.2) um
 
-Both levels together drop at most 2.40% (``VSS``), against the specification's limit of 3% (``make LANES=4 checks-physical``). Release 1.0's engine drops 1.83% on the same rules. The engine's worst points lie inside tiles of rows 0 and 1, where the tiles' own current is largest, and not at the outer banks of the east tiles. A run of the IR check alone, without the power of the tiles, read 0.88% and 1.02% in the southern spine, and must not be taken for the engine's figure.
+Both levels together drop at most 2.40% (``VSS``), against the specification's limit of 3% (``make LANES=4 checks-physical`` on the reports of run 044). Release 1.0's engine drops 1.83% on the same rules (run 044). The engine's worst points lie inside tiles of rows 0 and 1, where the tiles' own current is largest, and not at the outer banks of the east tiles. A run of the IR check alone, without the power of the tiles, read 0.88% and 1.02% in the southern spine, and must not be taken for the engine's figure.
 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,12 +733,12 @@ The derivative's views carry the names of release 1.0's, by module, in the folde
      - ``func``, ``shift``
      - release 1.0's constraints of the engine, as sign-off reads them
 
-What the section Hand-off views says of the timing views holds for these too. The derivative's abstract is 328.32 by 406.08 um, with 353 signal ports on the south edge between x = 146.92 and 181.42 um (215 on M3 and 138 on M5), and ``VDD`` and ``VSS`` each on 47 M8 straps and 45 M9 straps. Its check passed on the layouts of commit ``12bfb78``, with 57 windows on M3 and 40 on M5 and M7 open on 81.5% of the tile area. Of the 69,602 shapes that it looked at, the 406 in the windows belong to their port's own net, the 35,904 over the tiles lie in the power columns and the 21,192 on M8 and M9 lie in the supply pins. The integration trial above routes a top on the derivative's abstract too. The abstract carries no antenna values.
+What the section Hand-off views says of the timing views holds for these too. The derivative's abstract is 328.32 by 406.08 um, with 353 signal ports on the south edge between x = 146.92 and 181.42 um (210 on M3 and 143 on M5), and ``VDD`` and ``VSS`` each on 47 M8 straps and 45 M9 straps. Its check passed on the layouts of run 044, whose engine was built with the flow of commit ``14b8239``, with 70 windows on M3 and 42 on M5 and M7 open on 81.5% of the tile area. Of the 69,678 shapes that it looked at, the 413 in the windows belong to their port's own net, the 35,904 over the tiles lie in the power columns and the 21,192 on M8 and M9 lie in the supply pins. The integration trial above routes a top on the derivative's abstract too. The abstract carries no antenna values.
 
 Derivative's timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make LANES=4 handoff-ports`` times the derivative engine's ports as the section Engine timing views against flat timing describes. The figures come from the hold-repaired databases of both levels, with the flow of commit ``12bfb78``. Their netlists and SPEF are the files that the derivative's flat timing read on 2026-12-22 at 02:35 UTC (input digest ``133798cf3d90``). No worst path passes an SRAM, but the tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
+``make LANES=4 handoff-ports`` times the derivative engine's ports as the section Engine timing views against flat timing describes. The figures come from the hold-repaired databases of both levels in the layouts of run 044, the engine's built with the flow of commit ``14b8239`` and the tile's with that of commit ``0dd7b07``. Their netlists and SPEF are the files that the derivative's flat timing read on 2026-12-24 at 05:42 UTC (input digest ``bda3da0b6e1f``). No worst path passes an SRAM, but the tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
 
 .. list-table:: Worst port slack of the derivative at the slow corner (ns)
    :header-rows: 1
@@ -751,100 +751,100 @@ Derivative's timing views against flat timing
      - Model less flat
    * - ``op_*`` inputs
      - setup
-     - 0.272
-     - 0.126
-     - 0.201
-     - +0.071
+     - 0.215
+     - 0.105
+     - 0.148
+     - +0.067
    * - ``op_*`` inputs
      - hold
-     - 0.186
-     - 0.121
-     - 0.053
-     - +0.133
+     - 0.197
+     - 0.130
+     - 0.092
+     - +0.105
    * - ``op_*`` outputs
      - setup
-     - 0.434
-     - 0.419
-     - 0.327
-     - +0.107
+     - 0.435
+     - 0.411
+     - 0.356
+     - +0.079
    * - ``op_*`` outputs
      - hold
-     - 0.199
+     - 0.169
+     - 0.099
+     - 0.126
+     - +0.043
+   * - ``cb_*`` inputs
+     - setup
+     - 0.258
+     - 0.148
+     - 0.191
+     - +0.067
+   * - ``cb_*`` inputs
+     - hold
+     - 0.205
+     - 0.138
+     - 0.100
+     - +0.105
+   * - ``cb_*`` outputs
+     - setup
+     - 0.399
+     - 0.375
+     - 0.320
+     - +0.079
+   * - ``cb_*`` outputs
+     - hold
+     - 0.171
      - 0.101
-     - 0.152
-     - +0.047
-   * - ``cb_*`` inputs
-     - setup
-     - 0.312
-     - 0.165
-     - 0.241
-     - +0.071
-   * - ``cb_*`` inputs
-     - hold
-     - 0.190
-     - 0.126
-     - 0.058
-     - +0.132
-   * - ``cb_*`` outputs
-     - setup
-     - 0.429
-     - 0.415
-     - 0.322
-     - +0.107
-   * - ``cb_*`` outputs
-     - hold
-     - 0.193
-     - 0.095
-     - 0.146
-     - +0.047
+     - 0.128
+     - +0.043
    * - ``res_*`` inputs
      - setup
-     - 0.186
-     - 0.039
-     - 0.114
-     - +0.072
-   * - ``res_*`` inputs
-     - hold
-     - 0.186
-     - 0.122
-     - 0.054
-     - +0.132
-   * - ``res_*`` outputs
-     - setup
-     - 0.232
-     - 0.218
-     - 0.126
-     - +0.106
-   * - ``res_*`` outputs
-     - hold
      - 0.220
-     - 0.122
+     - 0.108
+     - 0.152
+     - +0.068
+   * - ``res_*`` inputs
+     - hold
+     - 0.167
+     - 0.101
+     - 0.063
+     - +0.104
+   * - ``res_*`` outputs
+     - setup
+     - 0.221
+     - 0.197
+     - 0.142
+     - +0.079
+   * - ``res_*`` outputs
+     - hold
+     - 0.234
      - 0.173
-     - +0.047
+     - 0.192
+     - +0.042
    * - ``ring_*`` inputs
      - setup
-     - 2.272
-     - 2.220
-     - 2.214
-     - +0.058
+     - 2.391
+     - 2.343
+     - 2.343
+     - +0.048
    * - ``ring_*`` inputs
      - hold
-     - 0.196
-     - 0.135
-     - 0.140
-     - +0.056
+     - 0.192
+     - 0.141
+     - 0.143
+     - +0.049
    * - ``ring_*`` outputs
      - setup
-     - 2.740
-     - 2.751
-     - 2.709
-     - +0.031
+     - 2.752
+     - 2.771
+     - 2.766
+     - -0.014
    * - ``ring_*`` outputs
      - hold
-     - 0.121
-     - 0.140
-     - 0.087
-     - +0.034
+     - 0.102
+     - 0.124
+     - 0.117
+     - -0.015
 
 .. list-table:: Worst port slack of the derivative at the fast corner (ns)
    :header-rows: 1
@@ -857,104 +857,104 @@ Derivative's timing views against flat timing
      - Model less flat
    * - ``op_*`` inputs
      - setup
-     - 0.404
-     - 0.332
-     - 0.363
-     - +0.041
+     - 0.378
+     - 0.321
+     - 0.342
+     - +0.036
    * - ``op_*`` inputs
      - hold
-     - 0.088
-     - 0.048
-     - 0.019
-     - +0.069
+     - 0.087
+     - 0.052
+     - 0.033
+     - +0.054
    * - ``op_*`` outputs
      - setup
-     - 0.544
-     - 0.531
-     - 0.489
-     - +0.055
+     - 0.536
+     - 0.524
+     - 0.496
+     - +0.040
    * - ``op_*`` outputs
      - hold
-     - 0.091
+     - 0.079
      - 0.044
-     - 0.062
-     - +0.029
+     - 0.055
+     - +0.024
    * - ``cb_*`` inputs
      - setup
-     - 0.448
-     - 0.376
-     - 0.407
+     - 0.427
+     - 0.370
+     - 0.391
+     - +0.036
+   * - ``cb_*`` inputs
+     - hold
+     - 0.088
+     - 0.052
+     - 0.034
+     - +0.054
+   * - ``cb_*`` outputs
+     - setup
+     - 0.520
+     - 0.507
+     - 0.479
      - +0.041
-   * - ``cb_*`` inputs
-     - hold
-     - 0.088
-     - 0.049
-     - 0.020
-     - +0.068
    * - ``cb_*`` outputs
+     - hold
+     - 0.079
+     - 0.044
+     - 0.055
+     - +0.024
+   * - ``res_*`` inputs
      - setup
-     - 0.541
-     - 0.528
-     - 0.486
-     - +0.055
-   * - ``cb_*`` outputs
+     - 0.352
+     - 0.295
+     - 0.315
+     - +0.037
+   * - ``res_*`` inputs
      - hold
      - 0.088
-     - 0.041
+     - 0.053
+     - 0.034
+     - +0.054
+   * - ``res_*`` outputs
+     - setup
+     - 0.440
+     - 0.428
+     - 0.400
+     - +0.040
+   * - ``res_*`` outputs
+     - hold
+     - 0.109
+     - 0.079
+     - 0.085
+     - +0.024
+   * - ``ring_*`` inputs
+     - setup
+     - 2.687
+     - 2.655
+     - 2.658
+     - +0.029
+   * - ``ring_*`` inputs
+     - hold
+     - 0.089
+     - 0.061
      - 0.060
-     - +0.028
-   * - ``res_*`` inputs
-     - setup
-     - 0.333
-     - 0.260
-     - 0.292
-     - +0.041
-   * - ``res_*`` inputs
-     - hold
-     - 0.090
-     - 0.051
-     - 0.022
-     - +0.068
-   * - ``res_*`` outputs
-     - setup
-     - 0.449
-     - 0.437
-     - 0.394
-     - +0.055
-   * - ``res_*`` outputs
-     - hold
-     - 0.102
-     - 0.055
-     - 0.073
      - +0.029
-   * - ``ring_*`` inputs
-     - setup
-     - 2.632
-     - 2.599
-     - 2.603
-     - +0.029
-   * - ``ring_*`` inputs
-     - hold
-     - 0.088
-     - 0.058
-     - 0.056
-     - +0.032
    * - ``ring_*`` outputs
      - setup
-     - 2.857
-     - 2.870
-     - 2.855
-     - +0.002
+     - 2.865
+     - 2.871
+     - 2.854
+     - +0.011
    * - ``ring_*`` outputs
      - hold
-     - 0.055
-     - 0.064
-     - 0.054
-     - +0.001
+     - 0.049
+     - 0.050
+     - 0.038
+     - +0.011
 
-The model reads every row better than flat timing, by 1 to 133 ps, and most for hold at the inputs. Timed again with the clocks propagated and every budget counted from the clock pin, the model lies within 4 ps of the engine alone on every row at both corners. The model's own error is therefore at most 4 ps, and the rest of each difference comes from the points that the budgets count from, which the section Engine timing views against flat timing explains for release 1.0.
+The model reads every row better than flat timing, by 11 to 105 ps and most for hold at the inputs, but for the ring outputs at SS, which it reads 14 ps (setup) and 15 ps (hold) worse. Timed again with the clocks propagated and every budget counted from the clock pin, the model lies within 5 ps of the engine alone on every row at both corners. The model's own error is therefore at most 5 ps, and the rest of each difference comes from the points that the budgets count from, which the section Engine timing views against flat timing explains for release 1.0.
 
-The flat figures are the binding ones. Their smallest margins are the hold of the ``op_*`` inputs, 53 ps at SS and 19 ps at FF (both from ``op_index[59]``), which the model reads as 186 and 88 ps. The worst ``clk`` hold of flat timing itself lies outside these groups, 0.036 ns at SS on a scan input and 0.012 ns at FF inside ``u_tile_e0``. An SoC must time the derivative's ports as release 1.0's, with its own clock tree built or with the differences above taken off the model's slack.
+The flat figures are the binding ones. Their smallest margins are the hold of the inputs, 63 ps at SS (``res_*``, from ``res_ready``) and 33 ps at FF (``op_*``, from ``op_index[81]``), which the model reads as 167 and 87 ps. The worst ``clk`` hold of flat timing itself lies outside these groups, 0.041 ns at SS on a scan input inside ``u_tile_w1`` and 0.011 ns at FF on a scan input inside ``u_tile_w0``. An SoC must time the derivative's ports as release 1.0's, with its own clock tree built or with the differences above taken off the model's slack.
 
 ECO 1
 -----
@@ -1028,9 +1028,9 @@ ECO 1's views carry the names of the derivative's, by module, in the folders of 
      - ``func``, ``shift``
      - release 1.0's constraints of the engine, as sign-off reads them
 
-The views of release 1.2's run (run 026, commit ``a677213``) are those that the comparisons below read, and equal those of the first ECO runs byte for byte. What the section Hand-off views says of the timing views holds for these too. Every view that holds a tile times the SRAMs by their typical view at every corner, so the minimum clock periods of the Liberty views and every path through an SRAM are estimates.
+The views of run 044 are those that the comparisons below read. The ECO tile's layout was built with the flow of commit ``0dd7b07``, and the engine's, a copy of the derivative engine's, with that of commit ``14b8239``. What the section Hand-off views says of the timing views holds for these too. Every view that holds a tile times the SRAMs by their typical view at every corner, so the minimum clock periods of the Liberty views and every path through an SRAM are estimates.
 
-Several files equal the derivative's byte for byte, and ``make LANES=4 ECO=1 compare-handoff`` lists them. The engine's netlist and SPEF are equal by design, because ECO 1 leaves the engine's netlist and layout as they are. The tile's abstract is equal because no pin, strap or obstruction of the tile moved, the engine's because its layout did not change, and the SDC files because the constraints did not change. Every other file differs from the derivative's: the tile's GDS, netlist, SPEF and Liberty views, the engine's GDS, the copies of the tile's netlist and SPEF beside the engine's, and the engine's Liberty views, which link the ECO tile's. In the engine's GDS the ``mve_tile`` cell holds as many shapes on every layer as the ECO tile's GDS, whose own shapes differ from the derivative tile's in number on five layers. The abstract check passed with the derivative's figures: 57 windows on M3 and 40 on M5, M7 open on 81.5% of the tile area, and 69,602 shapes hidden (406 in the windows on their port's own pins, 35,904 over the tiles in the power columns, 21,192 on M8 and M9 in the supply pins).
+Several files equal the derivative's byte for byte, and ``make LANES=4 ECO=1 compare-handoff`` lists them. The engine's netlist and SPEF are equal by design, because ECO 1 leaves the engine's netlist and layout as they are. The tile's abstract is equal because no pin, strap or obstruction of the tile moved, the engine's because its layout did not change, and the SDC files because the constraints did not change. Every other file differs from the derivative's: the tile's GDS, netlist, SPEF and Liberty views, the engine's GDS, the copies of the tile's netlist and SPEF beside the engine's, and the engine's Liberty views, which link the ECO tile's. In the engine's GDS the ``mve_tile`` cell holds as many shapes on every layer as the ECO tile's GDS, whose own shapes differ from the derivative tile's in number on five layers. The abstract check passed with the derivative's figures of run 044: 70 windows on M3 and 42 on M5, M7 open on 81.5% of the tile area, and 69,678 shapes hidden (413 in the windows on their port's own pins, 35,904 over the tiles in the power columns, 21,192 on M8 and M9 in the supply pins).
 
 Tile views against the derivative's
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1039,122 +1039,543 @@ Tile views against the derivative's
 
 The comparison passed. The ECO tile keeps all 238 pins (152 inputs, 84 outputs, ``VDD`` and ``VSS``), the 236 signal pins on M4 in the same order from ``op_index[0]`` to ``op_index[15]``, the 136 supply straps on M5, and every obstruction (one shape each on M1 to M4, 137 on M5 and 495 on M6). The Liberty views have the same pins and arcs at every corner.
 
-The timing figures are read from each arc's tables at 20 ps on the clock and data pins and 5.76 fF on the outputs. For each port group of the section Tile port budgets and each corner, the table gives the worst arc of the derivative and of ECO 1: the largest setup and hold constraints, the latest clock-to-output delay and the earliest.
+The timing figures are read from each arc's tables at 20 ps on the clock and data pins and 5.76 fF on the outputs. For each port group of the section Tile port budgets, for ``scan_en`` and for each corner, the table gives the worst arc of the derivative and of ECO 1, their difference and the largest change at one port of the group. The worst arc is the largest setup or hold constraint, the latest clock-to-output delay or the earliest.
 
 .. list-table:: Worst arc of each port group (ps, derivative and ECO 1)
    :header-rows: 1
 
    * - Ports
      - Check
-     - SS
-     - TT
-     - FF
+     - Clock
+     - Corner
+     - Derivative
+     - ECO 1
+     - Difference
+     - Largest change at a port
    * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
      - setup
-     - -67.8, -67.9
-     - -63.5, -63.6
-     - -52.5, -52.6
+     - ``clk``
+     - slow
+     - -98.8 (``op_act[26]``)
+     - -98.9 (``op_act[26]``)
+     - 0.0
+     - +0.3 (``cb_data[62]``)
+   * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
+     - setup
+     - ``clk``
+     - typical
+     - -84.5 (``op_act[26]``)
+     - -84.5 (``op_act[26]``)
+     - 0.0
+     - +0.2 (``cb_data[62]``)
+   * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
+     - setup
+     - ``clk``
+     - fast
+     - -65.9 (``res_pull``)
+     - -65.9 (``res_pull``)
+     - 0.0
+     - +0.1 (``cb_data[62]``)
    * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
      - hold
-     - 193.3, 193.4
-     - 146.3, 146.3
-     - 118.0, 118.0
+     - ``clk``
+     - slow
+     - 218.9 (``cb_data[10]``)
+     - 218.9 (``cb_data[10]``)
+     - +0.1
+     - -0.2 (``cb_data[62]``)
+   * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
+     - hold
+     - ``clk``
+     - typical
+     - 162.4 (``cb_data[10]``)
+     - 162.5 (``cb_data[10]``)
+     - 0.0
+     - -0.2 (``cb_data[62]``)
+   * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
+     - hold
+     - ``clk``
+     - fast
+     - 129.8 (``cb_data[10]``)
+     - 129.8 (``cb_data[10]``)
+     - 0.0
+     - +0.1 (``cb_data[20]``)
    * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
      - clock to output, late
-     - 561.0, 561.0
-     - 384.3, 384.3
-     - 284.6, 284.6
+     - ``clk``
+     - slow
+     - 526.1 (``res_data[20]``)
+     - 526.2 (``res_data[20]``)
+     - +0.1
+     - +3.1 (``res_data[38]``)
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
+     - clock to output, late
+     - ``clk``
+     - typical
+     - 362.5 (``res_data[26]``)
+     - 362.6 (``res_data[26]``)
+     - +0.1
+     - +2.1 (``res_data[38]``)
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
+     - clock to output, late
+     - ``clk``
+     - fast
+     - 268.9 (``res_data[26]``)
+     - 269.0 (``res_data[26]``)
+     - +0.1
+     - +1.5 (``res_data[38]``)
    * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
      - clock to output, early
-     - 425.3, 426.7
-     - 298.2, 299.3
-     - 223.9, 224.7
-   * - ``scan_in[6:0]``
-     - setup
-     - -98.1, -98.1
-     - -78.7, -79.1
-     - -63.7, -64.0
-   * - ``scan_in[6:0]``
-     - hold
-     - 259.1, 259.1
-     - 181.4, 181.4
-     - 136.2, 136.2
-   * - ``scan_out[6:0]``
-     - clock to output, late
-     - 556.1, 556.3
-     - 385.5, 385.6
-     - 286.8, 286.9
-   * - ``scan_out[6:0]``
+     - ``clk``
+     - slow
+     - 433.8 (``res_data[57]``)
+     - 435.0 (``res_data[57]``)
+     - +1.3
+     - +2.8 (``res_data[38]``)
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
      - clock to output, early
-     - 467.8, 468.1
-     - 331.3, 331.5
-     - 247.7, 247.8
+     - ``clk``
+     - typical
+     - 304.1 (``res_data[57]``)
+     - 304.9 (``res_data[57]``)
+     - +0.7
+     - +1.8 (``res_data[38]``)
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
+     - clock to output, early
+     - ``clk``
+     - fast
+     - 228.2 (``res_data[57]``)
+     - 228.7 (``res_data[57]``)
+     - +0.5
+     - +1.2 (``res_data[38]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - setup
+     - ``clk``
+     - slow
+     - -98.7 (``scan_in[0]``)
+     - -98.7 (``scan_in[0]``)
+     - 0.0
+     - +30.9 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - setup
+     - ``clk``
+     - typical
+     - -81.3 (``scan_in[0]``)
+     - -81.4 (``scan_in[0]``)
+     - 0.0
+     - +19.5 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - setup
+     - ``clk``
+     - fast
+     - -67.5 (``scan_in[5]``)
+     - -67.5 (``scan_in[5]``)
+     - 0.0
+     - +14.0 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - hold
+     - ``clk``
+     - slow
+     - 241.7 (``scan_in[4]``)
+     - 235.7 (``scan_in[3]``)
+     - -6.0
+     - -27.2 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - hold
+     - ``clk``
+     - typical
+     - 176.1 (``scan_in[4]``)
+     - 168.5 (``scan_in[3]``)
+     - -7.6
+     - -17.4 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - hold
+     - ``clk``
+     - fast
+     - 138.6 (``scan_in[4]``)
+     - 131.2 (``scan_in[3]``)
+     - -7.4
+     - -12.5 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clock to output, late
+     - ``clk``
+     - slow
+     - 540.8 (``scan_out[4]``)
+     - 540.8 (``scan_out[4]``)
+     - 0.0
+     - +0.3 (``scan_out[1]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clock to output, late
+     - ``clk``
+     - typical
+     - 382.0 (``scan_out[4]``)
+     - 382.1 (``scan_out[4]``)
+     - 0.0
+     - +0.2 (``scan_out[1]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clock to output, late
+     - ``clk``
+     - fast
+     - 289.8 (``scan_out[4]``)
+     - 289.8 (``scan_out[4]``)
+     - 0.0
+     - +0.1 (``scan_out[1]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clock to output, early
+     - ``clk``
+     - slow
+     - 474.3 (``scan_out[2]``)
+     - 474.3 (``scan_out[2]``)
+     - +0.1
+     - +0.3 (``scan_out[1]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clock to output, early
+     - ``clk``
+     - typical
+     - 331.2 (``scan_out[1]``)
+     - 331.4 (``scan_out[1]``)
+     - +0.2
+     - +0.2 (``scan_out[1]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clock to output, early
+     - ``clk``
+     - fast
+     - 248.8 (``scan_out[1]``)
+     - 248.9 (``scan_out[1]``)
+     - +0.1
+     - +0.1 (``scan_out[1]``)
    * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
      - setup
-     - 489.4, 520.7
-     - 313.6, 333.7
-     - 220.1, 234.3
+     - ``ring_clk``
+     - slow
+     - 543.3 (``ring_rst_n``)
+     - 862.6 (``ring_rst_n``)
+     - +319.3
+     - +319.3 (``ring_rst_n``)
+   * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
+     - setup
+     - ``ring_clk``
+     - typical
+     - 354.8 (``ring_rst_n``)
+     - 561.9 (``ring_rst_n``)
+     - +207.1
+     - +207.1 (``ring_rst_n``)
+   * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
+     - setup
+     - ``ring_clk``
+     - fast
+     - 253.7 (``ring_rst_n``)
+     - 400.1 (``ring_rst_n``)
+     - +146.4
+     - +146.4 (``ring_rst_n``)
    * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
      - hold
-     - 97.5, 94.6
-     - 72.2, 71.2
-     - 57.3, 56.7
+     - ``ring_clk``
+     - slow
+     - 96.5 (``tile_id[0]``)
+     - 95.7 (``ring_in_valid``)
+     - -0.9
+     - -23.9 (``ring_in_data[0]``)
+   * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
+     - hold
+     - ``ring_clk``
+     - typical
+     - 71.0 (``ring_rst_n``)
+     - 71.6 (``ring_in_valid``)
+     - +0.6
+     - -16.6 (``ring_in_data[0]``)
+   * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
+     - hold
+     - ``ring_clk``
+     - fast
+     - 58.4 (``ring_in_data[0]``)
+     - 57.0 (``ring_in_valid``)
+     - -1.4
+     - -11.8 (``ring_in_data[0]``)
    * - ``ring_out_*``, ``scan_out[7]``
      - clock to output, late
-     - 592.8, 618.0
-     - 404.6, 420.9
-     - 297.4, 308.9
+     - ``ring_clk``
+     - slow
+     - 581.5 (``ring_out_data[0]``)
+     - 606.5 (``ring_out_data[1]``)
+     - +24.9
+     - +28.7 (``ring_out_data[1]``)
+   * - ``ring_out_*``, ``scan_out[7]``
+     - clock to output, late
+     - ``ring_clk``
+     - typical
+     - 397.7 (``ring_out_data[0]``)
+     - 414.0 (``ring_out_data[0]``)
+     - +16.3
+     - +18.9 (``ring_out_valid``)
+   * - ``ring_out_*``, ``scan_out[7]``
+     - clock to output, late
+     - ``ring_clk``
+     - fast
+     - 292.5 (``ring_out_data[0]``)
+     - 304.2 (``ring_out_data[0]``)
+     - +11.7
+     - +13.4 (``ring_out_valid``)
    * - ``ring_out_*``, ``scan_out[7]``
      - clock to output, early
-     - 556.5, 559.0
-     - 382.7, 384.1
-     - 283.0, 283.9
+     - ``ring_clk``
+     - slow
+     - 547.7 (``ring_out_data[7]``)
+     - 556.8 (``ring_out_data[5]``)
+     - +9.1
+     - +27.2 (``ring_out_data[1]``)
+   * - ``ring_out_*``, ``scan_out[7]``
+     - clock to output, early
+     - ``ring_clk``
+     - typical
+     - 376.4 (``ring_out_data[7]``)
+     - 382.2 (``ring_out_data[5]``)
+     - +5.9
+     - +17.6 (``ring_out_data[1]``)
+   * - ``ring_out_*``, ``scan_out[7]``
+     - clock to output, early
+     - ``ring_clk``
+     - fast
+     - 278.2 (``ring_out_data[7]``)
+     - 282.6 (``ring_out_data[5]``)
+     - +4.4
+     - +12.2 (``ring_out_data[1]``)
+   * - ``scan_en``
+     - setup
+     - ``clk``
+     - slow
+     - 1299.1 (``scan_en``)
+     - 1325.7 (``scan_en``)
+     - +26.6
+     - +26.6 (``scan_en``)
+   * - ``scan_en``
+     - setup
+     - ``clk``
+     - typical
+     - 839.6 (``scan_en``)
+     - 857.2 (``scan_en``)
+     - +17.6
+     - +17.6 (``scan_en``)
+   * - ``scan_en``
+     - setup
+     - ``clk``
+     - fast
+     - 593.0 (``scan_en``)
+     - 604.8 (``scan_en``)
+     - +11.8
+     - +11.8 (``scan_en``)
+   * - ``scan_en``
+     - setup
+     - ``ring_clk``
+     - slow
+     - 1250.7 (``scan_en``)
+     - 1276.9 (``scan_en``)
+     - +26.2
+     - +26.2 (``scan_en``)
+   * - ``scan_en``
+     - setup
+     - ``ring_clk``
+     - typical
+     - 808.0 (``scan_en``)
+     - 825.2 (``scan_en``)
+     - +17.3
+     - +17.3 (``scan_en``)
+   * - ``scan_en``
+     - setup
+     - ``ring_clk``
+     - fast
+     - 571.4 (``scan_en``)
+     - 583.0 (``scan_en``)
+     - +11.6
+     - +11.6 (``scan_en``)
+   * - ``scan_en``
+     - hold
+     - ``clk``
+     - slow
+     - 209.9 (``scan_en``)
+     - 209.0 (``scan_en``)
+     - -0.9
+     - -0.9 (``scan_en``)
+   * - ``scan_en``
+     - hold
+     - ``clk``
+     - typical
+     - 148.9 (``scan_en``)
+     - 148.3 (``scan_en``)
+     - -0.7
+     - -0.7 (``scan_en``)
+   * - ``scan_en``
+     - hold
+     - ``clk``
+     - fast
+     - 115.9 (``scan_en``)
+     - 115.5 (``scan_en``)
+     - -0.5
+     - -0.5 (``scan_en``)
+   * - ``scan_en``
+     - hold
+     - ``ring_clk``
+     - slow
+     - -218.3 (``scan_en``)
+     - -213.1 (``scan_en``)
+     - +5.1
+     - +5.1 (``scan_en``)
+   * - ``scan_en``
+     - hold
+     - ``ring_clk``
+     - typical
+     - -149.8 (``scan_en``)
+     - -146.7 (``scan_en``)
+     - +3.1
+     - +3.1 (``scan_en``)
+   * - ``scan_en``
+     - hold
+     - ``ring_clk``
+     - fast
+     - -109.4 (``scan_en``)
+     - -107.2 (``scan_en``)
+     - +2.2
+     - +2.2 (``scan_en``)
 
-The ``clk`` groups move by less than 2 ps at the worst arc and by at most 4.2 ps at any port (``res_push``). The ring groups move by up to 32 ps, on paths that ECO 1 touched. We traced the worst of them at SS in the routed databases of both tiles.
+The functional ``clk`` groups move by at most 1.3 ps at the worst arc and by at most 3.1 ps at any port (``res_data[38]``). The worst arc of ``scan_in[6:0]`` moves by up to 7.6 ps, and ``scan_in[4]`` needs up to 30.9 ps more setup and 27.2 ps less hold at SS. In the ring groups, on paths that ECO 1 touched, the largest change at a port is 28.7 ps at the outputs (``ring_out_data[1]``) and 23.9 ps for hold at the inputs (``ring_in_data[0]``), while ``ring_rst_n`` needs 319.3 ps more setup at SS (862.6 ps against 543.3 ps), the largest setup change of its group. None of these changes was traced on the layouts of run 044. On the views of run 026 we traced the worst ring changes of that run at SS in the routed databases of both tiles, with the following results, which were not measured again.
 
 - ``ring_in_data[5]`` and ``ring_rst_n`` need 31 to 32 ps more setup and up to 25.5 ps less hold. The ECO's hold repair added one buffer in front of ``u_ring_node.node_data[5]``, which both reach, and the new registers load the first buffer after ``ring_rst_n``. ``ring_in_valid`` and ``tile_id[0]`` need 17 to 19 ps more setup.
 - Six of the nine ``ring_out_*`` ports leave 9 to 29 ps later, late and early alike, most of all ``ring_out_data[1]``. The new clear logic adds a load to the ring node's output registers and to the inverters behind them (seen at ``ring_out_valid``, ``ring_out_data[0]`` and ``ring_out_data[1]``).
 - ``scan_out[7]`` leaves 14 ps later. The ``ring_clk`` leaf of its register now also clocks ten of the new registers (23 loads against 13), so its clock arrives about 9 ps later.
 
-Every ring figure stays far inside the ring's budget of 2,000 ps on each side of a 5,000 ps period. The tile's ``scan_en``, which no port group names, needs 71.5 ps more setup against ``clk`` at SS (1,898 ps), which we did not trace. ECO 1 added scan flops to chains 1 and 7.
+Every ring figure stays far inside the ring's budget of 2,000 ps on each side of a 5,000 ps period. The tile's ``scan_en``, which no port group of the section Tile port budgets names, needs 26.6 ps more setup against ``clk`` at SS (1,325.7 ps), which we did not trace. ECO 1 added scan flops to chains 1, 2 and 7.
 
-.. list-table:: Clock pins at SS (ps)
+.. list-table:: Clock pins at each corner (ps)
    :header-rows: 1
 
    * - Pin
      - Figure
+     - Corner
      - Derivative
      - ECO 1
+     - Difference
    * - ``clk``
-     - insertion delay, early and late
-     - 295.7 and 391.9
-     - 295.8 and 391.9
+     - insertion delay, late
+     - slow
+     - 377.7
+     - 377.7
+     - 0.0
+   * - ``clk``
+     - insertion delay, early
+     - slow
+     - 303.2
+     - 303.2
+     - 0.0
    * - ``clk``
      - minimum period
-     - 1,063.7
-     - 1,099.6
+     - slow
+     - 1060.4
+     - 1074.6
+     - +14.3
    * - ``ring_clk``
-     - insertion delay, early and late
-     - 404.8 and 412.6
-     - 406.0 and 421.4
+     - insertion delay, late
+     - slow
+     - 413.1
+     - 418.0
+     - +5.0
+   * - ``ring_clk``
+     - insertion delay, early
+     - slow
+     - 405.0
+     - 405.9
+     - +1.0
    * - ``ring_clk``
      - minimum period
-     - 896.1
-     - 945.5
+     - slow
+     - 880.7
+     - 932.0
+     - +51.3
+   * - ``clk``
+     - insertion delay, late
+     - typical
+     - 259.3
+     - 259.3
+     - 0.0
+   * - ``clk``
+     - insertion delay, early
+     - typical
+     - 212.6
+     - 212.6
+     - 0.0
+   * - ``clk``
+     - minimum period
+     - typical
+     - 737.5
+     - 737.5
+     - 0.0
+   * - ``ring_clk``
+     - insertion delay, late
+     - typical
+     - 271.3
+     - 275.0
+     - +3.7
+   * - ``ring_clk``
+     - insertion delay, early
+     - typical
+     - 265.6
+     - 266.2
+     - +0.6
+   * - ``ring_clk``
+     - minimum period
+     - typical
+     - 594.4
+     - 627.7
+     - +33.3
+   * - ``clk``
+     - insertion delay, late
+     - fast
+     - 193.7
+     - 193.8
+     - 0.0
+   * - ``clk``
+     - insertion delay, early
+     - fast
+     - 161.4
+     - 161.4
+     - 0.0
+   * - ``clk``
+     - minimum period
+     - fast
+     - 620.9
+     - 621.0
+     - +0.1
+   * - ``ring_clk``
+     - insertion delay, late
+     - fast
+     - 194.9
+     - 197.9
+     - +2.9
+   * - ``ring_clk``
+     - insertion delay, early
+     - fast
+     - 190.5
+     - 190.9
+     - +0.4
+   * - ``ring_clk``
+     - minimum period
+     - fast
+     - 435.0
+     - 459.3
+     - +24.3
 
-The ``ring_clk`` tree is up to 9 ps later, because the new ``ring_clk`` registers hang on its leaves. The ``clk`` minimum period of the slow view rose by 36 ps, to 11 ps under the period of 1,111 ps. The ECO's own report reads the same loss (setup slack at SS down from 47.3 to 11.9 ps). Like every minimum period of these views it rests on the SRAMs' typical views, so it is an estimate.
+The ``ring_clk`` tree is up to 5 ps later, because the new ``ring_clk`` registers hang on its leaves. The ``clk`` minimum period of the slow view rose by 14.3 ps, to 36 ps under the period of 1,111 ps. The ECO's own report reads about the same loss (setup slack at SS down from 50.6 to 37.3 ps). Like every minimum period of these views it rests on the SRAMs' typical views, so it is an estimate.
 
 ``make LANES=4 ECO=1 compare-views-fault`` moves one pin of a copy of the ECO tile's abstract (``op_index[0]``) by one M4 track, 0.048 um, and the comparison fails, as it should, on that pin. Copies with a pin left out, two pins swapped, an M5 obstruction narrowed by 4 nm and Liberty pins of another direction failed too.
 
 Engine port timing
 ^^^^^^^^^^^^^^^^^^
 
-The engine's port timing from the ECO views (``make LANES=4 ECO=1 handoff-ports``) differs from the derivative's by at most 10 ps in the model and 14 ps in flat timing, both on ring rows. The engine alone on the tile's views reads the same figures to the ps. The smallest flat margins are still the hold of the ``op_*`` inputs, 52 ps at SS (53 ps for the derivative) and 19 ps at FF, and the model reads them as 186 and 88 ps. The model now reads two rows worse than flat timing, the ring outputs at FF, by 6 ps for setup and 10 ps for hold, where the derivative's read them 1 to 2 ps better. A model that errs there errs on the safe side. Timed from the clock pin, the model stays within 4 ps of the engine alone at every row, so the section Derivative's timing views against flat timing holds for ECO 1 too.
+The engine's port timing from the ECO views (``make LANES=4 ECO=1 handoff-ports``) differs from the derivative's by at most 6 ps in the model and 39 ps in flat timing, both on ring rows. The figures are those of the layouts of run 044, whose netlists and SPEF ECO 1's flat timing read on 2026-12-24 at 05:47 UTC (input digest ``85b3fba58eff``). The engine alone on the tile's views reads the same figures to the ps. The smallest flat margins are still those of the derivative, the hold of ``res_ready`` at SS (63 ps) and of the ``op_*`` inputs at FF (33 ps), and the model reads them as 167 and 87 ps. The model now reads two rows worse than flat timing, the ring outputs at FF, by 2 ps for setup and 3 ps for hold, where the derivative's read them 11 ps better. A model that errs there errs on the safe side. At SS it reads the same two rows 27 and 23 ps better, where the derivative's read them 14 and 15 ps worse. Timed from the clock pin, the model stays within 5 ps of the engine alone at every row, so the section Derivative's timing views against flat timing holds for ECO 1 too.
 
 Integration trial of ECO 1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The ECO engine's abstract equals the derivative's, so ``make LANES=4 ECO=1 integration-trial`` gives the derivative's figures, and its routed top is the same DEF.
+The ECO engine's abstract equals the derivative's, so ``make LANES=4 ECO=1 integration-trial`` gives the derivative's figures on the abstracts of run 044, and its routed top is the same DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1195,7 +1616,7 @@ What changes for the SoC
    * - ``ring_clk``, scan clock, resets, modes
      - unchanged
    * - Footprint, pins, pin order, obstructions, M7 power columns, M8 and M9 supply pins, bump sites
-     - unchanged: ``make LANES=4 GRADE=1ghz compare-engine-views`` finds every pin, obstruction, power column and bump site of ECO 1's abstract (run 033)
+     - unchanged: ``make LANES=4 GRADE=1ghz compare-engine-views`` finds every pin, obstruction, power column and bump site of ECO 1's abstract (run 044)
    * - Engine port budgets
      - unchanged in picoseconds: 555 ps in on the operand inputs and ``res_ready``, 500 ps in on the codebook inputs, 445 ps out, 2.0 ns on the ring
    * - Timing views
@@ -1212,95 +1633,633 @@ Views of the grade
 
 ``make LANES=4 GRADE=1ghz tile-views`` writes the tile's views into ``build/mve_tile_l4_1ghz/views``, ``make LANES=4 GRADE=1ghz handoff`` the engine's into ``build/mve_engine_l4_1ghz/views``, and ``make LANES=4 GRADE=1ghz handoff-ports`` the port timing into ``build/mve_engine_l4_1ghz/handoff/ports``. The files and the way each is written are ECO 1's (section Views of ECO 1), from the grade's own routed databases, and the engine's timing views read the grade tile's of the same corner. The grade engine's functional constraints are named ``mve_engine_1ghz_func.sdc``. Every view that holds a tile times the SRAMs by their typical view at every corner, so every path through an SRAM and the views' minimum periods are estimates.
 
-The integration trial (``make LANES=4 GRADE=1ghz integration-trial``) routed every port of the grade engine's abstract to a top pin and the NoC's M7 stand-in over every tile with no router violation, and used 1,682 to 1,683 M7 tracks of 2,295 across each tile, as it does on ECO 1's abstract.
+On the abstracts of run 044 the integration trial (``make LANES=4 GRADE=1ghz integration-trial``) routed every port of the grade engine's abstract to a top pin and the NoC's M7 stand-in over every tile with no router violation, and used 1,682 to 1,683 M7 tracks of 2,295 across each tile, as it does on ECO 1's abstract.
 
 Port timing
 ~~~~~~~~~~~
 
-``make LANES=4 GRADE=1ghz compare-engine-views`` lists the port timing of both engines side by side, from their Liberty views at each corner, in ``build/mve_engine_l4_1ghz/compare/views.rst`` (by port group) and ``ports.csv`` (every port). The figures below come from the views of run 033, read at 20 ps on the clock and data pins and 5.76 fF on the outputs. ECO 1's views were written at 1.111 ns and the grade's at 1.000 ns, which changes no arc.
+``make LANES=4 GRADE=1ghz compare-engine-views`` lists the port timing of both engines side by side, from their Liberty views at each corner, in ``build/mve_engine_l4_1ghz/compare/views.rst`` (by port group) and ``ports.csv`` (every port). The figures below come from the views of run 044, whose engines were built with the flow of commit ``14b8239``, read at 20 ps on the clock and data pins and 5.76 fF on the outputs. ECO 1's views were written at 1.111 ns and the grade's at 1.000 ns, which changes no arc.
 
 .. list-table:: Worst arc of each port group (ps, ECO 1 and the grade)
    :header-rows: 1
 
    * - Ports
      - Check
-     - SS
-     - TT
-     - FF
+     - Clock
+     - Corner
+     - ECO 1
+     - 1.0 GHz grade
+     - Difference
+     - Largest change at a port
    * - ``op_*``
      - setup
-     - -286.1, -234.4
-     - -215.8, -182.9
-     - -167.6, -144.6
+     - ``clk``
+     - slow
+     - -232.6 (``op_index[1]``)
+     - -289.7 (``op_index[8]``)
+     - -57.1
+     - -104.0 (``op_index[77]``)
+   * - ``op_*``
+     - setup
+     - ``clk``
+     - typical
+     - -188.9 (``op_index[77]``)
+     - -227.2 (``op_valid``)
+     - -38.4
+     - -62.1 (``op_index[77]``)
+   * - ``op_*``
+     - setup
+     - ``clk``
+     - fast
+     - -153.4 (``op_index[70]``)
+     - -181.7 (``op_index[108]``)
+     - -28.3
+     - -43.6 (``op_index[74]``)
    * - ``op_*``
      - hold
-     - 477.9, 413.9
-     - 339.0, 297.1
-     - 262.8, 234.4
+     - ``clk``
+     - slow
+     - 428.3 (``op_act[6]``)
+     - 483.5 (``op_act[6]``)
+     - +55.2
+     - +99.8 (``op_index[73]``)
+   * - ``op_*``
+     - hold
+     - ``clk``
+     - typical
+     - 314.1 (``op_index[80]``)
+     - 349.1 (``op_index[42]``)
+     - +35.0
+     - +62.8 (``op_index[77]``)
+   * - ``op_*``
+     - hold
+     - ``clk``
+     - fast
+     - 250.6 (``op_index[80]``)
+     - 279.0 (``op_index[42]``)
+     - +28.4
+     - +47.9 (``op_index[74]``)
    * - ``op_*``
      - clock to output, late
-     - 803.8, 755.1
-     - 560.1, 526.0
-     - 420.6, 394.3
+     - ``clk``
+     - slow
+     - 774.6 (``op_reset``)
+     - 810.3 (``op_reset``)
+     - +35.7
+     - +37.0 (``op_credit``)
+   * - ``op_*``
+     - clock to output, late
+     - ``clk``
+     - typical
+     - 547.0 (``op_reset``)
+     - 571.3 (``op_reset``)
+     - +24.3
+     - +25.3 (``op_credit``)
+   * - ``op_*``
+     - clock to output, late
+     - ``clk``
+     - fast
+     - 415.1 (``op_reset``)
+     - 433.7 (``op_reset``)
+     - +18.5
+     - +19.1 (``op_credit``)
+   * - ``op_*``
+     - clock to output, early
+     - ``clk``
+     - slow
+     - 738.7 (``op_credit``)
+     - 766.3 (``op_credit``)
+     - +27.6
+     - +27.6 (``op_credit``)
+   * - ``op_*``
+     - clock to output, early
+     - ``clk``
+     - typical
+     - 523.6 (``op_credit``)
+     - 543.6 (``op_credit``)
+     - +20.0
+     - +20.0 (``op_credit``)
+   * - ``op_*``
+     - clock to output, early
+     - ``clk``
+     - fast
+     - 398.9 (``op_credit``)
+     - 414.5 (``op_credit``)
+     - +15.6
+     - +15.6 (``op_credit``)
    * - ``cb_*``
      - setup
-     - -270.1, -214.5
-     - -205.9, -169.6
-     - -161.6, -135.8
+     - ``clk``
+     - slow
+     - -220.2 (``cb_data[60]``)
+     - -272.1 (``cb_data[7]``)
+     - -51.9
+     - -70.7 (``cb_data[37]``)
+   * - ``cb_*``
+     - setup
+     - ``clk``
+     - typical
+     - -179.2 (``cb_data[60]``)
+     - -217.1 (``cb_data[7]``)
+     - -37.9
+     - -52.6 (``cb_data[37]``)
+   * - ``cb_*``
+     - setup
+     - ``clk``
+     - fast
+     - -146.2 (``cb_data[60]``)
+     - -175.3 (``cb_valid``)
+     - -29.1
+     - -40.8 (``cb_data[37]``)
    * - ``cb_*``
      - hold
-     - 479.4, 412.7
-     - 337.8, 295.6
-     - 260.8, 232.9
+     - ``clk``
+     - slow
+     - 416.9 (``cb_data[32]``)
+     - 457.0 (``cb_data[37]``)
+     - +40.1
+     - +93.3 (``cb_data[37]``)
+   * - ``cb_*``
+     - hold
+     - ``clk``
+     - typical
+     - 307.8 (``cb_data[32]``)
+     - 332.2 (``cb_data[37]``)
+     - +24.4
+     - +55.4 (``cb_data[37]``)
+   * - ``cb_*``
+     - hold
+     - ``clk``
+     - fast
+     - 246.3 (``cb_data[51]``)
+     - 266.3 (``cb_data[37]``)
+     - +20.0
+     - +41.1 (``cb_data[60]``)
+   * - ``cb_*``
+     - clock to output, late
+     - ``clk``
+     - slow
+     - 803.9 (``cb_reset``)
+     - 815.5 (``cb_reset``)
+     - +11.6
+     - +35.0 (``cb_credit``)
+   * - ``cb_*``
+     - clock to output, late
+     - ``clk``
+     - typical
+     - 566.1 (``cb_reset``)
+     - 574.8 (``cb_reset``)
+     - +8.7
+     - +25.1 (``cb_credit``)
+   * - ``cb_*``
+     - clock to output, late
+     - ``clk``
+     - fast
+     - 428.9 (``cb_reset``)
+     - 436.6 (``cb_reset``)
+     - +7.7
+     - +20.4 (``cb_credit``)
+   * - ``cb_*``
+     - clock to output, early
+     - ``clk``
+     - slow
+     - 741.0 (``cb_credit``)
+     - 765.3 (``cb_credit``)
+     - +24.3
+     - +24.3 (``cb_credit``)
+   * - ``cb_*``
+     - clock to output, early
+     - ``clk``
+     - typical
+     - 525.0 (``cb_credit``)
+     - 544.0 (``cb_credit``)
+     - +19.0
+     - +19.0 (``cb_credit``)
+   * - ``cb_*``
+     - clock to output, early
+     - ``clk``
+     - fast
+     - 399.6 (``cb_credit``)
+     - 415.9 (``cb_credit``)
+     - +16.3
+     - +16.3 (``cb_credit``)
    * - ``res_*``
      - setup
-     - -186.5, -227.0
-     - -133.7, -160.7
-     - -95.5, -115.1
+     - ``clk``
+     - slow
+     - -222.4 (``res_ready``)
+     - -280.3 (``res_ready``)
+     - -57.9
+     - -57.9 (``res_ready``)
+   * - ``res_*``
+     - setup
+     - ``clk``
+     - typical
+     - -160.6 (``res_ready``)
+     - -202.3 (``res_ready``)
+     - -41.6
+     - -41.6 (``res_ready``)
+   * - ``res_*``
+     - setup
+     - ``clk``
+     - fast
+     - -119.4 (``res_ready``)
+     - -151.5 (``res_ready``)
+     - -32.1
+     - -32.1 (``res_ready``)
    * - ``res_*``
      - hold
-     - 450.2, 429.8
-     - 322.2, 303.0
-     - 252.8, 228.1
+     - ``clk``
+     - slow
+     - 437.8 (``res_ready``)
+     - 503.8 (``res_ready``)
+     - +66.0
+     - +66.0 (``res_ready``)
+   * - ``res_*``
+     - hold
+     - ``clk``
+     - typical
+     - 312.0 (``res_ready``)
+     - 356.1 (``res_ready``)
+     - +44.1
+     - +44.1 (``res_ready``)
+   * - ``res_*``
+     - hold
+     - ``clk``
+     - fast
+     - 240.1 (``res_ready``)
+     - 269.8 (``res_ready``)
+     - +29.7
+     - +29.7 (``res_ready``)
    * - ``res_*``
      - clock to output, late
-     - 987.6, 922.3
-     - 682.1, 635.2
-     - 507.3, 471.3
+     - ``clk``
+     - slow
+     - 973.2 (``res_data[34]``)
+     - 1001.5 (``res_data[44]``)
+     - +28.3
+     - +90.3 (``res_data[9]``)
+   * - ``res_*``
+     - clock to output, late
+     - ``clk``
+     - typical
+     - 675.5 (``res_data[34]``)
+     - 700.3 (``res_data[44]``)
+     - +24.8
+     - +65.9 (``res_data[9]``)
+   * - ``res_*``
+     - clock to output, late
+     - ``clk``
+     - fast
+     - 504.3 (``res_data[34]``)
+     - 529.6 (``res_data[44]``)
+     - +25.2
+     - +52.5 (``res_data[9]``)
    * - ``res_*``
      - clock to output, early
-     - 788.4, 786.5
-     - 552.0, 552.8
-     - 416.8, 416.2
+     - ``clk``
+     - slow
+     - 811.6 (``res_valid``)
+     - 864.9 (``res_data[19]``)
+     - +53.3
+     - +81.0 (``res_data[9]``)
+   * - ``res_*``
+     - clock to output, early
+     - ``clk``
+     - typical
+     - 571.0 (``res_valid``)
+     - 612.7 (``res_valid``)
+     - +41.7
+     - +62.2 (``res_data[9]``)
+   * - ``res_*``
+     - clock to output, early
+     - ``clk``
+     - fast
+     - 433.0 (``res_valid``)
+     - 464.7 (``res_valid``)
+     - +31.7
+     - +52.1 (``res_data[9]``)
    * - ``ring_*``
      - setup
-     - 60.3, 77.6
-     - 16.5, 27.9
-     - -4.2, 3.3
+     - ``ring_clk``
+     - slow
+     - -49.9 (``ring_in_valid``)
+     - -25.7 (``ring_in_valid``)
+     - +24.2
+     - -61.9 (``ring_rst_n``)
+   * - ``ring_*``
+     - setup
+     - ``ring_clk``
+     - typical
+     - -52.5 (``ring_in_valid``)
+     - -46.7 (``ring_in_valid``)
+     - +5.8
+     - -45.5 (``ring_rst_n``)
+   * - ``ring_*``
+     - setup
+     - ``ring_clk``
+     - fast
+     - -51.2 (``ring_in_valid``)
+     - -51.8 (``ring_in_valid``)
+     - -0.6
+     - -35.2 (``ring_in_data[0]``)
    * - ``ring_*``
      - hold
-     - 474.2, 386.8
-     - 341.8, 286.3
-     - 264.6, 224.1
+     - ``ring_clk``
+     - slow
+     - 445.9 (``ring_in_valid``)
+     - 478.5 (``ring_in_data[4]``)
+     - +32.6
+     - +38.0 (``ring_in_data[4]``)
+   * - ``ring_*``
+     - hold
+     - ``ring_clk``
+     - typical
+     - 322.9 (``ring_in_valid``)
+     - 349.0 (``ring_in_data[4]``)
+     - +26.1
+     - +30.7 (``ring_in_data[4]``)
+   * - ``ring_*``
+     - hold
+     - ``ring_clk``
+     - fast
+     - 251.9 (``ring_in_data[5]``)
+     - 274.4 (``ring_in_valid``)
+     - +22.5
+     - +24.3 (``ring_in_data[7]``)
    * - ``ring_*``
      - clock to output, late
-     - 856.3, 754.3
-     - 597.3, 531.2
-     - 448.6, 402.5
+     - ``ring_clk``
+     - slow
+     - 824.7 (``ring_out_data[6]``)
+     - 866.8 (``ring_out_data[2]``)
+     - +42.1
+     - +64.5 (``ring_out_valid``)
+   * - ``ring_*``
+     - clock to output, late
+     - ``ring_clk``
+     - typical
+     - 574.6 (``ring_out_data[6]``)
+     - 608.6 (``ring_out_data[2]``)
+     - +33.9
+     - +49.3 (``ring_out_valid``)
+   * - ``ring_*``
+     - clock to output, late
+     - ``ring_clk``
+     - fast
+     - 432.8 (``ring_out_data[6]``)
+     - 459.9 (``ring_out_data[2]``)
+     - +27.2
+     - +37.8 (``ring_out_valid``)
+   * - ``ring_*``
+     - clock to output, early
+     - ``ring_clk``
+     - slow
+     - 775.8 (``ring_out_valid``)
+     - 839.1 (``ring_out_data[3]``)
+     - +63.3
+     - +65.0 (``ring_out_valid``)
+   * - ``ring_*``
+     - clock to output, early
+     - ``ring_clk``
+     - typical
+     - 543.5 (``ring_out_valid``)
+     - 590.0 (``ring_out_data[3]``)
+     - +46.5
+     - +48.2 (``ring_out_valid``)
+   * - ``ring_*``
+     - clock to output, early
+     - ``ring_clk``
+     - fast
+     - 411.0 (``ring_out_valid``)
+     - 446.9 (``ring_out_data[6]``)
+     - +35.9
+     - +36.6 (``ring_out_valid``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``clk``
+     - slow
+     - -242.2 (``scan_in[0]``)
+     - -297.3 (``scan_in[3]``)
+     - -55.2
+     - -68.2 (``scan_in[14]``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``clk``
+     - typical
+     - -194.6 (``scan_in[0]``)
+     - -227.6 (``scan_in[3]``)
+     - -32.9
+     - -46.4 (``scan_in[14]``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``clk``
+     - fast
+     - -159.8 (``scan_in[2]``)
+     - -183.6 (``scan_in[3]``)
+     - -23.8
+     - -34.0 (``scan_in[14]``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``ring_clk``
+     - slow
+     - -282.4 (``scan_in[7]``)
+     - -313.9 (``scan_in[7]``)
+     - -31.6
+     - -31.6 (``scan_in[7]``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``ring_clk``
+     - typical
+     - -216.3 (``scan_in[7]``)
+     - -242.5 (``scan_in[7]``)
+     - -26.2
+     - -26.2 (``scan_in[7]``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``ring_clk``
+     - fast
+     - -174.7 (``scan_in[7]``)
+     - -195.8 (``scan_in[7]``)
+     - -21.1
+     - -21.1 (``scan_in[7]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``clk``
+     - slow
+     - 441.8 (``scan_in[13]``)
+     - 496.2 (``scan_in[14]``)
+     - +54.4
+     - +81.1 (``scan_in[14]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``clk``
+     - typical
+     - 317.4 (``scan_in[13]``)
+     - 352.6 (``scan_in[14]``)
+     - +35.3
+     - +48.0 (``scan_in[14]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``clk``
+     - fast
+     - 248.4 (``scan_in[13]``)
+     - 271.8 (``scan_in[14]``)
+     - +23.4
+     - +33.4 (``scan_in[10]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``ring_clk``
+     - slow
+     - 455.2 (``scan_in[15]``)
+     - 484.7 (``scan_in[15]``)
+     - +29.5
+     - +35.2 (``scan_in[7]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``ring_clk``
+     - typical
+     - 325.3 (``scan_in[15]``)
+     - 350.1 (``scan_in[15]``)
+     - +24.8
+     - +29.0 (``scan_in[7]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``ring_clk``
+     - fast
+     - 257.2 (``scan_in[15]``)
+     - 276.2 (``scan_in[15]``)
+     - +19.0
+     - +23.7 (``scan_in[7]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, late
+     - ``clk``
+     - slow
+     - 1001.8 (``scan_out[6]``)
+     - 1021.2 (``scan_out[11]``)
+     - +19.5
+     - +42.5 (``scan_out[11]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, late
+     - ``clk``
+     - typical
+     - 711.1 (``scan_out[12]``)
+     - 738.7 (``scan_out[11]``)
+     - +27.7
+     - +40.7 (``scan_out[11]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, late
+     - ``clk``
+     - fast
+     - 554.0 (``scan_out[12]``)
+     - 573.7 (``scan_out[11]``)
+     - +19.7
+     - +39.7 (``scan_out[11]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, late
+     - ``ring_clk``
+     - slow
+     - 1341.6 (``scan_out[15]``)
+     - 1392.9 (``scan_out[15]``)
+     - +51.3
+     - +63.9 (``scan_out[7]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, late
+     - ``ring_clk``
+     - typical
+     - 925.5 (``scan_out[15]``)
+     - 963.4 (``scan_out[15]``)
+     - +37.9
+     - +45.1 (``scan_out[7]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, late
+     - ``ring_clk``
+     - fast
+     - 688.1 (``scan_out[15]``)
+     - 716.9 (``scan_out[15]``)
+     - +28.8
+     - +34.6 (``scan_out[7]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, early
+     - ``clk``
+     - slow
+     - 879.8 (``scan_out[2]``)
+     - 880.7 (``scan_out[2]``)
+     - +1.0
+     - +31.8 (``scan_out[11]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, early
+     - ``clk``
+     - typical
+     - 627.3 (``scan_out[2]``)
+     - 625.6 (``scan_out[2]``)
+     - -1.7
+     - +31.6 (``scan_out[11]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, early
+     - ``clk``
+     - fast
+     - 480.9 (``scan_out[2]``)
+     - 470.2 (``scan_out[0]``)
+     - -10.6
+     - +33.3 (``scan_out[11]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, early
+     - ``ring_clk``
+     - slow
+     - 1038.9 (``scan_out[7]``)
+     - 1093.5 (``scan_out[7]``)
+     - +54.7
+     - +54.7 (``scan_out[7]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, early
+     - ``ring_clk``
+     - typical
+     - 713.7 (``scan_out[7]``)
+     - 756.2 (``scan_out[7]``)
+     - +42.4
+     - +42.4 (``scan_out[7]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, early
+     - ``ring_clk``
+     - fast
+     - 528.2 (``scan_out[7]``)
+     - 562.5 (``scan_out[7]``)
+     - +34.3
+     - +34.3 (``scan_out[7]``)
    * - ``rst_n``
      - setup
-     - -289.7, -247.2
-     - -224.5, -193.9
-     - -179.1, -155.0
+     - ``clk``
+     - slow
+     - -248.1 (``rst_n``)
+     - -332.6 (``rst_n``)
+     - -84.5
+     - -84.5 (``rst_n``)
+   * - ``rst_n``
+     - setup
+     - ``clk``
+     - typical
+     - -201.5 (``rst_n``)
+     - -254.9 (``rst_n``)
+     - -53.4
+     - -53.4 (``rst_n``)
+   * - ``rst_n``
+     - setup
+     - ``clk``
+     - fast
+     - -166.0 (``rst_n``)
+     - -202.3 (``rst_n``)
+     - -36.3
+     - -36.3 (``rst_n``)
 
-A negative setup figure is the time by which data may arrive after the clock edge at the engine's ``clk`` pin. The operand and codebook inputs need 23 to 56 ps more setup than in ECO 1, and ``res_ready`` 20 to 41 ps less, since the grade's port stage takes it as a select. The latest clock-to-output delays are 49 to 102 ps shorter, and the earliest are shorter or within 2 ps. Hold needs less at every group. The SoC's side of each port keeps the budget above in picoseconds, and the grade's sign-off judged the engine against exactly those budgets at 1.000 ns.
+A negative setup figure is the time by which data may arrive after the clock edge at the engine's ``clk`` pin. At the worst arc the operand and codebook inputs need 28 to 57 ps less setup than in ECO 1, ``res_ready`` 32 to 58 ps less and ``rst_n`` 36 to 85 ps less, while the ring inputs need up to 24 ps more at SS. The latest clock-to-output delays of the ``op_*``, ``cb_*``, ``res_*`` and ``ring_*`` groups are 8 to 42 ps longer, and the earliest 16 to 63 ps longer. Hold needs 19 to 66 ps more at every group. In the same views the grade's ``clk`` insertion delay at SS is 33 to 36 ps longer than ECO 1's. The SoC's side of each port keeps the budget above in picoseconds, and the grade's sign-off judged the engine against exactly those budgets at 1.000 ns.
 
 Power, IR drop and thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's ``power`` check gives the power on the testbench's sustained workload, with the engine's figure including its eight tiles through the tile's own run. The macros count at the limits' figures, 2.0 and 0.6 mW for ECO 1 and 2.23 and 0.67 mW for the grade.
 
-.. list-table:: Power on the workload (mW, ECO 1 in run 034 and the grade in run 035)
+.. list-table:: Power on the workload (mW, ECO 1 and the grade in run 044)
    :header-rows: 1
 
    * - Level
@@ -1311,35 +2270,35 @@ The sign-off command's ``power`` check gives the power on the testbench's sustai
      - Macro
      - Leakage
    * - ECO 1 tile
-     - 71.39
-     - 2.63
-     - 6.20
-     - 3.49
-     - 59.07
+     - 71.36
+     - 2.69
+     - 6.18
+     - 3.43
+     - 59.06
      - 1.17
    * - grade tile
-     - 79.06
-     - 2.86
-     - 6.86
+     - 79.16
+     - 2.97
+     - 6.84
      - 3.75
-     - 65.60
+     - 65.61
      - 1.17
    * - ECO 1 engine, with its tiles
-     - 579.42
-     - 1.71
-     - 3.60
-     - 2.97
-     - 571.13
+     - 579.15
+     - 1.79
+     - 3.61
+     - 2.87
+     - 570.89
      - 0.006
    * - grade engine, with its tiles
-     - 641.72
+     - 642.36
      - 1.88
-     - 4.17
-     - 3.19
-     - 632.48
-     - 0.020
+     - 4.06
+     - 3.13
+     - 633.29
+     - 0.018
 
-In the engine's rows the tiles are macros, so their whole power stands under Macro. Static IR drop is 0.389% in the grade tile and 2.271% in the grade engine, 2.660% summed against 3% (ECO 1: 0.351%, 2.050% and 2.40%). The engine's grid is ECO 1's, since its M8 and M9 straps are supply pins of the abstract. The tile uses RVT and LVT cells (13.5% LVT) and no SLVT, and the engine 4.1% SLVT and 4.7% LVT (specification, section Speed grade of 1.0 GHz).
+In the engine's rows the tiles are macros, so their whole power stands under Macro. In run 044 static IR drop is 0.389% in the grade tile and 2.274% in the grade engine, 2.663% summed against 3% (ECO 1: 0.350%, 2.050% and 2.400%). The engine's grid is ECO 1's, since its M8 and M9 straps are supply pins of the abstract. In the layouts of run 044 the tile uses RVT and LVT cells (10.2% LVT) and no SLVT, and the engine 3.7% SLVT and 4.8% LVT (``make LANES=4 GRADE=1ghz check-slvt``). The rules for the thresholds are in the specification, section Speed grade of 1.0 GHz.
 
 What the figures rest on
 ~~~~~~~~~~~~~~~~~~~~~~~~

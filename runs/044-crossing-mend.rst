@@ -259,6 +259,6 @@ Not done
 
 - No tile level reaches SIGNOFF PASS, for the mutant row above.
 - DRC ran only on the sign-off command's own sample of windows.
-- ``make signoff`` from a fresh clone was not run. CI ran from a fresh clone
-  of ``8261979`` with an empty ``HOME``: 23 of 23 steps passed in 28.9
-  minutes, on a machine that was running the layouts' sign-off beside it.
+- ``make signoff`` from a fresh clone was not run. CI ran from fresh clones
+  with an empty ``HOME``: 23 of 23 steps passed on ``8261979`` in 28.9
+  minutes beside the sign-off runs, and on ``dd66101`` in 21.5 minutes.
