@@ -423,7 +423,7 @@ Each clear of step 3 goes to its own counter, whose last clear was a layer earli
 Resets and clears
 ~~~~~~~~~~~~~~~~~
 
-- A core reset clears both counters, as before the ECO. The ring side drops its requests and pending flags while it sees the core in reset (through the synchronizer that hides the status), and writes that pass the node meanwhile are dropped, so no crossing waits on a core in reset. A request that the core sees after the reset clears counters that are still zero, because no event can happen before the first block issues, at least 64 cycles after the reset. Whatever was in flight, both counters read zero after a core reset.
+- A core reset clears both counters, as before the ECO. The ring side drops its requests and pending flags while it sees the core in reset (through the synchronizer that clears the status copy), and writes that pass the node meanwhile are dropped, so no crossing waits on a core in reset. A request that the core sees after the reset clears counters that are still zero, because no event can happen before the first block issues, at least 64 cycles after the reset. Whatever was in flight, both counters read zero after a core reset.
 - A ring reset clears the requests and pending flags, and loses the frames in flight. A request that was raised before the ring reset completes, because it stays high for at least one ring cycle, longer than the 4 ``clk`` periods that the core needs. A pending clear, and a write whose third beat had not passed the node, are dropped. The counters keep counting through a ring reset.
 - The first write after either reset is served as usual. The handshake is back at zero within 4 ring cycles after the ring side leaves its reset or sees the core out of reset, before any frame can reach a node.
 

@@ -28,6 +28,8 @@ module mve_crossing_tb #(
   logic [31:0] source_data = 32'd0;
   logic [31:0] destination_data;
   logic        destination_update;
+  logic [31:0] cleared_data;
+  logic        cleared_update;
   int          errors = 0;
   int          updates = 0;
 
@@ -41,6 +43,22 @@ module mve_crossing_tb #(
   );
 
   mve_crossing #(.WIDTH(32), .RESET_VALUE(RESET_VALUE)) dut (.*);
+
+  // The same crossing with its copy cleared while the source is seen in reset
+  mve_crossing #(
+    .WIDTH                 (32),
+    .RESET_VALUE           (RESET_VALUE),
+    .CLEAR_ON_SOURCE_RESET (1'b1)
+  ) dut_cleared (
+    .source_clk,
+    .source_rst_n,
+    .source_data,
+    .destination_clk,
+    .destination_rst_n,
+    .source_rst_n_seen,
+    .destination_data   (cleared_data),
+    .destination_update (cleared_update)
+  );
 
   // SOURCE COUNTER
 
@@ -73,6 +91,18 @@ module mve_crossing_tb #(
   int          old_words = 0;
   int          longest_old = 0;
 
+  // What the previous edge saw, to tell why a copy changed
+  logic [31:0] previous_data = RESET_VALUE;
+  logic [31:0] previous_cleared = RESET_VALUE;
+  bit          previous_restart = 1'b1;
+  bit          previous_source_reset = 1'b1;
+  bit          cleared_hidden = 1'b1;
+  logic [31:0] source_reset_value = '0;
+  bit          after_source_reset = 1'b0;
+  bit          awaiting_fresh = 1'b0;
+  bit          cleared_after_source_reset = 1'b0;
+  int          cleared_reads = 0;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20)
@@ -93,6 +123,51 @@ module mve_crossing_tb #(
     end
     if (!destination_rst_n)
       reset_edges++;
+
+    // A copy changes only with its update, in a restart, or in a clear. The
+    // first edge sees the registers before any reset.
+    if (edge_count > 0 && destination_data != previous_data && !destination_update &&
+        !(previous_restart && destination_data == RESET_VALUE))
+      fail($sformatf("copy changed from %0d to %0d with no update", previous_data, destination_data));
+    if (edge_count > 0 && cleared_data != previous_cleared && !cleared_update &&
+        !((previous_restart || previous_source_reset) && cleared_data == RESET_VALUE))
+      fail($sformatf("cleared copy changed from %0d to %0d with no update", previous_cleared, cleared_data));
+
+    // The cleared copy reads the reset value from a source reset, as this
+    // side sees it, to the first capture after it, which is a word that the
+    // source loaded after the reset began.
+    if (previous_source_reset) begin
+      cleared_hidden = 1'b1;
+      cleared_after_source_reset = 1'b1;
+    end else if (cleared_update) begin
+      cleared_hidden = 1'b0;
+    end
+    if (edge_count > 0 && cleared_hidden && cleared_data != RESET_VALUE)
+      fail($sformatf("cleared copy reads %0d while it should read the reset value", cleared_data));
+    if (!cleared_hidden && cleared_update) begin
+      cleared_reads++;
+      if (cleared_data % 3 != 0)
+        fail($sformatf("cleared copy took %0d, which the source never held", cleared_data));
+      if (cleared_after_source_reset && cleared_data < source_reset_value)
+        fail($sformatf("cleared copy took %0d after a source reset that began at %0d", cleared_data, source_reset_value));
+      cleared_after_source_reset = 1'b0;
+    end
+
+    // Once this side has seen a source reset, the next word is one loaded
+    // after it began.
+    if (previous_source_reset && after_source_reset)
+      awaiting_fresh = 1'b1;
+    if (awaiting_fresh && destination_update && !previous_source_reset) begin
+      if (destination_data < source_reset_value)
+        fail($sformatf("delivered %0d after a source reset that began at %0d", destination_data, source_reset_value));
+      after_source_reset = 1'b0;
+      awaiting_fresh = 1'b0;
+    end
+
+    previous_data = destination_data;
+    previous_cleared = cleared_data;
+    previous_restart = !destination_rst_n && !source_rst_n_seen;
+    previous_source_reset = !source_rst_n_seen;
 
     if (destination_rst_n && destination_update) begin
       updates++;
@@ -149,12 +224,16 @@ module mve_crossing_tb #(
     // Source reset alone: the destination keeps its last value, then follows
     // the source again.
     @(posedge source_clk);
+    source_reset_value = source_data;
+    after_source_reset = 1'b1;
     source_rst_n = 1'b0;
     repeat (20 * SLOW_CYCLES) @(posedge destination_clk);
     kept = destination_data;
     repeat (20 * SLOW_CYCLES) @(posedge destination_clk);
     if (destination_data != kept)
       fail("destination changed while the source was in reset");
+    if (cleared_data != RESET_VALUE)
+      fail($sformatf("cleared copy holds %0d while the source is in reset", cleared_data));
     @(posedge source_clk);
     kept = source_data;
     source_rst_n = 1'b1;
@@ -162,8 +241,13 @@ module mve_crossing_tb #(
     if (destination_data < kept)
       fail($sformatf("destination holds %0d after the source's reset, which ended at %0d", destination_data, kept));
 
+    if (cleared_data < kept || cleared_data == RESET_VALUE)
+      fail($sformatf("cleared copy holds %0d after the source's reset, which ended at %0d", cleared_data, kept));
+
     // Both in reset: the reset value, then fresh captures.
     @(posedge source_clk);
+    source_reset_value = source_data;
+    after_source_reset = 1'b1;
     source_rst_n = 1'b0;
     @(posedge destination_clk);
     #1 destination_rst_n = 1'b0;
@@ -201,6 +285,27 @@ module mve_crossing_tb #(
       end
     $display("%0d destination resets of 1 to %0d cycles; a word from before the reset came after %0d of them, the longest %0d cycles",
              reset_trials, LONGEST_RESET, old_words, longest_old);
+
+    // Source resets alone, of every length from the minimum on and from
+    // every phase of the handshake, for the cleared copy.
+    for (int length = 3 * SLOW_CYCLES; length <= LONGEST_RESET; length++)
+      for (int phase = 0; phase < RESET_PHASES; phase++) begin
+        do
+          @(posedge destination_clk);
+        while (!cleared_update);
+        repeat (phase) @(posedge destination_clk);
+        @(posedge source_clk);
+        source_reset_value = source_data;
+        after_source_reset = 1'b1;
+        source_rst_n = 1'b0;
+        repeat (length) @(posedge destination_clk);
+        @(posedge source_clk);
+        source_rst_n = 1'b1;
+        repeat (20 * SLOW_CYCLES) @(posedge destination_clk);
+        if (cleared_hidden)
+          fail($sformatf("no capture in the cleared copy after a source reset of %0d cycles", length));
+      end
+    $display("%0d captures in the cleared copy", cleared_reads);
 
     // Stopped source: the destination ends on the last value.
     @(posedge source_clk);
