@@ -224,8 +224,8 @@ module crossing_reset_term #(
 
   // STATE OF BOTH COPIES
   // The node registers and the synchronizers of the core reset and the
-  // request stay equal. The other crossing registers and the hidden flag can
-  // differ around a core reset.
+  // request stay equal. The other crossing registers can differ around a
+  // core reset.
 
   `define NODE_STATE(NODE) { \
     NODE.node_id, \
@@ -242,7 +242,6 @@ module crossing_reset_term #(
   }
 
   `define CROSSING_STATE(NODE) { \
-    NODE.status_hidden, \
     NODE.u_status_crossing.request, \
     NODE.u_status_crossing.acknowledge, \
     NODE.u_status_crossing.held_data, \
@@ -424,7 +423,7 @@ module crossing_reset_term #(
 
     // restart seen by one copy only
     if (settled) begin
-      assert (ring_clk_risen && u_original.status_hidden == u_mutant.status_hidden);
+      assert (ring_clk_risen);
       if (acknowledge_apart)
         assert (!`ORIGINAL.request_synced && !rst_n && !core_running && quiet && quiet_edges == 7'd0 &&
                 core_reset_ring_edges == 3'd3);
@@ -435,9 +434,7 @@ module crossing_reset_term #(
                 (core_reset_ring_edges == 3'd0 || core_reset_ring_edges >= 3'd3));
       if (update_apart)
         assert (!u_original.core_reset_n && !`ORIGINAL.request_synced);
-      if (copy_apart)
-        assert (u_original.status_hidden &&
-                !(u_original.core_reset_n && (`ORIGINAL.destination_update || `MUTANT.destination_update)));
+      assert (!copy_apart);
       if (held_apart)
         assert (quiet_edges <= 7'd2 && (`ORIGINAL.held_data == 32'd0 || `MUTANT.held_data == 32'd0) &&
                 !`ORIGINAL.request_synced && !`ORIGINAL.u_request_sync.sync_stage1 &&

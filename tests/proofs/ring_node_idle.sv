@@ -78,12 +78,11 @@ module ring_node_idle (
 
   // STATE OF BOTH COPIES
 
-  logic [94:0] original_state;
-  logic [94:0] mutant_state;
+  logic [93:0] original_state;
+  logic [93:0] mutant_state;
 
   assign original_state = {
     u_original.node_id,
-    u_original.status_hidden,
     u_original.node_valid,
     u_original.node_data,
     u_original.replace_high,
@@ -103,7 +102,6 @@ module ring_node_idle (
 
   assign mutant_state = {
     u_mutant.node_id,
-    u_mutant.status_hidden,
     u_mutant.node_valid,
     u_mutant.node_data,
     u_mutant.replace_high,

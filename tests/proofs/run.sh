@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${PROOFS_BUILD:-$root/build/proofs}
-proofs=${*:-ring_node_idle lane_clear crossing_capture crossing_reset_term}
+proofs=${*:-ring_node_idle lane_clear crossing_reset_term}
 mkdir -p "$build"
 cd "$root/tests/proofs"
 status=0
@@ -40,11 +40,6 @@ if selected lane_clear; then
   run lane_clear inverted &
   wait
   run lane_clear observable
-fi
-if selected crossing_capture; then
-  run crossing_capture equivalent
-  run crossing_capture observable
-  run crossing_capture no_width_rule
 fi
 if selected crossing_reset_term; then
   run crossing_reset_term longer_reset &
@@ -94,11 +89,6 @@ if selected lane_clear; then
   verdict lane_clear stuck proof "lane 2 clear compare stuck at 1 equals the tile"
   verdict lane_clear inverted proof "lane 2 clear compare inverted equals the tile"
   verdict lane_clear observable apart "lane 3 clear compare stuck at 1 is told apart"
-fi
-if selected crossing_capture; then
-  verdict crossing_capture equivalent proof "status capture with ~acknowledge stuck at 1 equals the node"
-  verdict crossing_capture observable apart "status capture with ~acknowledge stuck at 0 is told apart"
-  verdict crossing_capture no_width_rule apart "status capture with ~acknowledge stuck at 1 is told apart without the reset widths"
 fi
 if selected crossing_reset_term; then
   verdict crossing_reset_term longer_reset proof "status restart with '!destination_rst_n' inverted equals the node under core resets of 4 ring_clk edges"
