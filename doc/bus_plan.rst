@@ -102,64 +102,64 @@ The table below gives the heights of each stage from the routed DEF, against the
 ============  =====  =========  ========  ======  ========  ======
 Station       Stage  Registers  Median x  y, 10%  Median y  y, 90%
 ============  =====  =========  ========  ======  ========  ======
-u_station_r0  trunk  208        153.8     32.4    42.9      52.4
-u_station_r0  row    208        154.1     57.5    67.5      77.8
-u_station_r1  trunk  208        152.7     107.5   122.7     136.7
-u_station_r1  row    208        153.5     143.3   157.3     171.7
-u_station_r2  trunk  208        153.1     142.8   155.0     166.9
-u_station_r2  row    208        154.1     206.0   232.5     258.7
-u_station_r3  trunk  208        153.2     192.2   202.4     212.2
-u_station_r3  row    208        153.7     301.3   327.1     353.4
+u_station_r0  trunk  208        153.2     32.4    42.5      52.7
+u_station_r0  row    208        153.2     57.5    67.4      77.2
+u_station_r1  trunk  208        151.7     107.7   122.4     136.9
+u_station_r1  row    208        152.3     143.3   157.1     171.5
+u_station_r2  trunk  208        152.5     142.8   155.1     167.1
+u_station_r2  row    208        152.7     206.0   232.5     258.7
+u_station_r3  trunk  208        152.6     192.2   202.5     212.5
+u_station_r3  row    208        153.3     301.3   327.4     353.4
 ============  =====  =========  ========  ======  ========  ======
 
-Every register lies in its band or, where legalization moved it, at most 1.0 um outside (the row stage of row 0). The longest hops along the spine all end in the trunk stage of row 3. They are the ring reset from its synchronizer (193.6 um), the operand bus from the buffer head (183.1 um) and the core reset from its synchronizer (182.5 um). The ring hop from ``u_tile_w3`` back to the master (298.7 um) crosses four rows, as the integration notes expect, and has over 4 ns of setup slack.
+Every register lies in its band or, where legalization moved it, at most 0.7 um outside (the row stage of row 1). The longest hops along the spine all end in the trunk stage of row 3. They are the ring reset from its synchronizer (194.5 um), the operand bus from the buffer head (182.8 um) and the core reset from its synchronizer (173.4 um). The ring hop from ``u_tile_w3`` back to the master (291.6 um) crosses four rows, as the integration notes expect, and has over 4 ns of setup slack.
 
 Layers
 ------
 
 The engine routes signals on M2 to M7. Over the tiles it may use only every third M6 track, and M7 only in the spine and the channels. The table gives the routed wire of every net between the two registers of each segment, over all rows, by layer. A segment's nets are found in the DEF by tracing forward from the source registers' outputs through buffers and logic to the sink registers' data pins or the tile pins, and a net counts if it leads to a sink. A source register's net also carries its scan connection, which is counted with it. "Over tiles" is the part of that wire inside a tile's outline, and "Longest" the longest Manhattan distance from a source pin to a sink pin that it reaches. HPWL is the half-perimeter of the same nets, which is all that a placed DEF gives.
 
-==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
-Bus         Segment                 Nets  Routed   M2      M3       M4      M5       M6      M7      Over tiles  Longest  HPWL
-==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
-operand     E0 port to E1 head      633   3014.2   323.7   948.4    187.8   1169.4   25.9    359.0   0.0         62.0     3005.4
-operand     E1 head to E2 trunk     596   12406.3  266.2   3473.6   234.6   4980.2   54.7    3397.1  0.0         183.1    12316.4
-operand     E2 trunk to E3 row      1253  26607.1  422.9   10331.4  333.5   10227.1  88.5    5203.6  0.0         149.2    26530.6
-operand     E3 row to E4 tile       1106  24957.0  993.5   7921.2   3595.3  7281.2   1816.9  3348.9  7.8         75.7     24745.9
-codebook    port to head            388   2564.4   206.9   601.3    124.1   825.6    41.7    764.8   0.0         137.4    2556.8
-codebook    head to trunk           518   13037.2  209.1   3509.3   222.6   5078.0   97.1    3921.0  0.0         154.5    12863.1
-codebook    trunk to row            1213  20670.5  372.5   7946.9   341.3   8366.7   64.8    3578.4  0.0         151.3    20607.7
-codebook    row to tile             870   14825.0  1384.7  2131.2   5469.0  1498.0   3573.7  768.4   11.2        60.3     14796.9
-pull        collector to trunk      27    380.5    19.3    110.7    10.7    150.2    0.9     88.8    0.0         86.1     381.1
-pull        trunk to row            34    629.8    12.4    236.4    28.5    288.9    0.9     62.7    0.0         110.2    627.7
-pull        row to tile             36    734.3    24.7    298.4    74.4    292.9    3.9     40.1    0.2         44.9     735.6
-result      tile to row             1785  15353.4  967.5   2442.4   7525.0  2409.2   1116.9  892.5   10.1        66.2     15437.2
-result      row to trunk            1070  17880.0  402.0   7266.9   257.5   7327.3   33.5    2592.8  0.0         148.3    17876.3
-result      trunk to capture        845   13276.8  371.4   3965.8   285.8   5712.2   90.8    2850.9  0.0         95.5     13170.1
-res_push    tile to row             54    585.6    23.3    138.9    75.0    305.2    2.1     41.2    0.2         69.0     583.5
-res_push    row to trunk            38    774.8    16.1    280.0    18.5    230.9    2.4     226.9   0.0         109.8    774.6
-res_push    trunk to collector      31    339.2    9.6     59.2     17.0    168.9    4.1     80.4    0.0         88.3     338.6
-drain_done  tile to row             54    429.0    22.9    134.4    68.5    157.2    1.0     45.0    0.2         66.1     432.0
-drain_done  row to trunk            36    663.9    21.8    293.4    16.9    209.6    1.1     121.1   0.0         108.6    662.2
-drain_done  trunk to issue          28    261.8    12.3    106.1    17.7    74.6     6.1     45.1    0.0         60.1     262.8
-core_reset  synchronizer to trunk   16    287.5    33.1    95.5     33.6    44.2     13.6    67.5    0.0         182.5    252.0
-core_reset  trunk to row            17    286.9    5.8     91.3     1.6     157.7    0.6     29.9    0.0         140.2    286.7
-core_reset  row to tile             12    201.8    17.2    23.9     120.8   31.6     8.1     0.1     0.2         39.5     201.9
-ring_reset  synchronizer to trunk   9     229.8    6.2     42.7     1.7     116.0    1.0     62.2    0.0         193.6    228.3
-ring_reset  trunk to row            17    309.0    3.8     115.9    3.4     107.1    1.1     77.6    0.0         133.7    306.7
-ring_reset  row to tile             14    287.4    9.9     33.5     61.2    49.2     71.7    62.0    0.2         41.6     287.4
-ring        master to u_tile_w0     18    77.5     17.0    11.6     44.7    2.0      2.2     0.0     0.2         7.4      76.9
-ring        u_tile_w0 to u_tile_e0  16    353.3    35.0    35.3     203.3   7.9      71.6    0.2     0.4         38.8     349.1
-ring        u_tile_e0 to u_tile_e1  34    952.4    12.2    289.7    31.6    369.4    19.6    229.9   0.2         99.1     939.1
-ring        u_tile_e1 to u_tile_w1  15    355.7    7.8     13.8     101.4   28.5     203.5   0.6     0.4         38.8     354.1
-ring        u_tile_w1 to u_tile_w2  37    953.4    17.7    323.7    37.2    367.2    10.2    197.4   0.5         99.1     940.1
-ring        u_tile_w2 to u_tile_e2  15    346.7    26.9    27.8     185.2   8.8      98.0    0.0     0.4         38.8     348.6
-ring        u_tile_e2 to u_tile_e3  34    942.2    8.3     488.2    42.5    330.5    2.8     69.9    0.2         99.1     939.2
-ring        u_tile_e3 to u_tile_w3  12    348.8    33.7    11.9     164.2   24.3     114.1   0.4     0.4         38.8     349.7
-ring        u_tile_w3 to master     86    2723.0   24.5    1095.3   50.6    1164.8   14.0    373.8   0.2         298.7    2683.4
-==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
+==========  ======================  ====  =======  ======  ======  ======  =======  ======  ======  ==========  =======  =======
+Bus         Segment                 Nets  Routed   M2      M3      M4      M5       M6      M7      Over tiles  Longest  HPWL
+==========  ======================  ====  =======  ======  ======  ======  =======  ======  ======  ==========  =======  =======
+operand     E0 port to E1 head      639   3257.2   293.9   1032.9  205.4   1243.0   23.0    458.9   0.0         66.5     3247.6
+operand     E1 head to E2 trunk     600   11948.3  270.4   3451.1  261.2   4878.7   81.1    3005.8  0.0         182.8    11819.2
+operand     E2 trunk to E3 row      1230  26131.3  401.4   9842.5  302.5   10217.6  103.8   5263.5  0.0         147.8    26078.4
+operand     E3 row to E4 tile       1031  24865.5  1226.3  8164.0  3325.3  6613.5   1868.8  3667.7  7.8         77.4     24747.3
+codebook    port to head            436   3728.2   229.3   953.3   205.7   1554.6   44.8    740.4   0.0         120.2    3696.2
+codebook    head to trunk           529   12713.4  229.7   3770.9  233.4   4911.7   82.6    3485.1  0.0         155.2    12554.0
+codebook    trunk to row            1234  20945.4  387.0   7795.6  323.1   8452.2   86.6    3900.9  0.0         150.4    20873.1
+codebook    row to tile             840   14829.5  1413.4  2265.1  5427.2  1580.6   3635.6  507.6   11.2        62.3     14768.6
+pull        collector to trunk      28    419.2    25.6    122.5   14.5    150.2    2.8     103.5   0.0         89.0     411.5
+pull        trunk to row            37    743.1    17.9    387.1   12.5    277.4    2.2     46.0    0.0         141.7    739.9
+pull        row to tile             36    727.7    51.6    253.0   48.7    304.4    2.4     67.5    0.2         46.0     726.4
+result      tile to row             2158  15478.8  1122.2  2335.7  7683.5  2069.2   1072.1  1196.2  10.1        70.6     15592.7
+result      row to trunk            1083  17425.0  371.7   6714.8  302.5   7384.6   54.4    2596.9  0.0         146.9    17388.1
+result      trunk to capture        848   13324.6  372.9   3709.7  342.8   5348.3   98.6    3452.2  0.0         98.6     13178.1
+res_push    tile to row             56    559.0    22.2    223.8   71.1    227.1    14.8    0.0     0.2         71.2     563.3
+res_push    row to trunk            41    811.4    29.9    227.3   7.9     393.5    3.2     149.7   0.0         109.8    809.7
+res_push    trunk to collector      27    339.6    11.5    111.5   14.3    118.7    1.8     81.8    0.0         87.5     341.3
+drain_done  tile to row             57    569.2    25.7    216.4   57.7    87.4     12.2    169.8   0.2         65.9     566.1
+drain_done  row to trunk            36    718.9    23.2    363.4   4.8     220.7    8.5     98.2    0.0         109.2    716.1
+drain_done  trunk to issue          26    328.4    13.0    133.9   18.1    70.4     11.1    82.0    0.0         78.6     321.9
+core_reset  synchronizer to trunk   13    259.2    25.8    64.1    49.4    64.6     4.6     50.6    0.0         173.4    233.5
+core_reset  trunk to row            18    288.7    6.1     110.4   3.4     156.7    1.1     11.1    0.0         140.8    286.9
+core_reset  row to tile             15    331.2    32.7    89.9    57.7    96.4     54.3    0.2     0.2         38.1     330.3
+ring_reset  synchronizer to trunk   10    200.7    6.1     77.3    5.9     87.1     0.6     23.6    0.0         194.5    199.0
+ring_reset  trunk to row            18    317.0    5.4     116.0   2.8     103.9    0.6     88.3    0.0         141.2    315.4
+ring_reset  row to tile             15    251.7    31.6    54.9    36.9    40.7     74.9    12.7    0.2         39.7     249.7
+ring        master to u_tile_w0     18    63.8     21.7    15.0    27.1    0.0      0.0     0.0     0.2         6.7      65.1
+ring        u_tile_w0 to u_tile_e0  18    351.5    29.6    34.5    252.3   7.6      27.6    0.0     0.4         38.8     348.1
+ring        u_tile_e0 to u_tile_e1  32    943.3    4.4     237.6   32.5    507.1    17.2    144.4   0.2         99.1     939.8
+ring        u_tile_e1 to u_tile_w1  18    352.7    17.0    28.4    154.1   10.7     142.4   0.1     0.4         38.8     351.2
+ring        u_tile_w1 to u_tile_w2  40    959.2    25.3    369.6   42.0    467.0    3.8     51.6    0.5         99.1     940.2
+ring        u_tile_w2 to u_tile_e2  15    347.5    23.2    25.8    203.6   7.4      83.3    4.2     0.4         38.8     349.0
+ring        u_tile_e2 to u_tile_e3  34    944.4    11.7    427.1   35.6    338.6    8.5     122.9   0.2         99.1     938.9
+ring        u_tile_e3 to u_tile_w3  15    348.6    62.3    20.4    179.6   15.5     70.8    0.0     0.4         38.8     350.3
+ring        u_tile_w3 to master     88    2641.5   33.4    1086.6  32.7    938.5    7.3     543.0   0.2         291.6    2612.3
+==========  ======================  ====  =======  ======  ======  ======  =======  ======  ======  ==========  =======  =======
 
-The long hops along the spine run mostly on M3 and M5, the vertical layers. M7 carries 27% of the head-to-trunk wire of the operand bus and 30% of that of the codebook bus, where it takes more than M3. The hops to and from the tiles run along the spine on the same layers and turn to the tile pins on M4 and M6, the horizontal layers. The tile pins are on M4. M2 carries little.
+The long hops along the spine run mostly on M3 and M5, the vertical layers. M7 carries 25% of the head-to-trunk wire of the operand bus and 27% of that of the codebook bus, less than M3 in both. The hops to and from the tiles run along the spine on the same layers and turn to the tile pins on M4 and M6, the horizontal layers. The tile pins are on M4. M2 carries little.
 
 Feedthroughs
 ------------
@@ -173,17 +173,17 @@ There are none, which three checks show:
 Flat timing
 -----------
 
-The engine is timed flat in one session for each mode and corner: the slow corner (SS, setup and hold) and the fast corner (FF, hold), in ``func`` and ``shift``. A session reads the libraries of the corner with the SRAMs' typical views, the engine's final netlist and the tile's final netlist, which all eight tile instances link to. It then reads the engine's SPEF, and the tile's SPEF once for each instance with ``read_spef -path``, before the engine's SDC of the mode with the clocks propagated. Both SPEFs come from the layout flow's extraction, which has one RC set, so the fast corner uses the same parasitics. The run stops if a file is missing, if a cell has no library, if more than 0.1% of a scope's loaded drivers have no parasitics, if a segment has no path, or if a tile passes a signal from an input to an output. It also fails when any path group has an endpoint that misses, in setup at SS or in hold at SS and FF, in either mode, and its report lists every such endpoint. A missing tile SPEF, a library list without the LVT libraries, a tile SPEF cut to 2,000 nets (placement estimates written for the test), an SDC without clocks and the feedthrough above each stopped it. So did the tile SPEF with every wire resistance made 40 times larger (``make flat-timing-fault``), on which the ``func`` session at SS ended with 42667 endpoints missing, the worst at -2.526 ns of setup.
+The engine is timed flat in one session for each mode and corner: the slow corner (SS, setup and hold) and the fast corner (FF, hold), in ``func`` and ``shift``. A session reads the libraries of the corner with the SRAMs' typical views, the engine's final netlist and the tile's final netlist, which all eight tile instances link to. It then reads the engine's SPEF, and the tile's SPEF once for each instance with ``read_spef -path``, before the engine's SDC of the mode with the clocks propagated. Both SPEFs come from the layout flow's extraction, which has one RC set, so the fast corner uses the same parasitics. The run stops if a file is missing, if a cell has no library, if more than 0.1% of a scope's loaded drivers have no parasitics, if a segment has no path, or if a tile passes a signal from an input to an output. It also fails when any path group has an endpoint that misses, in setup at SS or in hold at SS and FF, in either mode, and its report lists every such endpoint. A missing tile SPEF, a library list without the LVT libraries, a tile SPEF cut to 2,000 nets (placement estimates written for the test), an SDC without clocks and the feedthrough above each stopped it. So did the tile SPEF with every wire resistance made 40 times larger (``make flat-timing-fault``), on which the ``func`` session at SS ended with 40831 endpoints missing, the worst at -2.075 ns of setup.
 
-The tables of this note come from the run of 2026-12-24 at 01:13 UTC, which has the input digest ``e31fa51510ca``. It used the scripts of commit ``40a539d`` on the hold-repaired (ECO) databases of both routed levels, which were built with the flow of the same commit. Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
+The tables of this note come from the run of 2026-12-24 at 15:33 UTC, which has the input digest ``dd8a6aecefc1``. It used the scripts of commit ``566c084`` on the hold-repaired (ECO) databases of both routed levels, which were built with the flow of the same commit. Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
 
 =====  ==========  =========  =========  =========
 Mode   Path group  Setup SS   Hold SS    Hold FF
 =====  ==========  =========  =========  =========
-func   clk         0.039 (0)  0.042 (0)  0.011 (0)
-func   ring_clk    2.195 (0)  0.056 (0)  0.019 (0)
-func   path delay  0.733 (0)
-shift  scan_clk    4.542 (0)  0.042 (0)  0.011 (0)
+func   clk         0.050 (0)  0.043 (0)  0.012 (0)
+func   ring_clk    2.198 (0)  0.056 (0)  0.019 (0)
+func   path delay  0.750 (0)
+shift  scan_clk    4.386 (0)  0.043 (0)  0.012 (0)
 =====  ==========  =========  =========  =========
 
 The port budgets count from the mean clock arrival of the registers. In the flat run that mean takes in the tiles' registers too, whereas sign-off times the engine with the tile as a macro and takes the engine's own. Only paths from and to the ports are affected, and no bus segment.
@@ -193,134 +193,134 @@ The table below gives each segment's worst setup and hold slack in ``func`` mode
 ==========  ======================  ===  ========  =======  =======
 Bus         Segment                 Row  Setup SS  Hold SS  Hold FF
 ==========  ======================  ===  ========  =======  =======
-operand     E0 port to E1 head      -    0.680     0.100    0.040
-operand     E1 head to E2 trunk     0    0.763     0.058    0.021
-operand     E1 head to E2 trunk     1    0.571     0.068    0.028
-operand     E1 head to E2 trunk     2    0.407     0.100    0.038
-operand     E1 head to E2 trunk     3    0.427     0.113    0.048
-operand     E2 trunk to E3 row      0    0.775     0.074    0.027
-operand     E2 trunk to E3 row      1    0.646     0.103    0.043
-operand     E2 trunk to E3 row      2    0.623     0.161    0.070
-operand     E2 trunk to E3 row      3    0.395     0.167    0.079
-operand     E3 row to E4 tile       0    0.584     0.206    0.084
-operand     E3 row to E4 tile       1    0.453     0.210    0.097
-operand     E3 row to E4 tile       2    0.239     0.221    0.097
-operand     E3 row to E4 tile       3    0.216     0.202    0.084
-codebook    port to head            -    0.435     0.130    0.057
-codebook    head to trunk           0    0.601     0.054    0.022
-codebook    head to trunk           1    0.671     0.104    0.042
-codebook    head to trunk           2    0.599     0.091    0.039
-codebook    head to trunk           3    0.475     0.136    0.059
-codebook    trunk to row            0    0.685     0.095    0.037
-codebook    trunk to row            1    0.782     0.109    0.048
-codebook    trunk to row            2    0.706     0.127    0.057
-codebook    trunk to row            3    0.632     0.133    0.063
-codebook    row to tile             0    0.482     0.222    0.094
-codebook    row to tile             1    0.572     0.244    0.107
-codebook    row to tile             2    0.426     0.199    0.088
-codebook    row to tile             3    0.234     0.199    0.081
-pull        collector to trunk      0    0.757     0.108    0.047
-pull        collector to trunk      1    0.827     0.084    0.036
-pull        collector to trunk      2    0.761     0.137    0.059
-pull        collector to trunk      3    0.855     0.081    0.033
-pull        trunk to row            0    0.725     0.116    0.050
-pull        trunk to row            1    0.786     0.119    0.045
-pull        trunk to row            2    0.792     0.137    0.061
-pull        trunk to row            3    0.732     0.181    0.084
-pull        row to tile             0    0.560     0.204    0.086
-pull        row to tile             1    0.646     0.246    0.108
-pull        row to tile             2    0.630     0.231    0.102
-pull        row to tile             3    0.399     0.435    0.191
-result      tile to row             0    0.664     0.158    0.068
-result      tile to row             1    0.633     0.188    0.077
-result      tile to row             2    0.612     0.221    0.093
-result      tile to row             3    0.659     0.166    0.069
-result      row to trunk            0    0.684     0.072    0.031
-result      row to trunk            1    0.793     0.077    0.033
-result      row to trunk            2    0.777     0.131    0.060
-result      row to trunk            3    0.558     0.149    0.065
-result      trunk to capture        0    0.627     0.158    0.070
-result      trunk to capture        1    0.792     0.110    0.042
-result      trunk to capture        2    0.707     0.117    0.049
-result      trunk to capture        3    0.668     0.147    0.066
-res_push    tile to row             0    0.696     0.195    0.084
-res_push    tile to row             1    0.653     0.226    0.091
-res_push    tile to row             2    0.631     0.236    0.098
-res_push    tile to row             3    0.679     0.183    0.085
-res_push    row to trunk            0    0.729     0.184    0.085
-res_push    row to trunk            1    0.815     0.080    0.039
-res_push    row to trunk            2    0.802     0.149    0.070
-res_push    row to trunk            3    0.637     0.247    0.112
-res_push    trunk to collector      0    0.727     0.175    0.073
-res_push    trunk to collector      1    0.774     0.108    0.041
-res_push    trunk to collector      2    0.912     0.088    0.035
-res_push    trunk to collector      3    0.841     0.129    0.056
-drain_done  tile to row             0    0.688     0.205    0.088
-drain_done  tile to row             1    0.651     0.227    0.091
-drain_done  tile to row             2    0.630     0.235    0.097
-drain_done  tile to row             3    0.689     0.183    0.085
-drain_done  row to trunk            0    0.824     0.117    0.051
-drain_done  row to trunk            1    0.816     0.086    0.036
-drain_done  row to trunk            2    0.789     0.141    0.067
-drain_done  row to trunk            3    0.583     0.270    0.121
-drain_done  trunk to issue          0    0.811     0.115    0.047
-drain_done  trunk to issue          1    0.776     0.122    0.047
-drain_done  trunk to issue          2    0.898     0.090    0.036
-drain_done  trunk to issue          3    0.832     0.138    0.060
-core_reset  synchronizer to trunk   0    0.713     0.218    0.106
-core_reset  synchronizer to trunk   1    0.515     0.326    0.160
-core_reset  synchronizer to trunk   2    0.222     0.569    0.286
-core_reset  synchronizer to trunk   3    0.173     0.615    0.308
-core_reset  trunk to row            0    0.846     0.097    0.039
-core_reset  trunk to row            1    0.839     0.119    0.054
-core_reset  trunk to row            2    0.766     0.191    0.082
-core_reset  trunk to row            3    0.709     0.213    0.100
-core_reset  row to tile             0    0.613     0.279    0.120
-core_reset  row to tile             1    0.645     0.253    0.113
-core_reset  row to tile             2    0.680     0.211    0.094
-core_reset  row to tile             3    0.638     0.248    0.104
-ring_reset  synchronizer to trunk   0    4.717     0.131    0.058
-ring_reset  synchronizer to trunk   1    4.557     0.270    0.129
-ring_reset  synchronizer to trunk   2    4.447     0.346    0.170
-ring_reset  synchronizer to trunk   3    4.401     0.388    0.188
-ring_reset  trunk to row            0    4.754     0.135    0.061
-ring_reset  trunk to row            1    4.712     0.132    0.060
-ring_reset  trunk to row            2    4.717     0.160    0.078
-ring_reset  trunk to row            3    4.590     0.264    0.125
-ring_reset  row to tile             0    3.913     0.371    0.173
-ring_reset  row to tile             1    3.926     0.359    0.168
-ring_reset  row to tile             2    3.910     0.320    0.144
-ring_reset  row to tile             3    3.844     0.420    0.189
-ring        master to u_tile_w0     -    4.008     0.316    0.149
-ring        u_tile_w0 to u_tile_e0  -    3.844     0.438    0.209
-ring        u_tile_e0 to u_tile_e1  -    3.727     0.522    0.256
-ring        u_tile_e1 to u_tile_w1  -    3.872     0.442    0.210
-ring        u_tile_w1 to u_tile_w2  -    3.722     0.542    0.245
-ring        u_tile_w2 to u_tile_e2  -    3.844     0.440    0.206
-ring        u_tile_e2 to u_tile_e3  -    3.744     0.511    0.242
-ring        u_tile_e3 to u_tile_w3  -    3.875     0.438    0.204
-ring        u_tile_w3 to master     -    4.178     0.501    0.240
+operand     E0 port to E1 head      -    0.586     0.104    0.047
+operand     E1 head to E2 trunk     0    0.756     0.067    0.023
+operand     E1 head to E2 trunk     1    0.561     0.063    0.024
+operand     E1 head to E2 trunk     2    0.466     0.095    0.040
+operand     E1 head to E2 trunk     3    0.402     0.148    0.062
+operand     E2 trunk to E3 row      0    0.780     0.086    0.036
+operand     E2 trunk to E3 row      1    0.654     0.091    0.035
+operand     E2 trunk to E3 row      2    0.586     0.152    0.073
+operand     E2 trunk to E3 row      3    0.377     0.212    0.098
+operand     E3 row to E4 tile       0    0.558     0.229    0.090
+operand     E3 row to E4 tile       1    0.428     0.229    0.102
+operand     E3 row to E4 tile       2    0.232     0.237    0.097
+operand     E3 row to E4 tile       3    0.194     0.240    0.099
+codebook    port to head            -    0.473     0.127    0.059
+codebook    head to trunk           0    0.605     0.069    0.028
+codebook    head to trunk           1    0.665     0.090    0.039
+codebook    head to trunk           2    0.587     0.094    0.039
+codebook    head to trunk           3    0.423     0.168    0.073
+codebook    trunk to row            0    0.720     0.091    0.039
+codebook    trunk to row            1    0.809     0.106    0.042
+codebook    trunk to row            2    0.693     0.130    0.059
+codebook    trunk to row            3    0.593     0.113    0.059
+codebook    row to tile             0    0.550     0.255    0.102
+codebook    row to tile             1    0.572     0.242    0.101
+codebook    row to tile             2    0.483     0.242    0.095
+codebook    row to tile             3    0.247     0.238    0.095
+pull        collector to trunk      0    0.766     0.129    0.058
+pull        collector to trunk      1    0.851     0.107    0.048
+pull        collector to trunk      2    0.752     0.084    0.036
+pull        collector to trunk      3    0.752     0.112    0.045
+pull        trunk to row            0    0.644     0.197    0.094
+pull        trunk to row            1    0.824     0.110    0.044
+pull        trunk to row            2    0.787     0.090    0.044
+pull        trunk to row            3    0.697     0.166    0.081
+pull        row to tile             0    0.505     0.354    0.153
+pull        row to tile             1    0.591     0.273    0.114
+pull        row to tile             2    0.598     0.268    0.113
+pull        row to tile             3    0.324     0.401    0.174
+result      tile to row             0    0.629     0.184    0.081
+result      tile to row             1    0.622     0.197    0.086
+result      tile to row             2    0.608     0.176    0.082
+result      tile to row             3    0.674     0.166    0.077
+result      row to trunk            0    0.795     0.064    0.023
+result      row to trunk            1    0.805     0.098    0.039
+result      row to trunk            2    0.732     0.106    0.044
+result      row to trunk            3    0.582     0.138    0.057
+result      trunk to capture        0    0.658     0.169    0.073
+result      trunk to capture        1    0.809     0.098    0.042
+result      trunk to capture        2    0.774     0.109    0.047
+result      trunk to capture        3    0.658     0.158    0.074
+res_push    tile to row             0    0.671     0.195    0.087
+res_push    tile to row             1    0.643     0.213    0.093
+res_push    tile to row             2    0.635     0.210    0.088
+res_push    tile to row             3    0.755     0.107    0.052
+res_push    row to trunk            0    0.650     0.200    0.091
+res_push    row to trunk            1    0.832     0.102    0.043
+res_push    row to trunk            2    0.761     0.150    0.062
+res_push    row to trunk            3    0.644     0.236    0.102
+res_push    trunk to collector      0    0.752     0.150    0.073
+res_push    trunk to collector      1    0.839     0.096    0.041
+res_push    trunk to collector      2    0.905     0.086    0.034
+res_push    trunk to collector      3    0.831     0.115    0.053
+drain_done  tile to row             0    0.675     0.188    0.085
+drain_done  tile to row             1    0.647     0.207    0.091
+drain_done  tile to row             2    0.637     0.201    0.084
+drain_done  tile to row             3    0.732     0.122    0.062
+drain_done  row to trunk            0    0.795     0.129    0.055
+drain_done  row to trunk            1    0.828     0.108    0.045
+drain_done  row to trunk            2    0.777     0.132    0.054
+drain_done  row to trunk            3    0.624     0.236    0.105
+drain_done  trunk to issue          0    0.803     0.125    0.052
+drain_done  trunk to issue          1    0.842     0.086    0.034
+drain_done  trunk to issue          2    0.888     0.086    0.034
+drain_done  trunk to issue          3    0.763     0.142    0.068
+core_reset  synchronizer to trunk   0    0.820     0.117    0.055
+core_reset  synchronizer to trunk   1    0.559     0.324    0.166
+core_reset  synchronizer to trunk   2    0.298     0.544    0.278
+core_reset  synchronizer to trunk   3    0.292     0.550    0.281
+core_reset  trunk to row            0    0.843     0.109    0.050
+core_reset  trunk to row            1    0.818     0.139    0.057
+core_reset  trunk to row            2    0.729     0.178    0.080
+core_reset  trunk to row            3    0.689     0.210    0.104
+core_reset  row to tile             0    0.597     0.278    0.117
+core_reset  row to tile             1    0.600     0.275    0.117
+core_reset  row to tile             2    0.636     0.251    0.100
+core_reset  row to tile             3    0.412     0.452    0.198
+ring_reset  synchronizer to trunk   0    4.746     0.118    0.053
+ring_reset  synchronizer to trunk   1    4.538     0.299    0.141
+ring_reset  synchronizer to trunk   2    4.443     0.382    0.181
+ring_reset  synchronizer to trunk   3    4.376     0.421    0.199
+ring_reset  trunk to row            0    4.734     0.157    0.069
+ring_reset  trunk to row            1    4.730     0.161    0.072
+ring_reset  trunk to row            2    4.696     0.151    0.071
+ring_reset  trunk to row            3    4.602     0.243    0.118
+ring_reset  row to tile             0    4.089     0.333    0.154
+ring_reset  row to tile             1    4.088     0.334    0.155
+ring_reset  row to tile             2    4.132     0.281    0.133
+ring_reset  row to tile             3    4.044     0.363    0.170
+ring        master to u_tile_w0     -    4.181     0.254    0.117
+ring        u_tile_w0 to u_tile_e0  -    3.925     0.472    0.221
+ring        u_tile_e0 to u_tile_e1  -    3.794     0.541    0.256
+ring        u_tile_e1 to u_tile_w1  -    3.912     0.476    0.223
+ring        u_tile_w1 to u_tile_w2  -    3.795     0.555    0.268
+ring        u_tile_w2 to u_tile_e2  -    3.917     0.449    0.211
+ring        u_tile_e2 to u_tile_e3  -    3.814     0.538    0.253
+ring        u_tile_e3 to u_tile_w3  -    3.924     0.445    0.210
+ring        u_tile_w3 to master     -    4.115     0.558    0.254
 ==========  ======================  ===  ========  =======  =======
 
-Every segment meets setup and hold at both corners. The least setup slack is on the core reset's hops from its synchronizer to the trunk stage of rows 3 and 2 (0.173 and 0.222 ns), and then on the row-to-tile operand hops of the same rows (0.216 and 0.239 ns), where the station's row stage drives both tiles of the row. The least hold slack at FF is 0.021 and 0.022 ns, on the head-to-trunk operand and codebook hops of row 0, which are short hops between two spine registers. The station-to-tile segments keep at least 0.081 ns at FF, the tile-to-station segments 0.068 ns and the ring hops 0.149 ns.
+Every segment meets setup and hold at both corners. The least setup slack is on the row-to-tile operand hops of rows 3 and 2 (0.194 and 0.232 ns), where the station's row stage drives both tiles of the row, and then on the row-to-tile codebook hop of row 3 (0.247 ns) and the core reset's hops from its synchronizer to the trunk stage of rows 3 and 2 (0.292 and 0.298 ns). The least hold slack at FF is 0.023 ns, on the head-to-trunk operand hop and the row-to-trunk result hop of row 0, which are short hops between two spine registers. The station-to-tile segments keep at least 0.090 ns at FF, the tile-to-station segments 0.052 ns and the ring hops 0.117 ns.
 
 In ``shift`` mode all bus segments meet setup and hold:
 
 ==========  ========  =======  =======
 Bus         Setup SS  Hold SS  Hold FF
 ==========  ========  =======  =======
-operand     9.105     0.058    0.021
-codebook    9.123     0.054    0.022
-pull        9.288     0.081    0.033
-result      9.447     0.072    0.031
-res_push    9.520     0.080    0.035
-drain_done  9.472     0.086    0.036
-core_reset  9.062     0.097    0.039
-ring_reset  8.844     0.131    0.058
-ring        8.722     0.316    0.149
+operand     9.083     0.063    0.023
+codebook    9.136     0.069    0.028
+pull        9.213     0.084    0.036
+result      9.471     0.064    0.023
+res_push    9.524     0.086    0.034
+drain_done  9.513     0.086    0.034
+core_reset  9.181     0.109    0.050
+ring_reset  9.044     0.118    0.053
+ring        8.794     0.254    0.117
 ==========  ========  =======  =======
 
-Outside the bus segments, ``shift`` meets hold at both corners too (+0.042 ns at SS and +0.011 ns at FF, both on a scan input inside a tile, from ``g_mac[1].u_mac.g_accumulate[0].u_adder.l2_large[31]`` to ``l3_exponent[7]``, in ``u_tile_e2`` at SS and ``u_tile_w0`` at FF). In this mode one scan clock drives both clock ports, and the crossings between ``clk`` and ``ring_clk`` have no hold exception. The tile's own timing has both clocks reach its pins together, but the engine's two trees do not. In this layout ``ring_clk`` reaches the tile pins 1.0 to 5.5 ps after ``clk`` at SS and 0.7 to 7.8 ps after it at FF. The tile's hold ECO allows ``ring_clk`` from 60 ps before to 90 ps after ``clk`` at its pins (``flow/mve_tile/shift_skew.sdc``), and the integration notes give that window as a budget of the engine.
+Outside the bus segments, ``shift`` meets hold at both corners too (+0.043 ns at SS and +0.012 ns at FF, both on a scan input inside a tile: at SS from ``g_mac[1].u_mac.g_accumulate[0].u_adder.l3_exponent[2]`` to ``l3_operand_b[29]`` in ``u_tile_w3``, at FF from ``g_mac[0].u_mac.g_accumulate[0].u_adder.l3_operand_a[24]`` to ``l3_operand_a[26]`` in ``u_tile_w2``). In this mode one scan clock drives both clock ports, and the crossings between ``clk`` and ``ring_clk`` have no hold exception. The tile's own timing has both clocks reach its pins together, but the engine's two trees do not. In this layout ``ring_clk`` reaches the tile pins 23.7 to 33.3 ps after ``clk`` at SS and 10.8 to 21.0 ps after it at FF. The tile's hold ECO allows ``ring_clk`` from 60 ps before to 90 ps after ``clk`` at its pins (``flow/mve_tile/shift_skew.sdc``), and the integration notes give that window as a budget of the engine.
 
 Open
 ----

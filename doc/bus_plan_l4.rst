@@ -70,17 +70,17 @@ The table below gives the heights of each stage from the routed DEF, against the
 ============  =====  =========  ========  ======  ========  ======
 Station       Stage  Registers  Median x  y, 10%  Median y  y, 90%
 ============  =====  =========  ========  ======  ========  ======
-u_station_r0  trunk  216        161.3     32.1    42.7      52.4
-u_station_r0  row    216        161.8     57.2    67.2      77.6
-u_station_r1  trunk  216        160.8     116.9   131.6     145.4
-u_station_r1  row    216        161.1     152.2   166.6     180.4
-u_station_r2  trunk  216        160.9     151.7   164.2     176.3
-u_station_r2  row    216        161.6     222.9   249.5     275.8
-u_station_r3  trunk  216        160.8     205.4   215.5     225.4
-u_station_r3  row    216        161.9     327.0   353.6     379.2
+u_station_r0  trunk  216        160.6     32.4    42.7      52.9
+u_station_r0  row    216        160.8     57.4    67.8      77.8
+u_station_r1  trunk  216        160.3     117.4   131.9     145.3
+u_station_r1  row    216        160.5     152.3   166.5     180.4
+u_station_r2  trunk  216        160.7     152.2   164.2     176.0
+u_station_r2  row    216        161.1     223.2   249.5     275.8
+u_station_r3  trunk  216        160.5     205.1   215.5     225.5
+u_station_r3  row    216        161.1     327.2   353.3     379.4
 ============  =====  =========  ========  ======  ========  ======
 
-Every register lies in its band or, where legalization moved it, at most 1.9 um outside (the trunk stage of row 1). The longest hops along the spine all end in the trunk stage of row 3. They are the ring reset from its synchronizer (211.7 um), the core reset from its synchronizer (196.2 um) and the operand bus from the buffer head (181.9 um). The ring hop from ``u_tile_w3`` back to the master (330.9 um) has over 4 ns of setup slack.
+Every register lies in its band or, where legalization moved it, at most 1.1 um outside (the trunk stage of row 1). The longest hops along the spine all end in the trunk stage of row 3. They are the core reset from its synchronizer (216.0 um), the ring reset from its synchronizer (205.1 um) and the operand bus from the buffer head (186.6 um). The ring hop from ``u_tile_w3`` back to the master (327.1 um) has over 4 ns of setup slack.
 
 Layers
 ------
@@ -90,44 +90,44 @@ The layer rules and the way a segment's wire is counted are those of *Bus plan*,
 ==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
 Bus         Segment                 Nets  Routed   M2      M3       M4      M5       M6      M7      Over tiles  Longest  HPWL
 ==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
-operand     E0 port to E1 head      724   2891.8   351.8   1054.9   227.6   868.6    55.4    333.5   0.0         58.1     2854.0
-operand     E1 head to E2 trunk     738   15158.0  348.6   4495.0   316.9   6183.7   91.5    3722.2  0.0         181.9    15001.3
-operand     E2 trunk to E3 row      1396  32948.8  492.2   12378.7  512.1   12325.4  200.8   7039.6  0.0         158.5    32667.2
-operand     E3 row to E4 tile       1217  29702.5  1614.4  9316.7   3527.2  7983.0   1711.6  5549.6  8.4         82.9     29449.2
-codebook    port to head            427   3195.7   256.0   793.6    237.7   1143.7   97.5    667.2   0.0         152.4    3137.1
-codebook    head to trunk           551   14573.8  250.3   3761.0   328.4   5906.4   145.9   4181.8  0.0         162.8    14303.2
-codebook    trunk to row            1211  23752.8  423.1   8899.4   408.0   9568.7   141.3   4312.2  0.0         166.3    23606.2
-codebook    row to tile             816   15447.4  1565.6  2587.0   4825.5  1783.6   4039.4  646.3   11.2        65.2     15359.9
-pull        collector to trunk      25    449.9    19.1    113.0    21.1    197.5    1.9     97.4    0.0         118.6    447.9
-pull        trunk to row            39    892.1    26.3    355.7    17.3    211.8    5.4     275.6   0.0         132.1    885.5
-pull        row to tile             39    961.5    30.9    555.4    65.3    191.2    4.8     113.9   0.2         38.2     955.4
-result      tile to row             1918  15662.7  928.7   2441.8   7349.4  2654.2   1463.8  824.7   10.1        70.2     15699.9
-result      row to trunk            1042  20591.8  466.2   7906.4   403.3   8505.2   89.0    3221.8  0.0         176.9    20522.0
-result      trunk to capture        811   14397.3  429.7   3942.9   389.5   6005.4   108.3   3521.5  0.0         129.7    14245.9
-res_push    tile to row             56    436.7    27.8    167.0    64.4    171.6    3.5     2.5     0.2         61.4     433.7
-res_push    row to trunk            41    1010.2   18.2    276.5    22.7    497.2    6.1     189.5   0.0         122.7    1003.2
-res_push    trunk to collector      28    453.5    19.1    169.9    23.1    119.7    8.8     112.9   0.0         117.2    451.8
-drain_done  tile to row             43    282.5    20.4    55.7     67.7    112.3    2.1     24.4    0.2         70.2     282.4
-drain_done  row to trunk            38    809.0    21.3    220.9    24.2    388.3    16.0    138.2   0.0         125.3    801.4
-drain_done  trunk to issue          26    322.2    18.4    114.9    7.9     88.8     8.6     83.6    0.0         90.2     321.6
-core_reset  synchronizer to trunk   16    318.4    31.5    97.1     51.3    110.1    4.7     23.7    0.0         196.2    269.5
-core_reset  trunk to row            17    339.4    18.6    170.6    2.6     83.1     0.1     64.4    0.0         164.2    339.6
-core_reset  row to tile             12    210.1    35.0    43.2     41.2    19.0     71.3    0.4     0.2         40.9     208.7
-ring_reset  synchronizer to trunk   7     224.0    1.7     91.1     8.4     63.6     2.2     57.0    0.0         211.7    216.4
-ring_reset  trunk to row            18    345.9    5.8     146.0    6.9     132.5    0.2     54.3    0.0         158.6    340.1
-ring_reset  row to tile             15    327.0    44.8    125.4    48.5    32.3     52.3    23.7    0.2         57.1     325.6
-ring        master to u_tile_w0     18    73.6     6.9     16.7     46.3    3.7      0.0     0.0     0.2         7.7      74.8
-ring        u_tile_w0 to u_tile_e0  10    349.7    3.0     0.6      113.8   30.6     194.4   7.4     0.4         38.8     349.1
-ring        u_tile_e0 to u_tile_e1  32    1033.2   15.6    402.0    41.1    406.5    10.0    158.1   0.2         107.7    1018.1
-ring        u_tile_e1 to u_tile_w1  9     348.1    0.3     8.4      219.7   28.3     91.5    0.0     0.4         38.8     349.1
-ring        u_tile_w1 to u_tile_w2  38    1040.3   28.5    423.8    35.9    361.7    9.6     180.8   0.5         107.7    1017.9
-ring        u_tile_w2 to u_tile_e2  9     347.8    0.0     5.3      178.9   30.4     132.5   0.7     0.4         38.8     349.1
-ring        u_tile_e2 to u_tile_e3  35    1024.9   12.3    566.6    38.3    373.7    8.1     26.0    0.2         107.7    1018.4
-ring        u_tile_e3 to u_tile_w3  9     347.8    2.2     11.9     229.8   24.4     79.3    0.0     0.4         38.8     349.1
-ring        u_tile_w3 to master     89    3013.0   26.9    1210.9   61.1    1153.6   20.7    539.8   0.2         330.9    2954.1
+operand     E0 port to E1 head      726   2842.9   362.3   943.4    211.0   891.2    32.3    402.8   0.0         55.0     2841.4
+operand     E1 head to E2 trunk     700   14755.1  323.3   4188.2   341.6   5924.7   104.7   3872.7  0.0         186.6    14576.3
+operand     E2 trunk to E3 row      1406  34403.2  477.2   12563.3  480.4   13274.8  171.1   7436.4  0.0         156.7    34208.4
+operand     E3 row to E4 tile       1236  30874.8  1545.7  9600.1   3731.4  9238.3   1642.4  5116.9  8.4         81.2     30607.6
+codebook    port to head            397   3391.6   205.4   768.4    178.7   1230.6   43.8    964.7   0.0         141.0    3356.9
+codebook    head to trunk           552   14872.8  259.9   4218.0   314.4   5586.0   155.0   4339.5  0.0         166.0    14573.4
+codebook    trunk to row            1226  23478.5  388.7   8475.9   409.7   9207.4   116.8   4880.0  0.0         167.1    23299.2
+codebook    row to tile             814   15155.2  1357.6  2627.2   5456.5  1643.0   3571.4  499.6   11.2        67.3     15074.2
+pull        collector to trunk      27    351.9    18.5    145.1    11.3    141.7    0.5     34.8    0.0         101.7    350.4
+pull        trunk to row            34    760.6    19.4    302.0    6.1     346.8    2.2     84.1    0.0         123.1    761.4
+pull        row to tile             35    732.0    54.8    268.7    52.2    335.7    5.8     14.8    0.2         41.6     730.5
+result      tile to row             1917  15516.1  994.5   2402.8   7934.2  2496.3   853.9   834.5   10.1        68.5     15575.5
+result      row to trunk            1059  20690.4  378.1   8009.3   341.3   8757.3   67.5    3136.9  0.0         175.4    20609.4
+result      trunk to capture        829   14346.2  375.6   4452.4   360.8   5411.4   122.1   3624.0  0.0         111.7    14186.7
+res_push    tile to row             51    545.8    25.2    185.9    67.8    209.5    12.2    45.2    0.2         65.5     546.5
+res_push    row to trunk            43    909.6    12.6    232.2    31.4    351.9    7.9     273.6   0.0         123.8    903.1
+res_push    trunk to collector      29    406.9    13.8    138.5    14.2    132.9    2.9     104.6   0.0         106.1    402.5
+drain_done  tile to row             54    552.3    23.4    194.7    69.9    193.9    8.2     62.3    0.2         67.7     552.5
+drain_done  row to trunk            38    818.4    14.3    216.1    19.1    421.2    15.2    132.4   0.0         125.8    812.1
+drain_done  trunk to issue          27    314.9    11.4    72.9     7.3     116.8    3.5     103.0   0.0         68.9     311.3
+core_reset  synchronizer to trunk   17    355.5    35.0    104.4    65.4    137.7    7.1     6.0     0.0         216.0    312.2
+core_reset  trunk to row            19    318.2    5.1     161.7    6.3     134.4    0.7     10.0    0.0         154.3    313.0
+core_reset  row to tile             15    221.9    28.9    22.8     58.7    50.4     60.6    0.4     0.2         42.1     221.0
+ring_reset  synchronizer to trunk   9     232.9    4.6     45.0     11.4    85.9     4.2     81.9    0.0         205.1    223.8
+ring_reset  trunk to row            17    324.0    2.7     144.0    3.1     162.6    1.8     9.8     0.0         139.0    323.0
+ring_reset  row to tile             13    268.5    37.7    40.4     31.9    73.5     74.1    10.9    0.2         38.4     268.0
+ring        master to u_tile_w0     18    62.2     13.8    14.2     33.4    0.8      0.0     0.0     0.2         8.4      63.5
+ring        u_tile_w0 to u_tile_e0  12    347.9    35.9    8.0      139.5   29.2     135.4   0.0     0.4         38.8     349.0
+ring        u_tile_e0 to u_tile_e1  34    1026.2   11.9    409.3    42.2    412.2    5.8     144.8   0.2         107.7    1016.4
+ring        u_tile_e1 to u_tile_w1  10    349.6    2.4     12.4     68.0    24.6     241.2   1.1     0.4         38.8     349.4
+ring        u_tile_w1 to u_tile_w2  35    1033.4   21.0    473.4    38.0    433.9    7.9     59.1    0.5         107.7    1017.6
+ring        u_tile_w2 to u_tile_e2  11    347.8    12.6    5.4      159.3   22.8     139.1   8.6     0.4         38.8     349.1
+ring        u_tile_e2 to u_tile_e3  35    1029.7   10.2    383.2    38.8    343.8    14.4    239.4   0.2         107.7    1016.4
+ring        u_tile_e3 to u_tile_w3  9     347.8    0.0     0.8      179.7   35.6     131.7   0.0     0.4         38.8     349.1
+ring        u_tile_w3 to master     86    2975.5   17.5    963.6    51.6    1163.0   18.0    761.7   0.2         327.1    2937.4
 ==========  ======================  ====  =======  ======  =======  ======  =======  ======  ======  ==========  =======  =======
 
-The long hops along the spine again run mostly on M3 and M5. M7 carries 25% of the head-to-trunk wire of the operand bus and 29% of that of the codebook bus. The row-to-tile operand hops have 5,550 um of M7, which the engine may use only in the spine and the channels. Some of these hops run down the spine and back, as the section Flat timing shows.
+The long hops along the spine again run mostly on M3 and M5. M7 carries 26% of the head-to-trunk wire of the operand bus and 29% of that of the codebook bus. The row-to-tile operand hops have 5,117 um of M7, which the engine may use only in the spine and the channels. Some of these hops run down the spine and back, as the section Flat timing shows.
 
 Feedthroughs
 ------------
@@ -141,156 +141,156 @@ There are none. The three checks of *Bus plan* give the same results on the deri
 Flat timing
 -----------
 
-The derivative is timed flat as release 1.0 is, with its own netlists and SPEF of both levels, and the run stops or fails on the same conditions, which include an endpoint that misses in any path group (setup at SS, hold at SS and FF, in both modes). With every wire resistance of the tile's SPEF made 40 times larger (``make LANES=4 flat-timing-fault``), the ``func`` session at SS failed with 46562 endpoints missing, the worst at -2.278 ns of setup.
+The derivative is timed flat as release 1.0 is, with its own netlists and SPEF of both levels, and the run stops or fails on the same conditions, which include an endpoint that misses in any path group (setup at SS, hold at SS and FF, in both modes). With every wire resistance of the tile's SPEF made 40 times larger (``make LANES=4 flat-timing-fault``), the ``func`` session at SS failed with 50534 endpoints missing, the worst at -2.732 ns of setup.
 
-The tables of this note come from the run of 2026-12-24 at 05:42 UTC, which has the input digest ``bda3da0b6e1f``. It used the scripts of commit ``8261979`` on the repaired (ECO) databases of both routed levels. The engine's database was built with the flow of commit ``14b8239``, and the tile's with that of commit ``8261979``, which differs from it only in the engine's ECO. Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
+The tables of this note come from the run of 2026-12-24 at 15:47 UTC, which has the input digest ``b4adf6a7033f``. It used the scripts of commit ``566c084`` on the repaired (ECO) databases of both routed levels, which were built with the flow of the same commit. Every loaded driver of the engine and of each tile instance was annotated. Paths through the SRAM macros rest on their typical-only views with the 10% derate, so figures that include them are estimates. No bus segment passes a macro. The brackets give the number of endpoints that fail.
 
 =====  ==========  =========  =========  =========
 Mode   Path group  Setup SS   Hold SS    Hold FF
 =====  ==========  =========  =========  =========
-func   clk         0.051 (0)  0.041 (0)  0.011 (0)
-func   ring_clk    2.189 (0)  0.057 (0)  0.019 (0)
+func   clk         0.074 (0)  0.043 (0)  0.013 (0)
+func   ring_clk    2.203 (0)  0.057 (0)  0.019 (0)
 func   path delay  0.731 (0)
-shift  scan_clk    4.297 (0)  0.041 (0)  0.011 (0)
+shift  scan_clk    4.175 (0)  0.043 (0)  0.013 (0)
 =====  ==========  =========  =========  =========
 
-The worst ``clk`` setup path lies inside ``u_tile_w3``, from ``l3_operand_a[0]`` to ``l4_leading_zeros[3]`` in the upper adder of lane 3, and belongs to no bus segment. The table below gives each segment's worst setup and hold slack in ``func`` mode.
+The worst ``clk`` setup path runs from the input port ``res_ready`` to ``u_result_collector.res_data[7]``, and belongs to no bus segment. The table below gives each segment's worst setup and hold slack in ``func`` mode.
 
 ==========  ======================  ===  ========  =======  =======
 Bus         Segment                 Row  Setup SS  Hold SS  Hold FF
 ==========  ======================  ===  ========  =======  =======
-operand     E0 port to E1 head      -    0.697     0.101    0.042
-operand     E1 head to E2 trunk     0    0.782     0.060    0.023
-operand     E1 head to E2 trunk     1    0.535     0.050    0.022
-operand     E1 head to E2 trunk     2    0.394     0.081    0.039
-operand     E1 head to E2 trunk     3    0.440     0.137    0.063
-operand     E2 trunk to E3 row      0    0.741     0.069    0.032
-operand     E2 trunk to E3 row      1    0.578     0.089    0.036
-operand     E2 trunk to E3 row      2    0.551     0.115    0.046
-operand     E2 trunk to E3 row      3    0.396     0.131    0.060
-operand     E3 row to E4 tile       0    0.580     0.216    0.093
-operand     E3 row to E4 tile       1    0.474     0.212    0.088
-operand     E3 row to E4 tile       2    0.314     0.231    0.100
-operand     E3 row to E4 tile       3    0.214     0.211    0.085
-codebook    port to head            -    0.337     0.174    0.079
-codebook    head to trunk           0    0.269     0.067    0.026
-codebook    head to trunk           1    0.354     0.096    0.043
-codebook    head to trunk           2    0.378     0.069    0.032
-codebook    head to trunk           3    0.332     0.087    0.035
-codebook    trunk to row            0    0.582     0.078    0.030
-codebook    trunk to row            1    0.799     0.088    0.037
-codebook    trunk to row            2    0.680     0.149    0.059
-codebook    trunk to row            3    0.592     0.142    0.063
-codebook    row to tile             0    0.521     0.199    0.088
-codebook    row to tile             1    0.606     0.202    0.084
-codebook    row to tile             2    0.494     0.204    0.087
-codebook    row to tile             3    0.258     0.218    0.090
-pull        collector to trunk      0    0.716     0.187    0.082
-pull        collector to trunk      1    0.796     0.089    0.037
-pull        collector to trunk      2    0.878     0.084    0.037
-pull        collector to trunk      3    0.812     0.091    0.035
-pull        trunk to row            0    0.615     0.284    0.133
-pull        trunk to row            1    0.840     0.096    0.040
-pull        trunk to row            2    0.757     0.144    0.059
-pull        trunk to row            3    0.648     0.196    0.083
-pull        row to tile             0    0.475     0.383    0.178
-pull        row to tile             1    0.624     0.243    0.101
-pull        row to tile             2    0.612     0.230    0.101
-pull        row to tile             3    0.384     0.465    0.213
-result      tile to row             0    0.621     0.146    0.054
-result      tile to row             1    0.642     0.195    0.084
-result      tile to row             2    0.615     0.209    0.087
-result      tile to row             3    0.650     0.138    0.056
-result      row to trunk            0    0.649     0.066    0.026
-result      row to trunk            1    0.783     0.071    0.030
-result      row to trunk            2    0.743     0.090    0.043
-result      row to trunk            3    0.595     0.144    0.070
-result      trunk to capture        0    0.620     0.202    0.096
-result      trunk to capture        1    0.791     0.121    0.051
-result      trunk to capture        2    0.795     0.110    0.043
-result      trunk to capture        3    0.724     0.111    0.051
-res_push    tile to row             0    0.647     0.226    0.091
-res_push    tile to row             1    0.678     0.204    0.086
-res_push    tile to row             2    0.646     0.220    0.091
-res_push    tile to row             3    0.671     0.186    0.084
-res_push    row to trunk            0    0.604     0.276    0.140
-res_push    row to trunk            1    0.814     0.082    0.035
-res_push    row to trunk            2    0.788     0.112    0.056
-res_push    row to trunk            3    0.606     0.244    0.117
-res_push    trunk to collector      0    0.713     0.177    0.085
-res_push    trunk to collector      1    0.841     0.095    0.040
-res_push    trunk to collector      2    0.830     0.120    0.049
-res_push    trunk to collector      3    0.833     0.091    0.039
-drain_done  tile to row             0    0.659     0.207    0.083
-drain_done  tile to row             1    0.674     0.201    0.085
-drain_done  tile to row             2    0.643     0.228    0.092
-drain_done  tile to row             3    0.675     0.208    0.083
-drain_done  row to trunk            0    0.744     0.166    0.077
-drain_done  row to trunk            1    0.791     0.114    0.045
-drain_done  row to trunk            2    0.787     0.107    0.053
-drain_done  row to trunk            3    0.598     0.283    0.134
-drain_done  trunk to issue          0    0.795     0.148    0.062
-drain_done  trunk to issue          1    0.911     0.098    0.039
-drain_done  trunk to issue          2    0.855     0.116    0.048
-drain_done  trunk to issue          3    0.738     0.089    0.041
-core_reset  synchronizer to trunk   0    0.825     0.135    0.064
-core_reset  synchronizer to trunk   1    0.567     0.304    0.160
-core_reset  synchronizer to trunk   2    0.449     0.406    0.212
-core_reset  synchronizer to trunk   3    0.298     0.541    0.277
-core_reset  trunk to row            0    0.814     0.106    0.047
-core_reset  trunk to row            1    0.807     0.123    0.053
-core_reset  trunk to row            2    0.719     0.185    0.077
-core_reset  trunk to row            3    0.682     0.215    0.099
-core_reset  row to tile             0    0.618     0.267    0.116
-core_reset  row to tile             1    0.615     0.267    0.111
-core_reset  row to tile             2    0.621     0.256    0.111
-core_reset  row to tile             3    0.623     0.256    0.108
-ring_reset  synchronizer to trunk   0    4.704     0.144    0.065
-ring_reset  synchronizer to trunk   1    4.553     0.225    0.108
-ring_reset  synchronizer to trunk   2    4.510     0.320    0.155
-ring_reset  synchronizer to trunk   3    4.421     0.350    0.173
-ring_reset  trunk to row            0    4.747     0.144    0.064
-ring_reset  trunk to row            1    4.760     0.130    0.060
-ring_reset  trunk to row            2    4.623     0.180    0.083
-ring_reset  trunk to row            3    4.616     0.243    0.108
-ring_reset  row to tile             0    3.874     0.372    0.168
-ring_reset  row to tile             1    3.865     0.386    0.179
-ring_reset  row to tile             2    3.897     0.345    0.161
-ring_reset  row to tile             3    3.782     0.405    0.195
-ring        master to u_tile_w0     -    4.003     0.318    0.146
-ring        u_tile_w0 to u_tile_e0  -    3.874     0.435    0.204
-ring        u_tile_e0 to u_tile_e1  -    3.729     0.527    0.257
-ring        u_tile_e1 to u_tile_w1  -    3.874     0.433    0.203
-ring        u_tile_w1 to u_tile_w2  -    3.738     0.536    0.254
-ring        u_tile_w2 to u_tile_e2  -    3.876     0.432    0.203
-ring        u_tile_e2 to u_tile_e3  -    3.728     0.529    0.246
-ring        u_tile_e3 to u_tile_w3  -    3.878     0.429    0.202
-ring        u_tile_w3 to master     -    4.090     0.506    0.244
+operand     E0 port to E1 head      -    0.728     0.090    0.040
+operand     E1 head to E2 trunk     0    0.740     0.059    0.020
+operand     E1 head to E2 trunk     1    0.599     0.081    0.030
+operand     E1 head to E2 trunk     2    0.418     0.081    0.031
+operand     E1 head to E2 trunk     3    0.455     0.144    0.066
+operand     E2 trunk to E3 row      0    0.761     0.072    0.026
+operand     E2 trunk to E3 row      1    0.608     0.101    0.040
+operand     E2 trunk to E3 row      2    0.595     0.101    0.043
+operand     E2 trunk to E3 row      3    0.394     0.120    0.056
+operand     E3 row to E4 tile       0    0.570     0.232    0.106
+operand     E3 row to E4 tile       1    0.445     0.236    0.111
+operand     E3 row to E4 tile       2    0.277     0.253    0.110
+operand     E3 row to E4 tile       3    0.210     0.223    0.090
+codebook    port to head            -    0.390     0.132    0.059
+codebook    head to trunk           0    0.498     0.075    0.032
+codebook    head to trunk           1    0.609     0.096    0.046
+codebook    head to trunk           2    0.545     0.084    0.038
+codebook    head to trunk           3    0.302     0.122    0.056
+codebook    trunk to row            0    0.708     0.093    0.036
+codebook    trunk to row            1    0.812     0.103    0.039
+codebook    trunk to row            2    0.670     0.143    0.063
+codebook    trunk to row            3    0.576     0.157    0.073
+codebook    row to tile             0    0.511     0.234    0.109
+codebook    row to tile             1    0.563     0.237    0.113
+codebook    row to tile             2    0.487     0.257    0.111
+codebook    row to tile             3    0.217     0.225    0.091
+pull        collector to trunk      0    0.707     0.140    0.061
+pull        collector to trunk      1    0.845     0.111    0.048
+pull        collector to trunk      2    0.849     0.110    0.048
+pull        collector to trunk      3    0.819     0.071    0.026
+pull        trunk to row            0    0.669     0.116    0.048
+pull        trunk to row            1    0.829     0.121    0.053
+pull        trunk to row            2    0.719     0.136    0.059
+pull        trunk to row            3    0.667     0.200    0.092
+pull        row to tile             0    0.518     0.251    0.117
+pull        row to tile             1    0.610     0.266    0.125
+pull        row to tile             2    0.594     0.272    0.119
+pull        row to tile             3    0.356     0.405    0.179
+result      tile to row             0    0.588     0.216    0.083
+result      tile to row             1    0.571     0.234    0.090
+result      tile to row             2    0.667     0.198    0.080
+result      tile to row             3    0.657     0.139    0.058
+result      row to trunk            0    0.655     0.076    0.027
+result      row to trunk            1    0.792     0.108    0.045
+result      row to trunk            2    0.744     0.090    0.039
+result      row to trunk            3    0.537     0.167    0.076
+result      trunk to capture        0    0.645     0.157    0.076
+result      trunk to capture        1    0.794     0.108    0.044
+result      trunk to capture        2    0.781     0.107    0.044
+result      trunk to capture        3    0.667     0.130    0.055
+res_push    tile to row             0    0.635     0.237    0.091
+res_push    tile to row             1    0.619     0.246    0.097
+res_push    tile to row             2    0.682     0.212    0.087
+res_push    tile to row             3    0.656     0.193    0.094
+res_push    row to trunk            0    0.671     0.265    0.123
+res_push    row to trunk            1    0.823     0.116    0.049
+res_push    row to trunk            2    0.756     0.111    0.048
+res_push    row to trunk            3    0.599     0.266    0.119
+res_push    trunk to collector      0    0.692     0.188    0.084
+res_push    trunk to collector      1    0.830     0.110    0.046
+res_push    trunk to collector      2    0.850     0.104    0.041
+res_push    trunk to collector      3    0.805     0.103    0.039
+drain_done  tile to row             0    0.636     0.230    0.088
+drain_done  tile to row             1    0.606     0.247    0.092
+drain_done  tile to row             2    0.682     0.202    0.085
+drain_done  tile to row             3    0.672     0.190    0.093
+drain_done  row to trunk            0    0.750     0.165    0.076
+drain_done  row to trunk            1    0.829     0.110    0.045
+drain_done  row to trunk            2    0.793     0.109    0.046
+drain_done  row to trunk            3    0.576     0.309    0.141
+drain_done  trunk to issue          0    0.704     0.120    0.054
+drain_done  trunk to issue          1    0.846     0.089    0.037
+drain_done  trunk to issue          2    0.892     0.079    0.029
+drain_done  trunk to issue          3    0.794     0.118    0.055
+core_reset  synchronizer to trunk   0    0.763     0.177    0.081
+core_reset  synchronizer to trunk   1    0.469     0.386    0.198
+core_reset  synchronizer to trunk   2    0.363     0.478    0.241
+core_reset  synchronizer to trunk   3    0.281     0.544    0.275
+core_reset  trunk to row            0    0.856     0.123    0.052
+core_reset  trunk to row            1    0.812     0.146    0.061
+core_reset  trunk to row            2    0.718     0.182    0.084
+core_reset  trunk to row            3    0.682     0.238    0.112
+core_reset  row to tile             0    0.592     0.282    0.131
+core_reset  row to tile             1    0.572     0.300    0.143
+core_reset  row to tile             2    0.616     0.282    0.123
+core_reset  row to tile             3    0.588     0.290    0.122
+ring_reset  synchronizer to trunk   0    4.655     0.198    0.090
+ring_reset  synchronizer to trunk   1    4.528     0.295    0.141
+ring_reset  synchronizer to trunk   2    4.435     0.378    0.182
+ring_reset  synchronizer to trunk   3    4.383     0.423    0.205
+ring_reset  trunk to row            0    4.749     0.141    0.062
+ring_reset  trunk to row            1    4.726     0.164    0.072
+ring_reset  trunk to row            2    4.616     0.171    0.082
+ring_reset  trunk to row            3    4.546     0.227    0.109
+ring_reset  row to tile             0    3.948     0.393    0.188
+ring_reset  row to tile             1    3.929     0.410    0.193
+ring_reset  row to tile             2    3.937     0.364    0.167
+ring_reset  row to tile             3    3.930     0.406    0.188
+ring        master to u_tile_w0     -    3.950     0.335    0.160
+ring        u_tile_w0 to u_tile_e0  -    3.849     0.435    0.205
+ring        u_tile_e0 to u_tile_e1  -    3.707     0.522    0.252
+ring        u_tile_e1 to u_tile_w1  -    3.848     0.436    0.206
+ring        u_tile_w1 to u_tile_w2  -    3.699     0.524    0.247
+ring        u_tile_w2 to u_tile_e2  -    3.851     0.433    0.204
+ring        u_tile_e2 to u_tile_e3  -    3.686     0.542    0.250
+ring        u_tile_e3 to u_tile_w3  -    3.856     0.429    0.203
+ring        u_tile_w3 to master     -    4.150     0.468    0.221
 ==========  ======================  ===  ========  =======  =======
 
-Every segment meets setup and hold at both corners. The least setup slack is on the row-to-tile hops of row 3, from the station's row stage to the tiles, with 0.214 ns for the operand bus and 0.258 ns for the codebook bus. The next are the codebook's head-to-trunk hop of row 0 (0.269 ns), the core reset's hop from its synchronizer to the trunk stage of row 3 (0.298 ns) and the row-to-tile operand hop of row 2 (0.314 ns).
+Every segment meets setup and hold at both corners. The least setup slack is on the row-to-tile hops of row 3, from the station's row stage to the tiles, with 0.210 ns for the operand bus and 0.217 ns for the codebook bus. The next are the row-to-tile operand hop of row 2 (0.277 ns), the core reset's hop from its synchronizer to the trunk stage of row 3 (0.281 ns) and the codebook's head-to-trunk hop of row 3 (0.302 ns).
 
-These hops take a much longer route than their ends need. The worst one, from ``u_station_r3.row_op_index[17]`` to ``op_index[1]`` of ``u_tile_e3``, joins a register at y = 322.9 um to a pin 75 um further north, at y = 397.7 um. Its wire, however, runs down the spine to the inverter that follows the register's inverted output, at y = 177.9 um, and back, through eleven buffers. The row-3 codebook hop and the row-2 operand hop run the same way, to inverters at y = 191.2 and 139.1 um. The placement hook moves only the station registers into their bands, not the cells that they drive. In row 3, 36 of the 145 operand, codebook and pull registers of the row stage reach their tile through a cell more than 100 um south of them. We read these routes from the flat run's DEF.
+These hops take a much longer route than their ends need. The worst one, from ``u_station_r3.row_op_index[28]`` to ``beat_index[12]`` of ``u_tile_e3``, joins a register of the row stage to a pin of the tile beside it. Its wire, however, runs down the spine to the inverter that follows the register's inverted output, and back through a chain of buffers. The row-3 codebook hop and the row-2 operand hop run the same way, down to the inverters that follow their registers. The placement hook moves only the station registers into their bands, not the cells that they drive. In row 3, 36 of the 145 operand, codebook and pull registers of the row stage reach their tile through a cell more than 100 um south of them. These routes come from the flat run's DEF.
 
-The least hold slack at FF is 0.022 ns, on the head-to-trunk operand hop of row 1, which is a short hop between two spine registers. The station-to-tile segments keep at least 0.084 ns at FF, the tile-to-station segments 0.054 ns and the ring hops 0.146 ns.
+The least hold slack at FF is 0.020 ns, on the head-to-trunk operand hop of row 0, which is a short hop between two spine registers. The station-to-tile segments keep at least 0.090 ns at FF, the tile-to-station segments 0.058 ns and the ring hops 0.160 ns.
 
 In ``shift`` mode all bus segments meet setup and hold:
 
 ==========  ========  =======  =======
 Bus         Setup SS  Hold SS  Hold FF
 ==========  ========  =======  =======
-operand     9.103     0.050    0.022
-codebook    9.147     0.067    0.026
-pull        9.273     0.084    0.035
-result      9.484     0.066    0.026
-res_push    9.493     0.082    0.035
-drain_done  9.487     0.089    0.039
-core_reset  9.187     0.106    0.047
-ring_reset  8.782     0.130    0.060
-ring        8.728     0.318    0.146
+operand     9.099     0.059    0.020
+codebook    9.106     0.075    0.032
+pull        9.245     0.071    0.026
+result      9.426     0.076    0.027
+res_push    9.488     0.103    0.039
+drain_done  9.465     0.079    0.029
+core_reset  9.170     0.123    0.052
+ring_reset  8.929     0.141    0.062
+ring        8.686     0.335    0.160
 ==========  ========  =======  =======
 
-Outside the bus segments, ``shift`` meets hold at both corners too, +0.041 ns at SS inside ``u_tile_w1`` and +0.011 ns at FF inside ``u_tile_w0``, both on the scan input of ``g_mac[1].u_mac.m6_exponent[0][2][0]``. The derivative's tiles carry the same hold ECO window as release 1.0's, which allows ``ring_clk`` from 60 ps before to 90 ps after ``clk`` at the tile's pins. In this layout ``ring_clk`` reaches the tile pins 2.8 to 16.5 ps after ``clk`` at SS and 2.1 to 14.7 ps after it at FF.
+Outside the bus segments, ``shift`` meets hold at both corners too, +0.043 ns at SS and +0.013 ns at FF, both inside ``u_tile_e2``: at SS on the scan input of ``g_mac[0].u_mac.m5_sum[1][2]``, at FF on that of ``g_mac[0].u_mac.lane``. The derivative's tiles carry the same hold ECO window as release 1.0's, which allows ``ring_clk`` from 60 ps before to 90 ps after ``clk`` at the tile's pins. In this layout ``ring_clk`` reaches the tile pins from 3.0 ps before to 9.6 ps after ``clk`` at SS, and from 3.1 ps before to 12.9 ps after it at FF.
 
 Open
 ----

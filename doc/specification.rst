@@ -274,12 +274,13 @@ Changes after the freeze:
    * - ``0006a33``
      - ``mve_crossing`` restarts its receiving side only while both sides are in reset, each as its own clock sees it. The ring master's status flag and the tile node's hidden flag follow the core reset alone
      - a failing test: after a core reset alone, block 0 ran with the MODE and BLOCK_N of before the reset, and after a ring reset alone a status read in the first cycle returned a copy 40 ring cycles old
+   * - ``a81d3b1``
+     - ``mve_crossing`` loads the held word in every cycle in which it sees the request, and with ``CLEAR_ON_SOURCE_RESET`` clears its copy while it sees the sending side in reset. The tile node's status crossing clears its copy in a core reset in place of the hidden flag, so SAT_COUNT and CB_WAITS show the first count after the reset one ``ring_clk`` cycle sooner
+     - a sign-off finding: after ``0006a33`` the held word cannot change while the request is seen, so the acknowledge term of the capture enable changed no output under the interface's reset widths. The tile's mutant check drew it and kept it as a survivor, 25 of 30 against the bar of 26
 
-Five mutants of the tile's present draw change no output at the ports: a lane's clock gate held open, a sticky bit that decides no rounding (proved equal to the true adder over the pipeline's depth), the status crossing's capture held open while its acknowledge is high, and two result slots flagged early that the result writer never reads before they land. Two attempts found no port test for the first, second and last two. The capture shows only after a core reset shorter than the interface's minimum width, and ``make proofs`` proves it equal to the RTL under those widths (``tests/proofs``, ``crossing_capture``). The tile catches 25 of them in 30 against the bar of 26, which ``signoff/pending`` lists.
+Four mutants of the tile's present draw change no output at the ports: a lane's clock gate held open, a sticky bit that decides no rounding (proved equal to the true adder over the pipeline's depth), and two result slots flagged early that the result writer never reads before they land. No port test was found for them. The tile catches 26 of 30, the bar, at every tile level.
 
-The control draw of release 1.0's tile also leaves one survivor in the same crossing, ``!destination_rst_n`` inverted in the restart term, and catches 18 of 20, above its bar. This mutant is not equal to the RTL. After a core reset of exactly the minimum width its status handshake can run one ``ring_clk`` cycle apart from the RTL's, which ``crossing_reset_term`` in ``tests/proofs`` shows, but its copy stays within the age bound of the interface specification. The reset run with core resets of minimum width therefore passes on it, and its planted fault (``crossing-restart-term`` in ``tests/faults``) is a listed miss.
-
-A third attempt on these five checks the internal behaviours above from inside the testbench. Each check catches its mutant when the mutant is planted in a copy of the RTL, in both simulators, but none can see it in the mutant check, which simulates the flat netlist of the tile, where no module is left for a checker to bind into. The sign-off command also refuses these checks in its own bench, so they run in the project's own run of the testbench.
+The internal behaviours above catch each of them, and a bank's write clock inverted, when the mutant is planted in a copy of the RTL, in both simulators:
 
 - Lane clock gate held open. The lane gate check fails in every run as soon as the checks are switched on after reset, with lane 2's gate alone as with every lane's.
 - Bank write half a cycle early. The bank write check fails in the back-pressure run, where a gap of one cycle puts a read and a write of one word on the same edge. It fails there with lane 2's bank 1 alone as with every bank.
@@ -287,9 +288,9 @@ A third attempt on these five checks the internal behaviours above from inside t
 - Landing condition stuck at 1 in unit 1. The result slot check fails in 11 of the 12 runs, at the first flag raised with no last product of its slot issued.
 - Slot 3 of unit 0 flagged when slot 2 lands. The result slot check fails in 11 of the 12 runs. In BF16 blocks the flag rises with no last product of slot 3 issued, and in INT8 blocks the slot's accumulators change after the flag. Slots 1, 5 and 7 give the same result.
 
-The ``ring`` run sends no blocks, so it catches only the first of these. A mutant run with the checkers added to the tile's bench still caught 25 of 30, with the same five survivors, and its bench built none of the checkers.
+The ``ring`` run sends no blocks, so it catches only the first of these. The mutant check cannot use these checks: it simulates the flat netlist of the tile, where no module is left for a checker to bind into, and the sign-off command accepts no bench that binds into the design. They run in the project's own runs of the testbench. The simulation model of the bank macro, which stays an instance in the flat netlist, reports an error when a rising edge of ``wclk`` is not also a rising edge of ``rclk``, because the bank write above holds only while both ports share the clock edge. With one bank's write clock inverted it fails in every run, in both simulators, so the mutant check catches that mutant.
 
-A fourth attempt adds a check to the simulation model of the bank macro, which stays an instance in the flat netlist and is therefore simulated by the mutant check. The model reports an error when a rising edge of ``wclk`` is not also a rising edge of ``rclk``, because the bank write above holds only while both ports share the clock edge. With one bank's write clock inverted it fails in every run, in both simulators, and the mutant check then caught 26 of 30. The four survivors are the other four mutants above.
+The control draws of release 1.0's tile, ECO 1's tile and the grade's tile leave one survivor in the node's status crossing, ``!destination_rst_n`` inverted in the restart term, and catch 18, 16 and 16 of 20, above their bar of 14. This mutant is not equal to the RTL. After a core reset of exactly the minimum width its status handshake can run one ``ring_clk`` cycle apart from the RTL's, which ``crossing_reset_term`` in ``tests/proofs`` shows, but its copy stays within the age bound of the interface specification. The reset run with core resets of minimum width therefore passes on it, and its planted fault (``crossing-restart-term`` in ``tests/faults``) is a listed miss.
 
 ECO 1
 -----
