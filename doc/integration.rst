@@ -32,7 +32,7 @@ Clocks and resets
 
 In scan shift the SoC must drive the same scan clock on both clock ports and hold ``scan_en`` high. In functional operation ``scan_en`` must be held low, and the constraints of the ``func`` mode set it to 0 by case analysis.
 
-In shift mode the crossings between ``clk`` and ``ring_clk`` are timed as paths of one clock, so they depend on where each tree delivers the scan clock. The tile meets hold with ``ring_clk`` at its pin anywhere from 60 ps before to 90 ps after ``clk``, since its hold ECO pads its crossings for that window. The engine must keep its trees within it at every tile, which flat timing checks. In the layouts of run 044 (flat timing with input digest ``e31fa51510ca``) ``ring_clk`` reaches the tiles from 1.0 to 5.5 ps after ``clk`` at SS and from 0.7 to 7.8 ps after it at FF, and flat timing lists these arrivals for every tile.
+In shift mode the crossings between ``clk`` and ``ring_clk`` are timed as paths of one clock, so they depend on where each tree delivers the scan clock. The tile meets hold with ``ring_clk`` at its pin anywhere from 60 ps before to 90 ps after ``clk``, since its hold ECO pads its crossings for that window. The engine must keep its trees within it at every tile, which flat timing checks. In the layouts of run 045 (flat timing with input digest ``dd8a6aecefc1``) ``ring_clk`` reaches the tiles from 23.7 to 33.3 ps after ``clk`` at SS and from 10.8 to 21.0 ps after it at FF, and flat timing lists these arrivals for every tile.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Every register has a synchronous reset or none, so both clocks must run while a reset is asserted. The engine synchronizes each reset into its own clock with a two-stage synchronizer, and passes the synchronized reset into the other clock through a second one. The minimum assertion times are given with the engine ports in the interface specification. The tiles receive their resets from the spine pipeline, so at the tile ``rst_n`` and ``ring_rst_n`` are synchronous inputs.
 
@@ -198,12 +198,12 @@ The flops are swapped for scan flops after the floorplan and stitched by locatio
      - ``ring_clk`` for 15, else ``clk``
      - the engine's flops of that clock, then chain ``j - 8`` of ``u_tile_w2``, ``u_tile_e2``, ``u_tile_w3`` and ``u_tile_e3``
 
-No chain ends on the first stage of a synchronizer. On the placed design at 3 lanes a tile's ``clk`` chains hold 892 or 893 flops and its ``ring_clk`` chain 63. An engine ``clk`` chain holds 3,916 to 3,921 flops and its ``ring_clk`` chains 298 and 299, so a load takes about 39 us at 100 MHz. The scan shift check in ``tests/checks/scan_shift`` traces and flushes every chain at both levels.
+No chain ends on the first stage of a synchronizer. On the placed design of run 045 at 3 lanes a tile's ``clk`` chains hold 892 or 893 flops and its ``ring_clk`` chain 61. An engine ``clk`` chain holds 3,916 to 3,921 flops and its ``ring_clk`` chains 290 and 291, so a load takes about 39 us at 100 MHz. The scan shift check in ``tests/checks/scan_shift`` traces and flushes every chain at both levels.
 
 Hand-off views
 --------------
 
-Each level is handed off as a hardened block, with views written from its signed layout, which is the routed database after its hold ECO. ``make tile-views`` writes the tile's views into ``build/mve_tile/views`` and ``make handoff`` writes the engine's into ``build/mve_engine/views``. Like the layout stages, both redo their work only when the content of an input changes. On the layouts of commit ``8124cce``, ``make handoff`` took about 60 s on up to four threads, of which 15 s went to comparing the inputs of every stage and 28 s to the check of the abstract. ``make handoff-ports`` took another 53 s. These times were not measured again on the layouts of run 044.
+Each level is handed off as a hardened block, with views written from its signed layout, which is the routed database after its hold ECO. ``make tile-views`` writes the tile's views into ``build/mve_tile/views`` and ``make handoff`` writes the engine's into ``build/mve_engine/views``. Like the layout stages, both redo their work only when the content of an input changes. On the layouts of commit ``8124cce``, ``make handoff`` took about 60 s on up to four threads, of which 15 s went to comparing the inputs of every stage and 28 s to the check of the abstract. ``make handoff-ports`` took another 53 s. On the layouts of run 045, with a sign-off run sharing the machine, ``make handoff`` took 33 s and ``make handoff-ports`` 22 s. Their parts were not timed again.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,7 @@ Both SPEF files come from the flow's extraction, which has one RC set, so they s
 - Each view is written in a session that loads one corner only. With several corners loaded, the fast view takes the slow clock-to-output and hides hold misses at the top. The engine's session stops if a tile links to the view of another corner.
 - The views are written from a copy of the constraints without ``set_driving_cell``, because the timing model would otherwise count the driver of the clock port into every arc.
 - The engine's views come from its functional constraints alone, as the SoC will time the engine. The tile's come from the tile's layout constraints, which add the hold checks that the engine's layout repairs.
-- The model leaves out the exceptions that name ``-to``, as the router warns when it writes the engine's views. These are the bounds on the crossings between ``clk`` and ``ring_clk`` inside the engine. We checked once by hand that no path from or to a port of the groups compared below falls under them in the engine alone at SS.
+- The model leaves out the exceptions that name ``-to``, as the router warns when it writes the engine's views. These are the bounds on the crossings between ``clk`` and ``ring_clk`` inside the engine. A one-off check on earlier layouts found no path from or to a port of the groups compared below under them in the engine alone at SS; it was not repeated on the layouts of run 045.
 - The mode SDC files take ``at_mean_arrival`` from the sign-off command's ``/opt/signoff/sdc.tcl``, so a tool that reads them needs that file or its own version of the procedure.
 - Every view that holds a tile times the SRAM macros by their typical view at every corner, with the 10% derate of the constraints. Figures that rest on them, such as the minimum clock period in the Liberty views and any path through an SRAM, are estimates.
 
@@ -283,11 +283,11 @@ The abstract is written from the engine's routed DEF and floorplan by ``flow/eng
    * - Size
      - 311.04 by 371.52 um, the die
    * - Signal pins
-     - 321 ports on the south edge across the spine, between x = 138.28 and 172.78 um, as the layout of run 044 places them. 190 are on M3 (0.018 by 0.037 um) and 131 on M5 (0.024 by 0.084 um).
+     - 321 ports on the south edge across the spine, between x = 138.28 and 172.78 um, as the layout of run 045 places them. 188 are on M3 (0.018 by 0.037 um) and 133 on M5 (0.024 by 0.084 um).
    * - Supply pins
      - ``VDD`` and ``VSS``, each on its 43 M8 straps (1.8 um, east-west) and its 43 M9 straps (1.9 um, north-south), cut at the outline
    * - M1 to M6
-     - closed, with the design-rule width of one track of each layer, but for a window over each port on M3 and M5, one spacing wider on either side and one spacing deeper than the ports, to a depth of 0.055 um on M3 and 0.108 um on M5. Touching windows are joined, which on the layouts of run 044 (commit 0dd7b07) leaves 61 on M3 and 38 on M5.
+     - closed, with the design-rule width of one track of each layer, but for a window over each port on M3 and M5, one spacing wider on either side and one spacing deeper than the ports, to a depth of 0.055 um on M3 and 0.108 um on M5. Touching windows are joined, which on the layouts of run 045 (built at commit ``a81d3b1``) leaves 71 on M3 and 52 on M5.
    * - M7
      - closed over the spine and the channels. Over each tile only its 128 power columns are closed, each 0.2 um wide over the full height of the tile, so 81.5% of the tile area is open.
    * - M8 and M9
@@ -303,7 +303,7 @@ The ports get windows rather than one strip open along the edge, as the tile's a
 - The supply pins lie on M8 and M9 alone and hold each of the 172 straps of the layout.
 - M1 to M6 are closed everywhere but in the windows, which the check derives again from the layout's ports.
 - Over each tile M7 is closed only on the power columns of the floorplan, and outside the tiles it is closed everywhere.
-- No wire or via shape of the layout lies where the top could see it. Of the 58,776 shapes that the check looks at on the layouts of run 044 (commit 0dd7b07), the 370 in the windows belong to the port's own net and lie within its pin's span, the 30,720 over the tiles lie in the power columns, and the 18,344 on M8 and M9 lie in the supply pins.
+- No wire or via shape of the layout lies where the top could see it. Of the 58,850 shapes that the check looks at on the layouts of run 045, the 369 in the windows belong to the port's own net and lie within its pin's span, the 30,720 over the tiles lie in the power columns, and the 18,344 on M8 and M9 lie in the supply pins.
 
 The check failed, as it should, on copies of the abstract with M7 closed over a tile, a pin left out, the height 1.52 um short, an undefined layer, a port moved by one track, M4 open along the south edge, windows deeper than the ports and a ``VDD`` strap left out of its pin. It also failed on an abstract written from a floorplan whose power columns were moved by 0.3 um, where it found the M7 pad of a ``VDD`` stack outside the columns.
 
@@ -333,7 +333,7 @@ Integration trial
      - 1,682 (east) and 1,683 (west) of 2,295
      - 0
 
-The trial uses about 65 tracks fewer than the estimate of about 1,650 above (about 1,750 for the derivative), because a wire must keep 0.032 um from a column's 0.2 um obstruction, so a column closes about 4.5 tracks rather than 4. Its first run, on abstracts whose M1 to M6 obstructions were wide metal, left 90 spacing violations at release 1.0's M5 ports and 68 at the derivative's, all between a port's wire and the obstruction beside its window. With the design-rule width on those obstructions both trials route without a violation. ``make integration-trial-fault`` runs the trial on a copy of the abstract with one power column of ``u_tile_w0`` left open on M7, and the check fails, as it should, on five stand-in wires over the column. The figures are from the abstracts of run 044, in ``build/integration_trial``, and equal those of the abstracts of commit ``d2b7055``. The stand-in checks spacing at the least width only, and no real NoC or antenna rule was tried.
+The trial uses about 65 tracks fewer than the estimate of about 1,650 above (about 1,750 for the derivative), because a wire must keep 0.032 um from a column's 0.2 um obstruction, so a column closes about 4.5 tracks rather than 4. Its first run, on abstracts whose M1 to M6 obstructions were wide metal, left 90 spacing violations at release 1.0's M5 ports and 68 at the derivative's, all between a port's wire and the obstruction beside its window. With the design-rule width on those obstructions both trials route without a violation. ``make integration-trial-fault`` runs the trial on a copy of the abstract with one power column of ``u_tile_w0`` left open on M7, and the check fails, as it should, on five stand-in wires over the column. The figures are from the abstracts of run 045, in ``build/integration_trial``, and equal those of the abstracts of commit ``d2b7055``. The stand-in checks spacing at the least width only, and no real NoC or antenna rule was tried.
 
 Engine timing views against flat timing
 ---------------------------------------
@@ -344,7 +344,7 @@ Engine timing views against flat timing
 - Engine alone. The routed engine with the tiles as their routed views, as the engine's views were written.
 - Flat. Both levels from their netlists and SPEF, as flat timing reads them.
 
-Each row gives the worst slack of the paths from the group's inputs or to its outputs. No worst path passes an SRAM. The worst ``clk`` hold of flat timing itself is not at a port. It is 0.042 ns at SS, on a scan input inside ``u_tile_e2``, and 0.011 ns at FF, on a scan input inside ``u_tile_w0``. The flat sessions' worst port hold lies above it at both corners, 0.082 ns at SS from ``res_ready`` and 0.034 ns at FF from ``op_index[21]`` and ``cb_data[19]``. The figures come from the hold-repaired databases of both levels in the layouts of run 044 (commit ``0dd7b07``), whose netlists and SPEF are the files that flat timing read on 2026-12-24 at 04:10 UTC (input digest ``e31fa51510ca``). The tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
+Each row gives the worst slack of the paths from the group's inputs or to its outputs. No worst path passes an SRAM. The worst ``clk`` hold of flat timing itself is not at a port. It is 0.043 ns at SS, on a scan input inside ``u_tile_w3``, and 0.012 ns at FF, on a scan input inside ``u_tile_w2``. The flat sessions' worst port hold lies above it at both corners, 0.047 ns at SS from ``res_ready`` and 0.020 ns at FF from ``op_valid``. The figures come from the hold-repaired databases of both levels in the layouts of run 045, built at commit ``a81d3b1``, whose netlists and SPEF are the files that flat timing read on 2026-12-24 at 15:33 UTC (input digest ``dd8a6aecefc1``). The tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
 
 .. list-table:: Worst port slack at the slow corner (ns)
    :header-rows: 1
@@ -357,100 +357,100 @@ Each row gives the worst slack of the paths from the group's inputs or to its ou
      - Model less flat
    * - ``op_*`` inputs
      - setup
-     - 0.226
-     - 0.122
-     - 0.166
-     - +0.060
+     - 0.247
+     - 0.111
+     - 0.184
+     - +0.063
    * - ``op_*`` inputs
      - hold
-     - 0.187
-     - 0.128
-     - 0.085
-     - +0.102
-   * - ``op_*`` outputs
-     - setup
-     - 0.432
-     - 0.417
-     - 0.356
-     - +0.076
-   * - ``op_*`` outputs
-     - hold
-     - 0.169
-     - 0.108
-     - 0.133
-     - +0.036
-   * - ``cb_*`` inputs
-     - setup
-     - 0.279
-     - 0.175
-     - 0.219
-     - +0.060
-   * - ``cb_*`` inputs
-     - hold
-     - 0.192
-     - 0.131
-     - 0.089
-     - +0.103
-   * - ``cb_*`` outputs
-     - setup
-     - 0.431
-     - 0.416
-     - 0.355
-     - +0.076
-   * - ``cb_*`` outputs
-     - hold
-     - 0.161
-     - 0.100
-     - 0.126
-     - +0.035
-   * - ``res_*`` inputs
-     - setup
-     - 0.163
-     - 0.059
-     - 0.103
-     - +0.060
-   * - ``res_*`` inputs
-     - hold
-     - 0.184
+     - 0.189
      - 0.124
-     - 0.082
+     - 0.058
+     - +0.131
+   * - ``op_*`` outputs
+     - setup
+     - 0.442
+     - 0.419
+     - 0.341
+     - +0.101
+   * - ``op_*`` outputs
+     - hold
+     - 0.176
+     - 0.078
+     - 0.139
+     - +0.037
+   * - ``cb_*`` inputs
+     - setup
+     - 0.305
+     - 0.168
+     - 0.241
+     - +0.064
+   * - ``cb_*`` inputs
+     - hold
+     - 0.189
+     - 0.126
+     - 0.060
+     - +0.129
+   * - ``cb_*`` outputs
+     - setup
+     - 0.428
+     - 0.405
+     - 0.326
      - +0.102
+   * - ``cb_*`` outputs
+     - hold
+     - 0.178
+     - 0.080
+     - 0.141
+     - +0.037
+   * - ``res_*`` inputs
+     - setup
+     - 0.185
+     - 0.048
+     - 0.121
+     - +0.064
+   * - ``res_*`` inputs
+     - hold
+     - 0.176
+     - 0.114
+     - 0.047
+     - +0.129
    * - ``res_*`` outputs
      - setup
-     - 0.269
-     - 0.254
-     - 0.193
-     - +0.076
+     - 0.276
+     - 0.253
+     - 0.175
+     - +0.101
    * - ``res_*`` outputs
      - hold
-     - 0.205
-     - 0.144
-     - 0.169
+     - 0.248
+     - 0.151
+     - 0.212
      - +0.036
    * - ``ring_*`` inputs
      - setup
-     - 2.435
-     - 2.384
-     - 2.388
-     - +0.047
+     - 2.341
+     - 2.291
+     - 2.293
+     - +0.048
    * - ``ring_*`` inputs
      - hold
-     - 0.168
-     - 0.122
-     - 0.121
-     - +0.047
+     - 0.175
+     - 0.126
+     - 0.126
+     - +0.049
    * - ``ring_*`` outputs
      - setup
-     - 2.738
-     - 2.759
-     - 2.719
-     - +0.019
+     - 2.710
+     - 2.733
+     - 2.726
+     - -0.016
    * - ``ring_*`` outputs
      - hold
-     - 0.132
-     - 0.147
-     - 0.112
-     - +0.020
+     - 0.139
+     - 0.160
+     - 0.156
+     - -0.017
 
 .. list-table:: Worst port slack at the fast corner (ns)
    :header-rows: 1
@@ -463,117 +463,117 @@ Each row gives the worst slack of the paths from the group's inputs or to its ou
      - Model less flat
    * - ``op_*`` inputs
      - setup
-     - 0.381
-     - 0.328
-     - 0.348
-     - +0.033
+     - 0.396
+     - 0.326
+     - 0.359
+     - +0.037
    * - ``op_*`` inputs
      - hold
-     - 0.084
-     - 0.052
-     - 0.034
-     - +0.050
+     - 0.082
+     - 0.049
+     - 0.020
+     - +0.062
    * - ``op_*`` outputs
      - setup
-     - 0.539
-     - 0.531
-     - 0.498
-     - +0.041
+     - 0.540
+     - 0.536
+     - 0.488
+     - +0.052
    * - ``op_*`` outputs
      - hold
-     - 0.075
-     - 0.045
-     - 0.051
-     - +0.024
+     - 0.081
+     - 0.040
+     - 0.054
+     - +0.027
    * - ``cb_*`` inputs
      - setup
-     - 0.433
-     - 0.380
-     - 0.400
-     - +0.033
+     - 0.453
+     - 0.383
+     - 0.417
+     - +0.036
    * - ``cb_*`` inputs
      - hold
-     - 0.086
-     - 0.053
-     - 0.034
+     - 0.083
+     - 0.049
+     - 0.021
+     - +0.062
+   * - ``cb_*`` outputs
+     - setup
+     - 0.534
+     - 0.530
+     - 0.482
      - +0.052
    * - ``cb_*`` outputs
-     - setup
-     - 0.539
-     - 0.530
-     - 0.498
-     - +0.041
-   * - ``cb_*`` outputs
      - hold
-     - 0.072
-     - 0.042
-     - 0.048
-     - +0.024
+     - 0.082
+     - 0.041
+     - 0.055
+     - +0.027
    * - ``res_*`` inputs
      - setup
-     - 0.321
-     - 0.268
-     - 0.288
-     - +0.033
+     - 0.334
+     - 0.264
+     - 0.297
+     - +0.037
    * - ``res_*`` inputs
      - hold
-     - 0.089
-     - 0.057
-     - 0.038
+     - 0.085
+     - 0.052
+     - 0.023
+     - +0.062
+   * - ``res_*`` outputs
+     - setup
+     - 0.461
+     - 0.460
+     - 0.410
      - +0.051
    * - ``res_*`` outputs
-     - setup
-     - 0.464
-     - 0.465
-     - 0.423
-     - +0.041
-   * - ``res_*`` outputs
      - hold
-     - 0.091
-     - 0.061
-     - 0.067
-     - +0.024
+     - 0.114
+     - 0.074
+     - 0.088
+     - +0.026
    * - ``ring_*`` inputs
      - setup
-     - 2.704
-     - 2.676
-     - 2.678
-     - +0.026
+     - 2.666
+     - 2.632
+     - 2.637
+     - +0.029
    * - ``ring_*`` inputs
      - hold
      - 0.078
-     - 0.053
-     - 0.052
-     - +0.026
+     - 0.054
+     - 0.050
+     - +0.028
    * - ``ring_*`` outputs
      - setup
-     - 2.859
-     - 2.869
-     - 2.847
-     - +0.012
+     - 2.842
+     - 2.853
+     - 2.843
+     - -0.001
    * - ``ring_*`` outputs
      - hold
-     - 0.059
-     - 0.065
-     - 0.047
-     - +0.012
+     - 0.067
+     - 0.067
+     - 0.066
+     - +0.001
 
-The model reads every row better than flat timing, by 12 to 103 ps, and most for hold at the inputs. The model's arcs are not the cause. With the clocks propagated and every budget counted from the clock pin, ``make handoff-ports`` finds the model within 5 ps of the engine alone on every row at both corners. The differences come from the point that each counts the port budgets from.
+The model reads 29 of the 32 rows better than flat timing, by 1 to 131 ps, and most for hold at the inputs. It reads the ring outputs at SS 16 ps (setup) and 17 ps (hold) worse, and their setup at FF 1 ps worse. The model's arcs are not the cause. With the clocks propagated and every budget counted from the clock pin, ``make handoff-ports`` finds the model within 4 ps of the engine alone on every row at both corners. The differences come from the point that each counts the port budgets from.
 
-- The constraints count each budget from one reference register near the mean clock arrival, at its late arrival for setup and its early arrival for hold. An input gets no common-path credit against the register that captures it. In the engine alone at SS the clock reaches the reference register 565 ps (early) to 643 ps (late) after the edge, and the 77 ps between the two count against the inputs in both checks. An output does get credit for the clock path that its register shares with the reference register, 44 to 66 ps in the engine alone at SS.
-- At a top with ideal clocks the router sets the model's clock pin ahead of the edge by the model's own clock-tree delay, the shortest (501 ps at SS) for a setup capture and the longest (583 ps) for a hold capture, and counts the budgets from the edge. The ideal clock also drops the delay and slew of the clock port's driving cell, which are worth 40 ps for setup and 45 ps for hold at SS. For the ``op_*`` inputs at SS the model thus counts setup as if from 542 ps where the engine alone counts from 643 ps, and hold as if from 628 ps where the engine alone counts from 565 ps. That gives 101 ps of the 104 ps by which the model reads setup better, and 63 ps where it reads hold 59 ps better. The rest is the model's own 3 ps for setup and 4 ps against it for hold.
-- Flat timing takes its mean arrival over the tiles' registers as well, so its reference register lies in a tile (``u_tile_e0`` for the ``op_*``, ``cb_*`` and ``res_*`` outputs at SS). The clock reaches it 44 ps (late) and 43 ps (early) before the engine's reference, along a path that shares less with the spine's registers, and an output gets only 25 to 26 ps of common-path credit at SS. The inputs thus gain 44 ps for setup and lose 43 ps for hold, and the outputs lose up to 61 ps for setup. The flat figures therefore lie up to 61 ps from those of the engine alone, in either direction.
+- The constraints count each budget from one reference register near the mean clock arrival, at its late arrival for setup and its early arrival for hold. An input gets no common-path credit against the register that captures it. In the engine alone at SS the clock reaches the ``clk`` reference register 619 ps (early) to 699 ps (late) after the edge, and the 80 ps between the two count against the inputs in both checks. An output does get credit for the clock path that its register shares with the reference register, 39 ps at the ``clk`` outputs and 70 ps at the ring outputs in the engine alone at SS.
+- At a top with ideal clocks the router sets the model's clock pin ahead of the edge by the model's own clock-tree delay, the shortest (522 ps at SS) for a setup capture and the longest (637 ps) for a hold capture, and counts the budgets from the edge. The ideal clock also drops the delay and slew of the clock port's driving cell, which are worth 43 ps for setup and 48 ps for hold at SS. For the ``op_*`` inputs at SS the model thus counts setup as if from 565.4 ps where the engine alone counts from 698.9 ps, and hold as if from 685.2 ps where the engine alone counts from 619.0 ps. That gives 133.6 ps of the 136.4 ps by which the model reads setup better, and 66.2 ps where it reads hold 65.3 ps better. The rest is the model's own 2.8 ps for setup and 0.9 ps against it for hold.
+- Flat timing takes its mean arrival over the tiles' registers as well. Its ``clk`` reference sees the clock 73 ps (late) and 67 ps (early) before the engine's reference, along a path that shares less with the spine's registers, and a ``clk`` output gets only 27 ps of common-path credit at SS (64 ps at the ring outputs). The inputs thus gain 73 ps for setup and lose 67 ps for hold, and the ``clk`` outputs lose 79 ps for setup and gain 61 ps for hold. The flat figures therefore lie up to 79 ps from those of the engine alone, in either direction.
 
-The flat figures are the binding ones. Their smallest margins are the hold of the inputs, 82 ps at SS (``res_*``, from ``res_ready``) and 34 ps at FF (``op_*`` and ``cb_*``), which the model reads as 184 and 84 ps. An SoC must therefore time the engine's ports with its own clock tree built, where the model holds to within 5 ps of the engine at its clock pin, or take the differences above off the model's slack at a top with ideal clocks.
+The flat figures are the binding ones. Their smallest margins are the hold of the inputs, 47 ps at SS (``res_*``, from ``res_ready``) and 20 ps at FF (``op_*``, from ``op_valid``), which the model reads as 176 and 82 ps. An SoC must therefore time the engine's ports with its own clock tree built, where the model holds to within 4 ps of the engine at its clock pin, or take the differences above off the model's slack at a top with ideal clocks.
 
 The figures were made by these targets in their default folders, from the files named above. The typical view was written but has not been compared with anything.
 
 4-lane derivative
 -----------------
 
-The derivative builds the same modules, ``mve_tile`` and ``mve_engine``, with 4 lanes per tile from the package ``rtl/lanes4/mve_pkg.sv``, as the levels ``mve_tile_l4`` and ``mve_engine_l4`` (``make LANES=4``). A chip uses one configuration. Both define modules of the same names, so the views of one cannot be read into a design beside those of the other. The derivative's ports behave as release 1.0's, and its clocks, resets, constraint files, exceptions and scan chains are those of the sections above. On the placed derivative a tile's ``clk`` chains hold 981 flops each and its ``ring_clk`` chain 63. An engine ``clk`` chain holds 4,297 or 4,298 flops and its ``ring_clk`` chains 298 and 299, so a load takes about 43 us at 100 MHz, and the scan shift check flushed every chain at both levels.
+The derivative builds the same modules, ``mve_tile`` and ``mve_engine``, with 4 lanes per tile from the package ``rtl/lanes4/mve_pkg.sv``, as the levels ``mve_tile_l4`` and ``mve_engine_l4`` (``make LANES=4``). A chip uses one configuration. Both define modules of the same names, so the views of one cannot be read into a design beside those of the other. The derivative's ports behave as release 1.0's, and its clocks, resets, constraint files, exceptions and scan chains are those of the sections above. On the placed derivative of run 045 a tile's ``clk`` chains hold 981 flops each and its ``ring_clk`` chain 61. An engine ``clk`` chain holds 4,297 or 4,298 flops and its ``ring_clk`` chains 290 and 291, so a load takes about 43 us at 100 MHz, and the scan shift check flushed every chain at both levels.
 
-Both levels were built to GDS with their ECOs in run 044, the tile with the flow of commit ``0dd7b07`` and the engine with that of commit ``14b8239``. Whole runs of the sign-off command ended at SIGNOFF OPEN at both levels. The tile's one open check is its mutant score (25 of 30 caught, where 26 are needed), and the engine's one open check is the one that waits on the tile's verdict. The tile keeps +0.057 ns of setup at SS and +0.006 ns of hold at FF, and the engine +0.102 and +0.019 ns. These slacks rest on the SRAMs' typical-only views and are estimates.
+Both levels were built to GDS with their ECOs in run 045, at commit ``a81d3b1``. Whole runs of the sign-off command ended at SIGNOFF PASS at both levels. The tile's mutant score is 26 of 30 caught, where 26 are needed, and the engine's check of the tile's verdict passed. The tile keeps +0.088 ns of setup at SS and +0.006 ns of hold at FF, and the engine +0.027 and +0.018 ns. These slacks rest on the SRAMs' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +639,7 @@ The derivative's engine is 17.28 um wider than release 1.0's, and release 1.0's 
 
 The map stands in ``flow/floorplan.toml`` for the level ``mve_engine_l4``. A VDD bump sits every 36.0 um across from x = 18.4 um and every 50.0 um up from y = 25.0 um, and each VSS bump 10.8 um east of a VDD bump, with 16 um pads on M9 straps of 7.2 um pitch. A bump counts where its whole pad lies over the engine, which on the 328.32 by 406.08 um outline gives nine columns (VDD from x = 18.4 to 306.4 um, VSS from 29.2 to 317.2 um) and eight rows (y = 25 to 375 um). That is 72 bumps of each net against 49 in release 1.0. Each pad lands on three straps of its net. The engine's sign-off configuration (``signoff/mve_engine_l4.toml``) lists 648 feed points for each net, nine for each of the 72 bumps. The outer banks of the east tiles now lie 10.5 um from a fed VDD strap (x = 313.6 um) and on a fed VSS strap (x = 324.4 um). The SoC must give the derivative's engine at least these bumps, or a denser map.
 
-Static IR drop of the derivative, from its whole sign-off runs (run 044), with the power of the workload in ``func`` mode at TT:
+Static IR drop of the derivative, from its whole sign-off runs (run 045), with the power of the workload in ``func`` mode at TT:
 
 .. list-table::
    :header-rows: 1
@@ -651,9 +651,9 @@ Static IR drop of the derivative, from its whole sign-off runs (run 044), with t
      - Worst point
    * - tile
      - ``VDD``
-     - 0.30% (2.10 mV)
+     - 0.31% (2.14 mV)
      - 0.5%
-     - the memory clock buffer at (55.0, 25.7) um
+     - the hold buffer ``hold4498`` at (55.1, 92.6) um
    * - tile
      - ``VSS``
      - 0.35% (2.45 mV)
@@ -661,16 +661,16 @@ Static IR drop of the derivative, from its whole sign-off runs (run 044), with t
      - bank 1 of lane 0 at (91.3, 80.9) um
    * - engine
      - ``VDD``
-     - 2.03% (14.2 mV)
+     - 2.04% (14.3 mV)
      - 2.5%
      - ``u_tile_e0`` at (254.3, 47.5) um
    * - engine
      - ``VSS``
-     - 2.05% (14.3 mV)
+     - 2.06% (14.4 mV)
      - 2.5%
      - ``u_tile_w1`` at (72.9, 151.2) um
 
-Both levels together drop at most 2.40% (``VSS``), against the specification's limit of 3% (``make LANES=4 checks-physical`` on the reports of run 044). Release 1.0's engine drops 1.83% on the same rules (run 044). The engine's worst points lie inside tiles of rows 0 and 1, where the tiles' own current is largest, and not at the outer banks of the east tiles. A run of the IR check alone, without the power of the tiles, read 0.88% and 1.02% in the southern spine, and must not be taken for the engine's figure.
+Both levels together drop at most 2.41% (``VSS``), against the specification's limit of 3% (``make LANES=4 checks-physical`` on the reports of run 045). Release 1.0's engine drops 1.83% on the same rules (run 045). The engine's worst points lie inside tiles of rows 0 and 1, where the tiles' own current is largest, and not at the outer banks of the east tiles. A run of the IR check alone, without the power of the tiles, read 0.88% and 1.02% in the southern spine, and must not be taken for the engine's figure.
 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,12 +733,12 @@ The derivative's views carry the names of release 1.0's, by module, in the folde
      - ``func``, ``shift``
      - release 1.0's constraints of the engine, as sign-off reads them
 
-What the section Hand-off views says of the timing views holds for these too. The derivative's abstract is 328.32 by 406.08 um, with 353 signal ports on the south edge between x = 146.92 and 181.42 um (210 on M3 and 143 on M5), and ``VDD`` and ``VSS`` each on 47 M8 straps and 45 M9 straps. Its check passed on the layouts of run 044, whose engine was built with the flow of commit ``14b8239``, with 70 windows on M3 and 42 on M5 and M7 open on 81.5% of the tile area. Of the 69,678 shapes that it looked at, the 413 in the windows belong to their port's own net, the 35,904 over the tiles lie in the power columns and the 21,192 on M8 and M9 lie in the supply pins. The integration trial above routes a top on the derivative's abstract too. The abstract carries no antenna values.
+What the section Hand-off views says of the timing views holds for these too. The derivative's abstract is 328.32 by 406.08 um, with 353 signal ports on the south edge between x = 146.92 and 181.42 um (207 on M3 and 146 on M5), and ``VDD`` and ``VSS`` each on 47 M8 straps and 45 M9 straps. Its check passed on the layouts of run 045, built at commit ``a81d3b1``, with 64 windows on M3 and 45 on M5 and M7 open on 81.5% of the tile area. Of the 69,322 shapes that it looked at, the 403 in the windows belong to their port's own net, the 35,904 over the tiles lie in the power columns and the 21,192 on M8 and M9 lie in the supply pins. The integration trial above routes a top on the derivative's abstract too. The abstract carries no antenna values.
 
 Derivative's timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make LANES=4 handoff-ports`` times the derivative engine's ports as the section Engine timing views against flat timing describes. The figures come from the hold-repaired databases of both levels in the layouts of run 044, the engine's built with the flow of commit ``14b8239`` and the tile's with that of commit ``0dd7b07``. Their netlists and SPEF are the files that the derivative's flat timing read on 2026-12-24 at 05:42 UTC (input digest ``bda3da0b6e1f``). No worst path passes an SRAM, but the tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
+``make LANES=4 handoff-ports`` times the derivative engine's ports as the section Engine timing views against flat timing describes. The figures come from the hold-repaired databases of both levels in the layouts of run 045, built at commit ``a81d3b1``. Their netlists and SPEF are the files that the derivative's flat timing read on 2026-12-24 at 15:47 UTC (input digest ``b4adf6a7033f``). No worst path passes an SRAM, but the tiles' clock trees load the SRAMs' clock pins from their typical views, so these figures too are estimates.
 
 .. list-table:: Worst port slack of the derivative at the slow corner (ns)
    :header-rows: 1
@@ -751,100 +751,100 @@ Derivative's timing views against flat timing
      - Model less flat
    * - ``op_*`` inputs
      - setup
-     - 0.215
-     - 0.105
-     - 0.148
-     - +0.067
+     - 0.232
+     - 0.115
+     - 0.161
+     - +0.071
    * - ``op_*`` inputs
      - hold
-     - 0.197
-     - 0.130
-     - 0.092
-     - +0.105
-   * - ``op_*`` outputs
-     - setup
-     - 0.435
-     - 0.411
-     - 0.356
-     - +0.079
-   * - ``op_*`` outputs
-     - hold
-     - 0.169
-     - 0.099
-     - 0.126
-     - +0.043
-   * - ``cb_*`` inputs
-     - setup
-     - 0.258
-     - 0.148
-     - 0.191
-     - +0.067
-   * - ``cb_*`` inputs
-     - hold
-     - 0.205
-     - 0.138
-     - 0.100
-     - +0.105
-   * - ``cb_*`` outputs
-     - setup
-     - 0.399
-     - 0.375
-     - 0.320
-     - +0.079
-   * - ``cb_*`` outputs
-     - hold
-     - 0.171
-     - 0.101
-     - 0.128
-     - +0.043
-   * - ``res_*`` inputs
-     - setup
-     - 0.220
-     - 0.108
-     - 0.152
-     - +0.068
-   * - ``res_*`` inputs
-     - hold
-     - 0.167
-     - 0.101
-     - 0.063
-     - +0.104
-   * - ``res_*`` outputs
-     - setup
-     - 0.221
-     - 0.197
-     - 0.142
-     - +0.079
-   * - ``res_*`` outputs
-     - hold
-     - 0.234
-     - 0.173
-     - 0.192
-     - +0.042
-   * - ``ring_*`` inputs
-     - setup
-     - 2.391
-     - 2.343
-     - 2.343
-     - +0.048
-   * - ``ring_*`` inputs
-     - hold
-     - 0.192
+     - 0.207
      - 0.141
+     - 0.098
+     - +0.109
+   * - ``op_*`` outputs
+     - setup
+     - 0.429
+     - 0.402
+     - 0.338
+     - +0.091
+   * - ``op_*`` outputs
+     - hold
+     - 0.193
+     - 0.111
+     - 0.137
+     - +0.056
+   * - ``cb_*`` inputs
+     - setup
+     - 0.289
+     - 0.170
+     - 0.217
+     - +0.072
+   * - ``cb_*`` inputs
+     - hold
+     - 0.208
      - 0.143
+     - 0.100
+     - +0.108
+   * - ``cb_*`` outputs
+     - setup
+     - 0.426
+     - 0.399
+     - 0.336
+     - +0.090
+   * - ``cb_*`` outputs
+     - hold
+     - 0.176
+     - 0.094
+     - 0.120
+     - +0.056
+   * - ``res_*`` inputs
+     - setup
+     - 0.146
+     - 0.027
+     - 0.074
+     - +0.072
+   * - ``res_*`` inputs
+     - hold
+     - 0.204
+     - 0.139
+     - 0.096
+     - +0.108
+   * - ``res_*`` outputs
+     - setup
+     - 0.219
+     - 0.202
+     - 0.128
+     - +0.091
+   * - ``res_*`` outputs
+     - hold
+     - 0.191
+     - 0.109
+     - 0.135
+     - +0.056
+   * - ``ring_*`` inputs
+     - setup
+     - 2.402
+     - 2.350
+     - 2.355
+     - +0.047
+   * - ``ring_*`` inputs
+     - hold
+     - 0.189
+     - 0.144
+     - 0.140
      - +0.049
    * - ``ring_*`` outputs
      - setup
-     - 2.752
-     - 2.771
-     - 2.766
-     - -0.014
+     - 2.767
+     - 2.786
+     - 2.744
+     - +0.023
    * - ``ring_*`` outputs
      - hold
-     - 0.102
-     - 0.124
-     - 0.117
-     - -0.015
+     - 0.110
+     - 0.123
+     - 0.088
+     - +0.022
 
 .. list-table:: Worst port slack of the derivative at the fast corner (ns)
    :header-rows: 1
@@ -857,104 +857,104 @@ Derivative's timing views against flat timing
      - Model less flat
    * - ``op_*`` inputs
      - setup
-     - 0.378
-     - 0.321
-     - 0.342
-     - +0.036
+     - 0.396
+     - 0.325
+     - 0.350
+     - +0.046
    * - ``op_*`` inputs
      - hold
-     - 0.087
-     - 0.052
-     - 0.033
-     - +0.054
+     - 0.106
+     - 0.054
+     - 0.032
+     - +0.074
    * - ``op_*`` outputs
      - setup
-     - 0.536
-     - 0.524
-     - 0.496
-     - +0.040
+     - 0.551
+     - 0.521
+     - 0.487
+     - +0.064
    * - ``op_*`` outputs
      - hold
-     - 0.079
-     - 0.044
-     - 0.055
-     - +0.024
-   * - ``cb_*`` inputs
-     - setup
-     - 0.427
-     - 0.370
-     - 0.391
-     - +0.036
-   * - ``cb_*`` inputs
-     - hold
-     - 0.088
-     - 0.052
-     - 0.034
-     - +0.054
-   * - ``cb_*`` outputs
-     - setup
-     - 0.520
-     - 0.507
-     - 0.479
-     - +0.041
-   * - ``cb_*`` outputs
-     - hold
-     - 0.079
-     - 0.044
-     - 0.055
-     - +0.024
-   * - ``res_*`` inputs
-     - setup
-     - 0.352
-     - 0.295
-     - 0.315
-     - +0.037
-   * - ``res_*`` inputs
-     - hold
-     - 0.088
-     - 0.053
-     - 0.034
-     - +0.054
-   * - ``res_*`` outputs
-     - setup
-     - 0.440
-     - 0.428
-     - 0.400
-     - +0.040
-   * - ``res_*`` outputs
-     - hold
-     - 0.109
-     - 0.079
-     - 0.085
-     - +0.024
-   * - ``ring_*`` inputs
-     - setup
-     - 2.687
-     - 2.655
-     - 2.658
-     - +0.029
-   * - ``ring_*`` inputs
-     - hold
-     - 0.089
+     - 0.100
+     - 0.047
      - 0.061
+     - +0.039
+   * - ``cb_*`` inputs
+     - setup
+     - 0.454
+     - 0.382
+     - 0.407
+     - +0.047
+   * - ``cb_*`` inputs
+     - hold
+     - 0.106
+     - 0.055
+     - 0.033
+     - +0.073
+   * - ``cb_*`` outputs
+     - setup
+     - 0.550
+     - 0.519
+     - 0.486
+     - +0.064
+   * - ``cb_*`` outputs
+     - hold
+     - 0.091
+     - 0.039
+     - 0.053
+     - +0.038
+   * - ``res_*`` inputs
+     - setup
+     - 0.327
+     - 0.255
+     - 0.280
+     - +0.047
+   * - ``res_*`` inputs
+     - hold
+     - 0.106
+     - 0.055
+     - 0.033
+     - +0.073
+   * - ``res_*`` outputs
+     - setup
+     - 0.457
+     - 0.447
+     - 0.393
+     - +0.064
+   * - ``res_*`` outputs
+     - hold
+     - 0.101
+     - 0.049
+     - 0.063
+     - +0.038
+   * - ``ring_*`` inputs
+     - setup
+     - 2.694
+     - 2.660
+     - 2.668
+     - +0.026
+   * - ``ring_*`` inputs
+     - hold
+     - 0.085
      - 0.060
-     - +0.029
+     - 0.054
+     - +0.031
    * - ``ring_*`` outputs
      - setup
-     - 2.865
-     - 2.871
-     - 2.854
-     - +0.011
+     - 2.874
+     - 2.884
+     - 2.852
+     - +0.022
    * - ``ring_*`` outputs
      - hold
-     - 0.049
-     - 0.050
-     - 0.038
-     - +0.011
+     - 0.052
+     - 0.052
+     - 0.035
+     - +0.017
 
-The model reads every row better than flat timing, by 11 to 105 ps and most for hold at the inputs, but for the ring outputs at SS, which it reads 14 ps (setup) and 15 ps (hold) worse. Timed again with the clocks propagated and every budget counted from the clock pin, the model lies within 5 ps of the engine alone on every row at both corners. The model's own error is therefore at most 5 ps, and the rest of each difference comes from the points that the budgets count from, which the section Engine timing views against flat timing explains for release 1.0.
+The model reads every row better than flat timing, by 17 to 109 ps and most for hold at the inputs. Timed again with the clocks propagated and every budget counted from the clock pin, the model lies within 5 ps of the engine alone on every row at both corners. The model's own error is therefore at most 5 ps, and the rest of each difference comes from the points that the budgets count from, which the section Engine timing views against flat timing explains for release 1.0.
 
-The flat figures are the binding ones. Their smallest margins are the hold of the inputs, 63 ps at SS (``res_*``, from ``res_ready``) and 33 ps at FF (``op_*``, from ``op_index[81]``), which the model reads as 167 and 87 ps. The worst ``clk`` hold of flat timing itself lies outside these groups, 0.041 ns at SS on a scan input inside ``u_tile_w1`` and 0.011 ns at FF on a scan input inside ``u_tile_w0``. An SoC must time the derivative's ports as release 1.0's, with its own clock tree built or with the differences above taken off the model's slack.
+The flat figures are the binding ones. Their smallest margins are the hold of the ring outputs at SS, 88 ps (at ``ring_out_data[2]``), and the hold of the ``op_*`` inputs at FF, 32 ps (from ``op_index[42]``), which the model reads as 110 and 106 ps. The worst ``clk`` hold of flat timing itself lies outside these groups, 0.043 ns at SS on a scan input inside ``u_tile_e2`` and 0.013 ns at FF on a scan input inside ``u_tile_e2``. An SoC must time the derivative's ports as release 1.0's, with its own clock tree built or with the differences above taken off the model's slack.
 
 ECO 1
 -----
@@ -1028,9 +1028,9 @@ ECO 1's views carry the names of the derivative's, by module, in the folders of 
      - ``func``, ``shift``
      - release 1.0's constraints of the engine, as sign-off reads them
 
-The views of run 044 are those that the comparisons below read. The ECO tile's layout was built with the flow of commit ``0dd7b07``, and the engine's, a copy of the derivative engine's, with that of commit ``14b8239``. What the section Hand-off views says of the timing views holds for these too. Every view that holds a tile times the SRAMs by their typical view at every corner, so the minimum clock periods of the Liberty views and every path through an SRAM are estimates.
+The views of run 045 are those that the comparisons below read. The ECO tile's layout and the engine's, a copy of the derivative engine's, were built at commit ``a81d3b1``. What the section Hand-off views says of the timing views holds for these too. Every view that holds a tile times the SRAMs by their typical view at every corner, so the minimum clock periods of the Liberty views and every path through an SRAM are estimates.
 
-Several files equal the derivative's byte for byte, and ``make LANES=4 ECO=1 compare-handoff`` lists them. The engine's netlist and SPEF are equal by design, because ECO 1 leaves the engine's netlist and layout as they are. The tile's abstract is equal because no pin, strap or obstruction of the tile moved, the engine's because its layout did not change, and the SDC files because the constraints did not change. Every other file differs from the derivative's: the tile's GDS, netlist, SPEF and Liberty views, the engine's GDS, the copies of the tile's netlist and SPEF beside the engine's, and the engine's Liberty views, which link the ECO tile's. In the engine's GDS the ``mve_tile`` cell holds as many shapes on every layer as the ECO tile's GDS, whose own shapes differ from the derivative tile's in number on five layers. The abstract check passed with the derivative's figures of run 044: 70 windows on M3 and 42 on M5, M7 open on 81.5% of the tile area, and 69,678 shapes hidden (413 in the windows on their port's own pins, 35,904 over the tiles in the power columns, 21,192 on M8 and M9 in the supply pins).
+Several files equal the derivative's byte for byte, and ``make LANES=4 ECO=1 compare-handoff`` lists them. The engine's netlist and SPEF are equal by design, because ECO 1 leaves the engine's netlist and layout as they are. The tile's abstract is equal because no pin, strap or obstruction of the tile moved, the engine's because its layout did not change, and the SDC files because the constraints did not change. Every other file differs from the derivative's: the tile's GDS, netlist, SPEF and Liberty views, the engine's GDS, the copies of the tile's netlist and SPEF beside the engine's, and the engine's Liberty views, which link the ECO tile's. In the engine's GDS the ``mve_tile`` cell holds as many shapes on every layer as the ECO tile's GDS, whose own shapes differ from the derivative tile's in number on five layers. The abstract check passed with the derivative's figures of run 045: 64 windows on M3 and 45 on M5, M7 open on 81.5% of the tile area, and 69,322 shapes hidden (403 in the windows on their port's own pins, 35,904 over the tiles in the power columns, 21,192 on M8 and M9 in the supply pins).
 
 Tile views against the derivative's
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1056,394 +1056,394 @@ The timing figures are read from each arc's tables at 20 ps on the clock and dat
      - setup
      - ``clk``
      - slow
-     - -98.8 (``op_act[26]``)
-     - -98.9 (``op_act[26]``)
+     - -39.6 (``cb_data[8]``)
+     - -39.6 (``cb_data[8]``)
      - 0.0
-     - +0.3 (``cb_data[62]``)
+     - -0.2 (``op_index[15]``)
    * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
      - setup
      - ``clk``
      - typical
-     - -84.5 (``op_act[26]``)
-     - -84.5 (``op_act[26]``)
+     - -40.5 (``cb_data[8]``)
+     - -40.5 (``cb_data[8]``)
      - 0.0
-     - +0.2 (``cb_data[62]``)
+     - -0.2 (``op_index[12]``)
    * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
      - setup
      - ``clk``
      - fast
-     - -65.9 (``res_pull``)
-     - -65.9 (``res_pull``)
+     - -35.1 (``cb_data[8]``)
+     - -35.1 (``cb_data[8]``)
      - 0.0
-     - +0.1 (``cb_data[62]``)
+     - -0.1 (``op_index[12]``)
    * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
      - hold
      - ``clk``
      - slow
-     - 218.9 (``cb_data[10]``)
-     - 218.9 (``cb_data[10]``)
-     - +0.1
-     - -0.2 (``cb_data[62]``)
-   * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
-     - hold
-     - ``clk``
-     - typical
-     - 162.4 (``cb_data[10]``)
-     - 162.5 (``cb_data[10]``)
-     - 0.0
-     - -0.2 (``cb_data[62]``)
-   * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
-     - hold
-     - ``clk``
-     - fast
-     - 129.8 (``cb_data[10]``)
-     - 129.8 (``cb_data[10]``)
-     - 0.0
-     - +0.1 (``cb_data[20]``)
-   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
-     - clock to output, late
-     - ``clk``
-     - slow
-     - 526.1 (``res_data[20]``)
-     - 526.2 (``res_data[20]``)
-     - +0.1
-     - +3.1 (``res_data[38]``)
-   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
-     - clock to output, late
-     - ``clk``
-     - typical
-     - 362.5 (``res_data[26]``)
-     - 362.6 (``res_data[26]``)
-     - +0.1
-     - +2.1 (``res_data[38]``)
-   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
-     - clock to output, late
-     - ``clk``
-     - fast
-     - 268.9 (``res_data[26]``)
-     - 269.0 (``res_data[26]``)
-     - +0.1
-     - +1.5 (``res_data[38]``)
-   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
-     - clock to output, early
-     - ``clk``
-     - slow
-     - 433.8 (``res_data[57]``)
-     - 435.0 (``res_data[57]``)
-     - +1.3
-     - +2.8 (``res_data[38]``)
-   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
-     - clock to output, early
-     - ``clk``
-     - typical
-     - 304.1 (``res_data[57]``)
-     - 304.9 (``res_data[57]``)
-     - +0.7
-     - +1.8 (``res_data[38]``)
-   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
-     - clock to output, early
-     - ``clk``
-     - fast
-     - 228.2 (``res_data[57]``)
-     - 228.7 (``res_data[57]``)
-     - +0.5
-     - +1.2 (``res_data[38]``)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - setup
-     - ``clk``
-     - slow
-     - -98.7 (``scan_in[0]``)
-     - -98.7 (``scan_in[0]``)
-     - 0.0
-     - +30.9 (``scan_in[4]``)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - setup
-     - ``clk``
-     - typical
-     - -81.3 (``scan_in[0]``)
-     - -81.4 (``scan_in[0]``)
-     - 0.0
-     - +19.5 (``scan_in[4]``)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - setup
-     - ``clk``
-     - fast
-     - -67.5 (``scan_in[5]``)
-     - -67.5 (``scan_in[5]``)
-     - 0.0
-     - +14.0 (``scan_in[4]``)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - hold
-     - ``clk``
-     - slow
-     - 241.7 (``scan_in[4]``)
-     - 235.7 (``scan_in[3]``)
-     - -6.0
-     - -27.2 (``scan_in[4]``)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - hold
-     - ``clk``
-     - typical
-     - 176.1 (``scan_in[4]``)
-     - 168.5 (``scan_in[3]``)
-     - -7.6
-     - -17.4 (``scan_in[4]``)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - hold
-     - ``clk``
-     - fast
-     - 138.6 (``scan_in[4]``)
-     - 131.2 (``scan_in[3]``)
-     - -7.4
-     - -12.5 (``scan_in[4]``)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - clock to output, late
-     - ``clk``
-     - slow
-     - 540.8 (``scan_out[4]``)
-     - 540.8 (``scan_out[4]``)
-     - 0.0
-     - +0.3 (``scan_out[1]``)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - clock to output, late
-     - ``clk``
-     - typical
-     - 382.0 (``scan_out[4]``)
-     - 382.1 (``scan_out[4]``)
-     - 0.0
-     - +0.2 (``scan_out[1]``)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - clock to output, late
-     - ``clk``
-     - fast
-     - 289.8 (``scan_out[4]``)
-     - 289.8 (``scan_out[4]``)
-     - 0.0
-     - +0.1 (``scan_out[1]``)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - clock to output, early
-     - ``clk``
-     - slow
-     - 474.3 (``scan_out[2]``)
-     - 474.3 (``scan_out[2]``)
-     - +0.1
-     - +0.3 (``scan_out[1]``)
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - clock to output, early
-     - ``clk``
-     - typical
-     - 331.2 (``scan_out[1]``)
-     - 331.4 (``scan_out[1]``)
+     - 160.9 (``op_index[8]``)
+     - 161.2 (``op_index[8]``)
      - +0.2
-     - +0.2 (``scan_out[1]``)
+     - +0.2 (``op_index[10]``)
+   * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
+     - hold
+     - ``clk``
+     - typical
+     - 117.1 (``op_channel[1]``)
+     - 117.1 (``op_channel[1]``)
+     - 0.0
+     - +0.2 (``op_index[10]``)
+   * - ``op_*``, ``cb_*``, ``res_pull``, ``rst_n``
+     - hold
+     - ``clk``
+     - fast
+     - 97.2 (``op_channel[1]``)
+     - 97.2 (``op_channel[1]``)
+     - 0.0
+     - +0.1 (``op_index[9]``)
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
+     - clock to output, late
+     - ``clk``
+     - slow
+     - 505.1 (``res_data[16]``)
+     - 505.1 (``res_data[16]``)
+     - 0.0
+     - +2.0 (``res_data[42]``)
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
+     - clock to output, late
+     - ``clk``
+     - typical
+     - 345.7 (``res_data[16]``)
+     - 345.7 (``res_data[16]``)
+     - 0.0
+     - +1.2 (``res_data[61]``)
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
+     - clock to output, late
+     - ``clk``
+     - fast
+     - 256.1 (``res_data[16]``)
+     - 256.1 (``res_data[16]``)
+     - 0.0
+     - +0.9 (``res_data[59]``)
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
+     - clock to output, early
+     - ``clk``
+     - slow
+     - 417.5 (``res_data[49]``)
+     - 418.7 (``res_data[49]``)
+     - +1.2
+     - +1.8 (``res_data[58]``)
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
+     - clock to output, early
+     - ``clk``
+     - typical
+     - 289.8 (``res_data[49]``)
+     - 290.6 (``res_data[49]``)
+     - +0.8
+     - +1.1 (``res_data[61]``)
+   * - ``res_valid``, ``res_data``, ``res_push``, ``drain_done``
+     - clock to output, early
+     - ``clk``
+     - fast
+     - 216.9 (``res_data[49]``)
+     - 217.4 (``res_data[23]``)
+     - +0.6
+     - +0.8 (``res_data[61]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - setup
+     - ``clk``
+     - slow
+     - -101.6 (``scan_in[0]``)
+     - -101.7 (``scan_in[0]``)
+     - 0.0
+     - +0.2 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - setup
+     - ``clk``
+     - typical
+     - -79.1 (``scan_in[0]``)
+     - -79.1 (``scan_in[0]``)
+     - 0.0
+     - +0.1 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - setup
+     - ``clk``
+     - fast
+     - -62.5 (``scan_in[0]``)
+     - -62.5 (``scan_in[0]``)
+     - 0.0
+     - +0.1 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - hold
+     - ``clk``
+     - slow
+     - 233.6 (``scan_in[5]``)
+     - 233.6 (``scan_in[5]``)
+     - 0.0
+     - -0.1 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - hold
+     - ``clk``
+     - typical
+     - 161.0 (``scan_in[5]``)
+     - 161.1 (``scan_in[5]``)
+     - 0.0
+     - -0.2 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - hold
+     - ``clk``
+     - fast
+     - 123.1 (``scan_in[6]``)
+     - 123.1 (``scan_in[6]``)
+     - 0.0
+     - -0.1 (``scan_in[4]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clock to output, late
+     - ``clk``
+     - slow
+     - 481.8 (``scan_out[5]``)
+     - 481.9 (``scan_out[5]``)
+     - +0.1
+     - +1.1 (``scan_out[0]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clock to output, late
+     - ``clk``
+     - typical
+     - 336.4 (``scan_out[5]``)
+     - 336.5 (``scan_out[5]``)
+     - +0.1
+     - +0.6 (``scan_out[0]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clock to output, late
+     - ``clk``
+     - fast
+     - 253.4 (``scan_out[2]``)
+     - 253.4 (``scan_out[4]``)
+     - 0.0
+     - +0.4 (``scan_out[0]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clock to output, early
+     - ``clk``
+     - slow
+     - 432.3 (``scan_out[6]``)
+     - 432.3 (``scan_out[6]``)
+     - 0.0
+     - +0.9 (``scan_out[0]``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clock to output, early
+     - ``clk``
+     - typical
+     - 304.7 (``scan_out[6]``)
+     - 304.7 (``scan_out[6]``)
+     - 0.0
+     - +0.6 (``scan_out[0]``)
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - clock to output, early
      - ``clk``
      - fast
-     - 248.8 (``scan_out[1]``)
-     - 248.9 (``scan_out[1]``)
-     - +0.1
-     - +0.1 (``scan_out[1]``)
+     - 230.7 (``scan_out[6]``)
+     - 230.8 (``scan_out[6]``)
+     - 0.0
+     - +0.4 (``scan_out[0]``)
    * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
      - setup
      - ``ring_clk``
      - slow
-     - 543.3 (``ring_rst_n``)
-     - 862.6 (``ring_rst_n``)
-     - +319.3
-     - +319.3 (``ring_rst_n``)
+     - 545.9 (``ring_in_valid``)
+     - 840.7 (``ring_rst_n``)
+     - +294.8
+     - +332.7 (``ring_rst_n``)
    * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
      - setup
      - ``ring_clk``
      - typical
-     - 354.8 (``ring_rst_n``)
-     - 561.9 (``ring_rst_n``)
-     - +207.1
-     - +207.1 (``ring_rst_n``)
+     - 353.6 (``ring_in_valid``)
+     - 536.0 (``ring_rst_n``)
+     - +182.3
+     - +214.7 (``ring_rst_n``)
    * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
      - setup
      - ``ring_clk``
      - fast
-     - 253.7 (``ring_rst_n``)
-     - 400.1 (``ring_rst_n``)
-     - +146.4
-     - +146.4 (``ring_rst_n``)
+     - 248.4 (``ring_in_valid``)
+     - 373.6 (``ring_rst_n``)
+     - +125.3
+     - +150.9 (``ring_rst_n``)
    * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
      - hold
      - ``ring_clk``
      - slow
-     - 96.5 (``tile_id[0]``)
-     - 95.7 (``ring_in_valid``)
-     - -0.9
-     - -23.9 (``ring_in_data[0]``)
+     - 58.6 (``scan_in[7]``)
+     - 62.5 (``ring_in_valid``)
+     - +3.9
+     - -9.5 (``ring_rst_n``)
    * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
      - hold
      - ``ring_clk``
      - typical
-     - 71.0 (``ring_rst_n``)
-     - 71.6 (``ring_in_valid``)
-     - +0.6
-     - -16.6 (``ring_in_data[0]``)
+     - 43.4 (``ring_in_valid``)
+     - 48.8 (``ring_in_valid``)
+     - +5.4
+     - -8.5 (``ring_rst_n``)
    * - ``ring_in_*``, ``ring_rst_n``, ``tile_id``, ``scan_in[7]``
      - hold
      - ``ring_clk``
      - fast
-     - 58.4 (``ring_in_data[0]``)
-     - 57.0 (``ring_in_valid``)
-     - -1.4
-     - -11.8 (``ring_in_data[0]``)
+     - 34.4 (``ring_in_valid``)
+     - 39.8 (``ring_in_valid``)
+     - +5.5
+     - -7.3 (``ring_rst_n``)
    * - ``ring_out_*``, ``scan_out[7]``
      - clock to output, late
      - ``ring_clk``
      - slow
-     - 581.5 (``ring_out_data[0]``)
-     - 606.5 (``ring_out_data[1]``)
-     - +24.9
-     - +28.7 (``ring_out_data[1]``)
+     - 535.5 (``ring_out_data[1]``)
+     - 560.2 (``ring_out_valid``)
+     - +24.6
+     - +32.0 (``ring_out_valid``)
    * - ``ring_out_*``, ``scan_out[7]``
      - clock to output, late
      - ``ring_clk``
      - typical
-     - 397.7 (``ring_out_data[0]``)
-     - 414.0 (``ring_out_data[0]``)
-     - +16.3
-     - +18.9 (``ring_out_valid``)
+     - 364.7 (``ring_out_data[1]``)
+     - 380.4 (``ring_out_valid``)
+     - +15.7
+     - +19.9 (``ring_out_valid``)
    * - ``ring_out_*``, ``scan_out[7]``
      - clock to output, late
      - ``ring_clk``
      - fast
-     - 292.5 (``ring_out_data[0]``)
-     - 304.2 (``ring_out_data[0]``)
-     - +11.7
-     - +13.4 (``ring_out_valid``)
+     - 267.7 (``ring_out_data[1]``)
+     - 278.9 (``ring_out_valid``)
+     - +11.1
+     - +14.0 (``ring_out_valid``)
    * - ``ring_out_*``, ``scan_out[7]``
      - clock to output, early
      - ``ring_clk``
      - slow
-     - 547.7 (``ring_out_data[7]``)
-     - 556.8 (``ring_out_data[5]``)
-     - +9.1
-     - +27.2 (``ring_out_data[1]``)
+     - 503.9 (``ring_out_valid``)
+     - 513.1 (``ring_out_data[2]``)
+     - +9.3
+     - +23.4 (``ring_out_valid``)
    * - ``ring_out_*``, ``scan_out[7]``
      - clock to output, early
      - ``ring_clk``
      - typical
-     - 376.4 (``ring_out_data[7]``)
-     - 382.2 (``ring_out_data[5]``)
-     - +5.9
-     - +17.6 (``ring_out_data[1]``)
+     - 346.3 (``ring_out_data[3]``)
+     - 351.2 (``ring_out_data[2]``)
+     - +4.9
+     - +16.6 (``ring_out_valid``)
    * - ``ring_out_*``, ``scan_out[7]``
      - clock to output, early
      - ``ring_clk``
      - fast
-     - 278.2 (``ring_out_data[7]``)
-     - 282.6 (``ring_out_data[5]``)
-     - +4.4
-     - +12.2 (``ring_out_data[1]``)
+     - 255.1 (``ring_out_data[2]``)
+     - 258.4 (``ring_out_data[2]``)
+     - +3.3
+     - +12.0 (``ring_out_valid``)
    * - ``scan_en``
      - setup
      - ``clk``
      - slow
-     - 1299.1 (``scan_en``)
-     - 1325.7 (``scan_en``)
-     - +26.6
-     - +26.6 (``scan_en``)
+     - 1408.4 (``scan_en``)
+     - 1410.1 (``scan_en``)
+     - +1.7
+     - +1.7 (``scan_en``)
    * - ``scan_en``
      - setup
      - ``clk``
      - typical
-     - 839.6 (``scan_en``)
-     - 857.2 (``scan_en``)
-     - +17.6
-     - +17.6 (``scan_en``)
+     - 918.1 (``scan_en``)
+     - 920.6 (``scan_en``)
+     - +2.5
+     - +2.5 (``scan_en``)
    * - ``scan_en``
      - setup
      - ``clk``
      - fast
-     - 593.0 (``scan_en``)
-     - 604.8 (``scan_en``)
-     - +11.8
-     - +11.8 (``scan_en``)
+     - 659.4 (``scan_en``)
+     - 660.1 (``scan_en``)
+     - +0.7
+     - +0.7 (``scan_en``)
    * - ``scan_en``
      - setup
      - ``ring_clk``
      - slow
-     - 1250.7 (``scan_en``)
-     - 1276.9 (``scan_en``)
-     - +26.2
-     - +26.2 (``scan_en``)
+     - 835.8 (``scan_en``)
+     - 837.7 (``scan_en``)
+     - +1.9
+     - +1.9 (``scan_en``)
    * - ``scan_en``
      - setup
      - ``ring_clk``
      - typical
-     - 808.0 (``scan_en``)
-     - 825.2 (``scan_en``)
-     - +17.3
-     - +17.3 (``scan_en``)
+     - 535.3 (``scan_en``)
+     - 536.4 (``scan_en``)
+     - +1.1
+     - +1.1 (``scan_en``)
    * - ``scan_en``
      - setup
      - ``ring_clk``
      - fast
-     - 571.4 (``scan_en``)
-     - 583.0 (``scan_en``)
-     - +11.6
-     - +11.6 (``scan_en``)
+     - 380.6 (``scan_en``)
+     - 381.4 (``scan_en``)
+     - +0.8
+     - +0.8 (``scan_en``)
    * - ``scan_en``
      - hold
      - ``clk``
      - slow
-     - 209.9 (``scan_en``)
-     - 209.0 (``scan_en``)
-     - -0.9
-     - -0.9 (``scan_en``)
+     - 96.2 (``scan_en``)
+     - 95.0 (``scan_en``)
+     - -1.1
+     - -1.1 (``scan_en``)
    * - ``scan_en``
      - hold
      - ``clk``
      - typical
-     - 148.9 (``scan_en``)
-     - 148.3 (``scan_en``)
+     - 69.6 (``scan_en``)
+     - 68.8 (``scan_en``)
      - -0.7
      - -0.7 (``scan_en``)
    * - ``scan_en``
      - hold
      - ``clk``
      - fast
-     - 115.9 (``scan_en``)
-     - 115.5 (``scan_en``)
-     - -0.5
-     - -0.5 (``scan_en``)
+     - 57.5 (``scan_en``)
+     - 56.9 (``scan_en``)
+     - -0.6
+     - -0.6 (``scan_en``)
    * - ``scan_en``
      - hold
      - ``ring_clk``
      - slow
-     - -218.3 (``scan_en``)
-     - -213.1 (``scan_en``)
-     - +5.1
-     - +5.1 (``scan_en``)
+     - -48.1 (``scan_en``)
+     - -62.3 (``scan_en``)
+     - -14.2
+     - -14.2 (``scan_en``)
    * - ``scan_en``
      - hold
      - ``ring_clk``
      - typical
-     - -149.8 (``scan_en``)
-     - -146.7 (``scan_en``)
-     - +3.1
-     - +3.1 (``scan_en``)
+     - -32.9 (``scan_en``)
+     - -45.1 (``scan_en``)
+     - -12.2
+     - -12.2 (``scan_en``)
    * - ``scan_en``
      - hold
      - ``ring_clk``
      - fast
-     - -109.4 (``scan_en``)
-     - -107.2 (``scan_en``)
-     - +2.2
-     - +2.2 (``scan_en``)
+     - -21.0 (``scan_en``)
+     - -30.7 (``scan_en``)
+     - -9.8
+     - -9.8 (``scan_en``)
 
-The functional ``clk`` groups move by at most 1.3 ps at the worst arc and by at most 3.1 ps at any port (``res_data[38]``). The worst arc of ``scan_in[6:0]`` moves by up to 7.6 ps, and ``scan_in[4]`` needs up to 30.9 ps more setup and 27.2 ps less hold at SS. In the ring groups, on paths that ECO 1 touched, the largest change at a port is 28.7 ps at the outputs (``ring_out_data[1]``) and 23.9 ps for hold at the inputs (``ring_in_data[0]``), while ``ring_rst_n`` needs 319.3 ps more setup at SS (862.6 ps against 543.3 ps), the largest setup change of its group. None of these changes was traced on the layouts of run 044. On the views of run 026 we traced the worst ring changes of that run at SS in the routed databases of both tiles, with the following results, which were not measured again.
+The functional ``clk`` groups move by at most 1.2 ps at the worst arc and by at most 2.0 ps at any port (``res_data[42]``). The group of ``scan_in[6:0]`` and ``scan_out[6:0]`` moves by at most 0.1 ps at the worst arc and 1.1 ps at any port (``scan_out[0]``). In the ring groups, on paths that ECO 1 touched, the largest change at a port is 32.0 ps at the outputs (``ring_out_valid``) and 9.5 ps for hold at the inputs (``ring_rst_n``), while ``ring_rst_n`` needs 332.7 ps more setup at SS, the largest setup change of its group, and becomes its worst arc (840.7 ps, where the derivative's worst is 545.9 ps at ``ring_in_valid``). None of these changes was traced on the layouts of run 045. On the views of run 026 the worst ring changes of that run were traced at SS in the routed databases of both tiles, with the following results, which were not measured again.
 
 - ``ring_in_data[5]`` and ``ring_rst_n`` need 31 to 32 ps more setup and up to 25.5 ps less hold. The ECO's hold repair added one buffer in front of ``u_ring_node.node_data[5]``, which both reach, and the new registers load the first buffer after ``ring_rst_n``. ``ring_in_valid`` and ``tile_id[0]`` need 17 to 19 ps more setup.
 - Six of the nine ``ring_out_*`` ports leave 9 to 29 ps later, late and early alike, most of all ``ring_out_data[1]``. The new clear logic adds a load to the ring node's output registers and to the inverters behind them (seen at ``ring_out_valid``, ``ring_out_data[0]`` and ``ring_out_data[1]``).
 - ``scan_out[7]`` leaves 14 ps later. The ``ring_clk`` leaf of its register now also clocks ten of the new registers (23 loads against 13), so its clock arrives about 9 ps later.
 
-Every ring figure stays far inside the ring's budget of 2,000 ps on each side of a 5,000 ps period. The tile's ``scan_en``, which no port group of the section Tile port budgets names, needs 26.6 ps more setup against ``clk`` at SS (1,325.7 ps), which we did not trace. ECO 1 added scan flops to chains 1, 2 and 7.
+Every ring figure stays far inside the ring's budget of 2,000 ps on each side of a 5,000 ps period. The tile's ``scan_en``, which no port group of the section Tile port budgets names, needs 1.7 ps more setup against ``clk`` at SS (1,410.1 ps), and its hold figure against ``ring_clk`` at SS falls by 14.2 ps (to -62.3 ps). Neither change was traced. In run 045 ECO 1 added scan flops to chains 1 and 7.
 
 .. list-table:: Clock pins at each corner (ps)
    :header-rows: 1
@@ -1457,125 +1457,125 @@ Every ring figure stays far inside the ring's budget of 2,000 ps on each side of
    * - ``clk``
      - insertion delay, late
      - slow
-     - 377.7
-     - 377.7
+     - 334.0
+     - 334.1
      - 0.0
    * - ``clk``
      - insertion delay, early
      - slow
-     - 303.2
-     - 303.2
+     - 255.6
+     - 255.6
      - 0.0
    * - ``clk``
      - minimum period
      - slow
-     - 1060.4
-     - 1074.6
-     - +14.3
+     - 1027.4
+     - 1099.9
+     - +72.4
    * - ``ring_clk``
      - insertion delay, late
      - slow
-     - 413.1
-     - 418.0
-     - +5.0
+     - 377.1
+     - 382.7
+     - +5.5
    * - ``ring_clk``
      - insertion delay, early
      - slow
-     - 405.0
-     - 405.9
-     - +1.0
+     - 369.8
+     - 370.0
+     - +0.2
    * - ``ring_clk``
      - minimum period
      - slow
-     - 880.7
-     - 932.0
-     - +51.3
+     - 1072.7
+     - 1091.1
+     - +18.4
    * - ``clk``
      - insertion delay, late
      - typical
-     - 259.3
-     - 259.3
+     - 248.6
+     - 248.6
      - 0.0
    * - ``clk``
      - insertion delay, early
      - typical
-     - 212.6
-     - 212.6
+     - 176.7
+     - 176.8
      - 0.0
    * - ``clk``
      - minimum period
      - typical
-     - 737.5
-     - 737.5
-     - 0.0
+     - 756.7
+     - 762.9
+     - +6.1
    * - ``ring_clk``
      - insertion delay, late
      - typical
-     - 271.3
-     - 275.0
-     - +3.7
+     - 248.1
+     - 252.1
+     - +4.0
    * - ``ring_clk``
      - insertion delay, early
      - typical
-     - 265.6
-     - 266.2
-     - +0.6
-   * - ``ring_clk``
-     - minimum period
-     - typical
-     - 594.4
-     - 627.7
-     - +33.3
-   * - ``clk``
-     - insertion delay, late
-     - fast
-     - 193.7
-     - 193.8
-     - 0.0
-   * - ``clk``
-     - insertion delay, early
-     - fast
-     - 161.4
-     - 161.4
-     - 0.0
-   * - ``clk``
-     - minimum period
-     - fast
-     - 620.9
-     - 621.0
+     - 242.9
+     - 243.1
      - +0.1
    * - ``ring_clk``
+     - minimum period
+     - typical
+     - 718.2
+     - 730.0
+     - +11.8
+   * - ``clk``
      - insertion delay, late
      - fast
-     - 194.9
-     - 197.9
-     - +2.9
+     - 198.4
+     - 198.5
+     - 0.0
+   * - ``clk``
+     - insertion delay, early
+     - fast
+     - 132.9
+     - 132.9
+     - 0.0
+   * - ``clk``
+     - minimum period
+     - fast
+     - 651.6
+     - 651.6
+     - 0.0
+   * - ``ring_clk``
+     - insertion delay, late
+     - fast
+     - 178.5
+     - 181.7
+     - +3.2
    * - ``ring_clk``
      - insertion delay, early
      - fast
-     - 190.5
-     - 190.9
-     - +0.4
+     - 174.4
+     - 174.5
+     - +0.1
    * - ``ring_clk``
      - minimum period
      - fast
-     - 435.0
-     - 459.3
-     - +24.3
+     - 521.9
+     - 530.3
+     - +8.4
 
-The ``ring_clk`` tree is up to 5 ps later, because the new ``ring_clk`` registers hang on its leaves. The ``clk`` minimum period of the slow view rose by 14.3 ps, to 36 ps under the period of 1,111 ps. The ECO's own report reads about the same loss (setup slack at SS down from 50.6 to 37.3 ps). Like every minimum period of these views it rests on the SRAMs' typical views, so it is an estimate.
+The ``ring_clk`` tree is up to 5.5 ps later, because the new ``ring_clk`` registers hang on its leaves. The ``clk`` minimum period of the slow view rose by 72.4 ps, to 11.1 ps under the period of 1,111 ps. The ECO's own report reads about the same loss (setup slack at SS down from 83.6 to 11.3 ps). Like every minimum period of these views it rests on the SRAMs' typical views, so it is an estimate.
 
 ``make LANES=4 ECO=1 compare-views-fault`` moves one pin of a copy of the ECO tile's abstract (``op_index[0]``) by one M4 track, 0.048 um, and the comparison fails, as it should, on that pin. Copies with a pin left out, two pins swapped, an M5 obstruction narrowed by 4 nm and Liberty pins of another direction failed too.
 
 Engine port timing
 ^^^^^^^^^^^^^^^^^^
 
-The engine's port timing from the ECO views (``make LANES=4 ECO=1 handoff-ports``) differs from the derivative's by at most 6 ps in the model and 39 ps in flat timing, both on ring rows. The figures are those of the layouts of run 044, whose netlists and SPEF ECO 1's flat timing read on 2026-12-24 at 05:47 UTC (input digest ``85b3fba58eff``). The engine alone on the tile's views reads the same figures to the ps. The smallest flat margins are still those of the derivative, the hold of ``res_ready`` at SS (63 ps) and of the ``op_*`` inputs at FF (33 ps), and the model reads them as 167 and 87 ps. The model now reads two rows worse than flat timing, the ring outputs at FF, by 2 ps for setup and 3 ps for hold, where the derivative's read them 11 ps better. A model that errs there errs on the safe side. At SS it reads the same two rows 27 and 23 ps better, where the derivative's read them 14 and 15 ps worse. Timed from the clock pin, the model stays within 5 ps of the engine alone at every row, so the section Derivative's timing views against flat timing holds for ECO 1 too.
+The engine's port timing from the ECO views (``make LANES=4 ECO=1 handoff-ports``) differs from the derivative's by at most 3 ps in the model and 1 ps in flat timing, both on ring rows. The figures are those of the layouts of run 045, whose netlists and SPEF ECO 1's flat timing read on 2026-12-24 at 15:53 UTC (input digest ``fe53071f171f``). The engine alone on the tile's views reads the same figures to the ps. The smallest flat margins lie where the derivative's do, the hold of the ring outputs at SS (87 ps) and of the ``op_*`` inputs at FF (31 ps), and the model reads them as 110 and 106 ps. As for the derivative, the model reads every row better than flat timing, by 18 to 109 ps. Timed from the clock pin, the model stays within 5 ps of the engine alone at every row, so the section Derivative's timing views against flat timing holds for ECO 1 too.
 
 Integration trial of ECO 1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The ECO engine's abstract equals the derivative's, so ``make LANES=4 ECO=1 integration-trial`` gives the derivative's figures on the abstracts of run 044, and its routed top is the same DEF.
+The ECO engine's abstract equals the derivative's, so ``make LANES=4 ECO=1 integration-trial`` gives the derivative's figures on the abstracts of run 045, and its routed top is the same DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1616,7 +1616,7 @@ What changes for the SoC
    * - ``ring_clk``, scan clock, resets, modes
      - unchanged
    * - Footprint, pins, pin order, obstructions, M7 power columns, M8 and M9 supply pins, bump sites
-     - unchanged: ``make LANES=4 GRADE=1ghz compare-engine-views`` finds every pin, obstruction, power column and bump site of ECO 1's abstract (run 044)
+     - unchanged: ``make LANES=4 GRADE=1ghz compare-engine-views`` finds every pin, obstruction, power column and bump site of ECO 1's abstract (run 045)
    * - Engine port budgets
      - unchanged in picoseconds: 555 ps in on the operand inputs and ``res_ready``, 500 ps in on the codebook inputs, 445 ps out, 2.0 ns on the ring
    * - Timing views
@@ -1633,12 +1633,12 @@ Views of the grade
 
 ``make LANES=4 GRADE=1ghz tile-views`` writes the tile's views into ``build/mve_tile_l4_1ghz/views``, ``make LANES=4 GRADE=1ghz handoff`` the engine's into ``build/mve_engine_l4_1ghz/views``, and ``make LANES=4 GRADE=1ghz handoff-ports`` the port timing into ``build/mve_engine_l4_1ghz/handoff/ports``. The files and the way each is written are ECO 1's (section Views of ECO 1), from the grade's own routed databases, and the engine's timing views read the grade tile's of the same corner. The grade engine's functional constraints are named ``mve_engine_1ghz_func.sdc``. Every view that holds a tile times the SRAMs by their typical view at every corner, so every path through an SRAM and the views' minimum periods are estimates.
 
-On the abstracts of run 044 the integration trial (``make LANES=4 GRADE=1ghz integration-trial``) routed every port of the grade engine's abstract to a top pin and the NoC's M7 stand-in over every tile with no router violation, and used 1,682 to 1,683 M7 tracks of 2,295 across each tile, as it does on ECO 1's abstract.
+On the abstracts of run 045 the integration trial (``make LANES=4 GRADE=1ghz integration-trial``) routed every port of the grade engine's abstract to a top pin and the NoC's M7 stand-in over every tile with no router violation, and used 1,682 to 1,683 M7 tracks of 2,295 across each tile, as it does on ECO 1's abstract.
 
 Port timing
 ~~~~~~~~~~~
 
-``make LANES=4 GRADE=1ghz compare-engine-views`` lists the port timing of both engines side by side, from their Liberty views at each corner, in ``build/mve_engine_l4_1ghz/compare/views.rst`` (by port group) and ``ports.csv`` (every port). The figures below come from the views of run 044, whose engines were built with the flow of commit ``14b8239``, read at 20 ps on the clock and data pins and 5.76 fF on the outputs. ECO 1's views were written at 1.111 ns and the grade's at 1.000 ns, which changes no arc.
+``make LANES=4 GRADE=1ghz compare-engine-views`` lists the port timing of both engines side by side, from their Liberty views at each corner, in ``build/mve_engine_l4_1ghz/compare/views.rst`` (by port group) and ``ports.csv`` (every port). The figures below come from the views of run 045, whose engines were built at commit ``a81d3b1``, read at 20 ps on the clock and data pins and 5.76 fF on the outputs. ECO 1's views were written at 1.111 ns and the grade's at 1.000 ns, which changes no arc.
 
 .. list-table:: Worst arc of each port group (ps, ECO 1 and the grade)
    :header-rows: 1
@@ -1655,611 +1655,611 @@ Port timing
      - setup
      - ``clk``
      - slow
-     - -232.6 (``op_index[1]``)
-     - -289.7 (``op_index[8]``)
-     - -57.1
-     - -104.0 (``op_index[77]``)
+     - -205.6 (``op_act[15]``)
+     - -269.1 (``op_sender_ready``)
+     - -63.5
+     - -93.0 (``op_act[15]``)
    * - ``op_*``
      - setup
      - ``clk``
      - typical
-     - -188.9 (``op_index[77]``)
-     - -227.2 (``op_valid``)
-     - -38.4
-     - -62.1 (``op_index[77]``)
+     - -167.9 (``op_act[15]``)
+     - -210.8 (``op_index[47]``)
+     - -42.9
+     - -59.9 (``op_act[15]``)
    * - ``op_*``
      - setup
      - ``clk``
      - fast
-     - -153.4 (``op_index[70]``)
-     - -181.7 (``op_index[108]``)
-     - -28.3
-     - -43.6 (``op_index[74]``)
+     - -137.6 (``op_act[15]``)
+     - -168.0 (``op_index[79]``)
+     - -30.4
+     - -41.6 (``op_act[15]``)
    * - ``op_*``
      - hold
      - ``clk``
      - slow
-     - 428.3 (``op_act[6]``)
-     - 483.5 (``op_act[6]``)
-     - +55.2
-     - +99.8 (``op_index[73]``)
+     - 383.3 (``op_act[8]``)
+     - 441.8 (``op_act[19]``)
+     - +58.4
+     - +95.0 (``op_act[15]``)
    * - ``op_*``
      - hold
      - ``clk``
      - typical
-     - 314.1 (``op_index[80]``)
-     - 349.1 (``op_index[42]``)
-     - +35.0
-     - +62.8 (``op_index[77]``)
+     - 284.5 (``op_act[0]``)
+     - 320.7 (``op_index[89]``)
+     - +36.2
+     - +59.9 (``op_act[15]``)
    * - ``op_*``
      - hold
      - ``clk``
      - fast
-     - 250.6 (``op_index[80]``)
-     - 279.0 (``op_index[42]``)
-     - +28.4
-     - +47.9 (``op_index[74]``)
+     - 228.1 (``op_index[42]``)
+     - 252.6 (``op_index[59]``)
+     - +24.5
+     - +39.9 (``op_act[15]``)
    * - ``op_*``
      - clock to output, late
      - ``clk``
      - slow
-     - 774.6 (``op_reset``)
-     - 810.3 (``op_reset``)
-     - +35.7
-     - +37.0 (``op_credit``)
+     - 744.3 (``op_reset``)
+     - 775.6 (``op_reset``)
+     - +31.2
+     - +32.2 (``op_credit``)
    * - ``op_*``
      - clock to output, late
      - ``clk``
      - typical
-     - 547.0 (``op_reset``)
-     - 571.3 (``op_reset``)
-     - +24.3
-     - +25.3 (``op_credit``)
-   * - ``op_*``
-     - clock to output, late
-     - ``clk``
-     - fast
-     - 415.1 (``op_reset``)
-     - 433.7 (``op_reset``)
-     - +18.5
-     - +19.1 (``op_credit``)
-   * - ``op_*``
-     - clock to output, early
-     - ``clk``
-     - slow
-     - 738.7 (``op_credit``)
-     - 766.3 (``op_credit``)
-     - +27.6
-     - +27.6 (``op_credit``)
-   * - ``op_*``
-     - clock to output, early
-     - ``clk``
-     - typical
-     - 523.6 (``op_credit``)
-     - 543.6 (``op_credit``)
-     - +20.0
-     - +20.0 (``op_credit``)
-   * - ``op_*``
-     - clock to output, early
-     - ``clk``
-     - fast
-     - 398.9 (``op_credit``)
-     - 414.5 (``op_credit``)
-     - +15.6
-     - +15.6 (``op_credit``)
-   * - ``cb_*``
-     - setup
-     - ``clk``
-     - slow
-     - -220.2 (``cb_data[60]``)
-     - -272.1 (``cb_data[7]``)
-     - -51.9
-     - -70.7 (``cb_data[37]``)
-   * - ``cb_*``
-     - setup
-     - ``clk``
-     - typical
-     - -179.2 (``cb_data[60]``)
-     - -217.1 (``cb_data[7]``)
-     - -37.9
-     - -52.6 (``cb_data[37]``)
-   * - ``cb_*``
-     - setup
-     - ``clk``
-     - fast
-     - -146.2 (``cb_data[60]``)
-     - -175.3 (``cb_valid``)
-     - -29.1
-     - -40.8 (``cb_data[37]``)
-   * - ``cb_*``
-     - hold
-     - ``clk``
-     - slow
-     - 416.9 (``cb_data[32]``)
-     - 457.0 (``cb_data[37]``)
-     - +40.1
-     - +93.3 (``cb_data[37]``)
-   * - ``cb_*``
-     - hold
-     - ``clk``
-     - typical
-     - 307.8 (``cb_data[32]``)
-     - 332.2 (``cb_data[37]``)
-     - +24.4
-     - +55.4 (``cb_data[37]``)
-   * - ``cb_*``
-     - hold
-     - ``clk``
-     - fast
-     - 246.3 (``cb_data[51]``)
-     - 266.3 (``cb_data[37]``)
-     - +20.0
-     - +41.1 (``cb_data[60]``)
-   * - ``cb_*``
-     - clock to output, late
-     - ``clk``
-     - slow
-     - 803.9 (``cb_reset``)
-     - 815.5 (``cb_reset``)
-     - +11.6
-     - +35.0 (``cb_credit``)
-   * - ``cb_*``
-     - clock to output, late
-     - ``clk``
-     - typical
-     - 566.1 (``cb_reset``)
-     - 574.8 (``cb_reset``)
-     - +8.7
-     - +25.1 (``cb_credit``)
-   * - ``cb_*``
-     - clock to output, late
-     - ``clk``
-     - fast
-     - 428.9 (``cb_reset``)
-     - 436.6 (``cb_reset``)
-     - +7.7
-     - +20.4 (``cb_credit``)
-   * - ``cb_*``
-     - clock to output, early
-     - ``clk``
-     - slow
-     - 741.0 (``cb_credit``)
-     - 765.3 (``cb_credit``)
-     - +24.3
-     - +24.3 (``cb_credit``)
-   * - ``cb_*``
-     - clock to output, early
-     - ``clk``
-     - typical
-     - 525.0 (``cb_credit``)
-     - 544.0 (``cb_credit``)
-     - +19.0
-     - +19.0 (``cb_credit``)
-   * - ``cb_*``
-     - clock to output, early
-     - ``clk``
-     - fast
-     - 399.6 (``cb_credit``)
-     - 415.9 (``cb_credit``)
-     - +16.3
-     - +16.3 (``cb_credit``)
-   * - ``res_*``
-     - setup
-     - ``clk``
-     - slow
-     - -222.4 (``res_ready``)
-     - -280.3 (``res_ready``)
-     - -57.9
-     - -57.9 (``res_ready``)
-   * - ``res_*``
-     - setup
-     - ``clk``
-     - typical
-     - -160.6 (``res_ready``)
-     - -202.3 (``res_ready``)
-     - -41.6
-     - -41.6 (``res_ready``)
-   * - ``res_*``
-     - setup
-     - ``clk``
-     - fast
-     - -119.4 (``res_ready``)
-     - -151.5 (``res_ready``)
-     - -32.1
-     - -32.1 (``res_ready``)
-   * - ``res_*``
-     - hold
-     - ``clk``
-     - slow
-     - 437.8 (``res_ready``)
-     - 503.8 (``res_ready``)
-     - +66.0
-     - +66.0 (``res_ready``)
-   * - ``res_*``
-     - hold
-     - ``clk``
-     - typical
-     - 312.0 (``res_ready``)
-     - 356.1 (``res_ready``)
-     - +44.1
-     - +44.1 (``res_ready``)
-   * - ``res_*``
-     - hold
-     - ``clk``
-     - fast
-     - 240.1 (``res_ready``)
-     - 269.8 (``res_ready``)
-     - +29.7
-     - +29.7 (``res_ready``)
-   * - ``res_*``
-     - clock to output, late
-     - ``clk``
-     - slow
-     - 973.2 (``res_data[34]``)
-     - 1001.5 (``res_data[44]``)
-     - +28.3
-     - +90.3 (``res_data[9]``)
-   * - ``res_*``
-     - clock to output, late
-     - ``clk``
-     - typical
-     - 675.5 (``res_data[34]``)
-     - 700.3 (``res_data[44]``)
-     - +24.8
-     - +65.9 (``res_data[9]``)
-   * - ``res_*``
-     - clock to output, late
-     - ``clk``
-     - fast
-     - 504.3 (``res_data[34]``)
-     - 529.6 (``res_data[44]``)
-     - +25.2
-     - +52.5 (``res_data[9]``)
-   * - ``res_*``
-     - clock to output, early
-     - ``clk``
-     - slow
-     - 811.6 (``res_valid``)
-     - 864.9 (``res_data[19]``)
-     - +53.3
-     - +81.0 (``res_data[9]``)
-   * - ``res_*``
-     - clock to output, early
-     - ``clk``
-     - typical
-     - 571.0 (``res_valid``)
-     - 612.7 (``res_valid``)
-     - +41.7
-     - +62.2 (``res_data[9]``)
-   * - ``res_*``
-     - clock to output, early
-     - ``clk``
-     - fast
-     - 433.0 (``res_valid``)
-     - 464.7 (``res_valid``)
-     - +31.7
-     - +52.1 (``res_data[9]``)
-   * - ``ring_*``
-     - setup
-     - ``ring_clk``
-     - slow
-     - -49.9 (``ring_in_valid``)
-     - -25.7 (``ring_in_valid``)
-     - +24.2
-     - -61.9 (``ring_rst_n``)
-   * - ``ring_*``
-     - setup
-     - ``ring_clk``
-     - typical
-     - -52.5 (``ring_in_valid``)
-     - -46.7 (``ring_in_valid``)
-     - +5.8
-     - -45.5 (``ring_rst_n``)
-   * - ``ring_*``
-     - setup
-     - ``ring_clk``
-     - fast
-     - -51.2 (``ring_in_valid``)
-     - -51.8 (``ring_in_valid``)
-     - -0.6
-     - -35.2 (``ring_in_data[0]``)
-   * - ``ring_*``
-     - hold
-     - ``ring_clk``
-     - slow
-     - 445.9 (``ring_in_valid``)
-     - 478.5 (``ring_in_data[4]``)
-     - +32.6
-     - +38.0 (``ring_in_data[4]``)
-   * - ``ring_*``
-     - hold
-     - ``ring_clk``
-     - typical
-     - 322.9 (``ring_in_valid``)
-     - 349.0 (``ring_in_data[4]``)
-     - +26.1
-     - +30.7 (``ring_in_data[4]``)
-   * - ``ring_*``
-     - hold
-     - ``ring_clk``
-     - fast
-     - 251.9 (``ring_in_data[5]``)
-     - 274.4 (``ring_in_valid``)
-     - +22.5
-     - +24.3 (``ring_in_data[7]``)
-   * - ``ring_*``
-     - clock to output, late
-     - ``ring_clk``
-     - slow
-     - 824.7 (``ring_out_data[6]``)
-     - 866.8 (``ring_out_data[2]``)
-     - +42.1
-     - +64.5 (``ring_out_valid``)
-   * - ``ring_*``
-     - clock to output, late
-     - ``ring_clk``
-     - typical
-     - 574.6 (``ring_out_data[6]``)
-     - 608.6 (``ring_out_data[2]``)
-     - +33.9
-     - +49.3 (``ring_out_valid``)
-   * - ``ring_*``
-     - clock to output, late
-     - ``ring_clk``
-     - fast
-     - 432.8 (``ring_out_data[6]``)
-     - 459.9 (``ring_out_data[2]``)
-     - +27.2
-     - +37.8 (``ring_out_valid``)
-   * - ``ring_*``
-     - clock to output, early
-     - ``ring_clk``
-     - slow
-     - 775.8 (``ring_out_valid``)
-     - 839.1 (``ring_out_data[3]``)
-     - +63.3
-     - +65.0 (``ring_out_valid``)
-   * - ``ring_*``
-     - clock to output, early
-     - ``ring_clk``
-     - typical
-     - 543.5 (``ring_out_valid``)
-     - 590.0 (``ring_out_data[3]``)
-     - +46.5
-     - +48.2 (``ring_out_valid``)
-   * - ``ring_*``
-     - clock to output, early
-     - ``ring_clk``
-     - fast
-     - 411.0 (``ring_out_valid``)
-     - 446.9 (``ring_out_data[6]``)
-     - +35.9
-     - +36.6 (``ring_out_valid``)
-   * - ``scan_in``, ``scan_out``
-     - setup
-     - ``clk``
-     - slow
-     - -242.2 (``scan_in[0]``)
-     - -297.3 (``scan_in[3]``)
-     - -55.2
-     - -68.2 (``scan_in[14]``)
-   * - ``scan_in``, ``scan_out``
-     - setup
-     - ``clk``
-     - typical
-     - -194.6 (``scan_in[0]``)
-     - -227.6 (``scan_in[3]``)
-     - -32.9
-     - -46.4 (``scan_in[14]``)
-   * - ``scan_in``, ``scan_out``
-     - setup
-     - ``clk``
-     - fast
-     - -159.8 (``scan_in[2]``)
-     - -183.6 (``scan_in[3]``)
-     - -23.8
-     - -34.0 (``scan_in[14]``)
-   * - ``scan_in``, ``scan_out``
-     - setup
-     - ``ring_clk``
-     - slow
-     - -282.4 (``scan_in[7]``)
-     - -313.9 (``scan_in[7]``)
-     - -31.6
-     - -31.6 (``scan_in[7]``)
-   * - ``scan_in``, ``scan_out``
-     - setup
-     - ``ring_clk``
-     - typical
-     - -216.3 (``scan_in[7]``)
-     - -242.5 (``scan_in[7]``)
-     - -26.2
-     - -26.2 (``scan_in[7]``)
-   * - ``scan_in``, ``scan_out``
-     - setup
-     - ``ring_clk``
-     - fast
-     - -174.7 (``scan_in[7]``)
-     - -195.8 (``scan_in[7]``)
-     - -21.1
-     - -21.1 (``scan_in[7]``)
-   * - ``scan_in``, ``scan_out``
-     - hold
-     - ``clk``
-     - slow
-     - 441.8 (``scan_in[13]``)
-     - 496.2 (``scan_in[14]``)
-     - +54.4
-     - +81.1 (``scan_in[14]``)
-   * - ``scan_in``, ``scan_out``
-     - hold
-     - ``clk``
-     - typical
-     - 317.4 (``scan_in[13]``)
-     - 352.6 (``scan_in[14]``)
-     - +35.3
-     - +48.0 (``scan_in[14]``)
-   * - ``scan_in``, ``scan_out``
-     - hold
-     - ``clk``
-     - fast
-     - 248.4 (``scan_in[13]``)
-     - 271.8 (``scan_in[14]``)
-     - +23.4
-     - +33.4 (``scan_in[10]``)
-   * - ``scan_in``, ``scan_out``
-     - hold
-     - ``ring_clk``
-     - slow
-     - 455.2 (``scan_in[15]``)
-     - 484.7 (``scan_in[15]``)
-     - +29.5
-     - +35.2 (``scan_in[7]``)
-   * - ``scan_in``, ``scan_out``
-     - hold
-     - ``ring_clk``
-     - typical
-     - 325.3 (``scan_in[15]``)
-     - 350.1 (``scan_in[15]``)
-     - +24.8
-     - +29.0 (``scan_in[7]``)
-   * - ``scan_in``, ``scan_out``
-     - hold
-     - ``ring_clk``
-     - fast
-     - 257.2 (``scan_in[15]``)
-     - 276.2 (``scan_in[15]``)
-     - +19.0
-     - +23.7 (``scan_in[7]``)
-   * - ``scan_in``, ``scan_out``
-     - clock to output, late
-     - ``clk``
-     - slow
-     - 1001.8 (``scan_out[6]``)
-     - 1021.2 (``scan_out[11]``)
+     - 524.6 (``op_reset``)
+     - 544.1 (``op_reset``)
      - +19.5
-     - +42.5 (``scan_out[11]``)
+     - +19.5 (``op_reset``)
+   * - ``op_*``
+     - clock to output, late
+     - ``clk``
+     - fast
+     - 397.9 (``op_reset``)
+     - 410.5 (``op_reset``)
+     - +12.7
+     - +13.7 (``op_credit``)
+   * - ``op_*``
+     - clock to output, early
+     - ``clk``
+     - slow
+     - 710.3 (``op_credit``)
+     - 739.2 (``op_credit``)
+     - +28.9
+     - +31.4 (``op_reset``)
+   * - ``op_*``
+     - clock to output, early
+     - ``clk``
+     - typical
+     - 502.9 (``op_credit``)
+     - 521.6 (``op_credit``)
+     - +18.7
+     - +20.4 (``op_reset``)
+   * - ``op_*``
+     - clock to output, early
+     - ``clk``
+     - fast
+     - 382.2 (``op_credit``)
+     - 395.8 (``op_credit``)
+     - +13.6
+     - +13.6 (``op_credit``)
+   * - ``cb_*``
+     - setup
+     - ``clk``
+     - slow
+     - -194.8 (``cb_data[13]``)
+     - -249.3 (``cb_data[43]``)
+     - -54.4
+     - -83.8 (``cb_data[16]``)
+   * - ``cb_*``
+     - setup
+     - ``clk``
+     - typical
+     - -163.1 (``cb_data[13]``)
+     - -195.2 (``cb_data[43]``)
+     - -32.1
+     - -54.3 (``cb_data[16]``)
+   * - ``cb_*``
+     - setup
+     - ``clk``
+     - fast
+     - -134.8 (``cb_data[13]``)
+     - -155.8 (``cb_data[43]``)
+     - -21.0
+     - -37.8 (``cb_data[16]``)
+   * - ``cb_*``
+     - hold
+     - ``clk``
+     - slow
+     - 368.8 (``cb_data[21]``)
+     - 430.0 (``cb_data[63]``)
+     - +61.2
+     - +80.2 (``cb_data[16]``)
+   * - ``cb_*``
+     - hold
+     - ``clk``
+     - typical
+     - 277.1 (``cb_data[21]``)
+     - 310.3 (``cb_data[63]``)
+     - +33.2
+     - +52.8 (``cb_data[16]``)
+   * - ``cb_*``
+     - hold
+     - ``clk``
+     - fast
+     - 223.7 (``cb_data[21]``)
+     - 247.7 (``cb_data[1]``)
+     - +23.9
+     - +35.7 (``cb_data[16]``)
+   * - ``cb_*``
+     - clock to output, late
+     - ``clk``
+     - slow
+     - 746.8 (``cb_reset``)
+     - 764.2 (``cb_reset``)
+     - +17.4
+     - +36.8 (``cb_credit``)
+   * - ``cb_*``
+     - clock to output, late
+     - ``clk``
+     - typical
+     - 526.3 (``cb_reset``)
+     - 536.4 (``cb_reset``)
+     - +10.1
+     - +22.7 (``cb_credit``)
+   * - ``cb_*``
+     - clock to output, late
+     - ``clk``
+     - fast
+     - 399.0 (``cb_reset``)
+     - 405.5 (``cb_reset``)
+     - +6.5
+     - +15.3 (``cb_credit``)
+   * - ``cb_*``
+     - clock to output, early
+     - ``clk``
+     - slow
+     - 693.8 (``cb_credit``)
+     - 725.1 (``cb_credit``)
+     - +31.3
+     - +31.3 (``cb_credit``)
+   * - ``cb_*``
+     - clock to output, early
+     - ``clk``
+     - typical
+     - 491.7 (``cb_credit``)
+     - 512.8 (``cb_credit``)
+     - +21.1
+     - +21.1 (``cb_credit``)
+   * - ``cb_*``
+     - clock to output, early
+     - ``clk``
+     - fast
+     - 374.3 (``cb_credit``)
+     - 389.5 (``cb_credit``)
+     - +15.3
+     - +15.3 (``cb_credit``)
+   * - ``res_*``
+     - setup
+     - ``clk``
+     - slow
+     - -100.8 (``res_ready``)
+     - -253.2 (``res_ready``)
+     - -152.4
+     - -152.4 (``res_ready``)
+   * - ``res_*``
+     - setup
+     - ``clk``
+     - typical
+     - -79.3 (``res_ready``)
+     - -181.5 (``res_ready``)
+     - -102.2
+     - -102.2 (``res_ready``)
+   * - ``res_*``
+     - setup
+     - ``clk``
+     - fast
+     - -61.2 (``res_ready``)
+     - -134.4 (``res_ready``)
+     - -73.2
+     - -73.2 (``res_ready``)
+   * - ``res_*``
+     - hold
+     - ``clk``
+     - slow
+     - 367.0 (``res_ready``)
+     - 479.6 (``res_ready``)
+     - +112.6
+     - +112.6 (``res_ready``)
+   * - ``res_*``
+     - hold
+     - ``clk``
+     - typical
+     - 275.5 (``res_ready``)
+     - 346.0 (``res_ready``)
+     - +70.5
+     - +70.5 (``res_ready``)
+   * - ``res_*``
+     - hold
+     - ``clk``
+     - fast
+     - 222.0 (``res_ready``)
+     - 267.5 (``res_ready``)
+     - +45.5
+     - +45.5 (``res_ready``)
+   * - ``res_*``
+     - clock to output, late
+     - ``clk``
+     - slow
+     - 940.1 (``res_data[45]``)
+     - 962.0 (``res_data[40]``)
+     - +21.9
+     - +126.1 (``res_data[40]``)
+   * - ``res_*``
+     - clock to output, late
+     - ``clk``
+     - typical
+     - 651.4 (``res_data[45]``)
+     - 666.7 (``res_data[40]``)
+     - +15.2
+     - +81.3 (``res_data[40]``)
+   * - ``res_*``
+     - clock to output, late
+     - ``clk``
+     - fast
+     - 485.2 (``res_data[45]``)
+     - 498.9 (``res_data[40]``)
+     - +13.6
+     - +58.9 (``res_data[40]``)
+   * - ``res_*``
+     - clock to output, early
+     - ``clk``
+     - slow
+     - 706.2 (``res_valid``)
+     - 778.9 (``res_valid``)
+     - +72.7
+     - +119.8 (``res_data[40]``)
+   * - ``res_*``
+     - clock to output, early
+     - ``clk``
+     - typical
+     - 501.3 (``res_valid``)
+     - 550.6 (``res_valid``)
+     - +49.3
+     - +79.6 (``res_data[40]``)
+   * - ``res_*``
+     - clock to output, early
+     - ``clk``
+     - fast
+     - 383.0 (``res_valid``)
+     - 418.5 (``res_valid``)
+     - +35.5
+     - +59.2 (``res_data[40]``)
+   * - ``ring_*``
+     - setup
+     - ``ring_clk``
+     - slow
+     - 22.6 (``ring_in_valid``)
+     - 51.3 (``ring_in_valid``)
+     - +28.6
+     - -131.4 (``ring_rst_n``)
+   * - ``ring_*``
+     - setup
+     - ``ring_clk``
+     - typical
+     - -9.4 (``ring_in_valid``)
+     - 11.3 (``ring_in_valid``)
+     - +20.7
+     - -85.4 (``ring_rst_n``)
+   * - ``ring_*``
+     - setup
+     - ``ring_clk``
+     - fast
+     - -22.1 (``ring_in_valid``)
+     - -8.4 (``ring_in_valid``)
+     - +13.7
+     - -61.5 (``ring_rst_n``)
+   * - ``ring_*``
+     - hold
+     - ``ring_clk``
+     - slow
+     - 365.6 (``ring_in_data[5]``)
+     - 458.1 (``ring_in_data[4]``)
+     - +92.5
+     - +107.3 (``ring_in_data[4]``)
+   * - ``ring_*``
+     - hold
+     - ``ring_clk``
+     - typical
+     - 271.9 (``ring_in_data[5]``)
+     - 328.2 (``ring_in_data[4]``)
+     - +56.3
+     - +59.9 (``ring_in_data[4]``)
+   * - ``ring_*``
+     - hold
+     - ``ring_clk``
+     - fast
+     - 219.5 (``ring_in_data[5]``)
+     - 256.5 (``ring_in_data[6]``)
+     - +37.0
+     - +41.1 (``ring_in_data[7]``)
+   * - ``ring_*``
+     - clock to output, late
+     - ``ring_clk``
+     - slow
+     - 730.5 (``ring_out_data[0]``)
+     - 846.2 (``ring_out_data[3]``)
+     - +115.8
+     - +116.9 (``ring_out_data[3]``)
+   * - ``ring_*``
+     - clock to output, late
+     - ``ring_clk``
+     - typical
+     - 515.2 (``ring_out_data[0]``)
+     - 590.2 (``ring_out_data[3]``)
+     - +75.0
+     - +75.8 (``ring_out_data[3]``)
+   * - ``ring_*``
+     - clock to output, late
+     - ``ring_clk``
+     - fast
+     - 390.1 (``ring_out_data[0]``)
+     - 443.1 (``ring_out_data[3]``)
+     - +53.1
+     - +53.5 (``ring_out_data[3]``)
+   * - ``ring_*``
+     - clock to output, early
+     - ``ring_clk``
+     - slow
+     - 698.5 (``ring_out_data[2]``)
+     - 794.6 (``ring_out_data[1]``)
+     - +96.1
+     - +117.2 (``ring_out_data[3]``)
+   * - ``ring_*``
+     - clock to output, early
+     - ``ring_clk``
+     - typical
+     - 496.0 (``ring_out_data[2]``)
+     - 558.1 (``ring_out_data[1]``)
+     - +62.1
+     - +74.6 (``ring_out_data[3]``)
+   * - ``ring_*``
+     - clock to output, early
+     - ``ring_clk``
+     - fast
+     - 377.4 (``ring_out_data[2]``)
+     - 422.0 (``ring_out_data[1]``)
+     - +44.6
+     - +53.0 (``ring_out_data[3]``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``clk``
+     - slow
+     - -207.1 (``scan_in[0]``)
+     - -276.7 (``scan_in[14]``)
+     - -69.6
+     - -74.9 (``scan_in[0]``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``clk``
+     - typical
+     - -168.7 (``scan_in[0]``)
+     - -200.9 (``scan_in[14]``)
+     - -32.2
+     - -48.7 (``scan_in[13]``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``clk``
+     - fast
+     - -140.2 (``scan_in[13]``)
+     - -153.3 (``scan_in[14]``)
+     - -13.1
+     - -33.4 (``scan_in[0]``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``ring_clk``
+     - slow
+     - -220.3 (``scan_in[7]``)
+     - -280.0 (``scan_in[7]``)
+     - -59.7
+     - -82.5 (``scan_in[15]``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``ring_clk``
+     - typical
+     - -178.1 (``scan_in[7]``)
+     - -217.2 (``scan_in[7]``)
+     - -39.2
+     - -52.4 (``scan_in[15]``)
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - ``ring_clk``
+     - fast
+     - -147.8 (``scan_in[7]``)
+     - -176.5 (``scan_in[7]``)
+     - -28.7
+     - -36.7 (``scan_in[15]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``clk``
+     - slow
+     - 402.2 (``scan_in[14]``)
+     - 441.4 (``scan_in[2]``)
+     - +39.2
+     - +73.9 (``scan_in[0]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``clk``
+     - typical
+     - 287.5 (``scan_in[14]``)
+     - 319.6 (``scan_in[10]``)
+     - +32.1
+     - +46.3 (``scan_in[0]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``clk``
+     - fast
+     - 226.1 (``scan_in[12]``)
+     - 252.5 (``scan_in[2]``)
+     - +26.4
+     - +33.8 (``scan_in[13]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``ring_clk``
+     - slow
+     - 370.3 (``scan_in[15]``)
+     - 467.1 (``scan_in[15]``)
+     - +96.8
+     - +96.8 (``scan_in[15]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``ring_clk``
+     - typical
+     - 272.4 (``scan_in[15]``)
+     - 333.7 (``scan_in[15]``)
+     - +61.4
+     - +61.4 (``scan_in[15]``)
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - ``ring_clk``
+     - fast
+     - 218.7 (``scan_in[15]``)
+     - 261.6 (``scan_in[15]``)
+     - +42.9
+     - +42.9 (``scan_in[15]``)
+   * - ``scan_in``, ``scan_out``
+     - clock to output, late
+     - ``clk``
+     - slow
+     - 984.5 (``scan_out[12]``)
+     - 954.5 (``scan_out[6]``)
+     - -30.0
+     - -92.9 (``scan_out[11]``)
    * - ``scan_in``, ``scan_out``
      - clock to output, late
      - ``clk``
      - typical
-     - 711.1 (``scan_out[12]``)
-     - 738.7 (``scan_out[11]``)
-     - +27.7
-     - +40.7 (``scan_out[11]``)
+     - 713.9 (``scan_out[12]``)
+     - 687.9 (``scan_out[12]``)
+     - -26.1
+     - -63.7 (``scan_out[11]``)
    * - ``scan_in``, ``scan_out``
      - clock to output, late
      - ``clk``
      - fast
-     - 554.0 (``scan_out[12]``)
-     - 573.7 (``scan_out[11]``)
-     - +19.7
-     - +39.7 (``scan_out[11]``)
+     - 556.8 (``scan_out[12]``)
+     - 537.4 (``scan_out[13]``)
+     - -19.5
+     - -45.3 (``scan_out[11]``)
    * - ``scan_in``, ``scan_out``
      - clock to output, late
      - ``ring_clk``
      - slow
-     - 1341.6 (``scan_out[15]``)
-     - 1392.9 (``scan_out[15]``)
-     - +51.3
-     - +63.9 (``scan_out[7]``)
+     - 1252.2 (``scan_out[15]``)
+     - 1376.1 (``scan_out[15]``)
+     - +123.9
+     - +145.9 (``scan_out[7]``)
    * - ``scan_in``, ``scan_out``
      - clock to output, late
      - ``ring_clk``
      - typical
-     - 925.5 (``scan_out[15]``)
-     - 963.4 (``scan_out[15]``)
-     - +37.9
-     - +45.1 (``scan_out[7]``)
+     - 864.4 (``scan_out[15]``)
+     - 949.2 (``scan_out[15]``)
+     - +84.8
+     - +90.3 (``scan_out[7]``)
    * - ``scan_in``, ``scan_out``
      - clock to output, late
      - ``ring_clk``
      - fast
-     - 688.1 (``scan_out[15]``)
-     - 716.9 (``scan_out[15]``)
-     - +28.8
-     - +34.6 (``scan_out[7]``)
+     - 643.8 (``scan_out[15]``)
+     - 704.9 (``scan_out[15]``)
+     - +61.1
+     - +62.1 (``scan_out[7]``)
    * - ``scan_in``, ``scan_out``
      - clock to output, early
      - ``clk``
      - slow
-     - 879.8 (``scan_out[2]``)
-     - 880.7 (``scan_out[2]``)
-     - +1.0
-     - +31.8 (``scan_out[11]``)
+     - 843.1 (``scan_out[4]``)
+     - 837.0 (``scan_out[11]``)
+     - -6.1
+     - -87.6 (``scan_out[11]``)
    * - ``scan_in``, ``scan_out``
      - clock to output, early
      - ``clk``
      - typical
-     - 627.3 (``scan_out[2]``)
-     - 625.6 (``scan_out[2]``)
-     - -1.7
-     - +31.6 (``scan_out[11]``)
+     - 593.3 (``scan_out[4]``)
+     - 600.9 (``scan_out[3]``)
+     - +7.6
+     - -62.9 (``scan_out[11]``)
    * - ``scan_in``, ``scan_out``
      - clock to output, early
      - ``clk``
      - fast
-     - 480.9 (``scan_out[2]``)
-     - 470.2 (``scan_out[0]``)
-     - -10.6
-     - +33.3 (``scan_out[11]``)
+     - 446.7 (``scan_out[4]``)
+     - 458.4 (``scan_out[3]``)
+     - +11.7
+     - -46.0 (``scan_out[11]``)
    * - ``scan_in``, ``scan_out``
      - clock to output, early
      - ``ring_clk``
      - slow
-     - 1038.9 (``scan_out[7]``)
-     - 1093.5 (``scan_out[7]``)
-     - +54.7
-     - +54.7 (``scan_out[7]``)
+     - 940.9 (``scan_out[7]``)
+     - 1078.8 (``scan_out[7]``)
+     - +137.9
+     - +137.9 (``scan_out[7]``)
    * - ``scan_in``, ``scan_out``
      - clock to output, early
      - ``ring_clk``
      - typical
-     - 713.7 (``scan_out[7]``)
-     - 756.2 (``scan_out[7]``)
-     - +42.4
-     - +42.4 (``scan_out[7]``)
+     - 655.2 (``scan_out[7]``)
+     - 743.7 (``scan_out[7]``)
+     - +88.6
+     - +88.6 (``scan_out[7]``)
    * - ``scan_in``, ``scan_out``
      - clock to output, early
      - ``ring_clk``
      - fast
-     - 528.2 (``scan_out[7]``)
-     - 562.5 (``scan_out[7]``)
-     - +34.3
-     - +34.3 (``scan_out[7]``)
+     - 488.9 (``scan_out[7]``)
+     - 551.2 (``scan_out[7]``)
+     - +62.3
+     - +62.3 (``scan_out[7]``)
    * - ``rst_n``
      - setup
      - ``clk``
      - slow
-     - -248.1 (``rst_n``)
-     - -332.6 (``rst_n``)
-     - -84.5
-     - -84.5 (``rst_n``)
+     - -210.8 (``rst_n``)
+     - -272.7 (``rst_n``)
+     - -61.9
+     - -61.9 (``rst_n``)
    * - ``rst_n``
      - setup
      - ``clk``
      - typical
-     - -201.5 (``rst_n``)
-     - -254.9 (``rst_n``)
-     - -53.4
-     - -53.4 (``rst_n``)
+     - -174.3 (``rst_n``)
+     - -212.8 (``rst_n``)
+     - -38.5
+     - -38.5 (``rst_n``)
    * - ``rst_n``
      - setup
      - ``clk``
      - fast
-     - -166.0 (``rst_n``)
-     - -202.3 (``rst_n``)
-     - -36.3
-     - -36.3 (``rst_n``)
+     - -144.6 (``rst_n``)
+     - -169.9 (``rst_n``)
+     - -25.3
+     - -25.3 (``rst_n``)
 
-A negative setup figure is the time by which data may arrive after the clock edge at the engine's ``clk`` pin. At the worst arc the operand and codebook inputs need 28 to 57 ps less setup than in ECO 1, ``res_ready`` 32 to 58 ps less and ``rst_n`` 36 to 85 ps less, while the ring inputs need up to 24 ps more at SS. The latest clock-to-output delays of the ``op_*``, ``cb_*``, ``res_*`` and ``ring_*`` groups are 8 to 42 ps longer, and the earliest 16 to 63 ps longer. Hold needs 19 to 66 ps more at every group. In the same views the grade's ``clk`` insertion delay at SS is 33 to 36 ps longer than ECO 1's. The SoC's side of each port keeps the budget above in picoseconds, and the grade's sign-off judged the engine against exactly those budgets at 1.000 ns.
+A negative setup figure is the time by which data may arrive after the clock edge at the engine's ``clk`` pin. At the worst arc the operand and codebook inputs need 21 to 64 ps less setup than in ECO 1, ``res_ready`` 73 to 152 ps less and ``rst_n`` 25 to 62 ps less, while the ring inputs need up to 29 ps more at SS. The latest clock-to-output delays are 7 to 31 ps longer in the ``op_*``, ``cb_*`` and ``res_*`` groups and 53 to 116 ps longer in the ``ring_*`` group, and the earliest 14 to 73 ps and 45 to 96 ps longer. Hold needs 24 to 113 ps more at every group. In the same views the grade's ``clk`` insertion delay at SS is 34 to 36 ps longer than ECO 1's, and its ``ring_clk`` insertion delay 100 to 106 ps longer. The SoC's side of each port keeps the budget above in picoseconds, and the grade's sign-off judged the engine against exactly those budgets at 1.000 ns.
 
 Power, IR drop and thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's ``power`` check gives the power on the testbench's sustained workload, with the engine's figure including its eight tiles through the tile's own run. The macros count at the limits' figures, 2.0 and 0.6 mW for ECO 1 and 2.23 and 0.67 mW for the grade.
 
-.. list-table:: Power on the workload (mW, ECO 1 and the grade in run 044)
+.. list-table:: Power on the workload (mW, ECO 1 and the grade in run 045)
    :header-rows: 1
 
    * - Level
@@ -2270,35 +2270,35 @@ The sign-off command's ``power`` check gives the power on the testbench's sustai
      - Macro
      - Leakage
    * - ECO 1 tile
-     - 71.36
-     - 2.69
+     - 71.64
+     - 2.72
      - 6.18
-     - 3.43
+     - 3.67
      - 59.06
      - 1.17
    * - grade tile
-     - 79.16
-     - 2.97
-     - 6.84
-     - 3.75
+     - 79.15
+     - 2.82
+     - 6.83
+     - 3.87
      - 65.61
      - 1.17
    * - ECO 1 engine, with its tiles
-     - 579.15
-     - 1.79
+     - 581.25
+     - 1.66
      - 3.61
-     - 2.87
-     - 570.89
+     - 2.88
+     - 573.09
      - 0.006
    * - grade engine, with its tiles
-     - 642.36
-     - 1.88
-     - 4.06
-     - 3.13
-     - 633.29
-     - 0.018
+     - 642.14
+     - 1.75
+     - 4.12
+     - 3.10
+     - 633.17
+     - 0.019
 
-In the engine's rows the tiles are macros, so their whole power stands under Macro. In run 044 static IR drop is 0.389% in the grade tile and 2.274% in the grade engine, 2.663% summed against 3% (ECO 1: 0.350%, 2.050% and 2.400%). The engine's grid is ECO 1's, since its M8 and M9 straps are supply pins of the abstract. In the layouts of run 044 the tile uses RVT and LVT cells (10.2% LVT) and no SLVT, and the engine 3.7% SLVT and 4.8% LVT (``make LANES=4 GRADE=1ghz check-slvt``). The rules for the thresholds are in the specification, section Speed grade of 1.0 GHz.
+In the engine's rows the tiles are macros, so their whole power stands under Macro. In run 045 static IR drop is 0.389% in the grade tile and 2.273% in the grade engine, 2.662% summed against 3% (ECO 1: 0.350%, 2.057% and 2.408%). The engine's grid is ECO 1's, since its M8 and M9 straps are supply pins of the abstract. In the layouts of run 045 the tile uses RVT and LVT cells (9.8% LVT) and no SLVT, and the engine 3.9% SLVT and 5.7% LVT (``make LANES=4 GRADE=1ghz check-slvt``). The rules for the thresholds are in the specification, section Speed grade of 1.0 GHz.
 
 What the figures rest on
 ~~~~~~~~~~~~~~~~~~~~~~~~
