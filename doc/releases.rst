@@ -3,12 +3,12 @@ Releases
 
 The engine has had four releases and one fix release, each built from one commit and rebuilt by one ``make signoff`` from a clean checkout (runs 017, 022, 026, 034 and 036). Release 1.0 is the 3-lane engine, release 1.1 adds the 4-lane derivative beside it, release 1.2 adds ECO 1 to the derivative, release 1.2.1 signs off ECO 1's engine, and release 1.3 adds the speed grade of 1.0 GHz. Each section gives the figures and open items as the run it names left them, and the README gives the current state of sign-off.
 
-Layouts with the crossing mend
-------------------------------
+Layouts of the present RTL
+--------------------------
 
-From commit ``0006a33`` the receiving side of each clock-domain crossing restarts only while both of its sides are in reset, so a reset of one domain alone no longer delivers a word held from before it. A chip sees this at the ports as the interface specification's section Resets gives it: the first block after a core reset uses the configuration that the ring side holds, and a status read served in the first cycle after a ring reset returns a current copy. The change reaches the RTL of every level, so every level was laid out again, release 1.0, the derivative, the grade and the spare base from synthesis and ECO 1 and ECO 2 by their stages on the new layouts, with the flow of commit ``8261979`` and the engine ECO of commit ``14b8239``, which puts a buffer back on an input port that drives logic directly (run 044). Every ECO script and patch runs on the new layouts, and none was left unused.
+From commit ``0006a33`` the receiving side of each clock-domain crossing restarts only while both of its sides are in reset, so a reset of one domain alone no longer delivers a word held from before it. A chip sees this at the ports as the interface specification's section Resets gives it: the first block after a core reset uses the configuration that the ring side holds, and a status read served in the first cycle after a ring reset returns a current copy. From commit ``a81d3b1`` a crossing's copy loads the held word in every cycle in which it sees the request, and the tile node's status copy is cleared while the node sees the core in reset, in place of the hidden flag that masked it. SAT_COUNT and CB_WAITS still read zero from a core reset to the first capture after it, and may show the first count after the reset one ``ring_clk`` cycle sooner than before, within the interface's bound on the copy's age. Both changes reach the RTL of every level, so every level was laid out again at commit ``a81d3b1``: release 1.0, the derivative, the grade and the spare base from synthesis, and ECO 1 and ECO 2 by their stages on the new layouts (run 045). Every ECO script and patch runs on the new layouts, and none was left unused.
 
-No release has been made from these layouts. The tags ``v1.0`` to ``v1.3`` build the released layouts, and each release's checksums are those in ``runs/release_checksums.sha256`` at its tag. From run 044 that list holds the new layouts of the eight levels of release 1.3, and ``runs/spare_checksums.sha256`` those of the spare base. The views keep their targets, folders and names. What is signed off and what is open is in the README, and the figures of the sections below are those of the runs that they name.
+No release has been made from these layouts. The tags ``v1.0`` to ``v1.3`` build the released layouts, and each release's checksums are those in ``runs/release_checksums.sha256`` at its tag. From run 045 that list holds the new layouts of the eight levels of release 1.3, and ``runs/spare_checksums.sha256`` those of the spare base. The views keep their targets, folders and names. What is signed off and what is open is in the README, and the figures of the sections below are those of the runs that they name.
 
 4-lane derivative
 -----------------
@@ -97,7 +97,7 @@ Open for the derivative:
 ECO 1
 -----
 
-ECO 1 lets software clear each tile's SAT_COUNT and CB_WAITS with a ring write, so that saturations and codebook waits can be counted per layer without a core reset, and TILE_ID[11:8] reads the revision, 1 after the ECO. It is a late change to the derivative's signed layouts, as the levels ``mve_tile_l4_eco1`` and ``mve_engine_l4_eco1`` (``make LANES=4 ECO=1 TARGET``). The RTL, model, case and testbench changes are patches in ``eco/``, which make applies to a copy under ``build/eco1/src``. The tile's change is a scripted stage on the derivative tile's routed database after its hold ECO (``flow/eco_functional.tcl``), which copies the cones of the 16 new and 33 changed registers from the patched netlist, reusing 57 nets of the routed tile in the layouts of run 044, so no start cell moves or goes. The engine's netlist and layout do not change, and it takes the ECO tile's views. ``make signoff`` runs the ECO stage and both ECO levels after release 1.0 and the derivative.
+ECO 1 lets software clear each tile's SAT_COUNT and CB_WAITS with a ring write, so that saturations and codebook waits can be counted per layer without a core reset, and TILE_ID[11:8] reads the revision, 1 after the ECO. It is a late change to the derivative's signed layouts, as the levels ``mve_tile_l4_eco1`` and ``mve_engine_l4_eco1`` (``make LANES=4 ECO=1 TARGET``). The RTL, model, case and testbench changes are patches in ``eco/``, which make applies to a copy under ``build/eco1/src``. The tile's change is a scripted stage on the derivative tile's routed database after its hold ECO (``flow/eco_functional.tcl``), which copies the cones of the 16 new and 33 changed registers from the patched netlist, reusing 63 nets of the routed tile in the layouts of run 045, so no start cell moves or goes. The engine's netlist and layout do not change, and it takes the ECO tile's views. ``make signoff`` runs the ECO stage and both ECO levels after release 1.0 and the derivative.
 
 .. image:: images/mve_tile_l4_eco1_added.png
    :width: 320px

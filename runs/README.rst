@@ -569,3 +569,12 @@ the router's violations after detailed routing.
      - 6,044, 9,463, 9,725 and 10,314 tracks of first routes in the tiles of release 1.0, the derivative, the grade and the spare base; 2,180, 5,040, 5,671 and 8,829 in their engines; ECO stages incremental
      - 0
      - cells of the tiles 4,947, 5,498, 5,513, 5,519, 5,635 and 5,635 um2 and of the spines 3,322, 3,566, 3,566, 3,610, 3,656 and 3,656 um2 (release 1.0, derivative, ECO 1, grade, spare base, ECO 2)
+   * - 045
+     - all twelve levels, laid out again with the status copy cleared in a core reset
+     - sign-off with ``--record``: SIGNOFF PASS at every level
+     - tiles +0.064, +0.088, +0.026, +0.034, +0.056, +0.056; engines +0.045, +0.027, +0.027, +0.020, +0.064, +0.064
+     - 0
+     - tiles +0.009, +0.006, +0.007, +0.005, +0.012, +0.012; engines +0.012, +0.018, +0.018, +0.015, +0.015, +0.015
+     - 5,937, 7,925, 10,097 and 11,592 tracks of first routes in the tiles of release 1.0, the derivative, the grade and the spare base; 2,502, 5,031, 4,684 and 6,086 in their engines; ECO stages incremental
+     - 0
+     - cells of the tiles 4,961, 5,629, 5,643, 5,568, 5,555 and 5,555 um2 and of the spines 3,345, 3,543, 3,543, 3,543, 3,575 and 3,575 um2 (release 1.0, derivative, ECO 1, grade, spare base, ECO 2)
