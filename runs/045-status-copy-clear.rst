@@ -251,6 +251,9 @@ Open after this run
 - The control draws of release 1.0's, ECO 1's and the grade's tiles keep
   the restart-term survivor (``!destination_rst_n`` inverted) and pass at
   18, 16 and 16 of 20. ``crossing-restart-term`` stays a listed miss.
+- The ring master's status crossing keeps the update pulse, redundant
+  there under the reset widths as it was in the node; the engine's draws
+  pass and do not draw it, and the master was left as it is.
 - Thin margins above; the grade engine's IR drop is 91% of its share.
 - DRC only on the sign-off command's own sample of windows; every slack
   rests on the SRAMs' typical-only views.
